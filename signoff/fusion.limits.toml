@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 36000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+corner = "SS"
+macro_mw.fakeram_256x64 = 1.3
+macro_mw.fakeram7_64x256 = 2.2
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0666
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
