@@ -291,7 +291,7 @@ taken effect and left the queue.
 
 **Retire.** Each partition reports, by a registered tag mask, each update
 that it has finished. The head update leaves the queue at the edge after the
-one at which the last of the five reports arrived.
+one at which the last of the five reports arrived. At most one packet leaves the queue at an edge, always the head.
 
 **Latencies.** Every crossing between the top and a partition, and from a
 bank to fusion, passes one register, so each step below costs one edge.
