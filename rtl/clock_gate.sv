@@ -1,0 +1,19 @@
+// Latch-based clock gate, replaced by an ASAP7 ICG cell in the flow.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  logic latched;
+
+  always_latch begin
+    if (!clk) begin
+      latched = enable | test_enable;
+    end
+  end
+
+  assign gated_clk = clk & latched;
+
+endmodule
