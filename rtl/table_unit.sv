@@ -169,22 +169,21 @@ module table_unit #(
 
     // pending updates of this interleave
     logic [7:0] in_lane;
-    logic [7:0][1:0] holds;
-    logic [7:0] holds_odd;
+    logic [7:0] in_row0;                       // the tag's row is in buffer row 0
+    logic [7:0] in_row1;
     logic [7:0] forwardable;
     logic [7:0] readable;
 
     always_comb begin
       for (int t = 0; t < 8; t++) begin
         in_lane[t] = pending[t] && tag_index[t][0] == 1'(x);
-        for (int k = 0; k < 2; k++) begin
-          holds[t][k] = busy[k] && row_addr[k] == tag_index[t][INDEX_BITS-1:1];
-        end
-        holds_odd[t] = holds[t][1];
-        forwardable[t] = in_lane[t] && |(holds[t] & trained);
-        readable[t] = in_lane[t] && !(|holds[t]) && any_free;
+        in_row0[t] = busy[0] && row_addr[0] == tag_index[t][INDEX_BITS-1:1];
+        in_row1[t] = busy[1] && row_addr[1] == tag_index[t][INDEX_BITS-1:1];
       end
     end
+
+    assign forwardable = in_lane & ((in_row0 & {8{trained[0]}}) | (in_row1 & {8{trained[1]}}));
+    assign readable = in_lane & ~in_row0 & ~in_row1 & {8{any_free}};
 
     // oldest forward and oldest read
     logic [7:0] fwd_hot;
@@ -202,7 +201,7 @@ module table_unit #(
       fwd_older = older_than(fwd_hot, arrive);
       fwd_tag = encode(fwd_hot);
       fwd_any = |fwd_hot;
-      fwd_row = |(fwd_hot & holds_odd);
+      fwd_row = |(fwd_hot & in_row1);
       read_hot = oldest(readable, arrive);
       read_any = |readable;
       read_tag = encode(read_hot);
@@ -347,7 +346,11 @@ module table_unit #(
           owner[k] <= encode(new_hot);
           mask[k] <= '0;
         end else if (trains) begin
-          state[k] <= frees ? FREE : TRAINED;
+          if (frees) begin
+            state[k] <= FREE;
+          end else begin
+            state[k] <= TRAINED;
+          end
           dirty[k] <= dirty_after;
           owner[k] <= owner_after;
           mask[k] <= frees ? 8'd0 : mask_after;

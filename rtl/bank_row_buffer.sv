@@ -1,0 +1,144 @@
+// Two-entry row buffer of a bank and the late select of the block being predicted.
+module bank_row_buffer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic walk,                           // a walk is active this cycle
+  input  logic walk_start,
+  input  logic lookup_read,
+  input  logic lookup_entry,
+  input  logic pred_performed,
+  input  logic pred_wrote,
+  input  logic pred_interleave,
+  input  logic [255:0] pred_wdata,
+  input  logic [1:0][255:0] mem_rdata,
+  input  logic fetch_valid,
+  input  logic fetch_parity,
+  input  logic fetch_addr5,
+  input  logic lookup_hist,
+  output logic [31:0] lookup_select,
+  output logic lookup_valid
+);
+
+  // upper bits of a T or NT row, bit 8s+c for counter c of slot s
+  function automatic logic [63:0] upper_bits(input logic [127:0] row);
+    logic [63:0] bits;
+    for (int i = 0; i < 64; i++) begin
+      bits[i] = row[2 * i + 1];
+    end
+    return bits;
+  endfunction
+
+  // FILL
+  logic fill;                                  // a prediction read was made last cycle
+  logic fill_entry;
+  logic fill_performed;
+  logic fill_wrote;
+  logic fill_interleave;
+  logic [127:0] written;                       // upper bits of a row that a prediction wrote
+  logic written_clk;
+  logic [255:0] fill_row;
+  logic [127:0] fill_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill <= 1'b0;
+      fill_entry <= 1'b0;
+      fill_performed <= 1'b0;
+      fill_wrote <= 1'b0;
+      fill_interleave <= 1'b0;
+    end else begin
+      fill <= lookup_read;
+      fill_entry <= lookup_entry;
+      fill_performed <= pred_performed;
+      fill_wrote <= pred_wrote;
+      fill_interleave <= pred_interleave;
+    end
+  end
+
+  clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (pred_wrote),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    written <= {upper_bits(pred_wdata[255:128]), upper_bits(pred_wdata[127:0])};
+  end
+
+  assign fill_row = mem_rdata[fill_interleave];
+
+  always_comb begin
+    if (fill_wrote) begin
+      fill_data = written;
+    end else begin
+      fill_data = {upper_bits(fill_row[255:128]), upper_bits(fill_row[127:0])};
+    end
+  end
+
+  // ENTRIES
+  logic [1:0] valid;
+  logic [1:0][127:0] entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= 2'b00;
+    end else if (walk_start) begin
+      valid <= 2'b00;
+    end else if (fill) begin
+      valid[fill_entry] <= fill_performed && !walk;
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : buffer
+    logic load;
+    logic entry_clk;
+    logic [127:0] bits;
+
+    assign load = fill && fill_performed && fill_entry == 1'(e);
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      bits <= fill_data;
+    end
+
+    assign entry[e] = bits;
+  end
+
+  // LATE SELECT
+  logic select_parity;
+  logic select_addr5;
+  logic [127:0] selected;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_parity <= 1'b0;
+      select_addr5 <= 1'b0;
+    end else if (fetch_valid) begin
+      select_parity <= fetch_parity;
+      select_addr5 <= fetch_addr5;
+    end
+  end
+
+  assign selected = entry[select_parity];
+
+  // lookup_hist comes from a top register that already holds h2 of this block
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int h1 = 0; h1 < 2; h1++) begin
+        lookup_select[4 * s + h1] = selected[64 + 8 * s + 4 * h1 + 2 * 32'(lookup_hist) + 32'(select_addr5)];
+        lookup_select[4 * s + 2 + h1] = selected[8 * s + 4 * h1 + 2 * 32'(lookup_hist) + 32'(select_addr5)];
+      end
+    end
+  end
+
+  assign lookup_valid = valid[select_parity];
+
+endmodule

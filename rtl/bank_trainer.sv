@@ -1,0 +1,51 @@
+// Trains the T or NT counter of each branch slot in one bank row.
+module bank_trainer (
+  input  logic [255:0] row,                    // NT in the upper half
+  input  logic [2:0] select,                   // {h1, h2, A[5]}
+  input  logic [7:0] branch,
+  input  logic [7:0] taken,
+  input  logic [7:0] choice,
+  output logic [255:0] result,
+  output logic [1:0] changed,                  // bit 0 T, bit 1 NT
+  output logic [7:0] segment
+);
+
+  logic [1:0] counter;
+  logic [1:0] moved;
+  logic moves;
+
+  always_comb begin
+    result = row;
+    changed = 2'b00;
+
+    for (int s = 0; s < 8; s++) begin
+      // counter of this slot
+      if (choice[s]) begin
+        counter = row[16 * s + 2 * select +: 2];
+      end else begin
+        counter = row[128 + 16 * s + 2 * select +: 2];
+      end
+      segment[s] = branch[s] & counter[1];
+
+      // saturating step toward the outcome
+      if (taken[s]) begin
+        moves = branch[s] && counter != 2'b11;
+        moved = counter + 2'b01;
+      end else begin
+        moves = branch[s] && counter != 2'b00;
+        moved = counter - 2'b01;
+      end
+
+      // write back
+      if (moves && choice[s]) begin
+        result[16 * s + 2 * select +: 2] = moved;
+        changed[0] = 1'b1;
+      end
+      if (moves && !choice[s]) begin
+        result[128 + 16 * s + 2 * select +: 2] = moved;
+        changed[1] = 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,236 @@
+// Segment bank: the T and NT tables of one history segment, their row buffer and trainer.
+module seg_bank (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0] scan_in,                  // chains are stitched after synthesis
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0] scan_out,
+  input  logic fetch_valid,
+  input  logic fetch_parity,
+  input  logic fetch_addr5,
+  input  logic lookup_read,
+  input  logic lookup_entry,
+  input  logic [8:0] lookup_index,
+  input  logic lookup_hist,
+  output logic [31:0] lookup_select,
+  output logic lookup_valid,
+  input  logic train_valid,
+  input  logic [2:0] train_tag,
+  input  logic [8:0] train_index,
+  input  logic [2:0] train_select,
+  input  logic [7:0] train_branch,
+  input  logic [7:0] train_taken,
+  input  logic [7:0] train_choice,
+  input  logic train_enable,
+  input  logic train_flush,
+  output logic [1:0] train_seg_valid,
+  output logic [5:0] train_seg_tag,
+  output logic [15:0] train_seg_bits,
+  output logic [7:0] train_done
+);
+
+  localparam logic [127:0] T_WEAK  = {64{2'b10}};
+  localparam logic [127:0] NT_WEAK = {64{2'b01}};
+
+  assign scan_out = 2'b00;
+
+  // CLEAR WALK
+  logic walk;
+  logic [7:0] walk_row;
+  logic walk_write;
+  logic [7:0] walk_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || train_flush) begin
+      walk <= 1'b1;
+      walk_row <= '0;
+    end else if (walk) begin
+      walk_row <= walk_row + 8'd1;
+      if (walk_row == 8'hff) begin
+        walk <= 1'b0;
+      end
+    end
+  end
+
+  // Row 0 is written at every edge that samples rst_n low, the first one
+  // included, so rst_n goes to the macro pins directly.
+  assign walk_write = walk || !rst_n;
+  assign walk_addr = rst_n ? walk_row : 8'd0;
+
+  // TRAINING FIELDS PER TAG
+  logic [7:0][2:0] field_select;
+  logic [7:0][7:0] field_branch;
+  logic [7:0][7:0] field_taken;
+  logic [7:0][7:0] field_choice;
+
+  always_ff @(posedge clk) begin
+    if (train_valid) begin
+      field_select[train_tag] <= train_select;
+      field_branch[train_tag] <= train_branch;
+      field_taken[train_tag] <= train_taken;
+      field_choice[train_tag] <= train_choice;
+    end
+  end
+
+  // TABLE UNIT
+  logic pred_performed;
+  logic pred_wrote;
+  logic [255:0] pred_wdata;
+  logic [1:0] mem_enable;
+  logic [1:0][1:0] mem_write;
+  logic [1:0][7:0] mem_addr;
+  logic [1:0][255:0] mem_wdata;
+  logic [1:0][255:0] mem_rdata;
+  logic [1:0] train_fire;
+  logic [1:0][2:0] train_owner;
+  logic [1:0][255:0] train_data;
+  logic [1:0][255:0] train_result;
+  logic [1:0][1:0] train_changed;
+  logic [7:0] done;
+
+  table_unit #(
+    .INDEX_BITS (9),
+    .DATA_BITS  (256),
+    .TABLES     (2)
+  ) u_table_unit (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .walk           (walk),
+    .cmd_valid      (train_valid),
+    .cmd_tag        (train_tag),
+    .cmd_index      (train_index),
+    .cmd_enable     (train_enable),
+    .can_train      (8'hff),
+    .pred_read      (lookup_read && !walk),
+    .pred_index     (lookup_index),
+    .pred_performed (pred_performed),
+    .pred_wrote     (pred_wrote),
+    .pred_wdata     (pred_wdata),
+    .mem_enable     (mem_enable),
+    .mem_write      (mem_write),
+    .mem_addr       (mem_addr),
+    .mem_wdata      (mem_wdata),
+    .mem_rdata      (mem_rdata),
+    .train_fire     (train_fire),
+    .train_tag      (train_owner),
+    .train_data     (train_data),
+    .train_result   (train_result),
+    .train_changed  (train_changed),
+    .done           (done)
+  );
+
+  // MACROS
+  logic [1:0] enable;
+  logic [1:0][7:0] addr;
+  logic [1:0][1:0] write;
+  logic [1:0][255:0] wdata;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      enable[x] = walk_write || mem_enable[x];
+      write[x] = walk_write ? 2'b11 : mem_write[x];
+      addr[x] = walk_write ? walk_addr : mem_addr[x];
+      wdata[x] = walk_write ? {NT_WEAK, T_WEAK} : mem_wdata[x];
+    end
+  end
+
+  sram_256x128 u_t_even (
+    .clk    (clk),
+    .enable (enable[0]),
+    .write  (write[0][0]),
+    .addr   (addr[0]),
+    .wdata  (wdata[0][127:0]),
+    .rdata  (mem_rdata[0][127:0])
+  );
+
+  sram_256x128 u_t_odd (
+    .clk    (clk),
+    .enable (enable[1]),
+    .write  (write[1][0]),
+    .addr   (addr[1]),
+    .wdata  (wdata[1][127:0]),
+    .rdata  (mem_rdata[1][127:0])
+  );
+
+  sram_256x128 u_nt_even (
+    .clk    (clk),
+    .enable (enable[0]),
+    .write  (write[0][1]),
+    .addr   (addr[0]),
+    .wdata  (wdata[0][255:128]),
+    .rdata  (mem_rdata[0][255:128])
+  );
+
+  sram_256x128 u_nt_odd (
+    .clk    (clk),
+    .enable (enable[1]),
+    .write  (write[1][1]),
+    .addr   (addr[1]),
+    .wdata  (wdata[1][255:128]),
+    .rdata  (mem_rdata[1][255:128])
+  );
+
+  // TRAINERS AND SEGMENT LANES
+  logic [1:0][7:0] segment;
+
+  for (genvar x = 0; x < 2; x++) begin : lane
+    logic [2:0] owner;
+
+    assign owner = train_owner[x];
+
+    bank_trainer u_trainer (
+      .row     (train_data[x]),
+      .select  (field_select[owner]),
+      .branch  (field_branch[owner]),
+      .taken   (field_taken[owner]),
+      .choice  (field_choice[owner]),
+      .result  (train_result[x]),
+      .changed (train_changed[x]),
+      .segment (segment[x])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      train_seg_valid <= '0;
+      train_seg_tag <= '0;
+      train_seg_bits <= '0;
+      train_done <= '0;
+    end else begin
+      train_seg_valid <= train_fire;
+      train_done <= done;
+      for (int x = 0; x < 2; x++) begin
+        if (train_fire[x]) begin
+          train_seg_tag[3 * x +: 3] <= train_owner[x];
+          train_seg_bits[8 * x +: 8] <= segment[x];
+        end
+      end
+    end
+  end
+
+  // ROW BUFFER
+  bank_row_buffer u_row_buffer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .walk            (walk),
+    .walk_start      (train_flush),
+    .lookup_read     (lookup_read),
+    .lookup_entry    (lookup_entry),
+    .pred_performed  (pred_performed),
+    .pred_wrote      (pred_wrote),
+    .pred_interleave (lookup_index[0]),
+    .pred_wdata      (pred_wdata),
+    .mem_rdata       (mem_rdata),
+    .fetch_valid     (fetch_valid),
+    .fetch_parity    (fetch_parity),
+    .fetch_addr5     (fetch_addr5),
+    .lookup_hist     (lookup_hist),
+    .lookup_select   (lookup_select),
+    .lookup_valid    (lookup_valid)
+  );
+
+endmodule
