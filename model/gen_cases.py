@@ -1,0 +1,276 @@
+import argparse
+import os
+import random
+
+from havelock import HavelockBpu
+from workloads import FrontEnd, Branch, Program, loop_program, realistic_program, same_interleave_partner
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+CODE_BASE = 0x2C7_4A31_0400 >> 5
+LOOP_BLOCK = 0x5E1_9B20_7C60 >> 5
+DEPTH = 8
+STIM_FIELDS = (("rst_n", 1), ("fetch_valid", 1), ("fetch_addr", 48), ("redirect_valid", 1),
+               ("redirect_addr", 48), ("redirect_hist", 128), ("update_valid", 1), ("update_addr", 48),
+               ("update_hist", 128), ("update_branch", 8), ("update_taken", 8), ("update_snapshot", 32))
+EXP_FIELDS = (("update_ready", 1), ("pred_valid", 1), ("pred_taken", 8), ("pred_slot", 3),
+              ("pred_snapshot", 32))
+
+
+def new_model(log):
+    return HavelockBpu(depth=DEPTH, log=log)
+
+
+def pack(values, fields):
+    word = 0
+    for name, width in fields:
+        assert 0 <= values[name] < 1 << width, name
+        word = (word << width) | values[name]
+    return word
+
+
+def walk_done(front):
+    while front.model.walk_row is not None:
+        front.cycle()
+
+
+# TESTS
+
+def workload(log):
+    model = new_model(log)
+    program = realistic_program(110, CODE_BASE)
+    front = FrontEnd(model, program, CODE_BASE << 5, seed=102)
+    front.reset(4)
+    front.run(2296)
+    before = list(model.accesses)
+    front.run(8000)
+    reads, writes = (after - start for after, start in zip(model.accesses, before))
+    executed = program.executed
+    print("  random branches %.3f of %d executed" % (executed["random"] / executed["all"], executed["all"]))
+    return front, (2300, 10300), round(1000 * writes / max(reads + writes, 1))
+
+
+def loop_one(log):
+    front = FrontEnd(new_model(log), loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5, seed=202)
+    front.reset(3)
+    front.run(3000)
+    return front, None, 0
+
+
+def loop_two(log):
+    blocks = [LOOP_BLOCK, same_interleave_partner(LOOP_BLOCK)]
+    front = FrontEnd(new_model(log), loop_program(301, blocks), LOOP_BLOCK << 5, seed=302)
+    front.reset(3)
+    front.run(3000)
+    return front, None, 0
+
+
+def redirect(log):
+    front = FrontEnd(new_model(log), realistic_program(401, CODE_BASE), CODE_BASE << 5, seed=402)
+    rng = random.Random(403)
+    front.reset(3)
+    front.cycle(redirect=True)
+    front.run(600)
+    for turn in range(120):
+        front.run(rng.randint(4, 40), fetch=1.0 if turn % 4 else 0.6)
+        pattern = turn % 6
+        front.cycle(redirect=True, fetch=pattern != 3)
+        if pattern == 1:
+            front.cycle(redirect=True)
+        elif pattern == 2:
+            front.cycle()
+            front.cycle(redirect=True)
+        elif pattern == 3:
+            front.cycle(fetch=False)
+        elif pattern == 4:
+            front.cycle(fetch=False)
+            front.cycle(fetch=False)
+            front.cycle(fetch=False)
+    front.run(200)
+    return front, None, 0
+
+
+def config(log):
+    front = FrontEnd(new_model(log), loop_program(501, [LOOP_BLOCK]), LOOP_BLOCK << 5, seed=502)
+    front.reset(3)
+    front.run(700)
+    sequence = [dict(flush=1), dict(segments=0b1010), dict(), dict(key=0x1A5), dict(key=0x1A5, training=0),
+                dict(key=0x1A5), dict(predictor=0), dict(), dict(segments=0b0111, key=0x0F3),
+                dict(flush=1, key=0x155, segments=0b1101), dict(training=0, predictor=0), dict()]
+    for packet in sequence:
+        front.push_config(**packet)
+        front.run(400)
+    program = realistic_program(503, CODE_BASE)
+    front.switch(program, CODE_BASE << 5)
+    for packet in sequence[1:9]:
+        front.push_config(**packet)
+        front.run(150)
+    return front, None, 0
+
+
+def reset(log):
+    front = FrontEnd(new_model(log), realistic_program(601, CODE_BASE), CODE_BASE << 5, seed=602)
+    front.reset(3)
+    front.run(700)
+    front.reset(3)
+    front.cycle(fetch=True, offer=True)
+    front.run(500)
+    for first_cycle in (dict(redirect=True), dict(fetch=False), dict()):
+        while not (front.model.outputs()["update_ready"] and front.offer_ready()):
+            front.cycle()
+        front.reset(1 if first_cycle.get("fetch") is False else 2)
+        front.cycle(offer=True, **first_cycle)
+        front.run(450)
+    front.reset(2)
+    front.run(120)
+    front.reset(2)
+    front.run(160)
+    front.reset(1)
+    front.run(400, fetch=0.7)
+    return front, None, 0
+
+
+def walk(log):
+    front = FrontEnd(new_model(log), realistic_program(701, CODE_BASE), CODE_BASE << 5, seed=702)
+    front.reset(2)
+    front.run(500)
+    front.push_config(flush=1)
+    front.run(500, fetch=0.5)
+    front.push_config(flush=1)
+    front.run(500, fetch=lambda: len(front.stim) % 3 != 0)
+    front.reset(3)
+    front.run(420, fetch=0.4)
+    front.push_config(flush=1)
+    front.run(500)
+    return front, None, 0
+
+
+def inflight(log):
+    filler = Program(801)
+    program = Program(802)
+    blocks = [LOOP_BLOCK + 64 * i for i in range(10)]
+    for i, block in enumerate(blocks):
+        side = 1 + i % 6
+        program.add(block, [Branch(side, "biased", (block + 1) << 5, bias=0.0),
+                            Branch(7, "loop", block << 5, trip=2 + i % 3)])
+    front = FrontEnd(new_model(log), filler, CODE_BASE << 5, seed=803)
+    front.reset(3)
+    for block in blocks:
+        walk_done(front)
+        front.run(20)
+        front.switch(program, block << 5)
+        front.run(5)
+        front.switch(filler, (CODE_BASE + 4096) << 5)
+        front.run(60)
+        front.push_config(flush=1)
+        front.run(20)
+    walk_done(front)
+    front.switch(realistic_program(804, CODE_BASE), CODE_BASE << 5)
+    front.run(1500, offer=lambda: len(front.stim) % 40 < 12)
+    return front, None, 0
+
+
+def backpressure(log):
+    program = realistic_program(901, CODE_BASE)
+    front = FrontEnd(new_model(log), program, CODE_BASE << 5, seed=902)
+    front.reset(2)
+    front.run(400)
+    front.run(1500, offer=lambda: len(front.stim) // 25 % 3 == 0)
+    front.run(800, offer=0.1)
+    front.run(800)
+    front.run(800, offer=0.5)
+    front.push_config(flush=1)
+    front.run(600)
+    front.run(300, offer=0.0)
+    front.switch(program.merge(loop_program(903, [LOOP_BLOCK])), LOOP_BLOCK << 5)
+    front.run(800)
+    return front, None, 0
+
+
+def mixed(log):
+    rng = random.Random(1001)
+    program = realistic_program(1002, CODE_BASE).merge(loop_program(1003, [LOOP_BLOCK]))
+    front = FrontEnd(new_model(log), program, CODE_BASE << 5, seed=1004, delay=5, noise=True)
+    front.reset(2)
+    while len(front.stim) < 16000:
+        fetch = rng.choice((1.0, 1.0, 0.8, 0.3))
+        offer = rng.choice((1.0, 1.0, 0.5, 0.1, lambda: len(front.stim) // 16 % 2 == 0))
+        if rng.random() < 0.15:
+            front.switch(program, rng.choice((LOOP_BLOCK, CODE_BASE + rng.randrange(160))) << 5)
+        if rng.random() < 0.5:
+            front.push_config(predictor=int(rng.random() < 0.9), training=int(rng.random() < 0.9),
+                              segments=rng.choice((0xF, 0xF, rng.randrange(16))),
+                              key=rng.choice((0, rng.randrange(512))), flush=int(rng.random() < 0.1))
+        front.run(rng.randint(100, 600), fetch=fetch, offer=offer, redirect=rng.choice((0.0, 0.02, 0.08)))
+        if rng.random() < 0.06:
+            front.reset(rng.randint(1, 4))
+    return front, None, 0
+
+
+TESTS = [workload, loop_one, loop_two, redirect, config, reset, walk, inflight, backpressure, mixed]
+
+
+# OUTPUT
+
+def write_case(name, front, window, write_fraction):
+    cycles = len(front.stim)
+    assert cycles <= 20000, name
+    start, end = window or (0, 0)
+    with open(os.path.join(CASES, name + ".info.hex"), "w") as info:
+        info.write("".join("%08x\n" % value for value in (cycles, start, end, write_fraction)))
+    with open(os.path.join(CASES, name + ".stim.hex"), "w") as stim:
+        stim.write("".join("%0114x\n" % pack(inputs, STIM_FIELDS) for inputs in front.stim))
+    with open(os.path.join(CASES, name + ".exp.hex"), "w") as exp:
+        for cycle, outputs in enumerate(front.exp):
+            exp.write("%012x\n" % ((int(cycle > 0) << 47) | pack(outputs, EXP_FIELDS)))
+
+
+def report(name, front, window, write_fraction):
+    print("%-13s cycles %6d  predictions %6d  updates accepted %6d" % (
+        name, len(front.stim), len(front.predicted_at), len(front.accepted_at)))
+    if window:
+        start, end = window
+        predictions = sum(start <= cycle < end for cycle in front.predicted_at)
+        updates = sum(start <= cycle < end for cycle in front.accepted_at)
+        print("  window %d to %d: predictions_per_cycle %.3f updates_per_cycle %.3f write_fraction %.3f" % (
+            start, end, predictions / (end - start), updates / (end - start), write_fraction / 1000))
+    low = longest = 0
+    for outputs in front.exp[1:]:
+        low = 0 if outputs["update_ready"] else low + 1
+        longest = max(longest, low)
+    gap = max((b - a for a, b in zip(front.accepted_at, front.accepted_at[1:])), default=0)
+    redirects = [c for c, inputs in enumerate(front.stim) if inputs["redirect_valid"] and inputs["rst_n"]]
+    back_to_back = sum(b == a + 1 for a, b in zip(redirects, redirects[1:]))
+    offered_at_reset = sum(not inputs["rst_n"] and inputs["update_valid"] and outputs["update_ready"]
+                           for inputs, outputs in zip(front.stim, front.exp))
+    print("  longest update_ready low %d, longest gap between accepts %d, redirects %d (%d back to back), "
+          "handshakes offered at a reset edge %d" % (longest, gap, len(redirects), back_to_back, offered_at_reset))
+    print("  " + ", ".join("%s %d" % item for item in sorted(front.model.coverage.items())))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench traces in tests/cases.")
+    parser.add_argument("tests", nargs="*", help="tests to write (all when none is named)")
+    parser.add_argument("--depth", type=int, default=8, help="UPDATE_QUEUE_DEPTH; cases are written at 8 only")
+    parser.add_argument("--log", metavar="FILE", help="write the event log of the named tests to FILE")
+    arguments = parser.parse_args()
+    chosen = [test for test in TESTS if not arguments.tests or test.__name__ in arguments.tests]
+    events = []
+    total = 0
+    global DEPTH
+    DEPTH = arguments.depth
+    for test in chosen:
+        front, window, write_fraction = test(bool(arguments.log))
+        total += len(front.stim)
+        report(test.__name__, front, window, write_fraction)
+        if arguments.depth == 8:
+            write_case(test.__name__, front, window, write_fraction)
+        events += ["# " + test.__name__] + front.model.events
+    print("total cycles %d" % total)
+    if arguments.log:
+        with open(arguments.log, "w") as log:
+            log.write("\n".join(events) + "\n")
+
+
+if __name__ == "__main__":
+    main()
