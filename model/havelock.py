@@ -64,7 +64,6 @@ class Packet:
         self.started = False
         self.tag = None
         self.reports = set()
-        self.seq = None
 
         # decode at entry
         self.a2 = snapshot & 0x1FF
@@ -80,8 +79,8 @@ class Packet:
 
 class Command:
     def __init__(self, packet, tag, training, segments):
-        self.packet, self.tag = packet, tag
-        self.enable = [training and (segments >> k) & 1 for k in range(4)] + [training, training]
+        self.packet, self.tag, self.training = packet, tag, training
+        self.bank_enable = [training & (segments >> k) & 1 for k in range(4)]
 
 
 class BufferRow:
@@ -109,6 +108,7 @@ class TableUnit:
         self.name = "bank%d" % number if kind == "bank" else kind
         self.tables, self.rows, self.width = tables, rows, width
         self.macro = {(table, x): [None] * rows for table in tables for x in (0, 1)}
+        self.walk_value = {table: walk_row_value(table, width) for table in tables}
         self.reset()
 
     def reset(self):
@@ -128,18 +128,18 @@ class TableUnit:
         return packet.a2 if self.kind == "choice" else packet.f_index
 
     def read_macro(self, x, index):
-        data = {table: self.macro[(table, x)][(index >> 1) % self.rows] for table in self.tables}
+        data = {table: self.macro[(table, x)][index >> 1] for table in self.tables}
         assert None not in data.values(), "%s read of an unwritten row %d" % (self.name, index)
         return data
 
     def write_macro(self, x, row):
         for table in row.dirty:
-            self.macro[(table, x)][(row.index >> 1) % self.rows] = row.data[table]
+            self.macro[(table, x)][row.index >> 1] = row.data[table]
 
     def walk_write(self, row):
         for table in self.tables:
             for x in (0, 1):
-                self.macro[(table, x)][row % self.rows] = walk_row_value(table, self.width)
+                self.macro[(table, x)][row % self.rows] = self.walk_value[table]
 
     def can_train(self, tag):
         if self.kind != "fusion":
@@ -317,7 +317,7 @@ class TableUnit:
                 self.pending.remove(command)
 
     def arrive(self, command):
-        if command.enable[self.number if self.kind == "bank" else 4]:
+        if command.bank_enable[self.number] if self.kind == "bank" else command.training:
             self.pending.append(command)
         else:
             self.done.add(command.tag)
@@ -460,9 +460,9 @@ class HavelockBpu:
             self.log("arrive tag %d" % command.tag)
             for unit in self.units:
                 unit.arrive(command)
-            self.segment_bits[command.tag] = [None if command.enable[k] else 0 for k in range(4)]
+            self.segment_bits[command.tag] = [None if enable else 0 for enable in command.bank_enable]
             self.partition_done[command.tag] = [False, False]
-            if command.enable[4]:
+            if command.training:
                 packet = command.packet
                 self.psh[packet.set] = ((self.psh[packet.set] << 1) | packet.outcome) & 0xFFFF
         for entry in self.queue:

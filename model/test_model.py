@@ -118,3 +118,16 @@ def test_redirect_ignores_fetch():
     valid += [cycle(model, **fetch)["pred_valid"] for _ in range(6)]
     # the block of r-1 is cancelled, fetches at r and r+1 are ignored, r+2 is driven in r+4
     assert valid == [1, 1, 1, 1, 0, 0, 0, 1, 1, 1]
+
+
+def test_no_forward_while_training():
+    # u2's row returns and trains in c+5, so u3 may not take u1's row over; u1's row is written
+    # instead and u3 reads it again in c+6
+    model = HavelockBpu(log=True)
+    accept = after_walk(model)
+    for a2 in (0, 2, 0):
+        cycle(model, **update(a2=a2))
+    for _ in range(12):
+        cycle(model)
+    reads = [int(event.split()[0]) - accept for event in model.events if "bank0.E read" in event]
+    assert reads == [3, 4, 6]

@@ -153,6 +153,7 @@ class FrontEnd:
             index = self.taken.pop(now - 2)
             history = self.history
             self.history = ((history << 1) | int(seen["pred_taken"] != 0)) & MASK128
+            assert self.history == self.model.history
             self.last_predicted = (index, history)
             self.predicted_at.append(now)
             addr, branch, taken = self.block(index)
