@@ -151,15 +151,19 @@ zero-extended.
      - ``B[4:0] ^ B[9:5]`` of the block two earlier
    * - ``f_index``
      - 7
-     - ``afold7(B) ^ fold_7(psh[set])`` of the block two earlier
+     - ``afold7(B) ^ fold_7(psh[set])`` of the block two earlier, with bit 0
+       replaced by bit 0 of ``a2``
    * - ``bank_index[K]``
      - 9
-     - ``a2 ^ fold_9(S)``, where ``S`` is bits ``[32K+31:32K]`` of the
+     - ``a2 ^ {fold_8(S), 1'b0}``, where ``S`` is bits ``[32K+31:32K]`` of the
        history the block is predicted with, with that history's bits 1 and
        0 taken as 0
 
-Bit 0 of ``a2`` and ``f_index`` folds the six lowest block-address bits, so
-that sequential code uses both interleaves.
+Bit 0 of ``a2`` folds the six lowest block-address bits, so that sequential
+code uses both interleaves. Every ``bank_index`` and ``f_index`` takes its bit
+0 from ``a2``, so one update needs the same interleave in all six table units,
+and the interleave that a prediction read leaves free is the same in all of
+them.
 
 Tables
 ------
@@ -181,13 +185,13 @@ rows in macro O) and a macro address (the other bits).
      - 128
      - ``[16s+2c+1 : 16s+2c]``
      - ``c = 4*h1 + 2*h2 + A[5]``
-     - ``2'b10``
+     - ``2'b11``
    * - NT (each bank)
      - 512
      - 128
      - ``[16s+2c+1 : 16s+2c]``
      - as T
-     - ``2'b01``
+     - ``2'b00``
    * - choice
      - 512
      - 64
@@ -285,13 +289,14 @@ branch and taken masks.
 per cycle, by one registered command. The command carries a 3-bit tag, which
 counts sent updates modulo 8, and the enables in force in the sending cycle:
 the training enable, and for each bank the training enable ANDed with its
-segment enable. An update is sent in the cycle after the one that accepted
-it at the earliest. Sending stops at a configuration packet until it has
+segment enable. An update is sent at the edge that accepts it when the queue
+holds no other packet waiting to be sent, and otherwise in a later cycle. Sending stops at a configuration packet until it has
 taken effect and left the queue.
 
 **Retire.** Each partition reports, by a registered tag mask, each update
-that it has finished. The head update leaves the queue at the edge after the
-one at which the last of the five reports arrived. At most one packet leaves the queue at an edge, always the head.
+that it has finished. The head update leaves the queue at the edge that ends
+the first cycle in which all five reports have been driven, in that cycle or
+before. At most one packet leaves the queue at an edge, always the head.
 
 **Latencies.** Every crossing between the top and a partition, and from a
 bank to fusion, passes one register, so each step below costs one edge.
@@ -304,20 +309,17 @@ bank to fusion, passes one register, so each step below costs one edge.
    * - Update accepted
      - *a*
    * - Sent at the earliest (command register loads)
-     - *a+1*
+     - *a*
    * - Command arrives in every partition (pending, ``psh`` shifted)
      - *s+1* for a send at *s*
    * - Training in a bank (segment bits register loads)
      - *t*
-   * - Fusion registers the segment bits; ``can_train`` holds from the
-       cycle after
+   * - Fusion can train from the cycle in which the lane drives the bits
      - *t+1*
    * - Done in a partition (``train_done`` register loads)
      - *d*
-   * - Top registers the report
-     - *d+1*
-   * - Head leaves the queue when all five reports are registered
-     - *d+2* at the earliest
+   * - Head leaves the queue when the last report is driven
+     - *d+1* at the earliest
    * - ``update_ready`` reflects the free place
      - seen in the cycle after that edge
 
@@ -346,9 +348,10 @@ Configuration packets
      - flush command
      - (not stored)
 
-A packet takes effect in the cycle in which it is at the head of the queue,
-so every earlier update has been written back, and all registers load at the
-edge that ends that cycle. Without the flush bit the packet leaves the queue
+A packet takes effect in the first cycle in which it is at the head of the
+queue, so every earlier update has trained, and every partition drives
+``train_idle`` high, so every earlier write-back has been written. All
+registers load at the edge that ends that cycle. Without the flush bit the packet leaves the queue
 at that same edge. With it, a clear walk starts at the next edge, and the
 packet leaves at the edge of the walk's last write. No update behind a packet
 is sent before the packet has left.
@@ -380,15 +383,16 @@ Table access rules
 Each table unit is one table, except that a bank's T and NT tables share one
 unit because they share an index. There are six units: four banks, choice
 and fusion. Each has the two interleaves E and O, which run on their own, and
-for each interleave a write-back buffer of two rows. An update uses one row
+for each interleave a write-back buffer of four rows. An update uses one row
 of each unit. In a unit, an update is *pending* from the edge at which its
 command arrives until its row has been read or taken over, and *done* once
-its change has been written or found to change nothing.
+it has trained. Its change can then still wait in a buffer row to be
+written, so a partition also drives ``train_idle``, a register that is high
+when no buffer row of any of its units is in use.
 
 Age order in a unit is the order of arrival. Each write-back buffer row has a
-state (reading, held, trained), a dirty flag for each table of the unit, an
-owner (the update that still has to train it) and a mask of the updates whose
-changes it holds.
+state (reading, held, trained), a dirty flag for each table of the unit and
+an owner (the update that still has to train it).
 
 Every rule below is evaluated from the state at the start of the cycle, and
 its effects happen at the edge that ends it. For interleave X of a unit in a
@@ -403,8 +407,8 @@ cycle without a walk:
    the macro unless displaced (rule 6). If a buffer row holds the same row
    and is dirty, the macro writes that row's data (each table whose dirty
    flag is set) in place of the read, the prediction's row-buffer entry
-   loads that data, the dirty flags clear, and the updates in the mask are
-   done. Otherwise the macro reads the row.
+   loads that data and the dirty flags clear. Otherwise the macro reads the
+   row.
 4. **Update action.** An update is *forwardable* when a trained buffer row
    holds its row, and *readable* when no buffer row holds its row and a
    buffer row is free. When X has a prediction access, the oldest pending
@@ -427,12 +431,12 @@ cycle without a walk:
    clears. The displaced prediction's row-buffer entry becomes invalid.
 
 **Training.** An update can train at once in a bank and in choice. In fusion
-it can train once all four banks have returned its segment bits (a disabled
-segment counts as returned, with bits 0). Training changes the counters of
-the update's branch slots in the row as below. The owner is added to the
-mask. When no dirty flag is then set, the buffer row is freed and every
-update in its mask is done. A write frees a trained row, and its mask is
-done. A prediction write of a held row leaves it held with its owner.
+it can train from the cycle in which the last of the four banks drives its
+segment bits on a lane (a disabled segment counts as returned, with bits 0).
+Training changes the counters of the update's branch slots in the row as
+below, and the update is done at that edge. When no dirty flag is then set,
+the buffer row is freed. A write frees a trained row. A prediction write of
+a held row leaves it held with its owner.
 
 * Bank: for each branch slot the counter ``c = {h1, h2, A[5]}`` of T when
   ``choice_dir`` is 1, else of NT, moves toward the outcome. The counter's
@@ -458,7 +462,7 @@ Table unit, cycle by cycle
 The rules above, written out for one interleave ``X`` of one unit. Names in
 capitals are buffer-row states. ``age(t) = (t - arrive) mod 8``, where
 ``arrive`` is the tag that the next command will carry, so a smaller age is
-older. "Lowest" means the lowest buffer-row number (0 or 1). Everything on
+older. "Lowest" means the lowest buffer-row number (0 to 3). Everything on
 the right-hand side is the state at the start of the cycle.
 
 .. code-block:: text
@@ -503,17 +507,17 @@ At the edge, for each buffer row ``k`` in this order:
 
 .. code-block:: text
 
-   if k was written:  done |= mask(k); mask(k) = 0; dirty(k) = 0
+   if k was written:  dirty(k) = 0
    if k is train_row, or k is taken over by t with can_train(t):
        data, changed = train(data in, owner)      # owner is t on a take-over
-       dirty |= changed; mask |= owner; state = TRAINED
-       if no dirty flag: free k; done |= mask(k); mask(k) = 0
+       dirty |= changed; done |= owner; state = TRAINED
+       if no dirty flag: free k
    elif k is ret:       state = HELD, data = macro data
    elif k is taken over by t: state = HELD, owner = t
    elif k was written and state == TRAINED: free k
    pending(t) = 0 for the t that read, shared or took over
 
-A new READING row starts clean with an empty mask. A bank returns its
+A new READING row starts clean. A bank returns its
 segment bits on lane ``X`` at the edge of each training in ``X``. An arriving
 command with enable 1 makes its tag pending, with enable 0 it is done at
 once. ``done`` bits are driven on ``train_done`` in the next cycle.
@@ -539,8 +543,9 @@ Where requests meet
    * - E and O of one table, or two tables
      - Independent, so one update can finish in one unit long before another.
    * - Configuration packet and updates in flight
-     - The packet waits at the head until every earlier update is done in
-       every unit, and no later update is sent until it has left.
+     - The packet waits at the head until every earlier update has trained
+       in every unit and every write-back buffer is empty, and no later
+       update is sent until it has left.
    * - Redirect and pending reads or writes
      - The reads after the redirect are prediction reads. Update accesses
        are not affected.
@@ -641,6 +646,10 @@ registers to the bank macros' address pins).
      - out
      - 8
      - Tags done, one cycle a report
+   * - ``train_idle``
+     - out
+     - 1
+     - No write-back buffer row in use
 
 .. list-table:: ``fusion``
    :header-rows: 1
@@ -729,3 +738,7 @@ registers to the bank macros' address pins).
      - out
      - 8
      - Tags done; an update is done in fusion when choice and fusion are done
+   * - ``train_idle``
+     - out
+     - 1
+     - No write-back buffer row in use in choice or fusion
