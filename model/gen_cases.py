@@ -10,6 +10,8 @@ CASES = os.path.join(ROOT, "tests", "cases")
 CODE_BASE = 0x2C7_4A31_0400 >> 5
 LOOP_BLOCK = 0x5E1_9B20_7C60 >> 5
 DEPTH = 8
+SETTLE_CYCLES = 20000
+WINDOW_CYCLES = 8000
 STIM_FIELDS = (("rst_n", 1), ("fetch_valid", 1), ("fetch_addr", 48), ("redirect_valid", 1),
                ("redirect_addr", 48), ("redirect_hist", 128), ("update_valid", 1), ("update_addr", 48),
                ("update_hist", 128), ("update_branch", 8), ("update_taken", 8), ("update_snapshot", 32))
@@ -41,13 +43,17 @@ def workload(log):
     program = realistic_program(110, CODE_BASE)
     front = FrontEnd(model, program, CODE_BASE << 5, seed=102)
     front.reset(4)
-    front.run(2296)
+    walk_done(front)
+
+    # The tables start from the walk values, so the window opens only once they have settled.
+    front.run(SETTLE_CYCLES)
+    window_start = len(front.stim)
     before = list(model.accesses)
-    front.run(8000)
-    reads, writes = (after - start for after, start in zip(model.accesses, before))
+    front.run(WINDOW_CYCLES)
+    reads, writes = (after - first for after, first in zip(model.accesses, before))
     executed = program.executed
     print("  random branches %.3f of %d executed" % (executed["random"] / executed["all"], executed["all"]))
-    return front, (2300, 10300), round(1000 * writes / max(reads + writes, 1))
+    return front, (window_start, window_start + WINDOW_CYCLES), round(1000 * writes / max(reads + writes, 1))
 
 
 def loop_one(log):
@@ -152,14 +158,14 @@ def inflight(log):
     for i, block in enumerate(blocks):
         side = 1 + i % 6
         program.add(block, [Branch(side, "biased", (block + 1) << 5, bias=0.0),
-                            Branch(7, "loop", block << 5, trip=2 + i % 3)])
+                            Branch(7, "loop", block << 5, trip=5 + i % 3)])
     front = FrontEnd(new_model(log), filler, CODE_BASE << 5, seed=803)
     front.reset(3)
     for block in blocks:
         walk_done(front)
         front.run(20)
         front.switch(program, block << 5)
-        front.run(5)
+        front.run(8)
         front.switch(filler, (CODE_BASE + 4096) << 5)
         front.run(60)
         front.push_config(flush=1)
@@ -214,7 +220,6 @@ TESTS = [workload, loop_one, loop_two, redirect, config, reset, walk, inflight, 
 
 def write_case(name, front, window, write_fraction):
     cycles = len(front.stim)
-    assert cycles <= 20000, name
     start, end = window or (0, 0)
     with open(os.path.join(CASES, name + ".info.hex"), "w") as info:
         info.write("".join("%08x\n" % value for value in (cycles, start, end, write_fraction)))

@@ -1,10 +1,11 @@
 MASK128 = (1 << 128) - 1
 WALK_ROWS = 256
 WAIT_BOUND = 16
+BUFFER_ROWS = 4
 FREE, READING, HELD, TRAINED = "free", "reading", "held", "trained"
 
 # value written by a clear walk into every counter of a table
-WALK_COUNTER = {"T": 0b10, "NT": 0b01, "choice": 0b10, "fusion": 0b01}
+WALK_COUNTER = {"T": 0b11, "NT": 0b00, "choice": 0b10, "fusion": 0b01}
 
 
 # INDEX FUNCTIONS
@@ -33,9 +34,14 @@ def set_of(block):
     return (block & 0x1F) ^ ((block >> 5) & 0x1F)
 
 
+# the history fold leaves bit 0 alone, so every unit takes its interleave from a2
 def bank_indices(a2, history):
     history &= MASK128 & ~3
-    return [a2 ^ fold((history >> (32 * k)) & 0xFFFFFFFF, 9) for k in range(4)]
+    return [a2 ^ (fold((history >> (32 * k)) & 0xFFFFFFFF, 8) << 1) for k in range(4)]
+
+
+def fusion_index(block, history, a2):
+    return (afold7(block) ^ fold(history, 7)) & ~1 | (a2 & 1)
 
 
 def counter_step(value, taken):
@@ -91,7 +97,6 @@ class BufferRow:
         self.base = {}      # data as loaded from the macro, for coverage only
         self.dirty = set()
         self.owner = None
-        self.mask = set()
 
 
 class Entry:
@@ -112,7 +117,7 @@ class TableUnit:
         self.reset()
 
     def reset(self):
-        self.buffers = [[BufferRow(), BufferRow()] for _ in (0, 1)]
+        self.buffers = [[BufferRow() for _ in range(BUFFER_ROWS)] for _ in (0, 1)]
         self.wait = [0, 0]
         self.read_data = [None, None]
         self.pending = []
@@ -191,20 +196,21 @@ class TableUnit:
         tag_name = lambda command: "tag %d" % command.tag
 
         # return and held training
-        ret = next((k for k in (0, 1) if rows[k].state == READING), None)
+        ret = next((k for k in range(BUFFER_ROWS) if rows[k].state == READING), None)
         train_row = None
         if ret is not None:
             if self.can_train(rows[ret].owner.tag):
                 train_row = ret
         else:
-            train_row = next((k for k in (0, 1) if rows[k].state == HELD
+            train_row = next((k for k in range(BUFFER_ROWS) if rows[k].state == HELD
                               and self.can_train(rows[k].owner.tag)), None)
         forward_allowed = train_row is None
 
         def holder(index):
-            return next((k for k in (0, 1) if rows[k].state != FREE and rows[k].index == index), None)
+            return next((k for k in range(BUFFER_ROWS)
+                         if rows[k].state != FREE and rows[k].index == index), None)
 
-        free = [k for k in (0, 1) if rows[k].state == FREE]
+        free = [k for k in range(BUFFER_ROWS) if rows[k].state == FREE]
         pending = [c for c in self.pending if self.index_of(c.packet) & 1 == x]
 
         def forwardable(command):
@@ -214,7 +220,10 @@ class TableUnit:
         def readable(command):
             return holder(self.index_of(command.packet)) is None and bool(free)
 
-        writable = [k for k in (0, 1) if rows[k].state == TRAINED and rows[k].dirty]
+        if not free and any(holder(self.index_of(c.packet)) is None for c in pending):
+            model.note("buffer_full")
+
+        writable = [k for k in range(BUFFER_ROWS) if rows[k].state == TRAINED and rows[k].dirty]
         pw = holder(prediction) if prediction is not None else None
         if pw is not None and not rows[pw].dirty:
             pw = None
@@ -281,11 +290,10 @@ class TableUnit:
 
         # buffer rows at the edge
         taken_row = holder(self.index_of(taken_over.packet)) if taken_over is not None else None
-        for k in (0, 1):
+        for k in range(BUFFER_ROWS):
             row = rows[k]
             if k == written:
-                self.done |= row.mask
-                row.mask, row.dirty = set(), set()
+                row.dirty = set()
             over = k == taken_row
             if k == train_row or (over and self.can_train(taken_over.tag)):
                 owner = taken_over if over else row.owner
@@ -293,14 +301,13 @@ class TableUnit:
                     row.data, row.base = returned, dict(returned)
                 row.data, changed, bits = self.train(row, owner)
                 row.dirty |= changed
-                row.mask.add(owner.tag)
+                self.done.add(owner.tag)
                 row.state, row.owner = TRAINED, None
                 self.trainings.append((x, owner.tag, bits))
                 model.log("%s.%s train row %d %s changed %s" % (self.name, "EO"[x], row.index,
                                                                 tag_name(owner), sorted(changed)))
                 if not row.dirty:
-                    self.done |= row.mask
-                    row.mask, row.state = set(), FREE
+                    row.state = FREE
             elif k == ret:
                 row.state, row.data, row.base = HELD, returned, dict(returned)
             elif over:
@@ -310,11 +317,14 @@ class TableUnit:
         if reader is not None:
             row = rows[free[0]]
             row.state, row.index, row.owner = READING, self.index_of(reader.packet), reader
-            row.data, row.dirty, row.mask = {}, set(), set()
+            row.data, row.dirty = {}, set()
             self.read_data[x] = reader_data
         for command in (reader, taken_over):
             if command is not None:
                 self.pending.remove(command)
+
+    def idle(self):
+        return all(row.state == FREE for rows in self.buffers for row in rows)
 
     def arrive(self, command):
         if command.bank_enable[self.number] if self.kind == "bank" else command.training:
@@ -357,6 +367,7 @@ class HavelockBpu:
         self.send_count = 0
         self.command = None
         self.reports = [set() for _ in range(5)]
+        self.train_idle = [1] * 5
         self.partition_done = {}
         self.segment_bits = {}
         self.segment_out = [[None, None] for _ in range(4)]
@@ -415,6 +426,9 @@ class HavelockBpu:
 
     def edge(self, inputs):
         walk = self.walk_row is not None
+        for entry in self.queue:
+            if entry.sent:
+                entry.reports |= {p for p in range(5) if entry.tag in self.reports[p]}
         head = self.queue[0] if self.queue else None
         head_done = head is not None and head.sent and len(head.reports) == 5
         redirect = inputs["redirect_valid"]
@@ -433,11 +447,17 @@ class HavelockBpu:
         if read is not None:
             block, history, entry = read
             a2 = afold9(block) ^ self.key
-            f_index = afold7(block) ^ fold(self.psh[set_of(block)], 7)
+            f_index = fusion_index(block, self.psh[set_of(block)], a2)
             indices = bank_indices(a2, history) + [a2, f_index]
             self.log("prediction read entry %d a2 %d f_index %d banks %s%s" % (
                 entry, a2, f_index, indices[:4], " (walk)" if walk else ""))
         prediction = self.predict() if self.taken_block is not None else None
+
+        # SEGMENT LANES
+        for k in range(4):
+            for lane in self.segment_out[k]:
+                if lane is not None and lane[0] in self.segment_bits:
+                    self.segment_bits[lane[0]][k] = lane[1]
 
         # TABLE UNITS
         for unit in self.units:
@@ -447,11 +467,8 @@ class HavelockBpu:
             elif not walk:
                 unit.next_fill = unit.cycle(indices[unit.number] if read else None, read[2] if read else 0)
 
-        # segment bits and done reports
+        # lane registers and done reports
         for k in range(4):
-            for lane in self.segment_out[k]:
-                if lane is not None and lane[0] in self.segment_bits:
-                    self.segment_bits[lane[0]][k] = lane[1]
             self.segment_out[k] = [None, None]
             for lane, tag, bits in self.units[k].trainings:
                 self.segment_out[k][lane] = (tag, bits)
@@ -465,9 +482,6 @@ class HavelockBpu:
             if command.training:
                 packet = command.packet
                 self.psh[packet.set] = ((self.psh[packet.set] << 1) | packet.outcome) & 0xFFFF
-        for entry in self.queue:
-            if entry.sent:
-                entry.reports |= {p for p in range(5) if entry.tag in self.reports[p]}
         self.reports = [self.units[k].done for k in range(4)] + [set()]
         for n in (4, 5):
             for tag in self.units[n].done:
@@ -485,12 +499,11 @@ class HavelockBpu:
         self.command = None
         unsent = next((entry for entry in self.queue if not entry.sent), None)
         if unsent is not None and not unsent.config:
-            unsent.sent, unsent.tag = True, self.send_count % 8
-            self.send_count += 1
-            self.command = Command(unsent, unsent.tag, self.training_enable, self.segment_enable)
-            self.log("send tag %d addr %#x" % (unsent.tag, unsent.addr))
+            self.send(unsent)
         leave = start_flush = False
-        if head is not None and head.config and not head.started:
+        if head is not None and head.config and not head.started and not all(self.train_idle):
+            self.note("config_waits_for_idle")
+        elif head is not None and head.config and not head.started:
             self.predictor_enable = head.addr & 1
             self.training_enable = (head.addr >> 1) & 1
             self.segment_enable = (head.addr >> 2) & 0xF
@@ -512,6 +525,9 @@ class HavelockBpu:
                             inputs["update_taken"], inputs["update_snapshot"])
             self.queue.append(packet)
             self.log("accept %s addr %#x" % ("packet" if packet.config else "update", packet.addr))
+            if unsent is None and not packet.config:
+                self.note("send_at_accept")
+                self.send(packet)
 
         # ROW BUFFERS
         for unit in self.units:
@@ -561,3 +577,11 @@ class HavelockBpu:
         if fetch:
             self.next_parity ^= 1
         self.update_ready = int(self.walk_row is None and len(self.queue) < self.depth)
+        self.train_idle = [int(self.units[k].idle()) for k in range(4)]
+        self.train_idle.append(int(self.units[4].idle() and self.units[5].idle()))
+
+    def send(self, packet):
+        packet.sent, packet.tag = True, self.send_count % 8
+        self.send_count += 1
+        self.command = Command(packet, packet.tag, self.training_enable, self.segment_enable)
+        self.log("send tag %d addr %#x" % (packet.tag, packet.addr))

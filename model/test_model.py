@@ -1,4 +1,7 @@
-from havelock import HavelockBpu, afold7, afold9, bank_indices, counter_step, fold, get_counter, set_of
+import random
+
+from havelock import (HavelockBpu, afold7, afold9, bank_indices, counter_step, fold, fusion_index, get_counter,
+                      set_of)
 
 IDLE = {"rst_n": 1, "fetch_valid": 0, "fetch_addr": 0, "redirect_valid": 0, "redirect_addr": 0,
         "redirect_hist": 0, "update_valid": 0, "update_addr": 0, "update_hist": 0, "update_branch": 0,
@@ -18,9 +21,14 @@ def after_walk(model, **fields):
 
 
 def update(addr=0, hist=0, branch=1, taken=1, pred_dir=0, choice_dir=1, f_index=0, a2=0):
+    assert f_index & 1 == a2 & 1
     snapshot = pred_dir << 24 | choice_dir << 16 | f_index << 9 | a2
     return {"update_valid": 1, "update_addr": addr, "update_hist": hist, "update_branch": branch,
             "update_taken": taken, "update_snapshot": snapshot}
+
+
+def events(model, start, text):
+    return [int(event.split()[0]) - start for event in model.events if text in event]
 
 
 # INDEX FUNCTIONS
@@ -34,7 +42,19 @@ def test_folds():
     assert afold7(0b111110) == 0b111111
     assert set_of(0b00001_00010) == 0b00011
     assert bank_indices(0x155, 0b11) == [0x155] * 4
-    assert bank_indices(0, 1 << 32 | 1 << 73 | 1 << 127) == [0, 1, 1, 1 << 4]
+    assert bank_indices(0, 1 << 32 | 1 << 73 | 1 << 127) == [0, 1 << 1, 1 << 2, 1 << 8]
+    assert fusion_index(0b10, 0, 0) == 0b10
+    assert fusion_index(0b10, 0, 1) == 0b11
+    assert fusion_index(0b10, 1 << 8, 0x1FE) == 0
+
+
+def test_one_interleave_per_update():
+    rng = random.Random(1)
+    for _ in range(1000):
+        block, history, key = rng.getrandbits(43), rng.getrandbits(128), rng.getrandbits(9)
+        a2 = afold9(block) ^ key
+        indices = bank_indices(a2, history) + [a2, fusion_index(block, rng.getrandbits(16), a2)]
+        assert {index & 1 for index in indices} == {a2 & 1}
 
 
 def test_counter_step():
@@ -48,65 +68,114 @@ def test_ready_after_walk():
     model = HavelockBpu()
     ready = [cycle(model, rst_n=int(c >= 2))["update_ready"] for c in range(260)]
     assert ready.index(1) == 2 + 256
+    bank, choice, fusion = model.units[0], model.units[4], model.units[5]
+    assert bank.macro[("T", 1)][255] == (1 << 128) - 1
+    assert bank.macro[("NT", 0)][17] == 0
+    assert choice.macro[("choice", 0)][3] == int("10" * 32, 2)
+    assert fusion.macro[("fusion", 1)][63] == int("01" * 128, 2)
 
 
 def test_single_update_latency():
-    # depth 1 shows the free place at the port: accept c, send c+1, arrive c+2, bank and choice
-    # read c+3, train c+4, write c+5; fusion trains c+6 after the segment bits, writes c+7,
-    # top registers c+8, head leaves c+9
+    # depth 1 shows the free place at the port: accept and send a, arrive a+1, bank and choice
+    # read a+2 and train a+3, fusion trains a+4 from the lanes, the fusion report is driven in
+    # a+5 and the head leaves at that edge. T is saturated taken already, so the banks write nothing.
     model = HavelockBpu(depth=1)
     accept = after_walk(model)
     seen = [cycle(model, **update())["update_ready"]]
-    seen += [cycle(model)["update_ready"] for _ in range(11)]
-    assert seen == [1] + [0] * 9 + [1, 1]
+    idle = [list(model.train_idle)]
+    for _ in range(11):
+        seen.append(cycle(model)["update_ready"])
+        idle.append(list(model.train_idle))
+    assert seen == [1] + [0] * 5 + [1] * 6
     assert model.cycle == accept + 12
+    assert [flags[0] for flags in idle[:6]] == [1, 1, 0, 1, 1, 1]
+    assert [flags[4] for flags in idle[:6]] == [1, 1, 0, 0, 0, 1]
     bank, choice, fusion = model.units[0], model.units[4], model.units[5]
     assert get_counter(bank.macro[("T", 0)][0], 0) == 3
     assert get_counter(choice.macro[("choice", 0)][0], 0) == 3
     assert get_counter(fusion.macro[("fusion", 0)][0], 2 * 15) == 2
-    assert model.accesses == [6, 6]
+    assert model.accesses == [6, 2]
 
 
 # TABLE UNIT RULES
 
-def test_two_updates_of_one_row_coalesce():
-    # banks: one read, the second update takes the trained row over, one write
-    # choice: not trained (pred_dir right, counter wrong), so each update reads once
-    # fusion: one read, first trains counter 15, second counter 0 after the bank moved, one write
+def test_updates_of_one_row_coalesce():
+    # banks: one read, u2 and u3 take the trained row over in turn, T goes 11, 10, 01, 00, one write
+    # choice: not trained (pred_dir right, counter wrong), so each update reads the row again
+    # fusion: one read, u1 and u2 train counter 15, u3 counter 0 because the bank counter
+    # crossed its midpoint, one write
     model = HavelockBpu()
     after_walk(model)
-    cycle(model, **update(taken=0))
-    cycle(model, **update(taken=0))
+    for _ in range(3):
+        cycle(model, **update(taken=0))
     for _ in range(20):
         cycle(model)
-    assert model.accesses == [4 + 2 + 1, 4 + 0 + 1]
+    assert model.accesses == [4 + 3 + 1, 4 + 0 + 1]
     assert get_counter(model.units[2].macro[("T", 0)][0], 0) == 0
     fusion_row = model.units[5].macro[("fusion", 0)][0]
     assert get_counter(fusion_row, 2 * 15) == 0 and get_counter(fusion_row, 0) == 0
     assert get_counter(model.units[4].macro[("choice", 0)][0], 0) == 2
+    assert model.coverage["bank_counter_moved_in_row"] == 4
     assert not model.queue
 
 
+def test_four_buffer_rows():
+    # five updates of rows 0 to 8 in E of bank 0: four reads fill the buffer, u5 waits a cycle
+    # for the write of row 0 and reads into buffer row 0, then the trained rows are written
+    # lowest buffer row first
+    model = HavelockBpu(log=True)
+    accept = after_walk(model)
+    for a2 in (0, 2, 4, 6, 8):
+        cycle(model, **update(a2=a2, taken=0))
+    for _ in range(10):
+        cycle(model)
+    rows = [int(event.split()[4]) for event in model.events if "bank0.E write" in event]
+    assert events(model, accept, "bank0.E read") == [2, 3, 4, 5, 7]
+    assert events(model, accept, "bank0.E write") == [6, 8, 9, 10, 11]
+    assert rows == [0, 2, 8, 4, 6]
+
+
+def test_configuration_waits_for_idle():
+    # the five updates above retire by c+10, but bank 0 writes its last row at c+11, so the
+    # packet at the head waits in c+11 and takes effect in c+12; u6 behind it is sent at c+13
+    model = HavelockBpu(log=True)
+    accept = after_walk(model)
+    for a2 in (0, 2, 4, 6, 8):
+        cycle(model, **update(a2=a2, taken=0))
+    cycle(model, update_valid=1, update_addr=0x5A << 6 | 0x3F, update_branch=0)
+    cycle(model, **update(a2=10, taken=0))
+    keys = []
+    for _ in range(10):
+        cycle(model)
+        keys.append(model.key)
+    assert events(model, accept, "retire tag")[:5] == [5, 6, 7, 8, 10]
+    assert events(model, accept, "takes effect") == [12]
+    assert keys.index(0x5A) == 12 - 7
+    assert events(model, accept, "send tag") == [0, 1, 2, 3, 4, 13]
+    assert model.coverage["config_waits_for_idle"] == 1
+
+
 def test_starvation_bound():
-    # every fetch reads row 0 of every table in E, the update needs row 2 in E of the banks and
-    # choice and row 1 in O of fusion; the wait counter reaches 16 in cycle c+19
+    # every fetch reads row 0 of every table in E, the update needs row 2 in E of every unit;
+    # it arrives at c+1, waits from c+2 and the wait counter reaches 16 in cycle c+18, whose
+    # displaced read belongs to the block predicted in c+21
     model = HavelockBpu()
     fetch = {"fetch_valid": 1, "fetch_addr": 0}
     after_walk(model, **fetch)
     for _ in range(4):
         cycle(model, **fetch)
     accept = model.cycle
-    snapshots = [cycle(model, **fetch, **update(addr=1 << 5, f_index=1, a2=2))["pred_snapshot"]]
+    snapshots = [cycle(model, **fetch, **update(addr=1 << 5, f_index=2, a2=2))["pred_snapshot"]]
     for _ in range(24):
         snapshots.append(cycle(model, **fetch)["pred_snapshot"])
-        if model.cycle == accept + 19:
+        if model.cycle == accept + 18:
             assert model.coverage.get("displacement", 0) == 0
-        if model.cycle == accept + 20:
-            assert model.coverage["displacement"] == 5
+        if model.cycle == accept + 19:
+            assert model.coverage["displacement"] == 6
     live = 0xFF << 16
-    assert snapshots[:22] == [live] * 22
-    assert snapshots[22] == 0
-    assert snapshots[23:] == [live] * 2
+    assert snapshots[:21] == [live] * 21
+    assert snapshots[21] == 0
+    assert snapshots[22:] == [live] * 3
 
 
 def test_redirect_ignores_fetch():
@@ -120,14 +189,15 @@ def test_redirect_ignores_fetch():
     assert valid == [1, 1, 1, 1, 0, 0, 0, 1, 1, 1]
 
 
+
 def test_no_forward_while_training():
-    # u2's row returns and trains in c+5, so u3 may not take u1's row over; u1's row is written
-    # instead and u3 reads it again in c+6
+    # u2's row returns and trains in c+4, so u3 may not take u1's row over; u1's row is written
+    # instead and u3 reads it again in c+5, then u2's row and u3's row are written
     model = HavelockBpu(log=True)
     accept = after_walk(model)
     for a2 in (0, 2, 0):
-        cycle(model, **update(a2=a2))
+        cycle(model, **update(a2=a2, taken=0))
     for _ in range(12):
         cycle(model)
-    reads = [int(event.split()[0]) - accept for event in model.events if "bank0.E read" in event]
-    assert reads == [3, 4, 6]
+    assert events(model, accept, "bank0.E read") == [2, 3, 5]
+    assert events(model, accept, "bank0.E write") == [4, 6, 7]

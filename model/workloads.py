@@ -1,7 +1,7 @@
 import random
 from collections import deque
 
-from havelock import MASK128, afold7, afold9, set_of
+from havelock import MASK128, afold9, set_of
 
 ADDR_MASK = (1 << 48) - 1
 
@@ -90,7 +90,7 @@ def loop_program(seed, blocks):
 
 def same_interleave_partner(block):
     partner = block ^ 0b100001
-    assert afold9(partner) & 1 == afold9(block) & 1 and afold7(partner) & 1 == afold7(block) & 1
+    assert afold9(partner) & 1 == afold9(block) & 1
     assert set_of(partner) == set_of(block) and afold9(partner) != afold9(block)
     return partner
 
@@ -129,7 +129,14 @@ class FrontEnd:
 
     def push_config(self, predictor=1, training=1, segments=0xF, key=0, flush=0):
         addr = predictor | training << 1 | segments << 2 | key << 6 | flush << 15 | self.idle(32) << 16
-        self.backlog.append((len(self.stim), (addr, self.idle(128), 0, self.idle(8), self.idle(32))))
+        packet = (len(self.stim), (addr, self.idle(128), 0, self.idle(8), self.idle(32)))
+
+        # Under full fetch the waiting updates grow faster than the queue takes them, so a packet
+        # is placed ahead of them (behind earlier packets) to reach the port within the test.
+        position = 0
+        while position < len(self.backlog) and self.backlog[position][1][2] == 0:
+            position += 1
+        self.backlog.insert(position, packet)
 
     def offer_ready(self):
         return bool(self.backlog) and self.backlog[0][0] <= len(self.stim)
