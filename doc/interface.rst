@@ -290,7 +290,10 @@ per cycle, by one registered command. The command carries a 3-bit tag, which
 counts sent updates modulo 8, and the enables in force in the sending cycle:
 the training enable, and for each bank the training enable ANDed with its
 segment enable. An update is sent at the edge that accepts it when the queue
-holds no other packet waiting to be sent, and otherwise in a later cycle. Sending stops at a configuration packet until it has
+holds no other packet waiting to be sent, and otherwise in a later cycle. A
+configuration packet counts as waiting to be sent until the edge after the
+one at which it leaves, so an update accepted at that edge is sent one edge
+later with the new enables. Sending stops at a configuration packet until it has
 taken effect and left the queue.
 
 **Retire.** Each partition reports, by a registered tag mask, each update
