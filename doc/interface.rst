@@ -422,8 +422,9 @@ cycle without a walk:
    readable acts, a readable one by reading its row. When none can act, the
    lowest-numbered buffer row that is trained and dirty is written. A
    forward is not allowed in a cycle in which rule 1 or rule 2 trains.
-5. **Take-over.** An update that takes a buffer row over becomes its owner.
-   It trains at once if it can, or else the row becomes held.
+5. **Take-over.** An update that takes a buffer row over becomes its owner,
+   and the row becomes held. It trains by rule 2 in a later cycle, so that
+   no training follows an arbitration in the same cycle.
 6. **Starvation bound.** An update access *waits* in a cycle in which X has a
    prediction access and either a pending update is readable for a row other
    than the prediction's, or a buffer row other than the prediction's is
@@ -511,8 +512,8 @@ At the edge, for each buffer row ``k`` in this order:
 .. code-block:: text
 
    if k was written:  dirty(k) = 0
-   if k is train_row, or k is taken over by t with can_train(t):
-       data, changed = train(data in, owner)      # owner is t on a take-over
+   if k is train_row:
+       data, changed = train(data in, owner)
        dirty |= changed; done |= owner; state = TRAINED
        if no dirty flag: free k
    elif k is ret:       state = HELD, data = macro data
