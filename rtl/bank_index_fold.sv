@@ -12,7 +12,7 @@ module bank_index_fold (
 
   for (genvar k = 0; k < 4; k++) begin : g_segment
     assign segment[k] = history[32*k+31:32*k];
-    assign index[k] = a2 ^ segment[k][8:0] ^ segment[k][17:9] ^ segment[k][26:18] ^ {4'b0000, segment[k][31:27]};
+    assign index[k] = a2 ^ {segment[k][7:0] ^ segment[k][15:8] ^ segment[k][23:16] ^ segment[k][31:24], 1'b0};
   end
 
 endmodule

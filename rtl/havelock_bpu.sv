@@ -72,6 +72,7 @@ module havelock_bpu #(
   logic [3:0][5:0] train_seg_tag;
   logic [3:0][15:0] train_seg_bits;
   logic [4:0][7:0] train_done;
+  logic [4:0] train_idle;
 
   fetch_history u_fetch_history (
     .clk(clk),
@@ -111,6 +112,7 @@ module havelock_bpu #(
     .update_taken(update_taken),
     .update_snapshot(update_snapshot),
     .train_done(train_done),
+    .train_idle(train_idle),
     .predict_enable(predict_enable),
     .segment_enable(segment_enable),
     .key(key),
@@ -159,7 +161,8 @@ module havelock_bpu #(
     .train_seg_valid(train_seg_valid[0]),
     .train_seg_tag(train_seg_tag[0]),
     .train_seg_bits(train_seg_bits[0]),
-    .train_done(train_done[0])
+    .train_done(train_done[0]),
+    .train_idle(train_idle[0])
   );
 
   seg_bank u_seg_bank1 (
@@ -189,7 +192,8 @@ module havelock_bpu #(
     .train_seg_valid(train_seg_valid[1]),
     .train_seg_tag(train_seg_tag[1]),
     .train_seg_bits(train_seg_bits[1]),
-    .train_done(train_done[1])
+    .train_done(train_done[1]),
+    .train_idle(train_idle[1])
   );
 
   seg_bank u_seg_bank2 (
@@ -219,7 +223,8 @@ module havelock_bpu #(
     .train_seg_valid(train_seg_valid[2]),
     .train_seg_tag(train_seg_tag[2]),
     .train_seg_bits(train_seg_bits[2]),
-    .train_done(train_done[2])
+    .train_done(train_done[2]),
+    .train_idle(train_idle[2])
   );
 
   seg_bank u_seg_bank3 (
@@ -249,7 +254,8 @@ module havelock_bpu #(
     .train_seg_valid(train_seg_valid[3]),
     .train_seg_tag(train_seg_tag[3]),
     .train_seg_bits(train_seg_bits[3]),
-    .train_done(train_done[3])
+    .train_done(train_done[3]),
+    .train_idle(train_idle[3])
   );
 
   // FUSION
@@ -306,7 +312,8 @@ module havelock_bpu #(
     .train_seg_bits1(train_seg_bits[1]),
     .train_seg_bits2(train_seg_bits[2]),
     .train_seg_bits3(train_seg_bits[3]),
-    .train_done(train_done[4])
+    .train_done(train_done[4]),
+    .train_idle(train_idle[4])
   );
 
   // TOP SCAN CHAINS

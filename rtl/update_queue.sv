@@ -13,6 +13,7 @@ module update_queue #(
   input  logic [7:0] update_taken,
   input  logic [31:0] update_snapshot,
   input  logic [4:0][7:0] train_done,     // banks 0 to 3, then fusion
+  input  logic [4:0] train_idle,
   output logic predict_enable,
   output logic [3:0] segment_enable,
   output logic [8:0] key,
@@ -39,7 +40,6 @@ module update_queue #(
   localparam logic [COUNT_BITS-1:0] FULL = COUNT_BITS'(DEPTH);
 
   typedef struct packed {
-    logic config_packet;
     logic [3:0][8:0] index;
     logic h1;
     logic h2;
@@ -57,6 +57,9 @@ module update_queue #(
   entry_t incoming;
   entry_t entry [DEPTH];
   entry_t send_entry;
+  entry_t command;
+  logic incoming_packet;                  // configuration packets have no branch slot
+  logic send_packet;
   logic [DEPTH-1:0] entry_load;
   logic [DEPTH-1:0] entry_clk;
   logic [3:0][8:0] update_index;
@@ -73,6 +76,8 @@ module update_queue #(
   logic [4:0] head_done;
 
   logic unsent;
+  logic send_queued;
+  logic send_incoming;
   logic send_now;
   logic apply;
   logic packet_leave;
@@ -85,6 +90,8 @@ module update_queue #(
   logic command_clk;
 
   // DECODE AT ENTRY
+  assign incoming_packet = ~|update_branch;
+
   bank_index_fold u_update_fold (
     .a2(update_snapshot[8:0]),
     .hist(update_hist[127:2]),
@@ -92,14 +99,13 @@ module update_queue #(
   );
 
   always_comb begin
-    incoming.config_packet = ~|update_branch;
     incoming.index = update_index;
     incoming.h1 = update_hist[0];
     incoming.h2 = update_hist[1];
     incoming.addr6 = update_addr[6];
     incoming.addr5 = update_addr[5];
-    incoming.a2 = incoming.config_packet ? update_addr[8:0] : update_snapshot[8:0];
-    incoming.findex = incoming.config_packet ? update_addr[15:9] : update_snapshot[15:9];
+    incoming.a2 = incoming_packet ? update_addr[8:0] : update_snapshot[8:0];
+    incoming.findex = incoming_packet ? update_addr[15:9] : update_snapshot[15:9];
     incoming.choice = update_snapshot[23:16];
     incoming.pred = update_snapshot[31:24];
     incoming.set = update_addr[9:5] ^ update_addr[14:10];
@@ -130,17 +136,22 @@ module update_queue #(
   end
 
   assign send_entry = entry[send];
+  assign send_packet = ~|send_entry.branch;
 
   // SEND, APPLY AND RETIRE
   // Everything older than the send pointer has been sent, so a packet there
   // is at the head of the queue once no sent update is outstanding.
   assign unsent = queue_count != sent_count;
-  assign send_now = unsent & ~send_entry.config_packet;
-  assign apply = unsent & send_entry.config_packet & (sent_count == 0) & ~flush_wait;
+  assign send_queued = unsent & ~send_packet;
+  assign send_incoming = ~unsent & accept & ~incoming_packet;
+  assign send_now = send_queued | send_incoming;
+  assign command = unsent ? send_entry : incoming;
+  assign apply = unsent & send_packet & (sent_count == 0) & ~flush_wait & (&train_idle);
   assign packet_leave = apply & ~send_entry.findex[6] | flush_wait & walk & (walk_row == 8'd255);
 
+  // A report counts in the cycle it is driven.
   for (genvar p = 0; p < 5; p++) begin : g_head_done
-    assign head_done[p] = done[p][retire_tag];
+    assign head_done[p] = done[p][retire_tag] | train_done[p][retire_tag];
   end
 
   assign retire = &head_done;
@@ -169,16 +180,20 @@ module update_queue #(
   end
 
   // DONE REPORTS
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 5; p++) begin
-      for (int t = 0; t < 8; t++) begin
+  for (genvar p = 0; p < 5; p++) begin : g_partition
+    for (genvar t = 0; t < 8; t++) begin : g_tag
+      logic reported;
+
+      always_ff @(posedge clk) begin
         if (!rst_n)
-          done[p][t] <= 1'b0;
+          reported <= 1'b0;
         else if (retire & (retire_tag == 3'(t)))
-          done[p][t] <= 1'b0;
+          reported <= 1'b0;
         else if (train_done[p][t])
-          done[p][t] <= 1'b1;
+          reported <= 1'b1;
       end
+
+      assign done[p][t] = reported;
     end
   end
 
@@ -250,16 +265,16 @@ module update_queue #(
 
   always_ff @(posedge command_clk) begin
     train_tag <= send_tag;
-    train_index <= send_entry.index;
-    train_select <= {send_entry.h1, send_entry.h2, send_entry.addr5};
-    train_choice_select <= {send_entry.addr6, send_entry.addr5};
-    train_a2 <= send_entry.a2;
-    train_findex <= send_entry.findex;
-    train_branch <= send_entry.branch;
-    train_taken <= send_entry.taken;
-    train_choice <= send_entry.choice;
-    train_pred <= send_entry.pred;
-    train_set <= send_entry.set;
+    train_index <= command.index;
+    train_select <= {command.h1, command.h2, command.addr5};
+    train_choice_select <= {command.addr6, command.addr5};
+    train_a2 <= command.a2;
+    train_findex <= command.findex;
+    train_branch <= command.branch;
+    train_taken <= command.taken;
+    train_choice <= command.choice;
+    train_pred <= command.pred;
+    train_set <= command.set;
     train_enable <= training_enable;
     train_segment <= segment_enable & {4{training_enable}};
   end
