@@ -1,0 +1,167 @@
+// Choice and fusion row-buffer entries, filled in the cycle after each prediction read.
+module fusion_row_buffer (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic walk,                      // walk active in this cycle
+  input  logic walk_start,
+  input  logic lookup_read,
+  input  logic lookup_entry,
+  input  logic [8:0] lookup_a2,
+  input  logic [6:0] lookup_findex,
+  input  logic choice_performed,
+  input  logic choice_wrote,
+  input  logic [63:0] choice_wdata,
+  input  logic [1:0][63:0] choice_rdata,
+  input  logic fusion_performed,
+  input  logic fusion_wrote,
+  input  logic [255:0] fusion_wdata,
+  input  logic [1:0][255:0] fusion_rdata,
+  input  logic select_entry,              // entry of the block being predicted
+  output logic entry_valid,
+  output logic [31:0] entry_choice,
+  output logic [127:0] entry_fusion,
+  output logic [8:0] entry_a2,
+  output logic [6:0] entry_findex
+);
+
+  // FILL STAGE
+  logic fill;
+  logic fill_entry;
+  logic [8:0] fill_a2;
+  logic [6:0] fill_findex;
+  logic fill_performed;
+  logic choice_odd;
+  logic fusion_odd;
+  logic choice_held;                      // the read was a write of a buffer row
+  logic fusion_held;
+  logic [31:0] choice_hold;
+  logic [127:0] fusion_hold;
+  logic choice_hold_clk;
+  logic fusion_hold_clk;
+
+  logic [31:0] choice_upper;
+  logic [127:0] fusion_upper;
+  logic [63:0] choice_row;
+  logic [255:0] fusion_row;
+
+  // ENTRIES
+  logic [1:0] valid;
+  logic [1:0][31:0] choice_bits;
+  logic [1:0][127:0] fusion_bits;
+  logic [1:0][8:0] a2;
+  logic [1:0][6:0] findex;
+
+  function automatic logic [31:0] upper32(input logic [63:0] row);
+    for (int i = 0; i < 32; i++)
+      upper32[i] = row[2*i+1];
+  endfunction
+
+  function automatic logic [127:0] upper128(input logic [255:0] row);
+    for (int i = 0; i < 128; i++)
+      upper128[i] = row[2*i+1];
+  endfunction
+
+  // READ CYCLE CAPTURE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill <= 1'b0;
+    else
+      fill <= lookup_read;
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_read) begin
+      fill_entry <= lookup_entry;
+      fill_a2 <= lookup_a2;
+      fill_findex <= lookup_findex;
+      fill_performed <= choice_performed & fusion_performed;
+      choice_odd <= lookup_a2[0];
+      fusion_odd <= lookup_findex[0];
+      choice_held <= choice_wrote;
+      fusion_held <= fusion_wrote;
+    end
+  end
+
+  // A read that became a write leaves no macro data behind, so the written
+  // upper bits are kept for the fill.
+  clock_gate u_choice_hold_gate (
+    .clk(clk),
+    .enable(choice_wrote),
+    .test_enable(scan_en),
+    .gated_clk(choice_hold_clk)
+  );
+
+  always_ff @(posedge choice_hold_clk) begin
+    choice_hold <= upper32(choice_wdata);
+  end
+
+  clock_gate u_fusion_hold_gate (
+    .clk(clk),
+    .enable(fusion_wrote),
+    .test_enable(scan_en),
+    .gated_clk(fusion_hold_clk)
+  );
+
+  always_ff @(posedge fusion_hold_clk) begin
+    fusion_hold <= upper128(fusion_wdata);
+  end
+
+  // FILL
+  assign choice_row = choice_rdata[choice_odd];
+  assign fusion_row = fusion_rdata[fusion_odd];
+  assign choice_upper = choice_held ? choice_hold : upper32(choice_row);
+  assign fusion_upper = fusion_held ? fusion_hold : upper128(fusion_row);
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic load;
+    logic entry_clk;
+    logic [31:0] choice_part;
+    logic [127:0] fusion_part;
+    logic [8:0] a2_part;
+    logic [6:0] findex_part;
+    logic valid_part;
+
+    assign load = ~rst_n | fill & (fill_entry == 1'(e));
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      choice_part <= choice_upper;
+      fusion_part <= fusion_upper;
+      if (!rst_n) begin
+        a2_part <= 9'd0;
+        findex_part <= 7'd0;
+      end else begin
+        a2_part <= fill_a2;
+        findex_part <= fill_findex;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n | walk_start)
+        valid_part <= 1'b0;
+      else if (fill & (fill_entry == 1'(e)))
+        valid_part <= fill_performed & ~walk;
+    end
+
+    assign choice_bits[e] = choice_part;
+    assign fusion_bits[e] = fusion_part;
+    assign a2[e] = a2_part;
+    assign findex[e] = findex_part;
+    assign valid[e] = valid_part;
+  end
+
+  // ENTRY OF THE BLOCK BEING PREDICTED
+  assign entry_valid = valid[select_entry];
+  assign entry_choice = choice_bits[select_entry];
+  assign entry_fusion = fusion_bits[select_entry];
+  assign entry_a2 = a2[select_entry];
+  assign entry_findex = findex[select_entry];
+
+endmodule

@@ -1,0 +1,30 @@
+// Training of one fusion row by an update, with the segment bits returned for it.
+module fusion_trainer (
+  input  logic [255:0] row,
+  input  logic [7:0] branch,
+  input  logic [7:0] taken,
+  input  logic [31:0] segment,            // bank k, slot s at bit 8k+s
+  output logic [255:0] result,
+  output logic changed
+);
+
+  logic [7:0] moves;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic [3:0] select;                   // {g3, g2, g1, g0}
+    logic [1:0] counter;
+    logic [1:0] next;
+
+    assign select = {segment[24+s], segment[16+s], segment[8+s], segment[s]};
+    assign counter = row[32*s + 2*select +: 2];
+    assign moves[s] = branch[s] & (taken[s] ? (counter != 2'b11) : (counter != 2'b00));
+    assign next = taken[s] ? counter + 2'd1 : counter - 2'd1;
+
+    for (genvar c = 0; c < 16; c++) begin : g_counter
+      assign result[32*s + 2*c +: 2] = (moves[s] & (select == 4'(c))) ? next : row[32*s + 2*c +: 2];
+    end
+  end
+
+  assign changed = |moves;
+
+endmodule
