@@ -1,0 +1,34 @@
+source flow/common/load.tcl
+read_db $out/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails on M1 and M2 under the top's rows, M7 straps over the whole die,
+# and the M8 and M9 mesh that the bumps feed. The M7 straps meet the rails
+# through via stacks and the partitions' M6 straps directly.
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# pdngen's default V8 array breaks the deck's spacing on this kit.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# PARTITION GRID
+# Only a connection: the partitions bring their own M6 straps as pins.
+# pdngen's V6 cuts otherwise stand closer than the deck allows.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $macros -halo "$row_halo_x $row_halo_y $row_halo_x $row_halo_y"
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
+check_supply {VDD VSS} floorplan
+write_db $out/3_pdn.odb

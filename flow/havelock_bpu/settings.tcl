@@ -1,0 +1,44 @@
+# PARTITIONS
+# The hardened partitions are the top's macros. Their views come from their
+# own runs, so the kit's view procedures are replaced for them. load.tcl
+# reads a macro's Liberty inside its loop over the corners.
+set macros {seg_bank fusion}
+set partition_rams {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+set views [expr {[info exists ::env(LEVEL_DIR)] ? [file dirname $::env(LEVEL_DIR)] : "build"}]
+proc macro_lef {name} {
+  if {$name in $::macros} { return $::views/$name/$name.lef }
+  return $::lef_dir/$name.lef
+}
+proc macro_lib {name} {
+  if {$name in $::macros} { return $::views/$name/${name}_$::corner.lib }
+  return $::lib_dir/$name.lib
+}
+
+# SYNTHESIS
+set synth_vt {R L}
+set abc_delay_ps 800
+set abc_driver BUFx2_ASAP7_75t_R
+set abc_load_ff 3.9
+
+# FLOORPLAN
+set utilization 0.56
+set growth 0.20
+set core_margin 0.27
+set channel_x 8.0          ;# bank column to middle column
+set channel_y 9.5          ;# upper to lower bank, under 10 after rounding
+set row_halo_x 1.0
+set row_halo_y 0.27
+set tap_distance 25
+set route_layers {M1 M7}
+
+# POWER
+set rail_pitch 0.54
+set m7_pitch 10.8
+set mesh_pitch 12.0
+set bump_pitch 50.0
+set pad_size 16.0
+
+# PLACEMENT
+set place_vt {R L}
+set place_density 0.62
+set place_repair_timing 0
