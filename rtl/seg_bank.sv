@@ -28,11 +28,12 @@ module seg_bank (
   output logic [1:0] train_seg_valid,
   output logic [5:0] train_seg_tag,
   output logic [15:0] train_seg_bits,
-  output logic [7:0] train_done
+  output logic [7:0] train_done,
+  output logic train_idle
 );
 
-  localparam logic [127:0] T_WEAK  = {64{2'b10}};
-  localparam logic [127:0] NT_WEAK = {64{2'b01}};
+  localparam logic [127:0] T_WALK  = {64{2'b11}};
+  localparam logic [127:0] NT_WALK = {64{2'b00}};
 
   assign scan_out = 2'b00;
 
@@ -89,11 +90,13 @@ module seg_bank (
   logic [1:0][255:0] train_result;
   logic [1:0][1:0] train_changed;
   logic [7:0] done;
+  logic idle;
 
   table_unit #(
     .INDEX_BITS (9),
     .DATA_BITS  (256),
-    .TABLES     (2)
+    .TABLES     (2),
+    .ROWS       (4)
   ) u_table_unit (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -119,7 +122,8 @@ module seg_bank (
     .train_data     (train_data),
     .train_result   (train_result),
     .train_changed  (train_changed),
-    .done           (done)
+    .done           (done),
+    .idle           (idle)
   );
 
   // MACROS
@@ -133,7 +137,7 @@ module seg_bank (
       enable[x] = walk_write || mem_enable[x];
       write[x] = walk_write ? 2'b11 : mem_write[x];
       addr[x] = walk_write ? walk_addr : mem_addr[x];
-      wdata[x] = walk_write ? {NT_WEAK, T_WEAK} : mem_wdata[x];
+      wdata[x] = walk_write ? {NT_WALK, T_WALK} : mem_wdata[x];
     end
   end
 
@@ -199,9 +203,11 @@ module seg_bank (
       train_seg_tag <= '0;
       train_seg_bits <= '0;
       train_done <= '0;
+      train_idle <= 1'b1;
     end else begin
       train_seg_valid <= train_fire;
       train_done <= done;
+      train_idle <= idle;
       for (int x = 0; x < 2; x++) begin
         if (train_fire[x]) begin
           train_seg_tag[3 * x +: 3] <= train_owner[x];

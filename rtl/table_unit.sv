@@ -2,7 +2,8 @@
 module table_unit #(
   parameter int INDEX_BITS = 9,
   parameter int DATA_BITS  = 256,
-  parameter int TABLES     = 2
+  parameter int TABLES     = 2,
+  parameter int ROWS       = 4
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -28,7 +29,8 @@ module table_unit #(
   output logic [1:0][DATA_BITS-1:0] train_data,
   input  logic [1:0][DATA_BITS-1:0] train_result,
   input  logic [1:0][TABLES-1:0] train_changed,
-  output logic [7:0] done
+  output logic [7:0] done,
+  output logic idle                            // no buffer row in use after this edge
 );
 
   localparam int ADDR_BITS = INDEX_BITS - 1;
@@ -40,28 +42,23 @@ module table_unit #(
     TRAINED = 2'd3
   } row_state_t;
 
-  // oldest of a tag set, as a one-hot
-  function automatic logic [7:0] oldest(input logic [7:0] tags, input logic [2:0] first);
-    logic [15:0] doubled;
-    logic [7:0] by_age;
-    logic [7:0] pick;
-    doubled = {tags, tags} >> first;
-    by_age = doubled[7:0];
-    pick = by_age & (~by_age + 8'd1);
-    doubled = {pick, pick} << first;
-    return doubled[15:8];
+  function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] rows);
+    return rows & (~rows + ROWS'(1));
+  endfunction
+
+  // Tags from arrive upward are older than the tags below it, so the
+  // oldest is the lowest set tag in the upper part, or else the lowest.
+  function automatic logic [7:0] oldest(input logic [7:0] tags, input logic [7:0] upper);
+    logic [7:0] first;
+    first = |(tags & upper) ? tags & upper : tags;
+    return first & (~first + 8'd1);
   endfunction
 
   // tags older than a one-hot tag
-  function automatic logic [7:0] older_than(input logic [7:0] tag_hot, input logic [2:0] first);
-    logic [15:0] doubled;
-    logic [7:0] by_age;
+  function automatic logic [7:0] older_than(input logic [7:0] tag_hot, input logic [7:0] upper);
     logic [7:0] below;
-    doubled = {tag_hot, tag_hot} >> first;
-    by_age = doubled[7:0];
-    below = (by_age - 8'd1) & ~by_age;
-    doubled = {below, below} << first;
-    return doubled[15:8];
+    below = tag_hot - 8'd1;
+    return |(tag_hot & upper) ? upper & below : upper | below;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] tag_hot);
@@ -77,6 +74,7 @@ module table_unit #(
 
   // COMMAND STATE
   logic [2:0] arrive;                          // tag of the next command
+  logic [7:0] upper;
   logic [7:0] pending;
   logic [INDEX_BITS-1:0] tag_index [8];
   logic [1:0][7:0] lane_took;
@@ -113,224 +111,246 @@ module table_unit #(
     end
   end
 
+  assign upper = 8'hff << arrive;
   assign done = lane_done[0] | lane_done[1] | disabled;
+
+  // PREDICTION ROW
+  logic [ADDR_BITS-1:0] pred_addr;
+  logic [7:0] tag_at_pred;                     // the tag's row is the prediction's
+
+  assign pred_addr = pred_index[INDEX_BITS-1:1];
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      tag_at_pred[t] = tag_index[t][INDEX_BITS-1:1] == pred_addr;
+    end
+  end
 
   // INTERLEAVES
   logic [1:0] lane_performed;
   logic [1:0] lane_wrote;
-  logic [1:0][DATA_BITS-1:0] lane_wdata;
+  logic [1:0] lane_idle;
 
   for (genvar x = 0; x < 2; x++) begin : lane
 
-    row_state_t state [2];
-    logic [ADDR_BITS-1:0] row_addr [2];
-    logic [TABLES-1:0] dirty [2];
-    logic [2:0] owner [2];
-    logic [7:0] mask [2];
-    logic [DATA_BITS-1:0] data [2];
+    row_state_t state [ROWS];
+    row_state_t state_next [ROWS];
+    logic [ROWS-1:0][ADDR_BITS-1:0] row_addr;
+    logic [ROWS-1:0][TABLES-1:0] dirty;
+    logic [ROWS-1:0][2:0] owner;
+    logic [ROWS-1:0][DATA_BITS-1:0] data;
     logic [4:0] wait_count;
 
-    // buffer row status
-    logic [1:0] busy;
-    logic [1:0] free;
-    logic [1:0] reading;
-    logic [1:0] held_ready;
-    logic [1:0] writable;
-    logic [1:0] trained;
-    logic any_free;
-    logic free_row;
-    logic low_writable;
+    // row status
+    logic [ROWS-1:0] free;
+    logic [ROWS-1:0] reading;
+    logic [ROWS-1:0] held;
+    logic [ROWS-1:0] trained;
+    logic [ROWS-1:0] ready;
+    logic [ROWS-1:0] writable;
+    logic [ROWS-1:0] pred_hit;
 
     always_comb begin
-      for (int k = 0; k < 2; k++) begin
-        busy[k] = state[k] != FREE;
+      for (int k = 0; k < ROWS; k++) begin
         free[k] = state[k] == FREE;
         reading[k] = state[k] == READING;
+        held[k] = state[k] == HELD;
         trained[k] = state[k] == TRAINED;
-        held_ready[k] = state[k] == HELD && can_train[owner[k]];
+        ready[k] = can_train[owner[k]];
         writable[k] = trained[k] && |dirty[k];
+        pred_hit[k] = !free[k] && row_addr[k] == pred_addr;
       end
     end
 
-    assign any_free = |free;
-    assign free_row = !free[0];
-    assign low_writable = !writable[0];
-
     // training source
-    logic ret_ready;
+    logic returning;
+    logic [ROWS-1:0] train_hot;
     logic row_trains;
-    logic train_row;
     logic fwd_ok;
 
-    assign ret_ready = |reading && can_train[owner[reading[1]]];
-    assign row_trains = !walk && (|reading ? ret_ready : |held_ready);
-    assign train_row = |reading ? reading[1] : !held_ready[0];
-    assign fwd_ok = !row_trains && !walk;
+    assign returning = |reading;
+    assign train_hot = returning ? reading & ready : lowest(held & ready);
+    assign row_trains = !walk && |train_hot;
+    assign fwd_ok = !row_trains;
 
     // pending updates of this interleave
-    logic [7:0] in_lane;
-    logic [7:0] in_row0;                       // the tag's row is in buffer row 0
-    logic [7:0] in_row1;
+    logic [ROWS-1:0] holds [8];                // buffer rows holding the tag's row
     logic [7:0] forwardable;
     logic [7:0] readable;
 
     always_comb begin
       for (int t = 0; t < 8; t++) begin
-        in_lane[t] = pending[t] && tag_index[t][0] == 1'(x);
-        in_row0[t] = busy[0] && row_addr[0] == tag_index[t][INDEX_BITS-1:1];
-        in_row1[t] = busy[1] && row_addr[1] == tag_index[t][INDEX_BITS-1:1];
+        for (int k = 0; k < ROWS; k++) begin
+          holds[t][k] = !free[k] && row_addr[k] == tag_index[t][INDEX_BITS-1:1];
+        end
+        forwardable[t] = pending[t] && tag_index[t][0] == 1'(x) && |(holds[t] & trained);
+        readable[t] = pending[t] && tag_index[t][0] == 1'(x) && !(|holds[t]) && |free;
       end
     end
 
-    assign forwardable = in_lane & ((in_row0 & {8{trained[0]}}) | (in_row1 & {8{trained[1]}}));
-    assign readable = in_lane & ~in_row0 & ~in_row1 & {8{any_free}};
-
-    // oldest forward and oldest read
-    logic [7:0] fwd_hot;
-    logic [7:0] fwd_older;
-    logic [2:0] fwd_tag;
-    logic fwd_any;
-    logic fwd_row;
-    logic [7:0] read_hot;
-    logic read_any;
-    logic [2:0] read_tag;
-    logic [ADDR_BITS-1:0] other_addr;
-
-    always_comb begin
-      fwd_hot = oldest(forwardable & {8{fwd_ok}}, arrive);
-      fwd_older = older_than(fwd_hot, arrive);
-      fwd_tag = encode(fwd_hot);
-      fwd_any = |fwd_hot;
-      fwd_row = |(fwd_hot & in_row1);
-      read_hot = oldest(readable, arrive);
-      read_any = |readable;
-      read_tag = encode(read_hot);
-      other_addr = read_any ? tag_index[read_tag][INDEX_BITS-1:1] : row_addr[low_writable];
-    end
-
-    // prediction access
+    // prediction access and starvation bound
     logic pred;
-    logic [ADDR_BITS-1:0] pred_addr;
-    logic [1:0] row_hits_p;
-    logic [1:0] pw;
-    logic [7:0] hits_p;
     logic waiting;
     logic displace;
     logic performed;
+    logic [ROWS-1:0] pw;
 
     assign pred = pred_read && pred_index[0] == 1'(x);
-    assign pred_addr = pred_index[INDEX_BITS-1:1];
-
-    always_comb begin
-      for (int k = 0; k < 2; k++) begin
-        row_hits_p[k] = busy[k] && row_addr[k] == pred_addr;
-        pw[k] = row_hits_p[k] && |dirty[k];
-      end
-      for (int t = 0; t < 8; t++) begin
-        hits_p[t] = tag_index[t][INDEX_BITS-1:1] == pred_addr;
-      end
-    end
-
-    assign waiting = pred && (|(readable & ~hits_p) || |(writable & ~row_hits_p));
+    assign waiting = pred && (|(readable & ~tag_at_pred) || |(writable & ~pred_hit));
     assign displace = waiting && wait_count == 5'd16;
     assign performed = pred && !displace;
 
-    // update action
-    logic [7:0] share;
-    logic take_pred;
-    logic take_idle;
-    logic take_over;
-    logic idle_read;
-    logic idle_write;
-    logic read_new;
-    logic [7:0] new_hot;
-    logic macro_write;
-    logic write_row;
-
     always_comb begin
-      share = readable & hits_p;
-      take_pred = fwd_any && !(|(share & fwd_older));
-      take_idle = fwd_any && !(|(readable & fwd_older));
-      idle_read = !walk && !take_idle && read_any;
-      idle_write = !walk && !take_idle && !read_any && |writable;
-
-      if (displace) begin
-        take_over = 1'b0;
-        read_new = read_any;
-        new_hot = read_hot;
-        macro_write = !read_any;
-        write_row = low_writable;
-      end else if (pred) begin
-        take_over = take_pred;
-        read_new = !take_pred && |share;
-        new_hot = oldest(share, arrive);
-        macro_write = |pw;
-        write_row = pw[1];
-      end else begin
-        take_over = take_idle;
-        read_new = idle_read;
-        new_hot = read_hot;
-        macro_write = idle_write;
-        write_row = low_writable;
+      for (int k = 0; k < ROWS; k++) begin
+        pw[k] = pred_hit[k] && |dirty[k];
       end
     end
 
-    assign lane_took[x] = (take_over ? fwd_hot : 8'd0) | (read_new ? new_hot : 8'd0);
+    // update action
+    logic [7:0] fwd_hot;
+    logic [7:0] fwd_older;
+    logic [7:0] read_hot;
+    logic [7:0] share;
+    logic [7:0] share_hot;
+    logic [7:0] reader_hot;
+    logic [ROWS-1:0] fwd_row;
+    logic take_idle;
+    logic take_over;
+    logic reads;
+    logic serve_update;
+    logic [ROWS-1:0] update_write;
+    logic [ROWS-1:0] write_hot;
+
+    assign fwd_hot = oldest(forwardable & {8{fwd_ok}}, upper);
+    assign fwd_older = older_than(fwd_hot, upper);
+    assign read_hot = oldest(readable, upper);
+    assign share = readable & tag_at_pred;
+    assign share_hot = oldest(share, upper);
+
+    always_comb begin
+      fwd_row = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (fwd_hot[t]) begin
+          fwd_row = fwd_row | (holds[t] & trained);
+        end
+      end
+    end
+
+    assign take_idle = |fwd_hot && !(|(fwd_older & readable));
+    assign take_over = !walk && (pred ? performed && |fwd_hot && !(|(fwd_older & share)) : take_idle);
+    assign reader_hot = performed ? share_hot : read_hot;
+    assign reads = !walk && !take_over && |reader_hot;
+
+    // With the wait counter at 16 the macro takes the update side's row
+    // (oldest readable, else lowest writable) whether or not the prediction is
+    // displaced. A prediction that is not displaced then has exactly that row,
+    // so the address compare stays off the index path to the macro.
+    assign serve_update = !pred || (wait_count == 5'd16 && (|readable || |writable));
+    assign update_write = lowest(writable);
+
+    always_comb begin
+      if (!serve_update) begin
+        write_hot = pw;
+      end else if (walk || |readable || (!pred && take_idle)) begin
+        write_hot = '0;
+      end else begin
+        write_hot = update_write;
+      end
+    end
+
+    assign lane_took[x] = (take_over ? fwd_hot : 8'd0) | (reads ? reader_hot : 8'd0);
 
     // macro
-    assign mem_enable[x] = pred || idle_read || idle_write;
-    assign mem_write[x] = macro_write ? dirty[write_row] : '0;
-    assign mem_addr[x] = performed ? pred_addr : other_addr;
-    assign mem_wdata[x] = data[write_row];
+    logic [ADDR_BITS-1:0] read_addr;
+    logic [ADDR_BITS-1:0] write_addr;
+
+    always_comb begin
+      read_addr = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (read_hot[t]) begin
+          read_addr = read_addr | tag_index[t][INDEX_BITS-1:1];
+        end
+      end
+      write_addr = '0;
+      mem_write[x] = '0;
+      mem_wdata[x] = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (update_write[k]) begin
+          write_addr = write_addr | row_addr[k];
+        end
+        if (write_hot[k]) begin
+          mem_write[x] = mem_write[x] | dirty[k];
+          mem_wdata[x] = mem_wdata[x] | data[k];
+        end
+      end
+    end
+
+    assign mem_enable[x] = pred || (!walk && !take_idle && (|readable || |writable));
+    assign mem_addr[x] = !serve_update ? pred_addr : |readable ? read_addr : write_addr;
 
     // training lane
-    logic take_trains;
-    logic data_row;
+    logic [2:0] row_owner;
+    logic [DATA_BITS-1:0] row_data;
 
-    assign take_trains = take_over && can_train[fwd_tag];
-    assign data_row = row_trains ? train_row : fwd_row;
-    assign train_fire[x] = row_trains || take_trains;
-    assign train_tag[x] = row_trains ? owner[train_row] : fwd_tag;
-    assign train_data[x] = row_trains && ret_ready ? mem_rdata[x] : data[data_row];
+    always_comb begin
+      row_owner = '0;
+      row_data = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (train_hot[k]) begin
+          row_owner = row_owner | owner[k];
+          row_data = row_data | data[k];
+        end
+      end
+    end
+
+    assign train_fire[x] = row_trains;
+    assign train_tag[x] = row_owner;
+    assign train_data[x] = returning ? mem_rdata[x] : row_data;
+    assign lane_done[x] = train_fire[x] ? 8'd1 << train_tag[x] : 8'd0;
 
     // prediction result
     assign lane_performed[x] = performed;
     assign lane_wrote[x] = performed && |pw;
-    assign lane_wdata[x] = data[pw[1]];
 
     // BUFFER ROWS
-    logic [1:0][7:0] row_done;
+    logic [ROWS-1:0] alloc_hot;
+    logic [ROWS-1:0] row_free_next;
 
-    for (genvar k = 0; k < 2; k++) begin : row
+    assign alloc_hot = reads ? lowest(free) : '0;
 
-      logic written;
-      logic trains;
+    for (genvar k = 0; k < ROWS; k++) begin : row
+
       logic taken;
-      logic alloc;
-      logic [2:0] owner_after;
-      logic [TABLES-1:0] dirty_after;
-      logic [7:0] mask_after;
-      logic frees;
+      logic trains;
+      logic [TABLES-1:0] dirty_next;
       logic load;
       logic gated_clk;
-      logic [DATA_BITS-1:0] row_data;
+      logic [DATA_BITS-1:0] row_bits;
 
+      assign taken = take_over && fwd_row[k];
+      assign trains = row_trains && train_hot[k];
+      assign dirty_next = (write_hot[k] ? '0 : dirty[k]) | (trains ? train_changed[x] : '0);
+      assign load = trains || reading[k];
+
+      // A prediction write and a take-over can meet on one row, which then
+      // becomes held and clean.
       always_comb begin
-        written = macro_write && write_row == 1'(k);
-        taken = take_over && fwd_row == 1'(k);
-        trains = (row_trains && train_row == 1'(k)) || (take_trains && fwd_row == 1'(k));
-        alloc = read_new && free_row == 1'(k);
-        owner_after = taken ? fwd_tag : owner[k];
-        dirty_after = (written ? '0 : dirty[k]) | train_changed[x];
-        mask_after = written ? 8'd0 : mask[k];
-        mask_after[owner_after] = 1'b1;
-        frees = trains && dirty_after == '0;
-        row_done[k] = (written || frees) ? mask[k] : 8'd0;
-        if (frees) begin
-          row_done[k][owner_after] = 1'b1;
+        if (alloc_hot[k]) begin
+          state_next[k] = READING;
+        end else if (trains && dirty_next == '0) begin
+          state_next[k] = FREE;
+        end else if (trains) begin
+          state_next[k] = TRAINED;
+        end else if (reading[k] || taken) begin
+          state_next[k] = HELD;
+        end else if (write_hot[k] && trained[k]) begin
+          state_next[k] = FREE;
+        end else begin
+          state_next[k] = state[k];
         end
-        load = trains || reading[k];
       end
+
+      assign row_free_next[k] = state_next[k] == FREE;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -338,36 +358,17 @@ module table_unit #(
           row_addr[k] <= '0;
           dirty[k] <= '0;
           owner[k] <= '0;
-          mask[k] <= '0;
-        end else if (alloc) begin
-          state[k] <= READING;
-          row_addr[k] <= mem_addr[x];
-          dirty[k] <= '0;
-          owner[k] <= encode(new_hot);
-          mask[k] <= '0;
-        end else if (trains) begin
-          if (frees) begin
-            state[k] <= FREE;
-          end else begin
-            state[k] <= TRAINED;
+        end else begin
+          state[k] <= state_next[k];
+          dirty[k] <= dirty_next;
+          // A shared read has the prediction's address, so a new row can
+          // take its address from the macro port in every case.
+          if (alloc_hot[k]) begin
+            row_addr[k] <= mem_addr[x];
+            owner[k] <= encode(reader_hot);
           end
-          dirty[k] <= dirty_after;
-          owner[k] <= owner_after;
-          mask[k] <= frees ? 8'd0 : mask_after;
-        end else if (reading[k]) begin
-          state[k] <= HELD;
-        end else if (taken) begin
-          state[k] <= HELD;
-          owner[k] <= fwd_tag;
-          if (written) begin
-            dirty[k] <= '0;
-            mask[k] <= '0;
-          end
-        end else if (written) begin
-          dirty[k] <= '0;
-          mask[k] <= '0;
-          if (state[k] == TRAINED) begin
-            state[k] <= FREE;
+          if (taken) begin
+            owner[k] <= encode(fwd_hot);
           end
         end
       end
@@ -381,14 +382,14 @@ module table_unit #(
       );
 
       always_ff @(posedge gated_clk) begin
-        row_data <= trains ? train_result[x] : mem_rdata[x];
+        row_bits <= trains ? train_result[x] : mem_rdata[x];
       end
 
-      assign data[k] = row_data;
+      assign data[k] = row_bits;
 
     end
 
-    assign lane_done[x] = row_done[0] | row_done[1];
+    assign lane_idle[x] = &row_free_next;
 
     // wait counter
     always_ff @(posedge clk) begin
@@ -404,8 +405,11 @@ module table_unit #(
   end
 
   // PREDICTION RESULT
+  // A prediction write drives the written row on mem_wdata of its interleave.
   assign pred_performed = |lane_performed;
   assign pred_wrote = |lane_wrote;
-  assign pred_wdata = lane_wdata[pred_index[0]];
+  assign pred_wdata = mem_wdata[pred_index[0]];
+
+  assign idle = &lane_idle;
 
 endmodule
