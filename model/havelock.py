@@ -295,8 +295,8 @@ class TableUnit:
             if k == written:
                 row.dirty = set()
             over = k == taken_row
-            if k == train_row or (over and self.can_train(taken_over.tag)):
-                owner = taken_over if over else row.owner
+            if k == train_row:
+                owner = row.owner
                 if k == ret:
                     row.data, row.base = returned, dict(returned)
                 row.data, changed, bits = self.train(row, owner)
