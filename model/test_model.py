@@ -136,22 +136,24 @@ def test_four_buffer_rows():
 
 
 def test_configuration_waits_for_idle():
-    # the five updates above retire by c+10, but bank 0 writes its last row at c+11, so the
-    # packet at the head waits in c+11 and takes effect in c+12; u6 behind it is sent at c+13
+    # six updates to separate rows of every unit, all in E with no fetch; fusion trains them
+    # from c+7 and the last retires at c+14, but fusion still writes row 6 at c+15, so the
+    # packet at the head waits in c+15 and takes effect at c+16; u6 behind it is sent at c+17
     model = HavelockBpu(log=True)
     accept = after_walk(model)
-    for a2 in (0, 2, 4, 6, 8):
-        cycle(model, **update(a2=a2, taken=0))
+    for a2 in range(0, 12, 2):
+        cycle(model, **update(a2=a2, f_index=a2, taken=1))
     cycle(model, update_valid=1, update_addr=0x5A << 6 | 0x3F, update_branch=0)
-    cycle(model, **update(a2=10, taken=0))
+    cycle(model, **update(a2=12, taken=0))
     keys = []
-    for _ in range(10):
+    for _ in range(12):
         cycle(model)
         keys.append(model.key)
-    assert events(model, accept, "retire tag")[:5] == [5, 6, 7, 8, 10]
-    assert events(model, accept, "takes effect") == [12]
-    assert keys.index(0x5A) == 12 - 7
-    assert events(model, accept, "send tag") == [0, 1, 2, 3, 4, 13]
+    assert events(model, accept, "retire tag")[:6] == [8, 9, 10, 12, 13, 14]
+    assert events(model, accept, "fusion.E write row 6") == [15]
+    assert events(model, accept, "takes effect") == [16]
+    assert keys.index(0x5A) == 16 - 8
+    assert events(model, accept, "send tag") == [0, 1, 2, 3, 4, 5, 17]
     assert model.coverage["config_waits_for_idle"] == 1
 
 
