@@ -14,6 +14,63 @@ sdc = ["constraints/fusion.sdc"]
 name = "shift"
 sdc = ["constraints/fusion.sdc"]
 
+# PORT BUDGETS
+# The share of each cross-partition path that fusion keeps, as its SDC
+# derives them. Named entries bind first, and "*" covers scan and drives.
+[[timing.port]]
+name = ["lookup_select*", "lookup_valid*"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name = "lookup_hist"
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name = "lookup_taken"
+output_ns = [0.0, 0.170]
+
+[[timing.port]]
+name = "lookup_pred_*"
+output_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["lookup_read", "lookup_entry", "lookup_a2*", "lookup_set*", "lookup_fold*"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["lookup_enable", "lookup_segment*"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "train_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.8866]
+
+[[timing.port]]
+name = "fetch_redirect"
+input_ns = [0.0, 0.730]
+
+[[timing.port]]
+name = "fetch_*"
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.7333]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

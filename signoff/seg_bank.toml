@@ -14,6 +14,47 @@ sdc = ["constraints/seg_bank.sdc"]
 name = "shift"
 sdc = ["constraints/seg_bank.sdc"]
 
+# PORT BUDGETS
+# The share of each cross-partition path that the bank keeps, as its SDC
+# derives them. Named entries bind first, and "*" covers scan and drives.
+[[timing.port]]
+name = ["lookup_select*", "lookup_valid"]
+output_ns = [0.0, 0.7366]
+
+[[timing.port]]
+name = "lookup_hist"
+input_ns = [0.0, 0.160]
+
+[[timing.port]]
+name = ["lookup_index*", "lookup_read", "lookup_entry"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "fetch_*"
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = "train_*"
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.8866]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.7333]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -53,6 +53,15 @@ floorplan-havelock_bpu: $(BUILD)/havelock_bpu/2_floorplan.odb
 pdn-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
 place-havelock_bpu: $(BUILD)/havelock_bpu/4_place.odb
 
+# FEED POINTS
+# The plan's bump rule applied to the power grid, written for sign-off's IR
+# drop. The file is committed, and signoff/havelock_bpu.toml includes it.
+.PHONY: feeds-havelock_bpu
+feeds-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
+	$(havelock_bpu_ENV) FEEDS=signoff/havelock_bpu.power.toml $(OPENROAD) flow/havelock_bpu/feeds.tcl \
+	  > $(BUILD)/havelock_bpu/logs/feeds.log 2>&1 || { tail -20 $(BUILD)/havelock_bpu/logs/feeds.log; exit 1; }
+	@grep "^feeds:" $(BUILD)/havelock_bpu/logs/feeds.log
+
 # FLOORPLAN CHECK
 # Every level that has been placed; a level without its placed database fails.
 check-floorplan:
@@ -92,16 +101,23 @@ ci_floorplan_bad = if LEVEL=seg_bank DB=tests/cases/floorplan/seg_bank_bad.def \
   for item in utilization keepouts pins orientation chains layers; do grep -q "^FAIL  $$item " $(CI_DIR)/floorplan_bad.out || exit 1; done; \
   grep -q "^floorplan seg_bank: 0 items passed, 0 open, 6 failed$$" $(CI_DIR)/floorplan_bad.out
 
-.PHONY: ci
+# Two chains run side by side, each job on four threads: the RTL checks and
+# the netlist checks, and the partition flow with the checks of its result.
+.PHONY: ci ci-rtl ci-layout
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results
-	$(call ci_step,function,$(ci_function))
-	$(call ci_step,mutants,$(ci_mutants))
-	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
-	$(call ci_step,early_seg_bank,$(ci_early_seg_bank))
-	$(call ci_step,early_fusion,$(ci_early_fusion))
-	$(call ci_step,early_havelock_bpu,$(ci_early_top))
-	$(call ci_step,floorplan_seg_bank,$(ci_floorplan))
-	$(call ci_step,floorplan_bad_input,$(ci_floorplan_bad))
+	@$(MAKE) --no-print-directory -j2 ci-rtl ci-layout
 	@passed=$$(grep -c "^PASS" $(CI_DIR)/results || true); failed=$$(grep -c "^FAIL" $(CI_DIR)/results || true); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+ci-rtl:
+	$(call ci_step,function,$(ci_function))
+	$(call ci_step,mutants,$(ci_mutants))
+	$(call ci_step,early_fusion,$(ci_early_fusion))
+	$(call ci_step,early_havelock_bpu,$(ci_early_top))
+
+ci-layout:
+	$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+	$(call ci_step,early_seg_bank,$(ci_early_seg_bank))
+	$(call ci_step,floorplan_seg_bank,$(ci_floorplan))
+	$(call ci_step,floorplan_bad_input,$(ci_floorplan_bad))
