@@ -390,8 +390,11 @@ for each interleave a write-back buffer of four rows. An update uses one row
 of each unit. In a unit, an update is *pending* from the edge at which its
 command arrives until its row has been read or taken over, and *done* once
 it has trained. Its change can then still wait in a buffer row to be
-written, so a partition also drives ``train_idle``, a register that is high
-when no buffer row of any of its units is in use.
+written, so a partition also drives ``train_idle``, a register loaded at each
+edge with 1 when no buffer row of any of its units was in use in the cycle
+that the edge ends. It lags the rows by one cycle, which is safe because an
+update is reported done no sooner than its row leaves the reading and held
+states.
 
 Age order in a unit is the order of arrival. Each write-back buffer row has a
 state (reading, held, trained), a dirty flag for each table of the unit and

@@ -459,6 +459,10 @@ class HavelockBpu:
                 if lane is not None and lane[0] in self.segment_bits:
                     self.segment_bits[lane[0]][k] = lane[1]
 
+        # buffer rows in use in this cycle, reported at its ending edge
+        idle = [int(self.units[k].idle()) for k in range(4)]
+        idle.append(int(self.units[4].idle() and self.units[5].idle()))
+
         # TABLE UNITS
         for unit in self.units:
             unit.done, unit.trainings, unit.next_fill = set(), [], None
@@ -577,8 +581,7 @@ class HavelockBpu:
         if fetch:
             self.next_parity ^= 1
         self.update_ready = int(self.walk_row is None and len(self.queue) < self.depth)
-        self.train_idle = [int(self.units[k].idle()) for k in range(4)]
-        self.train_idle.append(int(self.units[4].idle() and self.units[5].idle()))
+        self.train_idle = idle
 
     def send(self, packet):
         packet.sent, packet.tag = True, self.send_count % 8

@@ -88,8 +88,8 @@ def test_single_update_latency():
         idle.append(list(model.train_idle))
     assert seen == [1] + [0] * 5 + [1] * 6
     assert model.cycle == accept + 12
-    assert [flags[0] for flags in idle[:6]] == [1, 1, 0, 1, 1, 1]
-    assert [flags[4] for flags in idle[:6]] == [1, 1, 0, 0, 0, 1]
+    assert [flags[0] for flags in idle[:6]] == [1, 1, 1, 0, 1, 1]
+    assert [flags[4] for flags in idle[:7]] == [1, 1, 1, 0, 0, 0, 1]
     bank, choice, fusion = model.units[0], model.units[4], model.units[5]
     assert get_counter(bank.macro[("T", 0)][0], 0) == 3
     assert get_counter(choice.macro[("choice", 0)][0], 0) == 3
@@ -137,8 +137,9 @@ def test_four_buffer_rows():
 
 def test_configuration_waits_for_idle():
     # six updates to separate rows of every unit, all in E with no fetch; fusion trains them
-    # from c+7 and the last retires at c+14, but fusion still writes row 6 at c+15, so the
-    # packet at the head waits in c+15 and takes effect at c+16; u6 behind it is sent at c+17
+    # from c+7 and the last retires at c+14, but fusion still writes row 6 at c+15, which
+    # train_idle reports in c+16, so the packet at the head waits in c+15 and c+16 and takes
+    # effect at c+17; u6 behind it is sent at c+18
     model = HavelockBpu(log=True)
     accept = after_walk(model)
     for a2 in range(0, 12, 2):
@@ -151,10 +152,10 @@ def test_configuration_waits_for_idle():
         keys.append(model.key)
     assert events(model, accept, "retire tag")[:6] == [8, 9, 10, 12, 13, 14]
     assert events(model, accept, "fusion.E write row 6") == [15]
-    assert events(model, accept, "takes effect") == [16]
-    assert keys.index(0x5A) == 16 - 8
-    assert events(model, accept, "send tag") == [0, 1, 2, 3, 4, 5, 17]
-    assert model.coverage["config_waits_for_idle"] == 1
+    assert events(model, accept, "takes effect") == [17]
+    assert keys.index(0x5A) == 17 - 8
+    assert events(model, accept, "send tag") == [0, 1, 2, 3, 4, 5, 18]
+    assert model.coverage["config_waits_for_idle"] == 2
 
 
 def test_starvation_bound():
