@@ -29,9 +29,11 @@ set targets {
         supply_layers {M1 M2 M3 M4 M5 M6}
         pins {
             lookup_pred_* N lookup_taken S
-            lookup_select0* W lookup_select1* W train_seg_*0* W train_seg_*1* W
-            lookup_select2* E lookup_select3* E train_seg_*2* E train_seg_*3* E
-            lookup_valid* {W E}
+            lookup_select0* W train_seg_valid0* W train_seg_tag0* W train_seg_bits0* W
+            lookup_select1* W train_seg_valid1* W train_seg_tag1* W train_seg_bits1* W
+            lookup_select2* E train_seg_valid2* E train_seg_tag2* E train_seg_bits2* E
+            lookup_select3* E train_seg_valid3* E train_seg_tag3* E train_seg_bits3* E
+            {lookup_valid\[0\]} W {lookup_valid\[1\]} W {lookup_valid\[2\]} E {lookup_valid\[3\]} E
             clk S rst_n S scan_* S fetch_* S lookup_* S train_* S
         }
     }

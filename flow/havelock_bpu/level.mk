@@ -54,8 +54,8 @@ pdn-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
 place-havelock_bpu: $(BUILD)/havelock_bpu/4_place.odb
 
 # FEED POINTS
-# The plan's bump rule applied to the power grid, written for sign-off's IR
-# drop. The file is committed, and signoff/havelock_bpu.toml includes it.
+# The plan's bump rule applied to the power grid, written as the IR-drop
+# sources of the top's sign-off configuration.
 .PHONY: feeds-havelock_bpu
 feeds-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
 	$(havelock_bpu_ENV) FEEDS=signoff/havelock_bpu.power.toml $(OPENROAD) flow/havelock_bpu/feeds.tcl \
