@@ -4,7 +4,7 @@ proc partitions {master} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $master} { lappend found $inst }
   }
-  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  return $found
 }
 
 set banks [partitions seg_bank]
@@ -83,9 +83,9 @@ foreach {name x y orient} $placements {
   $inst setPlacementStatus PLACED
   set box [$inst getBBox]
   lassign [track_offset $inst M4] up pitch
-  set dy [expr {[$box yMin] + [$box yMax] > [ord::microns_to_dbu $height] ? $up - $pitch : $up}]
+  set dy [expr {$up && [$box yMin] + [$box yMax] > [ord::microns_to_dbu $height] ? $up - $pitch : $up}]
   lassign [track_offset $inst M5] right pitch
-  set dx [expr {[$box xMin] + [$box xMax] > [ord::microns_to_dbu $width] ? $right - $pitch : $right}]
+  set dx [expr {$right && [$box xMin] + [$box xMax] > [ord::microns_to_dbu $width] ? $right - $pitch : $right}]
   lassign [$inst getLocation] lx ly
   $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
   $inst setPlacementStatus FIRM
