@@ -1,0 +1,82 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {$mode ni {func shift}} { error "fusion.sdc: no mode $mode" }
+set period [dict get {func 1066.6 shift 10000.0} $mode]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [get_clocks clk] }
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The fakerams have a typical view only, so they carry 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+
+# MODE
+# scan_en is 0 in func and 1 in shift, where it also opens every clock gate.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+
+# PORT LOADS AND DRIVERS
+# Timing views are written without the driving cell, which write_timing_model
+# would otherwise add to every arc.
+set_load 10 [all_outputs]
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# BUDGETS
+# A path across the boundary shares 1036.6 ps (the period less 30 ps of
+# setup uncertainty) between its two ends and the top-level wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+proc budget_in {delay ports} {
+  set_input_delay {*}$::outside -max $delay $ports
+  set_input_delay {*}$::outside -min 0 $ports
+}
+proc budget_out {delay ports} {
+  set_output_delay {*}$::outside -max $delay $ports
+  set_output_delay {*}$::outside -min 0 $ports
+}
+
+# Late select: the bank's 300 and 140 of wire and skew arrive before fusion
+# starts, which leaves fusion 596.6 to its prediction registers.
+budget_in 440 [get_ports {lookup_select0 lookup_select1 lookup_select2 lookup_select3 lookup_valid}]
+
+# h1 from the top's H: register 95, wire 60, skew 30.
+budget_in 190 [get_ports lookup_hist]
+
+# The history bit goes back to H: 60 of wire, 30 of skew and 80 for the
+# load mux and setup of H.
+budget_out 170 [get_ports lookup_taken]
+
+# Prediction registers drive the pred pins above, which keep 480 outside
+# the die. Wire and skew add 80.
+budget_out 560 [get_ports {lookup_pred_valid lookup_pred_taken lookup_pred_slot lookup_pred_snapshot}]
+
+# Read index: the top's 300 to its port and 150 of wire.
+budget_in 450 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}]
+
+# Enables and commands from top registers, and segment lanes from bank
+# registers: register 150, wire 200, skew 30.
+budget_in 380 [get_ports {lookup_enable lookup_segment}]
+budget_in 380 [get_ports {train_valid train_tag train_a2 train_findex train_select train_branch train_taken train_choice train_pred train_set train_enable train_segment train_flush}]
+budget_in 380 [get_ports {train_seg_valid0 train_seg_valid1 train_seg_valid2 train_seg_valid3 train_seg_tag0 train_seg_tag1 train_seg_tag2 train_seg_tag3 train_seg_bits0 train_seg_bits1 train_seg_bits2 train_seg_bits3}]
+
+# Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
+# A redirect comes from the south pins' 530 with 200 of top wire.
+budget_in 680 [get_ports {fetch_valid fetch_parity fetch_addr}]
+budget_in 730 [get_ports fetch_redirect]
+
+# Registered outputs keep 150 for the register and output buffer.
+budget_out 886.6 [get_ports {train_done train_idle}]
+
+# Reset: the top pin's half period, then 200 of top wire.
+budget_in [expr {$period / 2 + 200}] [get_ports rst_n]
+
+# Scan: half the period, as at the top pins.
+budget_in [expr {$period / 2}] [get_ports {scan_en scan_in}]
+budget_out [expr {$period / 2}] [get_ports scan_out]

@@ -1,0 +1,71 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {$mode ni {func shift}} { error "seg_bank.sdc: no mode $mode" }
+set period [dict get {func 1066.6 shift 10000.0} $mode]
+
+# CLOCK
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [get_clocks clk] }
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+# The fakeram has a typical view only, so it carries 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# MODE
+# scan_en is 0 in func and 1 in shift, where it also opens every clock gate.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
+
+# PORT LOADS AND DRIVERS
+# Timing views are written without the driving cell, which write_timing_model
+# would otherwise add to every arc.
+set_load 10 [all_outputs]
+if {![info exists ::timing_model] || !$::timing_model} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# BUDGETS
+# A path across the boundary shares 1036.6 ps (the period less 30 ps of
+# setup uncertainty) between its two ends and the top-level wire.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+proc budget_in {delay ports} {
+  set_input_delay {*}$::outside -max $delay $ports
+  set_input_delay {*}$::outside -min 0 $ports
+}
+proc budget_out {delay ports} {
+  set_output_delay {*}$::outside -max $delay $ports
+  set_output_delay {*}$::outside -min 0 $ports
+}
+
+# Late select: the bank keeps 300 from its clock pin. Wire and skew 140 and
+# fusion 596.6 lie outside.
+budget_out 736.6 [get_ports {lookup_select lookup_valid}]
+
+# h2 passes the late select combinationally, so the top must deliver it
+# within 160 and the bank keeps 140 to lookup_select.
+budget_in 160 [get_ports lookup_hist]
+
+# Index: the top's 300 to its port and 150 of wire, so the bank keeps 586.6
+# to the macro pins.
+budget_in 450 [get_ports {lookup_index lookup_read lookup_entry}]
+
+# Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
+budget_in 680 [get_ports {fetch_valid fetch_parity fetch_addr5}]
+
+# Commands from a top register: register 150, wire 200, skew 30.
+budget_in 380 [get_ports {train_valid train_tag train_index train_select train_branch train_taken train_choice train_enable train_flush}]
+
+# Registered outputs keep 150 for the bank's register and output buffer.
+budget_out 886.6 [get_ports {train_seg_valid train_seg_tag train_seg_bits train_done train_idle}]
+
+# Reset: the top pin's half period, then 200 of top wire.
+budget_in [expr {$period / 2 + 200}] [get_ports rst_n]
+
+# Scan: half the period, as at the top pins.
+budget_in [expr {$period / 2}] [get_ports {scan_en scan_in}]
+budget_out [expr {$period / 2}] [get_ports scan_out]

@@ -1,0 +1,189 @@
+Partition port budgets
+======================
+
+Every path that crosses a partition edge in one cycle shares the period
+between the partition that launches it, the top-level wire and the partition
+or top register that captures it. The clock period in ``func`` is 1066.6 ps,
+and the 30 ps setup uncertainty leaves 1036.6 ps for the data path. The
+constraints of each partition set its ports so that its own share is what
+remains inside it:
+
+* an input delay is the time spent before the port (the far register, its
+  logic and the top-level wire), and the partition keeps 1036.6 ps less
+  that delay;
+* an output delay is the time spent after the port (wire and the far
+  logic up to its register's setup), and the partition keeps 1036.6 ps less
+  that delay.
+
+Port delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival``), so the 30 ps of clock skew between partitions is
+counted in the wire share. The minimum delays are 0 on every port. SRAM
+figures rest on the typical-only fakeram model with a 10% derate and are
+estimates, as are the wire shares until the top is placed.
+
+Single-cycle crossings
+----------------------
+
+The first split of the two single-cycle crossings in the Havelock-BPU
+design plan (section Single-cycle crossings) is taken as it stands, and the slack that it leaves
+goes to the partition that captures the path.
+
+Late select. The bank keeps 300 ps from its clock pin to ``lookup_select``.
+The output buffer, channel and wire to the fusion logic take about 110 ps
+and the skew 30 ps, so 140 ps of wire and skew is allowed. Fusion keeps
+the rest, 1036.6 - 300 - 140 = 596.6 ps, from ``lookup_select`` to its
+prediction registers.
+
+The second end of the late select is the top's ``H``. The plan gives it
+about 60 ps of wire into the top region, with 30 ps of skew and 80 ps for
+the load multiplexer and setup of ``H``, so ``lookup_taken`` leaves fusion
+with 170 ps still to go.
+
+``lookup_hist`` (``h2``) reaches ``lookup_select`` through the late select
+multiplexers without a register in the bank. The bank keeps 140 ps for that
+(the plan's select fan-out and two AO22 levels), so the top must deliver
+``h2`` at the bank pin within 1036.6 - 736.6 - 140 = 160 ps of the clock.
+For fusion, ``h1`` comes from ``H`` in the top region next to it: 95 ps of
+clock to output, 60 ps of wire and 30 ps of skew, rounded to 190 ps.
+
+Index. The top keeps 300 ps to its ``lookup_index`` port (register, fold of
+history segment, address and key, output buffer) and 150 ps of top-level
+wire lie between the ports. The bank keeps 1036.6 - 450 = 586.6 ps to the
+macro address pins, against the plan's estimate of 265 ps. The prediction
+read enable and entry go with the index, and so do fusion's read index
+ports (``lookup_a2``, ``lookup_set``, ``lookup_fold``).
+
+Registered crossings
+--------------------
+
+Every other partition port is registered on one side, so the side with the
+register keeps a register allowance and the other side keeps the cycle less
+that allowance and the wire:
+
+* register allowance 150 ps (SDFHx1 clock to output of about 95 ps and an
+  output buffer);
+* top-level wire 200 ps (the plan's 160 um with three buffers) and skew 30 ps.
+
+An input driven by a far register therefore has 150 + 200 + 30 = 380 ps
+before the port, and a registered output has 1036.6 - 150 = 886.6 ps after
+it.
+
+Fetch, redirect and reset come from the die pins. The top's own budgets
+(430 ps for ``fetch_*``, 530 ps for ``redirect_*`` and 50% of the period for
+``rst_n``) are followed by top logic and wire: 250 ps for the fetch copies,
+which cross from the north pins to the partitions, and 200 ps for the
+redirect and the reset.
+
+Budgets in func
+---------------
+
+.. list-table:: ``seg_bank``
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Delay (ps)
+     - Bank keeps (ps)
+   * - ``lookup_select``, ``lookup_valid``
+     - out
+     - 736.6
+     - 300
+   * - ``lookup_hist``
+     - in
+     - 160
+     - 140 to ``lookup_select``
+   * - ``lookup_index``, ``lookup_read``, ``lookup_entry``
+     - in
+     - 450
+     - 586.6
+   * - ``fetch_valid``, ``fetch_parity``, ``fetch_addr5``
+     - in
+     - 680
+     - 356.6
+   * - ``train_*`` inputs
+     - in
+     - 380
+     - 656.6
+   * - ``train_seg_*``, ``train_done``, ``train_idle``
+     - out
+     - 886.6
+     - 150
+   * - ``rst_n``
+     - in
+     - 733.3
+     - 303.3
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 533.3
+     - 503.3
+
+.. list-table:: ``fusion``
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Delay (ps)
+     - Fusion keeps (ps)
+   * - ``lookup_select0`` to ``3``, ``lookup_valid``
+     - in
+     - 440
+     - 596.6
+   * - ``lookup_hist``
+     - in
+     - 190
+     - 846.6
+   * - ``lookup_taken``
+     - out
+     - 170
+     - 426.6 from ``lookup_select``
+   * - ``lookup_pred_*``
+     - out
+     - 560
+     - 476.6
+   * - ``lookup_read``, ``lookup_entry``, ``lookup_a2``, ``lookup_set``, ``lookup_fold``
+     - in
+     - 450
+     - 586.6
+   * - ``lookup_enable``, ``lookup_segment``, ``train_*`` inputs
+     - in
+     - 380
+     - 656.6
+   * - ``fetch_valid``, ``fetch_parity``, ``fetch_addr``
+     - in
+     - 680
+     - 356.6
+   * - ``fetch_redirect``
+     - in
+     - 730
+     - 306.6
+   * - ``train_done``, ``train_idle``
+     - out
+     - 886.6
+     - 150
+   * - ``rst_n``
+     - in
+     - 733.3
+     - 303.3
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 533.3
+     - 503.3
+
+The prediction outputs keep the top pins' 480 ps after the die edge, with
+80 ps of wire and skew from fusion's north edge to the pins.
+
+In ``shift`` the period is 10 ns. The scan ports and ``rst_n`` scale with the
+period (half of it, and half plus 200 ps), and the other ports keep their
+``func`` delays in ps, which leaves every shift path several nanoseconds.
+
+Open points
+-----------
+
+* ``lookup_hist`` at 160 ps needs the top's ``h2`` register next to each
+  bank. A far bank is about 150 um from the top region, which takes 95 ps of
+  clock to output and about 130 ps of wire. Registering ``h2`` in the bank,
+  as the plan's late-select table assumes, would move it out of the
+  crossing.
+* ``rst_n`` reaches the bank macros' enable, write and address pins
+  through the clear walk's multiplexers in the same cycle, which leaves
+  303 ps for a fan-out of about 550 macro pins.

@@ -1,0 +1,37 @@
+source flow/common/load.tcl
+read_db $out/3_pdn.odb
+read_sdc_strict $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $place_dont_use
+
+# GLOBAL PLACEMENT
+# A first pass without pins gives place_pins the cell locations, then the
+# timing-driven pass places everything against the pins.
+global_placement -skip_io -density $place_density
+source flow/$level/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+if {$place_repair_timing} {
+  repair_timing -setup -skip_last_gasp
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+check_constrained
+check_macros
+check_supply {VDD VSS}
+
+# REPORTS
+source flow/scripts/reports.tcl
+placement_report $out/reports/place.txt
+write_db $out/4_place.odb

@@ -1,0 +1,29 @@
+# SYNTHESIS
+set macros {fakeram_256x64 fakeram7_64x256}
+set synth_vt {R L}
+set abc_delay_ps 800
+set abc_driver BUFx2_ASAP7_75t_R
+set abc_load_ff 3.9
+
+# FLOORPLAN
+set utilization 0.56
+# Taps, repair and hold buffers and the clock tree, over the scan netlist.
+set growth 0.20
+# The width is the fusion macro pair and a 33.3 um column, which leaves a top
+# region of about 44 um below fusion in a die two banks high. The height
+# then comes from the utilization target.
+set fusion_width 99.792
+set core_margin 0.27
+set min_column 14.0
+set row_halo_x 1.0
+set row_halo_y 0.24
+set tap_distance 25
+set pin_edge_keepout 2.16
+
+# POWER
+set strap_pitch 5.4
+
+# PLACEMENT
+set place_vt {R L}
+set place_density 0.62
+set place_repair_timing 0

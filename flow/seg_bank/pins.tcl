@@ -1,0 +1,16 @@
+# Every port is on the east edge, which faces the middle of the die. The
+# late select, the index and the fetch copies take the north part, near the
+# macro address pins and, once the top flips the upper banks, near the die's
+# centre line. Commands, segment lanes, reset and scan take the south part.
+set north [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+set split [expr {round($north * 0.45)}]
+set_io_pin_constraint -region "right:$split-$north" -pin_names {
+  lookup_select lookup_valid lookup_hist lookup_index lookup_read lookup_entry
+  fetch_valid fetch_parity fetch_addr5 clk
+}
+set_io_pin_constraint -region "right:0-$split" -pin_names {
+  rst_n scan_en scan_in scan_out
+  train_valid train_tag train_index train_select train_branch train_taken
+  train_choice train_enable train_flush
+  train_seg_valid train_seg_tag train_seg_bits train_done train_idle
+}

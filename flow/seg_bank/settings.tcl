@@ -1,0 +1,34 @@
+# SYNTHESIS
+set macros {fakeram_256x128}
+set synth_vt {R L}
+set abc_delay_ps 800
+set abc_driver BUFx2_ASAP7_75t_R
+set abc_load_ff 3.9
+
+# FLOORPLAN
+set utilization 0.56
+# Taps, repair and hold buffers and the clock tree, over the scan netlist.
+set growth 0.20
+set macro_height 84.0
+# The rows stop one row short of the north and south edges, so that the
+# edge rails get their vias. The macros stand 0.288 um up, on the M4 tracks,
+# and five rows above them run the whole width.
+set die_height 86.4
+set core_margin 0.27
+set macro_y 0.288
+# Shares of the logic width: T column, NT column, east strip.
+set column_shares {0.34 0.34 0.32}
+set min_column 14.0
+set row_halo_x 1.0
+set row_halo_y 0.24
+set tap_distance 25
+# Room for hold buffers at the macro pin edges, see the run record.
+set pin_edge_keepout 2.16
+
+# POWER
+set strap_pitch 5.4
+
+# PLACEMENT
+set place_vt {R L}
+set place_density 0.62
+set place_repair_timing 0
