@@ -32,29 +32,26 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
+# In shift every port keeps half the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set half [expr {0.5 * $period}]
 
-set fetch_in    [get_ports {fetch_valid fetch_addr*}]
-set redirect_in [get_ports {redirect_valid redirect_addr* redirect_hist*}]
-set update_in   [get_ports {update_valid update_addr* update_hist* update_branch* update_taken* update_snapshot*}]
-set pred_out    [get_ports {pred_valid pred_taken* pred_slot* pred_snapshot*}]
-set ready_out   [get_ports update_ready]
-set other_in    [get_ports {rst_n scan_en scan_in*}]
-set other_out   [get_ports scan_out*]
-
-if {$mode eq "func"} {
-    set_input_delay {*}$outside -max 430 $fetch_in
-    set_input_delay {*}$outside -max 530 $redirect_in
-    set_input_delay {*}$outside -max 580 $update_in
-    set_output_delay {*}$outside -max 480 $pred_out
-    set_output_delay {*}$outside -max 530 $ready_out
-    set_input_delay {*}$outside -max $half $other_in
-    set_output_delay {*}$outside -max $half $other_out
-} else {
-    set_input_delay {*}$outside -max $half [concat $fetch_in $redirect_in $update_in $other_in]
-    set_output_delay {*}$outside -max $half [concat $pred_out $ready_out $other_out]
+proc budget {direction func_ps patterns} {
+    set ports [get_ports $patterns]
+    set max [expr {$::mode eq "func" ? $func_ps : 0.5 * $::period}]
+    set_${direction}_delay {*}$::outside -max $max $ports
+    set_${direction}_delay {*}$::outside -min 0 $ports
 }
-set_input_delay {*}$outside -min 0 [concat $fetch_in $redirect_in $update_in $other_in]
-set_output_delay {*}$outside -min 0 [concat $pred_out $ready_out $other_out]
+
+# FETCH AND PREDICTION
+budget input 430 {fetch_valid fetch_addr*}
+budget output 480 {pred_valid pred_taken* pred_slot* pred_snapshot*}
+
+# REDIRECT AND UPDATE
+budget input 530 {redirect_valid redirect_addr* redirect_hist*}
+budget input 580 {update_valid update_addr* update_hist* update_branch* update_taken* update_snapshot*}
+budget output 530 update_ready
+
+# RESET AND SCAN
+budget input [expr {0.5 * $period}] {rst_n scan_en scan_in*}
+budget output [expr {0.5 * $period}] scan_out*

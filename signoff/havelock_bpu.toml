@@ -43,10 +43,10 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "seg_bank"
 lef = "build/seg_bank/seg_bank.lef"
 gds = "build/seg_bank/seg_bank.gds"
-lib = { slow = "build/seg_bank/seg_bank_SS.lib", fast = "build/seg_bank/seg_bank_FF.lib" }
+lib = { slow = "build/seg_bank/seg_bank_SS.lib", typical = "build/seg_bank/seg_bank_TT.lib", fast = "build/seg_bank/seg_bank_FF.lib" }
 
 [[macro]]
 name = "fusion"
 lef = "build/fusion/fusion.lef"
 gds = "build/fusion/fusion.gds"
-lib = { slow = "build/fusion/fusion_SS.lib", fast = "build/fusion/fusion_FF.lib" }
+lib = { slow = "build/fusion/fusion_SS.lib", typical = "build/fusion/fusion_TT.lib", fast = "build/fusion/fusion_FF.lib" }

@@ -17,8 +17,9 @@ $(BUILD)/havelock_bpu/1_synth.v: $(BUILD)/havelock_bpu/stamps/synth.sha
 	  || { tail -20 $(BUILD)/havelock_bpu/logs/1_synth.log; exit 1; }
 
 # FLOORPLAN, POWER GRID, PLACEMENT
-# The partitions enter as their placed views, built by their own rules.
-havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_FF.lib)
+# The partitions enter as their placed views, built by their own rules. Sign-off
+# also reads a typical view of each.
+havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib)
 havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $(wildcard flow/havelock_bpu/*.tcl) $(havelock_bpu_VIEWS)
 havelock_bpu_LOG = $(BUILD)/havelock_bpu/logs/$(basename $(@F)).log
 
