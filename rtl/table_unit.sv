@@ -30,35 +30,21 @@ module table_unit #(
   input  logic [1:0][DATA_BITS-1:0] train_result,
   input  logic [1:0][TABLES-1:0] train_changed,
   output logic [7:0] done,
-  output logic idle                            // no buffer row in use after this edge
+  output logic idle                            // no buffer row in use in this cycle
 );
 
   localparam int ADDR_BITS = INDEX_BITS - 1;
-
-  typedef enum logic [1:0] {
-    FREE    = 2'd0,
-    READING = 2'd1,
-    HELD    = 2'd2,
-    TRAINED = 2'd3
-  } row_state_t;
 
   function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] rows);
     return rows & (~rows + ROWS'(1));
   endfunction
 
-  // Tags from arrive upward are older than the tags below it, so the
-  // oldest is the lowest set tag in the upper part, or else the lowest.
-  function automatic logic [7:0] oldest(input logic [7:0] tags, input logic [7:0] upper);
+  function automatic logic [7:0] oldest(input logic [7:0] tags, input logic [7:0][7:0] older);
     logic [7:0] first;
-    first = |(tags & upper) ? tags & upper : tags;
-    return first & (~first + 8'd1);
-  endfunction
-
-  // tags older than a one-hot tag
-  function automatic logic [7:0] older_than(input logic [7:0] tag_hot, input logic [7:0] upper);
-    logic [7:0] below;
-    below = tag_hot - 8'd1;
-    return |(tag_hot & upper) ? upper & below : upper | below;
+    for (int t = 0; t < 8; t++) begin
+      first[t] = tags[t] && !(|(tags & older[t]));
+    end
+    return first;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] tag_hot);
@@ -75,12 +61,15 @@ module table_unit #(
   // COMMAND STATE
   logic [2:0] arrive;                          // tag of the next command
   logic [7:0] upper;
-  logic [7:0] pending;
+  logic [7:0][7:0] older;                      // [i][j] set when tag j arrived before tag i
+  logic [1:0][7:0] pending;                    // by interleave of the tag's index
   logic [INDEX_BITS-1:0] tag_index [8];
-  logic [1:0][7:0] lane_took;
-  logic [1:0][7:0] lane_done;
+  logic [7:0][7:0] same;                       // [i][j] set when tags i and j name one macro row
+  logic [7:0] cmd_same;
   logic [7:0] arrived;
   logic [7:0] disabled;
+  logic [1:0][7:0] lane_took;
+  logic [1:0][7:0] lane_done;
 
   always_comb begin
     arrived = '0;
@@ -101,7 +90,9 @@ module table_unit #(
       if (cmd_valid) begin
         arrive <= arrive + 3'd1;
       end
-      pending <= (pending & ~lane_took[0] & ~lane_took[1]) | arrived;
+      for (int x = 0; x < 2; x++) begin
+        pending[x] <= (pending[x] & ~lane_took[x]) | (cmd_index[0] == 1'(x) ? arrived : 8'd0);
+      end
     end
   end
 
@@ -111,14 +102,63 @@ module table_unit #(
     end
   end
 
-  assign upper = 8'hff << arrive;
   assign done = lane_done[0] | lane_done[1] | disabled;
 
+  // AGE ORDER
+  // Tags from arrive upward arrived before the tags below it.
+  assign upper = 8'hff << arrive;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (j < i) begin
+          older[i][j] = upper[j] || !upper[i];
+        end else if (j > i) begin
+          older[i][j] = upper[j] && !upper[i];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ROW MATCHES BETWEEN TAGS
+  // Only the macro address is compared. Interleaves are kept apart by
+  // pending, and a tag that is not pending ignores its matches.
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      cmd_same[t] = cmd_index[INDEX_BITS-1:1] == tag_index[t][INDEX_BITS-1:1];
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : tag_pair
+    assign same[i][i] = 1'b1;
+
+    for (genvar j = i + 1; j < 8; j++) begin : with_tag
+      logic shared;
+
+      always_ff @(posedge clk) begin
+        if (cmd_valid && cmd_tag == 3'(i)) begin
+          shared <= cmd_same[j];
+        end else if (cmd_valid && cmd_tag == 3'(j)) begin
+          shared <= cmd_same[i];
+        end
+      end
+
+      assign same[i][j] = shared;
+      assign same[j][i] = shared;
+    end
+  end
+
   // PREDICTION ROW
+  // pred_index arrives late, so its compares feed only the last gates of
+  // each cone below.
   logic [ADDR_BITS-1:0] pred_addr;
-  logic [7:0] tag_at_pred;                     // the tag's row is the prediction's
+  logic [7:0] tag_at_pred;
+  logic cmd_at_pred;
 
   assign pred_addr = pred_index[INDEX_BITS-1:1];
+  assign cmd_at_pred = cmd_index[INDEX_BITS-1:1] == pred_addr;
 
   always_comb begin
     for (int t = 0; t < 8; t++) begin
@@ -133,34 +173,33 @@ module table_unit #(
 
   for (genvar x = 0; x < 2; x++) begin : lane
 
-    row_state_t state [ROWS];
-    row_state_t state_next [ROWS];
-    logic [ROWS-1:0][ADDR_BITS-1:0] row_addr;
+    logic [ROWS-1:0] reading;                  // one-hot row state, free when none is set
+    logic [ROWS-1:0] held;
+    logic [ROWS-1:0] trained;
     logic [ROWS-1:0][TABLES-1:0] dirty;
     logic [ROWS-1:0][2:0] owner;
+    logic [ROWS-1:0][ADDR_BITS-1:0] row_addr;
+    logic [7:0][ROWS-1:0] match;               // the tag's row is the buffer row's
     logic [ROWS-1:0][DATA_BITS-1:0] data;
     logic [4:0] wait_count;
 
     // row status
     logic [ROWS-1:0] free;
-    logic [ROWS-1:0] reading;
-    logic [ROWS-1:0] held;
-    logic [ROWS-1:0] trained;
     logic [ROWS-1:0] ready;
     logic [ROWS-1:0] writable;
-    logic [ROWS-1:0] pred_hit;
+    logic [ROWS-1:0] first_free;
+    logic [ROWS-1:0] first_writable;
 
     always_comb begin
       for (int k = 0; k < ROWS; k++) begin
-        free[k] = state[k] == FREE;
-        reading[k] = state[k] == READING;
-        held[k] = state[k] == HELD;
-        trained[k] = state[k] == TRAINED;
+        free[k] = !(reading[k] || held[k] || trained[k]);
         ready[k] = can_train[owner[k]];
         writable[k] = trained[k] && |dirty[k];
-        pred_hit[k] = !free[k] && row_addr[k] == pred_addr;
       end
     end
+
+    assign first_free = lowest(free);
+    assign first_writable = lowest(writable);
 
     // training source
     logic returning;
@@ -174,118 +213,211 @@ module table_unit #(
     assign fwd_ok = !row_trains;
 
     // pending updates of this interleave
-    logic [ROWS-1:0] holds [8];                // buffer rows holding the tag's row
     logic [7:0] forwardable;
     logic [7:0] readable;
+    logic [7:0] first_of_row;                  // no older pending update of the same row
 
     always_comb begin
       for (int t = 0; t < 8; t++) begin
-        for (int k = 0; k < ROWS; k++) begin
-          holds[t][k] = !free[k] && row_addr[k] == tag_index[t][INDEX_BITS-1:1];
+        forwardable[t] = pending[x][t] && |(match[t] & trained);
+        readable[t] = pending[x][t] && !(|(match[t] & ~free)) && |free;
+        first_of_row[t] = !(|(pending[x] & same[t] & older[t]));
+      end
+    end
+
+    // update choice from state alone
+    logic [7:0] oldest_any;
+    logic [7:0] oldest_read;
+    logic [7:0] oldest_fwd;
+    logic [7:0] before_fwd;                    // arrived before oldest_fwd
+    logic [ROWS-1:0] fwd_row;
+    logic [ADDR_BITS-1:0] read_addr;
+    logic [ADDR_BITS-1:0] write_addr;
+
+    assign oldest_any = oldest(forwardable | readable, older);
+    assign oldest_read = oldest(readable, older);
+    assign oldest_fwd = oldest(forwardable, older);
+
+    always_comb begin
+      before_fwd = '0;
+      fwd_row = '0;
+      read_addr = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (oldest_fwd[t]) begin
+          before_fwd = before_fwd | older[t];
+          fwd_row = fwd_row | (match[t] & trained);
         end
-        forwardable[t] = pending[t] && tag_index[t][0] == 1'(x) && |(holds[t] & trained);
-        readable[t] = pending[t] && tag_index[t][0] == 1'(x) && !(|holds[t]) && |free;
+        if (oldest_read[t]) begin
+          read_addr = read_addr | tag_index[t][INDEX_BITS-1:1];
+        end
+      end
+      write_addr = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (first_writable[k]) begin
+          write_addr = write_addr | row_addr[k];
+        end
+      end
+    end
+
+    // update action without a prediction
+    logic [ROWS-1:0] blocked_write;            // no forward, as in a displacement
+    logic idle_take;
+    logic idle_read;
+    logic [7:0] idle_took;
+    logic [ROWS-1:0] idle_write;
+
+    assign blocked_write = |readable ? '0 : first_writable;
+
+    always_comb begin
+      if (walk) begin
+        idle_take = 1'b0;
+        idle_read = 1'b0;
+        idle_took = '0;
+        idle_write = '0;
+      end else if (fwd_ok) begin
+        idle_take = |(oldest_any & forwardable);
+        idle_read = |(oldest_any & readable);
+        idle_took = oldest_any;
+        idle_write = |(forwardable | readable) ? '0 : first_writable;
+      end else begin
+        idle_take = 1'b0;
+        idle_read = |readable;
+        idle_took = oldest_read;
+        idle_write = blocked_write;
       end
     end
 
     // prediction access and starvation bound
     logic pred;
+    logic full;
+    logic regular;
+    logic [ROWS-1:0] row_at_pred;
+    logic [ROWS-1:0] pw;
     logic waiting;
     logic displace;
     logic performed;
-    logic [ROWS-1:0] pw;
+    logic serve_update;
 
     assign pred = pred_read && pred_index[0] == 1'(x);
-    assign waiting = pred && (|(readable & ~tag_at_pred) || |(writable & ~pred_hit));
-    assign displace = waiting && wait_count == 5'd16;
+    assign full = wait_count == 5'd16;
+    assign regular = pred && !full;
+
+    always_comb begin
+      for (int k = 0; k < ROWS; k++) begin
+        row_at_pred[k] = row_addr[k] == pred_addr;
+        pw[k] = row_at_pred[k] && !free[k] && |dirty[k];
+      end
+    end
+
+    // An update waits unless every readable update and every writable row
+    // has the prediction's row. That can only hold with one readable row and
+    // one writable row at most, so two compares against addresses taken from
+    // state decide it.
+    logic [7:0] read_row_tags;
+    logic one_read_row;
+    logic one_write_row;
+    logic read_at_pred;
+    logic write_at_pred;
+
+    always_comb begin
+      read_row_tags = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (oldest_read[t]) begin
+          read_row_tags = read_row_tags | same[t];
+        end
+      end
+    end
+
+    assign one_read_row = !(|(readable & ~read_row_tags));
+    assign one_write_row = writable == first_writable;
+    assign read_at_pred = read_addr == pred_addr;
+    assign write_at_pred = write_addr == pred_addr;
+    assign waiting = (|readable && !(one_read_row && read_at_pred)) || (|writable && !(one_write_row && write_at_pred));
+    assign displace = pred && full && waiting;
     assign performed = pred && !displace;
 
-    always_comb begin
-      for (int k = 0; k < ROWS; k++) begin
-        pw[k] = pred_hit[k] && |dirty[k];
-      end
-    end
+    // With the counter at 16 and an update waiting, the macro takes the update
+    // side's row whether or not the prediction is displaced. A prediction that
+    // is not displaced then has exactly that row, so the address and data
+    // selects come from state alone.
+    assign serve_update = !pred || (full && (|readable || |writable));
 
     // update action
-    logic [7:0] fwd_hot;
-    logic [7:0] fwd_older;
-    logic [7:0] read_hot;
+    // Below 16 a prediction decides by its row. At 16 a prediction that is not
+    // displaced has the row of every readable update, so the choice made
+    // without a prediction holds, and only its write differs.
+    logic [7:0] share_ok;
     logic [7:0] share;
-    logic [7:0] share_hot;
-    logic [7:0] reader_hot;
-    logic [ROWS-1:0] fwd_row;
-    logic take_idle;
-    logic take_over;
+    logic pred_take;
+    logic take;
     logic reads;
-    logic serve_update;
-    logic [ROWS-1:0] update_write;
+    logic [7:0] reader;
     logic [ROWS-1:0] write_hot;
 
-    assign fwd_hot = oldest(forwardable & {8{fwd_ok}}, upper);
-    assign fwd_older = older_than(fwd_hot, upper);
-    assign read_hot = oldest(readable, upper);
-    assign share = readable & tag_at_pred;
-    assign share_hot = oldest(share, upper);
+    assign share_ok = readable & first_of_row & (fwd_ok && |oldest_fwd ? before_fwd : 8'hff);
+    assign share = share_ok & tag_at_pred;
+    assign pred_take = fwd_ok && |oldest_fwd && !(|(readable & before_fwd & tag_at_pred));
 
     always_comb begin
-      fwd_row = '0;
-      for (int t = 0; t < 8; t++) begin
-        if (fwd_hot[t]) begin
-          fwd_row = fwd_row | (holds[t] & trained);
-        end
-      end
-    end
-
-    assign take_idle = |fwd_hot && !(|(fwd_older & readable));
-    assign take_over = !walk && (pred ? performed && |fwd_hot && !(|(fwd_older & share)) : take_idle);
-    assign reader_hot = performed ? share_hot : read_hot;
-    assign reads = !walk && !take_over && |reader_hot;
-
-    // With the wait counter at 16 the macro takes the update side's row
-    // (oldest readable, else lowest writable) whether or not the prediction is
-    // displaced. A prediction that is not displaced then has exactly that row,
-    // so the address compare stays off the index path to the macro.
-    assign serve_update = !pred || (wait_count == 5'd16 && (|readable || |writable));
-    assign update_write = lowest(writable);
-
-    always_comb begin
-      if (!serve_update) begin
-        write_hot = pw;
-      end else if (walk || |readable || (!pred && take_idle)) begin
-        write_hot = '0;
+      if (regular) begin
+        take = pred_take;
+        reads = |share;
+        reader = share;
+        lane_took[x] = (pred_take ? oldest_fwd : 8'd0) | share;
+      end else if (displace) begin
+        take = 1'b0;
+        reads = |readable;
+        reader = oldest_read;
+        lane_took[x] = oldest_read;
       end else begin
-        write_hot = update_write;
+        take = idle_take;
+        reads = idle_read;
+        reader = oldest_read;
+        lane_took[x] = idle_took;
       end
     end
 
-    assign lane_took[x] = (take_over ? fwd_hot : 8'd0) | (reads ? reader_hot : 8'd0);
+    always_comb begin
+      if (!pred) begin
+        write_hot = idle_write;
+      end else if (displace) begin
+        write_hot = blocked_write;
+      end else begin
+        write_hot = pw;
+      end
+    end
 
     // macro
-    logic [ADDR_BITS-1:0] read_addr;
-    logic [ADDR_BITS-1:0] write_addr;
+    logic [ROWS-1:0] data_select;
+    logic [TABLES-1:0] idle_dirty;
+    logic [TABLES-1:0] blocked_dirty;
+    logic [TABLES-1:0] pred_dirty;
+
+    assign data_select = serve_update ? first_writable : row_at_pred & ~free;
 
     always_comb begin
-      read_addr = '0;
-      for (int t = 0; t < 8; t++) begin
-        if (read_hot[t]) begin
-          read_addr = read_addr | tag_index[t][INDEX_BITS-1:1];
-        end
-      end
-      write_addr = '0;
-      mem_write[x] = '0;
+      idle_dirty = '0;
+      blocked_dirty = '0;
+      pred_dirty = '0;
       mem_wdata[x] = '0;
       for (int k = 0; k < ROWS; k++) begin
-        if (update_write[k]) begin
-          write_addr = write_addr | row_addr[k];
+        if (idle_write[k]) begin
+          idle_dirty = idle_dirty | dirty[k];
         end
-        if (write_hot[k]) begin
-          mem_write[x] = mem_write[x] | dirty[k];
+        if (blocked_write[k]) begin
+          blocked_dirty = blocked_dirty | dirty[k];
+        end
+        if (pw[k]) begin
+          pred_dirty = pred_dirty | dirty[k];
+        end
+        if (data_select[k]) begin
           mem_wdata[x] = mem_wdata[x] | data[k];
         end
       end
     end
 
-    assign mem_enable[x] = pred || (!walk && !take_idle && (|readable || |writable));
+    assign mem_write[x] = !pred ? idle_dirty : displace ? blocked_dirty : pred_dirty;
+    assign mem_enable[x] = pred || idle_read || |idle_write;
     assign mem_addr[x] = !serve_update ? pred_addr : |readable ? read_addr : write_addr;
 
     // training lane
@@ -311,64 +443,81 @@ module table_unit #(
     // prediction result
     assign lane_performed[x] = performed;
     assign lane_wrote[x] = performed && |pw;
+    assign lane_idle[x] = &free;
 
     // BUFFER ROWS
-    logic [ROWS-1:0] alloc_hot;
-    logic [ROWS-1:0] row_free_next;
+    // A new row is always the first free one. Its address, owner and
+    // matches load in every cycle and are ignored while it stays free, which
+    // keeps the late allocation decision off their enables.
+    logic [ADDR_BITS-1:0] new_addr;
+    logic [2:0] new_owner;
+    logic [2:0] fwd_owner;
+    logic [7:0] new_match;
+    logic cmd_at_new;
 
-    assign alloc_hot = reads ? lowest(free) : '0;
+    assign new_addr = mem_addr[x];
+    assign new_owner = encode(reader);
+    assign fwd_owner = encode(oldest_fwd);
+
+    always_comb begin
+      for (int t = 0; t < 8; t++) begin
+        new_match[t] = regular ? tag_at_pred[t] : |(same[t] & oldest_read);
+      end
+    end
+
+    assign cmd_at_new = regular ? cmd_at_pred : |(cmd_same & oldest_read);
 
     for (genvar k = 0; k < ROWS; k++) begin : row
 
+      logic alloc;
       logic taken;
       logic trains;
       logic [TABLES-1:0] dirty_next;
+      logic cmd_at_row;
       logic load;
       logic gated_clk;
       logic [DATA_BITS-1:0] row_bits;
 
-      assign taken = take_over && fwd_row[k];
-      assign trains = row_trains && train_hot[k];
+      assign alloc = reads && first_free[k];
+      assign taken = take && fwd_row[k];
+      assign trains = !walk && train_hot[k];
       assign dirty_next = (write_hot[k] ? '0 : dirty[k]) | (trains ? train_changed[x] : '0);
+      assign cmd_at_row = cmd_index[INDEX_BITS-1:1] == row_addr[k];
       assign load = trains || reading[k];
 
       // A prediction write and a take-over can meet on one row, which then
       // becomes held and clean.
-      always_comb begin
-        if (alloc_hot[k]) begin
-          state_next[k] = READING;
-        end else if (trains && dirty_next == '0) begin
-          state_next[k] = FREE;
-        end else if (trains) begin
-          state_next[k] = TRAINED;
-        end else if (reading[k] || taken) begin
-          state_next[k] = HELD;
-        end else if (write_hot[k] && trained[k]) begin
-          state_next[k] = FREE;
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          reading[k] <= 1'b0;
+          held[k] <= 1'b0;
+          trained[k] <= 1'b0;
+          dirty[k] <= '0;
         end else begin
-          state_next[k] = state[k];
+          reading[k] <= alloc;
+          held[k] <= !trains && (held[k] || reading[k] || taken);
+          trained[k] <= trains ? |dirty_next : trained[k] && !taken && !write_hot[k];
+          dirty[k] <= dirty_next;
         end
       end
 
-      assign row_free_next[k] = state_next[k] == FREE;
+      // A trained row has no owner, so the take-over tag can load into it
+      // whether or not the take-over happens.
+      always_ff @(posedge clk) begin
+        if (first_free[k]) begin
+          row_addr[k] <= new_addr;
+          owner[k] <= new_owner;
+        end else if (fwd_row[k]) begin
+          owner[k] <= fwd_owner;
+        end
+      end
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          state[k] <= FREE;
-          row_addr[k] <= '0;
-          dirty[k] <= '0;
-          owner[k] <= '0;
-        end else begin
-          state[k] <= state_next[k];
-          dirty[k] <= dirty_next;
-          // A shared read has the prediction's address, so a new row can
-          // take its address from the macro port in every case.
-          if (alloc_hot[k]) begin
-            row_addr[k] <= mem_addr[x];
-            owner[k] <= encode(reader_hot);
-          end
-          if (taken) begin
-            owner[k] <= encode(fwd_hot);
+        for (int t = 0; t < 8; t++) begin
+          if (cmd_valid && cmd_tag == 3'(t)) begin
+            match[t][k] <= first_free[k] ? cmd_at_new : cmd_at_row;
+          end else if (first_free[k]) begin
+            match[t][k] <= new_match[t];
           end
         end
       end
@@ -389,13 +538,11 @@ module table_unit #(
 
     end
 
-    assign lane_idle[x] = &row_free_next;
-
     // wait counter
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         wait_count <= '0;
-      end else if (waiting && !displace) begin
+      end else if (regular && waiting) begin
         wait_count <= wait_count + 5'd1;
       end else begin
         wait_count <= '0;
