@@ -15,8 +15,10 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 # REPAIR
 estimate_parasitics -placement
 repair_design
+# Timing repair takes the worst tenth of the failing endpoints only, since a
+# pass over all of them took 15 minutes with thousands failing.
 if {$place_repair_timing} {
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -repair_tns 10
 }
 
 # DETAILED PLACEMENT

@@ -9,25 +9,25 @@ foreach macro $macros { read_lef [macro_lef $macro] }
 read_db $out/$::env(PICTURE_DB)
 
 # The display controls work only inside the GUI, so the drawing runs as
-# the script of a non-interactive GUI session.
+# the script of a non-interactive GUI session. Cells of the groups named in
+# the settings are drawn in the highlight colours in order (green, yellow,
+# and so on), and every other cell in grey.
 gui::show {
   gui::clear_highlights -1
   gui::clear_selections
   gui::fit
   gui::set_display_controls "*" visible false
-  gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Instances/*" visible true
-  gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
-  gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Nets/*" visible true
-  gui::set_display_controls "Nets/Power" visible false
-  gui::set_display_controls "Nets/Ground" visible false
 
-  gui::set_display_controls "Instances/StdCells/Sequential" visible true
+  set colour 0
+  foreach pattern $picture_groups {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $pattern [$inst getName]]} { gui::highlight_inst [$inst getName] $colour }
+    }
+    incr colour
+  }
   set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / 640.0}] $::env(PICTURE)
+  save_image -resolution [expr {$width / 520.0}] $::env(PICTURE)
 } false

@@ -31,4 +31,8 @@ set strap_pitch 5.4
 # PLACEMENT
 set place_vt {R L}
 set place_density 0.62
-set place_repair_timing 0
+set place_repair_timing 1
+
+# REPORTS
+# Groups drawn in their own colours in the placement picture.
+set picture_groups {u_table_unit.* u_row_buffer.*}
