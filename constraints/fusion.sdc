@@ -60,11 +60,14 @@ budget_out 560 [get_ports {lookup_pred_valid lookup_pred_taken lookup_pred_slot 
 # Read index: the top's 300 to its port and 150 of wire.
 budget_in 450 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}]
 
-# Enables and commands from top registers, and segment lanes from bank
-# registers: register 150, wire 200, skew 30.
+# Enables and commands from top registers: register 150, wire 200, skew 30.
 budget_in 380 [get_ports {lookup_enable lookup_segment}]
 budget_in 380 [get_ports {train_valid train_tag train_a2 train_findex train_select train_branch train_taken train_choice train_pred train_set train_enable train_segment train_flush}]
-budget_in 380 [get_ports {train_seg_valid0 train_seg_valid1 train_seg_valid2 train_seg_valid3 train_seg_tag0 train_seg_tag1 train_seg_tag2 train_seg_tag3 train_seg_bits0 train_seg_bits1 train_seg_bits2 train_seg_bits3}]
+
+# Segment lanes come unregistered from the bank trainers: bank 550, wire
+# 200, skew 30. Fusion keeps 256.6 for the tag compare and the setup of
+# its segment store.
+budget_in 780 [get_ports {train_seg_valid0 train_seg_valid1 train_seg_valid2 train_seg_valid3 train_seg_tag0 train_seg_tag1 train_seg_tag2 train_seg_tag3 train_seg_bits0 train_seg_bits1 train_seg_bits2 train_seg_bits3}]
 
 # Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
 # A redirect comes from the south pins' 530 with 200 of top wire.

@@ -74,6 +74,14 @@ Fetch, redirect and reset come from the die pins. The top's own budgets
 which cross from the north pins to the partitions, and 200 ps for the
 redirect and the reset.
 
+The segment lanes are registered only in fusion. The bank drives
+``train_seg_*`` in the training cycle from its trainer, so it keeps 550 ps
+from its clock for the macro clock to output (218 ps, 240 ps with the 10%
+derate), the pick between the read data and a held row, and the counter
+select. Its output delay is 1036.6 - 550 = 486.6 ps. With 200 ps of wire and
+30 ps of skew the lanes reach fusion at 780 ps, which leaves 256.6 ps for
+the tag compare and the setup of the segment store.
+
 Budgets in func
 ---------------
 
@@ -104,7 +112,11 @@ Budgets in func
      - in
      - 380
      - 656.6
-   * - ``train_seg_*``, ``train_done``, ``train_idle``
+   * - ``train_seg_*``
+     - out
+     - 486.6
+     - 550
+   * - ``train_done``, ``train_idle``
      - out
      - 886.6
      - 150
@@ -144,10 +156,14 @@ Budgets in func
      - in
      - 450
      - 586.6
-   * - ``lookup_enable``, ``lookup_segment``, ``train_*`` inputs
+   * - ``lookup_enable``, ``lookup_segment``, other ``train_*`` inputs
      - in
      - 380
      - 656.6
+   * - ``train_seg_valid0`` to ``3``, ``train_seg_tag0`` to ``3``, ``train_seg_bits0`` to ``3``
+     - in
+     - 780
+     - 256.6
    * - ``fetch_valid``, ``fetch_parity``, ``fetch_addr``
      - in
      - 680

@@ -648,7 +648,8 @@ registers to the bank macros' address pins).
    * - ``train_seg_valid``, ``train_seg_tag``, ``train_seg_bits``
      - out
      - 2, 6, 16
-     - Segment bits, lane 0 for E and lane 1 for O
+     - Tag and segment bits of a training, lane 0 for E and lane 1 for O,
+       driven in the training cycle, registered in fusion
    * - ``train_done``
      - out
      - 8
@@ -740,7 +741,8 @@ registers to the bank macros' address pins).
    * - ``train_seg_valid0`` to ``3``, ``train_seg_tag0`` to ``3``, ``train_seg_bits0`` to ``3``
      - in
      - 2, 6, 16 each
-     - From the banks
+     - Lanes of the banks, driven in the training cycle, registered in
+       fusion
    * - ``train_done``
      - out
      - 8

@@ -145,11 +145,12 @@ module fusion (
     end
   end
 
-  // SEGMENT BITS FROM THE BANKS
+  // SEGMENT STORE
+  // The banks drive their lanes in the training cycle itself, so every lane
+  // is registered here and fusion trains only from this store.
   logic [7:0] lane_valid;                 // bank k, lane l at bit 2k+l
   logic [23:0] lane_tag;
   logic [63:0] lane_bits;
-  logic [63:0] lane_hit;                  // tag t, bank k, lane l at bit 8t+2k+l
   logic [255:0] segment_bits;             // tag t, bank k, slot s at bit 32t+8k+s
   logic [31:0] segment_missing;           // tag t, bank k at bit 4t+k
   logic [7:0] fusion_can_train;
@@ -159,20 +160,19 @@ module fusion (
   assign lane_bits = {train_seg_bits3, train_seg_bits2, train_seg_bits1, train_seg_bits0};
 
   for (genvar t = 0; t < 8; t++) begin : g_tag
-    logic [3:0] returning;
-
     for (genvar k = 0; k < 4; k++) begin : g_bank
+      logic even_hit;
+      logic odd_hit;
       logic [7:0] bits;
       logic missing;
 
-      assign lane_hit[8*t + 2*k] = lane_valid[2*k] & (lane_tag[6*k +: 3] == 3'(t));
-      assign lane_hit[8*t + 2*k + 1] = lane_valid[2*k + 1] & (lane_tag[6*k + 3 +: 3] == 3'(t));
-      assign returning[k] = lane_hit[8*t + 2*k] | lane_hit[8*t + 2*k + 1];
+      assign even_hit = lane_valid[2*k] & (lane_tag[6*k +: 3] == 3'(t));
+      assign odd_hit = lane_valid[2*k + 1] & (lane_tag[6*k + 3 +: 3] == 3'(t));
 
       always_ff @(posedge clk) begin
-        if (lane_hit[8*t + 2*k])
+        if (even_hit)
           bits <= lane_bits[16*k +: 8];
-        else if (lane_hit[8*t + 2*k + 1])
+        else if (odd_hit)
           bits <= lane_bits[16*k + 8 +: 8];
       end
 
@@ -183,7 +183,7 @@ module fusion (
           missing <= 1'b0;
         else if (train_valid & (train_tag == 3'(t)))
           missing <= train_segment[k];
-        else if (returning[k])
+        else if (even_hit | odd_hit)
           missing <= 1'b0;
       end
 
@@ -191,8 +191,7 @@ module fusion (
       assign segment_missing[4*t + k] = missing;
     end
 
-    // The bits on a lane count in the cycle they are driven.
-    assign fusion_can_train[t] = &(~segment_missing[4*t +: 4] | returning);
+    assign fusion_can_train[t] = ~|segment_missing[4*t +: 4];
   end
 
   // CHOICE TABLE
@@ -313,18 +312,7 @@ module fusion (
     logic [31:0] segment;
 
     for (genvar k = 0; k < 4; k++) begin : g_bank
-      logic [7:0] bits;
-
-      always_comb begin
-        if (lane_hit[8*fusion_tag[x] + 2*k])
-          bits = lane_bits[16*k +: 8];
-        else if (lane_hit[8*fusion_tag[x] + 2*k + 1])
-          bits = lane_bits[16*k + 8 +: 8];
-        else
-          bits = segment_bits[32*fusion_tag[x] + 8*k +: 8];
-      end
-
-      assign segment[8*k +: 8] = bits & {8{tag_segment_on[4*fusion_tag[x] + k]}};
+      assign segment[8*k +: 8] = segment_bits[32*fusion_tag[x] + 8*k +: 8] & {8{tag_segment_on[4*fusion_tag[x] + k]}};
     end
 
     fusion_trainer u_trainer (

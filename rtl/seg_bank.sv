@@ -195,25 +195,23 @@ module seg_bank (
       .changed (train_changed[x]),
       .segment (segment[x])
     );
+
+    assign train_seg_tag[3 * x +: 3] = owner;
+    assign train_seg_bits[8 * x +: 8] = segment[x];
   end
 
+  // The lanes leave unregistered in the training cycle, from the macro read
+  // data or a held row, and fusion registers them at the edge that ends it.
+  assign train_seg_valid = train_fire;
+
+  // REPORTS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      train_seg_valid <= '0;
-      train_seg_tag <= '0;
-      train_seg_bits <= '0;
       train_done <= '0;
       train_idle <= 1'b1;
     end else begin
-      train_seg_valid <= train_fire;
       train_done <= done;
       train_idle <= idle;
-      for (int x = 0; x < 2; x++) begin
-        if (train_fire[x]) begin
-          train_seg_tag[3 * x +: 3] <= train_owner[x];
-          train_seg_bits[8 * x +: 8] <= segment[x];
-        end
-      end
     end
   end
 
