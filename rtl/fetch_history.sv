@@ -9,6 +9,7 @@ module fetch_history (
   input  logic [47:5] redirect_addr,
   input  logic [127:0] redirect_hist,
   input  logic [8:0] key,
+  input  logic [8:0] key_next,            // key after this edge
   input  logic lookup_taken,
   output logic fetch_take,
   output logic fetch_parity,
@@ -25,17 +26,22 @@ module fetch_history (
 
   logic redirect_last;                    // redirect taken at the previous edge
   logic block_forming;                    // block taken at the previous edge
-  logic shift_two;
-  logic shift_one;
   logic index_load;
   logic [42:0] block;
   logic [8:0] afold9;
   logic [6:0] afold7;
-  logic [8:0] fold9;
-  logic [127:0] history;
-  logic [127:2] aligned;
+  logic [8:0] a2;                         // key applied
+  logic [126:0] history;                  // bit 127 is read only right after a redirect, from redirect_hist
   logic history_load;
   logic history_clk;
+  logic [126:0] history_shifted;          // newest bit left 0 for lookup_taken
+  logic taken_in;
+  logic fold_taken;                       // bank 0 fold bit 2 when lookup_taken is 1
+  logic [3:0][7:0] redirect_fold;
+  logic [3:0][7:0] two_fold;
+  logic [3:0][7:0] one_fold;
+  logic [3:0][7:0] fold_next;
+  logic [3:0][7:0] bank_fold;
 
   // FETCH AND REDIRECT TAKING
   assign fetch_redirect = redirect_valid & rst_n;
@@ -60,12 +66,16 @@ module fetch_history (
   assign index_load = fetch_take | redirect_valid;
   assign block = redirect_valid ? redirect_addr[47:5] : fetch_addr[47:5];
 
-  always_comb begin
-    afold9 = 9'd0;
+  function automatic logic [8:0] fold9(input logic [42:0] address);
+    fold9 = 9'd0;
     for (int i = 0; i < 43; i++)
-      afold9[i % 9] = afold9[i % 9] ^ block[i];
-    afold9[0] = afold9[0] ^ (^block[5:1]);
-  end
+      fold9[i % 9] = fold9[i % 9] ^ address[i];
+    fold9[0] = fold9[0] ^ (^address[5:1]);
+  endfunction
+
+  // Both addresses are folded and the fold selected after, so that the late
+  // redirect_valid passes one mux on its way to a2 and not the whole fold.
+  assign afold9 = redirect_valid ? fold9(redirect_addr[47:5]) : fold9(fetch_addr[47:5]);
 
   always_comb begin
     afold7 = 7'd0;
@@ -76,31 +86,35 @@ module fetch_history (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fold9 <= 9'd0;
       lookup_fold <= 7'd0;
       lookup_set <= 5'd0;
     end else if (index_load) begin
-      fold9 <= afold9;
       lookup_fold <= afold7;
       lookup_set <= block[4:0] ^ block[9:5];
     end
   end
 
+  // A packet that changes the key swaps it in a2 as well, so the read after
+  // that edge uses the new key like every read after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      a2 <= 9'd0;
+    else if (index_load)
+      a2 <= afold9 ^ key_next;
+    else
+      a2 <= a2 ^ key ^ key_next;
+  end
+
   // READ CONTROL
-  // After a redirect the first read fills entry 0 with the history unshifted,
-  // the second fills entry 1 with it shifted by one.
+  // After a redirect the first read fills entry 0, the second entry 1.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_read <= 1'b0;
       lookup_entry <= 1'b0;
-      shift_two <= 1'b0;
-      shift_one <= 1'b0;
       lookup_hist_bank <= 1'b0;
     end else begin
       lookup_read <= fetch_take | redirect_valid | redirect_last;
       lookup_entry <= fetch_take ? fetch_parity : ~redirect_valid;
-      shift_two <= fetch_take;
-      shift_one <= ~fetch_take & ~redirect_valid;
       if (fetch_take)
         lookup_hist_bank <= block_forming ? history[0] : history[1];
     end
@@ -118,31 +132,66 @@ module fetch_history (
 
   always_ff @(posedge history_clk) begin
     if (!rst_n)
-      history <= 128'd0;
+      history <= 127'd0;
     else if (redirect_valid)
-      history <= redirect_hist;
+      history <= redirect_hist[126:0];
     else
-      history <= {history[126:0], lookup_taken};
+      history <= {history[125:0], lookup_taken};
   end
 
   assign lookup_hist = history[0];
 
-  // READ INDEX
+  // HISTORY FOLDS FOR THE NEXT READ
+  // The folds are formed from the history as it will stand after this edge,
+  // aligned for the read that follows: by two after a fetch, by zero after a
+  // redirect and by one otherwise (the second read after a redirect). Bits 1
+  // and 0 of the aligned history are taken as 0.
+  assign history_shifted = block_forming ? {history[125:0], 1'b0} : history[126:0];
+
+  bank_index_fold u_redirect_fold (
+    .hist(redirect_hist[127:2]),
+    .fold(redirect_fold)
+  );
+
+  bank_index_fold u_two_fold (
+    .hist(history_shifted[125:0]),
+    .fold(two_fold)
+  );
+
+  bank_index_fold u_one_fold (
+    .hist(history_shifted[126:1]),
+    .fold(one_fold)
+  );
+
   always_comb begin
-    if (shift_two)
-      aligned = history[125:0];
-    else if (shift_one)
-      aligned = history[126:1];
+    if (redirect_valid)
+      fold_next = redirect_fold;
+    else if (fetch_take)
+      fold_next = two_fold;
     else
-      aligned = history[127:2];
+      fold_next = one_fold;
   end
 
-  assign lookup_a2 = fold9 ^ key;
+  // lookup_taken ends the late-select cycle. Aligned by two it lands on bit 2
+  // of bank 0's segment alone, so that bit is formed both ways ahead and
+  // lookup_taken only selects.
+  assign taken_in = fetch_take & block_forming;
+  assign fold_taken = fold_next[0][2] ^ taken_in;
 
-  bank_index_fold u_read_fold (
-    .a2(lookup_a2),
-    .hist(aligned),
-    .index(lookup_index)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_fold <= '0;
+    end else begin
+      bank_fold <= fold_next;
+      bank_fold[0][2] <= lookup_taken ? fold_taken : fold_next[0][2];
+    end
+  end
+
+  // READ INDEX
+  assign lookup_a2 = a2;
+
+  for (genvar k = 0; k < 4; k++) begin : g_index
+    assign lookup_index[k] = a2 ^ {bank_fold[k], 1'b0};
+  end
 
 endmodule

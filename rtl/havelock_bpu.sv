@@ -53,6 +53,7 @@ module havelock_bpu #(
   logic predict_enable;
   logic [3:0] segment_enable;
   logic [8:0] key;
+  logic [8:0] key_next;
   logic train_valid;
   logic [2:0] train_tag;
   logic [3:0][8:0] train_index;
@@ -84,6 +85,7 @@ module havelock_bpu #(
     .redirect_addr(redirect_addr[47:5]),
     .redirect_hist(redirect_hist),
     .key(key),
+    .key_next(key_next),
     .lookup_taken(lookup_taken),
     .fetch_take(fetch_take),
     .fetch_parity(fetch_parity),
@@ -116,6 +118,7 @@ module havelock_bpu #(
     .predict_enable(predict_enable),
     .segment_enable(segment_enable),
     .key(key),
+    .key_next(key_next),
     .train_valid(train_valid),
     .train_tag(train_tag),
     .train_index(train_index),

@@ -17,6 +17,7 @@ module update_queue #(
   output logic predict_enable,
   output logic [3:0] segment_enable,
   output logic [8:0] key,
+  output logic [8:0] key_next,            // key after this edge
   output logic train_valid,
   output logic [2:0] train_tag,
   output logic [3:0][8:0] train_index,
@@ -62,7 +63,7 @@ module update_queue #(
   logic send_packet;
   logic [DEPTH-1:0] entry_load;
   logic [DEPTH-1:0] entry_clk;
-  logic [3:0][8:0] update_index;
+  logic [3:0][7:0] update_fold;
 
   logic accept;
   logic [POINTER_BITS-1:0] tail;
@@ -93,13 +94,13 @@ module update_queue #(
   assign incoming_packet = ~|update_branch;
 
   bank_index_fold u_update_fold (
-    .a2(update_snapshot[8:0]),
     .hist(update_hist[127:2]),
-    .index(update_index)
+    .fold(update_fold)
   );
 
   always_comb begin
-    incoming.index = update_index;
+    for (int k = 0; k < 4; k++)
+      incoming.index[k] = update_snapshot[8:0] ^ {update_fold[k], 1'b0};
     incoming.h1 = update_hist[0];
     incoming.h2 = update_hist[1];
     incoming.addr6 = update_addr[6];
@@ -198,6 +199,8 @@ module update_queue #(
   end
 
   // CONFIGURATION REGISTERS
+  assign key_next = apply ? {send_entry.findex[5:0], send_entry.a2[8:6]} : key;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       predict_enable <= 1'b1;
@@ -211,7 +214,7 @@ module update_queue #(
         predict_enable <= send_entry.a2[0];
         training_enable <= send_entry.a2[1];
         segment_enable <= send_entry.a2[5:2];
-        key <= {send_entry.findex[5:0], send_entry.a2[8:6]};
+        key <= key_next;
       end
       train_flush <= apply & send_entry.findex[6];
       if (apply & send_entry.findex[6])
