@@ -1,7 +1,7 @@
 # Levels come from flow/LEVEL/level.mk. A level.mk sets:
 #
 #   LEVELS += NAME            the level; its module, SDC and build folder share the name
-#   NAME_RTL := FILES         synthesis sources, flow/cells/clock_gate.v in place of rtl/clock_gate.sv
+#   NAME_RTL := FILES         synthesis sources
 #   NAME_DEPS := FILES        other inputs of every stage, such as a block's views; its LEFs
 #                             also size the block's cells in the synthesis report (optional)
 #   NAME_GOAL := TARGETS      what 'make' builds for the level (default: views-NAME)

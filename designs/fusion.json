@@ -1,6 +1,6 @@
 {
   "top": "fusion",
-  "files": ["rtl/clock_gate.sv", "rtl/sram_256x64.sv", "rtl/sram_64x256.sv", "rtl/table_unit.sv", "rtl/set_history.sv", "rtl/choice_trainer.sv", "rtl/fusion_trainer.sv", "rtl/fusion_row_buffer.sv", "rtl/fusion_select.sv", "rtl/fusion.sv"],
+  "files": ["rtl/sram_256x64.sv", "rtl/sram_64x256.sv", "rtl/table_unit.sv", "rtl/set_history.sv", "rtl/choice_trainer.sv", "rtl/fusion_trainer.sv", "rtl/fusion_row_buffer.sv", "rtl/fusion_select.sv", "rtl/fusion.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0666, "target_ns": 1.0666}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -1,6 +1,6 @@
 {
   "top": "seg_bank",
-  "files": ["rtl/clock_gate.sv", "rtl/sram_256x128.sv", "rtl/table_unit.sv", "rtl/bank_trainer.sv", "rtl/bank_row_buffer.sv", "rtl/seg_bank.sv"],
+  "files": ["rtl/sram_256x128.sv", "rtl/table_unit.sv", "rtl/bank_trainer.sv", "rtl/bank_row_buffer.sv", "rtl/seg_bank.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0666, "target_ns": 1.0666}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -2,7 +2,6 @@
 module bank_row_buffer (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic walk,                           // a walk is active this cycle
   input  logic walk_start,
   input  logic lookup_read,
@@ -36,7 +35,6 @@ module bank_row_buffer (
   logic fill_wrote;
   logic fill_interleave;
   logic [127:0] written;                       // upper bits of a row that a prediction wrote
-  logic written_clk;
   logic [255:0] fill_row;
   logic [127:0] fill_data;
 
@@ -56,15 +54,10 @@ module bank_row_buffer (
     end
   end
 
-  clock_gate u_written_gate (
-    .clk         (clk),
-    .enable      (pred_wrote),
-    .test_enable (scan_en),
-    .gated_clk   (written_clk)
-  );
-
-  always_ff @(posedge written_clk) begin
-    written <= {upper_bits(pred_wdata[255:128]), upper_bits(pred_wdata[127:0])};
+  always_ff @(posedge clk) begin
+    if (pred_wrote) begin
+      written <= {upper_bits(pred_wdata[255:128]), upper_bits(pred_wdata[127:0])};
+    end
   end
 
   assign fill_row = mem_rdata[fill_interleave];
@@ -93,20 +86,14 @@ module bank_row_buffer (
 
   for (genvar e = 0; e < 2; e++) begin : buffer
     logic load;
-    logic entry_clk;
     logic [127:0] bits;
 
     assign load = fill && fill_performed && fill_entry == 1'(e);
 
-    clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      bits <= fill_data;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        bits <= fill_data;
+      end
     end
 
     assign entry[e] = bits;

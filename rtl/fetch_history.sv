@@ -2,7 +2,6 @@
 module fetch_history (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic fetch_valid,
   input  logic [47:5] fetch_addr,
   input  logic redirect_valid,
@@ -33,7 +32,6 @@ module fetch_history (
   logic [8:0] a2;                         // key applied
   logic [126:0] history;                  // bit 127 is read only right after a redirect, from redirect_hist
   logic history_load;
-  logic history_clk;
   logic [126:0] history_shifted;          // newest bit left 0 for lookup_taken
   logic taken_in;
   logic fold_taken;                       // bank 0 fold bit 2 when lookup_taken is 1
@@ -123,20 +121,15 @@ module fetch_history (
   // GLOBAL HISTORY
   assign history_load = ~rst_n | redirect_valid | block_forming;
 
-  clock_gate u_history_gate (
-    .clk(clk),
-    .enable(history_load),
-    .test_enable(scan_en),
-    .gated_clk(history_clk)
-  );
-
-  always_ff @(posedge history_clk) begin
-    if (!rst_n)
-      history <= 127'd0;
-    else if (redirect_valid)
-      history <= redirect_hist[126:0];
-    else
-      history <= {history[125:0], lookup_taken};
+  always_ff @(posedge clk) begin
+    if (history_load) begin
+      if (!rst_n)
+        history <= 127'd0;
+      else if (redirect_valid)
+        history <= redirect_hist[126:0];
+      else
+        history <= {history[125:0], lookup_taken};
+    end
   end
 
   assign lookup_hist = history[0];

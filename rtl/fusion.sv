@@ -413,7 +413,6 @@ module fusion (
   fusion_row_buffer u_row_buffer (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .walk(walk),
     .walk_start(train_flush),
     .lookup_read(lookup_read),
@@ -439,7 +438,6 @@ module fusion (
   fusion_select u_select (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .block_forming(block_forming),
     .fetch_redirect(fetch_redirect),
     .block_addr(block_addr),

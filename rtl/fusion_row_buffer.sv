@@ -2,7 +2,6 @@
 module fusion_row_buffer (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic walk,                      // walk active in this cycle
   input  logic walk_start,
   input  logic lookup_read,
@@ -37,8 +36,6 @@ module fusion_row_buffer (
   logic fusion_held;
   logic [31:0] choice_hold;
   logic [127:0] fusion_hold;
-  logic choice_hold_clk;
-  logic fusion_hold_clk;
 
   logic [31:0] choice_upper;
   logic [127:0] fusion_upper;
@@ -85,26 +82,14 @@ module fusion_row_buffer (
 
   // A read that became a write leaves no macro data behind, so the written
   // upper bits are kept for the fill.
-  clock_gate u_choice_hold_gate (
-    .clk(clk),
-    .enable(choice_wrote),
-    .test_enable(scan_en),
-    .gated_clk(choice_hold_clk)
-  );
-
-  always_ff @(posedge choice_hold_clk) begin
-    choice_hold <= upper32(choice_wdata);
+  always_ff @(posedge clk) begin
+    if (choice_wrote)
+      choice_hold <= upper32(choice_wdata);
   end
 
-  clock_gate u_fusion_hold_gate (
-    .clk(clk),
-    .enable(fusion_wrote),
-    .test_enable(scan_en),
-    .gated_clk(fusion_hold_clk)
-  );
-
-  always_ff @(posedge fusion_hold_clk) begin
-    fusion_hold <= upper128(fusion_wdata);
+  always_ff @(posedge clk) begin
+    if (fusion_wrote)
+      fusion_hold <= upper128(fusion_wdata);
   end
 
   // FILL
@@ -115,7 +100,6 @@ module fusion_row_buffer (
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic load;
-    logic entry_clk;
     logic [31:0] choice_part;
     logic [127:0] fusion_part;
     logic [8:0] a2_part;
@@ -124,22 +108,17 @@ module fusion_row_buffer (
 
     assign load = ~rst_n | fill & (fill_entry == 1'(e));
 
-    clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(load),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      choice_part <= choice_upper;
-      fusion_part <= fusion_upper;
-      if (!rst_n) begin
-        a2_part <= 9'd0;
-        findex_part <= 7'd0;
-      end else begin
-        a2_part <= fill_a2;
-        findex_part <= fill_findex;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        choice_part <= choice_upper;
+        fusion_part <= fusion_upper;
+        if (!rst_n) begin
+          a2_part <= 9'd0;
+          findex_part <= 7'd0;
+        end else begin
+          a2_part <= fill_a2;
+          findex_part <= fill_findex;
+        end
       end
     end
 

@@ -2,7 +2,6 @@
 module fusion_select (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic block_forming,             // block taken at the previous edge
   input  logic fetch_redirect,
   input  logic [4:0] block_addr,          // A[6:2]
@@ -32,7 +31,6 @@ module fusion_select (
   logic [7:0] taken;
   logic [2:0] first;
   logic pred_load;
-  logic pred_clk;
 
   assign live = &lookup_valid & entry_valid & lookup_enable;
 
@@ -76,22 +74,17 @@ module fusion_select (
       pred_valid <= block_forming & ~fetch_redirect;
   end
 
-  clock_gate u_pred_gate (
-    .clk(clk),
-    .enable(pred_load),
-    .test_enable(scan_en),
-    .gated_clk(pred_clk)
-  );
-
-  always_ff @(posedge pred_clk) begin
-    if (!rst_n) begin
-      pred_taken <= 8'd0;
-      pred_slot <= 3'd0;
-      pred_snapshot <= 32'd0;
-    end else begin
-      pred_taken <= taken;
-      pred_slot <= first;
-      pred_snapshot <= {pred_dir, choice_dir, entry_findex, entry_a2};
+  always_ff @(posedge clk) begin
+    if (pred_load) begin
+      if (!rst_n) begin
+        pred_taken <= 8'd0;
+        pred_slot <= 3'd0;
+        pred_snapshot <= 32'd0;
+      end else begin
+        pred_taken <= taken;
+        pred_slot <= first;
+        pred_snapshot <= {pred_dir, choice_dir, entry_findex, entry_a2};
+      end
     end
   end
 

@@ -78,7 +78,6 @@ module havelock_bpu #(
   fetch_history u_fetch_history (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .fetch_valid(fetch_valid),
     .fetch_addr(fetch_addr[47:5]),
     .redirect_valid(redirect_valid),
@@ -105,7 +104,6 @@ module havelock_bpu #(
   ) u_update_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(scan_en),
     .update_valid(update_valid),
     .update_ready(update_ready),
     .update_addr(update_addr[15:0]),

@@ -219,7 +219,6 @@ module seg_bank (
   bank_row_buffer u_row_buffer (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .walk            (walk),
     .walk_start      (train_flush),
     .lookup_read     (lookup_read),

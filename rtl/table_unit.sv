@@ -7,7 +7,9 @@ module table_unit #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic scan_en,                        // the flow ties the ICGs to the partition's scan_en
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic walk,
   input  logic cmd_valid,
   input  logic [2:0] cmd_tag,
@@ -475,7 +477,6 @@ module table_unit #(
       logic [TABLES-1:0] dirty_next;
       logic cmd_at_row;
       logic load;
-      logic gated_clk;
       logic [DATA_BITS-1:0] row_bits;
 
       assign alloc = reads && first_free[k];
@@ -523,15 +524,10 @@ module table_unit #(
       end
 
       // row data
-      clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (load),
-        .test_enable (scan_en),
-        .gated_clk   (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        row_bits <= trains ? train_result[x] : mem_rdata[x];
+      always_ff @(posedge clk) begin
+        if (load) begin
+          row_bits <= trains ? train_result[x] : mem_rdata[x];
+        end
       end
 
       assign data[k] = row_bits;

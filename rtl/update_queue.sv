@@ -4,7 +4,6 @@ module update_queue #(
 ) (
   input  logic clk,
   input  logic rst_n,
-  input  logic scan_en,
   input  logic update_valid,
   output logic update_ready,
   input  logic [15:0] update_addr,
@@ -62,7 +61,6 @@ module update_queue #(
   logic incoming_packet;                  // configuration packets have no branch slot
   logic send_packet;
   logic [DEPTH-1:0] entry_load;
-  logic [DEPTH-1:0] entry_clk;
   logic [3:0][7:0] update_fold;
 
   logic accept;
@@ -88,7 +86,6 @@ module update_queue #(
   logic walk;
   logic [7:0] walk_row;
   logic walk_next;
-  logic command_clk;
 
   // DECODE AT ENTRY
   assign incoming_packet = ~|update_branch;
@@ -120,17 +117,11 @@ module update_queue #(
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     assign entry_load[i] = accept & (tail == POINTER_BITS'(i));
 
-    clock_gate u_entry_gate (
-      .clk(clk),
-      .enable(entry_load[i]),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk[i])
-    );
-
     entry_t row;
 
-    always_ff @(posedge entry_clk[i]) begin
-      row <= incoming;
+    always_ff @(posedge clk) begin
+      if (entry_load[i])
+        row <= incoming;
     end
 
     assign entry[i] = row;
@@ -259,27 +250,22 @@ module update_queue #(
       train_valid <= send_now;
   end
 
-  clock_gate u_command_gate (
-    .clk(clk),
-    .enable(send_now),
-    .test_enable(scan_en),
-    .gated_clk(command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    train_tag <= send_tag;
-    train_index <= command.index;
-    train_select <= {command.h1, command.h2, command.addr5};
-    train_choice_select <= {command.addr6, command.addr5};
-    train_a2 <= command.a2;
-    train_findex <= command.findex;
-    train_branch <= command.branch;
-    train_taken <= command.taken;
-    train_choice <= command.choice;
-    train_pred <= command.pred;
-    train_set <= command.set;
-    train_enable <= training_enable;
-    train_segment <= segment_enable & {4{training_enable}};
+  always_ff @(posedge clk) begin
+    if (send_now) begin
+      train_tag <= send_tag;
+      train_index <= command.index;
+      train_select <= {command.h1, command.h2, command.addr5};
+      train_choice_select <= {command.addr6, command.addr5};
+      train_a2 <= command.a2;
+      train_findex <= command.findex;
+      train_branch <= command.branch;
+      train_taken <= command.taken;
+      train_choice <= command.choice;
+      train_pred <= command.pred;
+      train_set <= command.set;
+      train_enable <= training_enable;
+      train_segment <= segment_enable & {4{training_enable}};
+    end
   end
 
 endmodule

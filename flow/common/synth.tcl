@@ -18,8 +18,6 @@ set dont_use_args {}
 foreach cell $synth_dont_use { lappend dont_use_args -dont_use $cell }
 
 # ELABORATION
-# The flow reads flow/cells/clock_gate.v in place of the RTL latch model, so
-# every clock gate becomes one ICG cell with its test enable on scan_en.
 read_slang -D SYNTHESIS --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 foreach macro $macros {
@@ -30,7 +28,18 @@ foreach macro $macros {
 synth -top $top -flatten -noabc
 yosys rename -wire
 opt -purge
-if {[llength [tee -q -s result.string select -list t:\$dlatch* t:\$_DLATCH*]]} { error "synth: latch outside the clock gate" }
+if {[llength [tee -q -s result.string select -list t:\$dlatch* t:\$_DLATCH*]]} { error "synth: latch in $top" }
+
+# CLOCK GATES
+# Only groups of 8 flops or more get an ICG. An ICGx2 is about the area of two
+# enable muxes and adds a clock branch that the tree must balance, and below 8
+# flops the clock power it saves does not pay for that branch.
+clockgate -pos ICGx2_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+yosys cd $top
+foreach cell [tee -q -s result.string select -list t:ICGx2_ASAP7_75t_R] {
+  connect -port [lindex [split $cell /] end] SE scan_en
+}
+yosys cd ..
 
 # MAPPING
 set flop_lib [lsearch -inline [kit_libs SS [lindex $synth_vt 0]] *_SEQ_*]

@@ -4,7 +4,7 @@
 # as black boxes.
 all: place-havelock_bpu
 
-havelock_bpu_RTL := $(filter-out rtl/clock_gate.sv,$(sort $(wildcard rtl/*.sv))) flow/cells/clock_gate.v
+havelock_bpu_RTL := $(sort $(wildcard rtl/*.sv))
 havelock_bpu_ENV := LEVEL=havelock_bpu TOP=havelock_bpu LEVEL_DIR=$(BUILD)/havelock_bpu SDC_FILE=constraints/havelock_bpu.sdc
 
 # SYNTHESIS

@@ -40,7 +40,16 @@ foreach block $macros {
 synth -top $top -flatten -noabc
 yosys rename -wire
 opt -purge
-if {[llength [tee -q -s result.string select -list t:\$dlatch* t:\$_DLATCH*]]} { error "synth: latch outside the clock gate" }
+if {[llength [tee -q -s result.string select -list t:\$dlatch* t:\$_DLATCH*]]} { error "synth: latch in $top" }
+
+# CLOCK GATES
+# Groups of 8 flops or more, as in the partitions.
+clockgate -pos ICGx2_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+yosys cd $top
+foreach cell [tee -q -s result.string select -list t:ICGx2_ASAP7_75t_R] {
+  connect -port [lindex [split $cell /] end] SE scan_en
+}
+yosys cd ..
 
 # MAPPING
 dfflibmap -liberty [lindex [kit_libs SS [lindex $synth_vt 0]] 3] {*}$dont_use_args
