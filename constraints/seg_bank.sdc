@@ -46,9 +46,9 @@ proc budget_out {delay ports} {
 # fusion 596.6 lie outside.
 budget_out 736.6 [get_ports {lookup_select lookup_valid}]
 
-# h2 passes the late select combinationally, so the top must deliver it
-# within 160 and the bank keeps 140 to lookup_select.
-budget_in 160 [get_ports lookup_hist]
+# h2 of the entry being filled ends at the row-buffer registers and leaves the
+# top's history register like the index, so it takes the index's 450.
+budget_in 450 [get_ports lookup_hist]
 
 # Index: the top's 300 to its port and 150 of wire, so the bank keeps 586.6
 # to the macro pins.

@@ -39,12 +39,13 @@ about 60 ps of wire into the top region, with 30 ps of skew and 80 ps for
 the load multiplexer and setup of ``H``, so ``lookup_taken`` leaves fusion
 with 170 ps still to go.
 
-``lookup_hist`` (``h2``) reaches ``lookup_select`` through the late select
-multiplexers without a register in the bank. The bank keeps 140 ps for that
-(the plan's select fan-out and two AO22 levels), so the top must deliver
-``h2`` at the bank pin within 1036.6 - 736.6 - 140 = 160 ps of the clock.
-For fusion, ``h1`` comes from ``H`` in the top region next to it: 95 ps of
-clock to output, 60 ps of wire and 30 ps of skew, rounded to 190 ps.
+The bank selects by ``h2`` when a row-buffer entry fills, so
+``lookup_hist`` ends at the entry registers and not at ``lookup_select``.
+It leaves the top's ``H`` through one multiplexer and crosses to the far
+banks like the index, so it takes the index budget below, 450 ps before the
+port and 586.6 ps in the bank. For fusion, ``h1`` comes from ``H`` in the
+top region next to it: 95 ps of clock to output, 60 ps of wire and 30 ps of
+skew, rounded to 190 ps.
 
 Index. The top keeps 300 ps to its ``lookup_index`` port (register, fold of
 history segment, address and key, output buffer) and 150 ps of top-level
@@ -98,8 +99,8 @@ Budgets in func
      - 300
    * - ``lookup_hist``
      - in
-     - 160
-     - 140 to ``lookup_select``
+     - 450
+     - 586.6 to the row-buffer registers
    * - ``lookup_index``, ``lookup_read``, ``lookup_entry``
      - in
      - 450
@@ -195,11 +196,6 @@ period (half of it, and half plus 200 ps), and the other ports keep their
 Open points
 -----------
 
-* ``lookup_hist`` at 160 ps needs the top's ``h2`` register next to each
-  bank. A far bank is about 150 um from the top region, which takes 95 ps of
-  clock to output and about 130 ps of wire. Registering ``h2`` in the bank,
-  as the plan's late-select table assumes, would move it out of the
-  crossing.
 * ``rst_n`` reaches the bank macros' enable, write and address pins
   through the clear walk's multiplexers in the same cycle, which leaves
   303 ps for a fan-out of about 550 macro pins.

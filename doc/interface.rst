@@ -616,11 +616,13 @@ registers to the bank macros' address pins).
    * - ``lookup_hist``
      - in
      - 1
-     - ``h2`` for the block being selected
+     - ``h2`` of the block whose entry fills in this cycle, which is
+       ``H[0]``, or ``H[1]`` in the fill of the first read after a redirect
    * - ``lookup_select``
      - out
      - 32
-     - Bit ``4s + 2t + h1``: slot ``s``, ``t`` 1 for T, both values of ``h1``
+     - Bit ``4s + 2t + h1`` (slot ``s``, ``t`` 1 for T, both values of
+       ``h1``) of the block taken at the last edge, loaded at that edge
    * - ``lookup_valid``
      - out
      - 1

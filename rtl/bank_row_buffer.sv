@@ -14,7 +14,7 @@ module bank_row_buffer (
   input  logic fetch_valid,
   input  logic fetch_parity,
   input  logic fetch_addr5,
-  input  logic lookup_hist,
+  input  logic lookup_hist,                    // h2 of the block whose entry fills this cycle
   output logic [31:0] lookup_select,
   output logic lookup_valid
 );
@@ -70,62 +70,81 @@ module bank_row_buffer (
     end
   end
 
+  // H2 SELECT
+  // An entry keeps the four counters of each slot and table that its block's
+  // h2 leaves, at bit 8s + 4t + 2h1 + A[5] (t 1 for T).
+  logic [63:0] fill_bits;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int h1 = 0; h1 < 2; h1++) begin
+        for (int a5 = 0; a5 < 2; a5++) begin
+          fill_bits[8 * s + 2 * h1 + a5] = lookup_hist ? fill_data[64 + 8 * s + 4 * h1 + 2 + a5] : fill_data[64 + 8 * s + 4 * h1 + a5];
+          fill_bits[8 * s + 4 + 2 * h1 + a5] = lookup_hist ? fill_data[8 * s + 4 * h1 + 2 + a5] : fill_data[8 * s + 4 * h1 + a5];
+        end
+      end
+    end
+  end
+
   // ENTRIES
   logic [1:0] valid;
-  logic [1:0][127:0] entry;
+  logic [1:0] valid_next;
+  logic [1:0][63:0] entry_next;
+
+  always_comb begin
+    valid_next = valid;
+    if (walk_start) begin
+      valid_next = 2'b00;
+    end else if (fill) begin
+      valid_next[fill_entry] = fill_performed && !walk;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= 2'b00;
-    end else if (walk_start) begin
-      valid <= 2'b00;
-    end else if (fill) begin
-      valid[fill_entry] <= fill_performed && !walk;
+    end else begin
+      valid <= valid_next;
     end
   end
 
   for (genvar e = 0; e < 2; e++) begin : buffer
     logic load;
-    logic [127:0] bits;
+    logic [63:0] bits;
 
     assign load = fill && fill_performed && fill_entry == 1'(e);
 
     always_ff @(posedge clk) begin
       if (load) begin
-        bits <= fill_data;
+        bits <= fill_bits;
       end
     end
 
-    assign entry[e] = bits;
+    assign entry_next[e] = load ? fill_bits : bits;
   end
 
   // LATE SELECT
-  logic select_parity;
-  logic select_addr5;
-  logic [127:0] selected;
+  // The block's bits are picked at the edge that takes it, from its entry as
+  // that edge leaves it, so that the crossing into fusion starts at a flop.
+  // An entry can fill at that same edge.
+  logic [63:0] chosen;
+
+  assign chosen = entry_next[fetch_parity];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      select_parity <= 1'b0;
-      select_addr5 <= 1'b0;
+      lookup_valid <= 1'b0;
     end else if (fetch_valid) begin
-      select_parity <= fetch_parity;
-      select_addr5 <= fetch_addr5;
+      lookup_valid <= valid_next[fetch_parity];
     end
   end
 
-  assign selected = entry[select_parity];
-
-  // lookup_hist comes from a top register that already holds h2 of this block
-  always_comb begin
-    for (int s = 0; s < 8; s++) begin
-      for (int h1 = 0; h1 < 2; h1++) begin
-        lookup_select[4 * s + h1] = selected[64 + 8 * s + 4 * h1 + 2 * 32'(lookup_hist) + 32'(select_addr5)];
-        lookup_select[4 * s + 2 + h1] = selected[8 * s + 4 * h1 + 2 * 32'(lookup_hist) + 32'(select_addr5)];
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      for (int j = 0; j < 32; j++) begin
+        lookup_select[j] <= chosen[2 * j + 32'(fetch_addr5)];
       end
     end
   end
-
-  assign lookup_valid = valid[select_parity];
 
 endmodule

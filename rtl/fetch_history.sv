@@ -16,7 +16,7 @@ module fetch_history (
   output logic lookup_read,
   output logic lookup_entry,
   output logic [3:0][8:0] lookup_index,
-  output logic lookup_hist_bank,          // h2 of the block being selected
+  output logic lookup_hist_bank,          // h2 of the block whose bank entry fills this cycle
   output logic lookup_hist,               // H[0], h1 of the block being predicted
   output logic [8:0] lookup_a2,
   output logic [4:0] lookup_set,
@@ -25,6 +25,7 @@ module fetch_history (
 
   logic redirect_last;                    // redirect taken at the previous edge
   logic block_forming;                    // block taken at the previous edge
+  logic first_fill;                       // fill of the first read after a redirect
   logic index_load;
   logic [42:0] block;
   logic [8:0] afold9;
@@ -109,12 +110,11 @@ module fetch_history (
     if (!rst_n) begin
       lookup_read <= 1'b0;
       lookup_entry <= 1'b0;
-      lookup_hist_bank <= 1'b0;
+      first_fill <= 1'b0;
     end else begin
       lookup_read <= fetch_take | redirect_valid | redirect_last;
       lookup_entry <= fetch_take ? fetch_parity : ~redirect_valid;
-      if (fetch_take)
-        lookup_hist_bank <= block_forming ? history[0] : history[1];
+      first_fill <= redirect_last;
     end
   end
 
@@ -133,6 +133,12 @@ module fetch_history (
   end
 
   assign lookup_hist = history[0];
+
+  // The banks select by h2 when an entry fills, the cycle after its read. H
+  // has then shifted in the bit of the block two before the one filled,
+  // except after a redirect, where the first read's fill still sees
+  // redirect_hist and h2 is its bit 1.
+  assign lookup_hist_bank = first_fill ? history[1] : history[0];
 
   // HISTORY FOLDS FOR THE NEXT READ
   // The folds are formed from the history as it will stand after this edge,

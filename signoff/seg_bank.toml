@@ -23,7 +23,7 @@ output_ns = [0.0, 0.7366]
 
 [[timing.port]]
 name = "lookup_hist"
-input_ns = [0.0, 0.160]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = ["lookup_index*", "lookup_read", "lookup_entry"]
