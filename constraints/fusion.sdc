@@ -57,8 +57,9 @@ budget_out 170 [get_ports lookup_taken]
 # the die. Wire and skew add 80.
 budget_out 560 [get_ports {lookup_pred_valid lookup_pred_taken lookup_pred_slot lookup_pred_snapshot}]
 
-# Read index: the top's 300 to its port and 150 of wire.
-budget_in 450 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}]
+# Read index: registers of the top region, which lies right below fusion.
+# Register allowance 150, wire 60 and skew 30.
+budget_in 240 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}]
 
 # Enables and commands from top registers: register 150, wire 200, skew 30.
 budget_in 380 [get_ports {lookup_enable lookup_segment}]

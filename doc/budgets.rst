@@ -51,8 +51,13 @@ Index. The top keeps 300 ps to its ``lookup_index`` port (register, fold of
 history segment, address and key, output buffer) and 150 ps of top-level
 wire lie between the ports. The bank keeps 1036.6 - 450 = 586.6 ps to the
 macro address pins, against the plan's estimate of 265 ps. The prediction
-read enable and entry go with the index, and so do fusion's read index
-ports (``lookup_a2``, ``lookup_set``, ``lookup_fold``).
+read enable and entry go with the index.
+
+Fusion's read index ports (``lookup_read``, ``lookup_entry``, ``lookup_a2``,
+``lookup_set``, ``lookup_fold``) come straight from registers of the top
+region, which lies directly south of fusion. They carry the register
+allowance of 150 ps, 60 ps of wire and 30 ps of skew, so their input delay is
+240 ps and fusion keeps 1036.6 - 240 = 796.6 ps to its macro pins.
 
 Registered crossings
 --------------------
@@ -155,8 +160,8 @@ Budgets in func
      - 476.6
    * - ``lookup_read``, ``lookup_entry``, ``lookup_a2``, ``lookup_set``, ``lookup_fold``
      - in
-     - 450
-     - 586.6
+     - 240
+     - 796.6
    * - ``lookup_enable``, ``lookup_segment``, other ``train_*`` inputs
      - in
      - 380
