@@ -83,15 +83,20 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
 
 # PLACEMENT
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/3_pdn.odb FORCE
-	$$(call stamp,$$< $$($(1)_PLACE_TCL) $$($(1)_SDC) flow/scripts/reports.tcl flow/scripts/picture.tcl $$($(1)_COMMON))
+	$$(call stamp,$$< $$($(1)_PLACE_TCL) $$($(1)_SDC) flow/scripts/reports.tcl $$($(1)_COMMON))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_PLACE_TCL) > $(BUILD)/$(1)/logs/4_place.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/4_place.log | tail -20; exit 1; }
-	$$($(1)_ENV) PICTURE_DB=4_place.odb PICTURE=$(BUILD)/$(1)/reports/place.png QT_QPA_PLATFORM=offscreen \
+	@cat $(BUILD)/$(1)/reports/place.txt
+
+$(BUILD)/$(1)/stamps/picture.sha: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$< flow/scripts/picture.tcl flow/$(1)/settings.tcl)
+
+$(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/stamps/picture.sha
+	$$($(1)_ENV) PICTURE_DB=4_place.odb PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/4_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/4_picture.log; exit 1; }
-	@cat $(BUILD)/$(1)/reports/place.txt
 
 # VIEWS
 $(BUILD)/$(1)/stamps/views.sha: $(BUILD)/$(1)/4_place.odb FORCE
@@ -109,7 +114,7 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
 pdn-$(1): $(BUILD)/$(1)/3_pdn.odb
-place-$(1): $(BUILD)/$(1)/4_place.odb
+place-$(1): $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/reports/place.png
 views-$(1): $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_FF.lib
 clean-$(1):
 	rm -rf $(BUILD)/$(1)

@@ -9,15 +9,18 @@ foreach macro $macros { read_lef [macro_lef $macro] }
 read_db $out/$::env(PICTURE_DB)
 
 # The display controls work only inside the GUI, so the drawing runs as
-# the script of a non-interactive GUI session. Cells of the groups named in
-# the settings are drawn in the highlight colours in order (green, yellow,
-# and so on), and every other cell in grey.
+# the script of a non-interactive GUI session. Only the cells of the groups
+# named in the settings are drawn, in the highlight colours in order (green,
+# yellow, magenta, cyan). Cells lose their module names in the flat netlist
+# except registers and clock gates, so the groups show where the registers of
+# each module went.
 gui::show {
   gui::clear_highlights -1
   gui::clear_selections
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/StdCells/*" visible false
   gui::set_display_controls "Misc/Instances/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
@@ -28,6 +31,7 @@ gui::show {
     }
     incr colour
   }
-  set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-  save_image -resolution [expr {$width / 520.0}] $::env(PICTURE)
+  set box [[ord::get_db_block] getBBox]
+  set size [ord::dbu_to_microns [expr {max([$box getDX], [$box getDY])}]]
+  save_image -resolution [expr {$size / 640.0}] $::env(PICTURE)
 } false
