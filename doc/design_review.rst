@@ -7,6 +7,9 @@ tables, budgets and floorplan, and the budgets were recomputed. Rows S1 to S3
 come from a second reading of the plan, and the interface specification
 ("Havelock-BPU interface and register behaviour") already fixes them.
 
+The bench runs named below are those of "Havelock-BPU verification", and all
+ten pass on the current RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 32 8 35 20
@@ -23,14 +26,15 @@ come from a second reading of the plan, and the interface specification
      - An update shares a prediction read of its own row, and a pending write replaces that read. An
        update access that has waited 16 cycles displaces one prediction read, whose block is then
        predicted not taken (interface specification, section Table access rules).
-     - loop_one, loop_two
+     - loop_one and loop_two pass, with at most 48 and 46 offered updates refused in a row
    * - R2
      - Full fetch, updates every cycle, each unit serving updates in order. The head gets its
        interleave in half the cycles at best. A model of the rules gave 0.43 a cycle at depth 8.
      - serious
      - Each unit serves the oldest update that can act, with two write-back rows an interleave.
-       The estimate is then about 0.57 at depth 8 (plan, section Update pipeline).
-     - workload (``updates_per_cycle`` at least 0.5)
+       The estimate is then about 0.57 at depth 8 (plan, section Update pipeline). The first
+       implementation still missed the goal, see F1.
+     - workload passes at 0.515 updates a cycle after F1
    * - R3
      - Two updates of one block in flight. The first moves a bank counter across its midpoint, so the
        second reads another segment bit and trains a fusion counter that its prediction did not use.
@@ -38,82 +42,151 @@ come from a second reading of the plan, and the interface specification
      - minor
      - None in hardware. The rule is stated instead. Fusion trains the counter that the segment bits
        at update time name, in the specification and the model alike.
-     - inflight
+     - inflight passes
    * - R4
      - ``rst_n`` falls while an update handshake is offered. The sender retires the packet at the
        edge that clears the queue. Gating ``update_ready`` with the pin breaks its 530 ps budget.
      - serious
      - A transfer on any port needs ``rst_n`` high at the edge, on both sides. The queue write is
        qualified by ``rst_n``, and a prediction driven while ``rst_n`` is sampled low is void.
-     - reset
+     - reset passes
    * - R5
      - A block taken just after the clear walk had its read inside it. Its entry holds X or another
        block's row, and the unknown history bit spreads into every later index.
      - serious
      - Each row-buffer entry has a valid bit that only a completed prediction read sets. A block with
        an invalid entry is predicted with no taken slot and shifts in 0.
-     - walk, reset, four-state reset simulation
+     - walk and reset pass. The four-state reset simulation is not written yet.
    * - R6
      - Redirect in cycle *r*. No block is taken at *r* or *r+1*, so an arbiter that reads only after
        a taken block gives *r+1* and *r+2* to a pending write, and the new path has no rows.
      - serious
      - The reads for the first two blocks of the new path are made in *r+1* and *r+2* and count as
        prediction reads. A second redirect replaces them.
-     - redirect
+     - redirect passes
    * - R7
      - Updates u1 and u2 to one bank row with a flush between them. u1 retires once fusion is done,
        and its bank write-back lands in the cleared table. Segment-disable packets fail alike.
      - serious
      - An update retires only when all five partitions report it done. A configuration packet takes
        effect at the head with nothing pending, and nothing behind it is sent before it leaves.
-     - config
+       After F1 an update is done when it trains, and the packet also waits for ``train_idle``.
+     - config passes
    * - R8
      - The bank SRAMs capture the index crossing and must clock within 53 ps of the bank's mean arrival.
        An early clock for the 55 ps SRAM hold needs 30 to 35 ps at FF, 60 to 100 ps at SS.
      - serious
      - seg_bank balances its SRAM clocks with its flops and buffers its SRAM inputs for hold (about
        300 nets, 600 to 900 cells a bank). Fusion may clock its SRAMs early.
-     - sign-off clocks and slack at seg_bank, SS and FF
+     - sign-off clocks and slack at seg_bank, SS and FF, not run (no clock tree yet)
    * - R9
      - The plan gave the top 2.0% of IR drop and each partition 1.0%. With 39 mW of macro power the
        top mesh is estimated at 1.3% to 2.7% depending on its feed, and a partition grid at 0.2%.
      - serious
      - 2.4% for the top and 0.6% for each partition, with the top fed at points on its M9 straps under
        16 um pads on a 50 um pitch for each rail, stated in the plan.
-     - sign-off ir at every level
+     - sign-off ir at every level, not run
    * - R10
      - A 124 x 84.5 um bank came to 53.5%, a 350 um die left 11 um channels over the 10 um limit, and
        the 500 ps late-select budget used optimistic delays.
      - minor
      - Outlines and die recomputed as the sum of the parts. The late select is about 800 ps from the
        SS tables with clock OCV and skew, which leaves about 250 ps.
-     - CI floorplan check, sign-off placement and slack at SS
+     - CI floorplan check passes on the placed seg_bank. Placed slack at SS fails, see F3 to F6.
    * - S1
      - The interleave bit followed ``A[5]`` alone. In regular code the update parity moves in step
        with the prediction reads, so every update finds its interleave busy.
      - serious
      - Bit 0 of ``a2`` and ``f_index`` folds the six lowest block-address bits.
-     - workload, sequential stretch of redirect
+     - workload and redirect pass
    * - S2
      - Updates of one set train out of order, so a per-set history shifted at training takes their
        outcomes in the wrong order.
      - serious
      - The per-set history shifts when the command arrives in fusion, in the order of acceptance,
        whatever the order of table training.
-     - inflight, mixed
+     - inflight and mixed pass
    * - S3
      - Updates queued behind a flush could write back flushed rows, and row-buffer entries read
        before the flush stayed valid.
      - serious
      - The flush packet stays at the head until the walk ends, so no update behind it is sent and the
        walk has no update access to displace. Every row-buffer entry is invalidated as it starts.
-     - config, walk
-
-No testbench run is in the repository yet, so no row is covered by a passing
-run today. The runs named above are those of the plan's Verification section.
-The sign-off items of R8, R9 and R10 are pending the physical runs.
+     - config and walk pass
 
 The same reading found sound the index bound to block *m-2*, two row-buffer
 entries, the snapshot contents, a key change with older updates pending,
 synchronous reset with SDFH scan flops, macro fit, pin counts on each edge,
 the index crossing and the interface delays.
+
+Faults found by running
+-----------------------
+
+The rows below were not found by the plan's review. They showed up when the
+first implementation was run on the model, the testbench, the mutants check
+and the partition flow, and each was fixed in the specification or the RTL.
+Timing figures are unplaced at SS with ideal clocks unless marked placed, and
+the placed figures are in the run records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The workload at depth 8 on the plan's rules gave 0.262 updates a cycle with a write fraction
+       of 0.432, against the goal of 0.5.
+     - serious
+     - Every unit takes its interleave bit from ``a2``, an update is done when it trains and
+       configuration packets wait for ``train_idle``, four buffer rows per interleave, send at the
+       edge that accepts, retire on the last report driven, T and NT saturated after a walk (plan,
+       section Update pipeline).
+     - workload passes at 0.515 updates a cycle, write fraction 0.258
+   * - F2
+     - The RTL clock gate was a latch model on a derived clock, which the simulation of the RTL as
+       Yosys reads it (used by the mutants check) can race on. That simulation failed the workload
+       run from cycle 305 with no mutant on.
+     - serious
+     - Plain load enables in the RTL. Synthesis inserts ASAP7 ICG cells on groups of 8 flops or
+       more, with the test enable on ``scan_en``.
+     - mutants, still open. With the gates gone the run still fails from cycle 305, because the
+       Yosys netlist simulates the variable-offset part-select writes in ``bank_trainer`` and
+       ``fusion`` wrongly.
+   * - F3
+     - The table unit arbitrated and trained a taken-over row in one cycle, and took compares with
+       the prediction index deep into its logic. ``lookup_index`` to the macros had -285 ps and
+       register to register -403 ps.
+     - serious
+     - A taken-over row trains in a later cycle. The table unit was restructured with registered
+       row matches, an age matrix, one-hot row states and the prediction-index compares in the last
+       gates (register to register +75 ps, placed -392 ps, -229 ps with repair).
+     - placed timing at SS, still failing
+   * - F4
+     - The top folded the history segment, address and key in the read cycle. Its registers reached
+       the bank index pins in 422 ps against a 300 ps share.
+     - serious
+     - ``a2`` with the key and one history fold per bank are kept in registers, so
+       ``lookup_index`` is one XOR of two registers (161 ps).
+     - placed timing of the top with the partitions' views, not run
+   * - F5
+     - The bank selected by ``h2`` and ``A[5]`` in the late-select cycle. Placed, ``lookup_hist``
+       to ``lookup_select`` had -359.8 ps, -224.8 ps with repair.
+     - serious
+     - ``h2`` is applied when the row-buffer entry fills, and the ``A[5]`` pick loads
+       ``lookup_select`` at the edge that takes the block (``lookup_hist`` +166.1 ps, bank
+       registers to ``lookup_select`` +142.9 ps).
+     - placed timing of seg_bank at SS, no run record yet
+   * - F6
+     - Fusion trained from the segment lanes in the cycle they arrived. Placed, the worst fusion
+       path ran from ``train_seg_tag1`` into the fusion unit at -1,094.9 ps.
+     - serious
+     - The bank drives its lanes in the training cycle and fusion registers them in a per-tag
+       segment store, so fusion trains from the next cycle (lane inputs -576.6 to -114.2 ps).
+     - placed timing of fusion at SS, -489.3 ps and still failing
+
+The sign-off items of R8 and R9 are pending the clock tree, routing and IR
+runs.

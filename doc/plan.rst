@@ -41,8 +41,8 @@ block placed four times, so nothing inside a bank depends on K except through
 its ports. The fusion partition holds the choice and fusion tables, the
 per-set histories and the prediction registers. The top holds ``H``, the
 index folding, the update queue, the configuration decoder and the clear-walk
-sequencer. The die carries about 110,000 placed cells (4 x 20,000 + 18,000 +
-12,000) and 20 macros.
+sequencer. The die was planned for about 110,000 placed cells (4 x 20,000 +
+18,000 + 12,000) and 20 macros. The mapped counts are in section Sizing.
 
 Tables and macros
 -----------------
@@ -65,11 +65,12 @@ bits. The counter layout and select rules are in the interface specification,
 section Tables.
 
 Every table is split by index bit 0 into an even macro (E) and an odd macro
-(O), each with its own port. The macros are single-port and have no write
-mask, so an update reads its row, trains it and writes it back. Under full
-fetch a prediction read takes one interleave of every table each cycle, and
-the interleave split leaves the other one to updates. In all, 20 macros hold
-589,824 bits (72 KB) of counters.
+(O), each with its own port. Index bit 0 is bit 0 of ``a2`` in every table.
+The macros are single-port and have no write mask, so an update reads its
+row, trains it and writes it back. Under full fetch a prediction read takes
+one interleave of every table each cycle, the same one in all of them, and
+the other one is left to updates. In all, 20 macros hold 589,824 bits (72 KB)
+of counters.
 
 Prediction pipeline
 -------------------
@@ -77,25 +78,31 @@ Prediction pipeline
 Block *m* is the *m*-th fetch taken, at edge ``E(m)``, in the notation of the
 interface specification, section Fetch and prediction. Its tables are read
 with the address of block *m-2*, so the whole SRAM access lies before the
-fetch address of block *m* arrives.
+fetch address of block *m* arrives. A row in the table below is the cycle
+that ends at the edge named.
 
 =============  ===============  ==================================================
-Cycle          Where            Work for block *m*
+Edge           Where            Work for block *m*
 =============  ===============  ==================================================
-E(m-2)+1       top to units     ``a2``, ``set``, ``f_index`` and ``bank_index``
-                                formed from block *m-2* and ``H`` through block
-                                *m-3*, driven to the SRAM address pins (index
-                                crossing)
-E(m-2)+2       banks, fusion    SRAM access, upper counter bits load the row-buffer
-                                entry of block *m* at the end of the cycle
-E(m)           pins             fetch address arrives and is registered
-E(m)+1         banks            late select by ``h2`` and ``A[5]``, 32 candidate
-                                bits a bank to fusion (late-select crossing)
+E(m-2)         top              ``a2`` with the key applied, ``set``, the address
+                                fold and one 8-bit history fold per bank load
+                                from block *m-2* and ``H`` through block *m-3*
+E(m-2)+1       top to units     ``lookup_index`` formed as one XOR of ``a2`` and
+                                a bank's fold and driven to the SRAM address
+                                pins (index crossing), ``f_index`` formed in
+                                fusion
+E(m-2)+2       banks, fusion    SRAM access, the upper counter bits selected by
+                                ``h2`` load the row-buffer entry of block *m*
+                                at the end of the cycle
+E(m)           pins, banks      fetch address arrives, each bank picks 32 bits
+                                of the entry by ``A[5]`` into its
+                                ``lookup_select`` registers
 E(m)+1         fusion           ``h1`` resolved, T or NT picked by the choice
                                 counter, fusion counter selected by the four
                                 segment bits, slots below ``A[4:2]`` masked, first
                                 taken slot found, prediction registers and ``H``
-                                load at the end of the cycle
+                                load at the end of the cycle (late-select
+                                crossing)
 E(m)+2         fusion           ``pred_*`` driven
 =============  ===============  ==================================================
 
@@ -105,12 +112,14 @@ the fetch or prediction pins, should their budgets not close. The history loop
 cannot use it, because a block's history bit is the ``h1`` of the next block
 in the following cycle.
 
-Because ``E(m)`` is at least ``E(m-2)+2``, an entry is always filled before
-its block is predicted, with or without bubbles. Two entries (even and odd
-blocks) are needed because block *m+1* can fill its entry in the cycle in
-which block *m* is predicted from the other one. The SRAM read is not
-critical. The typical model gives 218 ps from clock to data (240 ps derated),
-and the farthest macro is about 110 um from the row buffers.
+Because ``E(m)`` is at least ``E(m-2)+2``, an entry is filled at the latest at
+the edge that takes its block, and the ``A[5]`` pick takes the filled value at
+that edge. Two entries (even and odd blocks) are needed because, after a fetch
+bubble, the entry of block *m+2* fills before block *m+1* is taken. A bank
+entry keeps 64 bits, the four counters of each slot and table that ``h2``
+leaves. The SRAM read is not critical. The typical model gives 218 ps from
+clock to data (240 ps derated), and the farthest macro is about 110 um from
+the row buffers.
 
 Binding the index to blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,7 +145,50 @@ trains its tables on its own and reports the tags it has finished, and the
 head leaves the queue when all five have reported it. The banks return their
 segment bits to fusion, which trains its fusion counter once all four have
 arrived. The timing of each step is in the interface specification, section
-Update queue.
+Update queue, and the buffer rules are in its section Table access rules.
+
+The first implementation of the plan's rules gave 0.262 updates a cycle on
+the workload at depth 8, with a write fraction of 0.432, against the goal of
+0.5. The rules below replaced them. Together they give 0.515 updates a cycle
+and a write fraction of 0.258 on the same workload, and the ones that came
+later for timing did not lower the rate.
+
+* Every unit takes its interleave bit from bit 0 of ``a2``. ``bank_index`` is
+  ``a2 ^ {fold_8(S), 0}``, and bit 0 of ``f_index`` is bit 0 of ``a2``. One
+  update then needs the same interleave in all six units, and a prediction
+  read leaves the same one free in all of them, so an update no longer waits
+  for the slowest of six independent interleaves.
+* Every unit has four buffer rows per interleave (``ROWS``), so more updates
+  can hold a row while their writes wait for a free cycle of the macro.
+* An update is done in a unit when it trains, not when its row is written.
+  Under full fetch a write can wait many cycles for its interleave, and the
+  head no longer waits with it. Each partition reports ``train_idle``
+  instead, and a configuration packet waits at the head until all five drive
+  it high, so every earlier write-back has been written before the packet
+  takes effect.
+* ``train_idle`` is loaded with the state of the cycle that the edge ends, so
+  it lags the rows by one cycle. This keeps the next-state logic of the
+  buffer rows off that register, and the workload stays at 0.515. The lag is
+  safe because an update is reported done no sooner than its row leaves the
+  reading and held states.
+* An update is sent at the edge that accepts it when no other packet waits
+  to be sent, which takes a cycle off every update's time in the queue.
+* The head retires at the edge that ends the first cycle in which the last
+  of the five reports is driven. The top no longer registers the reports
+  first, which saves another edge.
+* T and NT start saturated after a walk (``2'b11`` and ``2'b00``). A counter
+  trained toward its own bias then does not change, and its row needs no
+  write.
+* A taken-over row trains in a later cycle, by the rule for held rows, so no
+  training follows an arbitration in the same cycle. The trainer is then fed
+  from buffer-row state alone and the macro address takes no compare from the
+  prediction index. Unplaced at SS this moved ``lookup_index`` to the macros
+  from -285 to -30 ps, and register to register from -403 to -59 ps.
+* Fusion trains from the cycle after the last bank's training. A bank drives
+  its lane from its trainer in the training cycle, and fusion loads the lane
+  into a per-tag segment store at the edge that ends it, so ``can_train`` and
+  the fusion trainer's segment bits come from fusion registers. Unplaced at SS
+  the lane inputs of fusion moved from -576.6 to -114.2 ps.
 
 The per-set history of the update's set shifts when the command arrives in
 fusion, in the order in which updates were accepted. It does not wait for
@@ -145,54 +197,75 @@ table training, which finishes out of order.
 Reads out of order
 ~~~~~~~~~~~~~~~~~~
 
-Under full fetch every table unit has one free interleave a cycle, and which
-one is free is random with respect to the rows that the queued updates need.
-A unit that served updates in order would give the head its interleave in
-about half the cycles, and each update would wait for the slowest of six
-units. That stays below one update per two cycles even with no writes.
+Under full fetch the free interleave is random with respect to the rows that
+the queued updates need. A unit that served updates in order would give the
+head its interleave in about half the cycles, which stays below one update
+per two cycles even with no writes.
 
 Each unit therefore serves the oldest pending update that can act in the free
 interleave. Updates to one row stay in order and share one read and one write
-through the write-back buffer. Each interleave has two write-back rows, a row
-that did not change is not written, and fusion reads its rows before the bank
-results return. The rules are in the interface specification, section Table
-access rules.
+through the write-back buffer. A row that did not change is not written, and
+fusion reads its rows before the bank results return.
 
-With random interleaves, a model of these rules gives about 0.57 updates a
-cycle at depth 8 when a quarter of the accesses write, 0.48 when half write,
-and 0.46 at depth 4. These are estimates from a model of the rules, not
-measurements, and the workload figure of the testbench replaces them.
+The plan first estimated 0.57 updates a cycle at depth 8 from a model with
+random interleaves. The figures below are measured instead, by the reference
+model and the testbench on the workload (a block every cycle, an update
+offered every cycle, about a quarter of the branches random). The tables start
+from the walk values, so the window of 8,000 cycles opens 20,000 cycles after
+the walk and the figure is the sustained one.
+
+==================  =====================  =======  =====================
+Workload            First rules, depth 8   Depth 4  Depth 8
+==================  =====================  =======  =====================
+Predictions/cycle   1.000                  1.000    1.000
+Updates/cycle       0.262                  0.385    0.515
+Write fraction      0.432                  0.278    0.258
+Measured by         model and testbench    model    model and testbench
+==================  =====================  =======  =====================
+
+The first-rules figure was taken with a window that opened sooner after the
+walk. The testbench runs the design at its built depth, so the depth-4 figure
+is the model's alone (``python3 model/gen_cases.py workload --depth 4``).
 
 Sizing
 ~~~~~~
 
-``UPDATE_QUEUE_DEPTH`` is the one sizing parameter. It is 8 as planned, and 4
-to 8 are accepted. A queue entry holds about 95 bits once decoded (four bank
-indices of 9 bits, ``a2``, ``f_index``, set, selects, four 8-bit masks and a
-packet flag), so each entry costs about 35 um2 of scan flops and about 47 um2
-with its muxes.
+``UPDATE_QUEUE_DEPTH`` is the one sizing parameter, and 4 to 8 are accepted.
+It stays 8, because depth 4 gives 0.385 updates a cycle and misses the goal
+of 0.5. A queue entry holds about 95 bits once decoded (four bank indices of
+9 bits, ``a2``, ``f_index``, set, selects, four 8-bit masks and a packet
+flag), so we estimate 35 um2 of scan flops an entry and about 47 um2 with its
+muxes, 190 um2 at depth 4 and 380 um2 at depth 8.
 
-=====================================  =========================  =========================
-Figure                                 Depth 4                    Depth 8
-=====================================  =========================  =========================
-Updates a cycle, model estimate        0.46                       0.57
-Updates a cycle, workload run          pending first synthesis    pending first synthesis
-Queue cell area, estimate              190 um2                    380 um2
-Top cells, measured                    pending first synthesis    pending first synthesis
-Top cell area, measured                pending first synthesis    pending first synthesis
-=====================================  =========================  =========================
+The cell counts below come from the synthesis of commit 0b2e815 (``make
+synth-seg_bank synth-fusion synth-havelock_bpu``). They are mapped counts
+before placement, so they hold no taps, repair or hold buffers and no clock
+tree. The top's count leaves out the five partition instances, and its area
+is the Yosys figure from the Liberty, where the partitions' areas come from
+the kit LEFs.
 
-The depth-4 rate comes from the reference model on the workload's stimulus,
-since the testbench runs the design at its built depth. We keep 8 unless the
-workload shows that a smaller depth still sustains 0.5 updates a cycle.
+==========================  =======  =======  ======  ====  ===============
+Level                       Planned  Mapped   Flops   ICGs  Cell area (um2)
+==========================  =======  =======  ======  ====  ===============
+seg_bank, each              20,000   18,839   2,891   26    2,644.7
+fusion                      18,000   31,083   4,793   70    4,304.2
+havelock_bpu, own cells     12,000   3,958    1,092   10    694.4
+Die (4 banks, fusion, top)  110,000  110,397  17,449  184   15,577.5
+==========================  =======  =======  ======  ====  ===============
+
+The die total is within 0.4% of the plan, but fusion is 73% over its
+estimate and the top needs a third of its estimate. The buffer rows of fusion
+alone hold 2,560 data flops (four rows in each interleave of the 256-bit
+fusion and 64-bit choice rows).
 
 Floorplan
 ---------
 
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no
 fill or decap) over core area less macro area. It is 56% in both partitions.
-Cell areas below take about 0.13 um2 a cell, plus the write-back buffers and
-the SRAM input hold buffers, and are estimates until first synthesis.
+The cell areas in the first outline took about 0.13 um2 a cell, plus the
+write-back buffers and the SRAM input hold buffers. The outlines in the flow
+now follow from the measured areas (below).
 
 ========  =====================================  ==========  =========  ===========  =============
 Level     Macros (um)                            Macro area  Cell area  Area at 56%  Outline
@@ -202,7 +275,7 @@ fusion    2 x 16.72 x 42.0 and 2 x 33.25 x 46.8  4,516 um2   2,570 um2  9,106 um
 top       none                                   none        1,600 um2  2,857 um2    88 x 75.6 um
 ========  =====================================  ==========  =========  ===========  =============
 
-Each outline is derived from its macros:
+Each first outline is derived from its macros:
 
 * seg_bank is one macro high. 313 rows of 0.27 um give 84.5 um, and the
   width is 4 x 16.72 + 5,089 / 84.5 = 127 um (55.7% at the estimate).
@@ -243,17 +316,12 @@ Each E and O pair faces a logic column between them, which holds that
 table's write-back data. The row buffers, late select and port registers sit
 in a strip at the edge facing the middle.
 
-In fusion the two fusion macros lie along the north edge, facing the 21.5 um
+In fusion the two fusion macros lie along the north edge, facing the
 column between them, and the two choice macros lie below them at the sides.
 The prediction logic fills the lower middle, next to the bank pins and to
 ``H`` in the top region, and the prediction registers drive the north pins in
 a cycle of their own. In the top region the queue sits at the south pins and
 the history and index folding just below fusion.
-
-The top region is 6,650 um2, and the top's estimate needs 2,857 um2 of it at
-56%. The die height is set by the banks and the middle column width by the
-fusion macros, so this slack can only be given back by a narrower fusion
-partition (see Open items). It holds the top-level repeaters meanwhile.
 
 ========  ================================================  =======
 Edge      Ports                                             Pins
@@ -265,68 +333,117 @@ west      ``scan_en``, ``scan_in``, ``scan_out``            25
 
 The 224-bit update bus and the 176-bit redirect bus end in the top region, so
 only decoded commands reach the partitions. Their 405 south pins are placed
-across the middle column and its channels (104 um), about 0.26 um a pin or
-one pin every five M5 tracks. The outline is fixed at RTL freeze from
-measured areas.
+across the middle column and its channels, 104 um in the first outline and
+about 116 um now, or about 0.29 um a pin. The outline is fixed at RTL freeze
+from measured areas.
+
+Outlines from the measured areas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow sizes each partition from its synthesized cell area with a 20%
+allowance for taps, repair and hold buffers and the clock tree. The run
+records in ``runs/`` give the reasons and the placed results.
+
+========  =============  ====================================  ==========================================
+Level     First outline  Outline in the flow                   Change
+========  =============  ====================================  ==========================================
+seg_bank  127 x 84.5 um  134.352 x 86.4 um                     core inset by one row at the north and
+                                                               south edges, so the edge rails get vias
+fusion    88 x 103.4 um  99.792 um wide, height from the       at 88 um wide the top region below fusion
+                         utilization (138.24 um on the         would have been about 21 um high
+                         latest placed netlist)
+========  =============  ====================================  ==========================================
+
+The die keeps the arrangement above. By the flow's outline rule it is
+2 x (134.352 + 8) + 99.792 = 384.5 um wide and 2 x 86.4 + 10 = 182.8 um high,
+about 2.1:1. With fusion 138.24 um high the top region is about 44 um high,
+and the top needs 694.4 x 1.2 / 0.56 = 1,488 um2 of it, about 15 um at the
+fusion width. The rest holds top-level repeaters.
 
 Single-cycle crossings
 ----------------------
 
 Every partition port on a cross-partition path is registered on one side,
 except the two crossings below, so every other such path is one channel of
-wire. The two crossings are the late select (bank row-buffer and select
-registers to the fusion prediction registers and the top's ``H``) and the
-index (top registers to the bank SRAM address pins).
+wire.
 
-The budgets below come from the SS library tables (0.63 V, 100 C) with
-typical slews and loads, LVT on both paths, 5% OCV on data and unshared clock,
-and 30 ps of skew between partitions. SRAM figures rest on the typical-only
-fakeram model, derated by 10%, and are estimates.
+* The late select runs in cycle ``E(m)+1`` from the bank's ``lookup_select``
+  registers to the fusion prediction registers and the top's ``H``. The bank
+  applies ``h2`` when the row-buffer entry fills and picks by ``A[5]`` at the
+  edge that takes the block, so ``lookup_select`` and ``lookup_valid`` leave
+  the bank from flops.
+* The index runs in the cycle after ``E(m-2)`` from the top's registers to
+  the bank SRAM pins. The top keeps ``a2`` with the key applied (reloaded when
+  a packet changes the key) and one 8-bit history fold per bank for the next
+  read, so ``lookup_index`` is one XOR of two registers and ``lookup_a2`` is a
+  register.
+
+The figures below are estimates from the SS library tables (0.63 V, 100 C)
+with typical slews and loads, LVT on both paths, 5% OCV on data and unshared
+clock, and 30 ps of skew between partitions. SRAM figures rest on the
+typical-only fakeram model, derated by 10%. The splits between the levels are
+in "Partition port budgets", section Single-cycle crossings.
 
 =====================================================================  =====
-Late select                                                            ps
+Late select (estimate)                                                 ps
 =====================================================================  =====
 Skew between partitions                                                30
-Select register clock-to-Q (``A[5]``, ``h2``, SDFHx1)                   95
-Select fan-out from duplicated registers, one buffer level             45
-Bank late select, two AO22 levels                                      95
+``lookup_select`` register clock-to-Q (SDFHx1)                         95
 Bank output buffer, channel and wire to fusion logic (about 50 um)     110
 ``h1`` and T or NT select, two AO22 levels                             95
 Fusion counter select by four segment bits, three levels               140
 Entry-slot mask and first taken slot, two levels                       100
 Prediction register setup                                              35
 Setup uncertainty                                                      30
-OCV, 5% of 680 ps of data path plus clock                              40
-Total                                                                  815
+OCV, 5% of 600 ps of data path plus clock                              30
+Total                                                                  665
 =====================================================================  =====
 
-The late select takes about 800 ps of the 1,067 ps period and leaves about
-250 ps. The first split gives seg_bank 300 ps from its clock pin to
-``lookup_select`` and fusion 420 ps from ``lookup_select`` to its registers,
-which leaves 95 ps for skew and the channel. The second endpoint, ``H``
-through ``lookup_taken``, replaces the first-taken search by an OR of the
-taken mask and adds about 60 ps of wire into the top region, which still
-closes.
+The late select now takes about 670 ps and leaves about 400 ps, against 815
+ps with the ``h2`` and ``A[5]`` select in the crossing. The ``A[5]`` pick
+moves into the cycle that ends at ``E(m)``. ``fetch_addr5`` reaches the bank
+with the fetch copies' 680 ps input delay, which leaves 356.6 ps for the
+entry and ``A[5]`` selects and the setup of the ``lookup_select`` registers.
+The second endpoint is ``H`` through ``lookup_taken``, with about 60 ps of
+wire into the top region.
+``lookup_taken`` also reaches one bit of bank 0's history fold register, the
+only fold bit that the newest history bit enters, through a final select of
+two or three mapped cells.
+
+Unplaced at SS the bank registers reach ``lookup_select`` with +142.9 ps in
+the bank's 300 ps share (-93.6 ps with the select in the crossing), and
+``lookup_hist`` reaches the row-buffer registers with +166.1 ps. The fusion
+side does not close yet. On the latest placed fusion netlist ``lookup_hist``
+to ``lookup_taken`` had -393.6 ps ("fusion: outline from the measured area"
+in ``runs/``).
 
 =====================================================================  =====
-Index                                                                  ps
+Index (estimate)                                                       ps
 =====================================================================  =====
 Skew between partitions                                                30
-Top register clock-to-Q (SDFHx1)                                       95
-Fold of history segment, address and key, three XOR2 levels            150
+Top register clock-to-Q (``a2`` and bank fold, SDFHx1)                 95
+One XOR2 of the two registers                                          35
 Top output buffer and wire to the bank edge (about 160 um, 3 buffers)  200
-Bank address select (prediction, update, write-back, walk), two AO22   95
+Compare with the four buffer-row addresses, XNOR2 and three levels     130
+Bank write-enable and data select, two AO22                            95
 Wire to the outer macro column (about 50 um, one buffer)               60
-SRAM address setup (50 ps typical, derated)                            55
+SRAM setup (50 ps typical, derated)                                    55
 Setup uncertainty                                                      30
-OCV, 5% of data path                                                   30
-Total                                                                  745
+OCV, 5% of data path                                                   35
+Total                                                                  765
 =====================================================================  =====
 
-The index crossing takes about 750 ps and leaves about 320 ps. The first split
-gives the top 300 ps to its ``lookup_index`` port, 150 ps to top-level wire,
-and seg_bank 265 ps from ``lookup_index`` to the address pins including setup.
-The budgets go into the partition constraints at RTL freeze.
+The index crossing takes about 770 ps and leaves about 300 ps. The top side
+lost the three XOR2 levels of the fold (150 ps), and the bank side gained the
+compare of the prediction index with the buffer rows, which decides between a
+read and a write of a dirty row. The macro address pins take the prediction
+index through the address select alone. Unplaced at SS the top's registers
+reach the bank index pins in 161 ps (422 ps with the fold in the read cycle)
+and ``lookup_a2`` in 121 ps (was 177 ps). The bank side is deeper than this
+estimate. On the restructured table unit the worst path from
+``lookup_index`` to macro write data had -50 ps in the bank's 586.6 ps share
+unplaced, and -178.4 ps placed with repair ("seg_bank: timing repair at
+placement" in ``runs/``).
 
 Clocking
 --------
@@ -334,8 +451,15 @@ Clocking
 There is one clock, ``clk``, with a period of 1066.6 ps in ``func`` and 10 ns
 in ``shift``. It is locked 1:1 to the LPDDR5X-7500 command clock, so nothing
 in the block is asynchronous. Setup uncertainty is 30 ps and hold uncertainty
-8 ps in both modes, with 5% OCV. Clock gates are ASAP7 ICG cells with their
-test enable on ``scan_en``.
+8 ps in both modes, with 5% OCV.
+
+The RTL has no clock gate. Registers carry plain load enables, and synthesis
+inserts ASAP7 ICG cells (ICGx2) on enable groups of 8 flops or more, with
+their test enable on ``scan_en``. Below 8 flops the clock power saved does not
+pay for the extra clock branch. A clock gate in the RTL, modelled with a
+latch, gave derived clocks that the simulation of the RTL as Yosys reads it
+could race on. The synthesis in section Sizing has 26 ICG cells in each bank,
+70 in fusion and 10 in the top.
 
 The clock enters at the south edge centre. A top tree drives the five
 partition clock pins and the top's own flops. Each partition's insertion
@@ -350,9 +474,9 @@ instead of an early SRAM clock. The derated SRAM hold of 55 ps, 8 ps of
 uncertainty and an SRAM clock up to 53 ps later than the launching flop's,
 less about 42 ps of flop clock-to-Q at FF, leave about 74 ps to add on a short
 net. That is two or three ASAP7 hold buffers (HB2 to HB4, 30 to 50 ps each at
-FF) on each of about 300 nets a bank, 600 to 900 cells, which the cell
-estimate includes. Fusion drives every SRAM input from its own flops and no
-port path ends on its macros, so it may clock its SRAMs early instead.
+FF) on each of about 300 nets a bank, 600 to 900 cells. Fusion drives every
+SRAM input from its own flops and no port path ends on its macros, so it may
+clock its SRAMs early instead.
 
 Power
 -----
@@ -361,7 +485,7 @@ The static IR-drop limit is 3% of the supply on each rail, 18.9 mV at
 0.63 V. Drops add through the hierarchy, because a partition's grid is fed from
 the top mesh. We share the limit as 2.4% for the top (15.1 mV) and 0.6% for
 each partition (3.8 mV). The top mesh carries the long distances and the feed,
-while a partition's grid spans at most 127 um.
+while a partition's grid spans at most about 140 um.
 
 =====================  =====  ========  ===========
 Macro                  mW     Count     mW in die
@@ -385,14 +509,18 @@ power-grid script places the feed points from this rule.
 Scan and threshold voltage
 --------------------------
 
-The design is full scan. ASAP7 scan flops (SDFH) are swapped in after
-synthesis and stitched by placement. There are 12 chains, two in each
-partition and two in the top, and their top-level ports are on the west
-edge. Chains shift at 100 MHz, and their lengths are pending first synthesis.
-The macros are not on the chains.
+The design is full scan. Synthesis swaps every flop for its ASAP7 scan twin
+(SDFH) with ``SI`` tied low. The chains are to be stitched at placement, which
+the flow does not do yet. There are 12 chains, two in each partition and two
+in the top, and their top-level ports are on the west edge. From the mapped
+flop counts a bank chain will hold about 1,450 flops, a fusion chain about
+2,400 and a top chain about 550, so one full shift at 100 MHz takes about
+24 us. The macros are not on the chains.
 
 Logic uses RVT and LVT first. SLVT is used only where a path needs it, and on
-at most 35% of cells. The crossing budgets above assume LVT.
+at most 35% of cells. The crossing estimates above assume LVT. After
+synthesis no cell is SLVT, and LVT is 12.5% of the seg_bank cells and 18.8%
+of the fusion cells.
 
 Reset and clear walk
 --------------------
@@ -404,10 +532,10 @@ would delay. Its input budget is 50% of the period, which leaves about 470 ps
 after setup and uncertainty for a buffered tree across the die.
 
 The macros have no reset. After reset, and on a flush packet, a clear walk
-writes every row of all 20 macros with weak counters and clears the per-set
-histories, one row a cycle over 256 cycles. The walk, its timing and what the
-ports do meanwhile are in the interface specification, section Reset and clear
-walk.
+writes every row of all 20 macros with the walk values (T and NT saturated,
+choice and fusion weak) and clears the per-set histories, one row a cycle
+over 256 cycles. The walk, its timing and what the ports do meanwhile are in
+the interface specification, section Reset and clear walk.
 
 Verification
 ------------
@@ -415,7 +543,7 @@ Verification
 The Python reference model is cycle-accurate at the ports and writes the
 expected traces. The SystemVerilog testbench drives the same stimulus and
 compares every output in every cycle. The traces are kept in ``tests/cases/``
-with the model that generates them.
+and are generated by the model in ``model/``.
 
 ============  ==========================================================================
 Run           Stimulus
@@ -434,25 +562,33 @@ mixed         all of the above at random rates
 
 The workload run prints ``FIGURE predictions_per_cycle`` and
 ``FIGURE updates_per_cycle`` for its measurement window, and gives the
-activity for power. The goals are 1.0 predictions and 0.5 updates a cycle.
+activity for power. The goals are 1.0 predictions and 0.5 updates a cycle,
+and the measured figures are in section Reads out of order.
 
-Next to the testbench, the project's own scripts run a scan shift simulation
-through every chain, a four-state simulation in which no control output is
-unknown after reset, and flat timing across the hierarchy. A CI script holds
-the placed design to the floorplan and scan targets above.
+Next to the testbench, the project's own scripts are to run a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and flat timing across the hierarchy. A CI
+script holds the placed design to the floorplan and scan targets above.
 
 Open items
 ----------
 
-Nothing physical has been run yet. Every area, outline, insertion delay,
-IR-drop share and crossing budget above is an estimate, pending first
-synthesis and the first placed and routed runs.
+The RTL passes the ten bench runs, both partitions have been synthesized and
+placed, and the top has been placed only on scratch views. Nothing has been
+routed. These items are still open:
 
-* The update rate at depths 4 and 8 is a model estimate until the workload
-  run measures it.
-* SRAM timing rests on the typical-only fakeram models.
-* The middle column holds about 3,800 um2 more than the top's estimate needs.
-  A fusion partition about 67 um wide with stacked macros would give it back
-  (a die of about 337 x 179 um), but would put the fusion logic in a 17 um
-  column on the late-select path. We decide at RTL freeze from the measured
-  areas and the late-select slack.
+* Placed timing at every level against the placement target of -53 ps WNS
+  at SS. Every placed run so far misses it, and the figures are in the run
+  records in ``runs/``.
+* The top's placement with the partitions' views. Only an early sign-off run
+  of the top has read them so far.
+* Scan stitching. Flops are swapped in synthesis, but no chain is stitched.
+* Clock trees, hold repair, routing and extraction at every level, and with
+  them the SRAM clock balance and hold buffers of seg_bank.
+* Static IR drop at every level against the shares in section Power.
+* Sign-off at every level.
+* The scan shift, four-state and flat timing scripts, which are not written
+  yet.
+
+SRAM timing rests on the typical-only fakeram models, so every SRAM figure
+above is an estimate.
