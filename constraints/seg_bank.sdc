@@ -60,10 +60,10 @@ budget_in 680 [get_ports {fetch_valid fetch_parity fetch_addr5}]
 # Commands from a top register: register 150, wire 200, skew 30.
 budget_in 380 [get_ports {train_valid train_tag train_index train_select train_branch train_taken train_choice train_enable train_flush}]
 
-# Segment lanes leave unregistered from the trainer, fed by the macro read
-# data or a held row, and fusion registers them. The bank keeps 550 for the
-# macro clock to output, the row pick and the counter select. Wire and skew
-# 230 and fusion 256.6 lie outside.
+# Segment lanes leave unregistered, from the counter select on the macro read
+# data or from a held row's report, and fusion registers them. The bank keeps
+# 550 for the macro clock to output and that select. Wire and skew 230 and
+# fusion 256.6 lie outside.
 budget_out 486.6 [get_ports {train_seg_valid train_seg_tag train_seg_bits}]
 
 # Registered outputs keep 150 for the bank's register and output buffer.

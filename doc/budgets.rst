@@ -81,12 +81,14 @@ which cross from the north pins to the partitions, and 200 ps for the
 redirect and the reset.
 
 The segment lanes are registered only in fusion. The bank drives
-``train_seg_*`` in the training cycle from its trainer, so it keeps 550 ps
-from its clock for the macro clock to output (218 ps, 240 ps with the 10%
-derate), the pick between the read data and a held row, and the counter
-select. Its output delay is 1036.6 - 550 = 486.6 ps. With 200 ps of wire and
-30 ps of skew the lanes reach fusion at 780 ps, which leaves 256.6 ps for
-the tag compare and the setup of the segment store.
+``train_seg_*`` in the training cycle. A held row's segment bits are kept
+ready in a register, and a returning row's are selected from the macro read
+data by a counter select that was loaded with the read. The bank keeps
+550 ps from its clock for the macro clock to output (218 ps, 240 ps with the
+10% derate) and that select. Its output delay is 1036.6 - 550 = 486.6 ps.
+With 200 ps of wire and 30 ps of skew the lanes reach fusion at 780 ps,
+which leaves 256.6 ps for the tag compare and the setup of the segment
+store.
 
 Budgets in func
 ---------------

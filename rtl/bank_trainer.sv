@@ -6,8 +6,7 @@ module bank_trainer (
   input  logic [7:0] taken,
   input  logic [7:0] choice,
   output logic [255:0] result,
-  output logic [1:0] changed,                  // bit 0 T, bit 1 NT
-  output logic [7:0] segment
+  output logic [1:0] changed                   // bit 0 T, bit 1 NT
 );
 
   logic [1:0] counter;
@@ -25,7 +24,6 @@ module bank_trainer (
       end else begin
         counter = row[128 + 16 * s + 2 * select +: 2];
       end
-      segment[s] = branch[s] & counter[1];
 
       // saturating step toward the outcome
       if (taken[s]) begin

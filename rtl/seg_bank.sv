@@ -75,6 +75,28 @@ module seg_bank (
     end
   end
 
+  // SEGMENT PROBES
+  // A branch slot's probe reads the upper bit of the counter that it trains,
+  // so the unit reports the segment bits with the training. Slot s starts at
+  // the upper bit of T counter 0, and the tag adds the table and the counter.
+  function automatic logic [7:0][7:0] slot_bits();
+    for (int s = 0; s < 8; s++) begin
+      slot_bits[s] = 8'(16 * s + 1);
+    end
+  endfunction
+
+  localparam logic [7:0][7:0] SLOT_BITS = slot_bits();
+
+  logic [7:0][7:0][8:0] tag_probe;
+
+  always_comb begin
+    for (int tag = 0; tag < 8; tag++) begin
+      for (int s = 0; s < 8; s++) begin
+        tag_probe[tag][s] = {field_branch[tag][s], !field_choice[tag][s], 3'b000, field_select[tag], 1'b0};
+      end
+    end
+  end
+
   // TABLE UNIT
   logic pred_performed;
   logic pred_wrote;
@@ -91,12 +113,15 @@ module seg_bank (
   logic [1:0][1:0] train_changed;
   logic [7:0] done;
   logic idle;
+  logic [1:0][7:0] segment;
 
   table_unit #(
     .INDEX_BITS (9),
     .DATA_BITS  (256),
     .TABLES     (2),
-    .ROWS       (4)
+    .ROWS       (4),
+    .PROBES     (8),
+    .PROBE_BASE (SLOT_BITS)
   ) u_table_unit (
     .clk            (clk),
     .rst_n          (rst_n),
@@ -123,7 +148,9 @@ module seg_bank (
     .train_result   (train_result),
     .train_changed  (train_changed),
     .done           (done),
-    .idle           (idle)
+    .idle           (idle),
+    .tag_probe      (tag_probe),
+    .train_probe    (segment)
   );
 
   // MACROS
@@ -178,30 +205,51 @@ module seg_bank (
   );
 
   // TRAINERS AND SEGMENT LANES
-  logic [1:0][7:0] segment;
-
   for (genvar x = 0; x < 2; x++) begin : lane
     logic [2:0] owner;
+    logic [7:0] owner_hot;
+    logic [2:0] select;
+    logic [7:0] branch;
+    logic [7:0] taken;
+    logic [7:0] choice;
 
     assign owner = train_owner[x];
 
+    // The fields are picked by a decoded owner, which keeps the wide field
+    // fan-out off the owner bits that leave on the lane.
+    assign owner_hot = 8'd1 << owner;
+
+    always_comb begin
+      select = '0;
+      branch = '0;
+      taken = '0;
+      choice = '0;
+      for (int tag = 0; tag < 8; tag++) begin
+        if (owner_hot[tag]) begin
+          select = select | field_select[tag];
+          branch = branch | field_branch[tag];
+          taken = taken | field_taken[tag];
+          choice = choice | field_choice[tag];
+        end
+      end
+    end
+
     bank_trainer u_trainer (
       .row     (train_data[x]),
-      .select  (field_select[owner]),
-      .branch  (field_branch[owner]),
-      .taken   (field_taken[owner]),
-      .choice  (field_choice[owner]),
+      .select  (select),
+      .branch  (branch),
+      .taken   (taken),
+      .choice  (choice),
       .result  (train_result[x]),
-      .changed (train_changed[x]),
-      .segment (segment[x])
+      .changed (train_changed[x])
     );
 
     assign train_seg_tag[3 * x +: 3] = owner;
     assign train_seg_bits[8 * x +: 8] = segment[x];
   end
 
-  // The lanes leave unregistered in the training cycle, from the macro read
-  // data or a held row, and fusion registers them at the edge that ends it.
+  // The lanes leave unregistered in the training cycle and fusion registers
+  // them at the edge that ends it.
   assign train_seg_valid = train_fire;
 
   // REPORTS

@@ -3,7 +3,9 @@ module table_unit #(
   parameter int INDEX_BITS = 9,
   parameter int DATA_BITS  = 256,
   parameter int TABLES     = 2,
-  parameter int ROWS       = 4
+  parameter int ROWS       = 4,
+  parameter int PROBES     = 1,
+  parameter logic [PROBES-1:0][$clog2(DATA_BITS)-1:0] PROBE_BASE = '0  // row bit of each probe before the tag's offset
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -32,10 +34,13 @@ module table_unit #(
   input  logic [1:0][DATA_BITS-1:0] train_result,
   input  logic [1:0][TABLES-1:0] train_changed,
   output logic [7:0] done,
-  output logic idle                            // no buffer row in use in this cycle
+  output logic idle,                           // no buffer row in use in this cycle
+  input  logic [7:0][PROBES-1:0][$clog2(DATA_BITS):0] tag_probe = '0,  // per tag, enable and bit offset of each probe
+  output logic [1:0][PROBES-1:0] train_probe   // probed bits of the row before training
 );
 
   localparam int ADDR_BITS = INDEX_BITS - 1;
+  localparam int BIT_BITS = $clog2(DATA_BITS);
 
   function automatic logic [ROWS-1:0] lowest(input logic [ROWS-1:0] rows);
     return rows & (~rows + ROWS'(1));
@@ -47,6 +52,15 @@ module table_unit #(
       first[t] = tags[t] && !(|(tags & older[t]));
     end
     return first;
+  endfunction
+
+  function automatic logic [PROBES-1:0] probe(input logic [DATA_BITS-1:0] row,
+                                               input logic [PROBES-1:0][BIT_BITS:0] probes);
+    logic [PROBES-1:0] bits;
+    for (int p = 0; p < PROBES; p++) begin
+      bits[p] = probes[p][BIT_BITS] && row[PROBE_BASE[p] ^ probes[p][BIT_BITS-1:0]];
+    end
+    return bits;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] tag_hot);
@@ -183,6 +197,7 @@ module table_unit #(
     logic [ROWS-1:0][ADDR_BITS-1:0] row_addr;
     logic [7:0][ROWS-1:0] match;               // the tag's row is the buffer row's
     logic [ROWS-1:0][DATA_BITS-1:0] data;
+    logic [ROWS-1:0][PROBES-1:0] report;       // probed bits of a held row for its owner
     logic [4:0] wait_count;
 
     // row status
@@ -205,12 +220,15 @@ module table_unit #(
 
     // training source
     logic returning;
+    logic return_data;
+    logic [ROWS-1:0] held_hot;
     logic [ROWS-1:0] train_hot;
     logic row_trains;
     logic fwd_ok;
 
     assign returning = |reading;
-    assign train_hot = returning ? reading & ready : lowest(held & ready);
+    assign held_hot = lowest(held & ready);
+    assign train_hot = returning ? reading & ready : held_hot;
     assign row_trains = !walk && |train_hot;
     assign fwd_ok = !row_trains;
 
@@ -423,8 +441,13 @@ module table_unit #(
     assign mem_addr[x] = !serve_update ? pred_addr : |readable ? read_addr : write_addr;
 
     // training lane
+    // Outside a training the row data shows the row that a take-over would
+    // take, for its probes.
+    logic [ROWS-1:0] data_hot;
     logic [2:0] row_owner;
     logic [DATA_BITS-1:0] row_data;
+
+    assign data_hot = |train_hot ? train_hot : fwd_row;
 
     always_comb begin
       row_owner = '0;
@@ -432,14 +455,26 @@ module table_unit #(
       for (int k = 0; k < ROWS; k++) begin
         if (train_hot[k]) begin
           row_owner = row_owner | owner[k];
+        end
+        if (data_hot[k]) begin
           row_data = row_data | data[k];
         end
       end
     end
 
+    // A copy of the return state in a flop of its own drives the wide data
+    // select, which keeps that fan-out off the training pick and the lanes.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        return_data <= 1'b0;
+      end else begin
+        return_data <= reads;
+      end
+    end
+
     assign train_fire[x] = row_trains;
     assign train_tag[x] = row_owner;
-    assign train_data[x] = returning ? mem_rdata[x] : row_data;
+    assign train_data[x] = return_data ? mem_rdata[x] : row_data;
     assign lane_done[x] = train_fire[x] ? 8'd1 << train_tag[x] : 8'd0;
 
     // prediction result
@@ -468,6 +503,58 @@ module table_unit #(
     end
 
     assign cmd_at_new = regular ? cmd_at_pred : |(cmd_same & oldest_read);
+
+    // probe reports
+    // A held row keeps the report probed for its owner, so in the training
+    // cycle only a return probes, with probes loaded at its read. One-hot
+    // picks keep offset bits that every tag holds at zero constant.
+    logic [PROBES-1:0][BIT_BITS:0] read_probe;
+    logic [PROBES-1:0][BIT_BITS:0] fwd_probe;
+    logic [PROBES-1:0][BIT_BITS:0] return_probe;
+    logic [PROBES-1:0] return_report;
+    logic [PROBES-1:0] fwd_report;
+    logic [PROBES-1:0] held_report;
+
+    always_comb begin
+      read_probe = '0;
+      fwd_probe = '0;
+      for (int t = 0; t < 8; t++) begin
+        if (reader[t]) begin
+          read_probe = read_probe | tag_probe[t];
+        end
+        if (oldest_fwd[t]) begin
+          fwd_probe = fwd_probe | tag_probe[t];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      return_probe <= read_probe;
+    end
+
+    // Without a return its probes are off, so the two reports are ORed.
+    logic [PROBES-1:0][BIT_BITS:0] live_probe;
+
+    always_comb begin
+      live_probe = return_probe;
+      for (int p = 0; p < PROBES; p++) begin
+        live_probe[p][BIT_BITS] = return_probe[p][BIT_BITS] && returning;
+      end
+    end
+
+    assign return_report = probe(mem_rdata[x], live_probe);
+    assign fwd_report = probe(row_data, fwd_probe);
+
+    always_comb begin
+      held_report = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (held_hot[k] && !returning) begin
+          held_report = held_report | report[k];
+        end
+      end
+    end
+
+    assign train_probe[x] = return_report | held_report;
 
     for (genvar k = 0; k < ROWS; k++) begin : row
 
@@ -524,13 +611,28 @@ module table_unit #(
       end
 
       // row data
+      // A returning row that does not train keeps the read data. A walk
+      // starts only with every row free, so it never meets a returning row,
+      // and the select comes from state and stays off the training pick.
+      logic keeps_read;
+
+      assign keeps_read = reading[k] && !ready[k];
+
       always_ff @(posedge clk) begin
         if (load) begin
-          row_bits <= trains ? train_result[x] : mem_rdata[x];
+          row_bits <= keeps_read ? mem_rdata[x] : train_result[x];
         end
       end
 
       assign data[k] = row_bits;
+
+      always_ff @(posedge clk) begin
+        if (keeps_read) begin
+          report[k] <= return_report;
+        end else if (fwd_row[k]) begin
+          report[k] <= fwd_report;
+        end
+      end
 
     end
 
