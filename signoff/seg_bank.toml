@@ -33,6 +33,11 @@ input_ns = [0.0, 0.450]
 name = "fetch_*"
 input_ns = [0.0, 0.680]
 
+# The segment lanes leave unregistered in the training cycle.
+[[timing.port]]
+name = "train_seg_*"
+output_ns = [0.0, 0.4866]
+
 [[timing.port]]
 name = "train_*"
 input_ns = [0.0, 0.380]
