@@ -35,12 +35,21 @@ module bank_trainer (
       end
 
       // write back
+      // Each counter position is written under its own compare: the netlist
+      // that Yosys writes for a variable-offset part-select write simulates
+      // wrongly in the mutant runs.
+      for (int c = 0; c < 8; c++) begin
+        if (moves && choice[s] && select == 3'(c)) begin
+          result[16 * s + 2 * c +: 2] = moved;
+        end
+        if (moves && !choice[s] && select == 3'(c)) begin
+          result[128 + 16 * s + 2 * c +: 2] = moved;
+        end
+      end
       if (moves && choice[s]) begin
-        result[16 * s + 2 * select +: 2] = moved;
         changed[0] = 1'b1;
       end
       if (moves && !choice[s]) begin
-        result[128 + 16 * s + 2 * select +: 2] = moved;
         changed[1] = 1'b1;
       end
     end
