@@ -242,7 +242,10 @@ module fusion (
     .train_result(choice_result),
     .train_changed(choice_changed),
     .done(choice_done),
-    .idle(choice_idle)
+    .idle(choice_idle),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .train_probe()                        // probes serve the bank lanes only
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   for (genvar x = 0; x < 2; x++) begin : g_choice_trainer
@@ -305,7 +308,10 @@ module fusion (
     .train_result(fusion_result),
     .train_changed(fusion_changed),
     .done(fusion_done),
-    .idle(fusion_idle)
+    .idle(fusion_idle),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .train_probe()                        // probes serve the bank lanes only
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   for (genvar x = 0; x < 2; x++) begin : g_fusion_trainer
