@@ -1,4 +1,4 @@
-// The 32 per-set histories and the fold of the one a read uses.
+// The 32 per-set histories, each kept with its fold so that a read only selects.
 module set_history (
   input  logic clk,
   input  logic rst_n,
@@ -10,7 +10,10 @@ module set_history (
   output logic [6:1] read_fold            // bit 0 of the fold is not used
 );
 
-  logic [511:0] history;                  // set i at bits 16i+15 to 16i
+  // Each set is held as {h[15:7], f[6:1], h[0]}, where f is fold_7 of the
+  // history h. The shift is worked out in that form, so the fold bits are
+  // registers and the read cycle has only the set select.
+  logic [31:0][5:0] fold;
 
   for (genvar i = 0; i < 32; i++) begin : g_set
     logic [15:0] bits;
@@ -19,12 +22,12 @@ module set_history (
       if (!rst_n | clear)
         bits <= 16'd0;
       else if (shift & (shift_set == 5'(i)))
-        bits <= {bits[14:0], shift_bit};
+        bits <= {bits[14:7], bits[6] ^ bits[13], bits[5:2], bits[1] ^ bits[15], bits[0] ^ bits[7] ^ bits[14], shift_bit};
     end
 
-    assign history[16*i +: 16] = bits;
+    assign fold[i] = bits[6:1];
   end
 
-  assign read_fold = history[16*read_set + 1 +: 6] ^ history[16*read_set + 8 +: 6] ^ {5'b00000, history[16*read_set + 15]};
+  assign read_fold = fold[read_set];
 
 endmodule
