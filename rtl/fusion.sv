@@ -70,7 +70,7 @@ module fusion (
   // FETCHED BLOCK
   logic block_forming;
   logic block_parity;
-  logic [4:0] block_addr;
+  logic [2:0] block_slot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -82,7 +82,7 @@ module fusion (
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       block_parity <= fetch_parity;
-      block_addr <= fetch_addr;
+      block_slot <= fetch_addr[2:0];
     end
   end
 
@@ -411,7 +411,7 @@ module fusion (
 
   // ROW BUFFER AND PREDICTION
   logic entry_valid;
-  logic [31:0] entry_choice;
+  logic [7:0] entry_choice;
   logic [127:0] entry_fusion;
   logic [8:0] entry_a2;
   logic [6:0] entry_findex;
@@ -433,6 +433,9 @@ module fusion (
     .fusion_wrote(fusion_wrote),
     .fusion_wdata(fusion_wdata),
     .fusion_rdata(fusion_rdata),
+    .fetch_valid(fetch_valid),
+    .fetch_parity(fetch_parity),
+    .fetch_select(fetch_addr[4:3]),
     .select_entry(block_parity),
     .entry_valid(entry_valid),
     .entry_choice(entry_choice),
@@ -446,7 +449,7 @@ module fusion (
     .rst_n(rst_n),
     .block_forming(block_forming),
     .fetch_redirect(fetch_redirect),
-    .block_addr(block_addr),
+    .block_slot(block_slot),
     .lookup_hist(lookup_hist),
     .lookup_enable(lookup_enable),
     .lookup_segment(lookup_segment),

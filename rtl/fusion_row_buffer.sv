@@ -16,9 +16,12 @@ module fusion_row_buffer (
   input  logic fusion_wrote,
   input  logic [255:0] fusion_wdata,
   input  logic [1:0][255:0] fusion_rdata,
+  input  logic fetch_valid,               // a block is taken at this edge
+  input  logic fetch_parity,
+  input  logic [1:0] fetch_select,        // its A[6:5]
   input  logic select_entry,              // entry of the block being predicted
   output logic entry_valid,
-  output logic [31:0] entry_choice,
+  output logic [7:0] entry_choice,        // choice counter upper bit of each slot
   output logic [127:0] entry_fusion,
   output logic [8:0] entry_a2,
   output logic [6:0] entry_findex
@@ -136,9 +139,23 @@ module fusion_row_buffer (
     assign valid[e] = valid_part;
   end
 
+  // CHOICE COUNTERS OF THE NEXT BLOCK
+  // The choice select needs only the fetch address, so the counters of a
+  // block are picked at the edge that takes it, from its entry as it stands
+  // after that edge. This keeps the choice select out of the late select.
+  logic [7:0][3:0] next_choice;           // slot s, counter c
+
+  assign next_choice = fill & (fill_entry == fetch_parity) ? choice_upper : choice_bits[fetch_parity];
+
+  always_ff @(posedge clk) begin
+    if (fetch_valid) begin
+      for (int s = 0; s < 8; s++)
+        entry_choice[s] <= next_choice[s][fetch_select];
+    end
+  end
+
   // ENTRY OF THE BLOCK BEING PREDICTED
   assign entry_valid = valid[select_entry];
-  assign entry_choice = choice_bits[select_entry];
   assign entry_fusion = fusion_bits[select_entry];
   assign entry_a2 = a2[select_entry];
   assign entry_findex = findex[select_entry];

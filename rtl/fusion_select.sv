@@ -4,14 +4,14 @@ module fusion_select (
   input  logic rst_n,
   input  logic block_forming,             // block taken at the previous edge
   input  logic fetch_redirect,
-  input  logic [4:0] block_addr,          // A[6:2]
+  input  logic [2:0] block_slot,          // A[4:2]
   input  logic lookup_hist,               // h1
   input  logic lookup_enable,
   input  logic [3:0] lookup_segment,
   input  logic [127:0] lookup_select,     // bank k at bits 32k+31 to 32k
   input  logic [3:0] lookup_valid,
   input  logic entry_valid,
-  input  logic [31:0] entry_choice,       // slot s, counter c at bit 4s+c
+  input  logic [7:0] entry_choice,        // choice counter upper bit of each slot
   input  logic [127:0] entry_fusion,      // slot s, counter c at bit 16s+c
   input  logic [8:0] entry_a2,
   input  logic [6:0] entry_findex,
@@ -22,49 +22,69 @@ module fusion_select (
   output logic [31:0] pred_snapshot
 );
 
-  logic live;
-  logic [7:0] choice_bit;
-  logic [7:0] fusion_bit;
+  // AHEAD OF THE BANKS
+  // Everything that does not depend on the banks is settled before
+  // lookup_select arrives, so the bank inputs only meet the last gates.
+  logic ready;
   logic [7:0] eligible;
-  logic [7:0] choice_dir;
-  logic [7:0] pred_dir;
-  logic [7:0] taken;
-  logic [2:0] first;
-  logic pred_load;
+  logic [7:0][3:0] pick;                  // slot, select bit 2t+h1
 
-  assign live = &lookup_valid & entry_valid & lookup_enable;
+  assign ready = entry_valid & lookup_enable;
+  assign eligible = 8'hff << block_slot;
 
-  // SLOTS
-  // The segment bits come last from the banks, so they drive the final
-  // select level and everything else is resolved ahead of them.
-  for (genvar s = 0; s < 8; s++) begin : g_slot
-    logic [3:0] segment;                  // {g3, g2, g1, g0}
-
-    assign choice_bit[s] = entry_choice[4*s + block_addr[4:3]];
-
-    for (genvar k = 0; k < 4; k++) begin : g_bank
-      assign segment[k] = lookup_segment[k] & lookup_select[32*k + 4*s + 2*choice_bit[s] + lookup_hist];
-    end
-
-    assign fusion_bit[s] = entry_fusion[16*s + segment];
+  for (genvar s = 0; s < 8; s++) begin : g_pick
+    assign pick[s] = 4'b0001 << {entry_choice[s], lookup_hist};
   end
 
-  assign eligible = {8{live}} & (8'hff << block_addr[2:0]);
-  assign choice_dir = choice_bit & {8{live}};
-  assign pred_dir = fusion_bit & {8{live}};
-  assign taken = fusion_bit & eligible;
-  assign lookup_taken = |taken;
+  // SEGMENT BITS AND FUSION COUNTERS
+  // The segment bits arrive last, so they drive the final select levels.
+  logic [7:0] fusion_bit;
+  logic [7:0] found;                      // fusion_bit of an eligible slot
+  logic live;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot
+    logic [3:0] segment;                  // {g3, g2, g1, g0}
+    logic [7:0] low;
+    logic [3:0] middle;
+    logic [1:0] high;
+
+    for (genvar k = 0; k < 4; k++) begin : g_bank
+      assign segment[k] = |(lookup_select[32*k + 4*s +: 4] & pick[s]) & lookup_segment[k];
+    end
+
+    for (genvar c = 0; c < 8; c++) begin : g_low
+      assign low[c] = segment[0] ? entry_fusion[16*s + 2*c + 1] : entry_fusion[16*s + 2*c];
+    end
+
+    for (genvar c = 0; c < 4; c++) begin : g_middle
+      assign middle[c] = segment[1] ? low[2*c + 1] : low[2*c];
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_high
+      assign high[c] = segment[2] ? middle[2*c + 1] : middle[2*c];
+    end
+
+    assign fusion_bit[s] = segment[3] ? high[1] : high[0];
+  end
+
+  assign found = fusion_bit & eligible;
+  assign live = &lookup_valid & ready;
+  assign lookup_taken = |found & live;
 
   // FIRST TAKEN SLOT
+  logic [2:0] first;
+
   always_comb begin
     first = 3'd0;
     for (int s = 7; s >= 0; s--) begin
-      if (taken[s])
+      if (found[s])
         first = 3'(s);
     end
   end
 
   // PREDICTION REGISTERS
+  logic pred_load;
+
   assign pred_load = ~rst_n | block_forming & ~fetch_redirect;
 
   always_ff @(posedge clk) begin
@@ -81,9 +101,9 @@ module fusion_select (
         pred_slot <= 3'd0;
         pred_snapshot <= 32'd0;
       end else begin
-        pred_taken <= taken;
-        pred_slot <= first;
-        pred_snapshot <= {pred_dir, choice_dir, entry_findex, entry_a2};
+        pred_taken <= found & {8{live}};
+        pred_slot <= first & {3{live}};
+        pred_snapshot <= {fusion_bit & {8{live}}, entry_choice & {8{live}}, entry_findex, entry_a2};
       end
     end
   end
