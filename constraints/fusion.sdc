@@ -61,8 +61,12 @@ budget_out 560 [get_ports {lookup_pred_valid lookup_pred_taken lookup_pred_slot 
 # Register allowance 150, wire 60 and skew 30.
 budget_in 240 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}]
 
-# Enables and commands from top registers: register 150, wire 200, skew 30.
-budget_in 380 [get_ports {lookup_enable lookup_segment}]
+# The predictor and segment enables are configuration registers of the top
+# region that no other partition takes, so they get the read index's 240.
+budget_in 240 [get_ports {lookup_enable lookup_segment}]
+
+# Commands from the top's command register, which also drives the far banks:
+# register 150, wire 200, skew 30.
 budget_in 380 [get_ports {train_valid train_tag train_a2 train_findex train_select train_branch train_taken train_choice train_pred train_set train_enable train_segment train_flush}]
 
 # Segment lanes come unregistered from the bank trainers: bank 550, wire

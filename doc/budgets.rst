@@ -57,7 +57,10 @@ Fusion's read index ports (``lookup_read``, ``lookup_entry``, ``lookup_a2``,
 ``lookup_set``, ``lookup_fold``) come straight from registers of the top
 region, which lies directly south of fusion. They carry the register
 allowance of 150 ps, 60 ps of wire and 30 ps of skew, so their input delay is
-240 ps and fusion keeps 1036.6 - 240 = 796.6 ps to its macro pins.
+240 ps and fusion keeps 1036.6 - 240 = 796.6 ps to its macro pins. The
+predictor and segment enables (``lookup_enable``, ``lookup_segment``) are
+configuration registers of the same region that no other partition takes, so
+they get the same 240 ps.
 
 Registered crossings
 --------------------
@@ -164,7 +167,11 @@ Budgets in func
      - in
      - 240
      - 796.6
-   * - ``lookup_enable``, ``lookup_segment``, other ``train_*`` inputs
+   * - ``lookup_enable``, ``lookup_segment``
+     - in
+     - 240
+     - 796.6
+   * - other ``train_*`` inputs
      - in
      - 380
      - 656.6
