@@ -133,7 +133,6 @@ module fusion (
   logic [7:0][7:0] tag_taken;
   logic [7:0][7:0] tag_pred;
   logic [7:0][1:0] tag_select;
-  logic [31:0] tag_segment_on;          // tag t, bank k at bit 4t+k
 
   always_ff @(posedge clk) begin
     if (train_valid) begin
@@ -141,7 +140,6 @@ module fusion (
       tag_taken[train_tag] <= train_taken;
       tag_pred[train_tag] <= train_pred;
       tag_select[train_tag] <= train_select;
-      tag_segment_on[4*train_tag +: 4] <= train_segment;
     end
   end
 
@@ -151,7 +149,8 @@ module fusion (
   logic [7:0] lane_valid;                 // bank k, lane l at bit 2k+l
   logic [23:0] lane_tag;
   logic [63:0] lane_bits;
-  logic [255:0] segment_bits;             // tag t, bank k, slot s at bit 32t+8k+s
+  logic [7:0][7:0] lane_hit;              // lane, tag
+  logic [7:0][31:0] segment_bits;         // tag t, bank k, slot s at bit 8k+s
   logic [31:0] segment_missing;           // tag t, bank k at bit 4t+k
   logic [7:0] fusion_can_train;
 
@@ -159,35 +158,47 @@ module fusion (
   assign lane_tag = {train_seg_tag3, train_seg_tag2, train_seg_tag1, train_seg_tag0};
   assign lane_bits = {train_seg_bits3, train_seg_bits2, train_seg_bits1, train_seg_bits0};
 
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    assign lane_hit[l] = {8{lane_valid[l]}} & (8'd1 << lane_tag[3*l +: 3]);
+  end
+
   for (genvar t = 0; t < 8; t++) begin : g_tag
+    logic command;
+    logic odd;                            // the tag returns on the odd lanes
+
+    assign command = train_valid & (train_tag == 3'(t));
+
+    // Every bank trains an update in the interleave of bit 0 of its a2, so
+    // the lane that returns a tag is known from its command.
+    always_ff @(posedge clk) begin
+      if (command)
+        odd <= train_a2[0];
+    end
+
     for (genvar k = 0; k < 4; k++) begin : g_bank
-      logic even_hit;
-      logic odd_hit;
+      logic hit;
       logic [7:0] bits;
       logic missing;
+      logic clear;
 
-      assign even_hit = lane_valid[2*k] & (lane_tag[6*k +: 3] == 3'(t));
-      assign odd_hit = lane_valid[2*k + 1] & (lane_tag[6*k + 3 +: 3] == 3'(t));
+      assign hit = odd ? lane_hit[2*k + 1][t] : lane_hit[2*k][t];
+
+      // While the bits of a tag are missing, its store follows the lane, so
+      // the load enable comes from registers and the late lane tag only
+      // clears missing. A disabled segment never returns its bits, so it is
+      // not waited for and its bits are cleared when the command arrives.
+      assign clear = command & ~train_segment[k];
 
       always_ff @(posedge clk) begin
-        if (even_hit)
-          bits <= lane_bits[16*k +: 8];
-        else if (odd_hit)
-          bits <= lane_bits[16*k + 8 +: 8];
+        if (missing | clear)
+          bits <= (odd ? lane_bits[16*k + 8 +: 8] : lane_bits[16*k +: 8]) & {8{~clear}};
       end
 
-      // A disabled segment never returns its bits, so it is not waited for
-      // and its bits are taken as 0 when the row trains.
       always_ff @(posedge clk) begin
-        if (!rst_n)
-          missing <= 1'b0;
-        else if (train_valid & (train_tag == 3'(t)))
-          missing <= train_segment[k];
-        else if (even_hit | odd_hit)
-          missing <= 1'b0;
+        missing <= rst_n & (command ? train_segment[k] : missing & ~hit);
       end
 
-      assign segment_bits[32*t + 8*k +: 8] = bits;
+      assign segment_bits[t][8*k +: 8] = bits;
       assign segment_missing[4*t + k] = missing;
     end
 
@@ -315,17 +326,11 @@ module fusion (
   );
 
   for (genvar x = 0; x < 2; x++) begin : g_fusion_trainer
-    logic [31:0] segment;
-
-    for (genvar k = 0; k < 4; k++) begin : g_bank
-      assign segment[8*k +: 8] = segment_bits[32*fusion_tag[x] + 8*k +: 8] & {8{tag_segment_on[4*fusion_tag[x] + k]}};
-    end
-
     fusion_trainer u_trainer (
       .row(fusion_data[x]),
       .branch(tag_branch[fusion_tag[x]]),
       .taken(tag_taken[fusion_tag[x]]),
-      .segment(segment),
+      .segment(segment_bits[fusion_tag[x]]),
       .result(fusion_result[x]),
       .changed(fusion_changed[x])
     );
