@@ -35,11 +35,11 @@ output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["lookup_read", "lookup_entry", "lookup_a2*", "lookup_set*", "lookup_fold*"]
-input_ns = [0.0, 0.450]
+input_ns = [0.0, 0.240]
 
 [[timing.port]]
 name = ["lookup_enable", "lookup_segment*"]
-input_ns = [0.0, 0.380]
+input_ns = [0.0, 0.240]
 
 [[timing.port]]
 name = "train_*"
