@@ -20,7 +20,10 @@ $(BUILD)/havelock_bpu/1_synth.v: $(BUILD)/havelock_bpu/stamps/synth.sha
 # The partitions enter as their placed views, built by their own rules. Sign-off
 # also reads a typical view of each.
 havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib)
-havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $(wildcard flow/havelock_bpu/*.tcl) $(havelock_bpu_VIEWS)
+# The constraint check also reads the partitions' placed databases, where it
+# finds the tie cells behind their scan outputs.
+havelock_bpu_BLOCK_DBS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/4_place.odb)
+havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $(wildcard flow/havelock_bpu/*.tcl) $(havelock_bpu_VIEWS) $(havelock_bpu_BLOCK_DBS)
 havelock_bpu_LOG = $(BUILD)/havelock_bpu/logs/$(basename $(@F)).log
 
 $(BUILD)/havelock_bpu/stamps/floorplan.sha: $(BUILD)/havelock_bpu/1_synth.v $(havelock_bpu_VIEWS) FORCE

@@ -12,13 +12,19 @@ set middle_east [ord::dbu_to_microns [$fusion_box xMax]]
 set channel_south [ord::dbu_to_microns [$lower_box yMax]]
 set channel_north [ord::dbu_to_microns [$upper_box yMin]]
 
-place_pin -pin_name clk -layer M5 -location [list [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]] 0] -pin_size {0.024 0.168}
+set centre [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.168}
+
+# The reset reaches all five partitions and has about 120 ps of wire to the
+# upper banks, so it enters beside the clock and not wherever the pin
+# placer puts it along the south edge.
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 2.0}] 0] -pin_size {0.024 0.168}
 
 set_io_pin_constraint -region "top:$middle_west-$middle_east" -pin_names {
   fetch_valid fetch_addr pred_valid pred_taken pred_slot pred_snapshot
 }
 set_io_pin_constraint -region "bottom:$west-$east" -pin_names {
-  rst_n redirect_valid redirect_addr redirect_hist
+  redirect_valid redirect_addr redirect_hist
   update_valid update_ready update_addr update_hist update_branch update_taken update_snapshot
 }
 set_io_pin_constraint -region "left:$channel_south-$channel_north" -pin_names {

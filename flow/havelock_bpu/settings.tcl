@@ -41,4 +41,10 @@ set pad_size 16.0
 # PLACEMENT
 set place_vt {R L}
 set place_density 0.62
-set place_repair_timing 0
+# Without repair the nets from the pins and the top region to the partition
+# pins keep the buffers of the first pass, with slews over 200 ps there.
+set place_repair_timing 1
+
+# REPORTS
+# Groups drawn in their own colours in the placement picture.
+set picture_groups {u_fetch_history.* u_update_queue.*}

@@ -16,9 +16,77 @@ proc read_sdc_strict {path} {
 }
 
 # CONSTRAINED ENDPOINTS
+# An output driven by a constant is no timing endpoint. STA sees the level's
+# own tie cells, but a hardened block's timing model gives a tied output no
+# arc, so the endpoint behind it reads as unconstrained. Such an endpoint is
+# left out only when a tie cell drives it, through buffers and inverters and
+# inside the block's placed database where needed. Every other unconstrained
+# endpoint fails.
 proc check_constrained {} {
-  if {![check_setup -verbose]} { error "check_setup: unconstrained or unclocked timing, listed above" }
+  set errors [sta::check_timing_cmd 1 1 1 1 0 1 1]
+  foreach error $errors { puts [join $error "\n  "] }
+  if {[llength $errors]} { error "check_setup: unconstrained or unclocked timing, listed above" }
+
+  set faults {}
+  set tied {}
+  foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+    foreach name [lrange $error 1 end] {
+      if {[tied_endpoint $name]} { lappend tied $name } else { lappend faults $name }
+    }
+  }
+  if {[llength $faults]} {
+    error "check_setup: [llength $faults] unconstrained endpoints:\n  [join $faults "\n  "]"
+  }
+  if {[llength $tied]} { puts "check_setup: [llength $tied] endpoints tied to a constant left out: [join $tied { }]" }
   puts "check_setup: clean"
+}
+
+proc tied_endpoint {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} { return [tied_net [$bterm getNet]] }
+  set slash [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} { return 0 }
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL"} { return 0 }
+  return [tied_net [$iterm getNet]]
+}
+
+proc tied_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { return 0 }
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
+  }
+  if {[llength $drivers] != 1} { return 0 }
+  set driver [lindex $drivers 0]
+  set master [[$driver getInst] getMaster]
+  set name [$master getName]
+  if {$name eq [lindex $::tie_low 0] || $name eq [lindex $::tie_high 0]} { return 1 }
+  if {[$master isBlock]} { return [tied_block_pin $name [[$driver getMTerm] getName]] }
+  set cell [sta::find_liberty_cell $name]
+  if {$cell in {"" NULL} || !([$cell is_buffer] || [$cell is_inverter])} { return 0 }
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal]} { return [tied_net [$iterm getNet]] }
+  }
+  return 0
+}
+
+# The block's placed database lies beside its abstract.
+proc tied_block_pin {master pin} {
+  if {![info exists ::block_dbs($master)]} {
+    set path [file dirname [macro_lef $master]]/4_place.odb
+    if {![file exists $path]} { error "check_setup: no placed database $path for block $master" }
+    set ::block_dbs($master) [odb::dbDatabase_create]
+    odb::read_db $::block_dbs($master) $path
+  }
+  set bterm [[[$::block_dbs($master) getChip] getBlock] findBTerm $pin]
+  if {$bterm eq "NULL"} { return 0 }
+  return [tied_net [$bterm getNet]]
 }
 
 # MACRO LEGALITY
