@@ -10,18 +10,19 @@ initialize_floorplan -die_area "0 0 $width $die_height" -core_area "0 $core_marg
 source $platform/openRoad/make_tracks.tcl
 
 # COLUMNS
-# West to east: T_E, T column, T_O and NT_E back to back, NT column, NT_O,
-# east strip. Each E and O pair faces its column with its pins.
+# West to east: T_E, E column, NT_E and T_O back to back, O column, NT_O,
+# east strip. The write-back rows of an interleave hold its T and NT halves,
+# so each interleave's two macros face the column that holds its rows.
 set macro_width 16.72
 set logic [expr {$width - 4 * $macro_width}]
-lassign $column_shares t_share nt_share
-set t_column [round_up [expr {$logic * $t_share}] 0.432]
-set nt_column [round_up [expr {$logic * $nt_share}] 0.432]
-set east_strip [expr {$logic - $t_column - $nt_column}]
-foreach {name value} [list "T column" $t_column "NT column" $nt_column "east strip" $east_strip] {
+lassign $column_shares e_share o_share
+set e_column [round_up [expr {$logic * $e_share}] 0.432]
+set o_column [round_up [expr {$logic * $o_share}] 0.432]
+set east_strip [expr {$logic - $e_column - $o_column}]
+foreach {name value} [list "E column" $e_column "O column" $o_column "east strip" $east_strip] {
   if {$value < $min_column} { error "floorplan: $name of $value um is under $min_column um and would get no taps" }
 }
-puts [format "floorplan: T column %.3f, NT column %.3f, east strip %.3f um" $t_column $nt_column $east_strip]
+puts [format "floorplan: E column %.3f, O column %.3f, east strip %.3f um" $e_column $o_column $east_strip]
 
 # MACROS
 proc bank_macro {pattern} {
@@ -34,13 +35,13 @@ proc bank_macro {pattern} {
 }
 
 set t_even_x 0.0
-set t_odd_x [expr {$macro_width + $t_column}]
-set nt_even_x [expr {$t_odd_x + $macro_width}]
-set nt_odd_x [expr {$nt_even_x + $macro_width + $nt_column}]
+set nt_even_x [expr {$macro_width + $e_column}]
+set t_odd_x [expr {$nt_even_x + $macro_width}]
+set nt_odd_x [expr {$t_odd_x + $macro_width + $o_column}]
 set placements [list \
   *u_t_even* $t_even_x MY \
-  *u_t_odd* $t_odd_x R0 \
-  *u_nt_even* $nt_even_x MY \
+  *u_nt_even* $nt_even_x R0 \
+  *u_t_odd* $t_odd_x MY \
   *u_nt_odd* $nt_odd_x R0]
 foreach {pattern x orient} $placements {
   set inst [bank_macro $pattern]
@@ -51,7 +52,7 @@ foreach {pattern x orient} $placements {
 # PIN EDGE KEEP-OUTS
 # A soft blockage along each pin edge keeps global placement out, so the
 # SRAM input hold buffers that repair adds later can sit beside their pins.
-foreach edge [list [expr {$macro_width}] $t_odd_x [expr {$nt_even_x + $macro_width}] $nt_odd_x] side {east west east west} {
+foreach edge [list $macro_width $nt_even_x [expr {$t_odd_x + $macro_width}] $nt_odd_x] side {east west east west} {
   if {$side eq "east"} {
     set region [list $edge $macro_y [expr {$edge + $pin_edge_keepout}] [expr {$macro_y + $macro_height}]]
   } else {

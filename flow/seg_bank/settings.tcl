@@ -16,7 +16,7 @@ set macro_height 84.0
 set die_height 86.4
 set core_margin 0.27
 set macro_y 0.288
-# Shares of the logic width: T column, NT column, east strip.
+# Shares of the logic width: E column, O column, east strip.
 set column_shares {0.34 0.34 0.32}
 set min_column 14.0
 set row_halo_x 1.0
