@@ -153,9 +153,10 @@ the placed figures are in the run records in ``runs/``.
      - serious
      - Plain load enables in the RTL. Synthesis inserts ASAP7 ICG cells on groups of 8 flops or
        more, with the test enable on ``scan_en``.
-     - mutants, still open. With the gates gone the run still fails from cycle 305, because the
-       Yosys netlist simulates the variable-offset part-select writes in ``bank_trainer`` and
-       ``fusion`` wrongly.
+     - mutants. With the gates gone the run still failed from cycle 305, because the Yosys
+       netlist simulates variable-offset part-select writes wrongly. With those writes in
+       ``bank_trainer`` and ``fusion`` decoded per position, the no-mutant run passes and 26 of
+       30 mutants (control 20 of 20) are caught.
    * - F3
      - The table unit arbitrated and trained a taken-over row in one cycle, and took compares with
        the prediction index deep into its logic. ``lookup_index`` to the macros had -285 ps and
