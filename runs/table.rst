@@ -112,6 +112,17 @@ written, read from the reports of that time.
      - 55.1%
      - 2,984 (synthesis)
      - macros paired by interleave, from 4,655 overflows
+   * - 
+     - seg_bank
+     - detailed placement
+     - -143.5
+     - -315.7
+     - 5.1
+     - not run
+     - not run
+     - 55.2%
+     - 2,977.6
+     - the netlist of commit 8237f07 with the interleave columns of run 005 (flow report, no record)
    * - 006
      - havelock_bpu
      - detailed placement
