@@ -64,8 +64,8 @@ The first placement with the committed flow missed SS setup by 232.9 ps at
   the clock at the south centre.
 * The top ran no timing repair at placement, so the nets from the pins and
   from the top region to the partition pins kept the buffers of the first
-  pass, with slews up to 235 ps at the bank pins on the worst paths. Repair is now on, as
-  in the partitions, and cost about 12 s.
+  pass, with slews up to 235 ps at the bank pins on the worst paths. Repair
+  is now on, as in the partitions, and cost about 12 s.
 
 ===================================  ==============  ===========  ================
 Placed, SS setup and FF hold         Committed flow  Reset pin    Reset pin,
@@ -139,20 +139,56 @@ wires:
 * Fusion read index. Fusion's view asks for 947.1 ps of setup behind
   ``lookup_set``, and the top delivers it in 111 ps.
 
-The picture shows the history and fold registers (green) and the update
-queue (yellow) in the top region, and the partition outlines.
+Rerun on fresh seg_bank views
+-----------------------------
+
+seg_bank was then placed again with its current netlist and its macros
+paired by interleave, and we placed the top once more on its new views with
+the fusion views unchanged. The bank is now 128.304 um wide, so the die
+shrinks to 372.4 x 183.1 um (2.03:1) with the same channels.
+
+==============================================  ===============  ===============
+Placed at SS, repaired                          Earlier views    Fresh seg_bank
+==============================================  ===============  ===============
+WNS (ps)                                        -124.1           -59.1
+TNS (ns)                                        -0.78            -0.45
+Failing endpoints                               17               19
+Hold WNS at FF, ideal clock (ps)                +5.8             +5.7
+Reset into the partitions (ps)                  -124.1           -59.1
+Fetch into the banks (ps)                       -17.4            -40.0
+Fetch address into ``a2`` (ps)                  -93.1            -35.8
+Fusion read index (ps)                          -21.6            -17.2
+Late select through fusion into the top (ps)    -14.2            +0.4
+Index into the banks (ps)                       +30.2            +36.0
+==============================================  ===============  ===============
+
+The new bank view asks for 413.8 ps behind ``rst_n`` (379.3 ps before).
+Its reset pin lies as far from the top's reset pin as before, but the
+repaired net now reaches it at 681.9 ps instead of 781.4 ps. The worst path
+of the rerun:
+
+.. code-block:: text
+
+                      533.3  533.3 v input external delay
+     1    3.4   25.2   11.8  545.1 v rst_n (in)
+               191.5   63.7  681.9 v u_seg_bank2/rst_n (seg_bank)
+                     -413.8  622.8   library setup time
+                             -59.1   slack (VIOLATED)
+
+The picture is of this rerun and shows the history and fold registers (green)
+and the update queue (yellow) in the top region, and the partition
+outlines.
 
 Not run or still open
 ---------------------
 
-* The views predate the partition RTL changes that are now landing (ready
-  reports for the segment lanes, the per-counter bank writes, the fusion
-  segment store and fusion's 240 ps read index budget). Every figure at a
-  partition pin is an estimate from those views and from the typical-only
-  fakeram models.
+* The fusion views predate its current RTL (the segment store and its
+  240 ps read index budget). Every figure at a partition pin is an estimate
+  from the views and from the typical-only fakeram models.
 * ``scan_en`` drives its 1,102 scan flop SE pins and the partition pins as
-  one unbuffered net, so the slew report lists 1,109 violations, all but 6
-  of them on that net. The partitions' placed runs show the same.
+  one unbuffered net, so the slew report lists 1,109 violations in the
+  first repaired run and 1,120 in the rerun, all but 6 and 17 of them on
+  that net. The partitions' placed runs show the same.
 * The floorplan check passed 6 items with the chains open (pending). Clock
   tree, global routing, hold repair, the early sign-off run on the placed
   top and the IR-drop run were not done, so congestion over the channels
