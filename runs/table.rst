@@ -134,6 +134,17 @@ written, read from the reports of that time.
      - 8.5%
      - 856.5
      - first top placement on the partitions' views, scan_out check and reset pin
+   * - 006
+     - havelock_bpu
+     - detailed placement
+     - -59.1
+     - -0.45
+     - 5.7
+     - not run
+     - not run
+     - 8.7%
+     - 854.3
+     - the same on the fresh seg_bank views (banks paired by interleave), die 372.4 x 183.1 um
 
 The placed timing target at every level (WNS no worse than
 -53 ps at SS) is not met in any row. The top's utilization is that of its

@@ -10,7 +10,7 @@ and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
 ![Top level placed on the partitions' views (run 006)](runs/006-havelock_bpu-first-placement.png)
 
-The die is 395.8 x 183.1 um: four banks in the corners, fusion at the top
+The die is 372.4 x 183.1 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic (green and yellow)
 below it.
 
@@ -24,13 +24,13 @@ routing or a full `signoff run` yet.
 | Predictions a cycle (workload run) | 1.0 | 1.000 | bench, workload run |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | bench, workload run |
 | Updates a cycle at depth 4 | (sizing) | 0.385 | reference model |
-| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -143.5 ps, fusion -244.5 ps (older netlist), top -124.1 ps | `runs/table.rst`, run 006 |
-| Hold at FF, placed, ideal clock | no violation | +5.1 ps, +1.6 ps, +5.8 ps | same runs |
+| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -143.5 ps, fusion -244.5 ps (older netlist), top -59.1 ps | `runs/table.rst`, run 006 |
+| Hold at FF, placed, ideal clock | no violation | +5.1 ps, +1.6 ps, +5.7 ps | same runs |
 | Utilization (standard cells over core less macros) | 56% | seg_bank 55.2%, fusion 53.1% | same runs, floorplan check |
 | Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 006 |
-| Die aspect | about 2:1 | 2.16:1 (395.8 x 183.1 um) | run 006 |
+| Die aspect | about 2:1 | 2.03:1 (372.4 x 183.1 um) | run 006 |
 | SLVT share | at most 35% | 0% (RVT and LVT only) | placed partitions |
-| Cells | about 110,000 placed | 99,654 mapped before placement (4 x 16,404 + 30,080 for fusion's synthesis of 18:00 + 3,958); 144,012 placed with taps and repair buffers (4 x 24,080 + 39,590 + 8,102) | synthesis and placement reports |
+| Cells | about 110,000 placed | 99,654 mapped before placement (4 x 16,404 + 30,080 for fusion's synthesis of 18:00 + 3,958); 143,995 placed with taps and repair buffers (4 x 24,080 + 39,590 + 8,085) | synthesis and placement reports |
 | Static IR drop | 3% per rail (2.4% top, 0.6% a partition) | not run | |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | mutants run on 931c1de |
 | Flat timing, both corners, extracted | closes | not run | |
