@@ -110,7 +110,7 @@ module havelock_bpu_tb;
   int gap;
   int gap_worst;
 
-  // HELPERS
+  // UTILITIES
   // After $finish a Verilator process runs on to its next wait, so it is
   // parked here to keep any later line from printing.
   task automatic fail_now(input string reason);
