@@ -101,6 +101,17 @@ written, read from the reports of that time.
      - 53.1%
      - 4,897.9
      - netlist of 18:00 with the lanes registered in fusion (flow report, no record)
+   * - 
+     - fusion
+     - detailed placement
+     - -256.7
+     - -666.8
+     - -6.6
+     - not run
+     - not run
+     - 52.1%
+     - 4,916.9
+     - the fusion RTL of commit 1b43254 (timing fixes of that evening), placed from a clean checkout; worst path lookup_set into the fusion unit's owner registers (flow report, no record)
    * - 005
      - seg_bank
      - global route

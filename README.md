@@ -24,13 +24,13 @@ routing or a full `signoff run` yet.
 | Predictions a cycle (workload run) | 1.0 | 1.000 | bench, workload run |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | bench, workload run |
 | Updates a cycle at depth 4 | (sizing) | 0.385 | reference model |
-| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -143.5 ps, fusion -244.5 ps (older netlist), top -59.1 ps | `runs/table.rst`, run 006 |
-| Hold at FF, placed, ideal clock | no violation | +5.1 ps, +1.6 ps, +5.7 ps | same runs |
-| Utilization (standard cells over core less macros) | 56% | seg_bank 55.2%, fusion 53.1% | same runs, floorplan check |
+| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -143.5 ps, fusion -256.7 ps, top -59.1 ps (on fusion views older than its RTL) | `runs/table.rst`, run 006 |
+| Hold at FF, placed, ideal clock | no violation | +5.1 ps, -6.6 ps, +5.7 ps (no hold repair run yet) | same runs |
+| Utilization (standard cells over core less macros) | 56% | seg_bank 55.2%, fusion 52.1% | same runs, floorplan check |
 | Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 006 |
 | Die aspect | about 2:1 | 2.03:1 (372.4 x 183.1 um) | run 006 |
 | SLVT share | at most 35% | 0% (RVT and LVT only) | placed partitions |
-| Cells | about 110,000 placed | 99,654 mapped before placement (4 x 16,404 + 30,080 for fusion's synthesis of 18:00 + 3,958); 143,995 placed with taps and repair buffers (4 x 24,080 + 39,590 + 8,085) | synthesis and placement reports |
+| Cells | about 110,000 placed | 100,085 mapped before placement (4 x 16,404 + 30,511 + 3,958); 144,296 placed with taps and repair buffers (4 x 24,080 + 39,891 + 8,085) | synthesis and placement reports |
 | Static IR drop | 3% per rail (2.4% top, 0.6% a partition) | not run | |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | mutants run on 931c1de |
 | Flat timing, both corners, extracted | closes | not run | |
@@ -56,9 +56,9 @@ Closed:
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
-- Placed timing misses the target of -53 ps at SS at every level, and the
-  fusion RTL at the head of the history has not been placed. The worst paths
-  and their causes are in the run records under `runs/`.
+- Placed timing misses the target of -53 ps at SS at every level. The worst
+  paths and their causes are in `runs/` and `signoff/pending`. The top was
+  placed on fusion views older than fusion's RTL.
 - Scan chains are swapped in but not stitched, and there is no scan shift
   simulation yet. Clock trees, routing, GDS, extraction, flat timing, IR drop
   and the full `signoff run` of each level have not been run.
