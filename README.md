@@ -52,7 +52,8 @@ Closed:
   placed by query, and powered (partitions M5/M6 straps, top M8/M9 mesh).
 - CI (`make ci`) runs the sign-off command's lock, design, bench and mutant
   checks on the top, the seg_bank flow through placement, the early sign-off
-  runs of all three levels and the floorplan check with its bad input.
+  runs of all three levels and the floorplan check with its bad input. It
+  passed (8 steps, 19 minutes) in a fresh clone of commit 0427cf2.
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
