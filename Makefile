@@ -122,6 +122,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Checks and CI across levels
+include $(sort $(wildcard flow/*.mk))
+
 # CI
 # The main partition through placement. Every stage stops on an SDC name
 # that matches nothing, an unconstrained endpoint, an illegal macro or an
