@@ -2,7 +2,7 @@ import argparse
 import os
 import random
 
-from havelock import HavelockBpu
+from havelock import HavelockBpu, afold9, fusion_index, set_of
 from workloads import FrontEnd, Branch, Program, loop_program, realistic_program, same_interleave_partner
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -34,6 +34,40 @@ def pack(values, fields):
 def walk_done(front):
     while front.model.walk_row is not None:
         front.cycle()
+
+
+def drain(front):
+    while front.backlog or front.model.queue or front.taken:
+        front.cycle(fetch=False)
+
+
+# The first block after a redirect fills its bank entries while H still holds redirect_hist, so its
+# h2 is bit 1 of it, where every later fill takes bit 0. Its rows are trained so that the counter
+# that bit 0 would pick predicts the branch slot not taken and the right one predicts it taken.
+def h2_after_redirect(front, before, addr, history, slot):
+    model = front.model
+    block = addr >> 5
+    assert history & 1 != history >> 1 & 1 and (addr >> 2) & 7 <= slot
+    assert set_of(block) != set_of(before >> 5)
+    front.program.add(block, [Branch(slot, "biased", CODE_BASE << 5, bias=1.0)])
+
+    drain(front)
+    front.push_config(flush=1)
+    drain(front)
+
+    a2 = afold9(before >> 5) ^ model.key
+    f_index = fusion_index(before >> 5, model.psh[set_of(before >> 5)], a2)
+    snapshot = 0xFF << 16 | f_index << 9 | a2
+    wrong = history & ~3 | (history & 1) * 3
+    for _ in range(2):
+        front.push_update(addr, wrong, 1 << slot, 0, snapshot)
+    for _ in range(3):
+        front.push_update(addr, history, 1 << slot, 1 << slot, snapshot)
+    drain(front)
+    front.run(20, fetch=0.0)
+
+    front.jump(front.program, addr, before, history)
+    front.run(60)
 
 
 # TESTS
@@ -92,6 +126,12 @@ def redirect(log):
             front.cycle(fetch=False)
             front.cycle(fetch=False)
             front.cycle(fetch=False)
+    front.run(200)
+    rng.seed(404)
+    h2_after_redirect(front, 0x3A5_1C40_1A60, (0x4B2_0E17_3000 | 3 << 2) & ~(1 << 5),
+                      rng.getrandbits(128) & ~3 | 0b10, 3)
+    h2_after_redirect(front, 0x3A5_1C40_1A80, (0x4B2_0E17_3060 | 2 << 2) | 1 << 5,
+                      rng.getrandbits(128) & ~3 | 0b01, 6)
     front.run(200)
     return front, None, 0
 

@@ -138,6 +138,17 @@ class FrontEnd:
             position += 1
         self.backlog.insert(position, packet)
 
+    def push_update(self, addr, hist, branch, taken, snapshot):
+        self.backlog.append((len(self.stim), (addr, hist, branch, taken, snapshot)))
+
+    # A redirect to a chosen path, with a chosen block two earlier and history. Nothing may be in flight.
+    def jump(self, program, addr, before, history):
+        assert not self.taken
+        self.switch(program, addr)
+        self.last_predicted = None
+        self.restart = (self.position, before, history)
+        return self.cycle(redirect=True)
+
     def offer_ready(self):
         return bool(self.backlog) and self.backlog[0][0] <= len(self.stim)
 
