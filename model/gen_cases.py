@@ -1,6 +1,7 @@
 import argparse
 import os
 import random
+from collections import deque
 
 from havelock import HavelockBpu, afold9, fusion_index, set_of
 from workloads import FrontEnd, Branch, Program, loop_program, realistic_program, same_interleave_partner
@@ -41,33 +42,122 @@ def drain(front):
         front.cycle(fetch=False)
 
 
+# Updates still waiting in the front end are dropped, as a directed case needs a quiet start.
+def flush(front):
+    front.backlog = deque(packet for packet in front.backlog if packet[1][2] == 0)
+    drain(front)
+    front.push_config(flush=1)
+    drain(front)
+
+
+def snapshot(a2, f_index, choice_dir, pred_dir):
+    return pred_dir << 24 | choice_dir << 16 | f_index << 9 | a2
+
+
+# choice and fusion rows, and the a2 of the bank rows, that a redirect to before reads now
+def rows_after(front, before):
+    model = front.model
+    a2 = afold9(before >> 5) ^ model.key
+    return a2, fusion_index(before >> 5, model.psh[set_of(before >> 5)], a2)
+
+
+# A redirect whose first block, with no branches, is the only one fetched.
+def probe(front, addr, before, history):
+    front.jump(Program(0), addr, before, history)
+    front.cycle(fetch=False)
+    front.cycle()
+    front.run(4, fetch=0.0)
+
+
 # The first block after a redirect fills its bank entries while H still holds redirect_hist, so its
 # h2 is bit 1 of it, where every later fill takes bit 0. Its rows are trained so that the counter
 # that bit 0 would pick predicts the branch slot not taken and the right one predicts it taken.
 def h2_after_redirect(front, before, addr, history, slot):
-    model = front.model
     block = addr >> 5
     assert history & 1 != history >> 1 & 1 and (addr >> 2) & 7 <= slot
     assert set_of(block) != set_of(before >> 5)
     front.program.add(block, [Branch(slot, "biased", CODE_BASE << 5, bias=1.0)])
 
-    drain(front)
-    front.push_config(flush=1)
-    drain(front)
+    flush(front)
 
-    a2 = afold9(before >> 5) ^ model.key
-    f_index = fusion_index(before >> 5, model.psh[set_of(before >> 5)], a2)
-    snapshot = 0xFF << 16 | f_index << 9 | a2
+    a2, f_index = rows_after(front, before)
     wrong = history & ~3 | (history & 1) * 3
     for _ in range(2):
-        front.push_update(addr, wrong, 1 << slot, 0, snapshot)
+        front.push_update(addr, wrong, 1 << slot, 0, snapshot(a2, f_index, 0xFF, 0))
     for _ in range(3):
-        front.push_update(addr, history, 1 << slot, 1 << slot, snapshot)
+        front.push_update(addr, history, 1 << slot, 1 << slot, snapshot(a2, f_index, 0xFF, 0))
     drain(front)
     front.run(20, fetch=0.0)
 
     front.jump(front.program, addr, before, history)
     front.run(60)
+
+
+# Every NT counter of one row takes one taken step from its walk value, which leaves its upper bit
+# at 0, and a probe whose choice counter picks NT reads it back. The steps train fusion counter 0
+# taken, while the counters of one set segment bit keep their walk value, so a segment bit read
+# as 1 clears the slot's prediction.
+def nt_step_sweep(front, before, addrs, history):
+    assert [(addr >> 5) & 3 for addr in addrs] == [0, 1] and all(addr & 0x1C == 0 for addr in addrs)
+    assert set_of(before >> 5) not in [set_of(addr >> 5) for addr in addrs]
+    flush(front)
+
+    a2, f_index = rows_after(front, before)
+    for addr in addrs:
+        for _ in range(2):
+            front.push_update(addr, history, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0xFF))
+    selects = [history & ~3 | select >> 2 | (select >> 1 & 1) << 1 for select in range(8)]
+    for select in range(8):
+        front.push_update(addrs[select & 1], selects[select], 0xFF, 0xFF, snapshot(a2, f_index, 0, 0xFF))
+    drain(front)
+
+    for select in range(8):
+        probe(front, addrs[select & 1], before, selects[select])
+
+
+# Each fusion counter of one row steps from 01 to 10 and back, under segment enables that make
+# its number the segment bits (T counters stay at 10 or 11), and a probe with the same enables
+# reads it back.
+def fusion_step_sweep(front, before, addr, history):
+    assert addr & 0x1C == 0 and set_of(before >> 5) != set_of(addr >> 5)
+    flush(front)
+
+    a2, f_index = rows_after(front, before)
+    for segments in range(16):
+        front.push_config(segments=segments)
+        front.push_update(addr, history, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
+        front.push_update(addr, history, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+        drain(front)
+        probe(front, addr, before, history)
+    front.push_config()
+    drain(front)
+
+
+# In a two-block loop of one interleave with the history at zero, an update of the row that the
+# next cycle reads is sent just before tag 0, whose row no block uses. The older update shares that
+# read while tag 0 waits, so the wait counter runs on and the displacement comes at a known cycle.
+def wait_past_shared_read(front, addr):
+    model = front.model
+    flush(front)
+    front.offering = False
+    front.run(160)
+    assert model.history == 0
+
+    fillers = (7 - model.send_count) % 8
+    for number in range(fillers):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(2 * number, 2 * number, 0xFF, 0))
+    drain(front)
+    front.run(4)
+
+    shared = front.block(front.position + 2)[0] >> 5
+    rows = [afold9(front.block(front.position + k)[0] >> 5) ^ model.key for k in (0, 1)]
+    a2, f_index = rows_after(front, shared << 5)
+    other = 0x1E1 if 0x1E1 not in rows else 0x1E3
+    assert a2 & 1 == other & 1 == 1 and set_of(addr >> 5) != set_of(shared)
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(other, other & 0x7F, 0xFF, 0))
+    front.run(60)
+    front.offering = True
 
 
 # TESTS
@@ -102,6 +192,8 @@ def loop_two(log):
     front = FrontEnd(new_model(log), loop_program(301, blocks), LOOP_BLOCK << 5, seed=302)
     front.reset(3)
     front.run(3000)
+    wait_past_shared_read(front, (CODE_BASE + 7) << 5)
+    front.run(200)
     return front, None, 0
 
 
@@ -151,6 +243,10 @@ def config(log):
     for packet in sequence[1:9]:
         front.push_config(**packet)
         front.run(150)
+    for before in (0x3A5_1C40_1A80, 0x3A5_1C40_1A60):
+        fusion_step_sweep(front, before, 0x4B2_0E17_3040, 0x6D0F_22C4_91B7_5E38_0A4C_E7D1_3B96_0F5A)
+    front.switch(program, CODE_BASE << 5)
+    front.run(200)
     return front, None, 0
 
 
@@ -211,8 +307,13 @@ def inflight(log):
         front.push_config(flush=1)
         front.run(20)
     walk_done(front)
-    front.switch(realistic_program(804, CODE_BASE), CODE_BASE << 5)
+    program = realistic_program(804, CODE_BASE)
+    front.switch(program, CODE_BASE << 5)
     front.run(1500, offer=lambda: len(front.stim) % 40 < 12)
+    for before in (0x3A5_1C40_1A80, 0x3A5_1C40_1A60):
+        nt_step_sweep(front, before, [0x4B2_0E17_3000, 0x4B2_0E17_3020], 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C)
+    front.switch(program, CODE_BASE << 5)
+    front.run(200)
     return front, None, 0
 
 

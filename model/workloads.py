@@ -111,6 +111,7 @@ class FrontEnd:
         self.taken = {}
         self.cancel_edges = set()
         self.backlog = deque()
+        self.offering = True           # offer the update of every predicted block with branches
         self.redirect_last = False
         self.stim, self.exp = [], []
         self.predicted = self.accepted = 0
@@ -175,7 +176,7 @@ class FrontEnd:
             self.last_predicted = (index, history)
             self.predicted_at.append(now)
             addr, branch, taken = self.block(index)
-            if branch:
+            if branch and self.offering:
                 self.backlog.append((now + self.delay, (addr, history, branch, taken, seen["pred_snapshot"])))
         elif (now - 2) in self.taken:
             assert now - 1 in self.cancel_edges or not rst_n, "prediction missing in cycle %d" % now
