@@ -54,8 +54,10 @@ module bank_row_buffer (
     end
   end
 
+  // Loaded with every prediction read, since it is used only after a write
+  // and the write decision comes late in the cycle.
   always_ff @(posedge clk) begin
-    if (pred_wrote) begin
+    if (lookup_read) begin
       written <= {upper_bits(pred_wdata[255:128]), upper_bits(pred_wdata[127:0])};
     end
   end

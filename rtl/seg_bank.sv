@@ -40,8 +40,6 @@ module seg_bank (
   // CLEAR WALK
   logic walk;
   logic [7:0] walk_row;
-  logic walk_write;
-  logic [7:0] walk_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n || train_flush) begin
@@ -54,11 +52,6 @@ module seg_bank (
       end
     end
   end
-
-  // Row 0 is written at every edge that samples rst_n low, the first one
-  // included, so rst_n goes to the macro pins directly.
-  assign walk_write = walk || !rst_n;
-  assign walk_addr = rst_n ? walk_row : 8'd0;
 
   // TRAINING FIELDS PER TAG
   logic [7:0][2:0] field_select;
@@ -159,12 +152,15 @@ module seg_bank (
   logic [1:0][1:0] write;
   logic [1:0][255:0] wdata;
 
+  // The macro pins take the walk register and not rst_n. At the first edge
+  // that samples rst_n low the macros finish the access that the unit chose,
+  // which is harmless because the walk rewrites every row before any read.
   always_comb begin
     for (int x = 0; x < 2; x++) begin
-      enable[x] = walk_write || mem_enable[x];
-      write[x] = walk_write ? 2'b11 : mem_write[x];
-      addr[x] = walk_write ? walk_addr : mem_addr[x];
-      wdata[x] = walk_write ? {NT_WALK, T_WALK} : mem_wdata[x];
+      enable[x] = walk || mem_enable[x];
+      write[x] = walk ? 2'b11 : mem_write[x];
+      addr[x] = walk ? walk_row : mem_addr[x];
+      wdata[x] = walk ? {NT_WALK, T_WALK} : mem_wdata[x];
     end
   end
 

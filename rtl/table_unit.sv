@@ -63,6 +63,25 @@ module table_unit #(
     return bits;
   endfunction
 
+  // Tags from first upward arrived before the tags below it.
+  function automatic logic [7:0][7:0] age_order(input logic [2:0] first);
+    logic [7:0] upper;
+    logic [7:0][7:0] order;
+    upper = 8'hff << first;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (j < i) begin
+          order[i][j] = upper[j] || !upper[i];
+        end else if (j > i) begin
+          order[i][j] = upper[j] && !upper[i];
+        end else begin
+          order[i][j] = 1'b0;
+        end
+      end
+    end
+    return order;
+  endfunction
+
   function automatic logic [2:0] encode(input logic [7:0] tag_hot);
     logic [2:0] tag;
     tag = '0;
@@ -76,7 +95,6 @@ module table_unit #(
 
   // COMMAND STATE
   logic [2:0] arrive;                          // tag of the next command
-  logic [7:0] upper;
   logic [7:0][7:0] older;                      // [i][j] set when tag j arrived before tag i
   logic [1:0][7:0] pending;                    // by interleave of the tag's index
   logic [INDEX_BITS-1:0] tag_index [8];
@@ -121,20 +139,13 @@ module table_unit #(
   assign done = lane_done[0] | lane_done[1] | disabled;
 
   // AGE ORDER
-  // Tags from arrive upward arrived before the tags below it.
-  assign upper = 8'hff << arrive;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        if (j < i) begin
-          older[i][j] = upper[j] || !upper[i];
-        end else if (j > i) begin
-          older[i][j] = upper[j] && !upper[i];
-        end else begin
-          older[i][j] = 1'b0;
-        end
-      end
+  // The order is loaded with the tag that follows each command, so the
+  // arbitration starts from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older <= age_order(3'd0);
+    end else if (cmd_valid) begin
+      older <= age_order(arrive + 3'd1);
     end
   end
 
@@ -187,6 +198,10 @@ module table_unit #(
   logic [1:0] lane_wrote;
   logic [1:0] lane_idle;
 
+  // Each interleave is split into terms of its state, ready early in the
+  // cycle, and the decisions that take the prediction index. The state terms
+  // are kept as nets, so that synthesis maps the late cone on its own and puts
+  // the index compares near its end.
   for (genvar x = 0; x < 2; x++) begin : lane
 
     logic [ROWS-1:0] reading;                  // one-hot row state, free when none is set
@@ -204,14 +219,16 @@ module table_unit #(
     logic [ROWS-1:0] free;
     logic [ROWS-1:0] ready;
     logic [ROWS-1:0] writable;
-    logic [ROWS-1:0] first_free;
-    logic [ROWS-1:0] first_writable;
+    (* keep *) logic [ROWS-1:0] first_free;
+    (* keep *) logic [ROWS-1:0] first_writable;
+    (* keep *) logic [ROWS-1:0] busy_dirty;    // in use with a dirty table
 
     always_comb begin
       for (int k = 0; k < ROWS; k++) begin
         free[k] = !(reading[k] || held[k] || trained[k]);
         ready[k] = can_train[owner[k]];
         writable[k] = trained[k] && |dirty[k];
+        busy_dirty[k] = !free[k] && |dirty[k];
       end
     end
 
@@ -247,12 +264,14 @@ module table_unit #(
 
     // update choice from state alone
     logic [7:0] oldest_any;
-    logic [7:0] oldest_read;
-    logic [7:0] oldest_fwd;
+    (* keep *) logic [7:0] oldest_read;
+    (* keep *) logic [7:0] oldest_fwd;
     logic [7:0] before_fwd;                    // arrived before oldest_fwd
-    logic [ROWS-1:0] fwd_row;
+    (* keep *) logic [ROWS-1:0] fwd_row;
     logic [ADDR_BITS-1:0] read_addr;
     logic [ADDR_BITS-1:0] write_addr;
+    (* keep *) logic [ADDR_BITS-1:0] update_addr;
+    (* keep *) logic [7:0] read_same;          // tags of the oldest readable row
 
     assign oldest_any = oldest(forwardable | readable, older);
     assign oldest_read = oldest(readable, older);
@@ -279,12 +298,20 @@ module table_unit #(
       end
     end
 
+    assign update_addr = |readable ? read_addr : write_addr;
+
+    always_comb begin
+      for (int t = 0; t < 8; t++) begin
+        read_same[t] = |(same[t] & oldest_read);
+      end
+    end
+
     // update action without a prediction
-    logic [ROWS-1:0] blocked_write;            // no forward, as in a displacement
-    logic idle_take;
-    logic idle_read;
-    logic [7:0] idle_took;
-    logic [ROWS-1:0] idle_write;
+    (* keep *) logic [ROWS-1:0] blocked_write; // no forward, as in a displacement
+    (* keep *) logic idle_take;
+    (* keep *) logic idle_read;
+    (* keep *) logic [7:0] idle_took;
+    (* keep *) logic [ROWS-1:0] idle_write;
 
     assign blocked_write = |readable ? '0 : first_writable;
 
@@ -309,7 +336,7 @@ module table_unit #(
 
     // prediction access and starvation bound
     logic pred;
-    logic full;
+    (* keep *) logic full;
     logic regular;
     logic [ROWS-1:0] row_at_pred;
     logic [ROWS-1:0] pw;
@@ -325,17 +352,22 @@ module table_unit #(
     always_comb begin
       for (int k = 0; k < ROWS; k++) begin
         row_at_pred[k] = row_addr[k] == pred_addr;
-        pw[k] = row_at_pred[k] && !free[k] && |dirty[k];
+        pw[k] = row_at_pred[k] && busy_dirty[k];
       end
     end
 
     // An update waits unless every readable update and every writable row
     // has the prediction's row. That can only hold with one readable row and
-    // one writable row at most, so two compares against addresses taken from
-    // state decide it.
+    // one writable row at most, so the compares of the oldest readable tag
+    // and the first writable row decide it.
     logic [7:0] read_row_tags;
     logic one_read_row;
     logic one_write_row;
+    (* keep *) logic [7:0] read_alone;         // the oldest readable tag, when its row is the only one
+    (* keep *) logic [ROWS-1:0] write_alone;   // the first writable row, when it is the only one
+    (* keep *) logic any_readable;
+    (* keep *) logic any_writable;
+    (* keep *) logic update_full;              // at 16 with an update access to make
     logic read_at_pred;
     logic write_at_pred;
 
@@ -350,9 +382,14 @@ module table_unit #(
 
     assign one_read_row = !(|(readable & ~read_row_tags));
     assign one_write_row = writable == first_writable;
-    assign read_at_pred = read_addr == pred_addr;
-    assign write_at_pred = write_addr == pred_addr;
-    assign waiting = (|readable && !(one_read_row && read_at_pred)) || (|writable && !(one_write_row && write_at_pred));
+    assign read_alone = one_read_row ? oldest_read : 8'd0;
+    assign write_alone = one_write_row ? first_writable : '0;
+    assign any_readable = |readable;
+    assign any_writable = |writable;
+    assign update_full = full && (any_readable || any_writable);
+    assign read_at_pred = |(read_alone & tag_at_pred);
+    assign write_at_pred = |(write_alone & row_at_pred);
+    assign waiting = (any_readable && !read_at_pred) || (any_writable && !write_at_pred);
     assign displace = pred && full && waiting;
     assign performed = pred && !displace;
 
@@ -360,13 +397,15 @@ module table_unit #(
     // side's row whether or not the prediction is displaced. A prediction that
     // is not displaced then has exactly that row, so the address and data
     // selects come from state alone.
-    assign serve_update = !pred || (full && (|readable || |writable));
+    assign serve_update = !pred || update_full;
 
     // update action
     // Below 16 a prediction decides by its row. At 16 a prediction that is not
     // displaced has the row of every readable update, so the choice made
     // without a prediction holds, and only its write differs.
-    logic [7:0] share_ok;
+    (* keep *) logic [7:0] share_ok;
+    (* keep *) logic [7:0] fwd_blocker;        // readable tags older than the oldest forward
+    (* keep *) logic fwd_first;
     logic [7:0] share;
     logic pred_take;
     logic take;
@@ -374,9 +413,11 @@ module table_unit #(
     logic [7:0] reader;
     logic [ROWS-1:0] write_hot;
 
-    assign share_ok = readable & first_of_row & (fwd_ok && |oldest_fwd ? before_fwd : 8'hff);
+    assign fwd_first = fwd_ok && |oldest_fwd;
+    assign fwd_blocker = readable & before_fwd;
+    assign share_ok = readable & first_of_row & (fwd_first ? before_fwd : 8'hff);
     assign share = share_ok & tag_at_pred;
-    assign pred_take = fwd_ok && |oldest_fwd && !(|(readable & before_fwd & tag_at_pred));
+    assign pred_take = fwd_first && !(|(fwd_blocker & tag_at_pred));
 
     always_comb begin
       if (regular) begin
@@ -386,7 +427,7 @@ module table_unit #(
         lane_took[x] = (pred_take ? oldest_fwd : 8'd0) | share;
       end else if (displace) begin
         take = 1'b0;
-        reads = |readable;
+        reads = any_readable;
         reader = oldest_read;
         lane_took[x] = oldest_read;
       end else begin
@@ -408,9 +449,11 @@ module table_unit #(
     end
 
     // macro
-    logic [ROWS-1:0] data_select;
-    logic [TABLES-1:0] idle_dirty;
-    logic [TABLES-1:0] blocked_dirty;
+    // The write data select is kept as a net, so that synthesis maps the
+    // wide data multiplexer with the select at its last gate.
+    (* keep *) logic [ROWS-1:0] data_select;
+    (* keep *) logic [TABLES-1:0] idle_dirty;
+    (* keep *) logic [TABLES-1:0] blocked_dirty;
     logic [TABLES-1:0] pred_dirty;
 
     assign data_select = serve_update ? first_writable : row_at_pred & ~free;
@@ -438,26 +481,26 @@ module table_unit #(
 
     assign mem_write[x] = !pred ? idle_dirty : displace ? blocked_dirty : pred_dirty;
     assign mem_enable[x] = pred || idle_read || |idle_write;
-    assign mem_addr[x] = !serve_update ? pred_addr : |readable ? read_addr : write_addr;
+    assign mem_addr[x] = !serve_update ? pred_addr : update_addr;
 
     // training lane
-    // Outside a training the row data shows the row that a take-over would
-    // take, for its probes.
-    logic [ROWS-1:0] data_hot;
+    // The training row and the row that a take-over would take have their
+    // own selects, so that the arbitration stays off the trainer's input.
     logic [2:0] row_owner;
     logic [DATA_BITS-1:0] row_data;
-
-    assign data_hot = |train_hot ? train_hot : fwd_row;
+    logic [DATA_BITS-1:0] fwd_data;
 
     always_comb begin
       row_owner = '0;
       row_data = '0;
+      fwd_data = '0;
       for (int k = 0; k < ROWS; k++) begin
         if (train_hot[k]) begin
           row_owner = row_owner | owner[k];
-        end
-        if (data_hot[k]) begin
           row_data = row_data | data[k];
+        end
+        if (fwd_row[k]) begin
+          fwd_data = fwd_data | data[k];
         end
       end
     end
@@ -498,7 +541,7 @@ module table_unit #(
 
     always_comb begin
       for (int t = 0; t < 8; t++) begin
-        new_match[t] = regular ? tag_at_pred[t] : |(same[t] & oldest_read);
+        new_match[t] = regular ? tag_at_pred[t] : read_same[t];
       end
     end
 
@@ -506,30 +549,32 @@ module table_unit #(
 
     // probe reports
     // A held row keeps the report probed for its owner, so in the training
-    // cycle only a return probes, with probes loaded at its read. One-hot
-    // picks keep offset bits that every tag holds at zero constant.
-    logic [PROBES-1:0][BIT_BITS:0] read_probe;
+    // cycle only a return probes. The reader is registered at its read and
+    // picks its probes in the return cycle, which holds the same tag fields
+    // because a tag is not reused before it has trained. One-hot picks keep
+    // offset bits that every tag holds at zero constant.
+    logic [7:0] return_reader;
     logic [PROBES-1:0][BIT_BITS:0] fwd_probe;
     logic [PROBES-1:0][BIT_BITS:0] return_probe;
     logic [PROBES-1:0] return_report;
     logic [PROBES-1:0] fwd_report;
     logic [PROBES-1:0] held_report;
 
+    always_ff @(posedge clk) begin
+      return_reader <= reader;
+    end
+
     always_comb begin
-      read_probe = '0;
+      return_probe = '0;
       fwd_probe = '0;
       for (int t = 0; t < 8; t++) begin
-        if (reader[t]) begin
-          read_probe = read_probe | tag_probe[t];
+        if (return_reader[t]) begin
+          return_probe = return_probe | tag_probe[t];
         end
         if (oldest_fwd[t]) begin
           fwd_probe = fwd_probe | tag_probe[t];
         end
       end
-    end
-
-    always_ff @(posedge clk) begin
-      return_probe <= read_probe;
     end
 
     // Without a return its probes are off, so the two reports are ORed.
@@ -543,7 +588,7 @@ module table_unit #(
     end
 
     assign return_report = probe(mem_rdata[x], live_probe);
-    assign fwd_report = probe(row_data, fwd_probe);
+    assign fwd_report = probe(fwd_data, fwd_probe);
 
     always_comb begin
       held_report = '0;

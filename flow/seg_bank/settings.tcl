@@ -1,6 +1,7 @@
 # SYNTHESIS
 set macros {fakeram_256x128}
-set synth_vt {R L}
+# LVT first, so the flops are LVT for their shorter clock to output.
+set synth_vt {L R}
 set abc_delay_ps 800
 set abc_driver BUFx2_ASAP7_75t_R
 set abc_load_ff 3.9
@@ -29,7 +30,8 @@ set pin_edge_keepout 2.16
 set strap_pitch 5.4
 
 # PLACEMENT
-set place_vt {R L}
+# Placement repair may swap critical cells to SLVT, within the 35% share.
+set place_vt {R L SL}
 set place_density 0.62
 set place_repair_timing 1
 
