@@ -1,9 +1,10 @@
 import argparse
+import copy
 import os
 import random
 from collections import deque
 
-from havelock import HavelockBpu, afold9, fusion_index, set_of
+from havelock import TRAINED, HavelockBpu, afold9, bank_indices, fusion_index, set_of
 from workloads import FrontEnd, Branch, Program, loop_program, realistic_program, same_interleave_partner
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -115,22 +116,91 @@ def nt_step_sweep(front, before, addrs, history):
         probe(front, addrs[select & 1], before, selects[select])
 
 
-# Each fusion counter of one row steps from 01 to 10 and back, under segment enables that make
-# its number the segment bits (T counters stay at 10 or 11), and a probe with the same enables
-# reads it back.
+# Each fusion counter of one row steps 01, 10, 11, 10, 01 under segment enables that make its
+# number the segment bits, and a probe with the same enables reads it at 10 and at 01. The steps
+# share two T counter selects, so every T counter on the way stays at 10 or 11 and its upper bit
+# equals the enable.
 def fusion_step_sweep(front, before, addr, history):
     assert addr & 0x1C == 0 and set_of(before >> 5) != set_of(addr >> 5)
     flush(front)
 
     a2, f_index = rows_after(front, before)
+    low, high = history & ~3, history & ~3 | 2
     for segments in range(16):
         front.push_config(segments=segments)
-        front.push_update(addr, history, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
-        front.push_update(addr, history, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+        for taken, select in ((0xFF, low), (0xFF, high), (0, low)):
+            front.push_update(addr, select, 0xFF, taken, snapshot(a2, f_index, 0xFF, 0))
         drain(front)
-        probe(front, addr, before, history)
+        probe(front, addr, before, low)
+        front.push_update(addr, high, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+        drain(front)
+        probe(front, addr, before, low)
     front.push_config()
     drain(front)
+
+
+# A prediction read of a row that a write-back buffer row holds trained and dirty writes that row
+# in place of the read. For each buffer row k of both interleaves and each bank table, the probe
+# row is prepared first. Then k other rows are made dirty and two steps of one counter of the probe
+# row follow, so that row takes buffer row k. The first probe is redirected so that its read meets
+# that row in every bank before the idle writes reach it, and the second probe reads the written
+# row back from the macros.
+def prediction_write_sweep(front, addr, history, rng):
+    select = [history & ~3 | bits for bits in range(4)]    # counter select 0, 4, 2, 6 with A[5] = 0
+    assert addr & 0x7C == 0
+    flush(front)
+
+    used = set()
+    for interleave in (0, 1):
+        for rows in range(4):
+            for table in ("NT", "T"):
+                while True:
+                    before = rng.getrandbits(43) << 5
+                    a2, f_index = rows_after(front, before)
+                    if a2 & 1 == interleave and a2 not in used and f_index not in used \
+                            and set_of(before >> 5) != set_of(addr >> 5):
+                        break
+                used |= {a2, f_index}
+
+                # NT steps from 00 to 10, with the choice counters walked to 00 and fusion counter 15
+                # trained taken, or T steps from 11 to 01, with fusion counter 0 trained taken. A bank
+                # that reads the old counter back then picks a fusion counter still at 01.
+                if table == "NT":
+                    preparation = [(2, 0, 0, 0xFF)] * 2 + [(1, 0xFF, 0xFF, 0xFF)] * 2
+                    steps = [(0, 0, 0xFF, 0xFF)] * 2
+                else:
+                    preparation = [(1, 0, 0xFF, 0), (3, 0, 0xFF, 0)]
+                    steps = [(0, 0xFF, 0, 0)] * 2
+                for bits, choice, taken, pred in preparation:
+                    front.push_update(addr, select[bits], 0xFF, taken, snapshot(a2, f_index, choice, pred))
+                drain(front)
+
+                for _ in range(rows):
+                    other = min(set(range(interleave, 128, 2)) - used)
+                    used.add(other)
+                    front.push_update(addr, select[0], 0xFF, 0xFF, snapshot(other, other, 0, 0xFF))
+                for bits, choice, taken, pred in steps:
+                    front.push_update(addr, select[bits], 0xFF, taken, snapshot(a2, f_index, choice, pred))
+
+                # cycles until every bank holds the probe row trained and dirty in buffer row k
+                indices = bank_indices(a2, history)
+
+                def held(model):
+                    return all(not bank.pending and bank.buffers[interleave][rows].state == TRAINED
+                               and bank.buffers[interleave][rows].dirty
+                               and bank.buffers[interleave][rows].index == indices[bank.number]
+                               for bank in model.units[:4])
+
+                trial = copy.deepcopy(front)
+                wait = 0
+                while not held(trial.model):
+                    trial.cycle(fetch=False)
+                    wait += 1
+                    assert wait < 100, "buffer row %d never holds the probe row" % rows
+                front.run(wait - 1, fetch=0.0)
+                probe(front, addr, before, select[0])
+                drain(front)
+                probe(front, addr, before, select[0])
 
 
 # In a two-block loop of one interleave with the history at zero, an update of the row that the
@@ -184,6 +254,9 @@ def loop_one(log):
     front = FrontEnd(new_model(log), loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5, seed=202)
     front.reset(3)
     front.run(3000)
+    prediction_write_sweep(front, 0x4B2_0E17_3000, 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C, random.Random(203))
+    front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
+    front.run(200)
     return front, None, 0
 
 
