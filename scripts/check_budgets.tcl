@@ -58,11 +58,12 @@ foreach master $macros {
 }
 
 # BUDGETS ON THE PARTITION PINS
-# The partitions' own timing arcs are cut, so every path that touches a
-# partition starts or ends at its budget. An output starts at its budget
-# (the partition keeps the period less uncertainty less the output delay),
-# and an input must arrive by its input delay. Both count from the mean
-# clock arrival at the partition's registers.
+# Every path that touches a partition starts or ends at its budget. An
+# output starts at its budget (the partition keeps the period less
+# uncertainty less the output delay), and an input must arrive by its input
+# delay. Both count from the mean clock arrival at the partition's
+# registers. The partitions' cell delays are derated to zero and their
+# input checks cut, so that their timing models only drive the top's wires.
 set block [ord::get_db_block]
 set pins {}
 set unbudgeted {}
@@ -70,7 +71,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![dict exists $budgets $master]} continue
   set name [$inst getName]
-  set_disable_timing [get_cells $name]
+  set_timing_derate -late 0.0 -cell_delay [get_cells $name]
+  set_timing_derate -early 0.0 -cell_delay [get_cells $name]
   set reference [expr {$clock_tree_built ? [list -reference_pin [sta::find_pin $name/clk]] : {}}]
   set own [dict get $insertion $master]
   foreach iterm [$inst getITerms] {
@@ -87,6 +89,7 @@ foreach inst [$block getInsts] {
     set expected [expr {[$iterm getIoType] eq "INPUT" ? "input" : "output"}]
     if {$direction ne $expected} { error "budgets: $master/$port has an $direction delay but is an $expected" }
     if {$direction eq "input"} {
+      set_disable_timing -from clk -to $port [get_cells $name]
       set_output_delay -clock clk {*}$reference -max [expr {$period - $setup_uncertainty - $delay - $own}] $pin
     } else {
       set_input_delay -clock clk {*}$reference -max [expr {$period - $setup_uncertainty - $delay + $own}] $pin
@@ -128,7 +131,7 @@ foreach pin $unbudgeted {
   puts "FAIL  $pin has no budget in its partition's constraints"
   incr failed
 }
-puts "budgets $level: [file tail $design_db], clocks [dict get $top_figures stage], partition outputs driven ideally"
+puts "budgets $level: [file tail $design_db], clocks [dict get $top_figures stage]"
 puts "budgets $level: $passed port groups passed, $failed failed"
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $::env(PATHS)
