@@ -83,7 +83,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
 
 # PLACEMENT
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/3_pdn.odb FORCE
-	$$(call stamp,$$< $$($(1)_PLACE_TCL) $$($(1)_SDC) flow/scripts/reports.tcl $$($(1)_COMMON))
+	$$(call stamp,$$< $$($(1)_PLACE_TCL) flow/common/scan.tcl $$($(1)_SDC) flow/scripts/reports.tcl $$($(1)_COMMON))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_PLACE_TCL) > $(BUILD)/$(1)/logs/4_place.log 2>&1 \
@@ -130,3 +130,12 @@ include $(sort $(wildcard flow/*.mk))
 # that matches nothing, an unconstrained endpoint, an illegal macro or an
 # unconnected supply pin.
 ci-flow: place-seg_bank
+
+# SCAN SHIFT CASES
+# The shift check must pass the good pair of chains and fail the pair with
+# a broken link.
+.PHONY: scan-cases
+scan-cases:
+	python3 scripts/scan_shift.py tests/cases/scan/good.v --top scan_pair --work $(BUILD)/scan_cases/good
+	if python3 scripts/scan_shift.py tests/cases/scan/bad.v --top scan_pair --work $(BUILD)/scan_cases/bad; then \
+	  echo "scan-cases: the broken chain passed"; exit 1; fi

@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source flow/common/scan.tcl
 read_db $out/3_pdn.odb
 read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -10,6 +11,12 @@ set_dont_use $place_dont_use
 global_placement -skip_io -density $place_density
 source flow/$level/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# SCAN
+# The chains are stitched on the first pass's locations, before the timer
+# has built its graph, and the timing-driven pass then places them too.
+stitch_chains
+
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # REPAIR
