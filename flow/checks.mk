@@ -4,7 +4,8 @@
 # them rebuilds a level.
 CHECKS_DIR := $(BUILD)/checks
 CHECK_LEVELS := seg_bank fusion havelock_bpu
-level_db = $(firstword $(wildcard $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/5_cts.odb) $(BUILD)/$(1)/4_place.odb)
+CHECK_STAGES ?= 6_final 5_cts
+level_db = $(firstword $(wildcard $(foreach stage,$(CHECK_STAGES),$(BUILD)/$(1)/$(stage).odb)) $(BUILD)/$(1)/4_place.odb)
 level_env = LEVEL=$(1) TOP=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1).sdc DB=$(call level_db,$(1))
 
 .PHONY: check-levels check-budgets flat-timing ir-havelock_bpu checks-bad
@@ -73,22 +74,30 @@ ir-havelock_bpu: $(IR_POWER)
 
 # BAD INPUTS
 # Every check must fail on its bad input in tests/cases/checks, with the
-# line that names the fault. The bad inputs stand in for one file each in
-# a copy of the good inputs.
+# line that names the fault. The levels case is a set of figures alone. In
+# the others one bad file stands in for a good one.
 BAD_DIR := $(CHECKS_DIR)/bad
-expect_failure = if $(1) > $(BAD_DIR)/$(2).log 2>&1; then echo "$(2): passed its bad input"; exit 1; fi; \
+expect_failure = mkdir -p $(BAD_DIR); if $(1) > $(BAD_DIR)/$(2).log 2>&1; then echo "$(2): passed its bad input"; exit 1; fi; \
   grep "$(3)" $(BAD_DIR)/$(2).log || { echo "$(2): failed without '$(3)'"; exit 1; }
 
-checks-bad: $(LEVEL_FIGURES) $(FLAT_VIEWS) $(IR_POWER)
-	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)/levels $(BAD_DIR)/flat
-	@cp $(LEVELS_DIR)/*.txt $(LEVELS_DIR)/*.sdc $(BAD_DIR)/levels/
-	@cp tests/cases/checks/levels_bad_fusion.txt $(BAD_DIR)/levels/fusion.txt
-	@$(call expect_failure,tclsh scripts/check_levels.tcl $(BAD_DIR)/levels /dev/null,levels,^FAIL  fusion       slvt)
+.PHONY: checks-bad-levels checks-bad-budgets checks-bad-flat checks-bad-ir
+checks-bad: checks-bad-levels checks-bad-budgets checks-bad-flat checks-bad-ir
+	@echo "checks-bad: every check failed on its bad input"
+
+checks-bad-levels:
+	@$(call expect_failure,tclsh scripts/check_levels.tcl tests/cases/checks/levels_bad /dev/null,levels,^FAIL  die          skew_SS)
+
+checks-bad-budgets: $(LEVEL_FIGURES) $(FLAT_DIR)/havelock_bpu.spef
+	@rm -rf $(BAD_DIR)/levels && mkdir -p $(BAD_DIR)/levels
 	@cp $(LEVELS_DIR)/*.txt $(LEVELS_DIR)/*.sdc $(BAD_DIR)/levels/
 	@cp tests/cases/checks/budgets_bad_seg_bank.sdc $(BAD_DIR)/levels/seg_bank.sdc
 	@$(call expect_failure,$(call check_budgets,$(BAD_DIR)/levels,$(BAD_DIR)/budgets.paths),budgets,^FAIL  u_seg_bank0/lookup_hist has no budget)
+
+checks-bad-flat: $(FLAT_VIEWS)
+	@rm -rf $(BAD_DIR)/flat && mkdir -p $(BAD_DIR)/flat
 	@ln -s $(abspath $(FLAT_DIR))/*.v $(abspath $(FLAT_DIR))/*.spef $(abspath $(FLAT_DIR))/*.clock $(BAD_DIR)/flat/
 	@ln -sf $(abspath tests/cases/checks/flat_bad_top.spef) $(BAD_DIR)/flat/havelock_bpu.spef
 	@$(call expect_failure,$(call flat_timing,$(BAD_DIR)/flat,$(BAD_DIR)/flat/reports),flat,^FAIL  parasitics)
+
+checks-bad-ir: $(IR_POWER)
 	@$(call expect_failure,$(call ir_drop,tests/cases/checks/ir_feeds_bad.toml,$(BAD_DIR)/ir),ir,^FAIL  VDD)
-	@echo "checks-bad: every check failed on its bad input"

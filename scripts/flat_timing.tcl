@@ -137,6 +137,23 @@ foreach {item scene side} {setup SS max hold FF min} {
   result "$item $scene" [expr {$worst >= 0}] [format "WNS %.1f ps, TNS %.3f ns, paths in %s" $worst $total $path_file]
 }
 
+# The worst setup path across the ports of each partition copy.
+set crossing_file $report_dir/crossings.SS.txt
+set handle [open $crossing_file w]
+close $handle
+set crossings {}
+set crossing_worst 0.0
+foreach copy $copies {
+  set ports [get_pins $copy/*]
+  set paths [find_timing_paths -through $ports -path_delay max -scenes SS -group_path_count 1]
+  if {![llength $paths]} { error "flat: no timed path across the ports of $copy" }
+  set slack [expr {1e12 * [[lindex $paths 0] slack]}]
+  lappend crossings [format "%s %.1f" $copy $slack]
+  set crossing_worst [expr {min($crossing_worst, $slack)}]
+  report_checks -through $ports -path_delay max -scenes SS -format full_clock_expanded -digits 1 >> $crossing_file
+}
+result "crossings SS" [expr {$crossing_worst >= 0}] "worst setup across each copy's ports in ps: [join $crossings {, }], paths in $crossing_file"
+
 set failed 0
 puts "flat $top: [join [lmap level $levels {format %s.v $level}] {, }] in $view_dir, clocks [expr {$clock_tree_built ? "propagated" : "ideal"}]"
 foreach line $results {
