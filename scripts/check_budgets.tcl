@@ -35,6 +35,9 @@ set setup_uncertainty 30.0
 # PARTITION BUDGETS
 # The port delays of each partition as OpenSTA read its own SDC, one line
 # a port bit. Only the -max delays make the setup budgets.
+set reference_pattern {(?:-reference_pin \[get_pins \{[^\}]+\}\] )?}
+set budget_pattern {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{clk\}\] }
+append budget_pattern $reference_pattern {-(min|max) -add_delay } $reference_pattern {\[get_ports \{([^\}]+)\}\]$}
 set budgets {}
 set insertion {}
 foreach master $macros {
@@ -43,8 +46,7 @@ foreach master $macros {
   set handle [open $path]
   foreach line [split [read $handle] "\n"] {
     if {![regexp {^set_(input|output)_delay } $line]} continue
-    if {![regexp {^set_(input|output)_delay ([-0-9.]+) -clock \[get_clocks \{clk\}\] (?:-reference_pin \[get_pins \{[^\}]+\}\] )?-(min|max) -add_delay \[get_ports \{([^\}]+)\}\]$} \
-        $line -> direction delay side port]} {
+    if {![regexp $budget_pattern $line -> direction delay side port]} {
       error "budgets: unparsed line in $path: $line"
     }
     if {$side eq "max"} { dict set budgets $master $port [list $direction $delay] }
