@@ -93,7 +93,10 @@ foreach level $levels {
 # A partition copy's registers see the top's arrival at its clock pin plus
 # the partition's own insertion. The means of the copies and of the top's
 # registers must lie within the skew that the budgets allow.
-set ideal [lmap level $levels { expr {[figure $level stage] eq "propagated" ? [continue] : $level} }]
+set ideal {}
+foreach level $levels {
+  if {[figure $level stage] ne "propagated"} { lappend ideal $level }
+}
 foreach corner $corners {
   if {[llength $ideal]} {
     report die skew_$corner 0 "no clock tree at [join $ideal {, }], clocks ideal"
