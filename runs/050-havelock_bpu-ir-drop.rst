@@ -53,9 +53,9 @@ Result
    PASS  VSS  worst 12.50 mV (1.98%) over 40 feed points, at the pins in mV: u_fusion 8.99,
          u_seg_bank0 10.66, u_seg_bank1 12.51, u_seg_bank2 9.99, u_seg_bank3 11.68, top cells 9.78
 
-Both rails meet the top's share. The VDD figure lies inside the range
-that the design review expected for a mesh fed on its straps (1.3% to
-2.7%).
+Both rails meet the top's share. The design review quotes 1.3% for a
+mesh of this kit fed on its straps under 16 um pads and 2.7% for one point
+a bump. VDD lies below the first figure and VSS between the two.
 
 VSS drops almost twice as much as VDD although the two meshes have the
 same straps and nearly the same number of vias. OpenROAD attaches the whole
