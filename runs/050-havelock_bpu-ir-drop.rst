@@ -70,12 +70,12 @@ To see the run fail, we gave it one feed point a rail in the south-west
 corner (``tests/cases/checks/ir_feeds_bad.toml``, run by
 ``make checks-bad``):
 
-==============================  ===============  =================
-Worst drop                      Bump points      One point a rail
-==============================  ===============  =================
-VDD                             7.04 mV (1.12%)  353.0 mV (56.0%)
-VSS                             12.50 mV (1.98%) 520.0 mV (82.5%)
-==============================  ===============  =================
+==============================  =================  =================
+Worst drop                      Bump points        One point a rail
+==============================  =================  =================
+VDD                             7.04 mV (1.12%)    353.0 mV (56.0%)
+VSS                             12.50 mV (1.98%)   520.0 mV (82.5%)
+==============================  =================  =================
 
 The one-point figures are those of a linear network and far outside any
 real supply. They only show that the limit is applied.

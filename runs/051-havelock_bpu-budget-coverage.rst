@@ -52,7 +52,7 @@ and fusion                                                       the south pins)
 ``fetch_addr`` (fusion)                                          fusion and all four banks, two
                                                                  hops of about 100 ps
 ``train_taken``, ``train_branch``,     380 ps    -53.7 ps        a BUFx2 takes 213 ps to drive
-``train_choice`` (banks 0, 2)                                    toward the far bank
+``train_choice`` (banks 0, 2)                                    the wire to the far bank
 ``lookup_a2`` into fusion              240 ps    -9.9 ps         an inverter and two buffers
                                                                  after the register
 ``scan_in``, ``scan_out``              533.3 ps  -340.2 ps       both ends keep half the period,
