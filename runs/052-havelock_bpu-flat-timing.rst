@@ -74,10 +74,12 @@ there is nothing to measure yet.
 Not covered
 -----------
 
-* Clock trees, extraction and hold repair. The propagated-clock branches
-  of both scripts and the extraction branch of ``flat_views.tcl`` have not
-  run on a real database. The levels judgement was run on a set of figures
-  with trees (``tests/cases/checks/levels_bad``), where it fails on SLVT,
+* Clock trees, extraction and hold repair. The levels measurement and the
+  flat views were tried once on a seg_bank database with a clock tree, but
+  the skew across levels and flat timing with propagated clocks need trees
+  at every level, and the extraction branch of ``flat_views.tcl`` needs a
+  routed database. The levels judgement was run on a set of figures with
+  trees (``tests/cases/checks/levels_bad``), where it fails on SLVT,
   utilization and a 55 ps skew across levels.
 * The seg_bank RTL of run 010 and fusion's current RTL are newer than
   these databases.

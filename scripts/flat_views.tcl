@@ -6,6 +6,20 @@ set view_dir $::env(FLAT_DIR)
 if {![file exists $design_db]} { error "flat_views: no database $design_db" }
 file mkdir $view_dir
 read_db $design_db
+
+# CLOCK STAGE
+# Before the tree the clock port drives the flops and clock gates directly.
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+set direct 0
+foreach iterm [$port_net getITerms] {
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
+}
+set stage [expr {$direct ? "ideal" : "propagated"}]
+set clock_tree_built [expr {!$direct}]
+set handle [open $view_dir/$level.clock w]
+puts $handle $stage
+close $handle
+
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
@@ -27,18 +41,6 @@ if {$routed} {
 } else {
   estimate_parasitics -placement -spef_file $view_dir/$level.spef
 }
-
-# CLOCK STAGE
-# Before the tree the clock port drives the flops and clock gates directly.
-set port_net [[[ord::get_db_block] findBTerm clk] getNet]
-set direct 0
-foreach iterm [$port_net getITerms] {
-  if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
-}
-set stage [expr {$direct ? "ideal" : "propagated"}]
-set handle [open $view_dir/$level.clock w]
-puts $handle $stage
-close $handle
 
 # NETLIST
 # Taps and fill have no timing and no Liberty cell.
