@@ -9,48 +9,41 @@ module bank_trainer (
   output logic [1:0] changed                   // bit 0 T, bit 1 NT
 );
 
+  // Every counter takes its own saturating step, and the slot's select and
+  // choice only pick the one that keeps it, so the row data never waits for
+  // the counter select. Each position is written under its own compare,
+  // since Yosys writes a variable-offset part-select write into a netlist
+  // that simulates wrongly in the mutant runs.
   logic [1:0] counter;
   logic [1:0] moved;
   logic moves;
+  logic hit;
 
   always_comb begin
     result = row;
     changed = 2'b00;
 
     for (int s = 0; s < 8; s++) begin
-      // counter of this slot
-      if (choice[s]) begin
-        counter = row[16 * s + 2 * select +: 2];
-      end else begin
-        counter = row[128 + 16 * s + 2 * select +: 2];
-      end
+      for (int t = 0; t < 2; t++) begin
+        for (int c = 0; c < 8; c++) begin
+          counter = row[128 * t + 16 * s + 2 * c +: 2];
 
-      // saturating step toward the outcome
-      if (taken[s]) begin
-        moves = branch[s] && counter != 2'b11;
-        moved = counter + 2'b01;
-      end else begin
-        moves = branch[s] && counter != 2'b00;
-        moved = counter - 2'b01;
-      end
+          // saturating step toward the outcome
+          if (taken[s]) begin
+            moves = counter != 2'b11;
+            moved = counter + 2'b01;
+          end else begin
+            moves = counter != 2'b00;
+            moved = counter - 2'b01;
+          end
 
-      // write back
-      // Each counter position is written under its own compare: the netlist
-      // that Yosys writes for a variable-offset part-select write simulates
-      // wrongly in the mutant runs.
-      for (int c = 0; c < 8; c++) begin
-        if (moves && choice[s] && select == 3'(c)) begin
-          result[16 * s + 2 * c +: 2] = moved;
+          // the trained counter of the slot
+          hit = branch[s] && choice[s] == (t == 0) && select == 3'(c);
+          if (hit && moves) begin
+            result[128 * t + 16 * s + 2 * c +: 2] = moved;
+            changed[t] = 1'b1;
+          end
         end
-        if (moves && !choice[s] && select == 3'(c)) begin
-          result[128 + 16 * s + 2 * c +: 2] = moved;
-        end
-      end
-      if (moves && choice[s]) begin
-        changed[0] = 1'b1;
-      end
-      if (moves && !choice[s]) begin
-        changed[1] = 1'b1;
       end
     end
   end

@@ -116,6 +116,16 @@ module table_unit #(
     end
   end
 
+  // The next values of the registers with a reset are kept as nets here and
+  // below, so that rst_n, which arrives late, meets only their last gate.
+  (* keep *) logic [1:0][7:0] pending_next;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      pending_next[x] = (pending[x] & ~lane_took[x]) | (cmd_index[0] == 1'(x) ? arrived : 8'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrive <= '0;
@@ -124,9 +134,7 @@ module table_unit #(
       if (cmd_valid) begin
         arrive <= arrive + 3'd1;
       end
-      for (int x = 0; x < 2; x++) begin
-        pending[x] <= (pending[x] & ~lane_took[x]) | (cmd_index[0] == 1'(x) ? arrived : 8'd0);
-      end
+      pending <= pending_next;
     end
   end
 
@@ -141,11 +149,16 @@ module table_unit #(
   // AGE ORDER
   // The order is loaded with the tag that follows each command, so the
   // arbitration starts from flops.
+  localparam logic [7:0][7:0] FIRST_ORDER = age_order(3'd0);
+  (* keep *) logic [7:0][7:0] older_next;
+
+  assign older_next = cmd_valid ? age_order(arrive + 3'd1) : older;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      older <= age_order(3'd0);
-    end else if (cmd_valid) begin
-      older <= age_order(arrive + 3'd1);
+      older <= FIRST_ORDER;
+    end else begin
+      older <= older_next;
     end
   end
 
@@ -507,11 +520,15 @@ module table_unit #(
 
     // A copy of the return state in a flop of its own drives the wide data
     // select, which keeps that fan-out off the training pick and the lanes.
+    (* keep *) logic return_next;
+
+    assign return_next = reads;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         return_data <= 1'b0;
       end else begin
-        return_data <= reads;
+        return_data <= return_next;
       end
     end
 
@@ -603,10 +620,12 @@ module table_unit #(
 
     for (genvar k = 0; k < ROWS; k++) begin : row
 
-      logic alloc;
+      (* keep *) logic alloc;
       logic taken;
       logic trains;
-      logic [TABLES-1:0] dirty_next;
+      (* keep *) logic [TABLES-1:0] dirty_next;
+      (* keep *) logic held_next;
+      (* keep *) logic trained_next;
       logic cmd_at_row;
       logic load;
       logic [DATA_BITS-1:0] row_bits;
@@ -615,6 +634,8 @@ module table_unit #(
       assign taken = take && fwd_row[k];
       assign trains = !walk && train_hot[k];
       assign dirty_next = (write_hot[k] ? '0 : dirty[k]) | (trains ? train_changed[x] : '0);
+      assign held_next = !trains && (held[k] || reading[k] || taken);
+      assign trained_next = trains ? |dirty_next : trained[k] && !taken && !write_hot[k];
       assign cmd_at_row = cmd_index[INDEX_BITS-1:1] == row_addr[k];
       assign load = trains || reading[k];
 
@@ -628,8 +649,8 @@ module table_unit #(
           dirty[k] <= '0;
         end else begin
           reading[k] <= alloc;
-          held[k] <= !trains && (held[k] || reading[k] || taken);
-          trained[k] <= trains ? |dirty_next : trained[k] && !taken && !write_hot[k];
+          held[k] <= held_next;
+          trained[k] <= trained_next;
           dirty[k] <= dirty_next;
         end
       end
@@ -682,10 +703,14 @@ module table_unit #(
     end
 
     // wait counter
+    (* keep *) logic counts;
+
+    assign counts = regular && waiting;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         wait_count <= '0;
-      end else if (regular && waiting) begin
+      end else if (counts) begin
         wait_count <= wait_count + 5'd1;
       end else begin
         wait_count <= '0;

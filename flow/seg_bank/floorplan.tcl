@@ -64,3 +64,13 @@ foreach edge [list $macro_width $nt_even_x [expr {$t_odd_x + $macro_width}] $nt_
 # PINS
 source flow/seg_bank/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# NETLIST REPAIR
+# abc takes every input as arriving at the clock edge, so it maps the cones
+# behind the late index, history and reset inputs for area. A timing repair
+# against the SDC sizes them up before placement. The 100 ps margin stands
+# for the wire that placement adds to those paths, and the outline above
+# is still sized from the synthesized area.
+source $platform/setRC.tcl
+set_dont_use $place_dont_use
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -setup_margin 100 -repair_tns 100
