@@ -37,12 +37,13 @@ ci_floorplan_bad = if LEVEL=seg_bank DB=tests/cases/floorplan/seg_bank_bad.def \
   for item in utilization keepouts pins orientation chains layers; do grep -q "^FAIL  $$item " $(CI_DIR)/floorplan_bad.out || exit 1; done; \
   grep -q "^floorplan seg_bank: 0 items passed, 0 open, 6 failed$$" $(CI_DIR)/floorplan_bad.out
 
-# Two chains run side by side, each job on four threads: the RTL checks and
-# the netlist checks, and the partition flow with the checks of its result.
-.PHONY: ci ci-rtl ci-layout
+# Three chains run side by side, each job on four threads at most: the RTL
+# checks and the netlist checks, the partition flow with the checks of its
+# result, and the project's own checks with their bad inputs.
+.PHONY: ci ci-rtl ci-layout ci-own
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && : > $(CI_DIR)/results
-	@$(MAKE) --no-print-directory -j2 ci-rtl ci-layout
+	@$(MAKE) --no-print-directory -j3 ci-rtl ci-layout ci-own
 	@passed=$$(grep -c "^PASS" $(CI_DIR)/results || true); failed=$$(grep -c "^FAIL" $(CI_DIR)/results || true); \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
@@ -57,3 +58,10 @@ ci-layout:
 	$(call ci_step,early_seg_bank,$(ci_early_seg_bank))
 	$(call ci_step,floorplan_seg_bank,$(ci_floorplan))
 	$(call ci_step,floorplan_bad_input,$(ci_floorplan_bad))
+
+ci-own:
+	$(call ci_step,coverage,$(MAKE) --no-print-directory coverage)
+	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
+	$(call ci_step,xcheck_bad_input,$(MAKE) --no-print-directory xcheck-bad-input)
+	$(call ci_step,scan_cases,$(MAKE) --no-print-directory scan-cases)
+	$(call ci_step,levels_bad_input,$(MAKE) --no-print-directory checks-bad-levels)
