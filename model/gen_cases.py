@@ -203,6 +203,28 @@ def prediction_write_sweep(front, addr, history, rng):
                 probe(front, addr, before, select[0])
 
 
+# Under a one-block loop with the history at zero every cycle reads one row. Three updates of that
+# row end in a prediction write in the cycle before an update of another row starts to wait, so the
+# wait counter starts from zero there and the displacement comes at a cycle that the trace fixes.
+def wait_after_prediction_write(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    flush(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert front.model.history == 0
+
+    a2, f_index = rows_after(front, block << 5)
+    other = a2 ^ 0x40
+    for _ in range(3):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0, 0xFF))
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(other, other & 0x7F, 0, 0xFF))
+    front.run(60)
+    front.offering = True
+
+
 # In a two-block loop of one interleave with the history at zero, an update of the row that the
 # next cycle reads is sent just before tag 0, whose row no block uses. The older update shares that
 # read while tag 0 waits, so the wait counter runs on and the displacement comes at a known cycle.
@@ -255,6 +277,8 @@ def loop_one(log):
     front.reset(3)
     front.run(3000)
     prediction_write_sweep(front, 0x4B2_0E17_3000, 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C, random.Random(203))
+    for block in (0x12348AB, 0x12348A9):
+        wait_after_prediction_write(front, block, 0x4B2_0E17_3400)
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
     return front, None, 0
