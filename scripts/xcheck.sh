@@ -33,7 +33,8 @@ mkdir -p "$out"
 # cells are broken into ?: trees, which pass an unknown select on as X
 # where a case statement in Icarus would take its default.
 yosys -q -l "$out/yosys.log" -p "read_slang --top havelock_bpu ${files[*]}; hierarchy -check -top havelock_bpu; \
-  proc; pmuxtree; bwmuxmap; bmuxmap; demuxmap; opt_clean; write_verilog -noattr $out/rtl.v" > /dev/null
+  proc; pmuxtree; bwmuxmap; bmuxmap; demuxmap; opt_clean; write_verilog -noattr $out/rtl.v" > /dev/null 2>&1 \
+  || { tail -5 "$out/yosys.log"; echo "xcheck: elaboration failed"; exit 1; }
 
 # SIMULATION
 iverilog -g2012 -o "$out/xcheck.vvp" -s havelock_bpu_xcheck tb/havelock_bpu_xcheck.sv "$out/rtl.v" \
@@ -43,7 +44,7 @@ plusargs=(+test="$test")
 [ "$idle_x" -eq 1 ] && plusargs+=(+idle_x)
 status=0
 timeout 900 vvp -n "$out/xcheck.vvp" "${plusargs[@]}" > "$out/xcheck.log" 2>&1 || status=$?
-grep -v "^WARNING: .*readmemh" "$out/xcheck.log" | grep -v "finish called at"
+grep -v "^WARNING: .*readmemh" "$out/xcheck.log" | grep -v "finish called at" || true
 
 # A crash or a time-out leaves no verdict line, so only the pass line counts.
 if [ $status -ne 0 ] || grep -q "XCHECK FAIL" "$out/xcheck.log" || ! grep -q "^XCHECK PASS$" "$out/xcheck.log"; then
