@@ -11,24 +11,29 @@ module choice_trainer (
 
   logic [7:0] moves;
 
+  // Every counter works out its own step, and the select only decides which
+  // one keeps it, so the row data does not wait for a counter select.
   for (genvar s = 0; s < 8; s++) begin : g_slot
-    logic [1:0] counter;
-    logic [1:0] next;
-    logic keep;
-    logic room;
-
-    assign counter = row[8*s + 2*select +: 2];
-
-    // The counter is kept when it disagreed with the outcome but the
-    // prediction was right anyway.
-    assign keep = (counter[1] != taken[s]) & (pred[s] == taken[s]);
-    assign room = taken[s] ? (counter != 2'b11) : (counter != 2'b00);
-    assign moves[s] = branch[s] & ~keep & room;
-    assign next = taken[s] ? counter + 2'd1 : counter - 2'd1;
+    logic [3:0] hit;
+    logic [3:0] counter_moves;
 
     for (genvar c = 0; c < 4; c++) begin : g_counter
-      assign result[8*s + 2*c +: 2] = (moves[s] & (select == 2'(c))) ? next : row[8*s + 2*c +: 2];
+      logic [1:0] value;
+      logic keep;
+      logic room;
+
+      assign value = row[8*s + 2*c +: 2];
+
+      // The counter is kept when it disagreed with the outcome but the
+      // prediction was right anyway.
+      assign keep = (value[1] != taken[s]) & (pred[s] == taken[s]);
+      assign room = taken[s] ? (value != 2'b11) : (value != 2'b00);
+      assign hit[c] = branch[s] & (select == 2'(c));
+      assign counter_moves[c] = hit[c] & ~keep & room;
+      assign result[8*s + 2*c +: 2] = counter_moves[c] ? (taken[s] ? value + 2'd1 : value - 2'd1) : value;
     end
+
+    assign moves[s] = |counter_moves;
   end
 
   assign changed = |moves;

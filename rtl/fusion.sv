@@ -70,6 +70,7 @@ module fusion (
   // FETCHED BLOCK
   logic block_forming;
   logic block_parity;
+  logic [1:0] block_choice;               // A[6:5]
   logic [2:0] block_slot;
 
   always_ff @(posedge clk) begin
@@ -82,6 +83,7 @@ module fusion (
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       block_parity <= fetch_parity;
+      block_choice <= fetch_addr[4:3];
       block_slot <= fetch_addr[2:0];
     end
   end
@@ -101,23 +103,17 @@ module fusion (
     end
   end
 
-  // Row 0 is written at every edge that samples rst_n low, the first one
-  // included, so rst_n goes to the macro pins directly.
-  logic walk_write;
-  logic [7:0] walk_addr;
-
-  assign walk_write = walk | ~rst_n;
-  assign walk_addr = rst_n ? walk_row : 8'd0;
-
   // PREDICTION READ INDEX
   logic [6:1] set_fold;
   logic [6:0] lookup_findex;
   logic pred_read;
 
+  // The histories are cleared throughout a walk, which every reset starts,
+  // in place of a reset of their own. No command and no read reaches them
+  // from the reset edge until the walk ends, so they read the same.
   set_history u_set_history (
     .clk(clk),
-    .rst_n(rst_n),
-    .clear(train_flush),
+    .clear(walk | train_flush),
     .shift(train_valid & train_enable),
     .shift_set(train_set),
     .shift_bit(|(train_branch & train_taken)),
@@ -208,7 +204,6 @@ module fusion (
   // CHOICE TABLE
   logic choice_performed;
   logic choice_wrote;
-  logic [63:0] choice_wdata;
   logic [1:0] choice_enable;
   logic [1:0][0:0] choice_write;
   logic [1:0][7:0] choice_addr;
@@ -239,7 +234,9 @@ module fusion (
     .pred_index(lookup_a2),
     .pred_performed(choice_performed),
     .pred_wrote(choice_wrote),
-    .pred_wdata(choice_wdata),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .pred_wdata(),                        // the row buffer takes each interleave's write data
+    /* verilator lint_on PINCONNECTEMPTY */
     .mem_enable(choice_enable),
     .mem_write(choice_write),
     .mem_addr(choice_addr),
@@ -274,7 +271,6 @@ module fusion (
   // FUSION TABLE
   logic fusion_performed;
   logic fusion_wrote;
-  logic [255:0] fusion_wdata;
   logic [1:0] fusion_enable;
   logic [1:0][0:0] fusion_write;
   logic [1:0][5:0] fusion_addr;
@@ -305,7 +301,9 @@ module fusion (
     .pred_index(lookup_findex),
     .pred_performed(fusion_performed),
     .pred_wrote(fusion_wrote),
-    .pred_wdata(fusion_wdata),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .pred_wdata(),                        // the row buffer takes each interleave's write data
+    /* verilator lint_on PINCONNECTEMPTY */
     .mem_enable(fusion_enable),
     .mem_write(fusion_write),
     .mem_addr(fusion_addr),
@@ -346,15 +344,20 @@ module fusion (
   logic [1:0][5:0] fusion_macro_addr;
   logic [1:0][255:0] fusion_macro_wdata;
 
+  // The macro pins take no rst_n, which would reach every one of them in the
+  // reset budget. Whatever a macro does at the first edge that samples rst_n
+  // low is harmless, because the walk register drives row 0 from the next
+  // edge on and the walk after reset rewrites every row before a read is
+  // used.
   for (genvar x = 0; x < 2; x++) begin : g_walk_mux
-    assign choice_macro_enable[x] = walk_write | choice_enable[x];
-    assign choice_macro_write[x] = walk_write | choice_write[x][0];
-    assign choice_macro_addr[x] = walk_write ? walk_addr : choice_addr[x];
-    assign choice_macro_wdata[x] = walk_write ? CHOICE_CLEAR : choice_mem_wdata[x];
-    assign fusion_macro_enable[x] = walk_write | fusion_enable[x];
-    assign fusion_macro_write[x] = walk_write | fusion_write[x][0];
-    assign fusion_macro_addr[x] = walk_write ? walk_addr[5:0] : fusion_addr[x];
-    assign fusion_macro_wdata[x] = walk_write ? FUSION_CLEAR : fusion_mem_wdata[x];
+    assign choice_macro_enable[x] = walk | choice_enable[x];
+    assign choice_macro_write[x] = walk | choice_write[x][0];
+    assign choice_macro_addr[x] = walk ? walk_row : choice_addr[x];
+    assign choice_macro_wdata[x] = walk ? CHOICE_CLEAR : choice_mem_wdata[x];
+    assign fusion_macro_enable[x] = walk | fusion_enable[x];
+    assign fusion_macro_write[x] = walk | fusion_write[x][0];
+    assign fusion_macro_addr[x] = walk ? walk_row[5:0] : fusion_addr[x];
+    assign fusion_macro_wdata[x] = walk ? FUSION_CLEAR : fusion_mem_wdata[x];
   end
 
   sram_256x64 u_choice_even (
@@ -432,16 +435,14 @@ module fusion (
     .lookup_findex(lookup_findex),
     .choice_performed(choice_performed),
     .choice_wrote(choice_wrote),
-    .choice_wdata(choice_wdata),
+    .choice_wdata(choice_mem_wdata),
     .choice_rdata(choice_rdata),
     .fusion_performed(fusion_performed),
     .fusion_wrote(fusion_wrote),
-    .fusion_wdata(fusion_wdata),
+    .fusion_wdata(fusion_mem_wdata),
     .fusion_rdata(fusion_rdata),
-    .fetch_valid(fetch_valid),
-    .fetch_parity(fetch_parity),
-    .fetch_select(fetch_addr[4:3]),
     .select_entry(block_parity),
+    .select_choice(block_choice),
     .entry_valid(entry_valid),
     .entry_choice(entry_choice),
     .entry_fusion(entry_fusion),

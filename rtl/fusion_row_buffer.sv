@@ -10,16 +10,14 @@ module fusion_row_buffer (
   input  logic [6:0] lookup_findex,
   input  logic choice_performed,
   input  logic choice_wrote,
-  input  logic [63:0] choice_wdata,
+  input  logic [1:0][63:0] choice_wdata,  // macro write data of each interleave
   input  logic [1:0][63:0] choice_rdata,
   input  logic fusion_performed,
   input  logic fusion_wrote,
-  input  logic [255:0] fusion_wdata,
+  input  logic [1:0][255:0] fusion_wdata,
   input  logic [1:0][255:0] fusion_rdata,
-  input  logic fetch_valid,               // a block is taken at this edge
-  input  logic fetch_parity,
-  input  logic [1:0] fetch_select,        // its A[6:5]
   input  logic select_entry,              // entry of the block being predicted
+  input  logic [1:0] select_choice,       // its A[6:5]
   output logic entry_valid,
   output logic [7:0] entry_choice,        // choice counter upper bit of each slot
   output logic [127:0] entry_fusion,
@@ -37,8 +35,8 @@ module fusion_row_buffer (
   logic fusion_odd;
   logic choice_held;                      // the read was a write of a buffer row
   logic fusion_held;
-  logic [31:0] choice_hold;
-  logic [127:0] fusion_hold;
+  logic [1:0][31:0] choice_hold;
+  logic [1:0][127:0] fusion_hold;
 
   logic [31:0] choice_upper;
   logic [127:0] fusion_upper;
@@ -84,23 +82,23 @@ module fusion_row_buffer (
   end
 
   // A read that became a write leaves no macro data behind, so the written
-  // upper bits are kept for the fill.
+  // upper bits are kept for the fill. Both interleaves load at every edge,
+  // which keeps the late prediction index off their enables and selects.
   always_ff @(posedge clk) begin
-    if (choice_wrote)
-      choice_hold <= upper32(choice_wdata);
-  end
-
-  always_ff @(posedge clk) begin
-    if (fusion_wrote)
-      fusion_hold <= upper128(fusion_wdata);
+    for (int x = 0; x < 2; x++) begin
+      choice_hold[x] <= upper32(choice_wdata[x]);
+      fusion_hold[x] <= upper128(fusion_wdata[x]);
+    end
   end
 
   // FILL
   assign choice_row = choice_rdata[choice_odd];
   assign fusion_row = fusion_rdata[fusion_odd];
-  assign choice_upper = choice_held ? choice_hold : upper32(choice_row);
-  assign fusion_upper = fusion_held ? fusion_hold : upper128(fusion_row);
+  assign choice_upper = choice_held ? choice_hold[choice_odd] : upper32(choice_row);
+  assign fusion_upper = fusion_held ? fusion_hold[fusion_odd] : upper128(fusion_row);
 
+  // The counter bits of an entry are not reset. They are used only while the
+  // entry is valid, and the late select masks them otherwise.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic load;
     logic [31:0] choice_part;
@@ -109,26 +107,29 @@ module fusion_row_buffer (
     logic [6:0] findex_part;
     logic valid_part;
 
-    assign load = ~rst_n | fill & (fill_entry == 1'(e));
+    assign load = fill & (fill_entry == 1'(e));
 
     always_ff @(posedge clk) begin
       if (load) begin
         choice_part <= choice_upper;
         fusion_part <= fusion_upper;
-        if (!rst_n) begin
-          a2_part <= 9'd0;
-          findex_part <= 7'd0;
-        end else begin
-          a2_part <= fill_a2;
-          findex_part <= fill_findex;
-        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        a2_part <= 9'd0;
+        findex_part <= 7'd0;
+      end else if (load) begin
+        a2_part <= fill_a2;
+        findex_part <= fill_findex;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n | walk_start)
         valid_part <= 1'b0;
-      else if (fill & (fill_entry == 1'(e)))
+      else if (load)
         valid_part <= fill_performed & ~walk;
     end
 
@@ -139,22 +140,19 @@ module fusion_row_buffer (
     assign valid[e] = valid_part;
   end
 
-  // CHOICE COUNTERS OF THE NEXT BLOCK
-  // The choice select needs only the fetch address, so the counters of a
-  // block are picked at the edge that takes it, from its entry as it stands
-  // after that edge. This keeps the choice select out of the late select.
-  logic [7:0][3:0] next_choice;           // slot s, counter c
+  // ENTRY OF THE BLOCK BEING PREDICTED
+  // The entry is read as it stands after the edge that took the block, which
+  // includes a fill at that edge. The choice counters are picked from
+  // registers early in the cycle, well before the bank selects arrive.
+  logic [7:0][3:0] choice_entry;          // slot s, counter c
 
-  assign next_choice = fill & (fill_entry == fetch_parity) ? choice_upper : choice_bits[fetch_parity];
+  assign choice_entry = choice_bits[select_entry];
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      for (int s = 0; s < 8; s++)
-        entry_choice[s] <= next_choice[s][fetch_select];
-    end
+  always_comb begin
+    for (int s = 0; s < 8; s++)
+      entry_choice[s] = choice_entry[s][select_choice];
   end
 
-  // ENTRY OF THE BLOCK BEING PREDICTED
   assign entry_valid = valid[select_entry];
   assign entry_fusion = fusion_bits[select_entry];
   assign entry_a2 = a2[select_entry];

@@ -27,13 +27,19 @@ module fusion_select (
   // lookup_select arrives, so the bank inputs only meet the last gates.
   logic ready;
   logic [7:0] eligible;
-  logic [7:0][3:0] pick;                  // slot, select bit 2t+h1
+  logic [7:0][3:0][3:0] pick;             // slot, bank, select bit 2t+h1
+  logic [7:0][15:0] eligible_fusion;      // fusion counter bits of eligible slots
 
   assign ready = entry_valid & lookup_enable;
   assign eligible = 8'hff << block_slot;
 
+  // A disabled segment picks no select bit, which gives it the bit 0.
   for (genvar s = 0; s < 8; s++) begin : g_pick
-    assign pick[s] = 4'b0001 << {entry_choice[s], lookup_hist};
+    for (genvar k = 0; k < 4; k++) begin : g_bank
+      assign pick[s][k] = (4'b0001 << {entry_choice[s], lookup_hist}) & {4{lookup_segment[k]}};
+    end
+
+    assign eligible_fusion[s] = entry_fusion[16*s +: 16] & {16{eligible[s]}};
   end
 
   // SEGMENT BITS AND FUSION COUNTERS
@@ -44,30 +50,15 @@ module fusion_select (
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
     logic [3:0] segment;                  // {g3, g2, g1, g0}
-    logic [7:0] low;
-    logic [3:0] middle;
-    logic [1:0] high;
 
     for (genvar k = 0; k < 4; k++) begin : g_bank
-      assign segment[k] = |(lookup_select[32*k + 4*s +: 4] & pick[s]) & lookup_segment[k];
+      assign segment[k] = |(lookup_select[32*k + 4*s +: 4] & pick[s][k]);
     end
 
-    for (genvar c = 0; c < 8; c++) begin : g_low
-      assign low[c] = segment[0] ? entry_fusion[16*s + 2*c + 1] : entry_fusion[16*s + 2*c];
-    end
-
-    for (genvar c = 0; c < 4; c++) begin : g_middle
-      assign middle[c] = segment[1] ? low[2*c + 1] : low[2*c];
-    end
-
-    for (genvar c = 0; c < 2; c++) begin : g_high
-      assign high[c] = segment[2] ? middle[2*c + 1] : middle[2*c];
-    end
-
-    assign fusion_bit[s] = segment[3] ? high[1] : high[0];
+    assign fusion_bit[s] = entry_fusion[16*s + segment];
+    assign found[s] = eligible_fusion[s][segment];
   end
 
-  assign found = fusion_bit & eligible;
   assign live = &lookup_valid & ready;
   assign lookup_taken = |found & live;
 

@@ -10,10 +10,13 @@ initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $core_margin $
 source $platform/openRoad/make_tracks.tcl
 
 # MACROS
-# The fusion macros lie along the north edge and face the column between
-# them. The choice macros stand below them at the sides and face the middle.
-# The band below holds the late select next to the bank pins on the west and
-# east edges and to the top region under the south edge.
+# The fusion macros lie along the south edge and face the column between
+# them, under the read index and command pins from the top region, because
+# the read index through the set select and the table unit's compares to
+# their data pins is the longest path of the partition. The choice macros,
+# whose read index has no set select, stand along the north edge at the
+# sides and face the middle. The band between holds the late select next to
+# the bank pins on the west and east edges.
 proc fusion_macro {master pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -28,11 +31,11 @@ set fusion_macro_height 46.8
 set choice_macro_width 16.72
 set choice_macro_height 42.0
 # The macros keep their M4 pins on the tracks, 48 nm apart from the die origin.
-set fusion_y [expr {floor(($height - $core_margin - $fusion_macro_height) / 0.048) * 0.048}]
-set choice_y [expr {$fusion_y - $choice_macro_height}]
+set fusion_y [expr {ceil($core_margin / 0.048) * 0.048}]
+set choice_y [expr {floor(($height - $core_margin - $choice_macro_height) / 0.048) * 0.048}]
 set column [expr {$width - 2 * $fusion_macro_width}]
 if {$column < $min_column} { error "floorplan: fusion column of $column um is under $min_column um" }
-puts [format "floorplan: fusion column %.3f um, lower band %.3f um" $column $choice_y]
+puts [format "floorplan: fusion column %.3f um, band %.3f to %.3f um" $column [expr {$fusion_y + $fusion_macro_height}] $choice_y]
 
 set placements [list \
   fakeram7_64x256 *u_fusion_even* 0.0 $fusion_y MY \
@@ -61,6 +64,43 @@ foreach {edge y tall side} $edges {
   }
 }
 
+# PREDICTION REGISTERS
+# The prediction registers are placed here and fixed, in the band next to
+# the late select that loads them. Left to the placer, they went to their
+# pins on the north edge, which have 476 ps to spare, and pulled the late
+# select and lookup_taken north with them. The block starts clear of the tap
+# column in the middle, in rows that no macro cuts.
+set block [ord::get_db_block]
+set row_site [[lindex [$block getRows] 0] getSite]
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match u_select.pred_* [$inst getName]]} {
+    lappend registers [list [$inst getName] $inst]
+  }
+}
+if {![llength $registers]} { error "floorplan: no prediction register found" }
+
+set register_columns 6
+set register_x [expr {int(ceil([ord::microns_to_dbu [expr {$width / 2 + 1.2}]] / double([$row_site getWidth]))) * [$row_site getWidth]}]
+set register_y [ord::microns_to_dbu [expr {$core_margin + 0.27 * ceil(($fusion_y + $fusion_macro_height + 1.0 - $core_margin) / 0.27)}]]
+set index 0
+foreach pair [lsort -dictionary -index 0 $registers] {
+  set inst [lindex $pair 1]
+  set x [expr {$register_x + ($index % $register_columns) * [[$inst getMaster] getWidth]}]
+  set y [expr {$register_y + ($index / $register_columns) * [$row_site getHeight]}]
+  set orient ""
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $y} { set orient [$row getOrient] }
+  }
+  if {$orient eq ""} { error "floorplan: no row starts at [ord::dbu_to_microns $y] um" }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts [format "floorplan: %d prediction registers fixed from %.3f, %.3f um" $index [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
+
 # PINS
 source flow/fusion/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+

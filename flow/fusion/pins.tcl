@@ -1,7 +1,8 @@
-# Prediction registers drive the pred pins on the north edge above the
-# fusion column. Banks 0 and 1 enter on the west edge and banks 2 and 3 on
-# the east edge, below the choice macros. Everything from the top region
-# enters on the south edge between the choice macros.
+# Prediction registers drive the pred pins on the north edge between the
+# choice macros. Banks 0 and 1 enter on the west edge and banks 2 and 3 on
+# the east edge, in the band between the fusion and choice macros.
+# Everything from the top region enters on the south edge in the column
+# between the fusion macros.
 proc macro_box {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
@@ -15,22 +16,23 @@ set column_west [lindex [macro_box *u_fusion_even*] 2]
 set column_east [lindex [macro_box *u_fusion_odd*] 0]
 set middle_west [lindex [macro_box *u_choice_even*] 2]
 set middle_east [lindex [macro_box *u_choice_odd*] 0]
-set band [expr {floor([lindex [macro_box *u_choice_even*] 1])}]
+set band_low [expr {ceil([lindex [macro_box *u_fusion_even*] 3])}]
+set band_high [expr {floor([lindex [macro_box *u_choice_even*] 1])}]
 
-set_io_pin_constraint -region "top:$column_west-$column_east" -pin_names {
+set_io_pin_constraint -region "top:$middle_west-$middle_east" -pin_names {
   lookup_pred_valid lookup_pred_taken lookup_pred_slot lookup_pred_snapshot
 }
-set_io_pin_constraint -region "left:0-$band" -pin_names {
+set_io_pin_constraint -region "left:$band_low-$band_high" -pin_names {
   lookup_select0 lookup_select1 lookup_valid[0] lookup_valid[1]
   train_seg_valid0 train_seg_tag0 train_seg_bits0
   train_seg_valid1 train_seg_tag1 train_seg_bits1
 }
-set_io_pin_constraint -region "right:0-$band" -pin_names {
+set_io_pin_constraint -region "right:$band_low-$band_high" -pin_names {
   lookup_select2 lookup_select3 lookup_valid[2] lookup_valid[3]
   train_seg_valid2 train_seg_tag2 train_seg_bits2
   train_seg_valid3 train_seg_tag3 train_seg_bits3
 }
-set_io_pin_constraint -region "bottom:$middle_west-$middle_east" -pin_names {
+set_io_pin_constraint -region "bottom:$column_west-$column_east" -pin_names {
   clk rst_n scan_en scan_in scan_out
   fetch_valid fetch_parity fetch_addr fetch_redirect
   lookup_read lookup_entry lookup_a2 lookup_set lookup_fold lookup_hist

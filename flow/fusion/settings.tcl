@@ -1,6 +1,7 @@
 # SYNTHESIS
 set macros {fakeram_256x64 fakeram7_64x256}
-set synth_vt {R L}
+# LVT flops, since every failing path of the partition starts or ends at one.
+set synth_vt {L R}
 set abc_delay_ps 800
 set abc_driver BUFx2_ASAP7_75t_R
 set abc_load_ff 3.9
@@ -8,7 +9,7 @@ set abc_load_ff 3.9
 # FLOORPLAN
 set utilization 0.56
 # Taps, repair and hold buffers and the clock tree, over the scan netlist.
-set growth 0.20
+set growth 0.15
 # The width is the fusion macro pair and a 33.3 um column, which leaves a top
 # region of about 44 um below fusion in a die two banks high. The height
 # then comes from the utilization target.
@@ -24,9 +25,14 @@ set pin_edge_keepout 2.16
 set strap_pitch 5.4
 
 # PLACEMENT
-set place_vt {R L}
+# SLVT is offered to timing repair alone, which swaps only cells on failing
+# paths, and its share is read from the placement report against 35%.
+set place_vt {R L SL}
 set place_density 0.62
 set place_repair_timing 1
+
+# ROUTING
+set route_layers {M1 M6}
 
 # REPORTS
 # Groups drawn in their own colours in the placement picture.
