@@ -62,6 +62,17 @@ def rows_after(front, before):
     return a2, fusion_index(before >> 5, model.psh[set_of(before >> 5)], a2)
 
 
+# A block address two earlier whose rows in one interleave no other case of the same flush uses.
+def fresh_before(front, rng, interleave, used, addrs):
+    while True:
+        before = rng.getrandbits(43) << 5
+        a2, f_index = rows_after(front, before)
+        if a2 & 1 == interleave and a2 not in used and f_index not in used \
+                and set_of(before >> 5) not in [set_of(addr >> 5) for addr in addrs]:
+            used |= {a2, f_index}
+            return before, a2, f_index
+
+
 # A redirect whose first block, with no branches, is the only one fetched.
 def probe(front, addr, before, history):
     front.jump(Program(0), addr, before, history)
@@ -116,6 +127,40 @@ def nt_step_sweep(front, before, addrs, history):
         probe(front, addrs[select & 1], before, selects[select])
 
 
+# Each counter of one bank table in one row takes two steps away from its walk value, one counter
+# select after the other, and a probe reads it back after its steps. T counters go from 11 to 01
+# behind fusion counter 0 trained taken, and NT counters from 00 to 10 behind choice counters
+# walked to 00 and fusion counter 15 trained taken. A bank that misses a step picks a fusion
+# counter still at 01.
+def bank_step_sweep(front, addrs, history, rng):
+    assert [(addr >> 5) & 3 for addr in addrs] == [0, 1] and all(addr & 0x1C == 0 for addr in addrs)
+    selects = [history & ~3 | select >> 2 | (select >> 1 & 1) << 1 for select in range(8)]
+    flush(front)
+
+    used = set()
+    for interleave in (0, 1):
+        for table in ("T", "NT"):
+            before, a2, f_index = fresh_before(front, rng, interleave, used, addrs)
+            if table == "T":
+                preparation = [(addrs[1], selects[7], 0, 0xFF, 0)] * 2
+                step = (0xFF, 0, 0)
+            else:
+                preparation = [(addr, selects[0], 0, 0, 0xFF) for addr in addrs for _ in range(2)]
+                preparation += [(addrs[0], selects[0], 0xFF, 0xFF, 0xFF)] * 2
+                step = (0, 0xFF, 0xFF)
+            for addr, select, choice, taken, pred in preparation:
+                front.push_update(addr, select, 0xFF, taken, snapshot(a2, f_index, choice, pred))
+            drain(front)
+
+            choice, taken, pred = step
+            for select in range(8):
+                for _ in range(2):
+                    front.push_update(addrs[select & 1], selects[select], 0xFF, taken,
+                                      snapshot(a2, f_index, choice, pred))
+                drain(front)
+                probe(front, addrs[select & 1], before, selects[select])
+
+
 # Each fusion counter of one row steps 01, 10, 11, 10, 01 under segment enables that make its
 # number the segment bits, and a probe with the same enables reads it at 10 and at 01. The steps
 # share two T counter selects, so every T counter on the way stays at 10 or 11 and its upper bit
@@ -154,13 +199,7 @@ def prediction_write_sweep(front, addr, history, rng):
     for interleave in (0, 1):
         for rows in range(4):
             for table in ("NT", "T"):
-                while True:
-                    before = rng.getrandbits(43) << 5
-                    a2, f_index = rows_after(front, before)
-                    if a2 & 1 == interleave and a2 not in used and f_index not in used \
-                            and set_of(before >> 5) != set_of(addr >> 5):
-                        break
-                used |= {a2, f_index}
+                before, a2, f_index = fresh_before(front, rng, interleave, used, [addr])
 
                 # NT steps from 00 to 10, with the choice counters walked to 00 and fusion counter 15
                 # trained taken, or T steps from 11 to 01, with fusion counter 0 trained taken. A bank
@@ -409,6 +448,8 @@ def inflight(log):
     front.run(1500, offer=lambda: len(front.stim) % 40 < 12)
     for before in (0x3A5_1C40_1A80, 0x3A5_1C40_1A60):
         nt_step_sweep(front, before, [0x4B2_0E17_3000, 0x4B2_0E17_3020], 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C)
+    bank_step_sweep(front, [0x4B2_0E17_3000, 0x4B2_0E17_3020], 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C,
+                    random.Random(805))
     front.switch(program, CODE_BASE << 5)
     front.run(200)
     return front, None, 0
