@@ -75,9 +75,12 @@ budget_in 380 [get_ports {train_valid train_tag train_a2 train_findex train_sele
 budget_in 780 [get_ports {train_seg_valid0 train_seg_valid1 train_seg_valid2 train_seg_valid3 train_seg_tag0 train_seg_tag1 train_seg_tag2 train_seg_tag3 train_seg_bits0 train_seg_bits1 train_seg_bits2 train_seg_bits3}]
 
 # Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
-# A redirect comes from the south pins' 530 with 200 of top wire.
-budget_in 680 [get_ports {fetch_valid fetch_parity fetch_addr}]
-budget_in 730 [get_ports fetch_redirect]
+# The take also waits for redirect_valid and rst_n, so it starts from the
+# reset pin's half period. A redirect is gated by rst_n as well, with 200 of
+# top wire after it.
+budget_in 680 [get_ports {fetch_parity fetch_addr}]
+budget_in [expr {$period / 2 + 250}] [get_ports fetch_valid]
+budget_in [expr {$period / 2 + 200}] [get_ports fetch_redirect]
 
 # Registered outputs keep 150 for the register and output buffer.
 budget_out 886.6 [get_ports {train_done train_idle}]

@@ -55,7 +55,10 @@ budget_in 450 [get_ports lookup_hist]
 budget_in 450 [get_ports {lookup_index lookup_read lookup_entry}]
 
 # Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
-budget_in 680 [get_ports {fetch_valid fetch_parity fetch_addr5}]
+# The take also waits for redirect_valid and rst_n, so it starts from the
+# reset pin's half period.
+budget_in 680 [get_ports {fetch_parity fetch_addr5}]
+budget_in [expr {$period / 2 + 250}] [get_ports fetch_valid]
 
 # Commands from a top register: register 150, wire 200, skew 30.
 budget_in 380 [get_ports {train_valid train_tag train_index train_select train_branch train_taken train_choice train_enable train_flush}]

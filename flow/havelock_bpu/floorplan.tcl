@@ -1,3 +1,9 @@
+# SYNTHESIS BUFFERS
+# abc buffers a high-fanout net as a series chain of BUFx2 (redirect_valid
+# passes four of them, about 200 ps). They are taken out here, and repair at
+# placement buffers each net for its placed loads.
+remove_buffers
+
 # PARTITIONS BY QUERY
 proc partitions {master} {
   set found {}

@@ -41,10 +41,10 @@ $(BUILD)/havelock_bpu/3_pdn.odb: $(BUILD)/havelock_bpu/stamps/pdn.sha
 	  || { grep -v "STA-1212\|STA-1111" $(havelock_bpu_LOG) | tail -20; exit 1; }
 
 $(BUILD)/havelock_bpu/stamps/place.sha: $(BUILD)/havelock_bpu/3_pdn.odb FORCE
-	$(call stamp,$< flow/common/place.tcl constraints/havelock_bpu.sdc flow/scripts/reports.tcl $(havelock_bpu_COMMON))
+	$(call stamp,$< constraints/havelock_bpu.sdc flow/scripts/reports.tcl $(havelock_bpu_COMMON))
 
 $(BUILD)/havelock_bpu/4_place.odb: $(BUILD)/havelock_bpu/stamps/place.sha
-	$(havelock_bpu_ENV) $(OPENROAD) flow/common/place.tcl > $(havelock_bpu_LOG) 2>&1 \
+	$(havelock_bpu_ENV) $(OPENROAD) flow/havelock_bpu/place.tcl > $(havelock_bpu_LOG) 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(havelock_bpu_LOG) | tail -20; exit 1; }
 	$(havelock_bpu_ENV) PICTURE_DB=4_place.odb PICTURE=$(BUILD)/havelock_bpu/reports/place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/scripts/picture.tcl > $(BUILD)/havelock_bpu/logs/4_picture.log 2>&1 \

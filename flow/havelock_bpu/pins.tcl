@@ -1,4 +1,4 @@
-# The north and south pins span the middle column, the west pins the
+# The south pins span the middle column and its channels, the west pins the
 # channel between the left banks. The clock enters at the south centre.
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -20,8 +20,17 @@ place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.
 # placer puts it along the south edge.
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 2.0}] 0] -pin_size {0.024 0.168}
 
+# fetch_addr[5] feeds the banks on both sides, so it enters at the middle.
+place_pin -pin_name {fetch_addr[5]} -layer M5 -location [list $centre [ord::dbu_to_microns [$die yMax]]] -pin_size {0.024 0.168}
+
+# Nothing of the top can stand over fusion, so the fetch inputs enter over
+# the west channel, where their repeaters can sit on the way down to the top
+# region. The prediction pins stay over fusion's own output pins.
+set_io_pin_constraint -region "top:$west-$middle_west" -pin_names {
+  fetch_valid fetch_addr
+}
 set_io_pin_constraint -region "top:$middle_west-$middle_east" -pin_names {
-  fetch_valid fetch_addr pred_valid pred_taken pred_slot pred_snapshot
+  pred_valid pred_taken pred_slot pred_snapshot
 }
 set_io_pin_constraint -region "bottom:$west-$east" -pin_names {
   redirect_valid redirect_addr redirect_hist

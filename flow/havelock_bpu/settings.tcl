@@ -41,9 +41,7 @@ set pad_size 16.0
 # PLACEMENT
 set place_vt {R L}
 set place_density 0.62
-# Without repair the nets from the pins and the top region to the partition
-# pins keep the buffers of the first pass, with slews over 200 ps there.
-set place_repair_timing 1
+set root_buffer BUFx12f_ASAP7_75t_L
 
 # REPORTS
 # Groups drawn in their own colours in the placement picture.

@@ -1,0 +1,146 @@
+source flow/common/load.tcl
+read_db $out/3_pdn.odb
+read_sdc_strict $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $place_dont_use
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+source flow/$level/pins.tcl
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# ROOT BUFFERS
+# Nothing of the top can stand over fusion, and repair puts the first buffer
+# of a long pin net wherever its Steiner point legalizes, sometimes across
+# the die. A pin net that feeds partitions on both sides of fusion therefore
+# gets its root buffers at chosen points, which repair may not move or
+# resize. Global placement moves the roots, so they are put back after it.
+set roots {}
+proc plant_root {net loads name x y} {
+  insert_buffer -net $net -load_pins $loads -buffer_cell $::root_buffer -location [list $x $y] -buffer_name $name
+  lappend ::roots $name $x $y
+}
+
+# Every input pin on a net except those of the root buffers already planted.
+proc other_loads {net} {
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    if {![string match "*_root*" [get_full_name $pin]]} { lappend loads $pin }
+  }
+  return $loads
+}
+
+set block [ord::get_db_block]
+set left_x [expr {[ord::dbu_to_microns [[[$block findInst u_seg_bank0] getBBox] xMax]] + 4.0}]
+set right_x [expr {[ord::dbu_to_microns [[[$block findInst u_seg_bank2] getBBox] xMin]] - 4.0}]
+set north_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 3.0}]
+
+# fetch_addr[5] enters over the middle of fusion and splits to the tops of
+# the two channels, one root for the banks on each side.
+plant_root {fetch_addr[5]} [get_pins {u_seg_bank2/fetch_addr5 u_seg_bank3/fetch_addr5}] fetch_root_east $right_x $north_y
+plant_root {fetch_addr[5]} [other_loads {fetch_addr[5]}] fetch_root_west $left_x $north_y
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# ROOTS BACK IN PLACE
+foreach {name x y} $roots {
+  place_inst -name [get_full_name [get_cells ${name}*]] -location [list $x $y] -status PLACED
+  set_dont_touch [get_cells ${name}*]
+}
+
+# PARTITION BUDGETS
+# The placed views of the partitions often ask less at an input than their
+# budget allows, and repair then leaves the top late against the budget.
+# While the top is repaired, each partition input is also held to its input
+# delay from the partition's own SDC, by a set_max_delay worked out from the
+# view's setup time. The exceptions are taken off again before the reports.
+proc partition_budgets {sdc} {
+  set reader [interp create]
+  $reader eval {rename source source_file}
+  foreach command {create_clock set_clock_uncertainty get_clocks set_propagated_clock set_timing_derate
+                   get_lib_cells set_case_analysis set_load all_outputs all_inputs set_driving_cell at_mean_arrival} {
+    $reader alias $command list
+  }
+  $reader alias source list
+  $reader alias get_ports return -level 0
+  $reader alias set_input_delay record_budget $reader
+  $reader alias set_output_delay list
+  $reader eval [list set sdc_file $sdc]
+  $reader eval {
+    set budgets {}
+    unset -nocomplain ::env(SIGNOFF_MODE)
+    source_file $sdc_file
+  }
+  set budgets [$reader eval {set budgets}]
+  interp delete $reader
+  return $budgets
+}
+
+proc record_budget {reader args} {
+  set max [lsearch -exact $args -max]
+  if {$max < 0} return
+  $reader eval [list lappend ::budgets [lindex $args [expr {$max + 1}]] [lindex $args end]]
+}
+
+proc hold_to_budgets {} {
+  set period [get_property [get_clocks clk] period]
+  set limits {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $::macros} continue
+    foreach {delay ports} [partition_budgets constraints/$master.sdc] {
+      foreach port $ports {
+        if {[string match scan_* $port]} continue
+        set patterns [list [$inst getName]/$port [$inst getName]/$port\[*\]]
+        foreach pin [get_pins -quiet $patterns] {
+          set required {}
+          foreach edge {rise fall} {
+            set arrival [get_property $pin arrival_max_$edge]
+            set slack [get_property $pin slack_max_$edge]
+            if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} continue
+            lappend required [expr {$arrival + $slack}]
+          }
+          if {[llength $required] && $delay < [tcl::mathfunc::min {*}$required]} {
+            lappend limits [expr {$delay + $period - [tcl::mathfunc::min {*}$required]}] $pin
+          }
+        }
+      }
+    }
+  }
+
+  # set_max_delay reads the text of every calling frame as a list, which the
+  # loops above are not.
+  set held {}
+  foreach {limit pin} $limits { set_max_delay $limit -to $pin ; lappend held $pin }
+  puts "budgets: [llength $held] partition inputs held to their input delay during repair"
+  return $held
+}
+
+# REPAIR
+# The top has few failing endpoints, so timing repair takes all of them.
+# Buffer removal would take out the root buffers in spite of dont_touch
+# (ODB-0373), and synthesis buffers are already gone.
+estimate_parasitics -placement
+repair_design
+set held [hold_to_budgets]
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+unset_path_exceptions -setup -to $held
+foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+check_constrained
+check_macros
+check_supply {VDD VSS}
+
+# REPORTS
+source flow/scripts/reports.tcl
+placement_report $out/reports/place.txt
+write_db $out/4_place.odb
