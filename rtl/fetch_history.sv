@@ -27,15 +27,16 @@ module fetch_history (
   logic block_forming;                    // block taken at the previous edge
   logic first_fill;                       // fill of the first read after a redirect
   logic index_load;
-  logic [42:0] block;
   logic [8:0] afold9;
   logic [6:0] afold7;
+  logic [4:0] aset;
   logic [8:0] a2;                         // key applied
   logic [126:0] history;                  // bit 127 is read only right after a redirect, from redirect_hist
   logic history_load;
   logic [126:0] history_shifted;          // newest bit left 0 for lookup_taken
   logic taken_in;
   logic fold_taken;                       // bank 0 fold bit 2 when lookup_taken is 1
+  logic fold_kept;                        // and when it is 0
   logic [3:0][7:0] redirect_fold;
   logic [3:0][7:0] two_fold;
   logic [3:0][7:0] one_fold;
@@ -63,7 +64,6 @@ module fetch_history (
 
   // ADDRESS FOLDS OF THE BLOCK TWO EARLIER
   assign index_load = fetch_take | redirect_valid;
-  assign block = redirect_valid ? redirect_addr[47:5] : fetch_addr[47:5];
 
   function automatic logic [8:0] fold9(input logic [42:0] address);
     fold9 = 9'd0;
@@ -72,16 +72,19 @@ module fetch_history (
     fold9[0] = fold9[0] ^ (^address[5:1]);
   endfunction
 
-  // Both addresses are folded and the fold selected after, so that the late
-  // redirect_valid passes one mux on its way to a2 and not the whole fold.
-  assign afold9 = redirect_valid ? fold9(redirect_addr[47:5]) : fold9(fetch_addr[47:5]);
-
-  always_comb begin
-    afold7 = 7'd0;
+  function automatic logic [6:0] fold7(input logic [42:0] address);
+    fold7 = 7'd0;
     for (int i = 0; i < 43; i++)
-      afold7[i % 7] = afold7[i % 7] ^ block[i];
-    afold7[0] = afold7[0] ^ (^block[5:1]);
-  end
+      fold7[i % 7] = fold7[i % 7] ^ address[i];
+    fold7[0] = fold7[0] ^ (^address[5:1]);
+  endfunction
+
+  // Both addresses are folded and the fold selected after, so that the late
+  // redirect_valid passes one mux on its way to a2, lookup_fold and
+  // lookup_set and not the whole fold.
+  assign afold9 = redirect_valid ? fold9(redirect_addr[47:5]) : fold9(fetch_addr[47:5]);
+  assign afold7 = redirect_valid ? fold7(redirect_addr[47:5]) : fold7(fetch_addr[47:5]);
+  assign aset = redirect_valid ? redirect_addr[9:5] ^ redirect_addr[14:10] : fetch_addr[9:5] ^ fetch_addr[14:10];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +92,7 @@ module fetch_history (
       lookup_set <= 5'd0;
     end else if (index_load) begin
       lookup_fold <= afold7;
-      lookup_set <= block[4:0] ^ block[9:5];
+      lookup_set <= aset;
     end
   end
 
@@ -173,17 +176,26 @@ module fetch_history (
 
   // lookup_taken ends the late-select cycle. Aligned by two it lands on bit 2
   // of bank 0's segment alone, so that bit is formed both ways ahead and
-  // lookup_taken only selects.
+  // lookup_taken only selects. Its reset is folded into both choices, which
+  // leaves lookup_taken one multiplexer from the register.
   assign taken_in = fetch_take & block_forming;
-  assign fold_taken = fold_next[0][2] ^ taken_in;
+  assign fold_taken = rst_n & (fold_next[0][2] ^ taken_in);
+  assign fold_kept = rst_n & fold_next[0][2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_fold <= '0;
+      bank_fold[3:1] <= '0;
+      bank_fold[0][7:3] <= '0;
+      bank_fold[0][1:0] <= '0;
     end else begin
-      bank_fold <= fold_next;
-      bank_fold[0][2] <= lookup_taken ? fold_taken : fold_next[0][2];
+      bank_fold[3:1] <= fold_next[3:1];
+      bank_fold[0][7:3] <= fold_next[0][7:3];
+      bank_fold[0][1:0] <= fold_next[0][1:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_fold[0][2] <= lookup_taken ? fold_taken : fold_kept;
   end
 
   // READ INDEX

@@ -35,6 +35,14 @@ set left_x [expr {[ord::dbu_to_microns [[[$block findInst u_seg_bank0] getBBox] 
 set right_x [expr {[ord::dbu_to_microns [[[$block findInst u_seg_bank2] getBBox] xMin]] - 4.0}]
 set north_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 3.0}]
 
+# The reset pin feeds the banks, fusion and the top's own registers through
+# a root each, so that the top's tree of about a thousand loads lies in
+# neither partition's path.
+set reset_x [ord::dbu_to_microns [[[$block findBTerm rst_n] getBBox] xMin]]
+plant_root rst_n [get_pins u_seg_bank*/rst_n] reset_root_banks $reset_x 2.0
+plant_root rst_n [get_pins u_fusion/rst_n] reset_root_fusion $reset_x 2.0
+plant_root rst_n [other_loads rst_n] reset_root_top $reset_x 2.0
+
 # fetch_addr[5] enters over the middle of fusion and splits to the tops of
 # the two channels, one root for the banks on each side.
 plant_root {fetch_addr[5]} [get_pins {u_seg_bank2/fetch_addr5 u_seg_bank3/fetch_addr5}] fetch_root_east $right_x $north_y
@@ -120,11 +128,12 @@ proc hold_to_budgets {} {
 # REPAIR
 # The top has few failing endpoints, so timing repair takes all of them.
 # Buffer removal would take out the root buffers in spite of dont_touch
-# (ODB-0373), and synthesis buffers are already gone.
+# (ODB-0373), and synthesis buffers are already gone. Gate cloning copies
+# the roots onto the pin nets.
 estimate_parasitics -placement
 repair_design
 set held [hold_to_budgets]
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
 unset_path_exceptions -setup -to $held
 foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
 
