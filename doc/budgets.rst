@@ -81,7 +81,12 @@ Fetch, redirect and reset come from the die pins. The top's own budgets
 (430 ps for ``fetch_*``, 530 ps for ``redirect_*`` and 50% of the period for
 ``rst_n``) are followed by top logic and wire: 250 ps for the fetch copies,
 which cross from the north pins to the partitions, and 200 ps for the
-redirect and the reset.
+redirect and the reset. The fetch take (``fetch_valid``) is gated by
+``redirect_valid``, the redirect of the cycle before and ``rst_n``, and the
+redirect into fusion (``fetch_redirect``) by ``rst_n``. Their 250 and 200 ps
+therefore start from the reset pin's 533.3 ps, which gives 783.3 and
+733.3 ps. The banks and fusion take ``fetch_valid`` as a load enable of a
+few registers, and their placed views ask for under 110 ps behind it.
 
 The segment lanes are registered only in fusion. The bank drives
 ``train_seg_*`` in the training cycle. A held row's segment bits are kept
@@ -96,120 +101,24 @@ store.
 Budgets in func
 ---------------
 
-.. list-table:: ``seg_bank``
-   :header-rows: 1
-
-   * - Ports
-     - Dir
-     - Delay (ps)
-     - Bank keeps (ps)
-   * - ``lookup_select``, ``lookup_valid``
-     - out
-     - 736.6
-     - 300
-   * - ``lookup_hist``
-     - in
-     - 450
-     - 586.6 to the row-buffer registers
-   * - ``lookup_index``, ``lookup_read``, ``lookup_entry``
-     - in
-     - 450
-     - 586.6
-   * - ``fetch_valid``, ``fetch_parity``, ``fetch_addr5``
-     - in
-     - 680
-     - 356.6
-   * - ``train_*`` inputs
-     - in
-     - 380
-     - 656.6
-   * - ``train_seg_*``
-     - out
-     - 486.6
-     - 550
-   * - ``train_done``, ``train_idle``
-     - out
-     - 886.6
-     - 150
-   * - ``rst_n``
-     - in
-     - 733.3
-     - 303.3
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
-     - 533.3
-     - 503.3
-
-.. list-table:: ``fusion``
-   :header-rows: 1
-
-   * - Ports
-     - Dir
-     - Delay (ps)
-     - Fusion keeps (ps)
-   * - ``lookup_select0`` to ``3``, ``lookup_valid``
-     - in
-     - 440
-     - 596.6
-   * - ``lookup_hist``
-     - in
-     - 190
-     - 846.6
-   * - ``lookup_taken``
-     - out
-     - 170
-     - 426.6 from ``lookup_select``
-   * - ``lookup_pred_*``
-     - out
-     - 560
-     - 476.6
-   * - ``lookup_read``, ``lookup_entry``, ``lookup_a2``, ``lookup_set``, ``lookup_fold``
-     - in
-     - 240
-     - 796.6
-   * - ``lookup_enable``, ``lookup_segment``
-     - in
-     - 240
-     - 796.6
-   * - other ``train_*`` inputs
-     - in
-     - 380
-     - 656.6
-   * - ``train_seg_valid0`` to ``3``, ``train_seg_tag0`` to ``3``, ``train_seg_bits0`` to ``3``
-     - in
-     - 780
-     - 256.6
-   * - ``fetch_valid``, ``fetch_parity``, ``fetch_addr``
-     - in
-     - 680
-     - 356.6
-   * - ``fetch_redirect``
-     - in
-     - 730
-     - 306.6
-   * - ``train_done``, ``train_idle``
-     - out
-     - 886.6
-     - 150
-   * - ``rst_n``
-     - in
-     - 733.3
-     - 303.3
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - in, out
-     - 533.3
-     - 503.3
+The delay of every port group, with what its outside share covers, is listed
+in "Havelock-BPU integration notes", section Port budgets, and it equals
+the partition's SDC.
 
 The prediction outputs keep the top pins' 480 ps after the die edge, with
 80 ps of wire and skew from fusion's north edge to the pins.
 
-In ``shift`` the period is 10 ns. The scan ports and ``rst_n`` scale with the
-period (half of it, and half plus 200 ps), and the other ports keep their
-``func`` delays in ps, which leaves every shift path several nanoseconds.
+In ``shift`` the period is 10 ns. The scan ports, ``rst_n``, ``fetch_valid``
+and ``fetch_redirect`` scale with the period (half of it, and half plus 200
+or 250 ps), and the other ports keep their ``func`` delays in ps, which leaves
+every shift path several nanoseconds.
 
 Open points
 -----------
 
-* ``rst_n`` reaches the bank macros' enable, write and address pins
-  through the clear walk's multiplexers in the same cycle, which leaves
-  303 ps for a fan-out of about 550 macro pins.
+* The ``seg_bank`` views of run 010 ask for 276.7 ps behind ``rst_n``, within
+  the bank's 303.3 ps, since the walk register alone drives the macro pins.
+  The ``fusion`` views still ask for 463.6 ps.
+* On views older than its RTL, ``fusion`` asks for 947 ps behind
+  ``lookup_set`` (796.6 ps budgeted) and about 820 ps from ``lookup_hist`` to
+  ``lookup_taken`` (676.6 ps).

@@ -27,6 +27,12 @@ module fetch_history (
   logic block_forming;                    // block taken at the previous edge
   logic first_fill;                       // fill of the first read after a redirect
   logic index_load;
+  logic [8:0] fetch_fold9;
+  logic [6:0] fetch_fold7;
+  logic [4:0] fetch_set;
+  logic [8:0] redirect_fold9;
+  logic [6:0] redirect_fold7;
+  logic [4:0] redirect_set;
   logic [8:0] afold9;
   logic [6:0] afold7;
   logic [4:0] aset;
@@ -65,26 +71,27 @@ module fetch_history (
   // ADDRESS FOLDS OF THE BLOCK TWO EARLIER
   assign index_load = fetch_take | redirect_valid;
 
-  function automatic logic [8:0] fold9(input logic [42:0] address);
-    fold9 = 9'd0;
-    for (int i = 0; i < 43; i++)
-      fold9[i % 9] = fold9[i % 9] ^ address[i];
-    fold9[0] = fold9[0] ^ (^address[5:1]);
-  endfunction
-
-  function automatic logic [6:0] fold7(input logic [42:0] address);
-    fold7 = 7'd0;
-    for (int i = 0; i < 43; i++)
-      fold7[i % 7] = fold7[i % 7] ^ address[i];
-    fold7[0] = fold7[0] ^ (^address[5:1]);
-  endfunction
-
   // Both addresses are folded and the fold selected after, so that the late
   // redirect_valid passes one mux on its way to a2, lookup_fold and
-  // lookup_set and not the whole fold.
-  assign afold9 = redirect_valid ? fold9(redirect_addr[47:5]) : fold9(fetch_addr[47:5]);
-  assign afold7 = redirect_valid ? fold7(redirect_addr[47:5]) : fold7(fetch_addr[47:5]);
-  assign aset = redirect_valid ? redirect_addr[9:5] ^ redirect_addr[14:10] : fetch_addr[9:5] ^ fetch_addr[14:10];
+  // lookup_set and not the whole fold. Synthesis keeps each fold apart for
+  // the same reason.
+  address_fold u_fetch_address_fold (
+    .block(fetch_addr[47:5]),
+    .fold9(fetch_fold9),
+    .fold7(fetch_fold7),
+    .set(fetch_set)
+  );
+
+  address_fold u_redirect_address_fold (
+    .block(redirect_addr[47:5]),
+    .fold9(redirect_fold9),
+    .fold7(redirect_fold7),
+    .set(redirect_set)
+  );
+
+  assign afold9 = redirect_valid ? redirect_fold9 : fetch_fold9;
+  assign afold7 = redirect_valid ? redirect_fold7 : fetch_fold7;
+  assign aset = redirect_valid ? redirect_set : fetch_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+source flow/common/scan.tcl
 read_db $out/3_pdn.odb
 read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
@@ -8,6 +9,11 @@ set_dont_use $place_dont_use
 global_placement -skip_io -density $place_density
 source flow/$level/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+# SCAN
+# The top's two chains are stitched on the first pass's locations, before
+# the timer has built its graph.
+stitch_chains
 
 # ROOT BUFFERS
 # Nothing of the top can stand over fusion, and repair puts the first buffer

@@ -23,7 +23,7 @@ foreach cell $synth_dont_use { lappend dont_use_args -dont_use $cell }
 # instances in the top netlist.
 set blackbox_args {}
 foreach block $macros { lappend blackbox_args --blackboxed-module $block }
-read_slang -D SYNTHESIS --top $top {*}$blackbox_args {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS --best-effort-hierarchy --top $top {*}$blackbox_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 # A black-box instance keeps the block's own parameters, which the netlist
 # readers downstream don't accept, so they are taken off.
@@ -37,6 +37,10 @@ foreach block $macros {
 }
 
 # GENERIC SYNTHESIS
+# abc sees no arrival times, and it spreads the late redirect_valid into the
+# fetch address folds, whose gates then sit at the fetch pins. Each fold is
+# therefore mapped as a module of its own and flattened after abc.
+setattr -mod -set keep_hierarchy 1 address_fold*
 synth -top $top -flatten -noabc
 yosys rename -wire
 opt -purge
@@ -61,6 +65,8 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
+setattr -mod -unset keep_hierarchy address_fold*
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
