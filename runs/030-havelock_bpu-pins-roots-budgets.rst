@@ -14,26 +14,29 @@ Causes
 With the committed flow on the same views, the worst top paths and the
 worst misses of the partition budgets were all the top's own wires:
 
-* The fetch pins sat over fusion, where the top can place no cell. Repair
-  put the first buffer of a fetch net wherever its Steiner point legalized.
-  ``fetch_addr[5]`` left its pin at the east end of fusion, crossed to the
-  west channel and came back through the top region to bank 1:
+* The fetch pins sat over fusion, where the top can place no cell. The
+  first gate or buffer of a fetch net legalized at the top of a channel and
+  drove the rest of the way down unbuffered, so the address spent over
+  300 ps on wire before the fold into ``a2``:
 
   .. code-block:: text
 
-                          430.0  430.0 v input external delay
-         3   41.1   31.1   36.0  474.1 v wire1207/Y (BUFx12_ASAP7_75t_L)      (237.2, 177.7)
-         1    2.1   18.1  117.6  591.7 v place1897/Y (BUFx6f_ASAP7_75t_L)     (134.6, 135.5)
-         3   29.9   48.3   96.7  720.4 v place1895/Y (BUFx6f_ASAP7_75t_L)     (173.7, 43.7)
-                    93.9   24.2  793.2 v u_seg_bank1/fetch_addr5 (seg_bank)
+                          430.0  430.0 ^ input external delay
+         2   33.4  267.3  104.9  534.9 ^ fetch_addr[44] (in)
+         1    1.0   22.5   78.2  613.1 v _3916_/Y (XOR2x2_ASAP7_75t_R)      (136.7, 176.3)
+         2   31.7  250.0  124.2  737.4 ^ _3917_/Y (XNOR2x2_ASAP7_75t_R)     (136.7, 175.0)
+         1    0.7   66.6  139.4  876.8 v _3919_/Y (AOI21x1_ASAP7_75t_R)     (171.3, 36.2)
+                     14.2    0.0 1073.1 v u_fetch_history.a2[3]$_SDFF_PN0_/D
+                                 -67.4   slack (VIOLATED)
 
 * The views ask for less than the budgets at most partition inputs, so
   repair left the top late against them while the top's STA passed. The
   command register reached the far banks at up to 451.5 ps against 380 ps.
-* abc saw no arrival times and spread ``redirect_valid`` into the fetch
-  address folds, whose gates sit at the fetch pins, so the redirect crossed
-  the die twice on its way to ``a2`` (-67.4 ps). abc also buffered
-  high-fanout nets as chains of BUFx2.
+* Once the fetch pins moved, abc, which sees no arrival times, still spread
+  ``redirect_valid`` into the fetch address folds at the fetch pins. The
+  redirect went up the west channel to an AOI21 at y = 160 um and back down
+  to ``a2[5]`` (-24.1 ps in an intermediate run). abc also buffers
+  high-fanout nets as series chains of BUFx2.
 * The fetch take and the redirect into the partitions wait for
   ``redirect_valid`` and ``rst_n`` (530 and 533.3 ps at the pins), while
   their budgets started from the fetch pins' 430 ps.
