@@ -88,6 +88,7 @@ budget_out 886.6 [get_ports {train_done train_idle}]
 # Reset: the top pin's half period, then 200 of top wire.
 budget_in [expr {$period / 2 + 200}] [get_ports rst_n]
 
-# Scan: half the period, as at the top pins.
-budget_in [expr {$period / 2}] [get_ports {scan_en scan_in}]
-budget_out [expr {$period / 2}] [get_ports scan_out]
+# Scan: half the period at the top pins, then 200 of top wire, as for the
+# reset.
+budget_in [expr {$period / 2 + 200}] [get_ports {scan_en scan_in}]
+budget_out [expr {$period / 2 + 200}] [get_ports scan_out]

@@ -108,10 +108,13 @@ the partition's SDC.
 The prediction outputs keep the top pins' 480 ps after the die edge, with
 80 ps of wire and skew from fusion's north edge to the pins.
 
+The scan ports of the die keep half the period outside, as ``rst_n`` does,
+and the partitions' scan ports add the same 200 ps of top wire to it.
+
 In ``shift`` the period is 10 ns. The scan ports, ``rst_n``, ``fetch_valid``
-and ``fetch_redirect`` scale with the period (half of it, and half plus 200
-or 250 ps), and the other ports keep their ``func`` delays in ps, which leaves
-every shift path several nanoseconds.
+and ``fetch_redirect`` scale with the period (half of it plus 200 or 250 ps),
+and the other ports keep their ``func`` delays in ps, which leaves every
+shift path several nanoseconds.
 
 Open points
 -----------

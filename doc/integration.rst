@@ -92,8 +92,8 @@ of ``func``, which are those of each partition's SDC.
      - pin budget (533.3), wire (200)
    * - ``scan_en``, ``scan_in``
      - in
-     - 533.3
-     - half the period
+     - 733.3
+     - pin budget (533.3), wire (200)
    * - ``lookup_select``, ``lookup_valid``
      - out
      - 736.6
@@ -108,8 +108,8 @@ of ``func``, which are those of each partition's SDC.
      - wire, skew and the queue's retire logic
    * - ``scan_out``
      - out
-     - 533.3
-     - half the period
+     - 733.3
+     - wire (200), pin budget (533.3)
 
 .. list-table:: ``fusion``
    :header-rows: 1
@@ -160,8 +160,8 @@ of ``func``, which are those of each partition's SDC.
      - pin budget (533.3), wire (200)
    * - ``scan_en``, ``scan_in``
      - in
-     - 533.3
-     - half the period
+     - 733.3
+     - pin budget (533.3), wire (200)
    * - ``lookup_taken``
      - out
      - 170
@@ -176,8 +176,8 @@ of ``func``, which are those of each partition's SDC.
      - wire, skew and the queue's retire logic
    * - ``scan_out``
      - out
-     - 533.3
-     - half the period
+     - 733.3
+     - wire (200), pin budget (533.3)
 
 In ``shift`` some of these delays scale with the 10 ns period, as
 "Partition port budgets" gives. While the top is repaired at placement, each
