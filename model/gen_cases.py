@@ -4,7 +4,7 @@ import os
 import random
 from collections import deque
 
-from havelock import TRAINED, HavelockBpu, afold9, bank_indices, fusion_index, set_of
+from havelock import TRAINED, HavelockBpu, afold9, bank_indices, fusion_index, get_counter, set_of
 from workloads import FrontEnd, Branch, Program, loop_program, realistic_program, same_interleave_partner
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -79,6 +79,28 @@ def probe(front, addr, before, history):
     front.cycle(fetch=False)
     front.cycle()
     front.run(4, fetch=0.0)
+
+
+# A probe whose read comes in the first cycle that starts with ready(model) true, found by running
+# a copy of the model ahead.
+def probe_when(front, addr, before, history, ready):
+    trial = copy.deepcopy(front)
+    wait = 0
+    while not ready(trial.model):
+        trial.cycle(fetch=False)
+        wait += 1
+        assert wait < 100, "the probe's cycle never comes"
+    assert wait > 0
+    front.run(wait - 1, fetch=0.0)
+    probe(front, addr, before, history)
+
+
+# whether a unit holds a row trained and dirty in a buffer row, with no update pending
+def holds_dirty(unit, interleave, index, row=None):
+    rows = unit.buffers[interleave]
+    return not unit.pending and any(
+        rows[k].state == TRAINED and rows[k].dirty and rows[k].index == index
+        for k in range(len(rows)) if row is None or k == row)
 
 
 # The first block after a redirect fills its bank entries while H still holds redirect_hist, so its
@@ -164,7 +186,8 @@ def bank_step_sweep(front, addrs, history, rng):
 # Each fusion counter of one row steps 01, 10, 11, 10, 01 under segment enables that make its
 # number the segment bits, and a probe with the same enables reads it at 10 and at 01. The steps
 # share two T counter selects, so every T counter on the way stays at 10 or 11 and its upper bit
-# equals the enable.
+# equals the enable. The read at 10 meets the row trained and dirty in the fusion unit, so it is a
+# prediction write there and the row buffer fills from the written row.
 def fusion_step_sweep(front, before, addr, history):
     assert addr & 0x1C == 0 and set_of(before >> 5) != set_of(addr >> 5)
     flush(front)
@@ -175,8 +198,10 @@ def fusion_step_sweep(front, before, addr, history):
         front.push_config(segments=segments)
         for taken, select in ((0xFF, low), (0xFF, high), (0, low)):
             front.push_update(addr, select, 0xFF, taken, snapshot(a2, f_index, 0xFF, 0))
+        probe_when(front, addr, before, low, lambda model: holds_dirty(model.units[5], f_index & 1, f_index)
+                   and any(row.index == f_index and get_counter(row.data["fusion"], 2 * segments) == 2
+                           for row in model.units[5].buffers[f_index & 1] if row.state == TRAINED))
         drain(front)
-        probe(front, addr, before, low)
         front.push_update(addr, high, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
         drain(front)
         probe(front, addr, before, low)
@@ -221,23 +246,9 @@ def prediction_write_sweep(front, addr, history, rng):
                 for bits, choice, taken, pred in steps:
                     front.push_update(addr, select[bits], 0xFF, taken, snapshot(a2, f_index, choice, pred))
 
-                # cycles until every bank holds the probe row trained and dirty in buffer row k
                 indices = bank_indices(a2, history)
-
-                def held(model):
-                    return all(not bank.pending and bank.buffers[interleave][rows].state == TRAINED
-                               and bank.buffers[interleave][rows].dirty
-                               and bank.buffers[interleave][rows].index == indices[bank.number]
-                               for bank in model.units[:4])
-
-                trial = copy.deepcopy(front)
-                wait = 0
-                while not held(trial.model):
-                    trial.cycle(fetch=False)
-                    wait += 1
-                    assert wait < 100, "buffer row %d never holds the probe row" % rows
-                front.run(wait - 1, fetch=0.0)
-                probe(front, addr, before, select[0])
+                probe_when(front, addr, before, select[0], lambda model: all(
+                    holds_dirty(bank, interleave, indices[bank.number], rows) for bank in model.units[:4]))
                 drain(front)
                 probe(front, addr, before, select[0])
 
@@ -261,6 +272,37 @@ def wait_after_prediction_write(front, block, addr):
         front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0, 0xFF))
     front.push_update(addr, 0, 0xFF, 0xFF, snapshot(other, other & 0x7F, 0, 0xFF))
     front.run(60)
+    front.offering = True
+
+
+# An update that changes no counter leaves no row to write, so a configuration packet right behind
+# it takes effect as soon as the update retires. Under a one-block loop in the other interleave the
+# key, which every packet flips, shows in the a2 of every prediction read after that edge. Each
+# packet also sets the segment enables that make the next update's segment bits name fusion counter
+# P, which two earlier updates have trained to 11.
+def unchanged_updates(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    flush(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(20)
+
+    a2 = afold9(block) ^ 0x101
+    f_index = fusion_index(block, 0, a2) ^ 0x20
+    assert set_of(addr >> 5) != set_of(block) and a2 & 1 == f_index & 1 != afold9(block) & 1
+    for segments in range(17):
+        front.push_config(segments=segments & 0xF, key=0x0A4 * (segments & 1))
+        if segments == 16:
+            break
+        for _ in range(2):
+            front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
+        front.run(16)
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
+        front.run(2)
+        assert not front.backlog
+    front.run(30)
+    drain(front)
     front.offering = True
 
 
@@ -381,6 +423,8 @@ def config(log):
         front.run(150)
     for before in (0x3A5_1C40_1A80, 0x3A5_1C40_1A60):
         fusion_step_sweep(front, before, 0x4B2_0E17_3040, 0x6D0F_22C4_91B7_5E38_0A4C_E7D1_3B96_0F5A)
+    for block in (0x12348AB, 0x12348A9):
+        unchanged_updates(front, block, 0x4B2_0E17_3400)
     front.switch(program, CODE_BASE << 5)
     front.run(200)
     return front, None, 0
