@@ -9,7 +9,10 @@ the netlist repair in the floorplan can size it. Unplaced at SS the worst
 slack went from -49.1 to -52.1 ps and the total from -14.4 to -9.2 ns. The
 netlist repair took the worst slack to +58.3 ps against +39.8 ps in run 012.
 
-Placed with the scan chains stitched, on the same flow as run 013:
+Placed with the scan chains stitched, on the flow of run 013 and the
+constraints of commit a7f6986, which give ``fetch_valid`` 783.3 ps and the
+scan ports 733.3 ps. Run 013's database timed with those constraints is
+unchanged (-12.9 ps, 53 failing endpoints), so the two columns compare:
 
 .. code-block:: text
 

@@ -14,7 +14,7 @@ the ten bench runs.
 
 Yosys and abc still map seg_bank differently from this text. Unplaced at SS
 the worst slack is -75.5 ps against -49.1 ps, and placed with the flow of
-run 013:
+run 013 and the constraints of run 015:
 
 ===========================================  ==========  ==========
 Placed at SS (flow report)                   Run 013     This run
