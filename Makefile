@@ -122,6 +122,85 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# BACK END
+# Clock tree, global route, detailed route, and fill with the final
+# outputs, for every level including the top. Each stage reads the database
+# of the one before and writes its own.
+define backend_rules
+$(1)_BACKEND = flow/common/backend.tcl flow/scripts/reports.tcl constraints/$(1).sdc $$($(1)_COMMON)
+
+$(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/4_place.odb FORCE
+	$$(call stamp,$$< flow/common/cts.tcl flow/common/scan.tcl $$($(1)_BACKEND))
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
+	$$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl > $(BUILD)/$(1)/logs/5_cts.log 2>&1 \
+	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/5_cts.log | tail -20; exit 1; }
+	@cat $(BUILD)/$(1)/reports/cts.txt $(BUILD)/$(1)/reports/cts_clock.txt
+
+$(BUILD)/$(1)/stamps/grt.sha: $(BUILD)/$(1)/5_cts.odb FORCE
+	$$(call stamp,$$< flow/common/grt.tcl $$($(1)_BACKEND))
+
+$(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
+	$$($(1)_ENV) $(OPENROAD) flow/common/grt.tcl > $(BUILD)/$(1)/logs/6_1_grt.log 2>&1 \
+	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_1_grt.log | tail -20; exit 1; }
+	@grep -h "^Total " $(BUILD)/$(1)/logs/6_1_grt.log | tail -1
+	@cat $(BUILD)/$(1)/reports/grt.txt
+
+$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/6_1_grt.odb FORCE
+	$$(call stamp,$$< flow/common/route.tcl $$($(1)_BACKEND))
+
+$(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
+	$$($(1)_ENV) $(OPENROAD) flow/common/route.tcl > $(BUILD)/$(1)/logs/6_2_route.log 2>&1 \
+	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_2_route.log | tail -20; exit 1; }
+	@grep -h "DRT-0199\|violations" $(BUILD)/$(1)/logs/6_2_route.log | tail -2
+
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/6_2_route.odb FORCE
+	$$(call stamp,$$< flow/common/final.tcl $$($(1)_BACKEND))
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final.sha
+	$$($(1)_ENV) $(OPENROAD) flow/common/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
+	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_final.log | tail -20; exit 1; }
+	@cat $(BUILD)/$(1)/reports/final.txt $(BUILD)/$(1)/reports/final_clock.txt
+
+$(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.spef: $(BUILD)/$(1)/6_final.odb ;
+
+$(BUILD)/$(1)/reports/final.png: $(BUILD)/$(1)/6_final.odb flow/scripts/picture.tcl
+	$$($(1)_ENV) PICTURE_DB=6_final.odb PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/scripts/picture.tcl > $(BUILD)/$(1)/logs/6_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/6_picture.log; exit 1; }
+
+# The stream list names the LEFs and layouts of the cells and macros that
+# the final stage read.
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/6_final.odb flow/scripts/stream.py
+	$(KLAYOUT_PYTHON) flow/scripts/stream.py --def $(BUILD)/$(1)/6_final.def --top $(1) \
+	  --list $(BUILD)/$(1)/stream.txt --out $$@ > $(BUILD)/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/6_gds.log; exit 1; }
+
+# SCAN SHIFT
+$(BUILD)/$(1)/reports/scan_shift.txt: $(BUILD)/$(1)/6_final.odb $$($(1)_SHIFT_NETLISTS) scripts/scan_shift.py
+	python3 scripts/scan_shift.py $(BUILD)/$(1)/6_final.v $$($(1)_SHIFT_NETLISTS) --top $(1) \
+	  --models $(SHIFT_MODELS) --work $(BUILD)/$(1)/scan_shift $$($(1)_SHIFT_ARGS) > $$@.new \
+	  || { cat $$@.new; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) scan-$(1)
+cts-$(1): $(BUILD)/$(1)/5_cts.odb
+grt-$(1): $(BUILD)/$(1)/6_1_grt.odb
+route-$(1): $(BUILD)/$(1)/6_2_route.odb
+final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/reports/final.png
+gds-$(1): $(BUILD)/$(1)/$(1).gds
+scan-$(1): $(BUILD)/$(1)/reports/scan_shift.txt
+endef
+
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+SHIFT_MODELS := $(wildcard macros/*.sv)
+# The top shifts through the partitions' final netlists. Its longest chain
+# is one of fusion's, so it needs no cycles for an even share of all flops.
+havelock_bpu_SHIFT_NETLISTS := $(BUILD)/seg_bank/6_final.v $(BUILD)/fusion/6_final.v
+havelock_bpu_SHIFT_ARGS := --cycles 2800
+$(foreach level,seg_bank fusion havelock_bpu,$(eval $(call backend_rules,$(level))))
+
 # Checks and CI across levels
 include $(sort $(wildcard flow/*.mk))
 
@@ -139,3 +218,22 @@ scan-cases:
 	python3 scripts/scan_shift.py tests/cases/scan/good.v --top scan_pair --work $(BUILD)/scan_cases/good
 	if python3 scripts/scan_shift.py tests/cases/scan/bad.v --top scan_pair --work $(BUILD)/scan_cases/bad; then \
 	  echo "scan-cases: the broken chain passed"; exit 1; fi
+
+# SIGN-OFF
+# Every level to GDS with its views and its scan shift, then the sign-off
+# command on each level in a folder of its own. A failed step does not stop
+# the next, and the last lines give each verdict. Only SIGNOFF PASS at every
+# level, with every build step passed, signs the design off.
+SIGNOFF_LEVELS := seg_bank fusion havelock_bpu
+SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(BUILD) && : > $(SIGNOFF_RESULTS)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  if $(MAKE) --no-print-directory final-$$level scan-$$level; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result build $$level" | tee -a $(SIGNOFF_RESULTS); \
+	  signoff run -j 4 signoff/$$level.toml --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1 || true; \
+	  echo "$$(tail -1 $(BUILD)/signoff_$$level.log) $$level" | tee -a $(SIGNOFF_RESULTS); \
+	done
+	@! grep -qv "^PASS build\|^SIGNOFF PASS" $(SIGNOFF_RESULTS)

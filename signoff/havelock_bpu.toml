@@ -43,10 +43,12 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "seg_bank"
 lef = "build/seg_bank/seg_bank.lef"
 gds = "build/seg_bank/seg_bank.gds"
+report = "build/signoff_seg_bank/report.json"
 lib = { slow = "build/seg_bank/seg_bank_SS.lib", typical = "build/seg_bank/seg_bank_TT.lib", fast = "build/seg_bank/seg_bank_FF.lib" }
 
 [[macro]]
 name = "fusion"
 lef = "build/fusion/fusion.lef"
 gds = "build/fusion/fusion.gds"
+report = "build/signoff_fusion/report.json"
 lib = { slow = "build/fusion/fusion_SS.lib", typical = "build/fusion/fusion_TT.lib", fast = "build/fusion/fusion_FF.lib" }

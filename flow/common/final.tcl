@@ -1,0 +1,46 @@
+source flow/common/load.tcl
+source flow/common/backend.tcl
+read_db $out/6_2_route.odb
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply {VDD VSS}
+
+# OUTPUTS
+# Written before extraction, which drops the router's patches.
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+
+# PARASITICS
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner $corners { read_spef -corner $corner $out/6_final.spef }
+check_constrained
+
+# REPORTS
+source flow/scripts/reports.tcl
+placement_report $out/reports/final.txt
+report_clock_arrivals $out/reports/final_clock.txt
+
+# STREAM LIST
+# A fakeram has no layout in the kit and stays an empty cell.
+set handle [open $out/stream.txt w]
+puts $handle "lef $tech_lef"
+foreach vt $place_vt {
+  puts $handle "lef [cell_lef $vt]"
+  puts $handle "gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds"
+}
+foreach macro $macros {
+  puts $handle "lef [macro_lef $macro]"
+  set layout [file rootname [macro_lef $macro]].gds
+  if {[file exists $layout]} { puts $handle "gds $layout" } else { puts $handle "empty $macro" }
+}
+puts $handle "empty fakeram.*"
+close $handle

@@ -1,0 +1,49 @@
+source flow/common/load.tcl
+source flow/common/backend.tcl
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $place_dont_use
+unset_dont_use [get_lib_cells $hold_cells]
+
+# ROUTING LAYERS
+set top_layer [lindex $route_layers 1]
+set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
+set_global_routing_layer_adjustment $signal_min_layer-$top_layer $route_adjustment
+
+# The tree builder gives clock nets double spacing. On seg_bank the global
+# router then spent its extra iterations taking that rule off one net at a
+# time, so every clock net is routed with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# GLOBAL ROUTE
+# Congestion is allowed here so that the overflow is reported and judged,
+# and the detailed route starts only from a clean result.
+global_route -congestion_iterations 30 -allow_congestion -verbose
+estimate_parasitics -global_routing
+puts "grt: before repair [timing_line]"
+
+# REPAIR ON ROUTED WIRES
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion.rpt
+global_connect
+
+# CHECKS
+estimate_parasitics -global_routing
+check_constrained
+check_supply {VDD VSS}
+
+# REPORTS
+source flow/scripts/reports.tcl
+placement_report $out/reports/grt.txt
+report_clock_arrivals $out/reports/grt_clock.txt
+write_db $out/6_1_grt.odb
