@@ -13,20 +13,20 @@ default everywhere, bank and fusion outputs equal main's in every cycle of
 the ten bench runs.
 
 Yosys and abc still map seg_bank differently from this text. Unplaced at SS
-the worst slack is -75.5 ps against -49.1 ps, and placed with the flow of
-run 013 and the constraints of run 015:
+the worst slack is -75.5 ps against -49.1 ps, and placed with the flow and
+constraints of run 017, which is the reference:
 
 ===========================================  ==========  ==========
-Placed at SS (flow report)                   Run 013     This run
+Placed at SS (flow report)                   Run 017     This run
 ===========================================  ==========  ==========
-Setup WNS before placement repair (ps)       -143.6      -264.8
-Setup WNS (ps)                               -12.9       -34.9
-Setup TNS (ns)                               -0.20       -3.29
-Failing endpoints (placed database)          53          290
-Hold WNS at FF, ideal clock (ps)             -6.8        -9.2
+Setup WNS before placement repair (ps)       -163.7      -264.8
+Setup WNS (ps)                               -19.5       -34.9
+Setup TNS (ns)                               -0.50       -3.29
+Failing endpoints (placed database)          78          290
+Hold WNS at FF, ideal clock (ps)             -7.1        -9.2
 Utilization                                  51.7%       51.6%
-Cells placed                                 20,912      20,808
-Vt share R / L / SL                          56/34/10    55/33/12
+Cells placed                                 20,939      20,808
+Vt share R / L / SL                          56/34/9.8   55/33/12
 ===========================================  ==========  ==========
 
 The worst path is ``u_table_unit.lane[0].trained[1]`` to the held rows'
