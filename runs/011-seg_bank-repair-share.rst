@@ -1,5 +1,5 @@
 seg_bank: buffer removal and the share of repaired endpoints
-===========================================================
+============================================================
 
 After run 010 two RTL changes went into the bank. The trainer now steps
 every counter of the row and lets the slot's select and choice pick the one
