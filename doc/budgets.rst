@@ -119,9 +119,9 @@ shift path several nanoseconds.
 Open points
 -----------
 
-* The ``seg_bank`` views of run 010 ask for 276.7 ps behind ``rst_n``, within
-  the bank's 303.3 ps, since the walk register alone drives the macro pins.
-  The ``fusion`` views still ask for 463.6 ps.
-* On views older than its RTL, ``fusion`` asks for 947 ps behind
-  ``lookup_set`` (796.6 ps budgeted) and about 820 ps from ``lookup_hist`` to
-  ``lookup_taken`` (676.6 ps).
+* Since the walk register alone drives the macro pins, the views of both
+  partitions ask for under 300 ps behind ``rst_n``.
+* The ``fusion`` views of run 020 ask for 837 ps behind ``lookup_set``
+  (796.6 ps budgeted), and fusion's clock reaches ``lookup_taken`` in about
+  975 ps (866.6 ps) once the views' clock insertion is set aside ("Havelock-BPU
+  integration notes", section Open points).

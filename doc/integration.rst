@@ -22,15 +22,15 @@ Item                                   Size (um)
 Die                                    376.758 x 183.06 (2.06:1)
 Core                                   376.758 x 182.52
 ``seg_bank``, four copies              130.464 x 86.4
-``fusion``                             99.792 x 138.24
+``fusion``                             99.792 x 140.4
 Channels, bank column to middle        8.02
 Channel, upper to lower banks          9.67
-Top region below fusion                99.792 x 44.3
+Top region below fusion                99.792 x 42.1
 =====================================  =============================
 
-The figures are those of run 030 ("havelock_bpu: pins, roots and budgets at
-placement" in ``runs/``). The top's own cells need about 15 um of the
-region's 44.3 um height, and the rest holds repeaters.
+The figures are those of run 031 ("havelock_bpu: on fusion's south read
+index" in ``runs/``). The top's own cells need about 15 um of the region's
+42.1 um height, and the rest holds repeaters.
 
 Clock and reset
 ---------------
@@ -232,9 +232,12 @@ Open points
   measured from an ideal clock. OpenSTA at the top subtracts the insertion
   from those arcs while the top's clock is ideal, so every path that starts
   inside a partition is timed about 380 ps early at the top. With the
-  insertion set to 0 in a copy of the views, the late select from the banks
-  to the fusion prediction registers keeps +119.3 ps on the views of run
-  006, against +502.1 ps with the views as written.
-* The placed top delivers ``fetch_valid`` to banks 0 and 2 up to 30.8 ps
-  after its input delay, ``fetch_addr5`` to bank 1 30.0 ps after it and
-  ``fetch_addr`` to fusion 12.3 ps after it (run 030).
+  insertion set to 0 in a copy of the views of run 031, fusion's own clock
+  to ``lookup_taken`` takes 975.2 ps against its 866.6 ps, and the top
+  misses by 29.3 ps at bank 0's fold bit, where it passes with the views as
+  written.
+* The placed top delivers ``fetch_valid`` to banks 0 and 2 up to 69.4 ps
+  after its input delay, ``fetch_redirect`` to fusion 38.7 ps after it,
+  ``fetch_addr5`` to bank 1 32.3 ps after it and ``fetch_addr`` to fusion
+  20.2 ps after it (run 031). The partitions' views ask for less, so the
+  top's timing passes.

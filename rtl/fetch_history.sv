@@ -33,7 +33,8 @@ module fetch_history (
   logic [8:0] redirect_fold9;
   logic [6:0] redirect_fold7;
   logic [4:0] redirect_set;
-  logic [8:0] afold9;
+  logic [8:0] a2_other;
+  logic [8:0] a2_next;
   logic [6:0] afold7;
   logic [4:0] aset;
   logic [8:0] a2;                         // key applied
@@ -43,6 +44,7 @@ module fetch_history (
   logic taken_in;
   logic fold_taken;                       // bank 0 fold bit 2 when lookup_taken is 1
   logic fold_kept;                        // and when it is 0
+  logic fold_chosen;
   logic [3:0][7:0] redirect_fold;
   logic [3:0][7:0] two_fold;
   logic [3:0][7:0] one_fold;
@@ -89,7 +91,6 @@ module fetch_history (
     .set(redirect_set)
   );
 
-  assign afold9 = redirect_valid ? redirect_fold9 : fetch_fold9;
   assign afold7 = redirect_valid ? redirect_fold7 : fetch_fold7;
   assign aset = redirect_valid ? redirect_set : fetch_set;
 
@@ -104,14 +105,21 @@ module fetch_history (
   end
 
   // A packet that changes the key swaps it in a2 as well, so the read after
-  // that edge uses the new key like every read after it.
+  // that edge uses the new key like every read after it. The fetch fold
+  // arrives last, so the redirect, hold and reset values are formed ahead of
+  // the one multiplexer that it passes, which synthesis keeps whole.
+  assign a2_other = !rst_n ? 9'd0 : redirect_valid ? redirect_fold9 ^ key_next : a2 ^ key ^ key_next;
+
+  fold_load u_a2_load (
+    .load(fetch_take),
+    .fold(fetch_fold9),
+    .key(key_next),
+    .other(a2_other),
+    .result(a2_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      a2 <= 9'd0;
-    else if (index_load)
-      a2 <= afold9 ^ key_next;
-    else
-      a2 <= a2 ^ key ^ key_next;
+    a2 <= a2_next;
   end
 
   // READ CONTROL
@@ -184,7 +192,8 @@ module fetch_history (
   // lookup_taken ends the late-select cycle. Aligned by two it lands on bit 2
   // of bank 0's segment alone, so that bit is formed both ways ahead and
   // lookup_taken only selects. Its reset is folded into both choices, which
-  // leaves lookup_taken one multiplexer from the register.
+  // leaves lookup_taken one multiplexer from the register, and synthesis
+  // keeps that multiplexer whole.
   assign taken_in = fetch_take & block_forming;
   assign fold_taken = rst_n & (fold_next[0][2] ^ taken_in);
   assign fold_kept = rst_n & fold_next[0][2];
@@ -201,8 +210,15 @@ module fetch_history (
     end
   end
 
+  taken_mux u_taken_mux (
+    .taken(lookup_taken),
+    .when_taken(fold_taken),
+    .when_not_taken(fold_kept),
+    .result(fold_chosen)
+  );
+
   always_ff @(posedge clk) begin
-    bank_fold[0][2] <= lookup_taken ? fold_taken : fold_kept;
+    bank_fold[0][2] <= fold_chosen;
   end
 
   // READ INDEX

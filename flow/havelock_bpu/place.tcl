@@ -144,7 +144,9 @@ unset_path_exceptions -setup -to $held
 foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
 
 # DETAILED PLACEMENT
-detailed_placement
+# Repair can leave a buffer over a partition, where there are no rows, and
+# the nearest row may be half of fusion's width away.
+detailed_placement -max_displacement {60 80}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -24,13 +24,13 @@ set abc_load_ff 3.9
 # The die is the sum of its parts. Each partition's outline comes from its
 # own flow at 56% of its measured cell area, and the top adds two bank
 # columns and the middle column, with plain channels between them. On the
-# seg_bank of 130.464 x 86.4 um and the fusion of 99.792 x 138.24 um:
+# seg_bank of 130.464 x 86.4 um and the fusion of 99.792 x 140.4 um:
 #   width  2 x (130.464 + 8.0) + 99.792 = 376.72, on the site grid 376.758 um
 #   core   2 x 86.4 + 9.5 = 182.3, rounded up to 676 rows, 182.52 um
 #   die    376.758 x (182.52 + 2 x 0.27) = 376.758 x 183.06 um, 2.06:1
-# Below fusion the middle column leaves a region of 99.792 x 44.3 um. The
-# top's own cells, 674 um2 synthesized and grown by 20%, need 1,444 um2 of
-# it at 56%, 14.5 um of its height, and the rest holds repeaters.
+# Below fusion the middle column leaves a region of 99.792 x 42.1 um. The
+# top's own cells, 680 um2 synthesized and grown by 20%, need 1,457 um2 of
+# it at 56%, 14.6 um of its height, and the rest holds repeaters.
 set utilization 0.56
 set growth 0.20
 set core_margin 0.27

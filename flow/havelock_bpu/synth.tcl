@@ -37,10 +37,12 @@ foreach block $macros {
 }
 
 # GENERIC SYNTHESIS
-# abc sees no arrival times, and it spreads the late redirect_valid into the
-# fetch address folds, whose gates then sit at the fetch pins. Each fold is
-# therefore mapped as a module of its own and flattened after abc.
-setattr -mod -set keep_hierarchy 1 address_fold*
+# abc sees no arrival times. It spreads the late redirect_valid into the
+# fetch address folds, whose gates then sit at the fetch pins, and the late
+# fetch fold and lookup_taken deep into the logic of a2 and of bank 0's fold
+# bit. The folds and the selects of those late inputs are therefore mapped
+# as modules of their own and flattened after abc.
+setattr -mod -set keep_hierarchy 1 address_fold* taken_mux* fold_load*
 synth -top $top -flatten -noabc
 yosys rename -wire
 opt -purge
@@ -65,7 +67,7 @@ puts $handle "set_driving_cell $abc_driver"
 puts $handle "set_load $abc_load_ff"
 close $handle
 abc -D $abc_delay_ps -constr $constraints {*}$liberty_args {*}$dont_use_args
-setattr -mod -unset keep_hierarchy address_fold*
+setattr -mod -unset keep_hierarchy address_fold* taken_mux* fold_load*
 flatten
 splitnets
 opt_clean -purge
