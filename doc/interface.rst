@@ -373,8 +373,10 @@ as address 0.
 A walk writes rows 0 to 255 of all 20 macros with the values in the table
 above, one row an edge, and clears ``psh``. A 64-row macro is written at
 rows ``i mod 64``. After reset the walk writes row *i* at edge ``R+i``, where
-*R* is the first edge that samples ``rst_n`` high (while ``rst_n`` is low,
-row 0 is written at every edge). After a flush packet takes effect at edge
+*R* is the first edge that samples ``rst_n`` high. While ``rst_n`` is low,
+row 0 is written at every edge after the first one that samples it low. At
+that first edge the macros may still take an access of the state before
+reset, whose row the walk writes again, so no port sees it. After a flush packet takes effect at edge
 *f*, the walk starts at edge *f+1*, which clears ``psh`` and every row-buffer
 valid bit, and writes row *i* at edge ``f+2+i``. During a walk no prediction
 read is performed and no update accesses a table, so every block whose read
