@@ -236,8 +236,8 @@ Open points
   to ``lookup_taken`` takes 975.2 ps against its 866.6 ps, and the top
   misses by 29.3 ps at bank 0's fold bit, where it passes with the views as
   written.
-* The placed top delivers ``fetch_valid`` to banks 0 and 2 up to 69.4 ps
-  after its input delay, ``fetch_redirect`` to fusion 38.7 ps after it,
-  ``fetch_addr5`` to bank 1 32.3 ps after it and ``fetch_addr`` to fusion
-  20.2 ps after it (run 031). The partitions' views ask for less, so the
-  top's timing passes.
+* The placed top delivers ``fetch_valid`` to the banks up to 95.7 ps after
+  its input delay, ``fetch_redirect`` to fusion 51.1 ps after it,
+  ``fetch_addr5`` 25.7 ps and ``fetch_addr`` 20.6 ps after theirs (run 031,
+  on the bank views of run 017). Only fusion's ``fetch_valid`` also fails
+  against its view, by 14.5 ps.

@@ -74,11 +74,50 @@ Port group                             Late (ps)
 
 Every other partition input arrives within its input delay.
 
+On the stitched bank views of run 017
+-------------------------------------
+
+The bank of run 017 (RTL of run 013, scan chains stitched, the budgets of
+this branch) was then taken as views. The same flow placed at -52.1 ps, with
+the worst endpoints behind a chain that repair had strung on the fetch take:
+
+.. code-block:: text
+
+       2    3.5   40.0   16.5  697.0 v _5289_/Y (NAND3x2_ASAP7_75t_L)
+       1    0.8   11.1   30.9  728.0 v rebuffer1998/Y (BUFx2_ASAP7_75t_L)
+       1    0.7    8.5   20.2  748.2 v rebuffer1997/Y (BUFx3_ASAP7_75t_L)
+       1    0.7    8.5   19.5  767.7 v rebuffer1996/Y (BUFx3_ASAP7_75t_L)
+       1    0.8    8.7   19.6  787.3 v rebuffer1995/Y (BUFx3_ASAP7_75t_L)
+       1    0.8    8.8   19.7  807.0 v rebuffer1994/Y (BUFx3_ASAP7_75t_L)
+       1    0.7    8.5   19.5  826.5 v rebuffer1985/Y (BUFx3_ASAP7_75t_L)
+
+After timing repair, a rebuffer whose only load is another rebuffer is now
+removed (five in this run) and the endpoints are repaired once more.
+
+=============================================  ==============  ==============
+Placed at SS on the views of run 017           Chains kept     Chains removed
+=============================================  ==============  ==============
+WNS, views as written (ps)                     -52.1           -14.5
+TNS (ps)                                       -796.3          -14.5
+Failing endpoints                              not counted     1
+WNS, views' insertion set to 0 (ps)                            -39.6
+Hold WNS at FF (ps)                            +6.0            +6.0
+Top cells                                      7,005           7,001
+=============================================  ==============  ==============
+
+The one failing endpoint is fusion's ``fetch_valid``, which the top
+reaches at 835.4 ps through a BUFx5 with 12 loads, against its 783.3 ps input
+delay and the 820.9 ps that fusion's view asks for. With the insertion set
+to 0, ``scan_out[6]`` and ``scan_out[4]`` fail by 39.6 and 37.1 ps (the bank
+was placed with the earlier scan budget of 533.3 ps), and the late select
+through fusion into bank 0's fold bit by 28.6 ps. The top's arrivals then
+miss the input delays by up to 95.7 ps at the banks' ``fetch_valid``, 51.1
+ps at ``fetch_redirect``, 25.7 ps at ``fetch_addr5``, 20.6 ps at fusion's
+``fetch_addr`` and 8.0 ps or less at the read index and the commands.
+
 Not run or still open
 ---------------------
 
-* The ``seg_bank`` views are those of run 030, from a bank placement without
-  the scan chains stitched.
 * The fetch copies miss their budgets as listed, while the views ask for far
   less (85 ps behind ``fetch_valid`` in the bank).
 * Clock tree, routing, hold repair and the early sign-off run of the placed

@@ -140,6 +140,23 @@ estimate_parasitics -placement
 repair_design
 set held [hold_to_budgets]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+
+# REBUFFER CHAINS
+# Repair can string buffers in series on one side path (six BUFx3 after the
+# fetch take in one run). A rebuffer whose only load is another rebuffer is
+# removed, and the endpoints are repaired once more.
+set chained {}
+foreach inst [get_cells -quiet rebuffer*] {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+    lappend chained [get_full_name $inst]
+  }
+}
+puts "place: [llength $chained] chained rebuffers removed"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+}
 unset_path_exceptions -setup -to $held
 foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
 
