@@ -156,7 +156,179 @@ written, read from the reports of that time.
      - 8.7%
      - 854.3
      - the same on the fresh seg_bank views (banks paired by interleave), die 372.4 x 183.1 um
+   * - 010
+     - seg_bank
+     - detailed placement
+     - -17.5
+     - -0.90
+     - -8.2
+     - not run
+     - not run
+     - 54.5%
+     - 2,963.3
+     - late cones of the table unit, rst_n off the macro pins, LVT flops, SLVT in repair
+   * - 011
+     - seg_bank
+     - detailed placement
+     - -57.4
+     - -16.16
+     - -6.4
+     - not run
+     - not run
+     - 54.7%
+     - 3,053.0
+     - removing abc's buffers leaves the input ports unbuffered; not kept
+   * - 011
+     - seg_bank
+     - detailed placement
+     - -68.6
+     - -9.98
+     - -1.2
+     - not run
+     - not run
+     - 54.6%
+     - 3,050.0
+     - a 10% repair share reaches fewer endpoints when more fail
+   * - 012
+     - seg_bank
+     - detailed placement
+     - -13.4
+     - -0.57
+     - -8.0
+     - not run
+     - not run
+     - 53.5%
+     - 2,989.4
+     - timing repair on the netlist at the floorplan
+   * - 013
+     - seg_bank
+     - detailed placement
+     - -12.9
+     - -0.20
+     - -6.8
+     - not run
+     - not run
+     - 51.7%
+     - 2,885.8
+     - scan chains stitched (RTL of a5902f2)
+   * - 014
+     - seg_bank
+     - detailed placement
+     - -28.2
+     - -4.21
+     - -7.0
+     - not run
+     - not run
+     - 51.0%
+     - 2,848.2
+     - late select split by h2; not kept
+   * - 015
+     - seg_bank
+     - detailed placement
+     - -19.4
+     - -0.40
+     - -9.5
+     - not run
+     - not run
+     - 51.5%
+     - 2,893.8
+     - prediction-index compares kept as nets; not kept
+   * - 016
+     - seg_bank
+     - detailed placement
+     - -34.9
+     - -3.29
+     - -9.2
+     - not run
+     - not run
+     - 51.6%
+     - 2,879.8
+     - registered row readiness (branch bank-ready): same logic, mapped slower
+   * - 017
+     - seg_bank
+     - detailed placement
+     - -19.5
+     - -0.50
+     - -7.1
+     - not run
+     - not run
+     - 51.7%
+     - 2,887.3
+     - main's seg_bank on the budgets of a7f6986; the bank's result
+   * - 020
+     - fusion
+     - detailed placement
+     - -148.2
+     - -84.2
+     - -3.7
+     - not run
+     - not run
+     - 53.3%
+     - 5,030.0
+     - fusion macros south under the read-index pins, rst_n off the macro pins
+   * - 030
+     - havelock_bpu
+     - detailed placement
+     - -39.7
+     - -0.07
+     - 5.6
+     - not run
+     - not run
+     - 8.1%
+     - 804.8
+     - the top's own place script: fetch pins over the west channel, root buffers, budgets held
+   * - 031
+     - havelock_bpu
+     - detailed placement
+     - -14.5
+     - -0.01
+     - 6.0
+     - not run
+     - not run
+     - 8.4%
+     - 814.0
+     - on fusion run 020 and seg_bank run 017 views, rebuffer chains removed; die 376.758 x 183.06 um
+   * - 050
+     - havelock_bpu
+     - power grid
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - static IR drop of the top mesh: VDD 1.12%, VSS 1.98% against 2.4%
+   * - 051
+     - havelock_bpu
+     - detailed placement
+     - -340.2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - budget coverage: 135 of 161 port groups covered on the placed levels of that time
+   * - 052
+     - havelock_bpu
+     - detailed placement
+     - -227.1
+     - -1,126.1
+     - 0.8
+     - not run
+     - not run
+     - not run
+     - not run
+     - flat timing on the placed levels (placement parasitics), the script works
 
-The placed timing target at every level (WNS no worse than
--53 ps at SS) is not met in any row. The top's utilization is that of its
-own region's rows, not a target of the plan.
+The placed timing target (WNS no worse than -53 ps at SS) is met by
+seg_bank in run 017 (-19.5 ps) and by the top in run 031 (-14.5 ps), and
+not yet by fusion (run 020, -148.2 ps). The top's figure rests on partition
+views whose Liberty carries the partition's clock insertion while its
+clock-to-output arcs start from an ideal clock, so paths launched inside a
+partition are timed about 380 ps early there; with that insertion set to 0
+the top reads -39.6 ps (run 031). Rows 051 and 052 were measured on the
+placed levels of commit 3b0a324, before the re-timing of the partitions.
+The top's utilization is that of its own region's rows, not a target of
+the plan.
