@@ -437,43 +437,48 @@ proc single_output {inst} {
 }
 
 # Follow one chain from a net through buffers, inverters, scan flops and blocks to a scan output port.
+# A flop's QN also drives its functional fanout, often through buffers, so
+# every branch is searched: scan pins first, then single-input buffers and
+# inverters, and a branch that ends elsewhere is dropped.
 proc follow {net} {
-    set flops 0
-    set blocks 0
-    set seen {}
-    while {$net ne "NULL" && $net ni $seen} {
-        lappend seen $net
+    set stack [list [list $net 0 0]]
+    set seen [dict create]
+    while {[llength $stack]} {
+        lassign [lindex $stack end] net flops blocks
+        set stack [lrange $stack 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
                 return [list [$bterm getName] $flops $blocks]
             }
         }
-        set next "NULL"
+        set scan_next {}
+        set other_next {}
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             switch [scan_pin $iterm] {
                 flop {
-                    incr flops
-                    set next [[$inst findITerm QN] getNet]
+                    lappend scan_next [list [[$inst findITerm QN] getNet] [expr {$flops + 1}] $blocks]
                 }
                 block {
-                    incr blocks
                     regsub {^scan_in} [[$iterm getMTerm] getName] scan_out out
-                    set next [[$inst findITerm $out] getNet]
+                    lappend scan_next [list [[$inst findITerm $out] getNet] $flops [expr {$blocks + 1}]]
                 }
                 default {
                     set output [single_output $inst]
                     if {$output ne "" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                        set next [$output getNet]
+                        lappend other_next [list [$output getNet] $flops $blocks]
                     }
                 }
             }
-            if {$next ne "NULL"} break
         }
-        set net $next
+        # The stack is last in, first out, so scan pins go on last.
+        foreach item [lreverse $other_next] { lappend stack $item }
+        foreach item [lreverse $scan_next] { lappend stack $item }
     }
-    return [list "" $flops $blocks]
+    return [list "" 0 0]
 }
 
 set scan_flops 0
