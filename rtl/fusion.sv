@@ -70,7 +70,6 @@ module fusion (
   // FETCHED BLOCK
   logic block_forming;
   logic block_parity;
-  logic [1:0] block_choice;               // A[6:5]
   logic [2:0] block_slot;
 
   always_ff @(posedge clk) begin
@@ -83,7 +82,6 @@ module fusion (
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
       block_parity <= fetch_parity;
-      block_choice <= fetch_addr[4:3];
       block_slot <= fetch_addr[2:0];
     end
   end
@@ -441,8 +439,10 @@ module fusion (
     .fusion_wrote(fusion_wrote),
     .fusion_wdata(fusion_mem_wdata),
     .fusion_rdata(fusion_rdata),
+    .fetch_valid(fetch_valid),
+    .fetch_parity(fetch_parity),
+    .fetch_select(fetch_addr[4:3]),
     .select_entry(block_parity),
-    .select_choice(block_choice),
     .entry_valid(entry_valid),
     .entry_choice(entry_choice),
     .entry_fusion(entry_fusion),

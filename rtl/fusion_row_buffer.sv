@@ -16,8 +16,10 @@ module fusion_row_buffer (
   input  logic fusion_wrote,
   input  logic [1:0][255:0] fusion_wdata,
   input  logic [1:0][255:0] fusion_rdata,
+  input  logic fetch_valid,               // a block is taken at this edge
+  input  logic fetch_parity,
+  input  logic [1:0] fetch_select,        // its A[6:5]
   input  logic select_entry,              // entry of the block being predicted
-  input  logic [1:0] select_choice,       // its A[6:5]
   output logic entry_valid,
   output logic [7:0] entry_choice,        // choice counter upper bit of each slot
   output logic [127:0] entry_fusion,
@@ -140,19 +142,30 @@ module fusion_row_buffer (
     assign valid[e] = valid_part;
   end
 
-  // ENTRY OF THE BLOCK BEING PREDICTED
-  // The entry is read as it stands after the edge that took the block, which
-  // includes a fill at that edge. The choice counters are picked from
-  // registers early in the cycle, well before the bank selects arrive.
-  logic [7:0][3:0] choice_entry;          // slot s, counter c
+  // CHOICE COUNTERS OF THE NEXT BLOCK
+  // The choice select needs only the fetch address, so the counters of a
+  // block are picked at the edge that takes it, from its entry as it stands
+  // after that edge, and the late select starts from a register. Both
+  // entries are settled from registers and macro data first, so the late
+  // fetch bits only drive one 8:1 select of each slot.
+  logic [1:0][7:0][3:0] next_choice;      // entry, slot s, counter c
+  logic [7:0] picked;
 
-  assign choice_entry = choice_bits[select_entry];
+  for (genvar e = 0; e < 2; e++) begin : g_next
+    assign next_choice[e] = fill & (fill_entry == 1'(e)) ? choice_upper : choice_bits[e];
+  end
 
   always_comb begin
     for (int s = 0; s < 8; s++)
-      entry_choice[s] = choice_entry[s][select_choice];
+      picked[s] = next_choice[fetch_parity][s][fetch_select];
   end
 
+  always_ff @(posedge clk) begin
+    if (fetch_valid)
+      entry_choice <= picked;
+  end
+
+  // ENTRY OF THE BLOCK BEING PREDICTED
   assign entry_valid = valid[select_entry];
   assign entry_fusion = fusion_bits[select_entry];
   assign entry_a2 = a2[select_entry];

@@ -64,43 +64,82 @@ foreach {edge y tall side} $edges {
   }
 }
 
-# PREDICTION REGISTERS
-# The prediction registers are placed here and fixed, in the band next to
-# the late select that loads them. Left to the placer, they went to their
-# pins on the north edge, which have 476 ps to spare, and pulled the late
-# select and lookup_taken north with them. The block starts clear of the tap
-# column in the middle, in rows that no macro cuts.
-set block [ord::get_db_block]
-set row_site [[lindex [$block getRows] 0] getSite]
-set registers {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && [string match u_select.pred_* [$inst getName]]} {
-    lappend registers [list [$inst getName] $inst]
+# FIXED REGISTERS
+# A few groups of registers are placed here and fixed, where their late
+# inputs or their outputs are. Left to the placer, each went toward the
+# registers or macros that load it and pulled a late cone along:
+#
+# * The registers of the late select sit in the band where the bank selects
+#   enter. The prediction registers had gone to their pins on the north edge,
+#   which have 476 ps to spare, the choice entries and picks to the choice
+#   macros and the fusion entries toward the fusion macros.
+# * The per-set histories, the fusion unit's tag and row addresses and the
+#   done and idle registers sit at the foot of the column, under the pins of
+#   the read index and the reports. The histories had gone to the west end of
+#   the band, 110 um from lookup_set, and the index compares to the middle of
+#   the band.
+#
+# The rows in the column are cut for the macros first, so that the registers
+# there lie in rows that keep their cut. Every block stays clear of the tap
+# columns and leaves room at both pin edges of the column.
+proc fix_registers {pattern x y columns} {
+  set block [ord::get_db_block]
+  set row_site [[lindex [$block getRows] 0] getSite]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [string match $pattern [$inst getName]]} {
+      lappend registers [list [$inst getName] $inst]
+    }
   }
-}
-if {![llength $registers]} { error "floorplan: no prediction register found" }
+  if {![llength $registers]} { error "floorplan: no register matches $pattern" }
 
-set register_columns 6
-set register_x [expr {int(ceil([ord::microns_to_dbu [expr {$width / 2 + 1.2}]] / double([$row_site getWidth]))) * [$row_site getWidth]}]
-set register_y [ord::microns_to_dbu [expr {$core_margin + 0.27 * ceil(($fusion_y + $fusion_macro_height + 1.0 - $core_margin) / 0.27)}]]
-set index 0
-foreach pair [lsort -dictionary -index 0 $registers] {
-  set inst [lindex $pair 1]
-  set x [expr {$register_x + ($index % $register_columns) * [[$inst getMaster] getWidth]}]
-  set y [expr {$register_y + ($index / $register_columns) * [$row_site getHeight]}]
-  set orient ""
-  foreach row [$block getRows] {
-    if {[lindex [$row getOrigin] 1] == $y} { set orient [$row getOrient] }
+  set left [expr {int(ceil([ord::microns_to_dbu $x] / double([$row_site getWidth]))) * [$row_site getWidth]}]
+  set bottom [ord::microns_to_dbu $y]
+  set index 0
+  foreach pair [lsort -dictionary -index 0 $registers] {
+    set inst [lindex $pair 1]
+    set inst_x [expr {$left + ($index % $columns) * [[$inst getMaster] getWidth]}]
+    set inst_y [expr {$bottom + ($index / $columns) * [$row_site getHeight]}]
+    set orient ""
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $inst_y} { set orient [$row getOrient] }
+    }
+    if {$orient eq ""} { error "floorplan: no row starts at [ord::dbu_to_microns $inst_y] um" }
+    $inst setOrient $orient
+    $inst setLocation $inst_x $inst_y
+    $inst setPlacementStatus FIRM
+    incr index
   }
-  if {$orient eq ""} { error "floorplan: no row starts at [ord::dbu_to_microns $y] um" }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  incr index
+  puts [format "floorplan: %d registers %s fixed from %.3f, %.3f um" $index $pattern [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom]]
+  return [expr {$bottom + (($index + $columns - 1) / $columns) * [$row_site getHeight]}]
 }
-puts [format "floorplan: %d prediction registers fixed from %.3f, %.3f um" $index [ord::dbu_to_microns $register_x] [ord::dbu_to_microns $register_y]]
+
+cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y
+
+set band_row [expr {$core_margin + 0.27 * ceil(($fusion_y + $fusion_macro_height + 1.0 - $core_margin) / 0.27)}]
+set next_row [fix_registers u_select.pred_* [expr {$width / 2 + 1.2}] $band_row 6]
+set next_row [fix_registers u_row_buffer.entry_choice* [expr {$width / 2 + 1.2}] [ord::dbu_to_microns $next_row] 6]
+fix_registers u_row_buffer.g_entry*choice_part* [expr {$width / 2 + 1.2}] [ord::dbu_to_microns $next_row] 6
+fix_registers u_row_buffer.g_entry*fusion_part* [expr {$width / 2 - 23.0}] $band_row 16
+
+set column_x [expr {$width / 2 - 8.9}]
+set next_row [fix_registers u_set_history.* $column_x [expr {$core_margin + 0.27}] 12]
+set next_row [fix_registers u_fusion_unit.tag_index* $column_x [ord::dbu_to_microns $next_row] 12]
+set next_row [fix_registers u_fusion_unit.lane*row_addr* $column_x [ord::dbu_to_microns $next_row] 12]
+fix_registers train_done* $column_x [ord::dbu_to_microns $next_row] 12
+fix_registers train_idle* [expr {$column_x + 8 * 1.35}] [ord::dbu_to_microns $next_row] 1
 
 # PINS
 source flow/fusion/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
 
+
+# NETLIST REPAIR
+# abc takes every input as arriving at the clock edge, so it maps the cones
+# behind the read index, the bank selects, the lanes and the reset for area.
+# A timing repair against the SDC sizes them up before placement. The 100 ps
+# margin stands for the wire that placement adds to those paths, and the
+# outline above is still sized from the synthesized area.
+source $platform/setRC.tcl
+set_dont_use $place_dont_use
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -setup_margin 100 -repair_tns 100

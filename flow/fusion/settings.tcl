@@ -9,7 +9,7 @@ set abc_load_ff 3.9
 # FLOORPLAN
 set utilization 0.56
 # Taps, repair and hold buffers and the clock tree, over the scan netlist.
-set growth 0.15
+set growth 0.08
 # The width is the fusion macro pair and a 33.3 um column, which leaves a top
 # region of about 44 um below fusion in a die two banks high. The height
 # then comes from the utilization target.
