@@ -3,7 +3,7 @@
 foreach {name value} {
   cts_root_buffer BUFx12f_ASAP7_75t_L
   cts_buffers {BUFx12f_ASAP7_75t_L}
-  cts_options {-sink_clustering_enable -balance_levels -repair_clock_nets}
+  cts_options {-sink_clustering_enable -repair_clock_nets}
   cts_hung_macros {fakeram*}
   cts_repair_tns 2
   repair_iterations 1000

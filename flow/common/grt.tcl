@@ -21,20 +21,29 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # GLOBAL ROUTE
-# Congestion is allowed here so that the overflow is reported and judged,
-# and the detailed route starts only from a clean result.
-global_route -congestion_iterations 30 -allow_congestion -verbose
+# Congestion is allowed here so that the overflow is reported and judged.
+# A congestion report with any content is taken as overflow left.
+file delete -force $out/reports/congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $out/reports/congestion.rpt
+set congested [expr {[file exists $out/reports/congestion.rpt] && [file size $out/reports/congestion.rpt] > 0}]
 estimate_parasitics -global_routing
 puts "grt: before repair [timing_line]"
 
 # REPAIR ON ROUTED WIRES
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/congestion.rpt
+# A congested result goes no further, and repair on it rerouted every
+# change through the congestion (no progress in 12 minutes on seg_bank), so
+# it is repaired only when the route is clean.
+if {$congested} {
+  puts "grt: overflow left, see reports/congestion.rpt; no repair"
+} else {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
+  repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+}
 global_connect
 
 # CHECKS

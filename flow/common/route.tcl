@@ -4,6 +4,6 @@ read_db $out/6_1_grt.odb
 
 # DETAILED ROUTE
 set top_layer [lindex $route_layers 1]
-detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $top_layer \
-  -droute_end_iter $route_end_iteration -output_drc $out/reports/route_drc.rpt -verbose 1
+set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
+detailed_route -droute_end_iter $route_end_iteration -output_drc $out/reports/route_drc.rpt -verbose 1
 write_db $out/6_2_route.odb
