@@ -15,7 +15,6 @@ foreach {name value} {
   route_adjustment 0.2
   route_repair_tns 2
   route_end_iteration 64
-  fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
   block_gds {}
 } {
   if {![info exists ::$name]} { set ::$name $value }
@@ -25,6 +24,14 @@ foreach {name value} {
 # stops after repair_iterations moves and clones no gates. On fusion, with
 # over 4,000 failing endpoints and its clock gates at the top of the list,
 # a pass over a tenth of them ran for over 50 minutes.
+
+# The filler placer needs fill cells of every flavour that the rows hold.
+if {![info exists fill_cells]} {
+  set fill_cells {}
+  foreach vt $place_vt {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+  }
+}
 
 # The hold buffers are xp67 cells, which the placement list bars.
 set hold_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
