@@ -153,15 +153,16 @@ def nt_step_sweep(front, before, addrs, history):
 # select after the other, and a probe reads it back after its steps. T counters go from 11 to 01
 # behind fusion counter 0 trained taken, and NT counters from 00 to 10 behind choice counters
 # walked to 00 and fusion counter 15 trained taken. A bank that misses a step picks a fusion
-# counter still at 01.
+# counter still at 01. The selects are stepped upward in one row and downward in another, because
+# a counter that steps under an earlier select than its own is already moved when its probe comes.
 def bank_step_sweep(front, addrs, history, rng):
     assert [(addr >> 5) & 3 for addr in addrs] == [0, 1] and all(addr & 0x1C == 0 for addr in addrs)
     selects = [history & ~3 | select >> 2 | (select >> 1 & 1) << 1 for select in range(8)]
     flush(front)
 
     used = set()
-    for interleave in (0, 1):
-        for table in ("T", "NT"):
+    for order in (range(8), range(7, -1, -1)):
+        for interleave, table in ((0, "T"), (0, "NT"), (1, "T"), (1, "NT")):
             before, a2, f_index = fresh_before(front, rng, interleave, used, addrs)
             if table == "T":
                 preparation = [(addrs[1], selects[7], 0, 0xFF, 0)] * 2
@@ -175,7 +176,7 @@ def bank_step_sweep(front, addrs, history, rng):
             drain(front)
 
             choice, taken, pred = step
-            for select in range(8):
+            for select in order:
                 for _ in range(2):
                     front.push_update(addrs[select & 1], selects[select], 0xFF, taken,
                                       snapshot(a2, f_index, choice, pred))
