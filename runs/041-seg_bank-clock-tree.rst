@@ -82,11 +82,27 @@ and FF hold -67.0 ps. On its wires the insertion read 368.6 ps at SS and
 213.5 ps at FF, with the registers spread over 147.4 ps, since the clock
 nets detour through the congestion as well.
 
+The scripts after global route were tried on this database outside the
+flow. Fill, the final database and netlist, the LEF abstract and the stream
+to GDS ran on the global-route database. A detailed route of three
+iterations on the congested guides left 9,852 violations after the first
+iteration, so it says nothing of routability beyond the overflow. The scan
+shift of the netlist written there (after the tree, hold repair and fill)
+passed:
+
+.. code-block:: text
+
+   scan_in[0] to scan_out[0]: 1514 flops, true
+   scan_in[1] to scan_out[1]: 1514 flops, true
+   scan_shift: PASS 2 chains, 3028 scan flops, 1730 cycles
+
 Not run or not met
 ------------------
 
-* Detailed route, fill, GDS and views were not run on this database,
-  because of the overflow and the setup miss.
+* The flow stops before detailed route on the overflow and the setup
+  miss, so there is no routed database, extraction, Liberty view or
+  sign-off run of the bank. The test above had no detailed wires, and
+  extraction on it found nothing to extract.
 * Hold at FF and the SRAM hold budget of R8 are not met.
 * The bank RTL changed again on main while this ran, so these figures
   belong to commit 3e2eb47.
