@@ -27,40 +27,48 @@ module fusion_select (
   // lookup_select arrives, so the bank inputs only meet the last gates.
   logic ready;
   logic [7:0] eligible;
-  logic [7:0][3:0][3:0] pick;             // slot, bank, select bit 2t+h1
+  logic [7:0][3:0][1:0] pick;             // slot, bank, T or NT by the choice
   logic [7:0][15:0] eligible_fusion;      // fusion counter bits of eligible slots
 
   assign ready = entry_valid & lookup_enable;
   assign eligible = 8'hff << block_slot;
 
-  // A disabled segment picks no select bit, which gives it the bit 0.
+  // A disabled segment picks neither table, which gives it the bit 0.
   for (genvar s = 0; s < 8; s++) begin : g_pick
     for (genvar k = 0; k < 4; k++) begin : g_bank
-      assign pick[s][k] = (4'b0001 << {entry_choice[s], lookup_hist}) & {4{lookup_segment[k]}};
+      assign pick[s][k] = {entry_choice[s], ~entry_choice[s]} & {2{lookup_segment[k]}};
     end
 
     assign eligible_fusion[s] = entry_fusion[16*s +: 16] & {16{eligible[s]}};
   end
 
   // SEGMENT BITS AND FUSION COUNTERS
-  // The segment bits arrive last, so they drive the final select levels.
+  // The counter select is worked out for both values of h1, and lookup_hist
+  // picks between them at the end. Applied first, it had to reach the pick
+  // gates at both bank edges and arrived there after the bank selects.
+  logic [1:0][7:0] fusion_bits;           // h1, slot
+  logic [1:0][7:0] found_bits;            // fusion bit of an eligible slot
   logic [7:0] fusion_bit;
-  logic [7:0] found;                      // fusion_bit of an eligible slot
+  logic [7:0] found;
   logic live;
 
-  for (genvar s = 0; s < 8; s++) begin : g_slot
-    logic [3:0] segment;                  // {g3, g2, g1, g0}
+  for (genvar h = 0; h < 2; h++) begin : g_hist
+    for (genvar s = 0; s < 8; s++) begin : g_slot
+      logic [3:0] segment;                // {g3, g2, g1, g0}
 
-    for (genvar k = 0; k < 4; k++) begin : g_bank
-      assign segment[k] = |(lookup_select[32*k + 4*s +: 4] & pick[s][k]);
+      for (genvar k = 0; k < 4; k++) begin : g_bank
+        assign segment[k] = |({lookup_select[32*k + 4*s + 2 + h], lookup_select[32*k + 4*s + h]} & pick[s][k]);
+      end
+
+      assign fusion_bits[h][s] = entry_fusion[16*s + segment];
+      assign found_bits[h][s] = eligible_fusion[s][segment];
     end
-
-    assign fusion_bit[s] = entry_fusion[16*s + segment];
-    assign found[s] = eligible_fusion[s][segment];
   end
 
+  assign fusion_bit = lookup_hist ? fusion_bits[1] : fusion_bits[0];
+  assign found = lookup_hist ? found_bits[1] : found_bits[0];
   assign live = &lookup_valid & ready;
-  assign lookup_taken = |found & live;
+  assign lookup_taken = (lookup_hist ? |found_bits[1] : |found_bits[0]) & live;
 
   // FIRST TAKEN SLOT
   logic [2:0] first;

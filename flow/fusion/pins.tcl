@@ -32,11 +32,16 @@ set_io_pin_constraint -region "right:$band_low-$band_high" -pin_names {
   train_seg_valid2 train_seg_tag2 train_seg_bits2
   train_seg_valid3 train_seg_tag3 train_seg_bits3
 }
+# The read index enters right under the per-set histories, which the
+# floorplan fixes in the middle of the column foot.
+set middle [expr {($column_west + $column_east) / 2}]
+set_io_pin_constraint -region "bottom:[expr {$middle - 8}]-[expr {$middle + 8}]" -pin_names {
+  lookup_read lookup_entry lookup_a2 lookup_set lookup_fold
+}
 set_io_pin_constraint -region "bottom:$column_west-$column_east" -pin_names {
   clk rst_n scan_en scan_in scan_out
   fetch_valid fetch_parity fetch_addr fetch_redirect
-  lookup_read lookup_entry lookup_a2 lookup_set lookup_fold lookup_hist
-  lookup_enable lookup_segment lookup_taken
+  lookup_hist lookup_enable lookup_segment lookup_taken
   train_valid train_tag train_a2 train_findex train_select train_branch
   train_taken train_choice train_pred train_set train_enable train_segment
   train_flush train_done train_idle
