@@ -364,7 +364,10 @@ Reset and clear walk
 
 At an edge that samples ``rst_n`` low every register is reset: the queue is
 emptied, ``H`` cleared, the configuration registers take their reset values,
-every row-buffer entry becomes invalid and a walk is pending. ``pred_valid``
+every row-buffer entry becomes invalid and a walk is pending. The per-set
+histories ``psh`` are the exception. The walk clears them at every edge
+from the one after the first that samples ``rst_n`` low, and nothing reads
+them before the walk ends, so no port sees the difference. ``pred_valid``
 and ``update_ready`` are 0 from the following cycle until the cycle after the
 first edge that samples ``rst_n`` high, and no port accepts a transfer at an
 edge that samples ``rst_n`` low. After reset the block two earlier is taken
