@@ -266,6 +266,28 @@ written, read from the reports of that time.
      - 53.3%
      - 5,030.0
      - fusion macros south under the read-index pins, rst_n off the macro pins
+   * - 021
+     - fusion
+     - detailed placement
+     - -68.8
+     - -24.6
+     - -5.7
+     - not run
+     - not run
+     - 54.1%
+     - 4,871.4
+     - netlist repair at the floorplan, registers with late cones from a pin fixed by the floorplan
+   * - 022
+     - fusion
+     - detailed placement
+     - -50.6
+     - -11.4
+     - -6.0
+     - not run
+     - not run
+     - 54.4%
+     - 4,901.2
+     - h1 applied last in the late select; fusion's result, outline 99.792 x 136.08 um
    * - 030
      - havelock_bpu
      - detailed placement
@@ -323,8 +345,8 @@ written, read from the reports of that time.
      - flat timing on the placed levels (placement parasitics), the script works
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
-seg_bank in run 017 (-19.5 ps) and by the top in run 031 (-14.5 ps), and
-not yet by fusion (run 020, -148.2 ps). The top's figure rests on partition
+seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
+inside it) and by the top in run 031 (-14.5 ps, on fusion views of run 020). The top's figure rests on partition
 views whose Liberty carries the partition's clock insertion while its
 clock-to-output arcs start from an ideal clock, so paths launched inside a
 partition are timed about 380 ps early there; with that insertion set to 0
