@@ -164,6 +164,13 @@ foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
 # Repair can leave a buffer over a partition, where there are no rows, and
 # the nearest row may be half of fusion's width away.
 detailed_placement -max_displacement {60 80}
+
+# Legalization can move a repair buffer tens of um from its wire, so the
+# failing endpoints are repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
+detailed_placement -max_displacement {60 80}
 optimize_mirroring
 check_placement -verbose
 global_connect
