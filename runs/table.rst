@@ -310,6 +310,17 @@ written, read from the reports of that time.
      - 8.4%
      - 814.0
      - on fusion run 020 and seg_bank run 017 views, rebuffer chains removed; die 376.758 x 183.06 um
+   * - 032
+     - havelock_bpu
+     - detailed placement
+     - -2.5
+     - -0.004
+     - 5.9
+     - not run
+     - not run
+     - 8.1%
+     - 818.9
+     - on fusion run 022 and seg_bank run 017 views, repaired again after legalization; all three levels inside -53 ps
    * - 050
      - havelock_bpu
      - power grid
@@ -346,11 +357,12 @@ written, read from the reports of that time.
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
-inside it) and by the top in run 031 (-14.5 ps, on fusion views of run 020). The top's figure rests on partition
-views whose Liberty carries the partition's clock insertion while its
-clock-to-output arcs start from an ideal clock, so paths launched inside a
-partition are timed about 380 ps early there; with that insertion set to 0
-the top reads -39.6 ps (run 031). Rows 051 and 052 were measured on the
-placed levels of commit 3b0a324, before the re-timing of the partitions.
-The top's utilization is that of its own region's rows, not a target of
-the plan.
+inside it) and by the top in run 032 (-2.5 ps) on the views of those two
+runs. From commit f1eefb6 the top reads copies of the partition views whose
+arcs include the partition's clock insertion, so that with an ideal clock
+the top times partition-launched paths as if its tree balanced the
+partition pins. Run 031 and earlier read the views as written, which timed
+those paths about 380 ps early; with the insertion set to 0 run 031 read
+-39.6 ps. Rows 051 and 052 were measured on the placed levels of commit
+3b0a324, before the re-timing of the partitions. The top's utilization is
+that of its own region's rows, not a target of the plan.
