@@ -258,6 +258,24 @@ estimate and the top needs a third of its estimate. The buffer rows of fusion
 alone hold 2,560 data flops (four rows in each interleave of the 256-bit
 fusion and 64-bit choice rows).
 
+After the timing changes the frozen RTL (commit 11da6f9) maps as below. The
+placed counts add taps, timing repair and the placement buffers, without a
+clock tree or hold buffers. They come from the synthesis and placement
+reports of runs 017 (seg_bank), 022 (fusion) and 032 (top).
+
+==========================  =======  =======  ======  ====  =======  ===============
+Level                       Planned  Mapped   Flops   ICGs  Placed   Cell area (um2)
+==========================  =======  =======  ======  ====  =======  ===============
+seg_bank, each              20,000   17,160   3,028   34    20,939   2,887.3
+fusion                      18,000   33,413   5,049   69    36,525   4,901.2
+havelock_bpu, own cells     12,000   3,959    1,092   10    7,029    818.9
+Die (4 banks, fusion, top)  110,000  106,012  18,253  215   127,310  17,269.3
+==========================  =======  =======  ======  ====  =======  ===============
+
+``UPDATE_QUEUE_DEPTH`` stays 8. The mapped die total is 3.6% under the plan
+and no function was cut or added to move it. The corrected planned sizes are
+the mapped counts above, with about 20% more cells once placed.
+
 Floorplan
 ---------
 
@@ -311,16 +329,16 @@ horizontal centre line, where fusion's lower edge and the top region meet.
 The 10 um channel between the upper and lower banks carries the scan wiring
 from the west pins.
 
-Inside a bank the macro order from the outer edge is T_E, T_O, NT_E, NT_O.
-Each E and O pair faces a logic column between them, which holds that
-table's write-back data. The row buffers, late select and port registers sit
+Inside a bank the macros are paired by interleave (T_E and NT_E, then T_O
+and NT_O), since each write-back lane holds both halves of a row (run 005).
+Each pair faces a logic column that holds its write-back data. The row buffers, late select and port registers sit
 in a strip at the edge facing the middle.
 
-In fusion the two fusion macros lie along the north edge, facing the
-column between them, and the two choice macros lie below them at the sides.
-The prediction logic fills the lower middle, next to the bank pins and to
-``H`` in the top region, and the prediction registers drive the north pins in
-a cycle of their own. In the top region the queue sits at the south pins and
+In fusion the two fusion macros lie along the south edge under the read
+index pins, facing the column between them, and the two choice macros stand
+in the north corners (run 020). The prediction logic fills the band between
+them, next to the bank pins, and the prediction registers are fixed in that
+band beside the late select. In the top region the queue sits at the south pins and
 the history and index folding just below fusion.
 
 ========  ================================================  =======
@@ -359,6 +377,33 @@ The die keeps the arrangement above. By the flow's outline rule it is
 about 2.1:1. With fusion 138.24 um high the top region is about 44 um high,
 and the top needs 694.4 x 1.2 / 0.56 = 1,488 um2 of it, about 15 um at the
 fusion width. The rest holds top-level repeaters.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze (commit 11da6f9) from the partitions'
+measured areas at 56%. The figures are those of the top's floorplan
+settings and of runs 017, 022 and 032.
+
+============  ==========================  ==========================================
+Item          Size (um)                   Derivation
+============  ==========================  ==========================================
+seg_bank      130.464 x 86.4              measured cell area at 56% beside four
+                                          macros one macro high (run 017)
+fusion        99.792 x 136.08             width of the macro pair and the index
+                                          column, height from 56% (run 022)
+Die           376.758 x 183.06 (2.06:1)   2 x (130.464 + 8.0) + 99.792 wide, two
+                                          banks and a 9.5 um channel high, on the
+                                          site and row grids
+Core          376.758 x 182.52            676 rows, 0.27 um from the north and
+                                          south edges
+Top region    99.792 x 46.4               below fusion; the top's own cells need
+                                          14.6 um of its height at 56%
+============  ==========================  ==========================================
+
+The channels are 8.02 um (bank column to middle column) and 9.67 um
+(upper to lower banks). The port budgets that go with this outline are in
+the integration notes.
 
 Single-cycle crossings
 ----------------------
@@ -503,24 +548,29 @@ Partitions route signals on M1 to M6 and put their power straps on M5 and M6,
 which also reach the macros' M4 pins. The top routes signals on M1 to M7 and
 carries a power mesh on M8 and M9, which reaches the partitions' M6 straps
 through M7. The top is fed at points on its M9 straps under 16 um pads on a
-50 um bump pitch for each rail, 7 x 3 = 21 pads a rail over the die. The
-power-grid script places the feed points from this rule.
+50 um bump pitch for each rail. On the first outline that came to 7 x 3 = 21
+pads a rail. The power-grid script places the feed points from this rule on
+the current die, which gives 32 VDD and 28 VSS pads. The static run of the
+top mesh (record 050) read 1.12% on VDD and 1.98% on VSS against 2.4%.
 
 Scan and threshold voltage
 --------------------------
 
 The design is full scan. Synthesis swaps every flop for its ASAP7 scan twin
-(SDFH) with ``SI`` tied low. The chains are to be stitched at placement, which
-the flow does not do yet. There are 12 chains, two in each partition and two
-in the top, and their top-level ports are on the west edge. From the mapped
-flop counts a bank chain will hold about 1,450 flops, a fusion chain about
-2,400 and a top chain about 550, so one full shift at 100 MHz takes about
-24 us. The macros are not on the chains.
+(SDFH), and the flow stitches the chains by location after the first global
+placement. There are 12 chains, two in each partition and two in the top,
+and their top-level ports are on the west edge. A bank chain holds 1,514
+flops, a fusion chain 2,525 or 2,524 and a top chain 546, so one full shift
+at 100 MHz takes about 25 us. SDFH has only ``QN``, so every chain inverts at
+each flop. The macros are not on the chains. The floorplan check traces every
+chain from its port, and the scan shift simulation shifts a pattern through
+each chain of a netlist (record 041 for seg_bank).
 
-Logic uses RVT and LVT first. SLVT is used only where a path needs it, and on
-at most 35% of cells. The crossing estimates above assume LVT. After
-synthesis no cell is SLVT, and LVT is 12.5% of the seg_bank cells and 18.8%
-of the fusion cells.
+Logic uses RVT and LVT first, and flops are LVT. SLVT is used only where a
+path needs it, and on at most 35% of cells: synthesis maps to RVT and LVT,
+and timing repair at placement may swap a cell to SLVT. The crossing
+estimates above assume LVT. Placed, SLVT is 9.8% of the seg_bank cells
+(run 017), 5.2% of fusion's (run 022) and none of the top's (run 032).
 
 Reset and clear walk
 --------------------
@@ -565,30 +615,46 @@ The workload run prints ``FIGURE predictions_per_cycle`` and
 activity for power. The goals are 1.0 predictions and 0.5 updates a cycle,
 and the measured figures are in section Reads out of order.
 
-Next to the testbench, the project's own scripts are to run a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, and flat timing across the hierarchy. A CI
+Next to the testbench, the project's own scripts run a scan shift
+simulation through every chain of a level's netlist, a four-state
+simulation (Icarus) in which no output is unknown after reset, flat timing
+across the hierarchy, the static IR drop of the top mesh, a check of the
+partition port budgets against the top's wires, and a check of
+utilization, channels, SLVT share and clock insertion across levels. A CI
 script holds the placed design to the floorplan and scan targets above.
+Line and branch coverage of the bench is measured by the sign-off command.
+The results are in the verification note and the run records.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 11da6f9 (the last commit that changes
+``rtl/``). At that commit the ten bench runs pass, the mutant run catches 29
+of 30 with 20 of 20 control, coverage is 668 of 668 lines and 309 of 309
+branches, the four-state reset run has no unknown output, and every level
+places inside the -53 ps target at SS (runs 017, 022 and 032). The outline
+above and the port budgets of the integration notes are fixed with it. A
+later RTL change needs a reason from a report, the design review or a
+failing test, and names it.
 
 Open items
 ----------
 
-The RTL passes the ten bench runs, both partitions have been synthesized and
-placed, and the top has been placed only on scratch views. Nothing has been
-routed. These items are still open:
-
-* Placed timing at every level against the placement target of -53 ps WNS
-  at SS. Every placed run so far misses it, and the figures are in the run
-  records in ``runs/``.
-* The top's placement with the partitions' views. Only an early sign-off run
-  of the top has read them so far.
-* Scan stitching. Flops are swapped in synthesis, but no chain is stitched.
-* Clock trees, hold repair, routing and extraction at every level, and with
-  them the SRAM clock balance and hold buffers of seg_bank.
-* Static IR drop at every level against the shares in section Power.
-* Sign-off at every level.
-* The scan shift, four-state and flat timing scripts, which are not written
-  yet.
+* Clock trees, routing, extraction and GDS. The back-end stages exist for
+  every level, and seg_bank and fusion have had trees on earlier netlists
+  (records 041 and 042), but global route of seg_bank overflowed on M6 and no
+  level has been routed in detail yet.
+* Hold at FF and the SRAM input hold budget of R8 after the tree, and the
+  clock balance of the top over the five partition pins.
+* The full sign-off run of each level, flat timing with extracted
+  parasitics at both corners, and the levels and budget checks on routed
+  databases. Records 051 and 052 ran them on placed levels before the
+  re-timing.
+* ``scan_en`` is unbuffered at placement in every level, so its pins break
+  the kit's slew limit until a stage buffers it.
+* Fusion places with 2.4 ps to spare against -53 ps, and placements of
+  nearly equal netlists have moved by tens of ps, so the tree and routing
+  may need more.
 
 SRAM timing rests on the typical-only fakeram models, so every SRAM figure
 above is an estimate.
