@@ -22,15 +22,16 @@ Item                                   Size (um)
 Die                                    376.758 x 183.06 (2.06:1)
 Core                                   376.758 x 182.52
 ``seg_bank``, four copies              130.464 x 86.4
-``fusion``                             99.792 x 140.4
+``fusion``                             99.792 x 136.08
 Channels, bank column to middle        8.02
 Channel, upper to lower banks          9.67
-Top region below fusion                99.792 x 42.1
+Top region below fusion                99.792 x 46.4
 =====================================  =============================
 
-The figures are those of run 031 ("havelock_bpu: on fusion's south read
-index" in ``runs/``). The top's own cells need about 15 um of the region's
-42.1 um height, and the rest holds repeaters.
+The figures are those of run 032 ("havelock_bpu: on fusion's run 022
+views" in ``runs/``), and the outline is fixed with the RTL freeze. The
+top's own cells need about 15 um of the region's 46.4 um height, and the
+rest holds repeaters.
 
 Clock and reset
 ---------------
