@@ -8,68 +8,72 @@ cycles. The design is a top level (`havelock_bpu`) with two hardened
 partitions: `seg_bank`, placed four times (`u_seg_bank0` to `u_seg_bank3`),
 and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
-![Top level placed on the partitions' views (run 006)](runs/006-havelock_bpu-first-placement.png)
+![Top level placed on the partitions' views (run 032)](runs/032-havelock_bpu-fusion-022-views.png)
 
-The die is 372.4 x 183.1 um: four banks in the corners, fusion at the top
-middle under the prediction pins, and the top's own logic (green and yellow)
+The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
+middle under the prediction pins, and the top's own logic (yellow and green)
 below it.
 
-The figures below come from the run records in `runs/` (see `runs/table.rst`)
-and from the bench and mutant runs on commit 931c1de.
-The design is not signed off: no level has been through clock tree,
-routing or a full `signoff run` yet.
+The RTL is frozen at commit 11da6f9 (`doc/plan.rst`, section RTL freeze),
+with the outline and the partition port budgets (`doc/integration.rst`).
+The figures below come from the run records in `runs/` (see
+`runs/table.rst`), from the bench, mutant and coverage runs on the frozen
+RTL, and from CI on commit dec6108. The design is not signed off: no level
+has been routed in detail or through a full `signoff run` yet.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Predictions a cycle (workload run) | 1.0 | 1.000 | bench, workload run |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | bench, workload run |
-| Updates a cycle at depth 4 | (sizing) | 0.385 | reference model |
-| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -143.5 ps, fusion -256.7 ps, top -59.1 ps (on fusion views older than its RTL) | `runs/table.rst`, run 006 |
-| Hold at FF, placed, ideal clock | no violation | +5.1 ps, -6.6 ps, +5.7 ps (no hold repair run yet) | same runs |
-| Utilization (standard cells over core less macros) | 56% | seg_bank 55.2%, fusion 52.1% | same runs, floorplan check |
-| Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 006 |
-| Die aspect | about 2:1 | 2.03:1 (372.4 x 183.1 um) | run 006 |
-| SLVT share | at most 35% | 0% (RVT and LVT only) | placed partitions |
-| Cells | about 110,000 placed | 100,085 mapped before placement (4 x 16,404 + 30,511 + 3,958); 144,296 placed with taps and repair buffers (4 x 24,080 + 39,891 + 8,085) | synthesis and placement reports |
-| Static IR drop | 3% per rail (2.4% top, 0.6% a partition) | not run | |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 control | mutants run on 931c1de |
-| Flat timing, both corners, extracted | closes | not run | |
+| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -19.5 ps, fusion -50.6 ps, top -2.5 ps | runs 017, 022, 032 |
+| Hold at FF, placed, ideal clock | no violation after hold repair | -7.1 ps, -6.0 ps, +5.9 ps (no hold repair at placement) | same runs |
+| Utilization (standard cells over core less macros) | 56% | seg_bank 51.7%, fusion 54.4% at placement | runs 017, 022 |
+| Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 032, floorplan check |
+| Die aspect | about 2:1 | 2.06:1 (376.758 x 183.06 um) | run 032 |
+| SLVT share | at most 35% | seg_bank 9.8%, fusion 5.2%, top 0% | runs 017, 022, 032 |
+| Cells | about 110,000 placed | 106,012 mapped (4 x 17,160 + 33,413 + 3,959); 127,310 placed with taps and repair buffers | `doc/plan.rst`, section Sizing |
+| Scan chains | 12, stitched | 12 (bank 1,514 + 1,514 flops, fusion 2,525 + 2,524, top 546 + 546) | floorplan check on runs 017, 022, 032 |
+| Static IR drop, top mesh | 2.4% | VDD 1.12%, VSS 1.98% (placed top, before re-timing) | run 050 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (the survivor argued unobservable) | `doc/verification.rst` |
+| Line and branch coverage | 90% | 668 of 668 lines, 309 of 309 branches | sign-off coverage check, frozen RTL |
+| Clock tree, routing, GDS | every level | not reached on the frozen RTL | records 040 to 043 |
+| Flat timing, both corners, extracted | closes | run on placed levels only (run 052) | |
 
 ## What is closed and what is open
 
 Closed:
 
 - The specification (`doc/interface.rst`) gives every port and register
-  cycle by cycle, with the table access rules of the update engine written
-  out as a per-cycle algorithm. The reference model (`model/`) follows it and
-  writes the traces of the ten bench runs, which all pass on the RTL.
-- The sustained update rate meets its goal at `UPDATE_QUEUE_DEPTH` = 8
-  (0.515 updates a cycle with a fetch block every cycle), after the changes
-  recorded in `doc/design_review.rst` (rows F1 to F6).
-- The partitions and the top synthesize at full size, with ICG clock gates
-  inserted in synthesis (test enable on `scan_en`) and scan flops swapped in.
-  Both partitions and the top are floorplanned by script, with macros and pins
-  placed by query, and powered (partitions M5/M6 straps, top M8/M9 mesh).
-- CI (`make ci`) runs the sign-off command's lock, design, bench and mutant
-  checks on the top, the seg_bank flow through placement, the early sign-off
-  runs of all three levels and the floorplan check with its bad input. It
-  passed (8 steps, 19 minutes) in a fresh clone of commit 0427cf2.
+  cycle by cycle. The reference model (`model/`) follows it and writes the
+  traces of the ten bench runs, which all pass on the RTL.
+- Placed timing at SS meets -53 ps at every level (runs 017, 022, 032), with
+  scan flops, clock gates, 5% OCV, 10% on the fakerams and 30 ps of
+  uncertainty. Both single-cycle crossings pass at the top on the partitions'
+  placed views.
+- The sustained update rate meets its goal at `UPDATE_QUEUE_DEPTH` = 8.
+- Scan chains are stitched by placement at every level, and the scan shift
+  simulation passes its good case and fails its broken one.
+- RTL freeze, with the outline and the port budgets written down.
+- CI (`make ci`) runs the sign-off command's lock, design, bench, mutant and
+  coverage checks, the seg_bank flow through placement, the early sign-off
+  runs of all three levels, the floorplan check, the four-state reset run and
+  the scan shift cases, each own check with its bad input. It passed (13
+  steps) in a fresh clone of commit dec6108.
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
-- Placed timing misses the target of -53 ps at SS at every level. The worst
-  paths and their causes are in `runs/` and `signoff/pending`. The top was
-  placed on fusion views older than fusion's RTL.
-- Scan chains are swapped in but not stitched, and there is no scan shift
-  simulation yet. Clock trees, routing, GDS, extraction, flat timing, IR drop
-  and the full `signoff run` of each level have not been run.
-- Coverage is not in CI yet, and four surviving mutants still need better
-  tests (`doc/verification.rst`).
-- A bench gap: a fault that always sends `H[0]` as the bank's `h2`, where the
-  fill after the first read after a redirect needs `H[1]`, passes all ten
-  runs. No trace has a redirect whose first block is live with counters that
-  differ by `h2`.
-- RTL freeze has not been declared, and the outline is not fixed.
+- No level has been routed on the frozen RTL. The back-end stages exist
+  (`make cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL`, `make signoff`), but
+  seg_bank's global route overflowed on M6 (record 041) and the clock trees
+  so far were built on earlier netlists.
+- No full `signoff run` of any level, no flat timing with extracted
+  parasitics, and the levels and budget checks have run only on placed
+  databases from before the re-timing (records 051, 052).
+- `scan_en` is unbuffered at placement, so its pins break the kit's slew
+  limit.
+- Fusion meets the placed target with 2.4 ps to spare.
+- The partition views are written from placed databases with an ideal clock,
+  and the top reads copies whose arcs include the partition insertion.
 
 ## Use
 
@@ -78,14 +82,19 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what it needs. `make` builds every
-level through placement from the committed files (`make place-seg_bank`,
-`make place-fusion`, `make place-havelock_bpu`, and `views-LEVEL` for the
-partition views the top reads). Build results go to `build/`.
+level from the committed files, stage by stage (`make place-LEVEL`,
+`cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`), and `make signoff`
+rebuilds every level to GDS and runs the sign-off command on each. The
+project's own checks have targets of their own (`make xcheck`,
+`make coverage`, `make scan-cases`, `make check-floorplan`,
+`make check-levels`, `make check-budgets`, `make flat-timing`,
+`make ir-havelock_bpu`). Build results go to `build/`.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts as signed off), Yosys with
-`read_slang`, OpenROAD, Verilator, Python 3 with pytest, GNU make, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. The reference
+`read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with
+its Python module, Python 3 with pytest, GNU make, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. The reference
 model and the traces are rebuilt with `python3 model/gen_cases.py`.
 
 ## Layout of the repository
@@ -96,10 +105,10 @@ model and the traces are rebuilt with `python3 model/gen_cases.py`.
 | `macros/` | behavioural models of the three fakeram macros |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the Python reference model and the trace generator |
-| `tests/cases/` | generated traces and the floorplan check's bad input |
+| `tests/cases/` | generated traces and the own checks' good and bad inputs |
 | `constraints/` | SDC by level, modes by `SIGNOFF_MODE` |
 | `flow/` | Yosys and OpenROAD Tcl, one script a stage, and make rules |
-| `scripts/` | the floorplan and scan target check |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state run, levels, budgets, flat timing, IR drop |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | plan, interface specification, budgets, design review, verification |
+| `doc/` | plan, interface specification, budgets, integration notes, design review, verification |
 | `runs/` | run records and their pictures |
