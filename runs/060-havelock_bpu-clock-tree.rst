@@ -32,19 +32,19 @@ clocks the partition pins early by about that much.
 Results
 -------
 
-=============================================  ==============  ==============
-After the clock tree stage                     Views as written  View copies
-=============================================  ==============  ==============
-Insertion at SS, register mean (ps)            2,265.9         585.6
-Insertion at FF, register mean (ps)            1,365.2         343.1
-Register spread SS / FF (ps)                   601.7 / 408.1   42.4 / 29.4
-Partition pins from the mean, SS (ps)          -845 to -421    -353 to -332
-Partition pins from the mean, FF (ps)          -256 to +158    -201 to -181
-Setup WNS at SS before repair (ps)             -1,155.5        -147.4
-Hold buffers                                   1,556 (stopped) 380
-SS WNS / TNS after repair (ps)                 not reached     -145.0 / -3,761.8
-FF hold after repair (ps)                      not reached     -10.6
-=============================================  ==============  ==============
+=============================================  ==================  ==================
+After the clock tree stage                     Views as written    View copies
+=============================================  ==================  ==================
+Insertion at SS, register mean (ps)            2,265.9             585.6
+Insertion at FF, register mean (ps)            1,365.2             343.1
+Register spread SS / FF (ps)                   601.7 / 408.1       42.4 / 29.4
+Partition pins from the mean, SS (ps)          -845 to -421        -353 to -332
+Partition pins from the mean, FF (ps)          -256 to +158        -201 to -181
+Setup WNS at SS before repair (ps)             -1,155.5            -147.4
+Hold buffers                                   1,556 (stopped)     380
+SS WNS / TNS after repair (ps)                 not reached         -145.0 / -3,761.8
+FF hold after repair (ps)                      not reached         -10.6
+=============================================  ==================  ==================
 
 The partition pins lead the register mean by 332 to 353 ps at SS, where the
 views ask for 393.9 ps, so the partitions' registers are clocked 40 to 60 ps
