@@ -354,6 +354,28 @@ written, read from the reports of that time.
      - not run
      - not run
      - flat timing on the placed levels (placement parasitics), the script works
+   * - 060
+     - havelock_bpu
+     - clock tree
+     - -145.0
+     - -3.76
+     - -10.6
+     - not run
+     - not run
+     - 9.9%
+     - 960.3
+     - on run 031's placement, partition view copies let the tree stage finish; insertion 585.6/343.1 ps at SS/FF
+   * - 060
+     - havelock_bpu
+     - global route
+     - -209.0
+     - -7.87
+     - -7.9
+     - 0
+     - not run
+     - 10.1%
+     - 971.6
+     - detailed route not started; delay-buffer chains in every register branch cost OCV, one bank clock leaf unbuffered
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
