@@ -321,6 +321,61 @@ written, read from the reports of that time.
      - 8.1%
      - 818.9
      - on fusion run 022 and seg_bank run 017 views, repaired again after legalization; all three levels inside -53 ps
+   * - 040
+     - seg_bank
+     - detailed placement
+     - -164.4
+     - -324.8
+     - -10.9
+     - not run
+     - not run
+     - 53.1%
+     - 2,869.1
+     - scan chains stitched by location after the first global placement (RTL of 3e2eb47)
+   * - 041
+     - seg_bank
+     - clock tree
+     - -61.4
+     - -28.2
+     - -28.5
+     - not run
+     - not run
+     - 59.6%
+     - 3,237.3
+     - SRAM clock pins fed from the register tree, insertion 279.1/158.9 ps at SS/FF, 2,517 hold buffers
+   * - 041
+     - seg_bank
+     - global route
+     - -388.1
+     - -255.5
+     - -107.4
+     - 1,095
+     - not run
+     - 59.6%
+     - 3,237.3
+     - M6 overflow over the macros (901); detailed route not started
+   * - 042
+     - fusion
+     - clock tree
+     - -430.6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - before setup repair, which did not finish; insertion 293.2/163.9 ps
+   * - 043
+     - havelock_bpu
+     - clock tree
+     - not usable
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - on placed partition views the tree is not usable
    * - 050
      - havelock_bpu
      - power grid

@@ -26,6 +26,9 @@ set tap_distance 25
 # Room for hold buffers at the macro pin edges, see the run record.
 set pin_edge_keepout 2.16
 
+# ROUTING
+set route_layers {M1 M6}
+
 # POWER
 set strap_pitch 5.4
 
