@@ -630,7 +630,7 @@ RTL freeze
 
 The RTL is frozen at commit 11da6f9 (the last commit that changes
 ``rtl/``). At that commit the ten bench runs pass, the mutant run catches 29
-of 30 with 20 of 20 control, coverage is 668 of 668 lines and 309 of 309
+of 30 with 20 of 20 control, coverage is 670 of 670 lines and 313 of 313
 branches, the four-state reset run has no unknown output, and every level
 places inside the -53 ps target at SS (runs 017, 022 and 032). The outline
 above and the port budgets of the integration notes are fixed with it. A

@@ -35,7 +35,7 @@ has been routed in detail or through a full `signoff run` yet.
 | Scan chains | 12, stitched | 12 (bank 1,514 + 1,514 flops, fusion 2,525 + 2,524, top 546 + 546) | floorplan check on runs 017, 022, 032 |
 | Static IR drop, top mesh | 2.4% | VDD 1.12%, VSS 1.98% (placed top, before re-timing) | run 050 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (the survivor argued unobservable) | `doc/verification.rst` |
-| Line and branch coverage | 90% | 668 of 668 lines, 309 of 309 branches | sign-off coverage check, frozen RTL |
+| Line and branch coverage | 90% | 670 of 670 lines, 313 of 313 branches | sign-off coverage check, frozen RTL |
 | Clock tree, routing, GDS | every level | not reached on the frozen RTL | records 040 to 043 |
 | Flat timing, both corners, extracted | closes | run on placed levels only (run 052) | |
 
