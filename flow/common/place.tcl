@@ -21,7 +21,13 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 
 # REPAIR
 estimate_parasitics -placement
+# Design-rule repair leaves a net under case analysis alone, so scan_en,
+# which every mode holds constant, is freed while slew, capacitance and
+# fanout are repaired, and held again for timing repair.
+set scan_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 # Timing repair takes the worst tenth of the failing endpoints only, since a
 # pass over all of them took 15 minutes with thousands failing.
 if {$place_repair_timing} {

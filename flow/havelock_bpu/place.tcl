@@ -137,7 +137,13 @@ proc hold_to_budgets {} {
 # (ODB-0373), and synthesis buffers are already gone. Gate cloning copies
 # the roots onto the pin nets.
 estimate_parasitics -placement
+# Design-rule repair leaves a net under case analysis alone, so scan_en,
+# which every mode holds constant, is freed while slew, capacitance and
+# fanout are repaired, and held again for timing repair.
+set scan_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 set held [hold_to_budgets]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
 
@@ -168,7 +174,9 @@ detailed_placement -max_displacement {60 80}
 # Legalization can move a repair buffer tens of um from its wire, so the
 # failing endpoints are repaired once more on the legal placement.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
 detailed_placement -max_displacement {60 80}
 optimize_mirroring
