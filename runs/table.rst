@@ -255,6 +255,17 @@ written, read from the reports of that time.
      - 51.7%
      - 2,887.3
      - main's seg_bank on the budgets of a7f6986; the bank's result
+   * - 018
+     - seg_bank
+     - detailed placement
+     - -19.7
+     - -0.51
+     - -7.1
+     - not run
+     - not run
+     - 52.9%
+     - 2,955.9
+     - scan_en freed for design-rule repair: 0 violations (was 3,063), floorplan check 6 of 6
    * - 020
      - fusion
      - detailed placement
