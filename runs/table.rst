@@ -4,9 +4,9 @@ Runs
 One row for each run that decided something. Setup and hold are the placed
 figures of the flow's own report (``build/LEVEL/reports/place.txt``): setup
 at SS with 5% derates, 10% on the fakeram instances and 30 ps of
-uncertainty, hold at FF with an ideal clock. No run has reached the clock
-tree, detailed routing or a GDS yet, so there is no DRC count, and global
-routing was run only in record 005. Cell area is standard cells without the
+uncertainty, hold at FF with an ideal clock. Rows at the clock tree and
+global route give that stage's own report, with the clock propagated. No
+run has reached detailed routing or a GDS yet, so there is no DRC count. Cell area is standard cells without the
 macros. The first two rows are the placements before any record was
 written, read from the reports of that time.
 
@@ -387,6 +387,28 @@ written, read from the reports of that time.
      - not run
      - not run
      - on placed partition views the tree is not usable
+   * - 044
+     - seg_bank
+     - clock tree
+     - -17.1
+     - -1.81
+     - -29.9
+     - not run
+     - not run
+     - 56.9%
+     - 3,175.9
+     - frozen RTL: insertion 285.3/163.7 ps at SS/FF, 120 hold buffers
+   * - 044
+     - seg_bank
+     - global route
+     - -381.0
+     - -212.8
+     - -236.3
+     - 4,807
+     - not run
+     - 56.9%
+     - 3,175.9
+     - overflow at the eastern macro pin edge and port strip; detailed route not started
    * - 050
      - havelock_bpu
      - power grid
