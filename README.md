@@ -36,7 +36,7 @@ has been routed in detail or through a full `signoff run` yet.
 | Static IR drop, top mesh | 2.4% | VDD 1.12%, VSS 1.98% (placed top, before re-timing) | run 050 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (the survivor argued unobservable) | `doc/verification.rst` |
 | Line and branch coverage | 90% | 670 of 670 lines, 313 of 313 branches | sign-off coverage check, frozen RTL |
-| Clock tree, routing, GDS | every level | not reached on the frozen RTL | records 040 to 043 |
+| Clock tree, routing, GDS | every level | seg_bank clock tree on the frozen RTL (SS -17.1 ps, 120 hold buffers), global route overflows (4,807); fusion and the top not routed; no GDS | runs 044, 042, 060 |
 | Flat timing, both corners, extracted | closes | run on placed levels only (run 052) | |
 
 ## What is closed and what is open
@@ -62,15 +62,18 @@ Closed:
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
-- No level has been routed on the frozen RTL. The back-end stages exist
-  (`make cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL`, `make signoff`), but
-  seg_bank's global route overflowed on M6 (record 041) and the clock trees
-  so far were built on earlier netlists.
+- No level has been routed in detail. The back-end stages exist
+  (`make cts-LEVEL grt-LEVEL route-LEVEL final-LEVEL`, `make signoff`).
+  seg_bank's clock tree on the frozen RTL is inside the target (run 044), but
+  its global route overflows at the eastern macro pin edge, fusion's setup
+  repair after the tree did not finish (record 042), and the top's global
+  route misses setup by 209 ps on older views (run 060).
 - No full `signoff run` of any level, no flat timing with extracted
   parasitics, and the levels and budget checks have run only on placed
   databases from before the re-timing (records 051, 052).
-- `scan_en` is unbuffered at placement, so its pins break the kit's slew
-  limit.
+- `scan_en` is buffered at placement from run 018 in seg_bank and the top's
+  own logic; the partition views still carry the unbuffered pin until they
+  are rebuilt.
 - Fusion meets the placed target with 2.4 ps to spare.
 - The partition views are written from placed databases with an ideal clock,
   and the top reads copies whose arcs include the partition insertion.
