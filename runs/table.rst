@@ -299,6 +299,17 @@ written, read from the reports of that time.
      - 54.4%
      - 4,901.2
      - h1 applied last in the late select; fusion's result, outline 99.792 x 136.08 um
+   * - 023
+     - fusion
+     - detailed placement
+     - -51.8
+     - -11.4
+     - -6.0
+     - not run
+     - not run
+     - 55.7%
+     - 5,014.8
+     - scan_en freed for design-rule repair: 0 violations (was 5,119), floorplan check 6 of 6
    * - 030
      - havelock_bpu
      - detailed placement
@@ -468,7 +479,8 @@ written, read from the reports of that time.
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
 inside it) and by the top in run 032 (-2.5 ps) on the views of those two
-runs. From commit f1eefb6 the top reads copies of the partition views whose
+runs. With ``scan_en`` buffered by the place script of run 018, seg_bank
+places at -19.7 ps (run 018) and fusion at -51.8 ps (run 023). From commit f1eefb6 the top reads copies of the partition views whose
 arcs include the partition's clock insertion, so that with an ideal clock
 the top times partition-launched paths as if its tree balanced the
 partition pins. Run 031 and earlier read the views as written, which timed

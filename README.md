@@ -25,7 +25,7 @@ has been routed in detail or through a full `signoff run` yet.
 |---|---|---|---|
 | Predictions a cycle (workload run) | 1.0 | 1.000 | bench, workload run |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | bench, workload run |
-| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -19.5 ps, fusion -50.6 ps, top -2.5 ps | runs 017, 022, 032 |
+| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -19.5 ps, fusion -50.6 ps, top -2.5 ps; with scan_en buffered seg_bank -19.7 ps, fusion -51.8 ps | runs 017, 022, 032; 018, 023 |
 | Hold at FF, placed, ideal clock | no violation after hold repair | -7.1 ps, -6.0 ps, +5.9 ps (no hold repair at placement) | same runs |
 | Utilization (standard cells over core less macros) | 56% | seg_bank 51.7%, fusion 54.4% at placement | runs 017, 022 |
 | Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 032, floorplan check |
@@ -71,10 +71,10 @@ Open (each open sign-off item has a row in `signoff/pending`):
 - No full `signoff run` of any level, no flat timing with extracted
   parasitics, and the levels and budget checks have run only on placed
   databases from before the re-timing (records 051, 052).
-- `scan_en` is buffered at placement from run 018 in seg_bank and the top's
-  own logic; the partition views still carry the unbuffered pin until they
-  are rebuilt.
-- Fusion meets the placed target with 2.4 ps to spare.
+- `scan_en` is buffered at placement from run 018 (seg_bank, fusion in run
+  023, the top's own logic); the partition views that the top reads still
+  carry the unbuffered pin until they are rebuilt.
+- Fusion meets the placed target with 1.2 to 2.4 ps to spare.
 - The partition views are written from placed databases with an ideal clock,
   and the top reads copies whose arcs include the partition insertion.
 
