@@ -650,9 +650,10 @@ Open items
   parasitics at both corners, and the levels and budget checks on routed
   databases. Records 051 and 052 ran them on placed levels before the
   re-timing.
-* ``scan_en`` is unbuffered at placement in every level, so its pins break
-  the kit's slew limit until a stage buffers it.
-* Fusion places with 2.4 ps to spare against -53 ps, and placements of
+* ``scan_en`` is buffered at placement from run 018 (fusion in run 023),
+  but the partition views that the top reads still carry the unbuffered
+  pin.
+* Fusion places with 1.2 to 2.4 ps to spare against -53 ps, and placements of
   nearly equal netlists have moved by tens of ps, so the tree and routing
   may need more.
 
