@@ -1,11 +1,11 @@
 Havelock-BPU design review
 ==========================
 
-The plan was reviewed before design work by reading the requirements and the
-plan alone. Each failing case was worked by hand through the plan's pipeline,
-tables, budgets and floorplan, and the budgets were recomputed. Rows S1 to S3
-come from a second reading of the plan, and the interface specification
-("Havelock-BPU interface and register behaviour") already fixes them.
+The table lists the faults of the plan that were known before design work
+(R1 to R10), each with its failing case, the fix and the bench run or
+sign-off item that covers it. Rows S1 to S3 come from a later reading of the
+plan, and the interface specification ("Havelock-BPU interface and register
+behaviour") fixes them.
 
 The bench runs named below are those of "Havelock-BPU verification", and all
 ten pass on the current RTL.
