@@ -57,8 +57,10 @@ Closed:
 - CI (`make ci`) runs the sign-off command's lock, design, bench, mutant and
   coverage checks, the seg_bank flow through placement, the early sign-off
   runs of all three levels, the floorplan check, the four-state reset run and
-  the scan shift cases, each own check with its bad input. It passed (13
-  steps) in a fresh clone of commit dec6108.
+  the scan shift cases, with the bad inputs of the floorplan, four-state and
+  levels checks. The budget, flat timing and IR-drop checks need all three
+  placed levels and run outside CI (`make checks-bad` for their bad inputs).
+  CI passed (13 steps) in a fresh clone of commit dec6108.
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
