@@ -18,7 +18,7 @@ The RTL is frozen at commit 11da6f9 (`doc/plan.rst`, section RTL freeze),
 with the outline and the partition port budgets (`doc/integration.rst`).
 The figures below come from the run records in `runs/` (see
 `runs/table.rst`), from the bench, mutant and coverage runs on the frozen
-RTL, and from CI on commit dec6108. The design is not signed off: no level
+RTL, and from CI on commit a2dd529. The design is not signed off: no level
 has been routed in detail or through a full `signoff run` yet.
 
 | Target | Required | Measured | Source |
@@ -60,7 +60,7 @@ Closed:
   the scan shift cases, with the bad inputs of the floorplan, four-state and
   levels checks. The budget, flat timing and IR-drop checks need all three
   placed levels and run outside CI (`make checks-bad` for their bad inputs).
-  CI passed (13 steps) in a fresh clone of commit dec6108.
+  CI passed (13 steps, about 20 minutes) in a fresh clone of commit a2dd529.
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
