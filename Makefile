@@ -9,7 +9,8 @@
 # and may replace a stage script with NAME_SYNTH_TCL, NAME_FLOORPLAN_TCL,
 # NAME_PDN_TCL, NAME_PLACE_TCL or NAME_VIEWS_TCL (defaults in flow/common).
 # The stage scripts read flow/NAME/settings.tcl, flow/NAME/floorplan.tcl and
-# flow/NAME/pins.tcl.
+# flow/NAME/pins.tcl. Global routing also reads flow/NAME/routing.tcl, which
+# no earlier stage depends on, so a routing change keeps the placement.
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -49,7 +50,8 @@ $(1)_PLACE_TCL ?= flow/common/place.tcl
 $(1)_VIEWS_TCL ?= flow/common/views.tcl
 
 $(1)_ENV = LEVEL=$(1) TOP=$$($(1)_TOP) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC)
-$(1)_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_DEPS)
+$(1)_ROUTING = $$(wildcard flow/$(1)/routing.tcl)
+$(1)_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $$(filter-out $$($(1)_ROUTING),$$(wildcard flow/$(1)/*.tcl)) $$($(1)_DEPS)
 
 all: $$($(1)_GOAL)
 
@@ -138,7 +140,7 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	@cat $(BUILD)/$(1)/reports/cts.txt $(BUILD)/$(1)/reports/cts_clock.txt
 
 $(BUILD)/$(1)/stamps/grt.sha: $(BUILD)/$(1)/5_cts.odb FORCE
-	$$(call stamp,$$< flow/common/grt.tcl $$($(1)_BACKEND))
+	$$(call stamp,$$< flow/common/grt.tcl $$($(1)_ROUTING) $$($(1)_BACKEND))
 
 $(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
 	$$($(1)_ENV) $(OPENROAD) flow/common/grt.tcl > $(BUILD)/$(1)/logs/6_1_grt.log 2>&1 \

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/backend.tcl
+if {[file exists flow/$level/routing.tcl]} { source flow/$level/routing.tcl }
 read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
@@ -11,7 +12,11 @@ unset_dont_use [get_lib_cells $hold_cells]
 # ROUTING LAYERS
 set top_layer [lindex $route_layers 1]
 set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
-set_global_routing_layer_adjustment $signal_min_layer-$top_layer $route_adjustment
+if {[llength $route_adjustment] == 1} {
+  set_global_routing_layer_adjustment $signal_min_layer-$top_layer $route_adjustment
+} else {
+  foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+}
 
 # The tree builder gives clock nets double spacing. On seg_bank the global
 # router then spent its extra iterations taking that rule off one net at a
