@@ -5,6 +5,7 @@ foreach {name value} {
   cts_buffers {BUFx12f_ASAP7_75t_L}
   cts_options {-sink_clustering_enable -repair_clock_nets}
   cts_hung_macros {fakeram*}
+  cts_hung_offsets {}
   cts_repair_tns 2
   repair_iterations 1000
   hold_margin_ps 5

@@ -76,7 +76,7 @@ foreach net [$block getNets] {
 }
 if {[llength $hung] && ![llength $leaves]} { error "cts: no leaf buffer of the register tree" }
 
-set sram_buffers {}
+set held_buffers {}
 set index 0
 foreach iterm $hung {
   set pin [$iterm getBBox]
@@ -88,15 +88,15 @@ foreach iterm $hung {
   }
   set leaf [lindex $best 1]
   set parent [[$leaf findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
-  lappend sram_buffers $buffer
+  lappend held_buffers $buffer
   puts [format "cts: %s/%s on %s from %s, leaf %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$buffer getName] [$parent getName] [ord::dbu_to_microns [lindex $best 0]]]
   incr index
@@ -114,39 +114,59 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Each SRAM buffer moves one level up the tree when that brings its pin
-# nearer the registers' mean arrival at the worse corner.
-proc worst_offset {pin_name means} {
+# Each held pin's buffer moves up the tree, one level at a time, while that
+# brings the pin nearer its target at the worse corner. The target is the
+# registers' mean arrival, or for a macro master listed in
+# cts_hung_offsets that many ps ahead of it (a hardened block whose own
+# tree adds its insertion).
+proc worst_offset {pin_name means target} {
   set offsets [clock_offsets $pin_name $means]
   if {![dict size $offsets]} { error "cts: no clock reaches $pin_name" }
-  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset)} }]]
+  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset - $target)} }]]
+}
+
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { return "NULL" }
+      return $driver
+    }
+  }
+  return "NULL"
 }
 
 lassign [::clock_arrival::measure clk] clock_name registers means
-foreach buffer $sram_buffers {
+foreach buffer $held_buffers {
   set input [$buffer findITerm A]
-  set parent [$input getNet]
+  set first [$input getNet]
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $buffer} { set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    if {[$iterm getInst] ne $buffer} {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+    }
   }
-  set driver "NULL"
-  foreach iterm [$parent getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-  }
-  if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} continue
-  set grandparent [[$driver findITerm A] getNet]
-  set before [worst_offset $pin_name $means]
-  $input disconnect
-  $input connect $grandparent
-  estimate_parasitics -placement
-  set after [worst_offset $pin_name $means]
-  if {$after >= $before} {
+  set target [expr {[dict exists $cts_hung_offsets $master] ? -[dict get $cts_hung_offsets $master] : 0.0}]
+  set best [worst_offset $pin_name $means $target]
+  set first_offset $best
+  while {1} {
+    set driver [tree_driver [$input getNet]]
+    if {$driver eq "NULL"} break
+    set parent [$input getNet]
     $input disconnect
-    $input connect $parent
+    $input connect [[$driver findITerm A] getNet]
     estimate_parasitics -placement
+    set offset [worst_offset $pin_name $means $target]
+    if {$offset >= $best} {
+      $input disconnect
+      $input connect $parent
+      estimate_parasitics -placement
+      break
+    }
+    set best $offset
   }
-  puts [format "cts: %s within %.1f ps of the mean from %s, %.1f ps from %s" $pin_name $before [$parent getName] \
-    $after [$grandparent getName]]
+  puts [format "cts: %s within %.1f ps of its target from %s, %.1f ps from %s" $pin_name $first_offset [$first getName] \
+    $best [[$input getNet] getName]]
 }
 report_clock_arrivals $out/reports/cts_clock.txt
 
