@@ -51,6 +51,10 @@ name = "fetch_redirect"
 input_ns = [0.0, 0.730]
 
 [[timing.port]]
+name = "fetch_valid"
+input_ns = [0.0, 0.7833]
+
+[[timing.port]]
 name = "fetch_*"
 input_ns = [0.0, 0.680]
 

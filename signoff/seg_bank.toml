@@ -30,6 +30,10 @@ name = ["lookup_index*", "lookup_read", "lookup_entry"]
 input_ns = [0.0, 0.450]
 
 [[timing.port]]
+name = "fetch_valid"
+input_ns = [0.0, 0.7833]
+
+[[timing.port]]
 name = "fetch_*"
 input_ns = [0.0, 0.680]
 
