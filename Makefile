@@ -101,8 +101,10 @@ $(BUILD)/$(1)/reports/place.png: $(BUILD)/$(1)/stamps/picture.sha
 	  || { tail -20 $(BUILD)/$(1)/logs/4_picture.log; exit 1; }
 
 # VIEWS
-$(BUILD)/$(1)/stamps/views.sha: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,$$< $$($(1)_VIEWS_TCL) $$($(1)_SDC) $$($(1)_COMMON))
+# The views come from the routed and extracted block, so that the top sees
+# its real clock pin load and the clock-to-output of its own tree.
+$(BUILD)/$(1)/stamps/views.sha: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef FORCE
+	$$(call stamp,$$< $(BUILD)/$(1)/6_final.spef $$($(1)_VIEWS_TCL) $$($(1)_SDC) $$($(1)_COMMON))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/stamps/views.sha
 	$$($(1)_ENV) VIEW_CORNER=LEF $(OPENROAD) $$($(1)_VIEWS_TCL) > $(BUILD)/$(1)/logs/5_views_lef.log 2>&1 \

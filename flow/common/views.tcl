@@ -4,7 +4,7 @@
 set view $::env(VIEW_CORNER)
 if {$view ne "LEF"} { set corners [list $view] }
 source flow/common/load.tcl
-read_db $out/4_place.odb
+read_db $out/6_final.odb
 
 # ABSTRACT
 if {$view eq "LEF"} {
@@ -13,10 +13,13 @@ if {$view eq "LEF"} {
 }
 
 # TIMING MODEL
-# The SDC leaves out the input driving cell here, which write_timing_model
-# would add into every arc.
+# The clock is propagated through the routed tree, so every clk arc holds
+# the partition's own insertion and the top times the block from its clk
+# pin. The SDC leaves out the input driving cell here, which
+# write_timing_model would add into every arc.
 set timing_model 1
+set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $out/6_final.spef
 write_timing_model -library_name ${level}_$view -cell_name $top $out/${level}_$view.lib
+report_clock_latency -clock clk

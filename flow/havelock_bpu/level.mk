@@ -17,8 +17,8 @@ $(BUILD)/havelock_bpu/1_synth.v: $(BUILD)/havelock_bpu/stamps/synth.sha
 	  || { tail -20 $(BUILD)/havelock_bpu/logs/1_synth.log; exit 1; }
 
 # FLOORPLAN, POWER GRID, PLACEMENT
-# The partitions enter as their placed views, built by their own rules. Sign-off
-# also reads a typical view of each.
+# The partitions enter as the views of their routed databases, built by their
+# own rules. Sign-off also reads a typical view of each.
 havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib)
 # The constraint check also reads the partitions' placed databases, where it
 # finds the tie cells behind their scan outputs.

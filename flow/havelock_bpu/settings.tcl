@@ -10,23 +10,9 @@ proc macro_lef {name} {
   return $::lef_dir/$name.lef
 }
 
-# PARTITION TIMING VIEWS
-# The partition views are written from placed databases with an ideal clock.
-# Their clk pin carries the load of every flop clock pin behind it (360 fF in
-# seg_bank, 916 fF in fusion), which a top tree cannot drive, and their arcs
-# leave out the partition's own insertion, which the timer drops once the top
-# clock is propagated. The top therefore reads copies in which clk loads like
-# the partition's root buffer (2.3 fF) and its stub, and every clk arc moves
-# by the view's max_clock_tree_path. The tree builder still balances the
-# partition pins by that insertion.
-set partition_clock_ff 10.0
 proc macro_lib {name} {
-  if {$name ni $::macros} { return $::lib_dir/$name.lib }
-  set copy $::views/havelock_bpu/views/${name}_$::corner.lib
-  file mkdir [file dirname $copy]
-  exec python3 flow/havelock_bpu/view_copy.py $::views/$name/${name}_$::corner.lib $copy \
-    --clock-load $::partition_clock_ff
-  return $copy
+  if {$name in $::macros} { return $::views/$name/${name}_$::corner.lib }
+  return $::lib_dir/$name.lib
 }
 
 # SYNTHESIS
