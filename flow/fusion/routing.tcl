@@ -1,0 +1,6 @@
+# GLOBAL ROUTE
+# The fusion macros leave M5 as the only vertical layer over the southern
+# half, and M6 the only horizontal one, so both keep their whole capacity.
+# A flat 0.2 left 1,383 overflows, 853 of them on M5 along the macros'
+# north edge.
+set route_adjustment {M2 0.15 M3 0.15 M4 0.1 M5 0.0 M6 0.0}
