@@ -2,6 +2,10 @@ source flow/common/load.tcl
 source flow/common/backend.tcl
 read_db $out/6_1_grt.odb
 
+# Detailed routing is most of the back end's time, so it runs on eight
+# threads, pinned like every other stage so that it repeats exactly.
+set_thread_count 8
+
 # DETAILED ROUTE
 set top_layer [lindex $route_layers 1]
 set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
