@@ -7,7 +7,8 @@
 #   NAME_GOAL := TARGETS      what 'make' builds for the level (default: views-NAME)
 #
 # and may replace a stage script with NAME_SYNTH_TCL, NAME_FLOORPLAN_TCL,
-# NAME_PDN_TCL, NAME_PLACE_TCL or NAME_VIEWS_TCL (defaults in flow/common).
+# NAME_PDN_TCL, NAME_PLACE_TCL, NAME_VIEWS_TCL or NAME_CTS_TCL (defaults in
+# flow/common).
 # The stage scripts read flow/NAME/settings.tcl, flow/NAME/floorplan.tcl and
 # flow/NAME/pins.tcl. Global routing also reads flow/NAME/routing.tcl, which
 # no earlier stage depends on, so a routing change keeps the placement.
@@ -131,13 +132,14 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # outputs, for every level including the top. Each stage reads the database
 # of the one before and writes its own.
 define backend_rules
+$(1)_CTS_TCL ?= flow/common/cts.tcl
 $(1)_BACKEND = flow/common/backend.tcl flow/scripts/reports.tcl constraints/$(1).sdc $$($(1)_COMMON)
 
 $(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/4_place.odb FORCE
-	$$(call stamp,$$< flow/common/cts.tcl flow/common/scan.tcl $$($(1)_BACKEND))
+	$$(call stamp,$$< $$($(1)_CTS_TCL) flow/common/scan.tcl $$($(1)_BACKEND))
 
 $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
-	$$($(1)_ENV) $(OPENROAD) flow/common/cts.tcl > $(BUILD)/$(1)/logs/5_cts.log 2>&1 \
+	$$($(1)_ENV) $(OPENROAD) $$($(1)_CTS_TCL) > $(BUILD)/$(1)/logs/5_cts.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/5_cts.log | tail -20; exit 1; }
 	@cat $(BUILD)/$(1)/reports/cts.txt $(BUILD)/$(1)/reports/cts_clock.txt
 
