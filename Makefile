@@ -149,16 +149,18 @@ $(BUILD)/$(1)/stamps/grt.sha: $(BUILD)/$(1)/5_cts.odb FORCE
 $(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
 	$$($(1)_ENV) $(OPENROAD) flow/common/grt.tcl > $(BUILD)/$(1)/logs/6_1_grt.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_1_grt.log | tail -20; exit 1; }
-	@grep -h "^Total " $(BUILD)/$(1)/logs/6_1_grt.log | tail -1
+	@grep -hE "^Total +[0-9]" $(BUILD)/$(1)/logs/6_1_grt.log | tail -1
 	@cat $(BUILD)/$(1)/reports/grt.txt
 
 $(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/6_1_grt.odb FORCE
 	$$(call stamp,$$< flow/common/route.tcl $$($(1)_BACKEND))
 
-# Detailed routing starts only from a global route without overflow.
+# Detailed routing starts only from a global route without overflow. The
+# global-route stage deletes its congestion report first, and the router
+# writes one only where it left overflow.
 $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
-	@overflow=$$$$(grep -h "^Total " $(BUILD)/$(1)/logs/6_1_grt.log | tail -1 | awk '{print $$$$NF}'); \
-	if [ "$$$$overflow" != "0" ]; then echo "route-$(1): global route left overflow '$$$$overflow'"; exit 1; fi
+	@if [ -s $(BUILD)/$(1)/reports/congestion.rpt ]; then \
+	  echo "route-$(1): global route left overflow, see $(BUILD)/$(1)/reports/congestion.rpt"; exit 1; fi
 	$$($(1)_ENV) $(OPENROAD) flow/common/route.tcl > $(BUILD)/$(1)/logs/6_2_route.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_2_route.log | tail -20; exit 1; }
 	@grep -h "DRT-0199\|violations" $(BUILD)/$(1)/logs/6_2_route.log | tail -2
