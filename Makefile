@@ -237,6 +237,8 @@ scan-cases:
 # level, with every build step passed, signs the design off.
 SIGNOFF_LEVELS := seg_bank fusion havelock_bpu
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
@@ -244,7 +246,7 @@ signoff:
 	@for level in $(SIGNOFF_LEVELS); do \
 	  if $(MAKE) --no-print-directory final-$$level scan-$$level; then result=PASS; else result=FAIL; fi; \
 	  echo "$$result build $$level" | tee -a $(SIGNOFF_RESULTS); \
-	  signoff run -j 4 signoff/$$level.toml --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1 || true; \
+	  signoff run -j 4 $(SIGNOFF_FLAGS) signoff/$$level.toml --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1 || true; \
 	  echo "$$(tail -1 $(BUILD)/signoff_$$level.log) $$level" | tee -a $(SIGNOFF_RESULTS); \
 	done
 	@! grep -qv "^PASS build\|^SIGNOFF PASS" $(SIGNOFF_RESULTS)
