@@ -1,4 +1,4 @@
-include = "signoff/havelock_bpu.limits.toml"
+include = ["signoff/havelock_bpu.limits.toml", "signoff/havelock_bpu.power.toml"]
 design = "design.json"
 
 [files]

@@ -63,6 +63,33 @@ foreach {name x y} $roots {
   set_dont_touch [get_cells ${name}*]
 }
 
+# CLOCK DELAY
+# Each partition pin must lead the top's registers by the partition's own
+# insertion, which is more than the top's tree is deep. A chain of small
+# buffers at the clock pin therefore delays every top register, and the
+# clock tree stage feeds each partition pin from the chain stage that suits
+# it. The chain cell is not in the tree builder's list: the builder skips a
+# net of one sink and builds the register tree below the chain, but it
+# would stop at a net driven by a cell of its own list.
+set register_clocks {}
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $macros} { lappend register_clocks $pin }
+}
+set clock_x [ord::dbu_to_microns [[[$block findBTerm clk] getBBox] xMin]]
+insert_buffer -net clk -load_pins $register_clocks -buffer_cell $clock_delay_cell -location [list $clock_x 1.0] \
+  -buffer_name clock_delay_0 -net_name clock_delay_0
+
+# Each further stage goes in below the last, where the net has every
+# register load, since the buffer inserter refuses a net of one load.
+for {set stage 1} {$stage < $clock_delay_stages} {incr stage} {
+  insert_buffer -net [get_nets -of_objects [lindex $register_clocks 0]] -buffer_cell $clock_delay_cell \
+    -location [list $clock_x [expr {1.0 + 0.54 * $stage}]] -buffer_name clock_delay_$stage -net_name clock_delay_$stage
+}
+# A cell under dont_touch gets no supply from later global_connect calls.
+global_connect
+set_dont_touch [get_cells clock_delay_*]
+puts "place: [llength $register_clocks] top clock pins behind $clock_delay_stages chain stages of $clock_delay_cell"
+
 # PARTITION BUDGETS
 # The placed views of the partitions often ask less at an input than their
 # budget allows, and repair then leaves the top late against the budget.

@@ -54,6 +54,50 @@ set place_vt {R L}
 set place_density 0.62
 set root_buffer BUFx12f_ASAP7_75t_L
 
+# CLOCK TREE
+# The partition clock pins are held off the tree builder and fed like the
+# SRAM pins of a partition, each from a buffer of its own that climbs the
+# top's tree until the pin leads the top's registers by the partition's own
+# insertion. A view gives the earliest and latest arrival at its registers
+# as its min and max clock tree path, and their midpoint stands for the mean.
+set cts_hung_macros {seg_bank fusion}
+proc view_insertion {path} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "settings: $path is not in ps" }
+  set times {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> time]} { error "settings: no $type in $path" }
+    lappend times $time
+  }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+# The top's own clock tree script (cts.tcl) takes a target for each
+# corner and measures the registers' mean again for every step of a climb.
+if {[info commands clock_tree_synthesis] ne ""} {
+  set cts_hung_offsets {}
+  foreach block $macros {
+    foreach corner {SS FF} {
+      dict set cts_hung_offsets $block $corner [view_insertion $views/$block/${block}_$corner.lib]
+    }
+  }
+}
+
+# The top's registers sit behind a chain at the clock pin (place.tcl). A
+# partition needs a lead of up to 250 ps at SS, and the feed from a chain
+# stage to a far bank pin takes about 110 ps, so the partitions tap the
+# chain about 360 ps ahead of the top's mean. The tree below the chain
+# takes about 150 ps, which leaves about 210 ps for the chain. The cell is
+# LVT, like the partitions' trees, so that the chain scales between SS and
+# FF as they do. Each feed wire (about 35 fF) slows its stage and every
+# register below it, and BUFx16f adds 12 ps there where BUFx6f added 30. At about 20 ps a stage at SS, 12 stages keep
+# every feed off the clock pin's own net, whose driver is the SDC's BUFx2.
+set clock_delay_cell BUFx16f_ASAP7_75t_L
+set clock_delay_stages 12
+
 # REPORTS
 # Groups drawn in their own colours in the placement picture.
 set picture_groups {u_fetch_history.* u_update_queue.*}

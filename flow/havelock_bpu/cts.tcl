@@ -1,0 +1,238 @@
+source flow/common/load.tcl
+source flow/common/backend.tcl
+source flow/common/scan.tcl
+read_db $out/4_place.odb
+
+# SCAN
+# A level whose placement script left its chains open gets them here, before
+# the timer builds its graph.
+if {[llength [open_chains]]} { stitch_chains }
+
+read_sdc_strict $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $place_dont_use
+unset_dont_use [get_lib_cells $hold_cells]
+
+# The platform estimates clock wires at 51 ohm/um, where the tree is routed
+# on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the flops. Their clock pins leave the tree here and join the
+# register tree once it stands.
+set block [ord::get_db_block]
+set hung {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set hang 0
+  foreach pattern $cts_hung_macros {
+    if {[string match $pattern [[$inst getMaster] getName]]} { set hang 1 }
+  }
+  if {!$hang} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk CLK}} {
+      lappend hung $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $hung] macro clock pins held off the tree"
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
+
+# Each held pin gets a buffer of its own, of the leaf buffers' size, fed
+# from the net above the nearest leaf of the free-running tree. The pin is
+# then clocked like the registers of that leaf, and its load leaves their
+# net alone. A branch behind a clock gate would stop the SRAM clock with
+# the gate.
+proc gated_branch {inst} {
+  while {1} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set driver "NULL"
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver "NULL"
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$driver eq "NULL" || !$registers} continue
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [gated_branch $inst]} continue
+  lappend leaves $inst
+}
+if {[llength $hung] && ![llength $leaves]} { error "cts: no leaf buffer of the register tree" }
+
+set held_buffers {}
+set index 0
+foreach iterm $hung {
+  set pin [$iterm getBBox]
+  set best ""
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+  }
+  set leaf [lindex $best 1]
+  set parent [[$leaf findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  lappend held_buffers $buffer
+  puts [format "cts: %s/%s on %s from %s, leaf %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$buffer getName] [$parent getName] [ord::dbu_to_microns [lindex $best 0]]]
+  incr index
+}
+
+# The tree's buffers and the SRAM buffers are legalized before any timing,
+# since repair on their first locations lost its hold margin in the
+# legalization that followed.
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets now count from the mean clock arrival, so the SDC is read
+# again with the tree in place.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# PARTITION CLOCK PINS
+# Each held pin's buffer is tried on the nets of its path up the tree, from
+# the net above its leaf towards the clock pin, and stays where the pin
+# comes nearest its target at the worse corner. The target at each corner
+# is the registers' mean arrival less the master's offset for that corner
+# in cts_hung_offsets (a partition's own insertion), or the mean itself.
+# Each feed wire slows the stage that it taps and every register below it,
+# so the mean is measured again at every step, and a second pass places
+# every pin again once all the feeds hang on the tree.
+proc pin_targets {master corners} {
+  set targets {}
+  foreach corner $corners {
+    set offset 0.0
+    if {[dict exists $::cts_hung_offsets $master]} {
+      set value [dict get $::cts_hung_offsets $master]
+      if {[llength $value] == 1} {
+        set offset $value
+      } elseif {[dict exists $value $corner]} {
+        set offset [dict get $value $corner]
+      } else {
+        error "cts: cts_hung_offsets gives $master no offset at $corner"
+      }
+    }
+    dict set targets $corner [expr {-$offset}]
+  }
+  return $targets
+}
+
+proc pin_miss {pin_name targets} {
+  lassign [::clock_arrival::measure clk] clock_name registers means
+  set offsets [clock_offsets $pin_name $means]
+  if {![dict size $offsets]} { error "cts: no clock reaches $pin_name" }
+  set misses {}
+  dict for {corner offset} $offsets { lappend misses [expr {abs($offset - [dict get $targets $corner])}] }
+  return [tcl::mathfunc::max {*}$misses]
+}
+
+proc tree_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} { return "NULL" }
+      return $driver
+    }
+  }
+  return "NULL"
+}
+
+proc try_feed {buffer net pin_name targets} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  return [pin_miss $pin_name $targets]
+}
+
+# From the level given, the buffer moves one level at a time toward the
+# clock pin while that brings the pin nearer its target, then back toward
+# the leaf while that does, and ends on the best level found.
+proc place_feed {buffer path level pin_name targets} {
+  set best [try_feed $buffer [lindex $path $level] $pin_name $targets]
+  foreach step {1 -1} {
+    while {$level + $step >= 0 && $level + $step < [llength $path]} {
+      set miss [try_feed $buffer [lindex $path [expr {$level + $step}]] $pin_name $targets]
+      if {$miss >= $best} break
+      set best $miss
+      incr level $step
+    }
+  }
+  try_feed $buffer [lindex $path $level] $pin_name $targets
+  return [list $best $level]
+}
+
+lassign [::clock_arrival::measure clk] clock_name registers means
+set corners [dict keys $means]
+set feeds {}
+foreach buffer $held_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  set path [list [[$buffer findITerm A] getNet]]
+  while {[set driver [tree_driver [lindex $path end]]] ne "NULL"} {
+    lappend path [[$driver findITerm A] getNet]
+  }
+  lappend feeds $buffer $path $pin_name [pin_targets $master $corners]
+  set levels($buffer) 0
+}
+
+# The second pass starts where the first ended.
+foreach pass {1 2} {
+  foreach {buffer path pin_name targets} $feeds {
+    lassign [place_feed $buffer $path $levels($buffer) $pin_name $targets] miss levels($buffer)
+    puts [format "cts: pass %d, %s within %.1f ps of its target from %s, level %d of %d" $pass $pin_name $miss \
+      [[lindex $path $levels($buffer)] getName] $levels($buffer) [llength $path]]
+  }
+}
+report_clock_arrivals $out/reports/cts_clock.txt
+
+# REPAIR
+# The margin covers hold inside a block that flat timing reads worse than
+# the block alone.
+repair_design
+repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $cts_repair_tns -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+estimate_parasitics -placement
+check_constrained
+check_supply {VDD VSS}
+
+# REPORTS
+source flow/scripts/reports.tcl
+placement_report $out/reports/cts.txt
+report_clock_arrivals $out/reports/cts_clock.txt
+write_db $out/5_cts.odb
