@@ -10,8 +10,9 @@
 # NAME_PDN_TCL, NAME_PLACE_TCL, NAME_VIEWS_TCL or NAME_CTS_TCL (defaults in
 # flow/common).
 # The stage scripts read flow/NAME/settings.tcl, flow/NAME/floorplan.tcl and
-# flow/NAME/pins.tcl. Global routing also reads flow/NAME/routing.tcl, which
-# no earlier stage depends on, so a routing change keeps the placement.
+# flow/NAME/pins.tcl. Global routing also reads flow/NAME/routing.tcl, and
+# detailed routing flow/NAME/detail.tcl, which no earlier stage depends on,
+# so a routing change keeps the placement.
 
 SHELL := bash
 .SHELLFLAGS := -eu -o pipefail -c
@@ -52,7 +53,9 @@ $(1)_VIEWS_TCL ?= flow/common/views.tcl
 
 $(1)_ENV = LEVEL=$(1) TOP=$$($(1)_TOP) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC)
 $(1)_ROUTING = $$(wildcard flow/$(1)/routing.tcl)
-$(1)_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $$(filter-out $$($(1)_ROUTING),$$(wildcard flow/$(1)/*.tcl)) $$($(1)_DEPS)
+$(1)_DETAIL = $$(wildcard flow/$(1)/detail.tcl)
+$(1)_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl \
+  $$(filter-out $$($(1)_ROUTING) $$($(1)_DETAIL),$$(wildcard flow/$(1)/*.tcl)) $$($(1)_DEPS)
 
 all: $$($(1)_GOAL)
 
@@ -153,7 +156,7 @@ $(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
 	@cat $(BUILD)/$(1)/reports/grt.txt
 
 $(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/6_1_grt.odb FORCE
-	$$(call stamp,$$< flow/common/route.tcl $$($(1)_BACKEND))
+	$$(call stamp,$$< flow/common/route.tcl $$($(1)_DETAIL) $$($(1)_BACKEND))
 
 # Detailed routing starts only from a global route without overflow. The
 # global-route stage deletes its congestion report first, and the router

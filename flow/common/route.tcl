@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/backend.tcl
+if {[file exists flow/$level/detail.tcl]} { source flow/$level/detail.tcl }
 read_db $out/6_1_grt.odb
 
 # Detailed routing is most of the back end's time, so it runs on eight
