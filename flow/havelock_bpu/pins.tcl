@@ -12,16 +12,31 @@ set middle_east [ord::dbu_to_microns [$fusion_box xMax]]
 set channel_south [ord::dbu_to_microns [$lower_box yMax]]
 set channel_north [ord::dbu_to_microns [$upper_box yMin]]
 
-set centre [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
-place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.168}
+# A pin placed by hand must lie on an M5 track and inside the die, or the
+# detailed router finds no way into it (DRT-0421, then DRT-0255 on rst_n).
+set m5_tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+proc on_track {x} {
+  set target [ord::microns_to_dbu $x]
+  set nearest [lindex $::m5_tracks 0]
+  foreach track $::m5_tracks {
+    if {abs($track - $target) < abs($nearest - $target)} { set nearest $track }
+  }
+  return [ord::dbu_to_microns $nearest]
+}
+set pin_size {0.024 0.168}
+set south_y [expr {[lindex $pin_size 1] / 2}]
+set north_y [expr {[ord::dbu_to_microns [$die yMax]] - [lindex $pin_size 1] / 2}]
+
+set centre [on_track [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]]
+place_pin -pin_name clk -layer M5 -location [list $centre $south_y] -pin_size $pin_size
 
 # The reset reaches all five partitions and has about 120 ps of wire to the
 # upper banks, so it enters beside the clock and not wherever the pin
 # placer puts it along the south edge.
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 2.0}] 0] -pin_size {0.024 0.168}
+place_pin -pin_name rst_n -layer M5 -location [list [on_track [expr {$centre - 2.0}]] $south_y] -pin_size $pin_size
 
 # fetch_addr[5] feeds the banks on both sides, so it enters at the middle.
-place_pin -pin_name {fetch_addr[5]} -layer M5 -location [list $centre [ord::dbu_to_microns [$die yMax]]] -pin_size {0.024 0.168}
+place_pin -pin_name {fetch_addr[5]} -layer M5 -location [list $centre $north_y] -pin_size $pin_size
 
 # Nothing of the top can stand over fusion, so the fetch inputs enter over
 # the west channel, where their repeaters can sit on the way down to the top
