@@ -23,7 +23,10 @@ havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block)
 # The constraint check also reads the partitions' placed databases, where it
 # finds the tie cells behind their scan outputs.
 havelock_bpu_BLOCK_DBS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/4_place.odb)
-havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl $(wildcard flow/havelock_bpu/*.tcl) $(havelock_bpu_VIEWS) $(havelock_bpu_BLOCK_DBS)
+# The routing and detail settings feed only their own stages.
+havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl \
+  $(filter-out flow/havelock_bpu/routing.tcl flow/havelock_bpu/detail.tcl,$(wildcard flow/havelock_bpu/*.tcl)) \
+  $(havelock_bpu_VIEWS) $(havelock_bpu_BLOCK_DBS)
 havelock_bpu_LOG = $(BUILD)/havelock_bpu/logs/$(basename $(@F)).log
 
 # CLOCK TREE
