@@ -63,6 +63,17 @@ foreach {name x y} $roots {
   set_dont_touch [get_cells ${name}*]
 }
 
+# SCAN ENABLE ROOT
+# scan_en enters on the west edge, and the upper east bank takes it at the
+# die's north edge. No horizontal layer crosses a partition, so a single net
+# to both upper banks overflowed over fusion in global route. The east banks
+# get a buffer at the foot of the east channel, and their wire runs through
+# the top region below fusion. It goes in after global placement, which
+# would move it, and without dont_touch, which stops the repair of scan_en.
+set foot_y [expr {[ord::dbu_to_microns [[[$block findInst u_fusion] getBBox] yMin]] - 4.0}]
+insert_buffer -net scan_en -load_pins [get_pins {u_seg_bank2/scan_en u_seg_bank3/scan_en}] -buffer_cell $root_buffer \
+  -location [list $right_x $foot_y] -buffer_name scan_root_east
+
 # CLOCK DELAY
 # Each partition pin must lead the top's registers by the partition's own
 # insertion, which is more than the top's tree is deep. A chain of small
