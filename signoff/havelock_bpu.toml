@@ -20,6 +20,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis with SI tied low, and the chains are stitched at placement"
 
+# Address bits that the specification leaves unused.
+[[allow]]
+what = "unread_input"
+names = ["fetch_addr[0]", "fetch_addr[1]"]
+reason = "byte offset inside a 4-byte slot; a fetch block is predicted from its slot and block address"
+
+[[allow]]
+what = "unread_input"
+names = ["redirect_addr[0]", "redirect_addr[1]", "redirect_addr[2]", "redirect_addr[3]", "redirect_addr[4]"]
+reason = "the redirect address stands for the block two earlier, of which only the block address A[47:5] is folded into a2"
+
+[[allow]]
+what = "unread_input"
+names = ["update_addr[16]", "update_addr[17]", "update_addr[18]", "update_addr[19]", "update_addr[20]", "update_addr[21]", "update_addr[22]", "update_addr[23]", "update_addr[24]", "update_addr[25]", "update_addr[26]", "update_addr[27]", "update_addr[28]", "update_addr[29]", "update_addr[30]", "update_addr[31]", "update_addr[32]", "update_addr[33]", "update_addr[34]", "update_addr[35]", "update_addr[36]", "update_addr[37]", "update_addr[38]", "update_addr[39]", "update_addr[40]", "update_addr[41]", "update_addr[42]", "update_addr[43]", "update_addr[44]", "update_addr[45]", "update_addr[46]", "update_addr[47]"]
+reason = "an update reads A[14:5] (the set and the select bits) and a configuration packet bits 15:0; a2 comes from update_snapshot"
+
 # The partitions' memories need their entries at this level too.
 [[macro]]
 name = "fakeram_256x128"
