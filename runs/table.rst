@@ -5,9 +5,10 @@ One row for each run that decided something. Setup and hold are the placed
 figures of the flow's own report (``build/LEVEL/reports/place.txt``): setup
 at SS with 5% derates, 10% on the fakeram instances and 30 ps of
 uncertainty, hold at FF with an ideal clock. Rows at the clock tree and
-global route give that stage's own report, with the clock propagated. No
-run has reached detailed routing or a GDS yet, so there is no DRC count. Cell area is standard cells without the
-macros. The first two rows are the placements before any record was
+global route give that stage's own report, with the clock propagated, and
+rows at the final stage give it on extracted parasitics. The DRC count is
+the detailed router's own count of violations left. Cell area is standard
+cells without the macros, and at the final stage includes fill and decap. The first two rows are the placements before any record was
 written, read from the reports of that time.
 
 .. list-table::
@@ -310,6 +311,39 @@ written, read from the reports of that time.
      - 55.7%
      - 5,014.8
      - scan_en freed for design-rule repair: 0 violations (was 5,119), floorplan check 6 of 6
+   * - 024
+     - fusion
+     - clock tree
+     - -38.9
+     - -16.62
+     - -27.3
+     - not run
+     - not run
+     - 60.5%
+     - 5,448.5
+     - frozen RTL: insertion 327.0/182.1 ps at SS/FF, SRAM pins within 15.4 ps of the mean; hold repair stopped at the SRAM write data
+   * - 024
+     - fusion
+     - global route
+     - -74.6
+     - -28.39
+     - -11.9
+     - 0
+     - not run
+     - 61.1%
+     - 5,502.9
+     - M5 and M6 at full capacity over the macros (1,383 overflows with a flat 0.2)
+   * - 024
+     - fusion
+     - final
+     - -80.6
+     - -44.51
+     - -14.1
+     - 0
+     - 1,149
+     - 97.4%
+     - 8,779.2
+     - GDS and views; router stopped after five passes, violations in the south column between the macros
    * - 030
      - havelock_bpu
      - detailed placement
@@ -420,6 +454,39 @@ written, read from the reports of that time.
      - 56.9%
      - 3,175.9
      - overflow at the eastern macro pin edge and port strip; detailed route not started
+   * - 045
+     - seg_bank
+     - clock tree
+     - -46.6
+     - -18.47
+     - -31.3
+     - not run
+     - not run
+     - 58.5%
+     - 3,266.6
+     - placement of run 018: insertion 286.4/164.3 ps at SS/FF, 191 hold buffers
+   * - 045
+     - seg_bank
+     - global route
+     - -147.9
+     - -69.78
+     - -30.9
+     - 0
+     - not run
+     - 60.6%
+     - 3,385.5
+     - M6 at full capacity over the macros clears run 044's overflow
+   * - 045
+     - seg_bank
+     - final
+     - -180.4
+     - -99.96
+     - -25.3
+     - 0
+     - 157
+     - 91.6%
+     - 5,113.9
+     - GDS and views; router stopped after six passes, violations over the eastern macro
    * - 050
      - havelock_bpu
      - power grid
