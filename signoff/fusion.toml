@@ -81,6 +81,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis with SI tied low, and the chains are stitched at placement"
 
+# Inputs that the bank interface carries past fusion.
+[[allow]]
+what = "unread_input"
+names = ["lookup_fold[0]"]
+reason = "bit 0 of the fusion index comes from a2, so the fold's lowest bit is not used here"
+
+[[allow]]
+what = "unread_input"
+names = ["train_choice[0]", "train_choice[1]", "train_choice[2]", "train_choice[3]", "train_choice[4]", "train_choice[5]", "train_choice[6]", "train_choice[7]"]
+reason = "the choice bits of a training packet are written by the banks only; fusion receives the whole packet"
+
 [[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
