@@ -7,28 +7,30 @@ session's partition runs), one corner a session in the way of
 ``flow/common/views.tcl``, with global-route estimates in place of the
 SPEF. The top went through placement, its own clock tree script
 (``flow/havelock_bpu/cts.tcl``), global route, eight passes of detailed
-route, fill and the stream to GDS. seg_bank's final database was written
-during the top's detailed route, so its views from ``6_final.odb`` and its
-SPEF (the committed script) and its GDS were in place for the top's final
-stage. Fusion's were not, so the top's final timing reads fusion's
-global-route view, and fusion stands as an empty cell in the GDS.
+route, fill and the stream to GDS. Once both partitions' final databases
+existed, their views were written from ``6_final.odb`` and its SPEF with
+the committed script, and the top's final stage and stream were run again
+by their own commands on the same routed database. The top's layout
+therefore rests on the global-route views, and its final timing, parasitics
+and GDS on the partitions' final views and layouts.
 
 Views and targets
 -----------------
 
-=========================================  ==============  ==============  ==============
-View                                       seg_bank,       seg_bank,       fusion,
-                                           global route    final           global route
-=========================================  ==============  ==============  ==============
-``clk`` capacitance at SS (fF)             21.3            25.5            24.6
-Clock tree path SS, min to max (ps)        210.1 to 318.7  211.6 to 328.2  235.4 to 300.5
-Clock tree path FF, min to max (ps)        134.2 to 227.0  139.5 to 224.6  150.6 to 196.4
-=========================================  ==============  ==============  ==============
+=====================================  ==============  ==============  ==============  ==============
+View                                   seg_bank,       seg_bank,       fusion,         fusion,
+                                       global route    final           global route    final
+=====================================  ==============  ==============  ==============  ==============
+``clk`` capacitance at SS (fF)         21.3            25.5            24.6            27.5
+Clock tree path SS, min to max (ps)    210.1 to 318.7  211.6 to 328.2  235.4 to 300.5  234.7 to 307.8
+Clock tree path FF, min to max (ps)    134.2 to 227.0  139.5 to 224.6  150.6 to 196.4  149.4 to 202.2
+=====================================  ==============  ==============  ==============  ==============
 
-The final view's ``clk`` loads the root buffers at the pin and their wire,
-and its arcs hold the partition's insertion (``lookup_select[9]`` takes
-429.6 ps at SS at its smallest load). Its pins equal those of the
-global-route view, so the top's layout stands for the final partition.
+A final view's ``clk`` loads the root buffers at the pin and their wire,
+and its arcs hold the partition's insertion (seg_bank's ``lookup_select[9]``
+takes 429.6 ps at SS at its smallest load). The final views' pins equal
+those of the global-route views, but their implant-layer obstructions
+differ, which sign-off's macro check reports against the top's database.
 
 Cause and fix
 -------------
@@ -64,7 +66,7 @@ Results
 havelock_bpu                     Clock tree        Global route      Final (extracted)
 ===============================  ================  ================  ================
 Setup WNS at SS (ps)             -69.4             -205.3            -79.0
-Setup TNS at SS (ns)             -0.61             -1.25             -0.39
+Setup TNS at SS (ns)             -0.61             -1.25             -0.40
 Hold WNS at FF (ps)              +4.4              -0.3              +1.3
 Insertion SS / FF (ps)           435.9 / 257.1     453.4 / 270.6     411.1 / 244.3
 Register spread SS / FF (ps)     17.3 / 15.6       19.3 / 18.2       19.9 / 17.6
@@ -75,8 +77,10 @@ DRC (router, after 8 passes)     not run           not run           19
 Top cells / area (um2)           7,503 / 900.9     7,527 / 903.4     7,527 / 903.4
 ===============================  ================  ================  ================
 
-The final figures use seg_bank's final views and fusion's global-route
-views. The final stage's cell count with fill is 40,636. The 19 router
+The final figures use both partitions' final views. With fusion's
+global-route view in its place the final stage had given the same WNS and
+hold and a TNS of -0.39 ns. The final stage's cell count with fill is
+40,636, and the GDS holds both partitions' layouts (284 cells). The 19 router
 violations (13 cut spacing, 5 shorts, 1 metal spacing) lie on ``pred_*``
 nets at the north edge over fusion's output pins.
 
@@ -89,14 +93,19 @@ of up to 100.7 ps on top cells (``_6252_/A``, 420.7 ps against 320 ps).
 Not run or still open
 ---------------------
 
-* Fusion's final views and GDS were not there when the top's final stage
-  ran. Fusion's clock tree path and arcs come from its global-route view.
 * The top's layout rests on the global-route views. Detailed route stopped
   after eight passes with 19 violations, which stand in the DRC count.
-* The sign-off timing checks on this layout (``--only timing``) failed
-  slack (setup at SS -81.7 ps, ``scan_in[4]`` to ``u_seg_bank2``, 12 of
-  2,758 endpoints; hold +1.3 ps) and electrical (slew on 20 pins at SS, and
-  364 ports that meet logic with no buffer). Clocks, sdc, constrained,
-  exceptions, corners and parasitics passed. No full sign-off run had
-  finished when this was written.
+* Sign-off checks on this layout before fusion's final views existed:
+  ``--only timing`` failed slack (setup at SS -81.7 ps, ``scan_in[4]`` to
+  ``u_seg_bank2``, 12 of 2,758 endpoints; hold +1.3 ps) and electrical
+  (slew on 20 pins at SS, and 364 ports that meet logic with no buffer),
+  and passed clocks, sdc, constrained, exceptions, corners and
+  parasitics. ``--only`` placement to antenna failed routing (the 13 cut
+  spacing and 5 short violations above and one M3 spacing at the VSS rail)
+  and macros (the seg_bank LEF against the top's database), and passed
+  placement and grid. Design, size, bench, crossings and goals passed,
+  structure passed once the unread address bits were listed, and levels
+  could not run without the partitions' own sign-off reports.
+* The full sign-off run on the final GDS was started at 06:40 UTC and had
+  not ended when this was written.
 * Every figure rests on the typical-only fakeram models.
