@@ -520,6 +520,17 @@ written, read from the reports of that time.
      - not run
      - not run
      - flat timing on the placed levels (placement parasitics), the script works
+   * - 053
+     - havelock_bpu
+     - final
+     - -226.3
+     - -118.98
+     - -24.0
+     - not run
+     - not run
+     - not run
+     - not run
+     - flat timing on the extracted final netlists of all three levels, four bank copies by -path
    * - 060
      - havelock_bpu
      - clock tree
