@@ -106,6 +106,12 @@ Not run or still open
   placement and grid. Design, size, bench, crossings and goals passed,
   structure passed once the unread address bits were listed, and levels
   could not run without the partitions' own sign-off reports.
-* The full sign-off run on the final GDS was started at 06:40 UTC and had
-  not ended when this was written.
+* The full sign-off run on the final GDS (started 06:40 UTC) had, by
+  07:09, passed design, placement, size, structure, equiv, grid,
+  crossings, bench, parasitics, corners, rtl, coverage, exceptions,
+  constrained, gatesim, clocks and sdc. It had failed routing, electrical,
+  slack and macros as above, and power and ir could not run, since the
+  partitions' own sign-off reports were not in this build. Mutants, drc,
+  lvs, levels, goals and faults were still running, so no verdict is
+  recorded here.
 * Every figure rests on the typical-only fakeram models.
