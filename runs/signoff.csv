@@ -1,4 +1,19 @@
 name,figure,value
+fusion,bench_predictions_per_cycle,1
+fusion,bench_updates_per_cycle,0.515
+fusion,bench_write_fraction,0.258
+fusion,cell_area_um2,5458.96
+fusion,core_area_um2,13525.8
+fusion,die_area_um2,13579.7
+fusion,excepted_endpoints,0
+fusion,exceptions,1
+fusion,hold_slack_ns,-0.007627
+fusion,period_ns,1.0666
+fusion,power_mw,26.6805
+fusion,setup_slack_ns,-0.097706
+fusion,synth_cells,33413
+fusion,timed_endpoints,21798
+fusion,wire_length_um,335119
 seg_bank,bench_predictions_per_cycle,1
 seg_bank,bench_updates_per_cycle,0.515
 seg_bank,bench_write_fraction,0.258
