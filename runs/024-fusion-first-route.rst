@@ -53,18 +53,18 @@ column's floorplan is the next fix there, not more passes.
 Results
 -------
 
-=====================================  ============  ============  ============
-fusion                                 Clock tree    Global route  Final
-=====================================  ============  ============  ============
-Setup WNS at SS (ps)                   -38.9         -74.6         -80.6
-Setup TNS at SS (ns)                   -16.62        -28.39        -44.51
-Hold WNS at FF (ps)                    -27.3         -11.9         -14.1
-Insertion SS / FF (ps)                 327.0 / 182.1 348.1 / 197.2 357.6 / 200.4
-Register spread SS / FF (ps)           46.0 / 34.5   47.0 / 36.8   53.9 / 42.4
-Utilization                            60.5%         61.1%         97.4% (fill)
-Cell area (um2)                        5,448.5       5,502.9       8,779.2 (fill)
-Overflow / DRC violations                            0             1,149
-=====================================  ============  ============  ============
+=====================================  ==============  ==============  ===============
+fusion                                 Clock tree      Global route    Final
+=====================================  ==============  ==============  ===============
+Setup WNS at SS (ps)                   -38.9           -74.6           -80.6
+Setup TNS at SS (ns)                   -16.62          -28.39          -44.51
+Hold WNS at FF (ps)                    -27.3           -11.9           -14.1
+Insertion SS / FF (ps)                 327.0 / 182.1   348.1 / 197.2   357.6 / 200.4
+Register spread SS / FF (ps)           46.0 / 34.5     47.0 / 36.8     53.9 / 42.4
+Utilization                            60.5%           61.1%           97.4% (fill)
+Cell area (um2)                        5,448.5         5,502.9         8,779.2 (fill)
+Overflow / DRC violations                              0               1,149
+=====================================  ==============  ==============  ===============
 
 The final column is extracted and counts the fill and decap cells in its
 area. The GDS and the top's views (LEF, Liberty at SS, FF and TT, each in a

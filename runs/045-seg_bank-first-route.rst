@@ -55,19 +55,19 @@ on M6 alone (counted on run 044's global route).
 Results
 -------
 
-=====================================  ============  ============  ============
-seg_bank                               Clock tree    Global route  Final
-=====================================  ============  ============  ============
-Setup WNS at SS (ps)                   -46.6         -147.9        -180.4
-Setup TNS at SS (ns)                   -18.47        -69.78        -99.96
-Hold WNS at FF (ps)                    -31.3         -30.9         -25.3
-Insertion SS / FF (ps)                 286.4 / 164.3 331.6 / 190.8 350.8 / 200.1
-Register spread SS / FF (ps)           74.0 / 51.3   94.0 / 82.9   96.3 / 73.9
-Hold buffers added                     191           22
-Utilization                            58.5%         60.6%         91.6% (fill)
-Cell area (um2)                        3,266.6       3,385.5       5,113.9 (fill)
-Overflow / DRC violations                            0             157
-=====================================  ============  ============  ============
+=====================================  ==============  ==============  ===============
+seg_bank                               Clock tree      Global route    Final
+=====================================  ==============  ==============  ===============
+Setup WNS at SS (ps)                   -46.6           -147.9          -180.4
+Setup TNS at SS (ns)                   -18.47          -69.78          -99.96
+Hold WNS at FF (ps)                    -31.3           -30.9           -25.3
+Insertion SS / FF (ps)                 286.4 / 164.3   331.6 / 190.8   350.8 / 200.1
+Register spread SS / FF (ps)           74.0 / 51.3     94.0 / 82.9     96.3 / 73.9
+Hold buffers added                     191             22
+Utilization                            58.5%           60.6%           91.6% (fill)
+Cell area (um2)                        3,266.6         3,385.5         5,113.9 (fill)
+Overflow / DRC violations                              0               157
+=====================================  ==============  ==============  ===============
 
 Setup after the tree is 27 ps worse than in run 044, whose placement left
 ``scan_en`` unbuffered. The global route's wires cost another 100 ps. The

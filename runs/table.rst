@@ -553,6 +553,28 @@ written, read from the reports of that time.
      - 10.1%
      - 971.6
      - detailed route not started; delay-buffer chains in every register branch cost OCV, one bank clock leaf unbuffered
+   * - 061
+     - havelock_bpu
+     - global route
+     - -228.8
+     - -1.24
+     - +3.3
+     - 0
+     - not run
+     - 9.1%
+     - 915.7
+     - on views from the partitions' clock-tree databases: a delay chain ahead of the top's registers, partition pins fed from the chain; one target for both corners left banks 41 to 72 ps early at SS
+   * - 062
+     - havelock_bpu
+     - final
+     - -79.0
+     - -0.40
+     - +1.3
+     - 0
+     - 19
+     - 8.9%
+     - 903.4
+     - layout on views from the partitions' global-route databases, final stage and GDS on their final views and layouts; target for each corner, pins on tracks, scan_en buffer below fusion
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
