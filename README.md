@@ -20,11 +20,11 @@ The figures below come from the run records in `runs/` (see
 `runs/table.rst`), from `runs/signoff.csv` (written by `signoff run
 --record` on each level's first full run), from the bench, mutant and
 coverage runs on the frozen RTL, and from CI on commit 38f26ae. The design
-is not signed off. Every level has been taken once to GDS and through a full
-`signoff run` (seg_bank run 045, fusion run 024, top run 062), and flat
-timing has run on the extracted levels (run 053). Each verdict is SIGNOFF
-FAIL, on timing, routing and electrical misses that stand in
-`signoff/pending`.
+is not signed off. Every level has been taken once to GDS (seg_bank run 045, fusion run 024,
+top run 062), both partitions through a full `signoff run`, and flat timing
+has run on the extracted levels (run 053). Both partition verdicts are
+SIGNOFF FAIL, on timing, routing and electrical misses that stand in
+`signoff/pending`, and the top's full run had not ended.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -46,7 +46,7 @@ FAIL, on timing, routing and electrical misses that stand in
 | Clock insertion at SS / FF | balanced across levels | seg_bank 350.8 / 200.1 ps, fusion 357.6 / 200.4 ps, top 411.1 / 244.3 ps | same runs |
 | Routing | no violation | router violations left: seg_bank 157, fusion 1,149, top 19 | same runs |
 | GDS | every level | seg_bank, fusion, top | same runs |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL (21 checks pass; routing, drc, lvs, slack, clocks, electrical fail), fusion FAIL (20 checks pass; structure, routing, drc, lvs, slack, clocks, electrical fail), top not complete at the time of writing: 17 checks pass, and routing, electrical, slack, macros and lvs fail, while power and ir could not read the partitions' reports in the run's folder (run 062) | `runs/signoff.csv`, `signoff/pending` |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL (21 checks pass; routing, drc, lvs, slack, clocks, electrical fail), fusion FAIL (20 checks pass; structure, routing, drc, lvs, slack, clocks, electrical fail), top without a verdict yet: its first full run stopped before drc and mutants (17 checks passed; routing, electrical, slack, macros, lvs failed), and a second one, next to the partitions' reports, had passed 19 checks (mutants and clocks among them), failed power only on its now-removed pending row, and was in drc when this was written (run 062) | `runs/signoff.csv`, `signoff/pending` |
 | Flat timing, both corners, extracted | closes | SS setup -226.3 ps (TNS -118.98 ns), FF hold -24.0 ps, every crossing short at SS (-53.9 to -226.3 ps); parasitics read once for both corners | run 053 |
 
 ## What is closed and what is open
@@ -69,7 +69,7 @@ Closed:
   views for the top come from their final databases, one corner a session.
   Both partitions route globally without overflow with per-layer adjustments
   (`flow/LEVEL/routing.tcl`).
-- A full `signoff run` of every level, in both modes, recorded in
+- A full `signoff run` of both partitions, in both modes, recorded in
   `runs/signoff.csv`.
 - CI (`make ci`) runs the sign-off command's lock, design, bench, mutant and
   coverage checks, the seg_bank flow through placement, the early sign-off
@@ -101,6 +101,9 @@ Open (each open sign-off item has a row in `signoff/pending`):
   fusion does not read by design. They are now listed with their reasons,
   and the structure check alone passes on the same database; the full run
   was not repeated.
+- The top has no complete sign-off run and no row in `runs/signoff.csv`
+  yet. Its open items in `signoff/pending` come from the first run's
+  checks (run 062).
 - The top in this pass was placed and routed on partition views written
   from the partitions' global-route databases, since their final databases
   came too late for it. Its sign-off run reads the final views and GDS.
