@@ -234,22 +234,31 @@ scan-cases:
 	  echo "scan-cases: the broken chain passed"; exit 1; fi
 
 # SIGN-OFF
-# Every level to GDS with its views and its scan shift, then the sign-off
-# command on each level in a folder of its own. A failed step does not stop
-# the next, and the last lines give each verdict. Only SIGNOFF PASS at every
-# level, with every build step passed, signs the design off.
-SIGNOFF_LEVELS := seg_bank fusion havelock_bpu
+# Every level to GDS with its views and its scan shift, the sign-off command
+# on each level in a folder of its own, and then the project's own checks.
+# The two partitions build side by side; their sign-off runs go alongside
+# the top's build, and the top's run reads their reports, so it comes last.
+# A failed step does not stop the next, and each step's verdict is a line of
+# build/signoff_results.txt. Only SIGNOFF PASS at every level, with every
+# build step and own check passed, signs the design off.
 SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
+SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OWN := xcheck scan-cases check-levels flat-timing check-budgets ir-havelock_bpu checks-bad
+signoff_build = if $(MAKE) --no-print-directory final-$(1) scan-$(1) > $(BUILD)/build_$(1).log 2>&1; \
+  then echo "PASS build $(1)"; else echo "FAIL build $(1)"; fi | tee -a $(SIGNOFF_RESULTS)
+signoff_run = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(BUILD)/signoff_$(1) \
+  > $(BUILD)/signoff_$(1).log 2>&1 || true; echo "$$(tail -1 $(BUILD)/signoff_$(1).log) $(1)" | tee -a $(SIGNOFF_RESULTS)
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD) && : > $(SIGNOFF_RESULTS)
-	@for level in $(SIGNOFF_LEVELS); do \
-	  if $(MAKE) --no-print-directory final-$$level scan-$$level; then result=PASS; else result=FAIL; fi; \
-	  echo "$$result build $$level" | tee -a $(SIGNOFF_RESULTS); \
-	  signoff run -j 4 $(SIGNOFF_FLAGS) signoff/$$level.toml --out $(BUILD)/signoff_$$level > $(BUILD)/signoff_$$level.log 2>&1 || true; \
-	  echo "$$(tail -1 $(BUILD)/signoff_$$level.log) $$level" | tee -a $(SIGNOFF_RESULTS); \
+	@{ $(call signoff_build,seg_bank); } & { $(call signoff_build,fusion); } & wait
+	@{ $(call signoff_run,seg_bank); } & { $(call signoff_run,fusion); } & { $(call signoff_build,havelock_bpu); } & wait
+	@$(call signoff_run,havelock_bpu)
+	@for check in $(SIGNOFF_OWN); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
+	  then echo "PASS own $$check"; else echo "FAIL own $$check"; fi | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@! grep -qv "^PASS build\|^SIGNOFF PASS" $(SIGNOFF_RESULTS)
+	@! grep -qv "^PASS build\|^PASS own\|^SIGNOFF PASS" $(SIGNOFF_RESULTS)
