@@ -168,7 +168,18 @@ $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_2_route.log | tail -20; exit 1; }
 	@grep -h "DRT-0199\|violations" $(BUILD)/$(1)/logs/6_2_route.log | tail -2
 
-$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/6_2_route.odb FORCE
+# ECO
+# Port buffers, slew, setup and hold repair on the extracted routed wires,
+# then every net routed again (flow/common/eco.tcl).
+$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/6_2_route.odb FORCE
+	$$(call stamp,$$< flow/common/eco.tcl $$($(1)_ROUTING) $$($(1)_DETAIL) $$($(1)_BACKEND))
+
+$(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
+	$$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/logs/6_3_eco.log 2>&1 \
+	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_3_eco.log | tail -20; exit 1; }
+	@grep -h "^eco:\|DRT-0199" $(BUILD)/$(1)/logs/6_3_eco.log | tail -5
+
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/6_3_eco.odb FORCE
 	$$(call stamp,$$< flow/common/final.tcl $$($(1)_BACKEND))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final.sha
@@ -198,10 +209,11 @@ $(BUILD)/$(1)/reports/scan_shift.txt: $(BUILD)/$(1)/6_final.odb $$($(1)_SHIFT_NE
 	@mv $$@.new $$@
 	@tail -1 $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) scan-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) scan-$(1)
 cts-$(1): $(BUILD)/$(1)/5_cts.odb
 grt-$(1): $(BUILD)/$(1)/6_1_grt.odb
 route-$(1): $(BUILD)/$(1)/6_2_route.odb
+eco-$(1): $(BUILD)/$(1)/6_3_eco.odb
 final-$(1): $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/reports/final.png
 gds-$(1): $(BUILD)/$(1)/$(1).gds
 scan-$(1): $(BUILD)/$(1)/reports/scan_shift.txt

@@ -1,6 +1,6 @@
 source flow/common/load.tcl
 source flow/common/backend.tcl
-read_db $out/6_2_route.odb
+read_db $out/6_3_eco.odb
 
 # FILL
 filler_placement $fill_cells
@@ -15,13 +15,15 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v
 
 # PARASITICS
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
+# The SDC is read after them, so that its port delays count from the
+# register that is at the mean clock arrival with the extracted wires.
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
 foreach corner $corners { read_spef -corner $corner $out/6_final.spef }
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
 check_constrained
 
 # REPORTS

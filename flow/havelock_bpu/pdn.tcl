@@ -18,7 +18,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacks from the rails to M7 get the same V6 pitch as the partition
+# grid below: at pdngen's default pitch their V6 cuts stood 34 nm apart
+# against the deck's 45 nm (11,752 misses in run 062).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's default V8 array breaks the deck's spacing on this kit.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -1,0 +1,188 @@
+# ECO ON THE ROUTED DATABASE
+# Repair on the extracted wires after detailed routing: a buffer at each
+# port that reaches logic without one, slew and capacitance repair, setup
+# repair and hold repair. Cells that the edits leave alone stay where they
+# are, and the router routes every net again along its global route. The
+# result is 6_3_eco.odb, which the final stage reads.
+source flow/common/load.tcl
+source flow/common/backend.tcl
+if {[file exists flow/$level/routing.tcl]} { source flow/$level/routing.tcl }
+if {[file exists flow/$level/detail.tcl]} { source flow/$level/detail.tcl }
+foreach {name value} {
+  eco_port_buffer BUFx4f_ASAP7_75t_R
+  eco_setup_margin_ps 0
+} {
+  if {![info exists ::$name]} { set ::$name $value }
+}
+read_db $out/6_2_route.odb
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+set top_layer [lindex $route_layers 1]
+set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
+if {[llength $route_adjustment] == 1} {
+  set_global_routing_layer_adjustment $signal_min_layer-$top_layer $route_adjustment
+} else {
+  foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+}
+
+# EXTRACTED PARASITICS
+# The routed wires are extracted once and read for each corner. A net that
+# the repair creates or changes has no wire parasitics until the final stage
+# extracts it (OpenROAD warns EST-0027), so repair sees it lighter than it is.
+file mkdir $out/eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco/6_2_route.spef
+foreach corner $corners { read_spef -corner $corner $out/eco/6_2_route.spef }
+
+# CONSTRAINTS
+# Read after the parasitics: the port delays count from the register whose
+# clock arrival is the mean when the SDC is read, and without the clock
+# wires' parasitics that register was 65 ps late at SS on seg_bank.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+set_dont_use $place_dont_use
+unset_dont_use [get_lib_cells $hold_cells]
+puts "eco: before [timing_line]"
+
+# SNAPSHOT
+# Each instance's master and place before the edits.
+proc eco_snapshot {block} {
+  set insts {}
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $insts
+}
+# A swap to another threshold flavour keeps the cell's outline and pins,
+# so it keeps the wires too.
+proc eco_footprint {state} {
+  lassign $state master location orient
+  return [list [regsub {_ASAP7_75t_(R|L|SL)$} $master {}] $location $orient]
+}
+set before_insts [eco_snapshot $block]
+
+global_route -start_incremental
+
+# PORT BUFFERS
+# A port reaches logic without a buffer when an input's net has a load other
+# than one buffer, or an output's net has a driver that is not a buffer or
+# any load besides the port. Clock ports and nets that no cell drives or
+# loads are left alone.
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  if {[llength $cell] == 0} { return 0 }
+  return [[lindex $cell 0] is_buffer]
+}
+# A port buffer starts at the point of a row nearest to its port: at the
+# top, most ports lie over a partition, where no row is.
+proc port_location {bterm} {
+  set block [ord::get_db_block]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set px [expr {min(max($x, [$rbox xMin]), [$rbox xMax])}]
+    set py [expr {min(max($y, [$rbox yMin]), [$rbox yMax])}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {[lindex $best 1] / double($dbu)}] [expr {[lindex $best 2] / double($dbu)}]]
+}
+set clock_port_names {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_port_names [get_full_name $source] }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_port_names} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "INPUT"} {
+    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
+    insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] \
+      -location [port_location $bterm] -buffer_name eco_port_buffer_$port_buffers
+    incr port_buffers
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver {}
+    set loads {}
+    foreach iterm $iterms {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || ([llength $loads] == 0 && [is_buffer [$driver getInst]])} continue
+    # The driver's other loads keep the driver's net, and the port gets a
+    # net of its own behind the new buffer.
+    insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] \
+      -location [port_location $bterm] -buffer_name eco_port_buffer_$port_buffers
+    incr port_buffers
+    # The buffer now drives the port and the old loads: the loads go back
+    # to the driver's side.
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [$driver getNet]
+    }
+  }
+}
+puts "eco: $port_buffers port buffers"
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -skip_gate_cloning \
+  -repair_tns $route_repair_tns -max_iterations $repair_iterations
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+
+# PLACEMENT
+# Only new and resized cells move: the others are locked around the
+# legaliser and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set master [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}]
+  if {[lindex [eco_footprint [dict get $before_insts $name]] 0] ne $master} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# The router takes every net from its guides again, even one whose wires
+# are in the database: with only the changed nets' wires removed, its first
+# pass on seg_bank found 548,748 violations among the old wires. So every
+# signal net loses its wires and keeps its guides; the global route's guides
+# change only for the nets that the edits touched.
+set changed 0
+dict for {name state} [eco_snapshot $block] {
+  if {![dict exists $before_insts $name] || [eco_footprint [dict get $before_insts $name]] ne [eco_footprint $state]} {
+    incr changed
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: $changed cells new, moved or resized; $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+global_connect
+
+# DETAILED ROUTE
+# As many passes as the level's own detailed route.
+set_thread_count 8
+detailed_route -droute_end_iter $route_end_iteration -output_drc $out/reports/eco_drc.rpt -verbose 1
+set_thread_count 4
+
+check_supply {VDD VSS}
+write_db $out/6_3_eco.odb
