@@ -89,6 +89,18 @@ proc report_clock_arrivals {path} {
   puts [join $lines "\n"]
 }
 
+# ROUTING LAYERS
+# The layers and the global router's per-layer adjustments of the level.
+proc set_route_layers {} {
+  set top_layer [lindex $::route_layers 1]
+  set_routing_layers -signal $::signal_min_layer-$top_layer -clock $::clock_min_layer-$top_layer
+  if {[llength $::route_adjustment] == 1} {
+    set_global_routing_layer_adjustment $::signal_min_layer-$top_layer $::route_adjustment
+  } else {
+    foreach {layer adjustment} $::route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+  }
+}
+
 # TIMING SUMMARY
 proc timing_line {} {
   set setup [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]

@@ -18,13 +18,7 @@ read_db $out/6_2_route.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-set top_layer [lindex $route_layers 1]
-set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
-if {[llength $route_adjustment] == 1} {
-  set_global_routing_layer_adjustment $signal_min_layer-$top_layer $route_adjustment
-} else {
-  foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
-}
+set_route_layers
 
 # EXTRACTED PARASITICS
 # The routed wires are extracted once and read for each corner. A net that

@@ -10,13 +10,7 @@ set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 
 # ROUTING LAYERS
-set top_layer [lindex $route_layers 1]
-set_routing_layers -signal $signal_min_layer-$top_layer -clock $clock_min_layer-$top_layer
-if {[llength $route_adjustment] == 1} {
-  set_global_routing_layer_adjustment $signal_min_layer-$top_layer $route_adjustment
-} else {
-  foreach {layer adjustment} $route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
-}
+set_route_layers
 
 # The tree builder gives clock nets double spacing. On seg_bank the global
 # router then spent its extra iterations taking that rule off one net at a
