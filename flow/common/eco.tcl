@@ -58,7 +58,6 @@ proc eco_footprint {state} {
 }
 set before_insts [eco_snapshot $block]
 
-global_route -start_incremental
 
 # PORT BUFFERS
 # A port reaches logic without a buffer when an input's net has a load other
@@ -149,12 +148,19 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
+# GLOBAL ROUTE
+# A whole global route, as in the global-route stage: OpenROAD's incremental
+# one, started in this session on a routed database, stayed in its maze
+# routing for over 20 minutes on fusion and on the top.
+file delete -force $out/reports/eco_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+global_connect
+
 # NETS TO ROUTE AGAIN
 # The router takes every net from its guides again, even one whose wires
 # are in the database: with only the changed nets' wires removed, its first
 # pass on seg_bank found 548,748 violations among the old wires. So every
-# signal net loses its wires and keeps its guides; the global route's guides
-# change only for the nets that the edits touched.
+# signal net loses its wires and takes its new guides.
 set changed 0
 dict for {name state} [eco_snapshot $block] {
   if {![dict exists $before_insts $name] || [eco_footprint [dict get $before_insts $name]] ne [eco_footprint $state]} {
@@ -168,9 +174,6 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $changed cells new, moved or resized; $rerouted nets to route again"
-
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-global_connect
 
 # DETAILED ROUTE
 # As many passes as the level's own detailed route.
