@@ -136,6 +136,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # of the one before and writes its own.
 define backend_rules
 $(1)_CTS_TCL ?= flow/common/cts.tcl
+# The ECO stage runs where NAME_ECO is 1 (make NAME_ECO=1, or the target
+# eco-NAME); the final stage otherwise reads the detailed route. It is off
+# by default while no run of it has yet ended at every level.
+$(1)_ECO ?= 0
+$(1)_FINAL_IN = $$(if $$(filter 1,$$($(1)_ECO)),6_3_eco.odb,6_2_route.odb)
 $(1)_BACKEND = flow/common/backend.tcl flow/scripts/reports.tcl constraints/$(1).sdc $$($(1)_COMMON)
 
 $(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/4_place.odb FORCE
@@ -179,11 +184,11 @@ $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_3_eco.log | tail -20; exit 1; }
 	@grep -h "^eco:\|DRT-0199" $(BUILD)/$(1)/logs/6_3_eco.log | tail -5
 
-$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/6_3_eco.odb FORCE
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/$$($(1)_FINAL_IN) FORCE
 	$$(call stamp,$$< flow/common/final.tcl $$($(1)_BACKEND))
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final.sha
-	$$($(1)_ENV) $(OPENROAD) flow/common/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
+	$$($(1)_ENV) FINAL_IN=$$($(1)_FINAL_IN) $(OPENROAD) flow/common/final.tcl > $(BUILD)/$(1)/logs/6_final.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_final.log | tail -20; exit 1; }
 	@cat $(BUILD)/$(1)/reports/final.txt $(BUILD)/$(1)/reports/final_clock.txt
 

@@ -3,7 +3,8 @@
 # port that reaches logic without one, slew and capacitance repair, setup
 # repair and hold repair. Cells that the edits leave alone stay where they
 # are, and the router routes every net again along its global route. The
-# result is 6_3_eco.odb, which the final stage reads.
+# result is 6_3_eco.odb, which the final stage reads where the level's
+# NAME_ECO is 1 (Makefile).
 source flow/common/load.tcl
 source flow/common/backend.tcl
 if {[file exists flow/$level/routing.tcl]} { source flow/$level/routing.tcl }

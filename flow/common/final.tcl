@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/backend.tcl
-read_db $out/6_3_eco.odb
+# The ECO's database where the level runs the ECO, else the detailed route.
+read_db $out/$::env(FINAL_IN)
 
 # FILL
 filler_placement $fill_cells
