@@ -35,13 +35,18 @@ puts "grt: before repair [timing_line]"
 if {$congested} {
   puts "grt: overflow left, see reports/congestion.rpt; no repair"
 } else {
-  global_route -start_incremental
+  if {![info exists grt_incremental]} { set grt_incremental 1 }
+  if {$grt_incremental} { global_route -start_incremental }
   repair_design
   repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+  if {$grt_incremental} {
+    global_route -end_incremental -congestion_report_file $out/reports/congestion.rpt
+  } else {
+    global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/congestion.rpt
+  }
 }
 global_connect
 

@@ -42,6 +42,12 @@ set row_halo_y 0.27
 set tap_distance 25
 set route_layers {M1 M7}
 
+# GLOBAL ROUTE
+# OpenROAD's incremental global route stopped the top's setup repair with
+# GRT-0228 (an edge usage of 65535, an underflow), so the top repairs on the
+# first route's parasitics and then routes again whole.
+set grt_incremental 0
+
 # POWER
 set rail_pitch 0.54
 set m7_pitch 10.8
