@@ -276,6 +276,36 @@ def wait_after_prediction_write(front, block, addr):
     front.offering = True
 
 
+# Under a one-block loop with the history at zero, an update whose history differs from the loop's in
+# segment 0 alone has the prediction's row in every unit but bank 0. Only bank 0 waits, so only its
+# entries are displaced, and each prediction that meets one of them must carry no directions. Under
+# full fetch an entry fills at the edge that uses it, so the edge of each displaced fill fetches
+# nothing, and the entry is then used from its register at the next edge.
+def one_bank_displacement(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    flush(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert front.model.history == 0
+
+    a2, f_index = rows_after(front, block << 5)
+    bank = front.model.units[0]
+    entries = []
+    for bubbles in range(2):
+        front.push_update(addr, 1 << 2, 0xFF, 0xFF, snapshot(a2, f_index, 0, 0xFF))
+        front.run(bubbles, fetch=0.0)
+        for _ in range(60):
+            front.cycle()
+            if bank.fill is not None and not bank.fill[1]:
+                entries.append(bank.fill[0])
+                front.cycle(fetch=False)
+    front.offering = True
+    return entries
+
+
 # An update that changes no counter leaves no row to write, so a configuration packet right behind
 # it takes effect as soon as the update retires. Under a one-block loop in the other interleave the
 # key, which every packet flips, shows in the a2 of every prediction read after that edge. Each
@@ -361,6 +391,10 @@ def loop_one(log):
     prediction_write_sweep(front, 0x4B2_0E17_3000, 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C, random.Random(203))
     for block in (0x12348AB, 0x12348A9):
         wait_after_prediction_write(front, block, 0x4B2_0E17_3400)
+    displaced = []
+    for block in (0x12348AB, 0x12348A9):
+        displaced += one_bank_displacement(front, block, 0x4B2_0E17_3400)
+    assert sorted(set(displaced)) == [0, 1]
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
     return front, None, 0
