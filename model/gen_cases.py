@@ -155,6 +155,11 @@ def nt_step_sweep(front, before, addrs, history):
 # walked to 00 and fusion counter 15 trained taken. A bank that misses a step picks a fusion
 # counter still at 01. The selects are stepped upward in one row and downward in another, because
 # a counter that steps under an earlier select than its own is already moved when its probe comes.
+# Each counter then takes one step back and is probed again, which shows a lower bit that the first
+# probe cannot see (T at 00 in place of 01, NT at 11 in place of 10). The T probe expects fusion
+# counter 15, which the steps have walked to 00, so it sees this only when every bank has the fault.
+# For NT a step of T counter 0 brings fusion counter 15 to 01 before the probe, and two more train
+# it back to 11 after it.
 def bank_step_sweep(front, addrs, history, rng):
     assert [(addr >> 5) & 3 for addr in addrs] == [0, 1] and all(addr & 0x1C == 0 for addr in addrs)
     selects = [history & ~3 | select >> 2 | (select >> 1 & 1) << 1 for select in range(8)]
@@ -177,11 +182,24 @@ def bank_step_sweep(front, addrs, history, rng):
 
             choice, taken, pred = step
             for select in order:
+                addr = addrs[select & 1]
                 for _ in range(2):
-                    front.push_update(addrs[select & 1], selects[select], 0xFF, taken,
-                                      snapshot(a2, f_index, choice, pred))
+                    front.push_update(addr, selects[select], 0xFF, taken, snapshot(a2, f_index, choice, pred))
                 drain(front)
-                probe(front, addrs[select & 1], before, selects[select])
+                probe(front, addr, before, selects[select])
+
+                if table == "T":
+                    back = [(addr, selects[select], 0xFF, 0xFF, 0)]
+                    restore = []
+                else:
+                    back = [(addr, selects[select], 0, 0, 0), (addrs[0], selects[0], 0xFF, 0, 0xFF)]
+                    restore = [(addrs[0], selects[0], 0xFF, 0xFF, 0xFF)] * 2
+                for other, hist, back_choice, back_taken, back_pred in back:
+                    front.push_update(other, hist, 0xFF, back_taken, snapshot(a2, f_index, back_choice, back_pred))
+                drain(front)
+                probe(front, addr, before, selects[select])
+                for other, hist, back_choice, back_taken, back_pred in restore:
+                    front.push_update(other, hist, 0xFF, back_taken, snapshot(a2, f_index, back_choice, back_pred))
 
 
 # Each fusion counter of one row steps 01, 10, 11, 10, 01 under segment enables that make its
