@@ -233,7 +233,10 @@ def fusion_step_sweep(front, before, addr, history):
 # row is prepared first. Then k other rows are made dirty and two steps of one counter of the probe
 # row follow, so that row takes buffer row k. The first probe is redirected so that its read meets
 # that row in every bank before the idle writes reach it, and the second probe reads the written
-# row back from the macros.
+# row back from the macros. After an NT case, two steps of T counter 0 bring fusion counter 15 down
+# to 01, and probes read the seven NT counters that were not stepped, which the walk left at 00, so
+# a buffer row that sets a bit of the written row picks a fusion counter that is not taken. These
+# probes need the choice counters of A[6:5] = 1 at 00 too.
 def prediction_write_sweep(front, addr, history, rng):
     select = [history & ~3 | bits for bits in range(4)]    # counter select 0, 4, 2, 6 with A[5] = 0
     assert addr & 0x7C == 0
@@ -243,7 +246,7 @@ def prediction_write_sweep(front, addr, history, rng):
     for interleave in (0, 1):
         for rows in range(4):
             for table in ("NT", "T"):
-                before, a2, f_index = fresh_before(front, rng, interleave, used, [addr])
+                before, a2, f_index = fresh_before(front, rng, interleave, used, [addr, addr | 0x20])
 
                 # NT steps from 00 to 10, with the choice counters walked to 00 and fusion counter 15
                 # trained taken, or T steps from 11 to 01, with fusion counter 0 trained taken. A bank
@@ -256,6 +259,9 @@ def prediction_write_sweep(front, addr, history, rng):
                     steps = [(0, 0xFF, 0, 0)] * 2
                 for bits, choice, taken, pred in preparation:
                     front.push_update(addr, select[bits], 0xFF, taken, snapshot(a2, f_index, choice, pred))
+                if table == "NT":
+                    for _ in range(2):
+                        front.push_update(addr | 0x20, select[2], 0xFF, 0, snapshot(a2, f_index, 0, 0xFF))
                 drain(front)
 
                 for _ in range(rows):
@@ -270,6 +276,14 @@ def prediction_write_sweep(front, addr, history, rng):
                     holds_dirty(bank, interleave, indices[bank.number], rows) for bank in model.units[:4]))
                 drain(front)
                 probe(front, addr, before, select[0])
+
+                # other NT counters of the written row
+                if table == "NT":
+                    for _ in range(2):
+                        front.push_update(addr, select[0], 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+                    drain(front)
+                    for counter in range(1, 8):
+                        probe(front, addr | (counter & 1) << 5, before, select[counter >> 2 | (counter >> 1 & 1) << 1])
 
 
 # Under a one-block loop with the history at zero every cycle reads one row. Three updates of that
