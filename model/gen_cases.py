@@ -1,5 +1,6 @@
 import argparse
 import copy
+import itertools
 import os
 import random
 from collections import deque
@@ -338,6 +339,34 @@ def one_bank_displacement(front, block, addr):
     return entries
 
 
+# Under a one-block loop with the history at zero, updates of two other rows in the loop's interleave
+# are read and then written by displacements in every unit that they train, through buffer rows 0
+# and 1. Their choice counters step from 10 to 01, so probes of those rows afterwards show whether
+# the displacements wrote them.
+def displaced_choice_write(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    flush(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert front.model.history == 0
+
+    a2 = rows_after(front, block << 5)[0]
+    others = [a2 ^ 0x40, a2 ^ 0x80]
+    for other in others:
+        front.push_update(addr, 0, 0xFF, 0, snapshot(other, other & 0x7F, 0xFF, 0xFF))
+    front.run(100)
+    front.offering = True
+    drain(front)
+
+    for other in others:
+        before = next(candidate << 5 for candidate in itertools.count(CODE_BASE) if afold9(candidate) == other
+                      and set_of(candidate) not in (set_of(block), set_of(addr >> 5)))
+        probe(front, addr, before, 0)
+
+
 # An update that changes no counter leaves no row to write, so a configuration packet right behind
 # it takes effect as soon as the update retires. Under a one-block loop in the other interleave the
 # key, which every packet flips, shows in the a2 of every prediction read after that edge. Each
@@ -427,6 +456,8 @@ def loop_one(log):
     for block in (0x12348AB, 0x12348A9):
         displaced += one_bank_displacement(front, block, 0x4B2_0E17_3400)
     assert sorted(set(displaced)) == [0, 1]
+    for block in (0x12348AB, 0x12348A9):
+        displaced_choice_write(front, block, 0x4B2_0E17_3400)
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
     return front, None, 0
