@@ -367,6 +367,34 @@ def displaced_choice_write(front, block, addr):
         probe(front, addr, before, 0)
 
 
+# Under a one-block loop with the history at zero, seven updates of the loop's rows are sent as tags
+# 6 to 4, each done before the next arrives. Tag 4 then has the row of tag 6 of the round before,
+# which is no longer pending, so it must share the prediction's read like the others. A key change
+# right behind it takes effect once it retires and shows in the a2 of every prediction after that.
+def row_of_done_tag(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    model = front.model
+    flush(front)
+    for number in range((6 - model.send_count) % 8):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(2 * number, 2 * number, 0xFF, 0))
+    drain(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert model.history == 0 and model.send_count % 8 == 6
+
+    a2, f_index = rows_after(front, block << 5)
+    for _ in range(7):
+        front.push_update(addr, 0, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+        front.run(12)
+    front.push_config(key=0x0A4)
+    front.run(40)
+    front.offering = True
+    drain(front)
+
+
 # An update that changes no counter leaves no row to write, so a configuration packet right behind
 # it takes effect as soon as the update retires. Under a one-block loop in the other interleave the
 # key, which every packet flips, shows in the a2 of every prediction read after that edge. Each
@@ -458,6 +486,8 @@ def loop_one(log):
     assert sorted(set(displaced)) == [0, 1]
     for block in (0x12348AB, 0x12348A9):
         displaced_choice_write(front, block, 0x4B2_0E17_3400)
+    for block in (0x12348AB, 0x12348A9):
+        row_of_done_tag(front, block, 0x4B2_0E17_3400)
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
     return front, None, 0
