@@ -395,6 +395,45 @@ def row_of_done_tag(front, block, addr):
     drain(front)
 
 
+# A loop of seven blocks whose reads all fall in the O interleave, one row each, with the history at
+# zero. Tag 1 has the row of the last block and arrives just after its read, tags 2 to 5 go to the E
+# interleave and tag 6 to a row that no block reads. Tag 1 waits until that block is read again and
+# then shares the read while tag 6 waits, and the wait counter must count that cycle. Sent two or
+# more cycles later, the updates no longer meet in this way.
+def shared_read_while_waiting(front, addr):
+    model = front.model
+    blocks = []
+    candidate = LOOP_BLOCK + 0x100
+    while len(blocks) < 7:
+        candidate += 1
+        a2, f_index = rows_after(front, candidate << 5)
+        if a2 & 1 and f_index not in [rows_after(front, block << 5)[1] for block in blocks] \
+                and set_of(candidate) != set_of(addr >> 5):
+            blocks.append(candidate)
+    program = Program(0)
+    for block, following in zip(blocks, blocks[1:] + blocks[:1]):
+        program.add(block, [Branch(7, "biased", following << 5, bias=1.0)])
+
+    flush(front)
+    for number in range((1 - model.send_count) % 8):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(2 * number, 2 * number, 0xFF, 0))
+    drain(front)
+    front.offering = False
+    front.switch(program, blocks[0] << 5)
+    front.run(160)
+    assert model.history == 0 and model.send_count % 8 == 1
+
+    a2, f_index = rows_after(front, blocks[-1] << 5)
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
+    for number in range(4):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(0x100 + 2 * number, 0x40 + 2 * number, 0xFF, 0))
+    assert 0x7F not in [rows_after(front, block << 5)[1] for block in blocks]
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(0x181, 0x7F, 0xFF, 0))
+    front.run(60)
+    front.offering = True
+    drain(front)
+
+
 # An update that changes no counter leaves no row to write, so a configuration packet right behind
 # it takes effect as soon as the update retires. Under a one-block loop in the other interleave the
 # key, which every packet flips, shows in the a2 of every prediction read after that edge. Each
@@ -488,6 +527,7 @@ def loop_one(log):
         displaced_choice_write(front, block, 0x4B2_0E17_3400)
     for block in (0x12348AB, 0x12348A9):
         row_of_done_tag(front, block, 0x4B2_0E17_3400)
+    shared_read_while_waiting(front, 0x4B2_0E17_3400)
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
     return front, None, 0
