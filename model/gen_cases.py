@@ -1,5 +1,6 @@
 import argparse
 import copy
+import itertools
 import os
 import random
 from collections import deque
@@ -155,6 +156,11 @@ def nt_step_sweep(front, before, addrs, history):
 # walked to 00 and fusion counter 15 trained taken. A bank that misses a step picks a fusion
 # counter still at 01. The selects are stepped upward in one row and downward in another, because
 # a counter that steps under an earlier select than its own is already moved when its probe comes.
+# Each counter then takes one step back and is probed again, which shows a lower bit that the first
+# probe cannot see (T at 00 in place of 01, NT at 11 in place of 10). The T probe expects fusion
+# counter 15, which the steps have walked to 00, so it sees this only when every bank has the fault.
+# For NT a step of T counter 0 brings fusion counter 15 to 01 before the probe, and two more train
+# it back to 11 after it.
 def bank_step_sweep(front, addrs, history, rng):
     assert [(addr >> 5) & 3 for addr in addrs] == [0, 1] and all(addr & 0x1C == 0 for addr in addrs)
     selects = [history & ~3 | select >> 2 | (select >> 1 & 1) << 1 for select in range(8)]
@@ -177,11 +183,24 @@ def bank_step_sweep(front, addrs, history, rng):
 
             choice, taken, pred = step
             for select in order:
+                addr = addrs[select & 1]
                 for _ in range(2):
-                    front.push_update(addrs[select & 1], selects[select], 0xFF, taken,
-                                      snapshot(a2, f_index, choice, pred))
+                    front.push_update(addr, selects[select], 0xFF, taken, snapshot(a2, f_index, choice, pred))
                 drain(front)
-                probe(front, addrs[select & 1], before, selects[select])
+                probe(front, addr, before, selects[select])
+
+                if table == "T":
+                    back = [(addr, selects[select], 0xFF, 0xFF, 0)]
+                    restore = []
+                else:
+                    back = [(addr, selects[select], 0, 0, 0), (addrs[0], selects[0], 0xFF, 0, 0xFF)]
+                    restore = [(addrs[0], selects[0], 0xFF, 0xFF, 0xFF)] * 2
+                for other, hist, back_choice, back_taken, back_pred in back:
+                    front.push_update(other, hist, 0xFF, back_taken, snapshot(a2, f_index, back_choice, back_pred))
+                drain(front)
+                probe(front, addr, before, selects[select])
+                for other, hist, back_choice, back_taken, back_pred in restore:
+                    front.push_update(other, hist, 0xFF, back_taken, snapshot(a2, f_index, back_choice, back_pred))
 
 
 # Each fusion counter of one row steps 01, 10, 11, 10, 01 under segment enables that make its
@@ -215,7 +234,10 @@ def fusion_step_sweep(front, before, addr, history):
 # row is prepared first. Then k other rows are made dirty and two steps of one counter of the probe
 # row follow, so that row takes buffer row k. The first probe is redirected so that its read meets
 # that row in every bank before the idle writes reach it, and the second probe reads the written
-# row back from the macros.
+# row back from the macros. After an NT case, two steps of T counter 0 bring fusion counter 15 down
+# to 01, and probes read the seven NT counters that were not stepped, which the walk left at 00, so
+# a buffer row that sets a bit of the written row picks a fusion counter that is not taken. These
+# probes need the choice counters of A[6:5] = 1 at 00 too.
 def prediction_write_sweep(front, addr, history, rng):
     select = [history & ~3 | bits for bits in range(4)]    # counter select 0, 4, 2, 6 with A[5] = 0
     assert addr & 0x7C == 0
@@ -225,7 +247,7 @@ def prediction_write_sweep(front, addr, history, rng):
     for interleave in (0, 1):
         for rows in range(4):
             for table in ("NT", "T"):
-                before, a2, f_index = fresh_before(front, rng, interleave, used, [addr])
+                before, a2, f_index = fresh_before(front, rng, interleave, used, [addr, addr | 0x20])
 
                 # NT steps from 00 to 10, with the choice counters walked to 00 and fusion counter 15
                 # trained taken, or T steps from 11 to 01, with fusion counter 0 trained taken. A bank
@@ -238,6 +260,9 @@ def prediction_write_sweep(front, addr, history, rng):
                     steps = [(0, 0xFF, 0, 0)] * 2
                 for bits, choice, taken, pred in preparation:
                     front.push_update(addr, select[bits], 0xFF, taken, snapshot(a2, f_index, choice, pred))
+                if table == "NT":
+                    for _ in range(2):
+                        front.push_update(addr | 0x20, select[2], 0xFF, 0, snapshot(a2, f_index, 0, 0xFF))
                 drain(front)
 
                 for _ in range(rows):
@@ -252,6 +277,14 @@ def prediction_write_sweep(front, addr, history, rng):
                     holds_dirty(bank, interleave, indices[bank.number], rows) for bank in model.units[:4]))
                 drain(front)
                 probe(front, addr, before, select[0])
+
+                # other NT counters of the written row
+                if table == "NT":
+                    for _ in range(2):
+                        front.push_update(addr, select[0], 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+                    drain(front)
+                    for counter in range(1, 8):
+                        probe(front, addr | (counter & 1) << 5, before, select[counter >> 2 | (counter >> 1 & 1) << 1])
 
 
 # Under a one-block loop with the history at zero every cycle reads one row. Three updates of that
@@ -274,6 +307,131 @@ def wait_after_prediction_write(front, block, addr):
     front.push_update(addr, 0, 0xFF, 0xFF, snapshot(other, other & 0x7F, 0, 0xFF))
     front.run(60)
     front.offering = True
+
+
+# Under a one-block loop with the history at zero, an update whose history differs from the loop's in
+# segment 0 alone has the prediction's row in every unit but bank 0. Only bank 0 waits, so only its
+# entries are displaced, and each prediction that meets one of them must carry no directions. Under
+# full fetch an entry fills at the edge that uses it, so the edge of each displaced fill fetches
+# nothing, and the entry is then used from its register at the next edge.
+def one_bank_displacement(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    flush(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert front.model.history == 0
+
+    a2, f_index = rows_after(front, block << 5)
+    bank = front.model.units[0]
+    entries = []
+    for bubbles in range(2):
+        front.push_update(addr, 1 << 2, 0xFF, 0xFF, snapshot(a2, f_index, 0, 0xFF))
+        front.run(bubbles, fetch=0.0)
+        for _ in range(60):
+            front.cycle()
+            if bank.fill is not None and not bank.fill[1]:
+                entries.append(bank.fill[0])
+                front.cycle(fetch=False)
+    front.offering = True
+    return entries
+
+
+# Under a one-block loop with the history at zero, updates of two other rows in the loop's interleave
+# are read and then written by displacements in every unit that they train, through buffer rows 0
+# and 1. Their choice counters step from 10 to 01, so probes of those rows afterwards show whether
+# the displacements wrote them.
+def displaced_choice_write(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    flush(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert front.model.history == 0
+
+    a2 = rows_after(front, block << 5)[0]
+    others = [a2 ^ 0x40, a2 ^ 0x80]
+    for other in others:
+        front.push_update(addr, 0, 0xFF, 0, snapshot(other, other & 0x7F, 0xFF, 0xFF))
+    front.run(100)
+    front.offering = True
+    drain(front)
+
+    for other in others:
+        before = next(candidate << 5 for candidate in itertools.count(CODE_BASE) if afold9(candidate) == other
+                      and set_of(candidate) not in (set_of(block), set_of(addr >> 5)))
+        probe(front, addr, before, 0)
+
+
+# Under a one-block loop with the history at zero, seven updates of the loop's rows are sent as tags
+# 6 to 4, each done before the next arrives. Tag 4 then has the row of tag 6 of the round before,
+# which is no longer pending, so it must share the prediction's read like the others. A key change
+# right behind it takes effect once it retires and shows in the a2 of every prediction after that.
+def row_of_done_tag(front, block, addr):
+    program = Program(0)
+    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
+    assert set_of(block) != set_of(addr >> 5)
+    model = front.model
+    flush(front)
+    for number in range((6 - model.send_count) % 8):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(2 * number, 2 * number, 0xFF, 0))
+    drain(front)
+    front.offering = False
+    front.switch(program, block << 5)
+    front.run(160)
+    assert model.history == 0 and model.send_count % 8 == 6
+
+    a2, f_index = rows_after(front, block << 5)
+    for _ in range(7):
+        front.push_update(addr, 0, 0xFF, 0, snapshot(a2, f_index, 0xFF, 0))
+        front.run(12)
+    front.push_config(key=0x0A4)
+    front.run(40)
+    front.offering = True
+    drain(front)
+
+
+# A loop of seven blocks whose reads all fall in the O interleave, one row each, with the history at
+# zero. Tag 1 has the row of the last block and arrives just after its read, tags 2 to 5 go to the E
+# interleave and tag 6 to a row that no block reads. Tag 1 waits until that block is read again and
+# then shares the read while tag 6 waits, and the wait counter must count that cycle. Sent two or
+# more cycles later, the updates no longer meet in this way.
+def shared_read_while_waiting(front, addr):
+    model = front.model
+    blocks = []
+    candidate = LOOP_BLOCK + 0x100
+    while len(blocks) < 7:
+        candidate += 1
+        a2, f_index = rows_after(front, candidate << 5)
+        if a2 & 1 and f_index not in [rows_after(front, block << 5)[1] for block in blocks] \
+                and set_of(candidate) != set_of(addr >> 5):
+            blocks.append(candidate)
+    program = Program(0)
+    for block, following in zip(blocks, blocks[1:] + blocks[:1]):
+        program.add(block, [Branch(7, "biased", following << 5, bias=1.0)])
+
+    flush(front)
+    for number in range((1 - model.send_count) % 8):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(2 * number, 2 * number, 0xFF, 0))
+    drain(front)
+    front.offering = False
+    front.switch(program, blocks[0] << 5)
+    front.run(160)
+    assert model.history == 0 and model.send_count % 8 == 1
+
+    a2, f_index = rows_after(front, blocks[-1] << 5)
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(a2, f_index, 0xFF, 0))
+    for number in range(4):
+        front.push_update(addr, 0, 0xFF, 0xFF, snapshot(0x100 + 2 * number, 0x40 + 2 * number, 0xFF, 0))
+    assert 0x7F not in [rows_after(front, block << 5)[1] for block in blocks]
+    front.push_update(addr, 0, 0xFF, 0xFF, snapshot(0x181, 0x7F, 0xFF, 0))
+    front.run(60)
+    front.offering = True
+    drain(front)
 
 
 # An update that changes no counter leaves no row to write, so a configuration packet right behind
@@ -361,6 +519,15 @@ def loop_one(log):
     prediction_write_sweep(front, 0x4B2_0E17_3000, 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C, random.Random(203))
     for block in (0x12348AB, 0x12348A9):
         wait_after_prediction_write(front, block, 0x4B2_0E17_3400)
+    displaced = []
+    for block in (0x12348AB, 0x12348A9):
+        displaced += one_bank_displacement(front, block, 0x4B2_0E17_3400)
+    assert sorted(set(displaced)) == [0, 1]
+    for block in (0x12348AB, 0x12348A9):
+        displaced_choice_write(front, block, 0x4B2_0E17_3400)
+    for block in (0x12348AB, 0x12348A9):
+        row_of_done_tag(front, block, 0x4B2_0E17_3400)
+    shared_read_while_waiting(front, 0x4B2_0E17_3400)
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
     return front, None, 0
