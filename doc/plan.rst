@@ -640,22 +640,26 @@ failing test, and names it.
 Open items
 ----------
 
-* Clock trees, routing, extraction and GDS. The back-end stages exist for
-  every level, and seg_bank and fusion have had trees on earlier netlists
-  (records 041 and 042), but global route of seg_bank overflowed on M6 and no
-  level has been routed in detail yet.
-* Hold at FF and the SRAM input hold budget of R8 after the tree, and the
-  clock balance of the top over the five partition pins.
-* The full sign-off run of each level, flat timing with extracted
-  parasitics at both corners, and the levels and budget checks on routed
-  databases. Records 051 and 052 ran them on placed levels before the
-  re-timing.
-* ``scan_en`` is buffered at placement from run 018 (fusion in run 023),
-  but the partition views that the top reads still carry the unbuffered
-  pin.
-* Fusion places with 1.2 to 2.4 ps to spare against -53 ps, and placements of
-  nearly equal netlists have moved by tens of ps, so the tree and routing
-  may need more.
+Every level has been built to GDS from an empty folder and through a full
+sign-off run in both modes (run 066). None is signed off. The open items
+stand in the sign-off configuration's pending list with their figures, and
+in brief:
+
+* Timing after routing. Setup at SS misses by 141.5 ps in seg_bank
+  (``lookup_index`` into the western SRAMs), 97.7 ps in fusion (``rst_n``
+  into the training registers) and 96.9 ps at the top (``rst_n``
+  into the banks' ``fetch_valid``). These paths lie inside the partitions
+  or start at the reset and scan inputs, so the third cycle held in reserve at the
+  fetch and prediction pins (section Prediction pipeline) would not help
+  them.
+* Routing. seg_bank's eastern macro is crossed by about 930 nets on M6,
+  and fusion's column between its macros is crowded at its south end. Both
+  need a floorplan change rather than more router passes.
+* The ECO stage on the routed database gained 20 ps of setup and most of
+  the hold misses in seg_bank, but made its routing worse (run 067). It
+  stays off until it routes clean.
+* Clock balance across the levels (116 ps between the register means of
+  the levels in run 064) and the port budgets of the far banks.
 
 SRAM timing rests on the typical-only fakeram models, so every SRAM figure
 above is an estimate.

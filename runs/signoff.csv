@@ -17,18 +17,18 @@ fusion,wire_length_um,335119
 havelock_bpu,bench_predictions_per_cycle,1
 havelock_bpu,bench_updates_per_cycle,0.515
 havelock_bpu,bench_write_fraction,0.258
-havelock_bpu,cell_area_um2,819.483
+havelock_bpu,cell_area_um2,825.257
 havelock_bpu,core_area_um2,68765.9
 havelock_bpu,die_area_um2,68969.3
 havelock_bpu,excepted_endpoints,0
 havelock_bpu,exceptions,1
-havelock_bpu,hold_slack_ns,0.001309
+havelock_bpu,hold_slack_ns,-0.005073
 havelock_bpu,period_ns,1.0666
-havelock_bpu,power_mw,123.101
-havelock_bpu,setup_slack_ns,-0.081743
+havelock_bpu,power_mw,123.08
+havelock_bpu,setup_slack_ns,-0.096875
 havelock_bpu,synth_cells,3959
 havelock_bpu,timed_endpoints,5630
-havelock_bpu,wire_length_um,80413.8
+havelock_bpu,wire_length_um,80231.4
 seg_bank,bench_predictions_per_cycle,1
 seg_bank,bench_updates_per_cycle,0.515
 seg_bank,bench_write_fraction,0.258

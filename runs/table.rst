@@ -575,6 +575,61 @@ written, read from the reports of that time.
      - 8.9%
      - 903.4
      - layout on views from the partitions' global-route databases, final stage and GDS on their final views and layouts; target for each corner, pins on tracks, scan_en buffer below fusion
+   * - 066
+     - seg_bank
+     - final
+     - -142.1
+     - -66.43
+     - -41.1
+     - 0
+     - 157
+     - 91.6%
+     - 5,113.9
+     - make signoff from an empty build; equal to run 045, whose final stage read the SDC before the wires
+   * - 066
+     - fusion
+     - final
+     - -97.7
+     - -68.48
+     - -8.3
+     - 0
+     - 1,149
+     - 97.4%
+     - 8,779.2
+     - make signoff from an empty build; equal to run 024, whose final stage read the SDC before the wires
+   * - 066
+     - havelock_bpu
+     - global route
+     - -178.3
+     - -2.14
+     - -2.4
+     - 0
+     - not run
+     - 9.0%
+     - 909.2
+     - first build stopped with GRT-0228 in incremental global route; repair on the first route, then a whole route again
+   * - 066
+     - havelock_bpu
+     - final
+     - -97.7
+     - -0.98
+     - -5.1
+     - 0
+     - 27
+     - 9.0%
+     - 909.2
+     - on the partitions' final views; insertion 503.3/267.9 ps at SS/FF, violations at the north edge over fusion
+   * - 067
+     - seg_bank
+     - final (ECO)
+     - -122.7
+     - -44.56
+     - -23.7
+     - 0
+     - 204
+     - 91.6%
+     - 5,113.9
+     - ECO on run 066's route: 55 port buffers, 647 resized; routing worse, so the stage stays opt-in
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

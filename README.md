@@ -8,7 +8,7 @@ cycles. The design is a top level (`havelock_bpu`) with two hardened
 partitions: `seg_bank`, placed four times (`u_seg_bank0` to `u_seg_bank3`),
 and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
-![Top level routed, with the four banks, fusion and the top's own logic (run 062)](runs/062-havelock_bpu-route-gds.png)
+![Top level routed, with the four banks, fusion and the top's own logic (run 066)](runs/066-havelock_bpu-make-signoff.png)
 
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic (yellow and green)
@@ -16,38 +16,37 @@ below it.
 
 The RTL is frozen at commit 11da6f9 (`doc/plan.rst`, section RTL freeze),
 with the outline and the partition port budgets (`doc/integration.rst`).
-The figures below come from the run records in `runs/` (see
+The design is not signed off. The figures below come from the first
+`make signoff` from an empty build (run 066: partitions at commit e343130,
+the top at commit 3c7bcd9), from the run records in `runs/` (see
 `runs/table.rst`), from `runs/signoff.csv` (written by `signoff run
---record` on each level's first full run), from the bench, mutant and
-coverage runs on the frozen RTL, and from CI on commit 38f26ae. The design
-is not signed off. Every level has been taken once to GDS (seg_bank run 045, fusion run 024,
-top run 062), both partitions through a full `signoff run`, and flat timing
-has run on the extracted levels (run 053). Both partition verdicts are
-SIGNOFF FAIL, on timing, routing and electrical misses that stand in
-`signoff/pending`, and the top's full run had not ended.
+--record` in run 066), and from the bench, mutant and coverage runs on the
+frozen RTL. CI passed (13 steps) in a fresh clone of commit e08f35d, and
+again (13 steps) in a fresh clone of commit dc27038, with the new
+directed cases.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Predictions a cycle (workload run) | 1.0 | 1.000 | bench, workload run |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | bench, workload run |
-| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -19.5 ps, fusion -50.6 ps, top -2.5 ps; with scan_en buffered seg_bank -19.7 ps, fusion -51.8 ps | runs 017, 022, 032; 018, 023 |
-| Hold at FF, placed, ideal clock | no violation after hold repair | -7.1 ps, -6.0 ps, +5.9 ps (no hold repair at placement) | same runs |
-| Utilization (standard cells over core less macros) | 56% | seg_bank 51.7%, fusion 54.4% at placement | runs 017, 022 |
+| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -19.7 ps, fusion -51.8 ps, top -2.5 ps | runs 018, 023, 032 |
+| Utilization (standard cells over core less macros) | 56% at placement | seg_bank 51.7%, fusion 54.4%; 60.6% and 61.1% at the final stage before fill | runs 017, 022; 064 |
 | Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 032, floorplan check |
 | Die aspect | about 2:1 | 2.06:1 (376.758 x 183.06 um) | run 032 |
-| SLVT share | at most 35% | seg_bank 9.8%, fusion 5.2%, top 0% | runs 017, 022, 032 |
+| SLVT share | at most 35% | 15.5% of the die's cells | run 066 |
 | Cells | about 110,000 placed | 106,012 mapped (4 x 17,160 + 33,413 + 3,959); 127,310 placed with taps and repair buffers | `doc/plan.rst`, section Sizing |
-| Scan chains | 12, stitched | 12 (bank 1,514 + 1,514 flops, fusion 2,525 + 2,524, top 546 + 546) | floorplan check on runs 017, 022, 032 |
-| Static IR drop, top mesh | 2.4% | VDD 1.12%, VSS 1.98% (placed top, before re-timing) | run 050 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 control (the survivor argued unobservable) | `doc/verification.rst` |
+| Scan chains | 12, stitched | 12 (18,253 flops), shift simulation passes through all of them on the final netlists | run 066 |
+| Static IR drop, top mesh | 2.4% | VDD 2.24%, VSS 3.97% (own check, the requirements' macro powers and feed points); sign-off's run VSS 3.15%, VDD passes | run 066 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; seg_bank and fusion 30 of 30 and 18 of 20 each with the new directed cases, the control survivors argued unobservable | `doc/verification.rst`, section Mutants |
 | Line and branch coverage | 90% | 670 of 670 lines, 313 of 313 branches | sign-off coverage check, frozen RTL |
-| Setup at SS, routed and extracted | WNS 0 at sign-off | seg_bank -180.4 ps, fusion -80.6 ps, top -79.0 ps (flow reports, no repair after routing) | runs 045, 024, 062 |
-| Hold at FF, routed and extracted | no violation | seg_bank -25.3 ps, fusion -14.1 ps, top +1.3 ps | same runs |
-| Clock insertion at SS / FF | balanced across levels | seg_bank 350.8 / 200.1 ps, fusion 357.6 / 200.4 ps, top 411.1 / 244.3 ps | same runs |
-| Routing | no violation | router violations left: seg_bank 157, fusion 1,149, top 19 | same runs |
-| GDS | every level | seg_bank, fusion, top | same runs |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL (21 checks pass; routing, drc, lvs, slack, clocks, electrical fail), fusion FAIL (20 checks pass; structure, routing, drc, lvs, slack, clocks, electrical fail), top without a verdict yet: its first full run stopped before drc and mutants (17 checks passed; routing, electrical, slack, macros, lvs failed), and a second one, next to the partitions' reports, had passed 19 checks (mutants and clocks among them), failed power only on its now-removed pending row, and was in drc when this was written (run 062) | `runs/signoff.csv`, `signoff/pending` |
-| Flat timing, both corners, extracted | closes | SS setup -226.3 ps (TNS -118.98 ns), FF hold -24.0 ps, every crossing short at SS (-53.9 to -226.3 ps); parasitics read once for both corners | run 053 |
+| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -141.5 ps, fusion -97.7 ps, top -96.9 ps | run 066 |
+| Hold at FF, routed and extracted (sign-off) | no violation | seg_bank -41.1 ps, fusion -7.6 ps, top -5.1 ps | run 066 |
+| Clock insertion at SS / FF (final stage) | balanced across levels | seg_bank 350.8 / 200.1 ps, fusion 357.6 / 200.4 ps, top 503.3 / 267.9 ps | run 066 |
+| Routing | no violation | router violations left: seg_bank 157, fusion 1,149, top 27 | run 066 |
+| GDS | every level | seg_bank, fusion, top | run 066 |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN and fusion OPEN (21 checks pass each; routing, drc, lvs, slack, clocks, electrical open), top FAIL (21 checks pass; macros fails only on a pending row that the run no longer needed, which is now removed; routing, ir, drc, lvs, slack, electrical and levels open) | run 066, `runs/signoff.csv`, `signoff/pending` |
+| Flat timing, both corners, extracted | closes | SS setup -217.7 ps (TNS -100.03 ns), FF hold -24.0 ps inside u_seg_bank0, every partition copy's crossings short at SS (-78.5 to -217.7 ps) | run 066 |
+| ECO on the routed bank (trial) | | seg_bank setup -121.8 ps, hold -23.4 ps, no unbuffered port, but 204 router violations | run 067 |
 
 ## What is closed and what is open
 
@@ -58,63 +57,72 @@ Closed:
   traces of the ten bench runs, which all pass on the RTL.
 - Placed timing at SS meets -53 ps at every level (runs 017, 022, 032), with
   scan flops, clock gates, 5% OCV, 10% on the fakerams and 30 ps of
-  uncertainty. Both single-cycle crossings pass at the top on the partitions'
-  placed views.
+  uncertainty.
 - The sustained update rate meets its goal at `UPDATE_QUEUE_DEPTH` = 8.
 - Scan chains are stitched by placement at every level, and the scan shift
-  simulation passes its good case and fails its broken one.
+  simulation passes through all twelve chains on the final netlists.
 - RTL freeze, with the outline and the port budgets written down.
-- Every level reaches GDS through the make stages (clock tree, global
-  route, detailed route, fill, extraction, stream), and the partitions'
-  views for the top come from their final databases, one corner a session.
-  Both partitions route globally without overflow with per-layer adjustments
-  (`flow/LEVEL/routing.tcl`).
-- A full `signoff run` of both partitions, in both modes, recorded in
+- `make signoff` rebuilds every level to GDS from an empty build folder and
+  runs the sign-off command on each and the own checks (run 066, with the
+  top's build and the last steps completed by hand after a global-route
+  fix, as that record says). The partitions rebuilt figure for figure equal
+  to their earlier runs.
+- A full `signoff run` of every level in both modes, recorded in
   `runs/signoff.csv`.
+- Every mutant that survived the partitions' mutants checks is answered by
+  a directed case, or argued unobservable (`doc/verification.rst`).
 - CI (`make ci`) runs the sign-off command's lock, design, bench, mutant and
   coverage checks, the seg_bank flow through placement, the early sign-off
   runs of all three levels, the floorplan check, the four-state reset run and
   the scan shift cases, with the bad inputs of the floorplan, four-state and
   levels checks. The budget, flat timing and IR-drop checks need all three
-  placed levels and run outside CI (`make checks-bad` for their bad inputs).
-  CI passed (13 steps, about 20 minutes) in a fresh clone of commit 38f26ae.
+  routed levels and run in `make signoff` (`make checks-bad` for their bad
+  inputs).
 
 Open (each open sign-off item has a row in `signoff/pending`):
 
 - Timing after routing. The flow repairs setup and hold after the tree and
-  at global route, and not after detailed routing. Extracted, seg_bank
-  misses setup at SS by 180.4 ps (`lookup_index` into the western SRAMs),
-  fusion by 80.6 ps, the top by 79.0 ps. Port-register skew in seg_bank
-  is 58.6 ps against 53.3 ps.
-- Routing. The detailed routes were stopped after a fixed number of passes,
-  with violations left where the floorplans crowd M6 (seg_bank, over the
+  at global route, and not after detailed routing unless a level sets
+  `LEVEL_ECO=1`. Extracted, seg_bank misses setup at SS by 141.5 ps
+  (`lookup_index` into the western SRAMs), fusion by 97.7 ps (`rst_n` into
+  the training registers), the top by 96.9 ps (`rst_n` into the banks' `fetch_valid`). Port-register
+  skew in seg_bank is 58.6 ps against 53.3 ps.
+- The ECO stage (`flow/common/eco.tcl`) is opt-in. On seg_bank it took
+  setup from -141.5 to -121.8 ps and hold at FF from -41.1 to -23.4 ps and
+  buffered every port, but its repair estimate (-70.2 ps) does not hold
+  once every net is routed again, and routing got worse (157 to 204
+  violations). No ECO run of fusion or of the top has ended (runs 065, 067).
+- Routing. The detailed routes stop after a fixed number of passes, with
+  violations left where the floorplans crowd M6 (seg_bank, over the
   eastern macro that about 930 nets cross) and M2 to M5 (fusion, the south
-  end of the column between its macros). Those shorts also fail the layout
-  trace (lvs). The comments in `flow/seg_bank/detail.tcl` and
-  `flow/fusion/detail.tcl` give one pass fewer than the router made, since
-  it counts passes from 0.
-- Electrical. Some pins exceed the 320 ps slew limit in both partitions
-  (worst 501 ps in seg_bank), and the flow does not buffer input ports yet
-  (21 ports in seg_bank, 278 in fusion). fusion's register clock pins reach
-  83.7 ps of slew at TT against 60 ps.
-- fusion's full sign-off run failed its structure check on nine inputs that
-  fusion does not read by design. They are now listed with their reasons,
-  and the structure check alone passes on the same database; the full run
-  was not repeated.
-- The top has no complete sign-off run and no row in `runs/signoff.csv`
-  yet. Its open items in `signoff/pending` come from the first run's
-  checks (run 062).
-- The top in this pass was placed and routed on partition views written
-  from the partitions' global-route databases, since their final databases
-  came too late for it. Its sign-off run reads the final views and GDS.
+  end of the column between its macros), and at the top's north edge over
+  fusion. Those shorts also fail the layout trace (lvs).
+- Electrical. Some pins exceed the 320 ps slew limit at every level, and
+  the flow does not buffer ports without the ECO. fusion's register clock
+  pins reach 83.7 ps of slew at TT against 60 ps.
+- Clock balance across levels. The top's tree leads each partition pin by
+  that partition's insertion, but the levels check finds the partitions'
+  register means 35.8 to 112.9 ps after the top's at SS (run 066).
+- The ECO stage's router run at the top explodes (39,021 violations after
+  its first pass against 1,743 in the top's own route, run 065), for a
+  cause not yet found.
+- Own checks of run 066: the four-state reset run, the scan cases and the
+  bad inputs of every own check pass; levels (utilization 60.6% and 61.1%
+  against 54 to 57%, 112.9 ps at SS and 119.3 ps at FF between the levels'
+  register means), flat timing, the budgets (31 of 161 port groups short)
+  and the IR drop (VSS 3.97%) fail.
 - The top's clock-tree script (`flow/havelock_bpu/cts.tcl`) is a copy of
   `flow/common/cts.tcl` with a per-corner target and a second pass over the
   held pins. It folds back into the common script when the partitions are
   next rebuilt, since any edit there rebuilds their trees.
-- The levels and budget checks have run only on placed databases from
-  before the re-timing (records 051, 052). `make signoff` has not been run
-  from an empty build folder: the partitions were built stage by stage with
-  the same make rules, and the top in a separate folder.
+- A plain `make signoff` from an empty folder has not yet run through at
+  the current commit: run 066 needed the top's global-route fix midway.
+- Weaknesses of the own checks: the levels check measures insertion with
+  placement estimates, not the SPEF; the budget check reads the SDC before
+  the parasitics; the global-route and clock-tree stages read the SDC
+  before the wires, so their port delays count from a register chosen on
+  estimates; flat timing and the budget check read each level's one SPEF
+  for both corners.
 
 ## Use
 
@@ -125,7 +133,11 @@ The test command is
 which `.ci/run` calls after installing what it needs. `make` builds every
 level from the committed files, stage by stage (`make place-LEVEL`,
 `cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL`), and `make signoff`
-rebuilds every level to GDS and runs the sign-off command on each. The
+rebuilds every level to GDS, runs the sign-off command on each
+(`SIGNOFF_JOBS`, default 4, sets its `-j`) and then the own checks, and
+writes a verdict line for each step to `build/signoff_results.txt`. The
+ECO stage on the routed database runs where `LEVEL_ECO=1` is given (for
+example `make seg_bank_ECO=1 final-seg_bank`). The
 project's own checks have targets of their own (`make xcheck`,
 `make coverage`, `make scan-cases`, `make check-floorplan`,
 `make check-levels`, `make check-budgets`, `make flat-timing`,
