@@ -643,7 +643,7 @@ Open items
 Every level has been built to GDS from an empty folder and through a full
 sign-off run in both modes (run 066). None is signed off. The open items
 stand in the sign-off configuration's pending list with their figures, and
-in brief:
+in short:
 
 * Timing after routing. Setup at SS misses by 141.5 ps in seg_bank
   (``lookup_index`` into the western SRAMs), 97.7 ps in fusion (``rst_n``

@@ -287,10 +287,8 @@ def prediction_write_sweep(front, addr, history, rng):
                         probe(front, addr | (counter & 1) << 5, before, select[counter >> 2 | (counter >> 1 & 1) << 1])
 
 
-# Under a one-block loop with the history at zero every cycle reads one row. Three updates of that
-# row end in a prediction write in the cycle before an update of another row starts to wait, so the
-# wait counter starts from zero there and the displacement comes at a cycle that the trace fixes.
-def wait_after_prediction_write(front, block, addr):
+# Under a one-block loop with the history at zero every cycle reads one row.
+def start_one_block_loop(front, block, addr):
     program = Program(0)
     program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
     assert set_of(block) != set_of(addr >> 5)
@@ -299,6 +297,12 @@ def wait_after_prediction_write(front, block, addr):
     front.switch(program, block << 5)
     front.run(160)
     assert front.model.history == 0
+
+
+# Three updates of the loop's row end in a prediction write in the cycle before an update of another row starts to wait, so the
+# wait counter starts from zero there and the displacement comes at a cycle that the trace fixes.
+def wait_after_prediction_write(front, block, addr):
+    start_one_block_loop(front, block, addr)
 
     a2, f_index = rows_after(front, block << 5)
     other = a2 ^ 0x40
@@ -315,14 +319,7 @@ def wait_after_prediction_write(front, block, addr):
 # full fetch an entry fills at the edge that uses it, so the edge of each displaced fill fetches
 # nothing, and the entry is then used from its register at the next edge.
 def one_bank_displacement(front, block, addr):
-    program = Program(0)
-    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
-    assert set_of(block) != set_of(addr >> 5)
-    flush(front)
-    front.offering = False
-    front.switch(program, block << 5)
-    front.run(160)
-    assert front.model.history == 0
+    start_one_block_loop(front, block, addr)
 
     a2, f_index = rows_after(front, block << 5)
     bank = front.model.units[0]
@@ -344,14 +341,7 @@ def one_bank_displacement(front, block, addr):
 # and 1. Their choice counters step from 10 to 01, so probes of those rows afterwards show whether
 # the displacements wrote them.
 def displaced_choice_write(front, block, addr):
-    program = Program(0)
-    program.add(block, [Branch(7, "biased", block << 5, bias=1.0)])
-    assert set_of(block) != set_of(addr >> 5)
-    flush(front)
-    front.offering = False
-    front.switch(program, block << 5)
-    front.run(160)
-    assert front.model.history == 0
+    start_one_block_loop(front, block, addr)
 
     a2 = rows_after(front, block << 5)[0]
     others = [a2 ^ 0x40, a2 ^ 0x80]
