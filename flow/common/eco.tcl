@@ -149,19 +149,11 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# GLOBAL ROUTE
-# A whole global route, as in the global-route stage: OpenROAD's incremental
-# one, started in this session on a routed database, stayed in its maze
-# routing for over 20 minutes on fusion and on the top.
-file delete -force $out/reports/eco_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
-global_connect
-
 # NETS TO ROUTE AGAIN
 # The router takes every net from its guides again, even one whose wires
 # are in the database: with only the changed nets' wires removed, its first
 # pass on seg_bank found 548,748 violations among the old wires. So every
-# signal net loses its wires and takes its new guides.
+# signal net loses its wires and is routed again from new guides.
 set changed 0
 dict for {name state} [eco_snapshot $block] {
   if {![dict exists $before_insts $name] || [eco_footprint [dict get $before_insts $name]] ne [eco_footprint $state]} {
@@ -175,6 +167,17 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $changed cells new, moved or resized; $rerouted nets to route again"
+
+# GLOBAL ROUTE
+# A whole global route, as in the global-route stage, once the wires are
+# gone: a net that still has wires counts as routed and keeps its old
+# guides, and its wires block the new nets (on the top the router's first
+# pass then left 39,021 violations). OpenROAD's incremental route, started
+# in this session on a routed database, stayed in its maze routing for over
+# 20 minutes on fusion and on the top.
+file delete -force $out/reports/eco_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+global_connect
 
 # DETAILED ROUTE
 # As many passes as the level's own detailed route.
