@@ -98,6 +98,14 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_port_names} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 0} continue
+  # A port wired straight to partition pins keeps its net. Its buffer could
+  # stand only in a channel or below fusion, and at the top the pred_* nets
+  # then crossed fusion sideways, where no layer runs that way.
+  set to_blocks 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
+  }
+  if {$to_blocks} continue
   set name [$bterm getName]
   if {[$bterm getIoType] eq "INPUT"} {
     if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
