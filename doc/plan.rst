@@ -656,8 +656,9 @@ in short:
   and fusion's column between its macros is crowded at its south end. Both
   need a floorplan change rather than more router passes.
 * The ECO stage on the routed database gained 20 ps of setup and most of
-  the hold misses in seg_bank, but made its routing worse (run 067). It
-  stays off until it routes clean.
+  the hold misses in seg_bank, but made its routing worse (run 067), on
+  guides that a fault of its global route left stale (record 065, fixed
+  since). It stays off until it routes clean.
 * Clock balance across the levels (116 ps between the register means of
   the levels in run 064) and the port budgets of the far banks.
 

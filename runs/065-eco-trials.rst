@@ -82,17 +82,53 @@ top's own detailed route of run 066 had 1,743, and its second pass was at
 
 The violations reach every layer, M7 and V6 among them, where the top's
 own route had none. The first pass also laid 97,741 um of wire against
-80,399 um. The global route of the ECO differs from that of the
-global-route stage only in the session it runs in (a routed, extracted
-database) and in the cells the ECO added, so that comparison is the next
-step.
+80,399 um.
+
+Cause and fix
+-------------
+
+Two faults of the stage, found on the routed top of run 066:
+
+* A probe session read that database and ran the stage's whole global
+  route. With the wires in place it routed 0 nets and wrote guides equal,
+  byte for byte, to those of the global-route stage: a net that still has
+  wires counts as routed, keeps its old guides, and its wires block the new
+  nets. With every signal wire destroyed first, it routed all 5,372 nets
+  without overflow (92,126 um). From commit 2b9610f the stage destroys the
+  wires before the global route.
+* With that fix alone, a third trial's global route ended with congestion
+  over fusion (GRT-0115). The overflow lay on the ``pred_*`` nets, whose
+  port buffers stood in the rows nearest their pins, away from both the
+  pins on the north edge and fusion's output pins under them, so the nets
+  crossed fusion sideways, where the top has no free horizontal layer. The
+  first pass of that route was at 12,987 violations by 60%. From commit
+  ec49603 a port wired straight to partition pins gets no buffer.
+
+With both fixes (a fourth trial, commit ec49603): 298 port buffers, 15
+slew buffers, 86 cells resized by setup repair (estimate -100.3 ps on
+``u_seg_bank0/fetch_valid``), 34 hold buffers, no congestion, and the
+router's first pass at 1,591 violations, against 1,743 in the top's own
+route of run 066. The later passes gave 333, 339, 62, 49, 46, 46, 35 and 35
+violations. The final stage on that database (no sign-off run) read setup
+at SS -174.2 ps (TNS -2.53 ns) and hold at FF +2.9 ps, against -97.7 ps
+and -5.1 ps before the ECO: hold is met, but setup is 76 ps worse than
+before and 74 ps worse than the repair's estimate. The cause of the setup
+loss was not looked into.
+
+The seg_bank ECO of run 067 ran before both fixes, so its route also
+started from the old guides. A rerun with the first fix was stopped in its
+detailed route, because the stage script was edited for the second fix
+while it ran, and OpenROAD reads a stage script as it goes. It was not run
+again.
 
 Open
 ----
 
-* No ECO trial has ended at any level. The stage stays off by default.
+* Only seg_bank's ECO has ended (run 067), before both fixes. The stage
+  stays off by default.
 * The repair sees no parasitics on the nets it changes (EST-0027), so its
   estimate is optimistic there.
 * Hold repair stops where setup also fails (seg_bank -37.0 ps estimated,
   fusion's SRAM write data).
-* The top's trial has an unexplained violation count in detailed routing.
+* Port buffers for the ports wired straight to partition pins are left
+  out, so those ports stay in the electrical check's count at the top.

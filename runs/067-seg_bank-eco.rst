@@ -68,3 +68,7 @@ Not run
 
 * No ECO of fusion or of the top ended in this session (record 065).
 * The top was not rebuilt on this bank's views.
+* This run's global route kept the grt stage's guides for every net that
+  had wires, and routed only the new nets, around the old wires (record
+  065, section Cause and fix). Its routing figures are those of that
+  fault, and the stage has not been run on seg_bank since the fix.

@@ -21,9 +21,8 @@ The design is not signed off. The figures below come from the first
 the top at commit 3c7bcd9), from the run records in `runs/` (see
 `runs/table.rst`), from `runs/signoff.csv` (written by `signoff run
 --record` in run 066), and from the bench, mutant and coverage runs on the
-frozen RTL. CI passed (13 steps) in a fresh clone of commit e08f35d, and
-again (13 steps) in a fresh clone of commit dc27038, with the new
-directed cases.
+frozen RTL. CI passed (13 steps) in fresh clones of commit e08f35d, of
+commit dc27038 (with the new directed cases) and of commit 4637c33.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -91,7 +90,8 @@ Open (each open sign-off item has a row in `signoff/pending`):
   setup from -141.5 to -121.8 ps and hold at FF from -41.1 to -23.4 ps and
   buffered every port, but its repair estimate (-70.2 ps) does not hold
   once every net is routed again, and routing got worse (157 to 204
-  violations). No ECO run of fusion or of the top has ended (runs 065, 067).
+  violations) on guides that the stage's first fault left stale. No ECO
+  run of fusion or of the top has ended (runs 065, 067).
 - Routing. The detailed routes stop after a fixed number of passes, with
   violations left where the floorplans crowd M6 (seg_bank, over the
   eastern macro that about 930 nets cross) and M2 to M5 (fusion, the south
@@ -103,9 +103,14 @@ Open (each open sign-off item has a row in `signoff/pending`):
 - Clock balance across levels. The top's tree leads each partition pin by
   that partition's insertion, but the levels check finds the partitions'
   register means 35.8 to 112.9 ps after the top's at SS (run 066).
-- The ECO stage's router run at the top explodes (39,021 violations after
-  its first pass against 1,743 in the top's own route, run 065), for a
-  cause not yet found.
+- The ECO stage's route at the top reached 39,021 violations after its
+  first pass. Two faults of the stage caused it (record 065): its global
+  route kept the old guides of every net that still had wires, and the
+  port buffers of the `pred_*` outputs drew their nets sideways across
+  fusion. With both fixed (commits 2b9610f and ec49603) the first pass
+  ends at 1,591 violations and the route at 35 (27 in the top's own
+  route). Its final stage meets hold (+2.9 ps) but reads setup 76 ps worse
+  (-174.2 ps), for a cause not yet looked into.
 - Own checks of run 066: the four-state reset run, the scan cases and the
   bad inputs of every own check pass; levels (utilization 60.6% and 61.1%
   against 54 to 57%, 112.9 ps at SS and 119.3 ps at FF between the levels'
