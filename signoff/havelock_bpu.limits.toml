@@ -63,3 +63,7 @@ min = 1.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 68970
