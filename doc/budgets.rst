@@ -77,16 +77,23 @@ An input driven by a far register therefore has 150 + 200 + 30 = 380 ps
 before the port, and a registered output has 1036.6 - 150 = 886.6 ps after
 it.
 
-Fetch, redirect and reset come from the die pins. The top's own budgets
-(430 ps for ``fetch_*``, 530 ps for ``redirect_*`` and 50% of the period for
-``rst_n``) are followed by top logic and wire: 250 ps for the fetch copies,
-which cross from the north pins to the partitions, and 200 ps for the
-redirect and the reset. The fetch take (``fetch_valid``) is gated by
-``redirect_valid``, the redirect of the cycle before and ``rst_n``, and the
-redirect into fusion (``fetch_redirect``) by ``rst_n``. Their 250 and 200 ps
-therefore start from the reset pin's 533.3 ps, which gives 783.3 and
-733.3 ps. The banks and fusion take ``fetch_valid`` as a load enable of a
-few registers, and their placed views ask for under 110 ps behind it.
+Fetch and redirect come from the die pins. The top's own budgets (430 ps
+for ``fetch_*`` and 530 ps for ``redirect_*``) are followed by top logic and
+wire: 250 ps for the fetch copies, which cross from the north pins to the
+partitions, and 200 ps for the redirect. The fetch take (``fetch_valid``)
+is gated by ``redirect_valid``, the redirect of the cycle before and the
+top's reset register, and the redirect into fusion (``fetch_redirect``) by
+that register. Their 250 and 200 ps therefore start from ``redirect_valid``
+at 530 ps, which gives 780 and 730 ps. The constraints keep 783.3 and
+733.3 ps from the time when the take waited for the reset pin's 533.3 ps,
+3.3 ps more than the path needs. The banks and fusion take ``fetch_valid``
+as a load enable of a few registers, and their placed views ask for under
+110 ps behind it.
+
+The die's ``rst_n`` pin keeps half the period outside and feeds only the
+top's pin registers beside it. Each partition's ``rst_n`` is driven by one of
+them, so it is a registered crossing with 380 ps outside, and the partition
+keeps 656.6 ps to its entry register.
 
 The segment lanes are registered only in fusion. The bank drives
 ``train_seg_*`` in the training cycle. A held row's segment bits are kept
@@ -109,18 +116,19 @@ The prediction outputs keep the top pins' 480 ps after the die edge, with
 80 ps of wire and skew from fusion's north edge to the pins.
 
 The scan ports of the die keep half the period outside, as ``rst_n`` does,
-and the partitions' scan ports add the same 200 ps of top wire to it.
+and the partitions' scan ports add 200 ps of top wire to it.
 
-In ``shift`` the period is 10 ns. The scan ports, ``rst_n``, ``fetch_valid``
-and ``fetch_redirect`` scale with the period (half of it plus 200 or 250 ps),
-and the other ports keep their ``func`` delays in ps, which leaves every
-shift path several nanoseconds.
+In ``shift`` the period is 10 ns. The scan ports, the die's ``rst_n``,
+``fetch_valid`` and ``fetch_redirect`` scale with the period (half of it, plus
+200 or 250 ps at a partition), and the other ports, a partition's ``rst_n``
+among them, keep their ``func`` delays in ps, which leaves every shift path
+several nanoseconds.
 
 Open points
 -----------
 
-* Since the walk register alone drives the macro pins, the views of both
-  partitions ask for under 300 ps behind ``rst_n``.
+* No partition view has been written since the registered reset. Each
+  partition's ``rst_n`` now ends at its entry register alone.
 * The ``fusion`` views of run 020 ask for 837 ps behind ``lookup_set``
   (796.6 ps budgeted), and fusion's clock reaches ``lookup_taken`` in about
   975 ps (866.6 ps) once the views' clock insertion is set aside ("Havelock-BPU

@@ -49,6 +49,8 @@ ten pass on the current RTL.
      - serious
      - A transfer on any port needs ``rst_n`` high at the edge, on both sides. The queue write is
        qualified by ``rst_n``, and a prediction driven while ``rst_n`` is sampled low is void.
+       Since the registered reset the same rule counts from reset edges, two edges after
+       ``rst_n`` is sampled low (interface specification, section Reset and clear walk).
      - reset passes
    * - R5
      - A block taken just after the clear walk had its read inside it. Its entry holds X or another

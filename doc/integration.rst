@@ -37,15 +37,20 @@ Clock and reset
 ---------------
 
 ``clk`` enters on M5 at the centre of the south edge and ``rst_n`` 2 um west
-of it. ``rst_n`` is synchronous and active low, and it reaches every register
-of the top and the ``rst_n`` pin of every partition in the same cycle.
+of it. ``rst_n`` is synchronous and active low, and it resets the logic of
+every level two edges after it is sampled (interface specification, section
+Reset and clear walk).
 
-* The pin budget of ``rst_n`` is half the period (533.3 ps in ``func``). The
-  top keeps 200 ps of wire after it, so every partition sees its ``rst_n`` at
-  733.3 ps and keeps 303.3 ps.
-* The reset pin drives three root buffers beside it, one for the four
-  banks, one for fusion and one for the top's own registers, so that the
-  tree over the top's registers does not delay the partitions.
+* The pin feeds only six pin registers, which are placed beside it. Its
+  budget is half the period (533.3 ps in ``func``).
+* Five of the pin registers each drive the ``rst_n`` pin of one partition,
+  a registered crossing with 380 ps outside. The partition loads it into an
+  entry register and resets its other registers from there.
+* The sixth feeds the entry register of the top's own logic, so the top
+  enters and leaves reset at the same edge as the partitions.
+* The logic that drives the fetch, redirect and update ports and takes the
+  predictions must count reset edges the same way, from ``rst_n`` delayed by
+  two edges.
 * No level has a clock tree yet. The top will balance the five partition
   clock pins against its own registers once the partitions have their trees.
 
@@ -82,15 +87,16 @@ of ``func``, which are those of each partition's SDC.
    * - ``fetch_valid``
      - in
      - 783.3
-     - ``rst_n`` pin budget (533.3), take logic, wire and skew (250)
+     - ``redirect_valid`` pin budget (530), take logic, wire and skew (250),
+       and 3.3 to spare
    * - ``train_*`` commands
      - in
      - 380
      - top command register (150), wire (200), skew (30)
    * - ``rst_n``
      - in
-     - 733.3
-     - pin budget (533.3), wire (200)
+     - 380
+     - top pin register (150), wire (200), skew (30)
    * - ``scan_en``, ``scan_in``
      - in
      - 733.3
@@ -150,15 +156,17 @@ of ``func``, which are those of each partition's SDC.
    * - ``fetch_valid``
      - in
      - 783.3
-     - ``rst_n`` pin budget (533.3), take logic, wire and skew (250)
+     - ``redirect_valid`` pin budget (530), take logic, wire and skew (250),
+       and 3.3 to spare
    * - ``fetch_redirect``
      - in
      - 733.3
-     - ``rst_n`` pin budget (533.3), gate and wire (200)
+     - ``redirect_valid`` pin budget (530), gate and wire (200), and 3.3 to
+       spare
    * - ``rst_n``
      - in
-     - 733.3
-     - pin budget (533.3), wire (200)
+     - 380
+     - top pin register (150), wire (200), skew (30)
    * - ``scan_en``, ``scan_in``
      - in
      - 733.3

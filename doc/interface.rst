@@ -13,7 +13,8 @@ Conventions
 There is one clock, ``clk``, and every register changes on its rising edge.
 Cycle *c* is the clock period that ends with edge *c*. An input driven in
 cycle *c* is sampled at edge *c*, and a register loaded at edge *c* is seen
-in cycle *c+1*. ``rst_n`` is synchronous and active low. All widths are in
+in cycle *c+1*. ``rst_n`` is synchronous and active low, and it acts two edges
+after it is sampled (section Reset and clear walk). All widths are in
 bits, bit 0 is the least significant, and ``D`` is the parameter
 ``UPDATE_QUEUE_DEPTH`` of the top (8 as built, 4 to 8 allowed).
 
@@ -39,7 +40,7 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - Synchronous reset, active low
+     - Synchronous reset, active low, acting two edges after it is sampled
    * - ``fetch_valid``
      - in
      - 1
@@ -117,11 +118,14 @@ Ports
      - 12
      - Scan chain outputs
 
-A transfer on any port needs ``rst_n`` high at the sampling edge. The fetch
-port has no back-pressure. The update port is valid/ready: a packet is
-accepted at edge *c* when ``update_valid``, ``update_ready`` and ``rst_n``
-are all 1 at that edge. A prediction driven in a cycle whose ending edge
-samples ``rst_n`` low is void, and the sender must ignore it.
+A transfer on any port needs the sampling edge not to be a reset edge, that
+is, ``rst_n`` must have been sampled high two edges earlier. The fetch port
+has no back-pressure. The update port is valid/ready: a packet is accepted
+at edge *c* when ``update_valid`` and ``update_ready`` are 1 at that edge
+and *c* is not a reset edge. A prediction driven in a cycle whose ending edge
+is a reset edge is void. The logic on the other side of each port must
+apply the same rule, with its own copy of ``rst_n`` delayed by two edges and
+not with ``rst_n`` as it stands at the edge.
 
 Index functions
 ---------------
@@ -212,15 +216,18 @@ per-set histories ``psh[0..31]`` are 16-bit registers, cleared by a walk.
 Fetch and prediction
 --------------------
 
-**Blocks.** A fetch is taken at edge *e* when ``fetch_valid`` and ``rst_n``
-are 1 and no redirect was taken at edge *e* or *e-1*. The taken fetches are
+**Blocks.** A fetch is taken at edge *e* when ``fetch_valid`` is 1, *e* is
+not a reset edge and no redirect was taken at edge *e* or *e-1*. A redirect
+is taken at edge *e* when ``redirect_valid`` is 1 and *e* is not a reset
+edge. The taken fetches are
 the blocks ``m = 0, 1, 2, ...`` in order, with ``E(m)`` the edge that took
 block *m*.
 
 **History.** ``H`` is the 128-bit global history, bit 0 newest. Block *m*'s
 prediction is formed in cycle ``E(m)+1``, and at edge ``E(m)+1`` ``H`` shifts
 in its history bit, 1 when its taken mask is not zero. A redirect taken at
-that edge loads ``H`` from ``redirect_hist`` instead. Reset clears ``H``.
+that edge loads ``H`` from ``redirect_hist`` instead. A reset edge clears
+``H``.
 
 **Prediction reads.** A prediction read happens in the cycle after each edge
 that takes a block, and in the two cycles after each edge that takes a
@@ -263,8 +270,8 @@ mask is ``pred_dir`` with the slots below ``A[4:2]`` cleared, ``pred_slot``
 is its lowest set bit (0 when it is zero), and ``pred_snapshot`` carries
 ``pred_dir``, ``choice_dir`` and the entry's ``f_index`` and ``a2``. These
 are driven in cycle ``E(m)+2`` with ``pred_valid`` 1, unless edge ``E(m)+1``
-takes a redirect or samples ``rst_n`` low, in which case ``pred_valid`` is 0
-in that cycle. In every cycle without a prediction ``pred_valid`` is 0 and
+takes a redirect or is a reset edge, in which case ``pred_valid`` is 0 in
+that cycle. In every cycle without a prediction ``pred_valid`` is 0 and
 the other prediction outputs hold their last values.
 
 The prediction leaves two cycles after the fetch address arrives.
@@ -272,8 +279,8 @@ The prediction leaves two cycles after the fetch address arrives.
 Update queue
 ------------
 
-``update_ready`` in cycle *c+1* is 1 when, after edge *c*, ``rst_n`` was 1,
-no walk is active and the queue holds fewer than ``D`` packets. Accepted
+``update_ready`` in cycle *c+1* is 1 when edge *c* was not a reset edge, no
+walk is active after it and the queue holds fewer than ``D`` packets. Accepted
 packets enter the queue in order. A packet whose ``update_branch`` is zero is
 a configuration packet, any other an update.
 
@@ -362,28 +369,65 @@ is sent before the packet has left.
 Reset and clear walk
 --------------------
 
-At an edge that samples ``rst_n`` low every register is reset: the queue is
-emptied, ``H`` cleared, the configuration registers take their reset values,
-every row-buffer entry becomes invalid and a walk is pending. The per-set
-histories ``psh`` are the exception. The walk clears them at every edge
-from the one after the first that samples ``rst_n`` low, and nothing reads
-them before the walk ends, so no port sees the difference. ``pred_valid``
-and ``update_ready`` are 0 from the following cycle until the cycle after the
-first edge that samples ``rst_n`` high, and no port accepts a transfer at an
-edge that samples ``rst_n`` low. After reset the block two earlier is taken
-as address 0.
+``rst_n`` passes two registers before it reaches the logic. The first
+stands at the top beside the pin, in one copy for each partition and one for
+the top's own logic. The second stands at the entry of each partition and of
+the top's own logic, and every other register of that level is reset from
+it. The block therefore behaves exactly as if ``rst_n`` arrived two cycles
+later. Edge *c* is a *reset edge* when edge *c-2* sampled ``rst_n`` low.
 
-A walk writes rows 0 to 255 of all 20 macros with the values in the table
-above, one row an edge, and clears ``psh``. A 64-row macro is written at
-rows ``i mod 64``. After reset the walk writes row *i* at edge ``R+i``, where
-*R* is the first edge that samples ``rst_n`` high. While ``rst_n`` is low,
-row 0 is written at every edge after the first one that samples it low. At
-that first edge the macros may still take an access of the state before
-reset, whose row the walk writes again, so no port sees it. After a flush packet takes effect at edge
-*f*, the walk starts at edge *f+1*, which clears ``psh`` and every row-buffer
-valid bit, and writes row *i* at edge ``f+2+i``. During a walk no prediction
-read is performed and no update accesses a table, so every block whose read
-falls in the walk is predicted with no taken slot.
+At a reset edge every register is reset: the queue is emptied, ``H``
+cleared, the configuration registers take their reset values, every
+row-buffer entry becomes invalid and a walk is pending. The per-set
+histories ``psh`` are the exception. The walk clears them at every edge from
+the one after the first reset edge, and nothing reads them before the walk
+ends, so no port sees the difference. No port accepts a transfer at a reset
+edge. After reset the block two earlier is taken as address 0. After power-up
+the outputs are undefined until the cycle after the first reset edge.
+
+The two edges that sample ``rst_n`` low before the first reset edge are
+ordinary edges. Fetches, redirects and packets are taken there as in any
+other cycle, and predictions are driven for them, but the reset edges that
+follow discard all of it (a packet accepted there is emptied from the queue
+with the rest).
+
+For ``rst_n`` sampled high at edges *p-2* and *p-1*, low at edges *p* to
+*q-1* and high from edge *q* on, the reset edges are *p+2* to *q+1*, and
+*R* = *q+2* is the first edge out of reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge or cycle
+     - Seen at the ports and in the tables
+   * - Edges *p* and *p+1*
+     - Ordinary edges
+   * - Edges *p+2* to *q+1*
+     - Reset edges, no transfer accepted, row 0 of every macro written from
+       edge *p+3* on
+   * - Cycles *p+3* to *R+1*
+     - ``pred_valid`` 0
+   * - Cycles *p+3* to *R+255*
+     - ``update_ready`` 0
+   * - Edge *R*
+     - First edge that can take a fetch or a redirect, walk writes row 0
+   * - Edge *R+i*, *i* = 0 to 255
+     - Walk writes row *i*
+   * - Cycle *R+2*
+     - First cycle that can carry ``pred_valid`` 1, for a block taken at *R*
+       and predicted with no taken slot
+   * - Cycle *R+256*
+     - First cycle that can carry ``update_ready`` 1
+
+A walk writes rows 0 to 255 of all 20 macros with the values of section
+Tables, one row an edge, and clears ``psh``. A 64-row macro is written at
+rows ``i mod 64``. At the first reset edge the macros may still take an
+access of the state before reset, whose row the walk writes again, so no
+port sees it. After a flush packet takes effect at edge *f*, the walk starts
+at edge *f+1*, which clears ``psh`` and every row-buffer valid bit, and
+writes row *i* at edge ``f+2+i``. During a walk no prediction read is
+performed and no update accesses a table, so every block whose read falls in
+the walk is predicted with no taken slot.
 
 Table access rules
 ------------------
@@ -561,8 +605,11 @@ Where requests meet
    * - Redirect and pending reads or writes
      - The reads after the redirect are prediction reads. Update accesses
        are not affected.
-   * - Edge that samples ``rst_n`` low
+   * - Reset edge
      - No transfer on any port. The whole state is reset.
+   * - Transfers at the two edges that sample ``rst_n`` low before the
+       first reset edge
+     - Taken as at any other edge, then discarded by the reset edges.
    * - Clear walk and fetches
      - Blocks are taken and predicted with no taken slot. ``update_ready``
        is 0.
@@ -586,10 +633,16 @@ registers to the bank macros' address pins).
      - Dir
      - Bits
      - Meaning
-   * - ``clk``, ``rst_n``
+   * - ``clk``
      - in
-     - 1, 1
+     - 1
      -
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset from the top's pin register for this partition, one edge after
+       the pin. The partition registers it once more and resets its logic
+       from that register.
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 2, 2
@@ -674,7 +727,7 @@ registers to the bank macros' address pins).
      - Bits
      - Meaning
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 
+     - in, in, in, in, out
      - 1, 1, 1, 2, 2
      - As in ``seg_bank``
    * - ``fetch_valid``, ``fetch_parity``

@@ -559,10 +559,13 @@ Scan and threshold voltage
 The design is full scan. Synthesis swaps every flop for its ASAP7 scan twin
 (SDFH), and the flow stitches the chains by location after the first global
 placement. There are 12 chains, two in each partition and two in the top,
-and their top-level ports are on the west edge. A bank chain holds 1,514
-flops, a fusion chain 2,525 or 2,524 and a top chain 546, so one full shift
-at 100 MHz takes about 25 us. SDFH has only ``QN``, so every chain inverts at
-each flop. The macros are not on the chains. The floorplan check traces every
+and their top-level ports are on the west edge. With the registered reset
+a bank chain holds 1,515 or 1,514 flops, a fusion chain 2,525 and a top
+chain 550 or 549 (1,514, 2,525 or 2,524, and 546 at RTL freeze). The
+longest chain is unchanged, so one full shift at 100 MHz still takes about
+25 us, and the top's shift simulation of 2,800 cycles still covers it with
+its 64-bit margin. SDFH has only ``QN``, so every chain inverts at each
+flop. The macros are not on the chains. The floorplan check traces every
 chain from its port, and the scan shift simulation shifts a pattern through
 each chain of a netlist (record 041 for seg_bank).
 
@@ -575,11 +578,49 @@ estimates above assume LVT. Placed, SLVT is 9.8% of the seg_bank cells
 Reset and clear walk
 --------------------
 
-``rst_n`` is synchronous and active low, and every register uses it directly,
-with no synchronizer. It is generated in the ``clk`` domain, and the interface
-specification requires a usable first cycle after reset, which a synchronizer
-would delay. Its input budget is 50% of the period, which leaves about 470 ps
-after setup and uncertainty for a buffered tree across the die.
+``rst_n`` is synchronous and active low. It is generated in the ``clk``
+domain, so it needs no synchronizer, but it passes two register stages before
+it resets any logic:
+
+* Six pin registers stand beside the pin at the top. Each of the five
+  partitions' ``rst_n`` pins is driven by one of them, and the sixth feeds
+  the top's own logic. They are kept apart through synthesis, so that each
+  drives a single net.
+* Each partition loads its ``rst_n`` pin into an entry register and resets
+  all its other registers from it. The top's own logic has an entry register
+  of the same kind behind its pin register, so every level enters and leaves
+  reset at the same edge.
+
+The block then behaves exactly as if ``rst_n`` arrived two cycles later. The
+interface specification (section Reset and clear walk) counts every reset
+rule from these *reset edges*, and a port accepts no transfer at a reset
+edge, as before. The cost is seven scan flops in the top and one in each
+of the five partition copies.
+
+Until RTL freeze every register took ``rst_n`` from the pin in the cycle in
+which it was sampled. Half the period stayed outside the pin and 200 ps went
+to top wire, so each partition had about 300 ps to spread the reset over
+3,000 to 5,000 flops. That was the worst setup path of fusion and of the top
+in run 066 (section RTL freeze). The budgets are now:
+
+==========================================  ===================  ==============================
+Path                                        Outside (ps)         Left to the path (ps)
+==========================================  ===================  ==============================
+Pin to the six pin registers                533.3 (half period)  503.3 for a few um of wire
+                                                                 and the register setup
+Pin register to a partition's ``rst_n``     380 (register 150,   656.6 to the entry register
+                                            wire 200, skew 30)
+Entry register to the level's registers     none                 1,036.6, a full cycle for the
+                                                                 buffer tree
+==========================================  ===================  ==============================
+
+The partition pin is a registered crossing like every other, with the budget
+of "Partition port budgets" (section Registered crossings). The fetch take
+and the redirect into fusion are gated by the top's entry register, so they
+no longer wait for the pin. They still wait for ``redirect_valid``, whose
+530 ps at the pin is within 3.3 ps of the reset pin's half period, so their
+partition input delays (783.3 and 733.3 ps) stay as they are and that path
+of the top keeps nearly the same budget.
 
 The macros have no reset. After reset, and on a flush packet, a clear walk
 writes every row of all 20 macros with the walk values (T and NT saturated,
@@ -637,6 +678,18 @@ above and the port budgets of the integration notes are fixed with it. A
 later RTL change needs a reason from a report, the design review or a
 failing test, and names it.
 
+Changes after the freeze:
+
+* Registered reset (section Reset and clear walk). The sign-off report of
+  run 066 (record "First make signoff from an empty build") has ``rst_n``
+  as the worst setup path at SS of fusion, -97.7 ps into the training
+  registers, and of the top, -96.9 ps to ``u_seg_bank0/fetch_valid``, whose
+  take waited for ``rst_n``. The reset now passes a pin register at the top
+  and an entry register in each level, which adds two edges of reset
+  latency to the interface specification and twelve scan flops to the die.
+  The ports, the outline and every port budget except those of ``rst_n``
+  stay as frozen.
+
 Open items
 ----------
 
@@ -651,7 +704,10 @@ in short:
   into the banks' ``fetch_valid``). These paths lie inside the partitions
   or start at the reset and scan inputs, so the third cycle held in reserve at the
   fetch and prediction pins (section Prediction pipeline) would not help
-  them.
+  them. The registered reset removes both ``rst_n`` paths, but it has not
+  been placed or routed yet. The take into ``fetch_valid`` still waits for
+  ``redirect_valid`` with 3.3 ps less outside, so that path of the top may
+  stay short by nearly as much.
 * Routing. seg_bank's eastern macro is crossed by about 930 nets on M6,
   and fusion's column between its macros is crowded at its south end. Both
   need a floorplan change rather than more router passes.
