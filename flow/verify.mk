@@ -13,7 +13,7 @@ xcheck-bad-input:
 	@if scripts/xcheck.sh --test walk --out $(XCHECK_DIR)/bad_input tests/cases/xcheck/havelock_bpu.sv \
 	    > $(XCHECK_DIR)/bad_input.out 2>&1; then \
 	  cat $(XCHECK_DIR)/bad_input.out; echo "xcheck: the bad input passed"; exit 1; fi
-	@grep "^UNKNOWN cycle 1 pred_slot xxx$$" $(XCHECK_DIR)/bad_input.out
+	@grep "^UNKNOWN cycle 3 pred_slot xxx$$" $(XCHECK_DIR)/bad_input.out
 	@grep "^xcheck: walk FAILED$$" $(XCHECK_DIR)/bad_input.out
 
 # COVERAGE

@@ -699,8 +699,15 @@ TESTS = [workload, loop_one, loop_two, redirect, config, reset, walk, inflight, 
 
 # OUTPUT
 
+# Edges that are not reset edges. The model takes the first two edges as reset edges.
+def live_edges(front):
+    levels = [0, 0] + [inputs["rst_n"] for inputs in front.stim]
+    return levels[:len(front.stim)]
+
+
 def write_case(name, front, window, write_fraction):
     cycles = len(front.stim)
+    first_reset = next(cycle for cycle, inputs in enumerate(front.stim) if not inputs["rst_n"]) + 2
     start, end = window or (0, 0)
     with open(os.path.join(CASES, name + ".info.hex"), "w") as info:
         info.write("".join("%08x\n" % value for value in (cycles, start, end, write_fraction)))
@@ -708,7 +715,7 @@ def write_case(name, front, window, write_fraction):
         stim.write("".join("%0114x\n" % pack(inputs, STIM_FIELDS) for inputs in front.stim))
     with open(os.path.join(CASES, name + ".exp.hex"), "w") as exp:
         for cycle, outputs in enumerate(front.exp):
-            exp.write("%012x\n" % ((int(cycle > 0) << 47) | pack(outputs, EXP_FIELDS)))
+            exp.write("%012x\n" % ((int(cycle > first_reset) << 47) | pack(outputs, EXP_FIELDS)))
 
 
 def report(name, front, window, write_fraction):
@@ -725,12 +732,16 @@ def report(name, front, window, write_fraction):
         low = 0 if outputs["update_ready"] else low + 1
         longest = max(longest, low)
     gap = max((b - a for a, b in zip(front.accepted_at, front.accepted_at[1:])), default=0)
-    redirects = [c for c, inputs in enumerate(front.stim) if inputs["redirect_valid"] and inputs["rst_n"]]
+    live = live_edges(front)
+    redirects = [c for c, inputs in enumerate(front.stim) if inputs["redirect_valid"] and live[c]]
     back_to_back = sum(b == a + 1 for a, b in zip(redirects, redirects[1:]))
-    offered_at_reset = sum(not inputs["rst_n"] and inputs["update_valid"] and outputs["update_ready"]
-                           for inputs, outputs in zip(front.stim, front.exp))
+    offered_at_reset = sum(not level and inputs["update_valid"] and outputs["update_ready"]
+                           for level, inputs, outputs in zip(live, front.stim, front.exp))
+    taken_in_reset = sum(level and not inputs["rst_n"] and inputs["update_valid"] and outputs["update_ready"]
+                         for level, inputs, outputs in zip(live, front.stim, front.exp))
     print("  longest update_ready low %d, longest gap between accepts %d, redirects %d (%d back to back), "
-          "handshakes offered at a reset edge %d" % (longest, gap, len(redirects), back_to_back, offered_at_reset))
+          "handshakes offered at a reset edge %d, accepted with rst_n low %d" % (
+              longest, gap, len(redirects), back_to_back, offered_at_reset, taken_in_reset))
     print("  " + ", ".join("%s %d" % item for item in sorted(front.model.coverage.items())))
 
 

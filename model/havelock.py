@@ -346,6 +346,7 @@ class HavelockBpu:
         self.units = [TableUnit(self, k, "bank", ("T", "NT"), 256, 128) for k in range(4)]
         self.units.append(TableUnit(self, 4, "choice", ("choice",), 256, 64))
         self.units.append(TableUnit(self, 5, "fusion", ("fusion",), 64, 256))
+        self.reset_stages = [0, 0]      # rst_n of the last two edges, the older first
         self.reset()
 
     def log(self, text):
@@ -389,9 +390,12 @@ class HavelockBpu:
                 "pred_taken": self.pred_taken, "pred_slot": self.pred_slot,
                 "pred_snapshot": self.pred_snapshot}
 
+    # The pin register and the entry register delay rst_n by two edges at every level.
     def step(self, inputs):
         outputs = self.outputs()
-        if inputs["rst_n"]:
+        live = self.reset_stages[0]
+        self.reset_stages = [self.reset_stages[1], inputs["rst_n"]]
+        if live:
             self.edge(inputs)
         else:
             self.log("reset")

@@ -65,14 +65,32 @@ def test_counter_step():
 # QUEUE TIMING
 
 def test_ready_after_walk():
+    # rst_n low at edges 0 and 1 makes edges 2 and 3 reset edges, so the walk starts at edge 4
     model = HavelockBpu()
-    ready = [cycle(model, rst_n=int(c >= 2))["update_ready"] for c in range(260)]
-    assert ready.index(1) == 2 + 256
+    ready = [cycle(model, rst_n=int(c >= 2))["update_ready"] for c in range(262)]
+    assert ready.index(1) == 4 + 256
     bank, choice, fusion = model.units[0], model.units[4], model.units[5]
     assert bank.macro[("T", 1)][255] == (1 << 128) - 1
     assert bank.macro[("NT", 0)][17] == 0
     assert choice.macro[("choice", 0)][3] == int("10" * 32, 2)
     assert fusion.macro[("fusion", 1)][63] == int("01" * 128, 2)
+
+
+def test_reset_two_edges_late():
+    # rst_n low at edge p alone: edges p and p+1 still take blocks and a packet, edge p+2 resets,
+    # and the walk writes rows 0 to 2 at edges p+3 to p+5, which also take blocks
+    model = HavelockBpu()
+    fetch = {"fetch_valid": 1, "fetch_addr": 0x40}
+    after_walk(model, **fetch)
+    for _ in range(3):
+        cycle(model, **fetch)
+    seen = [cycle(model, rst_n=0, **fetch, **update())]
+    queued = len(model.queue)
+    seen += [cycle(model, **fetch) for _ in range(5)]
+    assert queued == 1
+    assert [outputs["pred_valid"] for outputs in seen] == [1, 1, 1, 0, 0, 1]
+    assert [outputs["update_ready"] for outputs in seen] == [1, 1, 1, 0, 0, 0]
+    assert not model.queue and model.walk_row == 3
 
 
 def test_single_update_latency():

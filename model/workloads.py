@@ -113,6 +113,7 @@ class FrontEnd:
         self.backlog = deque()
         self.offering = True           # offer the update of every predicted block with branches
         self.redirect_last = False
+        self.reset_stages = [0, 0]      # rst_n delayed as the block delays it
         self.stim, self.exp = [], []
         self.predicted = self.accepted = 0
         self.predicted_at, self.accepted_at = [], []
@@ -166,9 +167,11 @@ class FrontEnd:
     def cycle(self, rst_n=1, fetch=True, redirect=False, offer=True):
         now = len(self.stim)
         seen = self.model.outputs()
+        live = self.reset_stages[0]
+        self.reset_stages = [self.reset_stages[1], rst_n]
 
         # predictions driven in this cycle
-        if rst_n and seen["pred_valid"]:
+        if live and seen["pred_valid"]:
             index = self.taken.pop(now - 2)
             history = self.history
             self.history = ((history << 1) | int(seen["pred_taken"] != 0)) & MASK128
@@ -179,13 +182,13 @@ class FrontEnd:
             if branch and self.offering:
                 self.backlog.append((now + self.delay, (addr, history, branch, taken, seen["pred_snapshot"])))
         elif (now - 2) in self.taken:
-            assert now - 1 in self.cancel_edges or not rst_n, "prediction missing in cycle %d" % now
+            assert now - 1 in self.cancel_edges or not live, "prediction missing in cycle %d" % now
             del self.taken[now - 2]
 
         # redirect and reset
         inputs = {"rst_n": rst_n, "redirect_valid": 0, "redirect_addr": self.idle(48),
                   "redirect_hist": self.idle(128)}
-        if not rst_n:
+        if not live:
             inputs["redirect_valid"] = int(bool(redirect))
             self.rewind()
             self.taken.clear()
@@ -204,13 +207,13 @@ class FrontEnd:
             inputs.update(redirect_valid=1, redirect_addr=self.restart[1], redirect_hist=self.restart[2])
 
         # fetch
-        fetch_taken = rst_n and fetch and not redirect and not self.redirect_last
+        fetch_taken = live and fetch and not redirect and not self.redirect_last
         inputs["fetch_valid"] = int(bool(fetch))
         inputs["fetch_addr"] = self.block(self.position)[0] if fetch else self.idle(48)
         if fetch_taken:
             self.taken[now] = self.position
             self.position += 1
-        self.redirect_last = bool(rst_n and redirect)
+        self.redirect_last = bool(live and redirect)
 
         # update offer
         fields = (self.idle(48), self.idle(128), self.idle(8), self.idle(8), self.idle(32))
@@ -220,7 +223,7 @@ class FrontEnd:
         inputs["update_valid"] = valid
         names = ("update_addr", "update_hist", "update_branch", "update_taken", "update_snapshot")
         inputs.update(zip(names, fields))
-        if valid and rst_n and seen["update_ready"]:
+        if valid and live and seen["update_ready"]:
             self.backlog.popleft()
             self.accepted_at.append(now)
 
@@ -234,6 +237,9 @@ class FrontEnd:
         for _ in range(cycles):
             self.cycle(fetch=chance(fetch), offer=chance(offer), redirect=chance(redirect))
 
+    # rst_n low for the given cycles, then high for the two reset edges that are still to come, so
+    # that the next cycle is the first one out of reset. The first two cycles of rst_n low are
+    # ordinary cycles with random fetches and redirects.
     def reset(self, cycles=2):
-        for _ in range(cycles):
-            self.cycle(rst_n=0, fetch=self.rng.random() < 0.5, redirect=self.rng.random() < 0.3)
+        for level in [0] * cycles + [1, 1]:
+            self.cycle(rst_n=level, fetch=self.rng.random() < 0.5, redirect=self.rng.random() < 0.3)

@@ -91,8 +91,14 @@ module havelock_bpu_tb;
   int accepted;
 
   // EDGE HISTORY
-  bit         reset_seen;      // some edge has sampled rst_n low
-  bit         reset_previous;  // the previous edge sampled rst_n low
+  // The block acts on rst_n two edges after sampling it, so an edge is a
+  // reset edge when the edge two earlier sampled rst_n low.
+  bit [1:0]   pin_sampled;     // the last two edges have passed, bit 1 the older
+  bit [1:0]   pin_low;         // and sampled rst_n low
+  bit         reset_edge;      // the coming edge is a reset edge
+  bit         live;            // the coming edge is known not to be one
+  bit         reset_seen;      // some reset edge has passed
+  bit         reset_previous;  // the previous edge was a reset edge
   bit         redirect_previous;
   bit         fetch_previous;
   bit         fetch_before;    // two edges back
@@ -232,7 +238,7 @@ module havelock_bpu_tb;
     if (line[47] !== 1'b1)
       return;
     if (!reset_seen)
-      fail_now($sformatf("the trace checks cycle %0d before an edge has sampled rst_n low", cycle));
+      fail_now($sformatf("the trace checks cycle %0d before the first reset edge", cycle));
 
     earlier = mismatches;
     if (update_ready !== line[44])
@@ -258,7 +264,7 @@ module havelock_bpu_tb;
     outputs = {pred_valid, pred_taken, pred_slot, pred_snapshot};
 
     if (reset_previous && (pred_valid !== 1'b0 || update_ready !== 1'b0))
-      violation(cycle, "reset", $sformatf("pred_valid %b update_ready %b after an edge with rst_n low", pred_valid, update_ready));
+      violation(cycle, "reset", $sformatf("pred_valid %b update_ready %b after a reset edge", pred_valid, update_ready));
 
     if (cycle <= walk_last && update_ready !== 1'b0)
       violation(cycle, "walk", $sformatf("update_ready %b in the clear walk, which ends with cycle %0d", update_ready, walk_last));
@@ -295,12 +301,12 @@ module havelock_bpu_tb;
       return;
     if (pred_valid === 1'b1)
       predicted++;
-    if (update_valid && update_ready === 1'b1 && rst_n)
+    if (update_valid && update_ready === 1'b1 && live)
       accepted++;
   endtask
 
   task automatic track_update_gap(input int cycle);
-    if (!rst_n) begin
+    if (!live) begin
       gap_armed   = 0;
       gap_stopped = 0;
       gap         = 0;
@@ -309,7 +315,7 @@ module havelock_bpu_tb;
       gap = 0;
     end
 
-    if (!gap_armed || !rst_n || !update_valid)
+    if (!gap_armed || !live || !update_valid)
       return;
 
     if (update_ready === 1'b1) begin
@@ -333,25 +339,30 @@ module havelock_bpu_tb;
   task automatic record_edge(input int cycle);
     bit redirect_taken;
 
-    redirect_taken = redirect_valid && rst_n;
+    redirect_taken = redirect_valid && live;
 
     fetch_before      = fetch_previous;
     entry_before      = entry_previous;
-    fetch_previous    = fetch_valid && rst_n && !redirect_taken && !redirect_previous;
+    fetch_previous    = fetch_valid && live && !redirect_taken && !redirect_previous;
     entry_previous    = fetch_addr[4:2];
     redirect_previous = redirect_taken;
 
-    outputs_known    = reset_seen && rst_n;
+    outputs_known    = reset_seen && live;
     outputs_previous = {pred_valid, pred_taken, pred_slot, pred_snapshot};
 
-    reset_previous = !rst_n;
-    if (!rst_n) begin
+    reset_previous = reset_edge;
+    if (reset_edge) begin
       reset_seen = 1;
       walk_last  = cycle + WALK_CYCLES;
     end
+
+    pin_sampled = {pin_sampled[0], 1'b1};
+    pin_low     = {pin_low[0], !rst_n};
   endtask
 
   task automatic finish_cycle(input int cycle);
+    reset_edge = pin_sampled[1] && pin_low[1];
+    live       = pin_sampled[1] && !pin_low[1];
     compare(cycle);
     if (reset_seen)
       check_rules(cycle);
@@ -396,6 +407,10 @@ module havelock_bpu_tb;
     violations        = 0;
     predicted         = 0;
     accepted          = 0;
+    pin_sampled       = 2'b00;
+    pin_low           = 2'b00;
+    reset_edge        = 0;
+    live              = 0;
     reset_seen        = 0;
     reset_previous    = 0;
     redirect_previous = 0;

@@ -67,7 +67,7 @@ module havelock_bpu_xcheck;
   integer checked;
   integer unknown;
   integer first_unknown;
-  reg     reset_seen;
+  integer first_low;
   reg     idle_x;
 
   task fail_now(input string reason);
@@ -89,7 +89,8 @@ module havelock_bpu_xcheck;
   endtask
 
   // Every output that the specification defines after reset, in every
-  // cycle after the first edge that samples rst_n low.
+  // cycle after the first reset edge, which comes two edges after the first
+  // edge that samples rst_n low.
   task check_outputs;
     begin
       checked = checked + 1;
@@ -142,7 +143,7 @@ module havelock_bpu_xcheck;
     checked        = 0;
     unknown        = 0;
     first_unknown  = -1;
-    reset_seen     = 1'b0;
+    first_low      = -1;
     idle_x         = $test$plusargs("idle_x");
 
     if (!$value$plusargs("test=%s", test_name))
@@ -171,7 +172,7 @@ module havelock_bpu_xcheck;
     apply(0);
     #(PERIOD_NS * 0.5) clk = 1'b1;
     if (rst_n === 1'b0)
-      reset_seen = 1'b1;
+      first_low = 0;
 
     // LATER CYCLES
     for (cycle = 1; cycle < cycles; cycle = cycle + 1) begin
@@ -179,11 +180,11 @@ module havelock_bpu_xcheck;
       apply(cycle);
       #(PERIOD_NS * (0.5 - DRIVE_AT)) clk = 1'b0;
       #(PERIOD_NS * (CHECK_AT - 0.5));
-      if (reset_seen)
+      if (first_low >= 0 && cycle > first_low + 2)
         check_outputs();
       #(PERIOD_NS * (1.0 - CHECK_AT)) clk = 1'b1;
-      if (rst_n === 1'b0)
-        reset_seen = 1'b1;
+      if (rst_n === 1'b0 && first_low < 0)
+        first_low = cycle;
     end
 
     $display("%0d cycles checked, %0d unknown outputs", checked, unknown);
@@ -191,7 +192,7 @@ module havelock_bpu_xcheck;
       $display("first unknown output in cycle %0d", first_unknown);
       fail_now("unknown output after reset");
     end
-    if (checked != cycles - 1)
+    if (checked != cycles - first_low - 3)
       fail_now("not every cycle after the first reset edge was checked");
     $display("XCHECK PASS");
     $finish;
