@@ -605,6 +605,18 @@ def reset(log):
     front.run(120)
     front.reset(2)
     front.run(160)
+
+    # Fetches, redirects and offers at the two edges after rst_n rises, which are reset edges after
+    # two cycles of rst_n low and an ordinary edge and a reset edge after one, and then at the first
+    # edge out of reset.
+    for cycles, last in ((2, dict(fetch=True, redirect=False, offer=True)),
+                         (2, dict(fetch=False, redirect=True, offer=True)),
+                         (1, dict(fetch=True, redirect=False, offer=True))):
+        while not (front.model.outputs()["update_ready"] and front.offer_ready()):
+            front.cycle()
+        front.reset(cycles, **last)
+        front.cycle(offer=True)
+        front.run(300)
     front.reset(1)
     front.run(400, fetch=0.7)
     return front, None, 0

@@ -239,7 +239,11 @@ class FrontEnd:
 
     # rst_n low for the given cycles, then high for the two reset edges that are still to come, so
     # that the next cycle is the first one out of reset. The first two cycles of rst_n low are
-    # ordinary cycles with random fetches and redirects.
-    def reset(self, cycles=2):
+    # ordinary cycles with random fetches and redirects. The last two take the accesses given, or
+    # random ones. They are reset edges when rst_n was low for two cycles or more.
+    def reset(self, cycles=2, **last):
         for level in [0] * cycles + [1, 1]:
-            self.cycle(rst_n=level, fetch=self.rng.random() < 0.5, redirect=self.rng.random() < 0.3)
+            access = dict(fetch=self.rng.random() < 0.5, redirect=self.rng.random() < 0.3)
+            if level:
+                access.update(last)
+            self.cycle(rst_n=level, **access)
