@@ -72,8 +72,9 @@ budget_out 486.6 [get_ports {train_seg_valid train_seg_tag train_seg_bits}]
 # Registered outputs keep 150 for the bank's register and output buffer.
 budget_out 886.6 [get_ports {train_done train_idle}]
 
-# Reset: the top pin's half period, then 200 of top wire.
-budget_in [expr {$period / 2 + 200}] [get_ports rst_n]
+# Reset: from a top pin register to the entry register, as a command crosses
+# (register 150, wire 200, skew 30).
+budget_in 380 [get_ports rst_n]
 
 # Scan: half the period at the top pins, then 200 of top wire, as for the
 # reset.

@@ -67,13 +67,20 @@ module fusion (
 
   assign scan_out = 2'b00;
 
+  // RESET
+  logic reset_n;                          // entry register
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // FETCHED BLOCK
   logic block_forming;
   logic block_parity;
   logic [2:0] block_slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!reset_n)
       block_forming <= 1'b0;
     else
       block_forming <= fetch_valid;
@@ -91,7 +98,7 @@ module fusion (
   logic [7:0] walk_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n | train_flush) begin
+    if (!reset_n | train_flush) begin
       walk <= 1'b1;
       walk_row <= 8'd0;
     end else if (walk) begin
@@ -189,7 +196,7 @@ module fusion (
       end
 
       always_ff @(posedge clk) begin
-        missing <= rst_n & (command ? train_segment[k] : missing & ~hit);
+        missing <= reset_n & (command ? train_segment[k] : missing & ~hit);
       end
 
       assign segment_bits[t][8*k +: 8] = bits;
@@ -220,7 +227,7 @@ module fusion (
     .TABLES(1)
   ) u_choice_unit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .walk(walk),
     .cmd_valid(train_valid),
@@ -287,7 +294,7 @@ module fusion (
     .TABLES(1)
   ) u_fusion_unit (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .scan_en(scan_en),
     .walk(walk),
     .cmd_valid(train_valid),
@@ -342,11 +349,10 @@ module fusion (
   logic [1:0][5:0] fusion_macro_addr;
   logic [1:0][255:0] fusion_macro_wdata;
 
-  // The macro pins take no rst_n, which would reach every one of them in the
-  // reset budget. Whatever a macro does at the first edge that samples rst_n
-  // low is harmless, because the walk register drives row 0 from the next
-  // edge on and the walk after reset rewrites every row before a read is
-  // used.
+  // The macro pins take no reset, which would reach every one of them.
+  // Whatever a macro does at the first reset edge is harmless, because the
+  // walk register drives row 0 from the next edge on and the walk after
+  // reset rewrites every row before a read is used.
   for (genvar x = 0; x < 2; x++) begin : g_walk_mux
     assign choice_macro_enable[x] = walk | choice_enable[x];
     assign choice_macro_write[x] = walk | choice_write[x][0];
@@ -402,7 +408,7 @@ module fusion (
   assign both_done = (choice_finished | choice_done) & (fusion_finished | fusion_done);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       choice_finished <= 8'd0;
       fusion_finished <= 8'd0;
       train_done <= 8'd0;
@@ -424,7 +430,7 @@ module fusion (
 
   fusion_row_buffer u_row_buffer (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .walk(walk),
     .walk_start(train_flush),
     .lookup_read(lookup_read),
@@ -452,7 +458,7 @@ module fusion (
 
   fusion_select u_select (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .block_forming(block_forming),
     .fetch_redirect(fetch_redirect),
     .block_slot(block_slot),

@@ -33,6 +33,25 @@ module havelock_bpu #(
   output logic [11:0] scan_out
 );
 
+  // RESET
+  // rst_n is registered beside the pin once for each partition and once for
+  // the top, and again at the entry of every level, so that each level
+  // spreads its reset over a cycle of its own. The pin registers are kept
+  // apart so that synthesis does not merge them into one net.
+  logic [5:0] reset_pin_n;                // banks 0 to 3, fusion, top
+  logic reset_n;                          // the top's entry register
+
+  for (genvar k = 0; k < 6; k++) begin : pin_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_pin_n[k] <= rst_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_pin_n[5];
+  end
+
   // FETCH SIDE
   logic fetch_take;
   logic fetch_parity;
@@ -77,7 +96,7 @@ module havelock_bpu #(
 
   fetch_history u_fetch_history (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .fetch_valid(fetch_valid),
     .fetch_addr(fetch_addr[47:5]),
     .redirect_valid(redirect_valid),
@@ -103,7 +122,7 @@ module havelock_bpu #(
     .DEPTH(UPDATE_QUEUE_DEPTH)
   ) u_update_queue (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .update_valid(update_valid),
     .update_ready(update_ready),
     .update_addr(update_addr[15:0]),
@@ -137,7 +156,7 @@ module havelock_bpu #(
   // SEGMENT BANKS
   seg_bank u_seg_bank0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[1:0]),
     .scan_out(scan_out[1:0]),
@@ -168,7 +187,7 @@ module havelock_bpu #(
 
   seg_bank u_seg_bank1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:2]),
     .scan_out(scan_out[3:2]),
@@ -199,7 +218,7 @@ module havelock_bpu #(
 
   seg_bank u_seg_bank2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[5:4]),
     .scan_out(scan_out[5:4]),
@@ -230,7 +249,7 @@ module havelock_bpu #(
 
   seg_bank u_seg_bank3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:6]),
     .scan_out(scan_out[7:6]),
@@ -262,7 +281,7 @@ module havelock_bpu #(
   // FUSION
   fusion u_fusion (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_pin_n[4]),
     .scan_en(scan_en),
     .scan_in(scan_in[9:8]),
     .scan_out(scan_out[9:8]),

@@ -37,12 +37,19 @@ module seg_bank (
 
   assign scan_out = 2'b00;
 
+  // RESET
+  logic reset_n;                               // entry register
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // CLEAR WALK
   logic walk;
   logic [7:0] walk_row;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || train_flush) begin
+    if (!reset_n || train_flush) begin
       walk <= 1'b1;
       walk_row <= '0;
     end else if (walk) begin
@@ -117,7 +124,7 @@ module seg_bank (
     .PROBE_BASE (SLOT_BITS)
   ) u_table_unit (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .walk           (walk),
     .cmd_valid      (train_valid),
@@ -152,9 +159,9 @@ module seg_bank (
   logic [1:0][1:0] write;
   logic [1:0][255:0] wdata;
 
-  // The macro pins take the walk register and not rst_n. At the first edge
-  // that samples rst_n low the macros finish the access that the unit chose,
-  // which is harmless because the walk rewrites every row before any read.
+  // The macro pins take the walk register and not the reset. At the first
+  // reset edge the macros finish the access that the unit chose, which is
+  // harmless because the walk rewrites every row before any read.
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       enable[x] = walk || mem_enable[x];
@@ -250,7 +257,7 @@ module seg_bank (
 
   // REPORTS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       train_done <= '0;
       train_idle <= 1'b1;
     end else begin
@@ -262,7 +269,7 @@ module seg_bank (
   // ROW BUFFER
   bank_row_buffer u_row_buffer (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .walk            (walk),
     .walk_start      (train_flush),
     .lookup_read     (lookup_read),

@@ -117,7 +117,7 @@ module table_unit #(
   end
 
   // The next values of the registers with a reset are kept as nets here and
-  // below, so that rst_n, which arrives late, meets only their last gate.
+  // below, so that the reset meets only their last gate.
   (* keep *) logic [1:0][7:0] pending_next;
 
   always_comb begin

@@ -49,13 +49,7 @@ output_ns = [0.0, 0.8866]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.7333]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 5.2]
+input_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "*"

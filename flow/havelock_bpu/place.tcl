@@ -41,13 +41,8 @@ set left_x [expr {[ord::dbu_to_microns [[[$block findInst u_seg_bank0] getBBox] 
 set right_x [expr {[ord::dbu_to_microns [[[$block findInst u_seg_bank2] getBBox] xMin]] - 4.0}]
 set north_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] - 3.0}]
 
-# The reset pin feeds the banks, fusion and the top's own registers through
-# a root each, so that the top's tree of about a thousand loads lies in
-# neither partition's path.
-set reset_x [ord::dbu_to_microns [[[$block findBTerm rst_n] getBBox] xMin]]
-plant_root rst_n [get_pins u_seg_bank*/rst_n] reset_root_banks $reset_x 2.0
-plant_root rst_n [get_pins u_fusion/rst_n] reset_root_fusion $reset_x 2.0
-plant_root rst_n [other_loads rst_n] reset_root_top $reset_x 2.0
+# The reset pin needs no roots. It feeds only the six pin registers, each
+# of which drives one partition pin or the top's entry register.
 
 # fetch_addr[5] enters over the middle of fusion and splits to the tops of
 # the two channels, one root for the banks on each side.
