@@ -122,7 +122,10 @@ In ``shift`` the period is 10 ns. The scan ports, the die's ``rst_n``,
 ``fetch_valid`` and ``fetch_redirect`` scale with the period (half of it, plus
 200 or 250 ps at a partition), and the other ports, a partition's ``rst_n``
 among them, keep their ``func`` delays in ps, which leaves every shift path
-several nanoseconds.
+several nanoseconds. ``fetch_valid`` and ``fetch_redirect`` scale only
+because they once started from the reset pin. They now need no more than
+their ``func`` delays, and the constraints keep the scaling until the fetch
+budgets are next edited, since no shift path is near failing on it.
 
 Open points
 -----------

@@ -193,3 +193,87 @@ the placed figures are in the run records in ``runs/``.
 
 The sign-off items of R8 and R9 are pending the clock tree, routing and IR
 runs.
+
+Registered reset
+----------------
+
+The registered reset (plan, section Reset and clear walk) changes the
+interface after RTL freeze, so its specification was reviewed in the same
+way before the RTL was changed. The rows below are that review's faults,
+each fixed in the specification unless the row says otherwise. Rows RR1 to
+RR4 and RR6 to RR8 are covered on the RTL with the registered reset, whose
+runs are listed in "Havelock-BPU verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RR1
+     - "Every register is reset" also covers the pin and entry registers. Reset to 0, they hold
+       the block in reset once ``rst_n`` has pulsed; reset to 1, they let edges with ``rst_n`` low
+       take transfers every other pair of edges.
+     - medium
+     - The pin and entry registers have no reset and load at every edge, and every other register
+       is reset from the entry register of its level.
+     - reset and walk runs; the mutants checks (a reset register stuck or inverted fails every
+       run)
+   * - RR2
+     - At power-up edges 0 and 1 have no edge two earlier, so they are neither reset edges nor
+       ordinary edges, and a packet offered there has no defined outcome.
+     - medium
+     - ``rst_n`` must be low from the first edge, nothing is offered or counted before the first
+       reset edge, and the outputs are undefined up to the cycle that ends at it.
+     - bench file checks (a trace that checks cycle 2 or earlier fails), four-state run from
+       cycle 3
+   * - RR3
+     - "Predictions are driven" for the blocks taken at *p* and *p+1*, but the one of *p* ends at
+       reset edge *p+2* and is void, and the one of *p+1* is never driven. Cycle *p+2* was missing
+       from the table, and a one-cycle pulse has only one edge with ``rst_n`` low.
+     - medium
+     - The two cases are stated, the table has a row for cycle *p+2*, and the text names edges *p*
+       and *p+1*.
+     - reset run (trace and schedule rule)
+   * - RR4
+     - After a reset edge ``pred_taken``, ``pred_slot`` and ``pred_snapshot`` had no stated value,
+       and "hold their last values" said otherwise. The ``a2`` and ``f_index`` of an entry never
+       filled reach ``pred_snapshot`` in cycle *R+2*.
+     - medium
+     - A reset edge clears the prediction outputs and the ``a2`` and ``f_index`` of every entry to
+       0, as the RTL and the model already did.
+     - every bench run from cycle 3, reset run in mid-traffic
+   * - RR5
+     - The top's -96.9 ps into ``u_seg_bank0/fetch_valid`` is given as a reason, but the take still
+       waits for ``redirect_valid`` at 530 ps, 3.3 ps less than the reset pin.
+     - medium
+     - None in this change. An OpenSTA probe of the routed top of run 066 puts the path at -92.0 ps
+       from ``redirect_valid`` (-99.8 ps from ``rst_n``), so the change gains about 8 ps there. The
+       plan says so, and the path stays open under the top's slack item with a remedy still to
+       find.
+     - probe on the run 066 database, not kept; the top's next sign-off run
+   * - RR6
+     - Every port now counts transfers from reset edges. A sender built to the frozen rule takes a
+       packet twice or loses one around a short pulse, and a fetch at edge *q* is dropped.
+     - medium
+     - The plan's freeze note calls it a port protocol change, the integration notes give the
+       rule of the other side, and cycle *R* is named as the first cycle after reset.
+     - reset run, with fetches, redirects and offers at edges *q* and *q+1* and accesses at *R*
+   * - RR7
+     - ``fetch_valid`` and ``fetch_redirect`` still scale with the period in ``shift``, from the
+       reset pin that no longer feeds them.
+     - low
+     - None in the constraints, whose fetch lines this change does not edit. Their ``func`` delays
+       would do, and no shift path is near failing on the 10 ns period. "Partition port budgets"
+       says so.
+     - none
+   * - RR8
+     - R4 claimed "reset passes" with no RTL for the change, the plan called the freeze commit the
+       last to change ``rtl/``, and gave the new chain lengths as if measured.
+     - low
+     - Freeze wording fixed, chain lengths marked as derived from the flop counts. R4 is covered
+       once the reset run passes on the new RTL.
+     - reset run on the RTL with the registered reset

@@ -272,7 +272,8 @@ is its lowest set bit (0 when it is zero), and ``pred_snapshot`` carries
 are driven in cycle ``E(m)+2`` with ``pred_valid`` 1, unless edge ``E(m)+1``
 takes a redirect or is a reset edge, in which case ``pred_valid`` is 0 in
 that cycle. In every cycle without a prediction ``pred_valid`` is 0 and
-the other prediction outputs hold their last values.
+the other prediction outputs hold their last values, except after a reset
+edge, which clears them to 0.
 
 The prediction leaves two cycles after the fetch address arrives.
 
@@ -373,27 +374,30 @@ Reset and clear walk
 stands at the top beside the pin, in one copy for each partition and one for
 the top's own logic. The second stands at the entry of each partition and of
 the top's own logic, and every other register of that level is reset from
-it. The block therefore behaves exactly as if ``rst_n`` arrived two cycles
+it. These reset registers have no reset of their own and load at every
+edge. The block therefore behaves exactly as if ``rst_n`` arrived two cycles
 later. Edge *c* is a *reset edge* when edge *c-2* sampled ``rst_n`` low.
 
-At a reset edge every register is reset: the queue is emptied, ``H``
+At a reset edge every other register is reset: the queue is emptied, ``H``
 cleared, the configuration registers take their reset values, every
-row-buffer entry becomes invalid and a walk is pending. The per-set
-histories ``psh`` are the exception. The walk clears them at every edge from
-the one after the first reset edge, and nothing reads them before the walk
-ends, so no port sees the difference. No port accepts a transfer at a reset
-edge. After reset the block two earlier is taken as address 0. After power-up
-the outputs are undefined until the cycle after the first reset edge.
-
-The two edges that sample ``rst_n`` low before the first reset edge are
-ordinary edges. Fetches, redirects and packets are taken there as in any
-other cycle, and predictions are driven for them, but the reset edges that
-follow discard all of it (a packet accepted there is emptied from the queue
-with the rest).
+row-buffer entry becomes invalid with its ``a2`` and ``f_index`` cleared,
+``pred_taken``, ``pred_slot`` and ``pred_snapshot`` are cleared and a walk is
+pending. The per-set histories ``psh`` are the exception. The walk clears
+them at every edge from the one after the first reset edge, and nothing
+reads them before the walk ends, so no port sees the difference. No port
+accepts a transfer at a reset edge. After reset the block two earlier is
+taken as address 0.
 
 For ``rst_n`` sampled high at edges *p-2* and *p-1*, low at edges *p* to
 *q-1* and high from edge *q* on, the reset edges are *p+2* to *q+1*, and
-*R* = *q+2* is the first edge out of reset:
+*R* = *q+2* is the first edge out of reset. Edges *p* and *p+1* are
+ordinary edges, at which fetches, redirects and packets are taken as at any
+other edge. The block taken at *p-1* is predicted in cycle *p+1* as usual.
+The block taken at *p* is driven in cycle *p+2*, which ends at a reset edge,
+so that prediction is void, and the block taken at *p+1* is not predicted.
+Packets accepted at *p* or *p+1* are emptied from the queue with the rest.
+Cycle *R* is the first cycle after reset, and a fetch or redirect presented
+at edge *q* or *q+1* is not taken.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +406,9 @@ For ``rst_n`` sampled high at edges *p-2* and *p-1*, low at edges *p* to
      - Seen at the ports and in the tables
    * - Edges *p* and *p+1*
      - Ordinary edges
+   * - Cycle *p+2*
+     - ``pred_valid`` and ``update_ready`` may be 1, but the prediction is
+       void and no packet is accepted at edge *p+2*
    * - Edges *p+2* to *q+1*
      - Reset edges, no transfer accepted, row 0 of every macro written from
        edge *p+3* on
@@ -418,6 +425,12 @@ For ``rst_n`` sampled high at edges *p-2* and *p-1*, low at edges *p* to
        and predicted with no taken slot
    * - Cycle *R+256*
      - First cycle that can carry ``update_ready`` 1
+
+After power-up ``rst_n`` must be low from the first edge. The state of the
+block is undefined until the first reset edge, so the other side of a port
+must neither offer nor count a transfer before it, and the outputs are
+undefined up to the cycle that ends at it (cycles 0 to 2 when ``rst_n`` is
+low from edge 0).
 
 A walk writes rows 0 to 255 of all 20 macros with the values of section
 Tables, one row an edge, and clears ``psh``. A 64-row macro is written at
@@ -607,8 +620,8 @@ Where requests meet
        are not affected.
    * - Reset edge
      - No transfer on any port. The whole state is reset.
-   * - Transfers at the two edges that sample ``rst_n`` low before the
-       first reset edge
+   * - Transfers at edges *p* and *p+1* of section Reset and clear walk,
+       after ``rst_n`` falls and before the first reset edge
      - Taken as at any other edge, then discarded by the reset edges.
    * - Clear walk and fetches
      - Blocks are taken and predicted with no taken slot. ``update_ready``

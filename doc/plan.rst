@@ -276,6 +276,21 @@ Die (4 banks, fusion, top)  110,000  106,012  18,253  215   127,310  17,269.3
 and no function was cut or added to move it. The corrected planned sizes are
 the mapped counts above, with about 20% more cells once placed.
 
+The registered reset (commit ce137d7) adds the flops below. Both columns
+come from one synthesis session each with today's tools (``make
+synth-seg_bank synth-fusion synth-havelock_bpu``), on the RTL of 11da6f9 and
+of ce137d7, so the frozen figures differ slightly from the table above. The
+other cell counts move by abc's choices, not by the change.
+
+==========================  =================  ===============  ===================
+Level                       Mapped             Flops            Cell area (um2)
+==========================  =================  ===============  ===================
+seg_bank, each              17,160 / 17,082    3,028 / 3,029    2,600.1 / 2,606.3
+fusion                      33,413 / 33,455    5,049 / 5,050    4,622.3 / 4,622.9
+havelock_bpu, own cells     3,964 / 3,953      1,092 / 1,099    695.8 / 698.1
+Die (4 banks, fusion, top)  106,017 / 105,736  18,253 / 18,265  15,718.5 / 15,746.4
+==========================  =================  ===============  ===================
+
 Floorplan
 ---------
 
@@ -560,9 +575,10 @@ The design is full scan. Synthesis swaps every flop for its ASAP7 scan twin
 (SDFH), and the flow stitches the chains by location after the first global
 placement. There are 12 chains, two in each partition and two in the top,
 and their top-level ports are on the west edge. With the registered reset
-a bank chain holds 1,515 or 1,514 flops, a fusion chain 2,525 and a top
-chain 550 or 549 (1,514, 2,525 or 2,524, and 546 at RTL freeze). The
-longest chain is unchanged, so one full shift at 100 MHz still takes about
+a bank chain will hold 1,515 or 1,514 flops, a fusion chain 2,525 and a top
+chain 550 or 549 (1,514, 2,525 or 2,524, and 546 at RTL freeze), figures
+derived from the flop counts and not yet from stitched chains. The longest
+chain is unchanged, so one full shift at 100 MHz still takes about
 25 us, and the top's shift simulation of 2,800 cycles still covers it with
 its 64-bit margin. SDFH has only ``QN``, so every chain inverts at each
 flop. The macros are not on the chains. The floorplan check traces every
@@ -590,6 +606,9 @@ it resets any logic:
   all its other registers from it. The top's own logic has an entry register
   of the same kind behind its pin register, so every level enters and leaves
   reset at the same edge.
+* The pin and entry registers have no reset of their own and load at every
+  edge, since a reset of the registers that carry the reset would hold the
+  block in reset or cut its reset edges short.
 
 The block then behaves exactly as if ``rst_n`` arrived two cycles later. The
 interface specification (section Reset and clear walk) counts every reset
@@ -619,8 +638,20 @@ of "Partition port budgets" (section Registered crossings). The fetch take
 and the redirect into fusion are gated by the top's entry register, so they
 no longer wait for the pin. They still wait for ``redirect_valid``, whose
 530 ps at the pin is within 3.3 ps of the reset pin's half period, so their
-partition input delays (783.3 and 733.3 ps) stay as they are and that path
-of the top keeps nearly the same budget.
+partition input delays (783.3 and 733.3 ps) stay as they are. An OpenSTA
+probe of the routed and extracted top of run 066 at SS puts the take into
+``u_seg_bank0/fetch_valid`` at -92.0 ps from ``redirect_valid`` against
+-99.8 ps from ``rst_n`` (the sign-off's own figure for ``rst_n`` is
+-96.9 ps), and banks 1 to 3 at -42.6, -74.1 and -36.9 ps from
+``redirect_valid``. The registered reset therefore gains only about 8 ps on
+that path, which needs a remedy of its own (section Open items). Its gain is
+fusion's reset path and the reset trees of every level.
+
+The change is a port protocol change as well. Every port counts its
+transfers from reset edges, two edges after ``rst_n``, where at RTL freeze
+it counted them from ``rst_n`` at the edge itself. The logic on the other
+side of each port has to follow (integration notes, section Clock and
+reset).
 
 The macros have no reset. After reset, and on a flush packet, a clear walk
 writes every row of all 20 macros with the walk values (T and NT saturated,
@@ -669,8 +700,7 @@ The results are in the verification note and the run records.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 11da6f9 (the last commit that changes
-``rtl/``). At that commit the ten bench runs pass, the mutant run catches 29
+The RTL is frozen at commit 11da6f9. At that commit the ten bench runs pass, the mutant run catches 29
 of 30 with 20 of 20 control, coverage is 670 of 670 lines and 313 of 313
 branches, the four-state reset run has no unknown output, and every level
 places inside the -53 ps target at SS (runs 017, 022 and 032). The outline
@@ -685,10 +715,13 @@ Changes after the freeze:
   as the worst setup path at SS of fusion, -97.7 ps into the training
   registers, and of the top, -96.9 ps to ``u_seg_bank0/fetch_valid``, whose
   take waited for ``rst_n``. The reset now passes a pin register at the top
-  and an entry register in each level, which adds two edges of reset
-  latency to the interface specification and twelve scan flops to the die.
-  The ports, the outline and every port budget except those of ``rst_n``
-  stay as frozen.
+  and an entry register in each level, which adds twelve scan flops to the
+  die. It is a port protocol change: every reset rule of the interface
+  specification now counts from reset edges, two edges after ``rst_n`` is
+  sampled. The pins, the outline and every port budget except those of
+  ``rst_n`` stay as frozen. The top's ``fetch_valid`` path gains only about
+  8 ps, because the take still waits for ``redirect_valid`` (section Reset
+  and clear walk).
 
 Open items
 ----------
@@ -705,9 +738,9 @@ in short:
   or start at the reset and scan inputs, so the third cycle held in reserve at the
   fetch and prediction pins (section Prediction pipeline) would not help
   them. The registered reset removes both ``rst_n`` paths, but it has not
-  been placed or routed yet. The take into ``fetch_valid`` still waits for
-  ``redirect_valid`` with 3.3 ps less outside, so that path of the top may
-  stay short by nearly as much.
+  been placed or routed yet. The take into ``u_seg_bank0/fetch_valid``
+  starts from ``redirect_valid`` instead, at -92.0 ps on the routed top of
+  run 066, and needs a remedy of its own.
 * Routing. seg_bank's eastern macro is crossed by about 930 nets on M6,
   and fusion's column between its macros is crowded at its south end. Both
   need a floorplan change rather than more router passes.
