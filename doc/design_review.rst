@@ -220,8 +220,8 @@ runs are listed in "Havelock-BPU verification".
      - medium
      - The pin and entry registers have no reset and load at every edge, and every other register
        is reset from the entry register of its level.
-     - reset and walk runs; the mutants checks (a reset register stuck or inverted fails every
-       run)
+     - reset and walk runs; the top's mutants check, whose two mutants of the pin registers the
+       walk run catches
    * - RR2
      - At power-up edges 0 and 1 have no edge two earlier, so they are neither reset edges nor
        ordinary edges, and a packet offered there has no defined outcome.

@@ -601,7 +601,8 @@ it resets any logic:
 * Six pin registers stand beside the pin at the top. Each of the five
   partitions' ``rst_n`` pins is driven by one of them, and the sixth feeds
   the top's own logic. They are kept apart through synthesis, so that each
-  drives a single net.
+  drives a single net. The top's placement script does not yet fix them
+  beside the pin, and no placement has run with them.
 * Each partition loads its ``rst_n`` pin into an entry register and resets
   all its other registers from it. The top's own logic has an entry register
   of the same kind behind its pin register, so every level enters and leaves
