@@ -41,8 +41,9 @@ of it. ``rst_n`` is synchronous and active low, and it resets the logic of
 every level two edges after it is sampled (interface specification, section
 Reset and clear walk).
 
-* The pin feeds only six pin registers, which are placed beside it. Its
-  budget is half the period (533.3 ps in ``func``).
+* The pin feeds only six pin registers, which belong beside it. Its
+  budget is half the period (533.3 ps in ``func``). The top's placement
+  script does not yet fix the registers there.
 * Five of the pin registers each drive the ``rst_n`` pin of one partition,
   a registered crossing with 380 ps outside. The partition loads it into an
   entry register and resets its other registers from there.

@@ -349,10 +349,10 @@ module fusion (
   logic [1:0][5:0] fusion_macro_addr;
   logic [1:0][255:0] fusion_macro_wdata;
 
-  // The macro pins take no reset, which would reach every one of them.
-  // Whatever a macro does at the first reset edge is harmless, because the
-  // walk register drives row 0 from the next edge on and the walk after
-  // reset rewrites every row before a read is used.
+  // The macro pins take no reset. Whatever a macro does at the first reset
+  // edge is harmless, because the walk register drives row 0 from the next
+  // edge on and the walk after reset rewrites every row before a read is
+  // used.
   for (genvar x = 0; x < 2; x++) begin : g_walk_mux
     assign choice_macro_enable[x] = walk | choice_enable[x];
     assign choice_macro_write[x] = walk | choice_write[x][0];
