@@ -51,6 +51,10 @@ Everything below ran on the RTL of ce137d7 and the traces of 2e7e59f.
    2426 cycles checked, 0 unknown outputs
    XCHECK PASS
 
+   scripts/xcheck.sh --test walk --idle-x --out build/xcheck/idle_x
+   2426 cycles checked, 0 unknown outputs
+   XCHECK PASS
+
 Every check passed at all three levels. The top's draw now holds two
 mutants of the new registers, both caught by the walk run
 (``reset_pin_n[1]`` stuck at 1 and ``reset_pin_n[5]`` inverted). The
