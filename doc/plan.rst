@@ -575,10 +575,11 @@ The design is full scan. Synthesis swaps every flop for its ASAP7 scan twin
 (SDFH), and the flow stitches the chains by location after the first global
 placement. There are 12 chains, two in each partition and two in the top,
 and their top-level ports are on the west edge. With the registered reset
-a bank chain will hold 1,515 or 1,514 flops, a fusion chain 2,525 and a top
-chain 550 or 549 (1,514, 2,525 or 2,524, and 546 at RTL freeze), figures
-derived from the flop counts and not yet from stitched chains. The longest
-chain is unchanged, so one full shift at 100 MHz still takes about
+a bank chain holds 1,515 or 1,514 flops, a fusion chain 2,525 and a top
+chain 550 or 549 (1,514, 2,525 or 2,524, and 546 at RTL freeze). The bank's
+figures are those of the chains stitched in CI's placement (floorplan
+check), and the others are derived from the synthesized flop counts. The
+longest chain is unchanged, so one full shift at 100 MHz still takes about
 25 us, and the top's shift simulation of 2,800 cycles still covers it with
 its 64-bit margin. SDFH has only ``QN``, so every chain inverts at each
 flop. The macros are not on the chains. The floorplan check traces every

@@ -126,11 +126,11 @@ Four-state run, unknown outputs       0 of 2,424 cycles       0 of 2,426 cycles
 What failed or was not checked
 ------------------------------
 
-* No placement, clock tree or routing has run on the new RTL, so neither
-  fusion's nor the top's setup figure has been measured. The top's placement
-  script no longer plants root buffers on ``rst_n``, and the six pin
-  registers are left to the timing-driven placer rather than fixed beside
-  the pin. Neither has run.
+* Apart from CI's placement of seg_bank, no placement, clock tree or
+  routing has run on the new RTL, so neither fusion's nor the top's setup
+  figure has been measured. The top's placement script no longer plants
+  root buffers on ``rst_n``, and the six pin registers are left to the
+  timing-driven placer rather than fixed beside the pin. Neither has run.
 * The top's take into ``u_seg_bank0/fetch_valid`` still waits for
   ``redirect_valid``. An OpenSTA probe of the routed and extracted top of
   run 066 (SS, the top's SDC, propagated clock) gives:
@@ -150,8 +150,10 @@ What failed or was not checked
   on an output path that the reset does not touch. The netlist maps
   differently (17,082 cells against 17,160), and this was not looked into
   further.
-* The scan chains were not stitched. Their lengths in the plan come from
-  the synthesized flop counts.
+* Only the bank's chains were stitched (in CI's placement: 1,515 and
+  1,514 flops, floorplan check passed). The fusion and top chain lengths in
+  the plan come from the synthesized flop counts, and no scan shift
+  simulation ran.
 * ``fetch_valid`` and ``fetch_redirect`` keep input delays derived from the
   reset pin (783.3 and 733.3 ps, scaled in ``shift``), 3.3 ps more than
   ``redirect_valid`` needs. Those constraint lines were left as they were.
