@@ -274,6 +274,6 @@ runs are listed in "Havelock-BPU verification".
      - R4 claimed "reset passes" with no RTL for the change, the plan called the freeze commit the
        last to change ``rtl/``, and gave the new chain lengths as if measured.
      - low
-     - Freeze wording fixed, chain lengths marked as derived from the flop counts. R4 is covered
-       once the reset run passes on the new RTL.
+     - Freeze wording fixed, and chain lengths marked as derived from the flop counts where no
+       stitched chain measures them. R4 is covered by the reset run on the new RTL.
      - reset run on the RTL with the registered reset
