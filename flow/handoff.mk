@@ -34,6 +34,12 @@ $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds flow/scripts/handoff_gds.py
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef constraints/$(1).sdc flow/scripts/handoff_views.tcl
 	@$$(call handoff_run,$$(call handoff_env,$(1)) VIEW=$$* SIGNOFF_MODE=$$* $(HANDOFF_OPENROAD) flow/scripts/handoff_views.tcl)
 
+# PIN MAP
+$(HANDOFF)/$(1)/$(1)_pins.csv: $(BUILD)/$(1)/6_final.odb $(HANDOFF)/$(1)/$(1)_func.sdc flow/scripts/pin_map.tcl
+	@$$(call handoff_run,LEVEL=$(1) DB=$$< CONSTRAINTS=$(HANDOFF)/$(1)/$(1)_func.sdc PIN_MAP=$$@ \
+	  $(HANDOFF_OPENROAD) flow/scripts/pin_map.tcl)
+	@tail -1 $$(handoff_log)
+
 endef
 
 # PARTITION ABSTRACTS AND TIMING MODELS
@@ -68,7 +74,7 @@ HANDOFF_TIMING_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 HANDOFF_VIEWS := $(HANDOFF_TIMING_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(foreach view,gds v spef,$(HANDOFF)/$(level)/$(level).$(view)) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc))
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/$(level)_pins.csv)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
