@@ -16,6 +16,11 @@ handoff_log = $(HANDOFF)/logs/$(subst /,_,$(patsubst $(HANDOFF)/%,%,$@)).log
 handoff_run = mkdir -p $(@D) $(HANDOFF)/logs; $(1) > $(handoff_log) 2>&1 \
   || { grep -v "STA-1212\|STA-1111\|STA-1140" $(handoff_log) | tail -20; exit 1; }
 
+# Size of each level's GDS and the cells placed below its top.
+havelock_bpu_HANDOFF_GDS := --size 376.758 183.06 --expect seg_bank=4 fusion=1 fakeram=20
+seg_bank_HANDOFF_GDS := --size 130.464 86.4 --expect fakeram_256x128=4
+fusion_HANDOFF_GDS := --size 99.792 136.08 --expect fakeram_256x64=2 fakeram7_64x256=2
+
 define handoff_rules
 # NETLIST AND PARASITICS
 $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/6_final.v
@@ -40,6 +45,16 @@ $(HANDOFF)/$(1)/$(1)_pins.csv: $(BUILD)/$(1)/6_final.odb $(HANDOFF)/$(1)/$(1)_fu
 	  $(HANDOFF_OPENROAD) flow/scripts/pin_map.tcl)
 	@tail -1 $$(handoff_log)
 
+# GDS READ-BACK
+$(HANDOFF)/readback/$(1)_gds.txt: $(HANDOFF)/$(1)/$(1).gds flow/scripts/handoff_read_gds.py
+	@$$(call handoff_run,$(KLAYOUT_PYTHON) flow/scripts/handoff_read_gds.py $$< --top $(1) $$($(1)_HANDOFF_GDS))
+	@grep "^readback" $$(handoff_log) | tee $$@
+
+# SDC READ-BACK
+$(HANDOFF)/readback/$(1)_%_sdc.txt: $(HANDOFF)/$(1)/$(1)_%.sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+    $(HANDOFF_TIMING_VIEWS) flow/scripts/handoff_read_timing.tcl
+	@$$(call handoff_run,VIEWS=$(HANDOFF) LEVEL=$(1) MODE=$$* $(HANDOFF_STA) flow/scripts/handoff_read_timing.tcl)
+	@grep "^readback" $$(handoff_log) | tee $$@
 endef
 
 # PARTITION ABSTRACTS AND TIMING MODELS
@@ -76,6 +91,39 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 HANDOFF_VIEWS := $(HANDOFF_TIMING_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(foreach view,gds v spef,$(HANDOFF)/$(level)/$(level).$(view)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/$(level)_pins.csv)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+# VIEW READ-BACK
+# Each view is read once by the tool that consumes it: the LEFs and Liberty
+# by OpenROAD with the top's netlist linked on them, every netlist by Yosys
+# as one hierarchy, each GDS by KLayout and the SDC of every level and mode
+# by OpenSTA with its netlist, parasitics and Liberty.
+$(HANDOFF)/readback/views.txt: $(HANDOFF_TIMING_VIEWS) $(HANDOFF)/havelock_bpu/havelock_bpu.v flow/scripts/handoff_read_views.tcl
+	@$(call handoff_run,VIEWS=$(HANDOFF) $(HANDOFF_OPENROAD) flow/scripts/handoff_read_views.tcl)
+	@grep "^readback" $(handoff_log) | tee $@
+
+$(HANDOFF)/readback/netlist.txt: $(HANDOFF_TIMING_VIEWS) $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v) \
+    flow/scripts/handoff_read_netlist.tcl
+	@$(call handoff_run,VIEWS=$(HANDOFF) WORK_DIR=$(HANDOFF)/work $(YOSYS) flow/scripts/handoff_read_netlist.tcl)
+	@grep "^readback" $(handoff_log) | tee $@
+
+HANDOFF_READBACK := $(HANDOFF)/readback/views.txt $(HANDOFF)/readback/netlist.txt \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/readback/$(level)_gds.txt \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/readback/$(level)_$(mode)_sdc.txt))
+
+.PHONY: handoff handoff-bad
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+	@cat $(HANDOFF_READBACK) > $(HANDOFF)/readback.txt
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), $(words $(HANDOFF_READBACK)) read back"
+
+# BROKEN VIEW
+# A copy of the views with the top's SS Liberty cut in half must fail the
+# read-back, on that file.
+HANDOFF_BAD := $(BUILD)/handoff_bad
+handoff-bad: $(HANDOFF_TIMING_VIEWS) $(HANDOFF)/havelock_bpu/havelock_bpu.v
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_BAD)/$(level))
+	@for view in $(patsubst $(HANDOFF)/%,%,$^); do cp $(HANDOFF)/$$view $(HANDOFF_BAD)/$$view; done
+	@lib=$(HANDOFF_BAD)/havelock_bpu/havelock_bpu_SS.lib; head -c $$(( $$(stat -c %s $$lib) / 2 )) $$lib > $$lib.cut && mv $$lib.cut $$lib
+	@if VIEWS=$(HANDOFF_BAD) $(HANDOFF_OPENROAD) flow/scripts/handoff_read_views.tcl > $(HANDOFF_BAD)/readback.log 2>&1; then \
+	  echo "handoff-bad: the cut Liberty read back"; exit 1; fi
+	@grep "havelock_bpu_SS.lib line [0-9]*, syntax error" $(HANDOFF_BAD)/readback.log \
+	  || { echo "handoff-bad: the read-back failed without naming the cut Liberty"; exit 1; }
+	@echo "handoff-bad: the read-back failed on the cut Liberty"
