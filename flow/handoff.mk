@@ -109,8 +109,20 @@ HANDOFF_READBACK := $(HANDOFF)/readback/views.txt $(HANDOFF)/readback/netlist.tx
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/readback/$(level)_gds.txt \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/readback/$(level)_$(mode)_sdc.txt))
 
+# BUDGETS
+# The budget check's own results, with the far end of every group. The
+# check fails while a group misses its budget, so only a missing result
+# stops the table.
+$(HANDOFF)/budgets.csv: $(HANDOFF_FINAL) $(HANDOFF)/havelock_bpu/havelock_bpu.v $(HANDOFF)/havelock_bpu/havelock_bpu_func.sdc \
+    $(foreach block,seg_bank fusion,$(HANDOFF)/$(block)/$(block)_SS.lib) flow/scripts/budget_table.tcl
+	@mkdir -p $(HANDOFF)/logs
+	@rm -f $(BUDGETS_DIR)/budgets.log
+	$(MAKE) --no-print-directory check-budgets OPENROAD="$(HANDOFF_OPENROAD)" > $(HANDOFF)/logs/check_budgets.log 2>&1 || true
+	@$(call handoff_run,VIEWS=$(HANDOFF) BUDGET_LOG=$(BUDGETS_DIR)/budgets.log BUDGET_TABLE=$@ $(HANDOFF_STA) flow/scripts/budget_table.tcl)
+	@tail -1 $(handoff_log)
+
 .PHONY: handoff handoff-bad
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(HANDOFF)/budgets.csv
 	@cat $(HANDOFF_READBACK) > $(HANDOFF)/readback.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), $(words $(HANDOFF_READBACK)) read back"
 
