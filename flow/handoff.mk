@@ -121,8 +121,12 @@ $(HANDOFF)/budgets.csv: $(HANDOFF_FINAL) $(HANDOFF)/havelock_bpu/havelock_bpu.v 
 	@$(call handoff_run,VIEWS=$(HANDOFF) BUDGET_LOG=$(BUDGETS_DIR)/budgets.log BUDGET_TABLE=$@ $(HANDOFF_STA) flow/scripts/budget_table.tcl)
 	@tail -1 $(handoff_log)
 
+# PICTURE
+$(HANDOFF)/havelock_bpu.png: $(HANDOFF)/havelock_bpu/havelock_bpu.gds flow/scripts/handoff_picture.py
+	@$(call handoff_run,QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/scripts/handoff_picture.py $< --top havelock_bpu --out $@)
+
 .PHONY: handoff handoff-bad
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(HANDOFF)/budgets.csv
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_READBACK) $(HANDOFF)/budgets.csv $(HANDOFF)/havelock_bpu.png
 	@cat $(HANDOFF_READBACK) > $(HANDOFF)/readback.txt
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF), $(words $(HANDOFF_READBACK)) read back"
 
