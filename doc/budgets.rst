@@ -121,7 +121,7 @@ Open points
 
 * Since the walk register alone drives the macro pins, the views of both
   partitions ask for under 300 ps behind ``rst_n``.
-* The ``fusion`` views of run 020 ask for 837 ps behind ``lookup_set``
-  (796.6 ps budgeted), and fusion's clock reaches ``lookup_taken`` in about
-  975 ps (866.6 ps) once the views' clock insertion is set aside ("Havelock-BPU
-  integration notes", section Open points).
+* On the routed views of run 066 the top takes 217.7 ps of the 170 ps
+  outside share of fusion's ``lookup_taken``, and 31 of the 161 port groups
+  of the partition copies miss their budgets ("Havelock-BPU integration
+  notes", section Budgets as met).

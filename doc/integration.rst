@@ -8,6 +8,59 @@ configuration) sits in the region below fusion. Every partition is timed at
 the top through the views that it hands over, and every path across a
 partition edge is split between the two sides by the port budgets below.
 
+The design is not signed off (see the README). Unless another run is named,
+the figures come from run 066, the first ``make signoff`` from an empty
+build, whose databases are the present ones. ``make handoff`` writes the
+views of every level from those databases.
+
+Hand-off views
+--------------
+
+``make handoff`` builds into ``build/handoff/LEVEL/`` for ``seg_bank``,
+``fusion`` and ``havelock_bpu``. It reads only the flow's final outputs, so
+after ``make`` it runs no flow stage again. Every view is read back once by
+the tool that consumes it, and a view that fails to read fails the target
+(``make handoff-bad`` shows this on a cut Liberty file). The pin maps and
+the budget table are written for the reader and are not read back.
+
+==========================  ==========================================  ==========================================
+View                        Written from                                Read back by
+==========================  ==========================================  ==========================================
+``LEVEL.gds``               the level's streamed GDS, with the fakeram  KLayout: one top cell, no empty cell, the
+                            abstracts merged into their empty cells     outline, partition and SRAM placements
+``LEVEL.lef``               ``write_abstract_lef`` with occupied        OpenROAD, with every Liberty model: the
+                            layers bloated (the partitions' LEFs are    same signal pins in LEF and model, and the
+                            those the top was built on)                 top netlist linked on them
+``LEVEL_SS.lib``,           ``write_timing_model`` on the routed and    as the LEF
+``LEVEL_TT.lib``,           extracted database, one corner a session,
+``LEVEL_FF.lib``            from an SDC without driving cells
+``LEVEL.v``                 the final netlist, with taps, fill and      Yosys: the three netlists as one
+                            decaps                                      hierarchy (``hierarchy -check``)
+``LEVEL.spef``              the final extraction                        OpenSTA, with the netlist and SDC
+``LEVEL_func.sdc``,         ``write_sdc`` after the level's SDC was     OpenSTA: netlist, SPEF and the SS Liberty
+``LEVEL_shift.sdc``         read with ``SIGNOFF_MODE`` set              (and the partitions' SS models at the top)
+``LEVEL_pins.csv``          ``flow/scripts/pin_map.tcl`` on the final
+                            database and the func SDC
+``budgets.csv``             the budget check's results, with the far
+                            end of every group
+==========================  ==========================================  ==========================================
+
+Note the following about the views:
+
+* The kit has no layout for its fakerams, so the SRAMs in the hand-off GDS
+  are their LEF abstracts: outline on 235/0, pins on the metal's pin
+  datatype (251) with labels (2), and obstructions on datatype 3 of M1 to
+  M4. A chip GDS needs the real macro layouts in their place.
+* The written SDCs carry the port delays as the level's SDC resolved them,
+  against ``-reference_pin`` on the register at the mean clock arrival of
+  the routed level. They belong to this netlist and no other.
+* The top's own timing model models its partitions through theirs. It
+  carries the insertion in its clock arcs (``clk`` to ``pred_valid`` takes
+  511.2 ps at SS into the smallest load), but its min and max clock tree
+  paths (83.4 and 98.4 ps at SS) lie far below the top's register mean
+  (503.3 ps, section Clock), for a cause not yet found. The chip's clock tree must not be
+  balanced on those two figures.
+
 Outline
 -------
 
@@ -30,15 +83,143 @@ Top region below fusion                99.792 x 46.4
 
 The figures are those of run 032 ("havelock_bpu: on fusion's run 022
 views" in ``runs/``), and the outline is fixed with the RTL freeze. The
-top's own cells need about 15 um of the region's 46.4 um height, and the
-rest holds repeaters.
+partition LEFs of run 066 have the same sizes. The top's own cells need
+about 15 um of the region's 46.4 um height, and the rest holds repeaters.
 
-Clock and reset
----------------
+The partitions are placed as below (run 066). The lower left corner is that
+of the placed outline, in um from the die's lower left corner.
 
-``clk`` enters on M5 at the centre of the south edge and ``rst_n`` 2 um west
-of it. ``rst_n`` is synchronous and active low, and it reaches every register
-of the top and the ``rst_n`` pin of every partition in the same cycle.
+=================  ===================  ===========
+Instance           Lower left (um)      Orientation
+=================  ===================  ===========
+``u_seg_bank0``    0, 96.36             MX
+``u_seg_bank1``    0, 0.288             R0
+``u_seg_bank2``    246.294, 96.36       R180
+``u_seg_bank3``    246.294, 0.288       MY
+``u_fusion``       138.48, 46.704       R0
+=================  ===================  ===========
+
+Pins
+----
+
+Every level has a pin map, ``LEVEL_pins.csv``, with each pin's direction,
+layer, centre, edge, port group and func budget. The tables below sum them
+up by edge (run 066). Positions run along the edge, in um from the die's or
+the partition's lower left corner, with the partition unrotated.
+
+.. list-table:: ``havelock_bpu``
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Port groups
+   * - north
+     - M5
+     - 93
+     - 133.9 to 198.1
+     - ``fetch_addr``, ``fetch_valid``, ``pred_valid``, ``pred_taken``,
+       ``pred_slot``, ``pred_snapshot``
+   * - south
+     - M5
+     - 405
+     - 130.5 to 216.4
+     - ``clk``, ``rst_n``, ``redirect_*``, ``update_*``
+   * - west
+     - M4
+     - 25
+     - 86.7 to 96.3
+     - ``scan_en``, ``scan_in``, ``scan_out``
+
+.. list-table:: ``seg_bank``
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Port groups
+   * - east
+     - M4
+     - 130
+     - 1.0 to 84.5
+     - every port: ``clk``, ``rst_n``, scan, ``fetch_*``, ``lookup_*``,
+       ``train_*``
+
+.. list-table:: ``fusion``
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Port groups
+   * - north
+     - M5
+     - 44
+     - 52.2 to 59.6
+     - ``lookup_pred_*``
+   * - west
+     - M4
+     - 114
+     - 48.1 to 93.0
+     - lanes of banks 0 and 1: ``lookup_select0``, ``lookup_select1``,
+       ``train_seg_*0``, ``train_seg_*1``, two bits of ``lookup_valid``
+   * - east
+     - M4
+     - 114
+     - 48.1 to 93.0
+     - lanes of banks 2 and 3, as on the west edge
+   * - south
+     - M5
+     - 119
+     - 33.3 to 61.5
+     - ``clk``, ``rst_n``, scan, ``fetch_*``, read index and
+       ``lookup_taken``, ``train_*`` commands and reports
+
+Every bank pin is on the bank's east edge, and the eastern banks (R180 and
+MY) turn that edge to the west, so the pins of all four face the middle
+column.
+
+Clock
+-----
+
+``clk`` enters on M5 at the centre of the south edge (x 188.364 um). There is
+one clock, 1066.6 ps in ``func`` and 10 ns in ``shift``. The top's registers
+sit behind a delay chain at the clock pin, and each partition clock pin is
+fed by a buffer of its own that taps the top's tree ahead of them.
+
+The top's tree leads each partition pin by the partition's own insertion,
+which it takes from the partition's timing model as the midpoint of the
+min and max clock tree path. A partition must therefore keep the insertion
+of its views. The figures below come from the final stage of run 066
+(``reports/final_clock.txt`` of each level) and from the views.
+
+==================  ================  ================  =====================  ===================
+Level               Register mean,    Register spread,  Model clock tree path  Pin from the top's
+                    SS / FF (ps)      SS / FF (ps)      midpoint, SS / FF      mean, SS / FF (ps)
+==================  ================  ================  =====================  ===================
+``havelock_bpu``    503.3 / 267.9     32.1 / 32.1
+``seg_bank``        350.8 / 200.1     96.3 / 73.9       269.9 / 182.1          -287.3 to -308.8 /
+                                                                               -159.1 to -169.9
+``fusion``          357.6 / 200.4     53.9 / 42.4       271.2 / 175.8          -271.8 / -161.3
+==================  ================  ================  =====================  ===================
+
+A routed partition's register mean lies 81 to 86 ps above its model
+midpoint at SS, and the levels check of run 066 puts the partitions'
+registers 35.8 to 112.9 ps after the top's at SS, against 30 ps. This is
+open.
+
+Reset
+-----
+
+``rst_n`` enters on M5 2 um west of ``clk``. It is synchronous and active
+low, with no synchronizer, and it reaches every register of the top and the
+``rst_n`` pin of every partition. What a reset does at the ports, and how
+many cycles pass before they accept a transfer again, is given in
+"Havelock-BPU interface and register behaviour", section Reset and clear
+walk. An integrator should take the latency from there.
 
 * The pin budget of ``rst_n`` is half the period (533.3 ps in ``func``). The
   top keeps 200 ps of wire after it, so every partition sees its ``rst_n`` at
@@ -46,8 +227,106 @@ of the top and the ``rst_n`` pin of every partition in the same cycle.
 * The reset pin drives three root buffers beside it, one for the four
   banks, one for fusion and one for the top's own registers, so that the
   tree over the top's registers does not delay the partitions.
-* No level has a clock tree yet. The top will balance the five partition
-  clock pins against its own registers once the partitions have their trees.
+* In run 066 the top misses setup at SS by 96.9 ps from ``rst_n`` into the
+  banks' ``fetch_valid``.
+
+Scan
+----
+
+There are 12 chains, two in each partition and two in the top. Chain *k*
+starts at ``scan_in[k]`` and ends at ``scan_out[k]``. The ports lie on the
+west edge, in the channel between the two western banks. Each level
+stitches its own two chains at placement, by location, and the order of the
+flops along a chain follows that placement. The scan shift simulation of run
+066 passed through all twelve chains on the final netlists (18,253 flops).
+
+=============  ================  ==========  ===========================
+Chain          Instance          Flops       Polarity, in to out
+=============  ================  ==========  ===========================
+0, 1           ``u_seg_bank0``   1,514 each  true
+2, 3           ``u_seg_bank1``   1,514 each  true
+4, 5           ``u_seg_bank2``   1,514 each  true
+6, 7           ``u_seg_bank3``   1,514 each  true
+8              ``u_fusion``      2,525       inverted
+9              ``u_fusion``      2,524       true
+10, 11         top               546 each    true
+=============  ================  ==========  ===========================
+
+SDFH has only ``QN``, so every flop inverts, and a chain with an odd count
+inverts end to end. ``scan_en`` is one net to every scan flop and clock gate
+test enable at both levels. It is held at 0 in ``func`` and at 1 in
+``shift`` by case analysis. Shift runs at 100 MHz (``shift``, 10 ns), so
+the longest chain takes 2,525 cycles, about 25 us.
+
+Power
+-----
+
+=================  ==========================================  ==========================
+Level              Grid                                        Reaches the level below
+=================  ==========================================  ==========================
+``havelock_bpu``   M1 and M2 rails, M7 straps (0.544 um on     M7 onto the partitions'
+                   10.8 um), M8 and M9 mesh (1.6 um on 12 um)  M6 straps
+``seg_bank``,      M1 and M2 rails, M5 and M6 straps on        M4 pins of the SRAMs
+``fusion``         5.4 um, M6 straps as the LEF's power pins
+=================  ==========================================  ==========================
+
+The top is fed at points on its M9 straps under 16 um pads on a 50 um bump
+pitch: 44 VDD and 40 VSS points, listed in the top's sign-off power file and
+written by ``make feeds-havelock_bpu``. The static IR-drop limit of 3% per
+rail is shared as 2.4% for the top mesh and 0.6% for each partition,
+because the drops add.
+
+=================  =====================  ======================================  ========
+Level              Power (mW)             Static IR drop                          Limit
+=================  =====================  ======================================  ========
+``seg_bank``       23.7 each              no open sign-off item                   0.6%
+``fusion``         26.7                   no open sign-off item                   0.6%
+``havelock_bpu``   123.1, partitions      VSS 3.15%, VDD passes (sign-off); own   2.4%
+                   included               check VDD 2.24%, VSS 3.97%
+=================  =====================  ======================================  ========
+
+The power figures are those of the sign-off power run of run 066
+(``power_mw`` in ``runs/signoff.csv``). The top's run counts each partition
+instance at the power of its own run, which leaves about 1.7 mW for the
+top's own cells. The own IR check of run 066 takes the requirements' SRAM
+powers instead (163.5 mW for the partitions). Its drop on VSS lies at the
+top's cells.
+
+Timing views
+------------
+
+=========  ==========================  ===========================================
+Corner     Kit Liberty                 Use
+=========  ==========================  ===========================================
+SS         0.63 V, 100 C               setup, both modes
+TT         0.7 V, 25 C                 typical timing in sign-off
+FF         0.77 V, 0 C                 hold, both modes
+=========  ==========================  ===========================================
+
+The fakerams have one typical view, read at every corner, and the SDCs
+derate them by 10% where the cells take 5% OCV. Setup uncertainty is 30 ps
+and hold 8 ps in both modes. In ``shift`` every top port keeps half the
+period. The partitions keep their ``func`` port delays in ps, except for the
+scan ports, ``rst_n``, ``fetch_valid`` and ``fetch_redirect``, which scale
+with the period ("Partition port budgets").
+
+OpenSTA on the hand-off views gives the figures below at SS (the read-back
+of ``make handoff`` on run 066). The setup figures in ``func`` agree with
+sign-off's within 0.1 ps.
+
+=================  ==========  ===============  ==============
+Level              Mode        Setup WNS (ps)   Hold WNS (ps)
+=================  ==========  ===============  ==============
+``seg_bank``       ``func``    -141.4           -48.3
+``seg_bank``       ``shift``   +4,348.6         +3.4
+``fusion``         ``func``    -97.7            +4.2
+``fusion``         ``shift``   +4,362.6         +21.5
+``havelock_bpu``   ``func``    -96.9            +13.0
+``havelock_bpu``   ``shift``   +4,263.6         +25.3
+=================  ==========  ===============  ==============
+
+Hold at FF is a sign-off figure (run 066): seg_bank -41.1 ps, fusion
+-7.6 ps, top -5.1 ps.
 
 Port budgets
 ------------
@@ -185,60 +464,79 @@ In ``shift`` some of these delays scale with the 10 ns period, as
 partition input is also held to its input delay, so that a view which asks
 less than its budget does not leave the top late against it.
 
-Scan chains
------------
+Budgets as met
+~~~~~~~~~~~~~~
 
-There are 12 chains, two in each partition and two in the top. Their top-level
-ports lie on the west edge, in the channel between the two left banks.
+``budgets.csv`` gives every port group of every partition copy (161 in
+all) with its frozen outside share, the share that the routed top takes
+(the frozen share less the budget check's slack), the slack and the far end
+of the group across the top: a die pin, a block of top registers or a port
+group of another partition. The slacks are those of ``make check-budgets``,
+and no partition pin lacks a budget, so every path across a partition edge
+is covered by the two budgets at its ends and the top's wire between them.
+In run 066, 130 groups meet their budgets and 31 do not.
 
-=============  ======================
-Chain bits     Instance
-=============  ======================
-0, 1           ``u_seg_bank0``
-2, 3           ``u_seg_bank1``
-4, 5           ``u_seg_bank2``
-6, 7           ``u_seg_bank3``
-8, 9           ``u_fusion``
-10, 11         top
-=============  ======================
+The late select and the segment lanes are the only crossings from one
+partition to another. Their top-level wire is the 1036.6 ps less both
+partitions' shares, and its slack is that of the budget check (run 066):
 
-Each level stitches its own two chains at placement, by location.
+===================================================  ==============  =========  ==================
+Crossing                                             Launch keeps,   Wire (ps)  Slack on the wire,
+                                                     capture keeps              worst copy (ps)
+===================================================  ==============  =========  ==================
+bank ``lookup_select`` to fusion ``lookup_selectK``  300, 596.6      140        +171.1 (bank 1)
+bank ``lookup_valid`` to fusion ``lookup_valid``     300, 596.6      140        +174.3 (bank 1)
+bank ``train_seg_*`` to fusion ``train_seg_*K``      550, 256.6      230        +183.2 (bank 3)
+===================================================  ==============  =========  ==================
 
-``scan_in[k]`` starts chain *k* and ``scan_out[k]`` ends it. ``scan_en`` is
-one net to every scan flop and clock gate test enable at both levels. It is
-held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+The groups that miss in run 066 fall into five kinds:
 
-Views each partition hands over
--------------------------------
-
-``make views-seg_bank`` and ``make views-fusion`` write them from the
-partition's latest database.
-
-==========================  ====================================  ==========================================
-View                        Written by                            Read by the top for
-==========================  ====================================  ==========================================
-``LEVEL.lef``               ``write_abstract_lef`` with occupied  floorplan, pins on the M4 and M5 tracks,
-                            layers bloated                        routing over M7 only
-``LEVEL_SS.lib``,           ``write_timing_model``, one corner a  setup at SS, hold at FF, sign-off at TT
-``LEVEL_TT.lib``,           session, SDC without driving cells
-``LEVEL_FF.lib``
-placed database             the partition's placement             tie cells behind unstitched scan outputs
-==========================  ====================================  ==========================================
+=====================================  ======================================  ================
+Port groups                            Far end                                 Worst slack (ps)
+=====================================  ======================================  ================
+``scan_in``, ``scan_out``              west scan pins                          -157.3 (``u_seg_bank2/scan_out``)
+``train_*`` commands into the banks    top update queue registers              -153.9 (``u_seg_bank0/train_taken``)
+``fetch_addr5``, ``fetch_addr``        north fetch pins                        -103.9 (``u_seg_bank1``)
+``fetch_valid``                        ``fetch_valid``, ``redirect_valid``     -89.9 (``u_seg_bank0``)
+                                       and ``rst_n`` pins, fetch history
+``lookup_taken``                       the top's history registers             -47.7 (``u_fusion``)
+=====================================  ======================================  ================
 
 Open points
 -----------
 
-* The views record the partition's clock insertion as ``max_clock_tree_path``
-  (393.9 ps for ``seg_bank`` at SS), while their clock-to-output arcs are
-  measured from an ideal clock. OpenSTA at the top subtracts the insertion
-  from those arcs while the top's clock is ideal, so every path that starts
-  inside a partition is timed about 380 ps early at the top. With the
-  insertion set to 0 in a copy of the views of run 031, fusion's own clock
-  to ``lookup_taken`` takes 975.2 ps against its 866.6 ps, and the top
-  misses by 29.3 ps at bank 0's fold bit, where it passes with the views as
-  written.
-* The placed top delivers ``fetch_valid`` to the banks up to 95.7 ps after
-  its input delay, ``fetch_redirect`` to fusion 51.1 ps after it,
-  ``fetch_addr5`` 25.7 ps and ``fetch_addr`` 20.6 ps after theirs (run 031,
-  on the bank views of run 017). Only fusion's ``fetch_valid`` also fails
-  against its view, by 14.5 ps.
+Each of these stands in ``signoff/pending`` with its figure (run 066):
+
+* Timing after routing. Setup at SS misses by 141.5 ps in seg_bank
+  (``lookup_index`` into the western SRAMs), 97.7 ps in fusion (``rst_n``
+  into the training registers) and 96.9 ps at the top. Hold at FF misses
+  in every level. No level repairs timing after detailed routing unless
+  its ECO stage runs, and no ECO run has yet ended at every level.
+* Routing and layout. Router violations are left in every level (seg_bank
+  157, fusion 1,149, top 27), and their shorts also fail LVS. The top's 27
+  lie mostly on the ``pred_*`` nets over fusion at the north edge.
+* Electrical. Some pins exceed the 320 ps slew limit at every level, and
+  no port is buffered without the ECO stage. Fusion's register clock pins
+  reach 83.7 ps of slew at TT against 60 ps.
+* Clock balance across levels and the port budgets (sections Clock and
+  Budgets as met).
+* Static IR drop of the top on VSS (section Power).
+
+The README also lists these, which bear on the figures above:
+
+* Flat timing across both levels misses at SS by 217.7 ps (``scan_in[4]``
+  into ``u_seg_bank2``), and misses hold at FF by 24.0 ps inside
+  ``u_seg_bank0``.
+* The budget check reads the top's SDC before its parasitics, and it and
+  flat timing read each level's one SPEF for both corners.
+* A plain ``make signoff`` from an empty folder has not yet run through at
+  the current commit. Run 066 needed the top's global-route fix midway.
+
+These points concern the hand-off itself:
+
+* The SRAM cells of the hand-off GDS are abstracts (section Hand-off views).
+* The top's timing model gives clock tree paths that do not describe its
+  registers (section Hand-off views).
+* The netlists carry the physical cells, which have no Liberty. Yosys
+  reads them through the kit's empty models, and OpenSTA links them as
+  empty black boxes.
