@@ -1,6 +1,3 @@
-# The port budgets of every partition copy as frozen in the partitions' SDCs
-# and as met at the top, from the result lines of the budget check, with
-# the far end of each group found on the top's netlist.
 source flow/common/kit.tcl
 set views $::env(VIEWS)
 set check_log $::env(BUDGET_LOG)
@@ -8,6 +5,8 @@ set table $::env(BUDGET_TABLE)
 set data_path 1036.6   ;# period less setup uncertainty in func
 
 # CHECK RESULTS
+# One line a partition copy and port group, with its frozen delay and the
+# slack of its worst bit.
 set groups {}
 set handle [open $check_log]
 set summary ""

@@ -4,7 +4,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Picture layers: source name, fill colour and whether the shape is filled.
+# Picture layer, colour and whether it is filled, for each group.
 GROUPS = {
     "top": (1, 0xd4a017, True),
     "seg_bank": (2, 0x3b6fb6, True),

@@ -1,6 +1,3 @@
-# The constraints of one level and mode read by OpenSTA on the hand-off
-# netlist and parasitics, with the kit's SS Liberty and the partitions'
-# SS models.
 source flow/common/kit.tcl
 source flow/scripts/checks.tcl
 set views $::env(VIEWS)

@@ -1,6 +1,3 @@
-# The top as an integrator reads it: the kit, every level's abstract and
-# timing models from the hand-off folder, and the top's netlist linked on
-# them. Any view that fails to read stops the session.
 source flow/common/kit.tcl
 set views $::env(VIEWS)
 set levels {seg_bank fusion havelock_bpu}

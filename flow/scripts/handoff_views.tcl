@@ -1,7 +1,5 @@
-# One session writes one view of a level from its final database: the
-# abstract (LEF), the timing model of one corner (SS, TT or FF) or the
-# constraints of one mode (func or shift). A session with two corners
-# loaded would give the FF model the SS clock-to-output.
+# One view a session (LEF, a corner or a mode). With two corners loaded,
+# the FF model would get the SS clock-to-output.
 set view $::env(VIEW)
 set handoff $::env(HANDOFF_DIR)
 set corners [expr {$view in {SS TT FF} ? [list $view] : {SS}}]

@@ -1,5 +1,3 @@
-# The pin map of a level from its final database, with each port's budget
-# from the level's func constraints as OpenSTA wrote them.
 set level $::env(LEVEL)
 set design_db $::env(DB)
 set constraints $::env(CONSTRAINTS)
@@ -12,7 +10,8 @@ set block [ord::get_db_block]
 set micron [$block getDefUnits]
 
 # BUDGETS
-# One set_input_delay or set_output_delay a port and side. Only -max counts.
+# The func SDC as OpenSTA wrote it has one delay line a port and side.
+# Only -max counts.
 set budgets {}
 set handle [open $constraints]
 foreach line [split [read $handle] "\n"] {
