@@ -50,9 +50,16 @@ foreach level $levels {
   if {$master eq "NULL"} { error "readback: no LEF macro $level" }
   set lef_pins {}
   set supplies {}
+  set supply_layers {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} { lappend supplies [$mterm getName]; continue }
-    lappend lef_pins [$mterm getName]
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend lef_pins [$mterm getName]
+      continue
+    }
+    lappend supplies [$mterm getName]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] { lappend supply_layers [[$box getTechLayer] getName] }
+    }
   }
   set lef_pins [lsort $lef_pins]
   set width [expr {[$master getWidth] / double($micron)}]
@@ -70,8 +77,8 @@ foreach level $levels {
       incr failed
     }
   }
-  puts [format "readback lef+lib %s: %.3f x %.3f um, %d signal pins, supplies %s, %d obstruction shapes, %s models" \
-    $level $width $height [llength $lef_pins] [join $supplies /] $obstructions [join $corners /]]
+  puts [format "readback lef+lib %s: %.3f x %.3f um, %d signal pins, supplies %s on %s, %d obstruction shapes, %s models" \
+    $level $width $height [llength $lef_pins] [join $supplies /] [join [lsort -unique $supply_layers] /] $obstructions [join $corners /]]
 }
 
 set ports [lsort [lmap bterm [$block getBTerms] {$bterm getName}]]

@@ -8,8 +8,47 @@ set_thread_count 2
 read_db $out/6_final.odb
 
 # ABSTRACT
+# write_abstract_lef gives a supply pin only where its straps meet the
+# outline. The straps of each supply on its top layer (the top's M9 mesh,
+# where the bumps land) are added to its pin.
 if {$view eq "LEF"} {
-  write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+  set lef $handoff/$level.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+
+  set block [ord::get_db_block]
+  set micron [$block getDefUnits]
+  foreach supply {VDD VSS} {
+    set highest 0
+    set rects {}
+    foreach swire [[$block findNet $supply] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] > $highest} {
+          set highest [$layer getRoutingLevel]
+          set mesh [$layer getName]
+          set rects {}
+        }
+        if {[$layer getRoutingLevel] == $highest} {
+          lappend rects [format "        RECT  %.3f %.3f %.3f %.3f ;" [expr {[$box xMin] / double($micron)}] \
+            [expr {[$box yMin] / double($micron)}] [expr {[$box xMax] / double($micron)}] [expr {[$box yMax] / double($micron)}]]
+        }
+      }
+    }
+    set pin [string first "  PIN $supply\n" $text]
+    set port [string first "    PORT\n" $text $pin]
+    if {$pin < 0 || $port < 0} { error "handoff: no pin $supply in $lef" }
+    set at [expr {$port + [string length "    PORT\n"]}]
+    set text [string cat [string range $text 0 [expr {$at - 1}]] "      LAYER $mesh ;\n" [join $rects "\n"] "\n" [string range $text $at end]]
+    puts "handoff: $supply pin gets [llength $rects] $mesh straps"
+  }
+
+  set handle [open $lef w]
+  puts -nonewline $handle $text
+  close $handle
   exit
 }
 
