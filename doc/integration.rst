@@ -30,7 +30,8 @@ View                        Written from                                Read bac
                             abstracts merged into their empty cells     outline, partition and SRAM placements
 ``LEVEL.lef``               ``write_abstract_lef`` with occupied        OpenROAD, with every Liberty model: the
                             layers bloated (the partitions' LEFs are    same signal pins in LEF and model, and the
-                            those the top was built on)                 top netlist linked on them
+                            those the top was built on), and the top's  top netlist linked on them
+                            M9 straps added to its supply pins
 ``LEVEL_SS.lib``,           ``write_timing_model`` on the routed and    as the LEF
 ``LEVEL_TT.lib``,           extracted database, one corner a session,
 ``LEVEL_FF.lib``            from an SDC without driving cells
@@ -51,6 +52,10 @@ Note the following about the views:
   are their LEF abstracts: outline on 235/0, pins on the metal's pin
   datatype (251) with labels (2), and obstructions on datatype 3 of M1 to
   M4. A chip GDS needs the real macro layouts in their place.
+* ``write_abstract_lef`` gives a supply pin only where its straps meet the
+  outline. The top's VDD and VSS pins therefore also hold their M9 straps
+  (31 and 32, 1.6 um wide), where the bumps land. The partitions' supply
+  pins are their M6 straps.
 * The written SDCs carry the port delays as the level's SDC resolved them,
   against ``-reference_pin`` on the register at the mean clock arrival of
   the routed level. They belong to this netlist and no other.

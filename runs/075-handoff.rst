@@ -28,7 +28,10 @@ For each of ``seg_bank``, ``fusion`` and ``havelock_bpu``:
 * LEF and Liberty at SS, TT and FF. The partitions' are the views the top
   was built on. The top's are new: ``write_abstract_lef`` and
   ``write_timing_model`` on its routed database and SPEF, one corner a
-  session, from a copy of its SDC without ``set_driving_cell``.
+  session, from a copy of its SDC without ``set_driving_cell``. The
+  abstract gives a supply pin only where its straps meet the outline (M1,
+  M2 and M8 slivers at the die edge), so the top's M9 straps (31 VDD and 32
+  VSS) are added to its supply pins.
 * The final netlist and SPEF, the SDC of ``func`` and of ``shift`` as
   OpenSTA wrote them after reading the level's SDC in that mode, and a pin
   map.
@@ -40,9 +43,9 @@ Read-back
 
 .. code-block:: text
 
-   readback lef+lib seg_bank: 130.464 x 86.400 um, 130 signal pins, supplies VDD/VSS, 12 obstruction shapes, SS/TT/FF models
-   readback lef+lib fusion: 99.792 x 136.080 um, 391 signal pins, supplies VDD/VSS, 12 obstruction shapes, SS/TT/FF models
-   readback lef+lib havelock_bpu: 376.758 x 183.060 um, 523 signal pins, supplies VSS/VDD, 15 obstruction shapes, SS/TT/FF models
+   readback lef+lib seg_bank: 130.464 x 86.400 um, 130 signal pins, supplies VDD/VSS on M1/M2/M6, 12 obstruction shapes, SS/TT/FF models
+   readback lef+lib fusion: 99.792 x 136.080 um, 391 signal pins, supplies VDD/VSS on M1/M2/M6, 12 obstruction shapes, SS/TT/FF models
+   readback lef+lib havelock_bpu: 376.758 x 183.060 um, 523 signal pins, supplies VSS/VDD on M1/M2/M8/M9, 15 obstruction shapes, SS/TT/FF models
    readback top: havelock_bpu linked with 40651 instances, 1 fusion, 4 seg_bank
    readback netlist seg_bank: 46535 cells
    readback netlist fusion: 79392 cells
@@ -86,6 +89,9 @@ Faults met on the way
 * The first comparison of LEF and Liberty pins failed at every level,
   since OpenSTA lists a bus as well as its bits and the models list VDD and
   VSS as pins. The read-back now compares bits and signal pins alone.
+* The top's first abstract had its supplies only as slivers where the
+  M1, M2 and M8 straps meet the die edge, and none on M9, where the bumps
+  land. The M9 straps are now added to the pins.
 * The far end of an input fed by another partition is that partition's
   clock pin when only startpoints are traced, so the budget table takes the
   partition pins in the whole cone as well.
@@ -93,7 +99,8 @@ Faults met on the way
 ========================================  ==============================  ================================================
 View                                      Before                          After
 ========================================  ==============================  ================================================
-Top LEF                                   none                            523 signal pins, VDD and VSS, 15 obstructions
+Top LEF                                   none                            523 signal pins, VDD and VSS with the M9
+                                                                          straps, 15 obstructions
 Top Liberty                               none                            SS, TT and FF from the routed, extracted top
 SDC by mode                               one SDC a level, mode from      ``func`` and ``shift`` written out for each
                                           ``SIGNOFF_MODE``                level
