@@ -262,7 +262,7 @@ SIGNOFF_RESULTS := $(BUILD)/signoff_results.txt
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN := xcheck scan-cases check-levels flat-timing check-budgets ir-havelock_bpu checks-bad
+SIGNOFF_OWN := xcheck scan-cases scan-proof check-levels flat-timing check-budgets ir-havelock_bpu checks-bad
 signoff_build = if $(MAKE) --no-print-directory final-$(1) scan-$(1) > $(BUILD)/build_$(1).log 2>&1; \
   then echo "PASS build $(1)"; else echo "FAIL build $(1)"; fi | tee -a $(SIGNOFF_RESULTS)
 signoff_run = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$(1).toml --out $(BUILD)/signoff_$(1) \

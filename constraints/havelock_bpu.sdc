@@ -55,3 +55,11 @@ budget output 530 update_ready
 # RESET AND SCAN
 budget input [expr {0.5 * $period}] {rst_n scan_en scan_in*}
 budget output [expr {0.5 * $period}] scan_out*
+# In func, scan_en holds every scan flop on its functional input, and
+# scan_out is defined in shift only, so setup is not checked on the scan
+# data ports there. Shift checks it at its own period, and hold stays in
+# both modes (proof on the final netlists: make scan-proof).
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
