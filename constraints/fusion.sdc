@@ -33,9 +33,14 @@ if {![info exists ::timing_model] || !$::timing_model} {
 # setup uncertainty) between its two ends and the top-level wire.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-proc budget_in {delay ports} {
+# An input that a register drives, in the top or in another partition,
+# arrives no earlier than that register's clock to output: 27 ps for an LVT
+# flop at FF with the lightest load, 24 ps with the early derate. Inputs
+# from the top's pins keep 0.
+set register_min 24
+proc budget_in {delay ports {min 0}} {
   set_input_delay {*}$::outside -max $delay $ports
-  set_input_delay {*}$::outside -min 0 $ports
+  set_input_delay {*}$::outside -min $min $ports
 }
 proc budget_out {delay ports} {
   set_output_delay {*}$::outside -max $delay $ports
@@ -44,10 +49,10 @@ proc budget_out {delay ports} {
 
 # Late select: the bank's 300 and 140 of wire and skew arrive before fusion
 # starts, which leaves fusion 596.6 to its prediction registers.
-budget_in 440 [get_ports {lookup_select0 lookup_select1 lookup_select2 lookup_select3 lookup_valid}]
+budget_in 440 [get_ports {lookup_select0 lookup_select1 lookup_select2 lookup_select3 lookup_valid}] $register_min
 
 # h1 from the top's H: register 95, wire 60, skew 30.
-budget_in 190 [get_ports lookup_hist]
+budget_in 190 [get_ports lookup_hist] $register_min
 
 # The history bit goes back to H: 60 of wire, 30 of skew and 80 for the
 # load mux and setup of H.
@@ -59,20 +64,20 @@ budget_out 560 [get_ports {lookup_pred_valid lookup_pred_taken lookup_pred_slot 
 
 # Read index: registers of the top region, which lies right below fusion.
 # Register allowance 150, wire 60 and skew 30.
-budget_in 240 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}]
+budget_in 240 [get_ports {lookup_read lookup_entry lookup_a2 lookup_set lookup_fold}] $register_min
 
 # The predictor and segment enables are configuration registers of the top
 # region that no other partition takes, so they get the read index's 240.
-budget_in 240 [get_ports {lookup_enable lookup_segment}]
+budget_in 240 [get_ports {lookup_enable lookup_segment}] $register_min
 
 # Commands from the top's command register, which also drives the far banks:
 # register 150, wire 200, skew 30.
-budget_in 380 [get_ports {train_valid train_tag train_a2 train_findex train_select train_branch train_taken train_choice train_pred train_set train_enable train_segment train_flush}]
+budget_in 380 [get_ports {train_valid train_tag train_a2 train_findex train_select train_branch train_taken train_choice train_pred train_set train_enable train_segment train_flush}] $register_min
 
 # Segment lanes come unregistered from the bank trainers: bank 550, wire
 # 200, skew 30. Fusion keeps 256.6 for the tag compare and the setup of
 # its segment store.
-budget_in 780 [get_ports {train_seg_valid0 train_seg_valid1 train_seg_valid2 train_seg_valid3 train_seg_tag0 train_seg_tag1 train_seg_tag2 train_seg_tag3 train_seg_bits0 train_seg_bits1 train_seg_bits2 train_seg_bits3}]
+budget_in 780 [get_ports {train_seg_valid0 train_seg_valid1 train_seg_valid2 train_seg_valid3 train_seg_tag0 train_seg_tag1 train_seg_tag2 train_seg_tag3 train_seg_bits0 train_seg_bits1 train_seg_bits2 train_seg_bits3}] $register_min
 
 # Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
 # The take also waits for redirect_valid and rst_n, so it starts from the
@@ -92,3 +97,11 @@ budget_in [expr {$period / 2 + 200}] [get_ports rst_n]
 # reset.
 budget_in [expr {$period / 2 + 200}] [get_ports {scan_en scan_in}]
 budget_out [expr {$period / 2 + 200}] [get_ports scan_out]
+# In func, scan_en holds every scan flop on its functional input and the top
+# reads no partition's scan_out, so setup is not checked on the scan data
+# ports there. Shift checks it at its own period, and hold stays in both
+# modes (proof on the final netlists: make scan-proof).
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in]
+  set_false_path -setup -to [get_ports scan_out]
+}

@@ -33,9 +33,14 @@ if {![info exists ::timing_model] || !$::timing_model} {
 # setup uncertainty) between its two ends and the top-level wire.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-proc budget_in {delay ports} {
+# An input that a register drives, in the top or in another partition,
+# arrives no earlier than that register's clock to output: 27 ps for an LVT
+# flop at FF with the lightest load, 24 ps with the early derate. Inputs
+# from the top's pins keep 0.
+set register_min 24
+proc budget_in {delay ports {min 0}} {
   set_input_delay {*}$::outside -max $delay $ports
-  set_input_delay {*}$::outside -min 0 $ports
+  set_input_delay {*}$::outside -min $min $ports
 }
 proc budget_out {delay ports} {
   set_output_delay {*}$::outside -max $delay $ports
@@ -48,11 +53,11 @@ budget_out 736.6 [get_ports {lookup_select lookup_valid}]
 
 # h2 of the entry being filled ends at the row-buffer registers and leaves the
 # top's history register like the index, so it takes the index's 450.
-budget_in 450 [get_ports lookup_hist]
+budget_in 450 [get_ports lookup_hist] $register_min
 
 # Index: the top's 300 to its port and 150 of wire, so the bank keeps 586.6
 # to the macro pins.
-budget_in 450 [get_ports {lookup_index lookup_read lookup_entry}]
+budget_in 450 [get_ports {lookup_index lookup_read lookup_entry}] $register_min
 
 # Fetch copies: the top pin's 430, then 250 of top logic, wire and skew.
 # The take also waits for redirect_valid and rst_n, so it starts from the
@@ -61,7 +66,7 @@ budget_in 680 [get_ports {fetch_parity fetch_addr5}]
 budget_in [expr {$period / 2 + 250}] [get_ports fetch_valid]
 
 # Commands from a top register: register 150, wire 200, skew 30.
-budget_in 380 [get_ports {train_valid train_tag train_index train_select train_branch train_taken train_choice train_enable train_flush}]
+budget_in 380 [get_ports {train_valid train_tag train_index train_select train_branch train_taken train_choice train_enable train_flush}] $register_min
 
 # Segment lanes leave unregistered, from the counter select on the macro read
 # data or from a held row's report, and fusion registers them. The bank keeps
@@ -79,3 +84,11 @@ budget_in [expr {$period / 2 + 200}] [get_ports rst_n]
 # reset.
 budget_in [expr {$period / 2 + 200}] [get_ports {scan_en scan_in}]
 budget_out [expr {$period / 2 + 200}] [get_ports scan_out]
+# In func, scan_en holds every scan flop on its functional input and the top
+# reads no partition's scan_out, so setup is not checked on the scan data
+# ports there. Shift checks it at its own period, and hold stays in both
+# modes (proof on the final netlists: make scan-proof).
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports scan_in]
+  set_false_path -setup -to [get_ports scan_out]
+}
