@@ -17,7 +17,12 @@ remains inside it:
 
 Port delays count from the mean clock arrival at the partition's registers
 (``at_mean_arrival``), so the 30 ps of clock skew between partitions is
-counted in the wire share. The minimum delays are 0 on every port. SRAM
+counted in the wire share. An input that a register drives, in the top or
+in another partition, has a minimum delay of 24 ps, the clock to output of
+an LVT flop at FF with the lightest load (27 ps) less the 5% early derate.
+Every other minimum delay is 0, as for the inputs from the top's pins. In
+the func mode the scan data ports have no setup check (see the plan,
+section Scan and threshold voltage). SRAM
 figures rest on the typical-only fakeram model with a 10% derate and are
 estimates, as are the wire shares until the top is placed.
 

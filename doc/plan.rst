@@ -566,6 +566,19 @@ each flop. The macros are not on the chains. The floorplan check traces every
 chain from its port, and the scan shift simulation shifts a pattern through
 each chain of a netlist (record 041 for seg_bank).
 
+The scan data ports are timed in the shift mode only, at its 10 ns period.
+In the func mode ``scan_en`` holds every scan flop on its functional input
+and ``scan_out`` carries nothing that is read, so the func SDCs take setup
+off ``scan_in`` and ``scan_out`` at every level. Hold stays in both modes.
+The alternative, a pipeline flop beside each partition's scan pins, would
+only move a wire across the die into a shift cycle that has ten times the
+time it needs. ``make scan-proof`` proves the exception on the final
+netlists: flattened to the cells' Liberty functions with ``scan_en`` tied
+to 0, no logic reads ``scan_in`` and, at the top, a partition's ``scan_out``
+drives only the top's ``scan_out`` ports. In run 066 the scan ports gave
+the flat worst path (``scan_in[4]`` into ``u_seg_bank2``, -217.7 ps at SS)
+and the top's output miss on ``scan_out[5]`` (-36.8 ps).
+
 Logic uses RVT and LVT first, and flops are LVT. SLVT is used only where a
 path needs it, and on at most 35% of cells: synthesis maps to RVT and LVT,
 and timing repair at placement may swap a cell to SLVT. The crossing
