@@ -21,11 +21,33 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 
 # REPAIR
 estimate_parasitics -placement
-# Design-rule repair leaves a net under case analysis alone, so scan_en,
-# which every mode holds constant, is freed while slew, capacitance and
-# fanout are repaired, and held again for timing repair.
+# Port buffering and design-rule repair leave a net under case analysis
+# alone, so scan_en, which every mode holds constant, is freed while ports
+# are buffered and slew, capacitance and fanout are repaired, and held again
+# for timing repair.
 set scan_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 unset_case_analysis [get_ports scan_en]
+
+# PORT BUFFERS
+# Every port that switches gets a buffer next to its pin. A top port wired
+# straight to partition pins keeps its net, because its buffer could stand
+# only in a channel and the pred_* nets then crossed fusion sideways.
+set block [ord::get_db_block]
+set straight {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} continue
+  set to_blocks 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
+  }
+  if {$to_blocks} { lappend straight [get_nets [$net getName]] }
+}
+if {[llength $straight]} { set_dont_touch $straight }
+if {![info exists port_buffer]} { set port_buffer BUFx4f_ASAP7_75t_R }
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+if {[llength $straight]} { unset_dont_touch $straight }
+
 repair_design
 set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 # Timing repair takes the worst tenth of the failing endpoints only, since a
