@@ -2,9 +2,9 @@
 # Repair on the extracted wires after detailed routing: a buffer at each
 # port that reaches logic without one, slew and capacitance repair, setup
 # repair and hold repair. Cells that the edits leave alone stay where they
-# are, and the router routes every net again along its global route. The
-# result is 6_3_eco.odb, which the final stage reads where the level's
-# NAME_ECO is 1 (Makefile).
+# are, and only the nets that the edits touch get a new global route. The result
+# is 6_3_eco.odb, which the final stage reads where the level's NAME_ECO is
+# 1 (Makefile).
 source flow/common/load.tcl
 source flow/common/backend.tcl
 if {[file exists flow/$level/routing.tcl]} { source flow/$level/routing.tcl }
@@ -42,12 +42,22 @@ set_dont_use $place_dont_use
 unset_dont_use [get_lib_cells $hold_cells]
 puts "eco: before [timing_line]"
 
+# GUIDES
+# The global router starts from the guides that the detailed route
+# followed, and only the nets that the edits touch get new ones, so every
+# other net keeps its wires and its timing.
+global_route -start_incremental
+
 # SNAPSHOT
-# Each instance's master and place before the edits.
+# Each instance's master, place and nets before the edits.
 proc eco_snapshot {block} {
   set insts {}
   foreach inst [$block getInsts] {
-    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { lappend nets [[$iterm getNet] getName] }
+    }
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
   }
   return $insts
 }
@@ -106,11 +116,19 @@ foreach bterm [$block getBTerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
   }
   if {$to_blocks} continue
+  # A port whose pin lies farther than port_buffer_reach from any row keeps
+  # its net too, as at placement.
+  set location [port_location $bterm]
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {abs([lindex $location 0] - ([$box xMin] + [$box xMax]) / 2.0 / $dbu) \
+    + abs([lindex $location 1] - ([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
+  if {[info exists port_buffer_reach] && $reach > $port_buffer_reach} continue
   set name [$bterm getName]
   if {[$bterm getIoType] eq "INPUT"} {
     if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} continue
     insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] \
-      -location [port_location $bterm] -buffer_name eco_port_buffer_$port_buffers
+      -location $location -buffer_name eco_port_buffer_$port_buffers
     incr port_buffers
   } elseif {[$bterm getIoType] eq "OUTPUT"} {
     set driver {}
@@ -122,7 +140,7 @@ foreach bterm [$block getBTerms] {
     # The driver's other loads keep the driver's net, and the port gets a
     # net of its own behind the new buffer.
     insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] \
-      -location [port_location $bterm] -buffer_name eco_port_buffer_$port_buffers
+      -location $location -buffer_name eco_port_buffer_$port_buffers
     incr port_buffers
     # The buffer now drives the port and the old loads: the loads go back
     # to the driver's side.
@@ -136,9 +154,9 @@ puts "eco: $port_buffers port buffers"
 
 # REPAIR
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -skip_gate_cloning \
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
   -repair_tns $route_repair_tns -max_iterations $repair_iterations
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 
 # PLACEMENT
 # Only new and resized cells move: the others are locked around the
@@ -158,33 +176,35 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
-# The router takes every net from its guides again, even one whose wires
-# are in the database: with only the changed nets' wires removed, its first
-# pass on seg_bank found 548,748 violations among the old wires. So every
-# signal net loses its wires and is routed again from new guides.
-set changed 0
-dict for {name state} [eco_snapshot $block] {
-  if {![dict exists $before_insts $name] || [eco_footprint [dict get $before_insts $name]] ne [eco_footprint $state]} {
-    incr changed
-  }
+# A net gets a new guide where a cell on it is new, gone, moved or resized
+# to another outline. A swap to another threshold flavour keeps it.
+set touched {}
+set after_insts [eco_snapshot $block]
+dict for {name state} $before_insts {
+  if {[dict exists $after_insts $name] && [eco_footprint $state] eq [eco_footprint [dict get $after_insts $name]]} continue
+  foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
 }
+dict for {name state} $after_insts {
+  if {[dict exists $before_insts $name] && [eco_footprint [dict get $before_insts $name]] eq [eco_footprint $state]} continue
+  foreach net_name [lindex $state 3] { dict set touched $net_name 1 }
+}
+
+# The detailed router routes every net of the block from its guide and
+# does not take over the wires that a net still has: with only the touched
+# nets' wires removed, its first pass on seg_bank stood at 358,058
+# violations. So every signal wire goes, and the other nets are routed
+# again along their old guides, which the first route had followed.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: $changed cells new, moved or resized; $rerouted nets to route again"
+puts "eco: [dict size $touched] nets touched by the edits; $rerouted nets routed again"
 
 # GLOBAL ROUTE
-# A whole global route, as in the global-route stage, once the wires are
-# gone: a net that still has wires counts as routed and keeps its old
-# guides, and its wires block the new nets (on the top the router's first
-# pass then left 39,021 violations). OpenROAD's incremental route, started
-# in this session on a routed database, stayed in its maze routing for over
-# 20 minutes on fusion and on the top.
 file delete -force $out/reports/eco_congestion.rpt
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
 global_connect
 
 # DETAILED ROUTE

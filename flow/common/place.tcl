@@ -31,8 +31,12 @@ unset_case_analysis [get_ports scan_en]
 # PORT BUFFERS
 # Every port that switches gets a buffer next to its pin. A top port wired
 # straight to partition pins keeps its net, because its buffer could stand
-# only in a channel and the pred_* nets then crossed fusion sideways.
+# only in a channel and the pred_* nets then crossed fusion sideways. So
+# does a port whose pin lies farther than port_buffer_reach from any row:
+# at the top a buffer for fetch_addr[5], whose pin is over fusion, stood
+# 51 um away and its net ran round fusion (-587.9 ps).
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set straight {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -41,7 +45,17 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
   }
-  if {$to_blocks} { lappend straight [get_nets [$net getName]] }
+  set box [$bterm getBBox]
+  set reach 1e9
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    set dx [expr {max([$rbox xMin] - [$box xMax], [$box xMin] - [$rbox xMax], 0)}]
+    set dy [expr {max([$rbox yMin] - [$box yMax], [$box yMin] - [$rbox yMax], 0)}]
+    set reach [expr {min($reach, double($dx + $dy) / $dbu)}]
+  }
+  if {$to_blocks || ([info exists port_buffer_reach] && $reach > $port_buffer_reach)} {
+    lappend straight [get_nets [$net getName]]
+  }
 }
 if {[llength $straight]} { set_dont_touch $straight }
 if {![info exists port_buffer]} { set port_buffer BUFx4f_ASAP7_75t_R }

@@ -57,6 +57,8 @@ set pad_size 16.0
 
 # PLACEMENT
 set place_vt {R L}
+# Ports whose pins lie over a partition keep their nets unbuffered.
+set port_buffer_reach 15
 set place_density 0.62
 set root_buffer BUFx12f_ASAP7_75t_L
 
