@@ -39,7 +39,6 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 puts "eco: before [timing_line]"
 
 # GUIDES
@@ -156,6 +155,10 @@ puts "eco: $port_buffers port buffers"
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
   -repair_tns $route_repair_tns -max_iterations $repair_iterations
+# The hold cells are offered to hold repair alone. Slew repair, which sees
+# no parasitics on the nets it makes, took HB1xp67 for a long wire at the
+# top (29.5 fF, 700 ps of slew after routing).
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 
 # PLACEMENT

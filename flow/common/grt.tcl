@@ -7,7 +7,6 @@ read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 
 # ROUTING LAYERS
 set_route_layers
@@ -39,6 +38,7 @@ if {$congested} {
   if {$grt_incremental} { global_route -start_incremental }
   repair_design
   repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
+  unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   detailed_placement
   check_placement -verbose
