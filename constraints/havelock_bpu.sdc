@@ -60,6 +60,8 @@ budget output [expr {0.5 * $period}] scan_out*
 # data ports there. Shift checks it at its own period, and hold stays in
 # both modes (proof on the final netlists: make scan-proof).
 if {$mode eq "func"} {
+    # scan_en at 0 holds every scan flop on D, so scan_in is read in shift only
     set_false_path -setup -from [get_ports scan_in*]
+    # scan_out is defined in shift only
     set_false_path -setup -to [get_ports scan_out*]
 }

@@ -79,7 +79,7 @@ budget_out 886.6 [get_ports {train_done train_idle}]
 
 # Reset: from a top pin register to the entry register, as a command crosses
 # (register 150, wire 200, skew 30).
-budget_in 380 [get_ports rst_n]
+budget_in 380 [get_ports rst_n] $register_min
 
 # Scan: half the period at the top pins, then 200 of top wire, as for the
 # reset.
@@ -90,6 +90,8 @@ budget_out [expr {$period / 2 + 200}] [get_ports scan_out]
 # ports there. Shift checks it at its own period, and hold stays in both
 # modes (proof on the final netlists: make scan-proof).
 if {$mode eq "func"} {
+  # scan_en at 0 holds every scan flop on D, so scan_in is read in shift only
   set_false_path -setup -from [get_ports scan_in]
+  # scan_out is defined in shift only
   set_false_path -setup -to [get_ports scan_out]
 }

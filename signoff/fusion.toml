@@ -17,13 +17,15 @@ sdc = ["constraints/fusion.sdc"]
 # PORT BUDGETS
 # The share of each cross-partition path that fusion keeps, as its SDC
 # derives them. Named entries bind first, and "*" covers scan and drives.
+# An input that a register drives has 24 ps of minimum delay, an LVT flop's
+# clock to output at FF with the early derate.
 [[timing.port]]
 name = ["lookup_select*", "lookup_valid*"]
-input_ns = [0.0, 0.440]
+input_ns = [0.024, 0.440]
 
 [[timing.port]]
 name = "lookup_hist"
-input_ns = [0.0, 0.190]
+input_ns = [0.024, 0.190]
 
 [[timing.port]]
 name = "lookup_taken"
@@ -35,15 +37,15 @@ output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["lookup_read", "lookup_entry", "lookup_a2*", "lookup_set*", "lookup_fold*"]
-input_ns = [0.0, 0.240]
+input_ns = [0.024, 0.240]
 
 [[timing.port]]
 name = ["lookup_enable", "lookup_segment*"]
-input_ns = [0.0, 0.240]
+input_ns = [0.024, 0.240]
 
 [[timing.port]]
 name = "train_*"
-input_ns = [0.0, 0.380]
+input_ns = [0.024, 0.380]
 output_ns = [0.0, 0.8866]
 
 [[timing.port]]
@@ -60,7 +62,7 @@ input_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.380]
+input_ns = [0.024, 0.380]
 
 [[timing.port]]
 name = "*"

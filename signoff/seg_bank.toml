@@ -17,17 +17,19 @@ sdc = ["constraints/seg_bank.sdc"]
 # PORT BUDGETS
 # The share of each cross-partition path that the bank keeps, as its SDC
 # derives them. Named entries bind first, and "*" covers scan and drives.
+# An input that a register drives has 24 ps of minimum delay, an LVT flop's
+# clock to output at FF with the early derate.
 [[timing.port]]
 name = ["lookup_select*", "lookup_valid"]
 output_ns = [0.0, 0.7366]
 
 [[timing.port]]
 name = "lookup_hist"
-input_ns = [0.0, 0.450]
+input_ns = [0.024, 0.450]
 
 [[timing.port]]
 name = ["lookup_index*", "lookup_read", "lookup_entry"]
-input_ns = [0.0, 0.450]
+input_ns = [0.024, 0.450]
 
 [[timing.port]]
 name = "fetch_valid"
@@ -44,12 +46,12 @@ output_ns = [0.0, 0.4866]
 
 [[timing.port]]
 name = "train_*"
-input_ns = [0.0, 0.380]
+input_ns = [0.024, 0.380]
 output_ns = [0.0, 0.8866]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.380]
+input_ns = [0.024, 0.380]
 
 [[timing.port]]
 name = "*"
