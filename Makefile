@@ -136,9 +136,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # of the one before and writes its own.
 define backend_rules
 $(1)_CTS_TCL ?= flow/common/cts.tcl
-# The ECO stage runs where NAME_ECO is 1 (make NAME_ECO=1, or the target
-# eco-NAME); the final stage otherwise reads the detailed route. It is off
-# by default while no run of it has yet ended at every level.
+# The ECO stage runs where NAME_ECO is 1 (a level.mk sets it, or make
+# NAME_ECO=1); the final stage otherwise reads the detailed route. The
+# stage routes the level a second time along its old guides, which on
+# fusion, whose own detailed route takes 70 minutes, would take make
+# signoff past a working day, so fusion keeps it off.
 $(1)_ECO ?= 0
 $(1)_FINAL_IN = $$(if $$(filter 1,$$($(1)_ECO)),6_3_eco.odb,6_2_route.odb)
 $(1)_BACKEND = flow/common/backend.tcl flow/scripts/reports.tcl constraints/$(1).sdc $$($(1)_COMMON)

@@ -73,3 +73,6 @@ feeds-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
 	$(havelock_bpu_ENV) FEEDS=signoff/havelock_bpu.power.toml $(OPENROAD) flow/havelock_bpu/feeds.tcl \
 	  > $(BUILD)/havelock_bpu/logs/feeds.log 2>&1 || { tail -20 $(BUILD)/havelock_bpu/logs/feeds.log; exit 1; }
 	@grep "^feeds:" $(BUILD)/havelock_bpu/logs/feeds.log
+
+# ECO after detailed routing
+havelock_bpu_ECO ?= 1
