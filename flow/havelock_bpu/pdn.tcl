@@ -7,6 +7,21 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# MESH PHASE
+# VSS straps on M8 and M9 lie a quarter mesh pitch north and east of the
+# first bump row and column, VDD straps a quarter pitch south and west of
+# them. With five mesh pitches to a bump pitch, every pad then covers two
+# straps of its rail on each layer, 2.5 and 7.5 um from its centre.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+lassign [bump_sites [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]] first_x first_y
+set quarter [expr {$mesh_pitch / 4}]
+set m9_offset [expr {fmod($first_x + $quarter - $core_x, $mesh_pitch)}]
+set m8_offset [expr {fmod($first_y + $quarter - $core_y, $mesh_pitch)}]
+
 # TOP GRID
 # Rails on M1 and M2 under the top's rows, M7 straps over the whole die,
 # and the M8 and M9 mesh that the bumps feed. The M7 straps meet the rails
@@ -15,8 +30,10 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
+  -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
+  -offset $m9_offset -starts_with GROUND
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails to M7 get the same V6 pitch as the partition
 # grid below: at pdngen's default pitch their V6 cuts stood 34 nm apart

@@ -49,11 +49,26 @@ set route_layers {M1 M7}
 set grt_incremental 0
 
 # POWER
+# The bumps stand on a checkerboard, a column every half bump pitch and a
+# row every bump pitch, with VDD and VSS taking turns along both. The M8
+# and M9 mesh repeats five times in a bump pitch, so that the straps of
+# both rails lie alike under their pads.
 set rail_pitch 0.54
 set m7_pitch 10.8
-set mesh_pitch 12.0
+set mesh_pitch 10.0
 set bump_pitch 50.0
 set pad_size 16.0
+
+# Bump sites: as many whole pads as fit on the die, centred on it.
+proc bump_sites {width height} {
+  global bump_pitch pad_size
+  set step [expr {$bump_pitch / 2}]
+  set columns [expr {int(($width - $pad_size) / $step) + 1}]
+  set rows [expr {int(($height - $pad_size) / $bump_pitch) + 1}]
+  set first_x [expr {($width - ($columns - 1) * $step) / 2}]
+  set first_y [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
+  return [list $first_x $first_y $columns $rows]
+}
 
 # PLACEMENT
 set place_vt {R L}
