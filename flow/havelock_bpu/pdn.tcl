@@ -22,6 +22,22 @@ set quarter [expr {$mesh_pitch / 4}]
 set m9_offset [expr {fmod($first_x + $quarter - $core_x, $mesh_pitch)}]
 set m8_offset [expr {fmod($first_y + $quarter - $core_y, $mesh_pitch)}]
 
+# M7 PAIRS
+# M7 carries a VSS and a VDD strap side by side, so that every row of the
+# top reaches both rails equally far. One pair is centred in the channel
+# west of fusion. The east channel lies 107.8 um further, 0.2 um off the
+# 10.8 um pitch, and its pair must stay over its rows.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fusion"} { set fusion_box [$inst getBBox] }
+}
+set west [expr {[ord::dbu_to_microns [$fusion_box xMin]] - $channel_x / 2}]
+set east [expr {[ord::dbu_to_microns [$fusion_box xMax]] + $channel_x / 2}]
+set m7_offset [expr {fmod($west - $m7_pair / 2 - $core_x, $m7_pitch)}]
+set miss [expr {fmod($east - $west + $m7_pitch / 2, $m7_pitch) - $m7_pitch / 2}]
+if {abs($miss) > ($channel_x - 2 * $row_halo_x - $m7_pair - 0.544) / 2} {
+  error "pdn: the M7 pair in the east channel lies $miss um off its centre"
+}
+
 # TOP GRID
 # Rails on M1 and M2 under the top's rows, M7 straps over the whole die,
 # and the M8 and M9 mesh that the bumps feed. The M7 straps meet the rails
@@ -29,7 +45,8 @@ set m8_offset [expr {fmod($first_y + $quarter - $core_y, $mesh_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pair - 0.544}] -pitch $m7_pitch \
+  -offset $m7_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
   -offset $m8_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \

@@ -55,6 +55,7 @@ set grt_incremental 0
 # both rails lie alike under their pads.
 set rail_pitch 0.54
 set m7_pitch 10.8
+set m7_pair 1.6            ;# VSS to VDD strap, centre to centre
 set mesh_pitch 10.0
 set bump_pitch 50.0
 set pad_size 16.0
