@@ -26,9 +26,10 @@ read_db $design_db
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 # The platform leaves M8 and M9 without resistance, which stops the analysis
-# (PSM-0021). These are the figures of the kit's extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# (PSM-0021). They get 0.01, the figure that the sign-off command takes on
+# this kit, so that both read the same mesh.
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
 estimate_parasitics -placement
 
 # PARTITION POWER
@@ -145,20 +146,24 @@ foreach {net grid_drop worst} $results {
 }
 puts "ir $level: [expr {[llength $results] / 3 - $failed}] nets passed, $failed failed"
 
-# PICTURE
+# PICTURES
+# The drop on M7 of each net, in a file named after the net (drop_VSS.png).
 if {[info exists ::env(PICTURE)]} {
   gui::show {
     gui::fit
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/Macro" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    gui::set_heatmap IRDrop Net VDD
     gui::set_heatmap IRDrop Layer M7
     gui::set_heatmap IRDrop ShowLegend 1
-    gui::set_heatmap IRDrop rebuild
     gui::set_display_controls "Heat Maps/IR Drop" visible true
     set box [[ord::get_db_block] getBBox]
-    save_image -resolution [expr {[ord::dbu_to_microns [$box getDX]] / 640.0}] $::env(PICTURE)
+    foreach net {VDD VSS} {
+      gui::set_heatmap IRDrop Net $net
+      gui::set_heatmap IRDrop rebuild
+      save_image -resolution [expr {[ord::dbu_to_microns [$box getDX]] / 640.0}] \
+        [file rootname $::env(PICTURE)]_$net[file extension $::env(PICTURE)]
+    }
   } false
 }
 exit [expr {$failed ? 1 : 0}]
