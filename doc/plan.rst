@@ -527,10 +527,12 @@ Power
 -----
 
 The static IR-drop limit is 3% of the supply on each rail, 18.9 mV at
-0.63 V. Drops add through the hierarchy, because a partition's grid is fed from
-the top mesh. We share the limit as 2.4% for the top (15.1 mV) and 0.6% for
-each partition (3.8 mV). The top mesh carries the long distances and the feed,
-while a partition's grid spans at most about 140 um.
+0.63 V. A partition's grid is fed from the top mesh, so along any path from a
+pad to a cell the top's drop and one partition's drop add. We share the limit
+as 2.4% for the top (15.1 mV) and 0.6% for each partition (3.8 mV), which
+make up exactly the 3%, and the sign-off limits of the three levels hold the
+same shares. The top mesh carries the long distances and the feed, while a
+partition's grid spans at most about 140 um.
 
 =====================  =====  ========  ===========
 Macro                  mW     Count     mW in die
@@ -542,16 +544,36 @@ Total                                   39.0
 =====================  =====  ========  ===========
 
 Each bank draws 8.0 mW of macro power and fusion 7.0 mW, besides the logic
-power that the workload run gives.
+power that the workload run gives. The top's own IR check takes these macro
+figures and a vectorless estimate of each partition's logic at SS, 163.5 mW
+for the five partitions of run 066. Sign-off takes every partition copy at
+the power of its own sign-off run, 121.4 mW in all.
 
 Partitions route signals on M1 to M6 and put their power straps on M5 and M6,
 which also reach the macros' M4 pins. The top routes signals on M1 to M7 and
 carries a power mesh on M8 and M9, which reaches the partitions' M6 straps
-through M7. The top is fed at points on its M9 straps under 16 um pads on a
-50 um bump pitch for each rail. On the first outline that came to 7 x 3 = 21
-pads a rail. The power-grid script places the feed points from this rule on
-the current die, which gives 32 VDD and 28 VSS pads. The static run of the
-top mesh (record 050) read 1.12% on VDD and 1.98% on VSS against 2.4%.
+through M7.
+
+The top is fed by 16 um pads on a 50 um bump pitch for each rail. The pads
+stand on a checkerboard of 15 columns 25 um apart and 4 rows 50 um apart,
+centred on the die, with VDD and VSS taking turns along every row and
+column, which gives 30 pads a rail. Both rails are fed alike:
+
+* The M8 and M9 straps (1.6 um) repeat every 10 um, five times in a bump
+  pitch. They are phased to the pads so that every pad covers two straps of
+  its rail on each layer, 2.5 and 7.5 um from its centre.
+* A pad feeds its rail at the four crossings of those straps under it,
+  where the V8 arrays take the current down, 120 points a rail.
+  ``make feeds-havelock_bpu`` writes them from the power grid into the
+  sign-off configuration, and the own IR check reads the same file.
+* M7 carries its straps in VSS-VDD pairs 1.6 um apart on a 10.8 um pitch,
+  with one pair in each channel beside fusion, so that the top's rows
+  reach both rails equally far.
+
+Against the top's 2.4%, the own check of run 072 reads 1.48% on both rails
+at the requirements' macro powers, and sign-off 1.17% at the partitions'
+own powers. Run 066, with one feed point on the centre line of each pad,
+read 4.27% and 3.15% on VSS (record 072).
 
 Scan and threshold voltage
 --------------------------
