@@ -200,7 +200,9 @@ net (``place1918`` to the bank's ``scan_in[1]``) has 641 ps of slew. Of the
 16 router markers, 13 lie on the ``pred_*`` outputs at the north edge over
 fusion and one at ``scan_in[1]`` on the west edge, as before. Two are new:
 M3 spacing between signal wires and the VSS via stacks of an M7 pair under
-fusion, at (176.87, 13.79) and (187.63, 15.90) um.
+fusion, at (176.87, 13.79) and (187.63, 15.90) um. Sign-off's ``grid``
+check passes (7 of 7 items) and its ``routing`` check finds the same 16
+markers and no open or short in the trace (``--only grid,routing``).
 
 Not checked
 -----------
