@@ -216,7 +216,9 @@ Not checked
   ``make signoff``, whose GDS and netlists equal this build's (same hashes).
   No whole partition run was made.
 * DRC and LVS of the new grid (M7 pairs 1.056 um apart, the 10 um mesh and
-  its V8 arrays) were not run, nor sign-off timing. The final setup is 48 ps
+  its V8 arrays) were not judged. ``signoff run --only drc`` at ``-j 2``
+  drew 145 windows and checked about one a minute on the loaded machine,
+  so we stopped it after 7. LVS and sign-off timing were not run. The final setup is 48 ps
   worse than run 066 on the scan path above, which we did not look into.
   The scan shift simulation was not run on the new netlist.
 * ``make checks-bad-ir`` still fails on its bad input (one point a rail,
