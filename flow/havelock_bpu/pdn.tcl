@@ -7,6 +7,37 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# MESH PHASE
+# VSS straps on M8 and M9 lie a quarter mesh pitch north and east of the
+# first bump row and column, VDD straps a quarter pitch south and west of
+# them. With five mesh pitches to a bump pitch, every pad then covers two
+# straps of its rail on each layer, 2.5 and 7.5 um from its centre.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+lassign [bump_sites [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]] first_x first_y
+set quarter [expr {$mesh_pitch / 4}]
+set m9_offset [expr {fmod($first_x + $quarter - $core_x, $mesh_pitch)}]
+set m8_offset [expr {fmod($first_y + $quarter - $core_y, $mesh_pitch)}]
+
+# M7 PAIRS
+# M7 carries a VSS and a VDD strap side by side, so that every row of the
+# top reaches both rails equally far. One pair is centred in the channel
+# west of fusion. The east channel lies 107.8 um further, 0.2 um off the
+# 10.8 um pitch, and its pair must stay over its rows.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fusion"} { set fusion_box [$inst getBBox] }
+}
+set west [expr {[ord::dbu_to_microns [$fusion_box xMin]] - $channel_x / 2}]
+set east [expr {[ord::dbu_to_microns [$fusion_box xMax]] + $channel_x / 2}]
+set m7_offset [expr {fmod($west - $m7_pair / 2 - $core_x, $m7_pitch)}]
+set miss [expr {fmod($east - $west + $m7_pitch / 2, $m7_pitch) - $m7_pitch / 2}]
+if {abs($miss) > ($channel_x - 2 * $row_halo_x - $m7_pair - 0.544) / 2} {
+  error "pdn: the M7 pair in the east channel lies $miss um off its centre"
+}
+
 # TOP GRID
 # Rails on M1 and M2 under the top's rows, M7 straps over the whole die,
 # and the M8 and M9 mesh that the bumps feed. The M7 straps meet the rails
@@ -14,9 +45,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m7_pair - 0.544}] -pitch $m7_pitch \
+  -offset $m7_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
+  -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$mesh_pitch / 2 - 1.6}] -pitch $mesh_pitch \
+  -offset $m9_offset -starts_with GROUND
 add_pdn_connect -grid top -layers {M1 M2}
 # The stacks from the rails to M7 get the same V6 pitch as the partition
 # grid below: at pdngen's default pitch their V6 cuts stood 34 nm apart
