@@ -29,7 +29,7 @@ foreach level $levels {
     dict set figures $level $key $value
   }
   close $handle
-  foreach key [list db stage utilization cells slvt_cells {*}[lmap corner $corners {format insertion_%s $corner}]] {
+  foreach key [list db stage parasitics utilization cells slvt_cells {*}[lmap corner $corners {format insertion_%s $corner}]] {
     if {![dict exists $figures $level $key]} { error "levels: $path has no $key" }
   }
 }
@@ -74,9 +74,11 @@ set share [expr {100.0 * $all_slvt / $all_cells}]
 report die slvt [expr {$share <= $slvt_max_pct}] [format "%.1f%% of %d cells with every partition copy" $share $all_cells]
 
 # INSERTION
-# A level's own insertion delay: mean, earliest and latest register.
+# A level's own insertion delay: mean, earliest and latest register, from
+# its clock pin. A routed level counts only on its extracted parasitics.
 foreach level $levels {
   set stage [figure $level stage]
+  set parasitics [figure $level parasitics]
   set parts {}
   foreach corner $corners {
     lassign [figure $level insertion_$corner] mean low high count
@@ -84,8 +86,10 @@ foreach level $levels {
   }
   if {$stage ne "propagated"} {
     report $level insertion 0 "no clock tree in [file tail [figure $level db]], clocks ideal"
+  } elseif {[file tail [figure $level db]] eq "6_final.odb" && $parasitics ne "extracted"} {
+    report $level insertion 0 "[file tail [figure $level db]] is routed but was measured on $parasitics parasitics"
   } else {
-    report $level insertion 1 [join $parts ", "]
+    report $level insertion 1 "[join $parts {, }], $parasitics parasitics"
   }
 }
 

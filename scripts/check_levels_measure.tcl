@@ -13,11 +13,31 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
   if {[regexp {^(DFF|SDF|ICG|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]} { incr direct }
 }
 set clock_tree_built [expr {$direct == 0}]
-read_sdc $::env(SDC_FILE)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
-set figures [list level $level db $design_db stage [expr {$clock_tree_built ? "propagated" : "ideal"}]]
+# PARASITICS
+# A routed level is timed on the SPEF that its final stage extracted, read
+# before the SDC so that the port delays count from the register at the
+# extracted mean. Earlier stages have only the placement estimate.
+source $platform/setRC.tcl
+set spef_file [file rootname $design_db].spef
+if {[file tail $design_db] eq "6_final.odb"} {
+  if {![file exists $spef_file]} { error "levels: no parasitics $spef_file for the routed $design_db" }
+  foreach corner $corners { read_spef -corner $corner $spef_file }
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics estimated
+}
+
+# A partition's clk is driven by the top's tree in the die, not by the
+# SDC's BUFx2, which put 88 ps at SS and 30 ps at FF on seg_bank's own
+# insertion. The SDC is therefore read as for the timing views, without
+# driving cells.
+if {$level ne "havelock_bpu"} { set timing_model 1 }
+read_sdc $::env(SDC_FILE)
+
+set figures [list level $level db $design_db stage [expr {$clock_tree_built ? "propagated" : "ideal"}] \
+  parasitics $parasitics]
 
 # CELLS
 # Utilization as the plan defines it: logic, buffers, clock tree and taps
