@@ -118,6 +118,9 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/stamps/views.sha
 	$$($(1)_ENV) VIEW_CORNER=$$* $(OPENROAD) $$($(1)_VIEWS_TCL) > $(BUILD)/$(1)/logs/5_views_$$*.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/5_views_$$*.log | tail -20; exit 1; }
 
+# The mean register insertion of each corner is written with its model.
+$(BUILD)/$(1)/$(1)_%.clock: $(BUILD)/$(1)/$(1)_%.lib ;
+
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1) views-$(1) clean-$(1)
 synth-$(1): $(BUILD)/$(1)/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb

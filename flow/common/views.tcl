@@ -23,3 +23,14 @@ read_sdc_strict $::env(SDC_FILE)
 read_spef $out/6_final.spef
 write_timing_model -library_name ${level}_$view -cell_name $top $out/${level}_$view.lib
 report_clock_latency -clock clk
+
+# CLOCK INSERTION
+# The model gives only the earliest and latest register, so the mean
+# register arrival from an ideal edge at clk goes beside it for the top's
+# clock tree.
+lassign [::clock_arrival::measure clk] name pins means
+if {![dict exists $means $view]} { error "views: no propagated clock at the registers" }
+set handle [open $out/${level}_$view.clock w]
+puts $handle [format "insertion_ps %.2f" [expr {1e12 * [dict get $means $view]}]]
+puts $handle "registers [dict size $pins]"
+close $handle

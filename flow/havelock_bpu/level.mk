@@ -19,7 +19,8 @@ $(BUILD)/havelock_bpu/1_synth.v: $(BUILD)/havelock_bpu/stamps/synth.sha
 # FLOORPLAN, POWER GRID, PLACEMENT
 # The partitions enter as the views of their routed databases, built by their
 # own rules. Sign-off also reads a typical view of each.
-havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib)
+havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib \
+  $(BUILD)/$(block)/$(block)_SS.clock $(BUILD)/$(block)/$(block)_FF.clock)
 # The constraint check also reads the partitions' placed databases, where it
 # finds the tie cells behind their scan outputs.
 havelock_bpu_BLOCK_DBS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/4_place.odb)

@@ -64,21 +64,17 @@ set root_buffer BUFx12f_ASAP7_75t_L
 # The partition clock pins are held off the tree builder and fed like the
 # SRAM pins of a partition, each from a buffer of its own that climbs the
 # top's tree until the pin leads the top's registers by the partition's own
-# insertion. A view gives the earliest and latest arrival at its registers
-# as its min and max clock tree path, and their midpoint stands for the mean.
+# insertion at SS and at FF. The views stage writes that insertion beside
+# each timing model (the mean register arrival from an ideal edge at clk,
+# on the extracted wires), since the model's min and max clock tree paths
+# put the FF mean 11 ps high for seg_bank.
 set cts_hung_macros {seg_bank fusion}
 proc view_insertion {path} {
   set handle [open $path]
   set text [read $handle]
   close $handle
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "settings: $path is not in ps" }
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> time]} { error "settings: no $type in $path" }
-    lappend times $time
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  if {![regexp {(?n)^insertion_ps ([-0-9.]+)$} $text -> time]} { error "settings: no insertion_ps in $path" }
+  return $time
 }
 
 # The top's own clock tree script (cts.tcl) takes a target for each
@@ -87,7 +83,7 @@ if {[info commands clock_tree_synthesis] ne ""} {
   set cts_hung_offsets {}
   foreach block $macros {
     foreach corner {SS FF} {
-      dict set cts_hung_offsets $block $corner [view_insertion $views/$block/${block}_$corner.lib]
+      dict set cts_hung_offsets $block $corner [view_insertion $views/$block/${block}_$corner.clock]
     }
   }
 }
