@@ -40,7 +40,11 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $hung] macro clock pins held off the tree"
 
 # CLOCK TREE
+# A level may build its tree from cells that its repair must not use.
+unset_dont_use [get_lib_cells [lmap cell [concat $cts_root_buffer $cts_buffers] { format */%s $cell }]]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
+set_dont_use $place_dont_use
+unset_dont_use [get_lib_cells $hold_cells]
 
 # Each held pin gets a buffer of its own, of the leaf buffers' size, fed
 # from the net above the nearest leaf of the free-running tree. The pin is
@@ -97,6 +101,7 @@ foreach iterm $hung {
   $buffer setLocation [$pin xMin] [$pin yMin]
   $buffer setPlacementStatus PLACED
   lappend held_buffers $buffer
+  set held_leaf($buffer) $leaf
   puts [format "cts: %s/%s on %s from %s, leaf %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$buffer getName] [$parent getName] [ord::dbu_to_microns [lindex $best 0]]]
   incr index
@@ -114,15 +119,39 @@ set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# Each held pin's buffer moves up the tree, one level at a time, while that
-# brings the pin nearer its target at the worse corner. The target is the
-# registers' mean arrival, or for a macro master listed in
-# cts_hung_offsets that many ps ahead of it (a hardened block whose own
-# tree adds its insertion).
-proc worst_offset {pin_name means target} {
+# HELD PIN FEEDS
+# Each held pin's buffer is tried on the nets of its path up the tree, from
+# the net above its nearest leaf towards the clock pin, and stays where the
+# pin comes nearest its target at the worse corner. The target at each
+# corner is the registers' mean arrival less the master's lead in
+# cts_hung_offsets, one figure or one a corner (a partition leads by its
+# own insertion). A negative lead clocks the pin after the registers, so
+# such a pin may also hang on its leaf's output net, one buffer lower.
+proc pin_targets {master corners} {
+  set targets {}
+  foreach corner $corners {
+    set lead 0.0
+    if {[dict exists $::cts_hung_offsets $master]} {
+      set value [dict get $::cts_hung_offsets $master]
+      if {[llength $value] == 1} {
+        set lead $value
+      } elseif {[dict exists $value $corner]} {
+        set lead [dict get $value $corner]
+      } else {
+        error "cts: cts_hung_offsets gives $master no lead at $corner"
+      }
+    }
+    dict set targets $corner [expr {-$lead}]
+  }
+  return $targets
+}
+
+proc pin_miss {pin_name means targets} {
   set offsets [clock_offsets $pin_name $means]
   if {![dict size $offsets]} { error "cts: no clock reaches $pin_name" }
-  return [tcl::mathfunc::max {*}[lmap offset [dict values $offsets] { expr {abs($offset - $target)} }]]
+  set misses {}
+  dict for {corner offset} $offsets { lappend misses [expr {abs($offset - [dict get $targets $corner])}] }
+  return [tcl::mathfunc::max {*}$misses]
 }
 
 proc tree_driver {net} {
@@ -136,37 +165,65 @@ proc tree_driver {net} {
   return "NULL"
 }
 
-lassign [::clock_arrival::measure clk] clock_name registers means
-foreach buffer $held_buffers {
+proc try_feed {buffer net pin_name means targets} {
   set input [$buffer findITerm A]
-  set first [$input getNet]
+  $input disconnect
+  $input connect $net
+  estimate_parasitics -placement
+  return [pin_miss $pin_name $means $targets]
+}
+
+# From the level given, the buffer moves one level at a time toward the
+# clock pin while that brings the pin nearer its target, then back toward
+# the leaf while that does, and ends on the best level found.
+proc place_feed {buffer path level pin_name means targets} {
+  set best [try_feed $buffer [lindex $path $level] $pin_name $means $targets]
+  foreach step {1 -1} {
+    while {$level + $step >= 0 && $level + $step < [llength $path]} {
+      set miss [try_feed $buffer [lindex $path [expr {$level + $step}]] $pin_name $means $targets]
+      if {$miss >= $best} break
+      set best $miss
+      incr level $step
+    }
+  }
+  try_feed $buffer [lindex $path $level] $pin_name $means $targets
+  return [list $best $level]
+}
+
+lassign [::clock_arrival::measure clk] clock_name registers means
+set corners [dict keys $means]
+set feeds {}
+foreach buffer $held_buffers {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm getInst] ne $buffer} {
       set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       set master [[[$iterm getInst] getMaster] getName]
     }
   }
-  set target [expr {[dict exists $cts_hung_offsets $master] ? -[dict get $cts_hung_offsets $master] : 0.0}]
-  set best [worst_offset $pin_name $means $target]
-  set first_offset $best
-  while {1} {
-    set driver [tree_driver [$input getNet]]
-    if {$driver eq "NULL"} break
-    set parent [$input getNet]
-    $input disconnect
-    $input connect [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
-    set offset [worst_offset $pin_name $means $target]
-    if {$offset >= $best} {
-      $input disconnect
-      $input connect $parent
-      estimate_parasitics -placement
-      break
-    }
-    set best $offset
+  set targets [pin_targets $master $corners]
+  set path [list [[$buffer findITerm A] getNet]]
+  while {[set driver [tree_driver [lindex $path end]]] ne "NULL"} {
+    lappend path [[$driver findITerm A] getNet]
   }
-  puts [format "cts: %s within %.1f ps of its target from %s, %.1f ps from %s" $pin_name $first_offset [$first getName] \
-    $best [[$input getNet] getName]]
+  set levels($buffer) 0
+  if {[tcl::mathfunc::max {*}[dict values $targets]] > 0} {
+    set path [linsert $path 0 [[$held_leaf($buffer) findITerm Y] getNet]]
+    set levels($buffer) 1
+  }
+  lappend feeds $buffer $path $pin_name $targets
+}
+
+# Each feed wire slows the stage that it taps and every register below it.
+# A level with more than one pass measures the registers' mean again at the
+# start of each pass and places every pin again from where it stood.
+if {![info exists cts_feed_passes]} { set cts_feed_passes 1 }
+for {set pass 1} {$pass <= $cts_feed_passes} {incr pass} {
+  if {$pass > 1} { lassign [::clock_arrival::measure clk] clock_name registers means }
+  foreach {buffer path pin_name targets} $feeds {
+    lassign [place_feed $buffer $path $levels($buffer) $pin_name $means $targets] miss levels($buffer)
+    puts [format "cts: pass %d, %s within %.1f ps of its target from %s, level %d of %d" $pass $pin_name $miss \
+      [[lindex $path $levels($buffer)] getName] $levels($buffer) [llength $path]]
+  }
 }
 report_clock_arrivals $out/reports/cts_clock.txt
 

@@ -30,11 +30,6 @@ havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/che
   $(havelock_bpu_VIEWS) $(havelock_bpu_BLOCK_DBS)
 havelock_bpu_LOG = $(BUILD)/havelock_bpu/logs/$(basename $(@F)).log
 
-# CLOCK TREE
-# The top's copy of the clock tree script places the partition clock pins
-# with a target for each corner. The partitions keep the common script.
-havelock_bpu_CTS_TCL := flow/havelock_bpu/cts.tcl
-
 $(BUILD)/havelock_bpu/stamps/floorplan.sha: $(BUILD)/havelock_bpu/1_synth.v $(havelock_bpu_VIEWS) FORCE
 	$(call stamp,$< flow/common/floorplan.tcl constraints/havelock_bpu.sdc $(havelock_bpu_COMMON))
 

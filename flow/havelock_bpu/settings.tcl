@@ -69,6 +69,7 @@ set root_buffer BUFx12f_ASAP7_75t_L
 # on the extracted wires), since the model's min and max clock tree paths
 # put the FF mean 11 ps high for seg_bank.
 set cts_hung_macros {seg_bank fusion}
+set cts_feed_passes 2
 proc view_insertion {path} {
   set handle [open $path]
   set text [read $handle]
@@ -77,8 +78,6 @@ proc view_insertion {path} {
   return $time
 }
 
-# The top's own clock tree script (cts.tcl) takes a target for each
-# corner and measures the registers' mean again for every step of a climb.
 if {[info commands clock_tree_synthesis] ne ""} {
   set cts_hung_offsets {}
   foreach block $macros {
