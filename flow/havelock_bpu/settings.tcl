@@ -87,17 +87,28 @@ if {[info commands clock_tree_synthesis] ne ""} {
   }
 }
 
-# The top's registers sit behind a chain at the clock pin (place.tcl). A
-# partition needs a lead of up to 250 ps at SS, and the feed from a chain
-# stage to a far bank pin takes about 110 ps, so the partitions tap the
-# chain about 360 ps ahead of the top's mean. The tree below the chain
-# takes about 150 ps, which leaves about 210 ps for the chain. The cell is
-# LVT, like the partitions' trees, so that the chain scales between SS and
-# FF as they do. Each feed wire (about 35 fF) slows its stage and every
-# register below it, and BUFx16f adds 12 ps there where BUFx6f added 30. At about 20 ps a stage at SS, 12 stages keep
-# every feed off the clock pin's own net, whose driver is the SDC's BUFx2.
-set clock_delay_cell BUFx16f_ASAP7_75t_L
-set clock_delay_stages 12
+# A partition's insertion is about a third RC wire delay, which is the same
+# at both corners, so it grows 1.55 times from FF to SS. LVT buffers grow
+# 1.65 to 1.8 times, and with an LVT chain and tree no tap served both
+# corners: in run 066 the banks' registers sat 26 to 47 ps before the
+# top's at SS and up to 8 ps after them at FF. The top's chain and tree are
+# therefore SLVT (1.54 for BUFx16f at a light load). Repair may then use
+# SLVT in the top as in the partitions: with every other SLVT cell barred,
+# setup repair swapped data-path hold buffers to their SLVT twins and ended
+# at -247.1 ps after the tree, where it had reached -48.3 ps.
+lappend place_vt SL
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+
+# The top's registers sit behind a chain at the clock pin (place.tcl), and
+# the partitions tap it. A bank pin must lead the top's mean by its 265 ps
+# of insertion at SS and a feed of about 35 ps. The tree below the chain
+# takes about 120 ps, so about 180 ps of chain lies between a tap and the
+# tree. At 17 ps a stage at SS, 14 stages leave the taps two or three
+# stages below the clock pin's own net, whose driver is the SDC's BUFx2
+# with about 280 ps of slew.
+set clock_delay_cell BUFx16f_ASAP7_75t_SL
+set clock_delay_stages 14
 
 # REPORTS
 # Groups drawn in their own colours in the placement picture.
