@@ -506,10 +506,34 @@ latch, gave derived clocks that the simulation of the RTL as Yosys reads it
 could race on. The synthesis in section Sizing has 26 ICG cells in each bank,
 70 in fusion and 10 in the top.
 
-The clock enters at the south edge centre. A top tree drives the five
-partition clock pins and the top's own flops. Each partition's insertion
-delay is measured after its clock tree is built, and the top tree balances
-the five against its own flops.
+The clock enters at the south edge centre. The top's own flops sit behind
+a chain of 14 BUFx16f buffers at the clock pin and a tree below it. Each
+partition clock pin has a buffer of its own beside it, which taps the chain
+where the pin leads the top's flops by the partition's own insertion at SS
+and at FF. That insertion is the mean register arrival from an ideal edge
+at the partition's ``clk`` pin, on its extracted wires. The partition's
+views stage writes it beside each timing model, since the model gives only
+the earliest and latest register.
+
+=========  ==================  ==================
+Level      Insertion SS (ps)   Insertion FF (ps)
+=========  ==================  ==================
+seg_bank   262.4               169.8
+fusion     265.2               169.2
+=========  ==================  ==================
+
+About a third of a partition's insertion is RC delay of long clock wires,
+which is the same at both corners, so its insertion grows 1.55 times from
+FF to SS. LVT buffers grow 1.65 to 1.8 times, and with an LVT chain and
+tree a tap could meet the lead at one corner only. The top's chain and tree
+therefore use SLVT buffers, which grow about 1.54 times.
+
+The register means of the six level instances (the top and the five
+partition copies) must lie within 30 ps of each other at SS and at FF,
+which is the skew that the port budgets hold in their wire shares. Note
+that the clock path that a top flop and a partition flop do not share
+cannot be shorter than the partition's insertion and its feed, about
+300 ps at SS, so a crossing between them carries about 30 ps of OCV.
 
 In seg_bank the SRAM address pins capture the index crossing, so the SRAMs
 count as port registers. The bank therefore balances its SRAM clock pins with
@@ -522,6 +546,14 @@ net. That is two or three ASAP7 hold buffers (HB2 to HB4, 30 to 50 ps each at
 FF) on each of about 300 nets a bank, 600 to 900 cells. Fusion drives every
 SRAM input from its own flops and no port path ends on its macros, so it may
 clock its SRAMs early instead.
+
+Each SRAM clock pin hangs on the register tree by a buffer of its own, fed
+from the tree level that brings the pin nearest the register mean. A level
+can set another target for a macro master (``cts_hung_offsets`` in its
+settings, in ps ahead of the mean). A negative figure clocks the SRAMs
+after the flops, which gives the index path into them more time at the cost
+of their input hold. No level sets one yet. After routing, seg_bank's SRAM
+pins sit 31 to 43 ps ahead of its register mean at SS.
 
 Power
 -----
