@@ -19,7 +19,8 @@ $(BUILD)/havelock_bpu/1_synth.v: $(BUILD)/havelock_bpu/stamps/synth.sha
 # FLOORPLAN, POWER GRID, PLACEMENT
 # The partitions enter as the views of their routed databases, built by their
 # own rules. Sign-off also reads a typical view of each.
-havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib)
+havelock_bpu_VIEWS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/$(block).lef $(BUILD)/$(block)/$(block)_SS.lib $(BUILD)/$(block)/$(block)_TT.lib $(BUILD)/$(block)/$(block)_FF.lib \
+  $(BUILD)/$(block)/$(block)_SS.clock $(BUILD)/$(block)/$(block)_FF.clock)
 # The constraint check also reads the partitions' placed databases, where it
 # finds the tie cells behind their scan outputs.
 havelock_bpu_BLOCK_DBS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/4_place.odb)
@@ -28,11 +29,6 @@ havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/che
   $(filter-out flow/havelock_bpu/routing.tcl flow/havelock_bpu/detail.tcl,$(wildcard flow/havelock_bpu/*.tcl)) \
   $(havelock_bpu_VIEWS) $(havelock_bpu_BLOCK_DBS)
 havelock_bpu_LOG = $(BUILD)/havelock_bpu/logs/$(basename $(@F)).log
-
-# CLOCK TREE
-# The top's copy of the clock tree script places the partition clock pins
-# with a target for each corner. The partitions keep the common script.
-havelock_bpu_CTS_TCL := flow/havelock_bpu/cts.tcl
 
 $(BUILD)/havelock_bpu/stamps/floorplan.sha: $(BUILD)/havelock_bpu/1_synth.v $(havelock_bpu_VIEWS) FORCE
 	$(call stamp,$< flow/common/floorplan.tcl constraints/havelock_bpu.sdc $(havelock_bpu_COMMON))

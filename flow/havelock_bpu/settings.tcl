@@ -82,45 +82,51 @@ set root_buffer BUFx12f_ASAP7_75t_L
 # The partition clock pins are held off the tree builder and fed like the
 # SRAM pins of a partition, each from a buffer of its own that climbs the
 # top's tree until the pin leads the top's registers by the partition's own
-# insertion. A view gives the earliest and latest arrival at its registers
-# as its min and max clock tree path, and their midpoint stands for the mean.
+# insertion at SS and at FF. The views stage writes that insertion beside
+# each timing model (the mean register arrival from an ideal edge at clk,
+# on the extracted wires), since the model's min and max clock tree paths
+# put the FF mean 11 ps high for seg_bank.
 set cts_hung_macros {seg_bank fusion}
+set cts_feed_passes 2
 proc view_insertion {path} {
   set handle [open $path]
   set text [read $handle]
   close $handle
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "settings: $path is not in ps" }
-  set times {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
-    if {![regexp $pattern $text -> time]} { error "settings: no $type in $path" }
-    lappend times $time
-  }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  if {![regexp {(?n)^insertion_ps ([-0-9.]+)$} $text -> time]} { error "settings: no insertion_ps in $path" }
+  return $time
 }
 
-# The top's own clock tree script (cts.tcl) takes a target for each
-# corner and measures the registers' mean again for every step of a climb.
 if {[info commands clock_tree_synthesis] ne ""} {
   set cts_hung_offsets {}
   foreach block $macros {
     foreach corner {SS FF} {
-      dict set cts_hung_offsets $block $corner [view_insertion $views/$block/${block}_$corner.lib]
+      dict set cts_hung_offsets $block $corner [view_insertion $views/$block/${block}_$corner.clock]
     }
   }
 }
 
-# The top's registers sit behind a chain at the clock pin (place.tcl). A
-# partition needs a lead of up to 250 ps at SS, and the feed from a chain
-# stage to a far bank pin takes about 110 ps, so the partitions tap the
-# chain about 360 ps ahead of the top's mean. The tree below the chain
-# takes about 150 ps, which leaves about 210 ps for the chain. The cell is
-# LVT, like the partitions' trees, so that the chain scales between SS and
-# FF as they do. Each feed wire (about 35 fF) slows its stage and every
-# register below it, and BUFx16f adds 12 ps there where BUFx6f added 30. At about 20 ps a stage at SS, 12 stages keep
-# every feed off the clock pin's own net, whose driver is the SDC's BUFx2.
-set clock_delay_cell BUFx16f_ASAP7_75t_L
-set clock_delay_stages 12
+# A partition's insertion is about a third RC wire delay, which is the same
+# at both corners, so it grows 1.55 times from FF to SS. LVT buffers grow
+# 1.65 to 1.8 times, and with an LVT chain and tree no tap served both
+# corners: in run 066 the banks' registers sat 26 to 47 ps before the
+# top's at SS and up to 8 ps after them at FF. The top's chain and tree are
+# therefore SLVT (1.54 for BUFx16f at a light load). Repair may then use
+# SLVT in the top as in the partitions: with every other SLVT cell barred,
+# setup repair swapped data-path hold buffers to their SLVT twins and ended
+# at -247.1 ps after the tree, where it had reached -48.3 ps.
+lappend place_vt SL
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
+
+# The top's registers sit behind a chain at the clock pin (place.tcl), and
+# the partitions tap it. A bank pin must lead the top's mean by its 265 ps
+# of insertion at SS and a feed of about 35 ps. The tree below the chain
+# takes about 120 ps, so about 180 ps of chain lies between a tap and the
+# tree. At 17 ps a stage at SS, 14 stages leave the taps two or three
+# stages below the clock pin's own net, whose driver is the SDC's BUFx2
+# with about 280 ps of slew.
+set clock_delay_cell BUFx16f_ASAP7_75t_SL
+set clock_delay_stages 14
 
 # REPORTS
 # Groups drawn in their own colours in the placement picture.
