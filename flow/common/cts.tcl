@@ -11,7 +11,6 @@ if {[llength [open_chains]]} { stitch_chains }
 read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_dont_use $place_dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 
 # The platform estimates clock wires at 51 ohm/um, where the tree is routed
 # on M5 at 19.
@@ -44,7 +43,6 @@ puts "cts: [llength $hung] macro clock pins held off the tree"
 unset_dont_use [get_lib_cells [lmap cell [concat $cts_root_buffer $cts_buffers] { format */%s $cell }]]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
 set_dont_use $place_dont_use
-unset_dont_use [get_lib_cells $hold_cells]
 
 # Each held pin gets a buffer of its own, of the leaf buffers' size, fed
 # from the net above the nearest leaf of the free-running tree. The pin is
@@ -232,6 +230,8 @@ report_clock_arrivals $out/reports/cts_clock.txt
 # the block alone.
 repair_design
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $cts_repair_tns -max_iterations $repair_iterations
+# The hold cells are offered to hold repair alone, as after routing.
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
