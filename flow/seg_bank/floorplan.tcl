@@ -1,28 +1,32 @@
 # OUTLINE
 # The macros stand on the south edge. The width gives the utilization
-# target over the core less the macros, with the growth allowance.
+# target over the core less the macros, with the growth allowance. The core
+# stops short of the east edge by the pin strip, which holds no rows.
 set cell_area [std_cell_area]
 set macro_total [macro_area]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set width [round_up [expr {($macro_total + $cell_area * (1 + $growth) / $utilization) / $core_height}] 0.432]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um" $cell_area $macro_total $width $die_height]
-initialize_floorplan -die_area "0 0 $width $die_height" -core_area "0 $core_margin $width [expr {$die_height - $core_margin}]" -site $site
+set core_east [expr {$width - $pin_strip}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, core east edge %.3f um" \
+  $cell_area $macro_total $width $die_height $core_east]
+initialize_floorplan -die_area "0 0 $width $die_height" -core_area "0 $core_margin $core_east [expr {$die_height - $core_margin}]" -site $site
 source $platform/openRoad/make_tracks.tcl
 
 # COLUMNS
 # West to east: T_E, E column, NT_E and T_O back to back, O column, NT_O,
-# east strip. The write-back rows of an interleave hold its T and NT halves,
-# so each interleave's two macros face the column that holds its rows.
+# pin strip. Each interleave's lane of the table unit holds the T and NT
+# halves of its rows, so its two macros face the column that holds it. The
+# O column, which faces the pins across NT_O, also takes the row buffer,
+# the late select and the port registers, so that only port nets cross
+# NT_O and only the E lane's nets cross NT_E and T_O.
 set macro_width 16.72
-set logic [expr {$width - 4 * $macro_width}]
-lassign $column_shares e_share o_share
+set logic [expr {$core_east - 4 * $macro_width}]
 set e_column [round_up [expr {$logic * $e_share}] 0.432]
-set o_column [round_up [expr {$logic * $o_share}] 0.432]
-set east_strip [expr {$logic - $e_column - $o_column}]
-foreach {name value} [list "E column" $e_column "O column" $o_column "east strip" $east_strip] {
+set o_column [expr {$logic - $e_column}]
+foreach {name value} [list "E column" $e_column "O column" $o_column] {
   if {$value < $min_column} { error "floorplan: $name of $value um is under $min_column um and would get no taps" }
 }
-puts [format "floorplan: E column %.3f, O column %.3f, east strip %.3f um" $e_column $o_column $east_strip]
+puts [format "floorplan: E column %.3f, O column %.3f, pin strip %.3f um" $e_column $o_column $pin_strip]
 
 # MACROS
 proc bank_macro {pattern} {
@@ -37,7 +41,7 @@ proc bank_macro {pattern} {
 set t_even_x 0.0
 set nt_even_x [expr {$macro_width + $e_column}]
 set t_odd_x [expr {$nt_even_x + $macro_width}]
-set nt_odd_x [expr {$t_odd_x + $macro_width + $o_column}]
+set nt_odd_x [expr {$core_east - $macro_width}]
 set placements [list \
   *u_t_even* $t_even_x MY \
   *u_nt_even* $nt_even_x R0 \

@@ -17,8 +17,11 @@ set macro_height 84.0
 set die_height 86.4
 set core_margin 0.27
 set macro_y 0.288
-# Shares of the logic width: E column, O column, east strip.
-set column_shares {0.34 0.34 0.32}
+# The E column holds the E lane alone, about a third of the placed cell
+# area (run 066), and the O column the rest.
+set e_share 0.34
+# Room east of NT_O for the M4 pins and their vias up to M6.
+set pin_strip 1.728
 set min_column 14.0
 set row_halo_x 1.0
 set row_halo_y 0.24
@@ -39,5 +42,6 @@ set place_density 0.62
 set place_repair_timing 1
 
 # REPORTS
-# Groups drawn in their own colours in the placement picture.
-set picture_groups {u_table_unit.* u_row_buffer.*}
+# Groups drawn in their own colours in the placement picture: the E lane,
+# the O lane, the row buffer and the training fields.
+set picture_groups {{u_table_unit.lane\\\[0*} {u_table_unit.lane\\\[1*} u_row_buffer.* field_*}
