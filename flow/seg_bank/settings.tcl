@@ -41,6 +41,12 @@ set place_vt {R L SL}
 set place_density 0.62
 set place_repair_timing 1
 
+# CLOCK TREE
+# The SRAM clock pins aim 30 ps after the registers' mean, since the index
+# path ends at their address pins and their reads have 90 ps to spare. The
+# held buffers then stay on the net above their nearest leaf (run 070).
+set cts_hung_offsets {fakeram_256x128 -30}
+
 # REPORTS
 # Groups drawn in their own colours in the placement picture: the E lane,
 # the O lane, the row buffer and the training fields.
