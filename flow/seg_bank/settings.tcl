@@ -46,6 +46,9 @@ set place_repair_timing 1
 # path ends at their address pins and their reads have 90 ps to spare. The
 # held buffers then stay on the net above their nearest leaf (run 070).
 set cts_hung_offsets {fakeram_256x128 -30}
+# About 200 endpoints fail after the tree, so setup repair takes all of
+# them rather than the common 2%.
+set cts_repair_tns 100
 
 # REPORTS
 # Groups drawn in their own colours in the placement picture: the E lane,
