@@ -1,6 +1,6 @@
 # DETAILED ROUTE
-# The router's later passes hardly moved: 170, 157, 150, 141 and 141
-# violations in passes 5 to 9, mostly M6 shorts, at about five minutes a
-# pass. The router counts its passes from 0, so this stops it after its
-# sixth pass, and what is left stands in the DRC count.
-set route_end_iteration 5
+# The route of run 045 stalled at about 150 violations over u_nt_odd from
+# its fifth pass, and was stopped after six. With only the port nets
+# crossing that macro the router gets 20 passes, which it ends early once
+# clean. It counts its passes from 0.
+set route_end_iteration 19
