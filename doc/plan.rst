@@ -329,10 +329,29 @@ horizontal centre line, where fusion's lower edge and the top region meet.
 The 10 um channel between the upper and lower banks carries the scan wiring
 from the west pins.
 
-Inside a bank the macros are paired by interleave (T_E and NT_E, then T_O
-and NT_O), since each write-back lane holds both halves of a row (run 005).
-Each pair faces a logic column that holds its write-back data. The row buffers, late select and port registers sit
-in a strip at the edge facing the middle.
+Inside a bank the macros are paired by interleave, since each write-back
+lane holds both halves of a row (run 005). From the west edge they stand
+T_E, NT_E, T_O and NT_O. T_E and NT_E face the E column, which holds the E
+lane of the table unit alone. T_O and NT_O face the O column, which holds
+the O lane, the row buffer with the late select, and the training fields
+and other port registers. NT_O stands at the east edge of the core, and
+east of it a strip of 1.728 um without rows holds only the pins and their
+vias up to M6. We arranged the bank this way in run 070 for these reasons:
+
+* Only the port nets cross NT_O (127 nets on M6 at global route, 11% of
+  its free tracks). With the row buffer in a strip of its own east of NT_O,
+  1,033 nets crossed it (91%), and the router stalled there (run 045).
+* The nets that cross NT_E and T_O are those between the E lane and the
+  rest, chiefly its read and write data for the row buffer (about 530 nets,
+  47%).
+* The E lane is about a third of the placed cell area, so the E column
+  takes 34% of the logic width (21.168 um) and the O column the rest
+  (40.688 um).
+
+The pins of every port stay on the east edge. The index and the clock take
+its top 14 um, level with the macros' address and clock pins. The late
+select and the fetch copies take the band below, down to 45% of the
+height, and the commands, segment lanes, reset and scan the rest.
 
 In fusion the two fusion macros lie along the south edge under the read
 index pins, facing the column between them, and the two choice macros stand
@@ -514,7 +533,9 @@ the five against its own flops.
 In seg_bank the SRAM address pins capture the index crossing, so the SRAMs
 count as port registers. The bank therefore balances its SRAM clock pins with
 its flops within the port-register window of 5% of the period (53 ps in
-``func``) at every corner. The SRAM input hold is met by budgeted buffers
+``func``) at every corner. Inside that window the SRAM clock pins are set
+late, 30 ps after the registers' mean at the clock tree, so that the index
+crossing gains that time. The SRAM input hold is met by budgeted buffers
 instead of an early SRAM clock. The derated SRAM hold of 55 ps, 8 ps of
 uncertainty and an SRAM clock up to 53 ps later than the launching flop's,
 less about 42 ps of flop clock-to-Q at FF, leave about 74 ps to add on a short
@@ -651,10 +672,18 @@ in short:
   into the banks' ``fetch_valid``). These paths lie inside the partitions
   or start at the reset and scan inputs, so the third cycle held in reserve at the
   fetch and prediction pins (section Prediction pipeline) would not help
-  them.
-* Routing. seg_bank's eastern macro is crossed by about 930 nets on M6,
-  and fusion's column between its macros is crowded at its south end. Both
-  need a floorplan change rather than more router passes.
+  them. On the lane floorplan (run 070) seg_bank's global route reads
+  -14.8 ps, with every macro pin meeting setup.
+* SRAM input hold in seg_bank. With the SRAM clock pins late, hold at the
+  macro inputs misses by 48.0 ps at FF at global route despite about 2,800
+  hold buffers, and the E macros stand 56 to 57 ps after the mean, outside
+  the window (run 070). The clock-tree script moves a held buffer only up
+  the tree, in steps of about 50 ps, so it cannot set them between.
+* Routing. fusion's column between its macros is crowded at its south
+  end and needs a floorplan change rather than more router passes.
+  seg_bank's eastern macro, crossed by 1,033 nets on M6 before, is crossed
+  by 127 on the lane floorplan, and the bank routes without a violation
+  (run 070).
 * The ECO stage on the routed database gained 20 ps of setup and most of
   the hold misses in seg_bank, but made its routing worse (run 067), on
   guides that a fault of its global route left stale (record 065, fixed
