@@ -17,8 +17,11 @@ set macro_height 84.0
 set die_height 86.4
 set core_margin 0.27
 set macro_y 0.288
-# Shares of the logic width: E column, O column, east strip.
-set column_shares {0.34 0.34 0.32}
+# The E column holds the E lane alone, about a third of the placed cell
+# area (run 066), and the O column the rest.
+set e_share 0.34
+# Room east of NT_O for the M4 pins and their vias up to M6.
+set pin_strip 1.728
 set min_column 14.0
 set row_halo_x 1.0
 set row_halo_y 0.24
@@ -38,6 +41,16 @@ set place_vt {R L SL}
 set place_density 0.62
 set place_repair_timing 1
 
+# CLOCK TREE
+# The SRAM clock pins aim 30 ps after the registers' mean, since the index
+# path ends at their address pins and their reads have 90 ps to spare. The
+# held buffers then stay on the net above their nearest leaf (run 070).
+set cts_hung_offsets {fakeram_256x128 -30}
+# About 200 endpoints fail after the tree, so setup repair takes all of
+# them rather than the common 2%.
+set cts_repair_tns 100
+
 # REPORTS
-# Groups drawn in their own colours in the placement picture.
-set picture_groups {u_table_unit.* u_row_buffer.*}
+# Groups drawn in their own colours in the placement picture: the E lane,
+# the O lane, the row buffer and the training fields.
+set picture_groups {{u_table_unit.lane\\\[0*} {u_table_unit.lane\\\[1*} u_row_buffer.* field_*}
