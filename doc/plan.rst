@@ -295,7 +295,14 @@ Floorplan
 ---------
 
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no
-fill or decap) over core area less macro area. It is 56% in both partitions.
+fill or decap) over core area less macro area. It is 56% in both partitions,
+measured on the routed design before fill, since that is what the die
+carries. The levels check reads it there (54 to 57%). The outlines were
+derived at placement, and the clock tree, repair and hold buffers grew the
+cell area by about 17% after it (60.6% and 61.1% in run 066), so the
+target is not met. The growth has to come out at its causes first (hold
+buffers against unrealistic minimum budgets, repair after routing), before
+any partition is reshaped inside the fixed die.
 The cell areas in the first outline took about 0.13 um2 a cell, plus the
 write-back buffers and the SRAM input hold buffers. The outlines in the flow
 now follow from the measured areas (below).

@@ -630,6 +630,171 @@ written, read from the reports of that time.
      - 91.6%
      - 5,113.9
      - ECO on run 066's route: 55 port buffers, 647 resized; routing worse, so the stage stays opt-in
+   * - 068
+     - seg_bank
+     - detailed placement (CI)
+     - -28.2
+     - -1.44
+     - -4.4
+     - not run
+     - not run
+     - 52.5%
+     - 2,949.4
+     - registered reset: a pin register per level at the top and an entry register in each level; bank reset +535.2 ps placed
+   * - 068
+     - fusion
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - –
+     - 4,622.9 mapped
+     - registered reset, 5,050 flops
+   * - 068
+     - havelock_bpu
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - –
+     - 698.1 mapped
+     - registered reset, 1,099 flops
+   * - 069
+     - havelock_bpu
+     - flat timing on run 066
+     - -213.5
+     - -99.21
+     - -24.0
+     - –
+     - –
+     - –
+     - –
+     - scan ports without setup in func, proved by make scan-proof; flat worst path now fetch_addr[5] into u_fusion
+   * - 070a
+     - seg_bank
+     - global route
+     - -29.8
+     - -0.88
+     - -42.7
+     - 0
+     - not run
+     - 60.9%
+     - 3,307.9
+     - lane floorplan with the SRAM clocks late; 124 nets over u_nt_odd (1,033 in run 066)
+   * - 070b
+     - seg_bank
+     - global route (failed)
+     - -39.5
+     - -5.84
+     - -81.3
+     - congestion
+     - not run
+     - –
+     - –
+     - every failing endpoint repaired; the incremental route after repair ended with GRT-0116
+   * - 070c
+     - seg_bank
+     - global route
+     - -14.8
+     - -0.08
+     - -48.0
+     - 0
+     - not run
+     - 60.9%
+     - 3,311.2
+     - whole route after repair
+   * - 070c
+     - seg_bank
+     - final
+     - -33.5
+     - -0.18
+     - -46.5
+     - 0
+     - 0
+     - 93.0%
+     - 5,052.2
+     - lane floorplan routes clean; SRAM input hold open
+   * - 072
+     - havelock_bpu
+     - final
+     - -145.9
+     - -1.11
+     - -7.6
+     - 0
+     - 16
+     - 9.0%
+     - 908.7
+     - top grid: pads on a VDD/VSS checkerboard, 10 um M8/M9 mesh phased to them, M7 in pairs; static drop 1.17% on each rail at sign-off
+   * - 073
+     - havelock_bpu
+     - clock tree
+     - -26.2
+     - -0.29
+     - +5.5
+     - not run
+     - not run
+     - 8.9%
+     - 903.3
+     - SLVT chain (14 BUFx16f) and tree, per-corner partition targets; insertion 393.9 / 254.7 ps
+   * - 073
+     - havelock_bpu
+     - global route
+     - -111.6
+     - -0.84
+     - +3.6
+     - 0
+     - not run
+     - 9.0%
+     - 910.0
+     - insertion 404.6 / 263.9 ps
+   * - 073
+     - havelock_bpu
+     - final
+     - -83.7
+     - -0.35
+     - +5.3
+     - 0
+     - 24
+     - 90.4%
+     - 9,125.0
+     - six register means within 10.5 ps at SS and 13.8 ps at FF
+   * - 074
+     - seg_bank
+     - final (ECO)
+     - -124.0
+     - -30.35
+     - -20.3
+     - 0
+     - 249
+     - 91.6%
+     - 5,113.9
+     - ECO on the old guides with the new SDCs; every port buffered, 30 slew pins
+   * - 074
+     - havelock_bpu
+     - final (ECO)
+     - -85.2
+     - -1.10
+     - -0.4
+     - 0
+     - 25
+     - 90.4%
+     - 9,125.0
+     - third top trial: 297 port buffers, 9 slew pins, 44 pred_* ports without a buffer
+   * - 075
+     - all
+     - hand-off views of run 066
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - –
+     - 30 views written and read back by the tools that consume them
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

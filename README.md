@@ -8,126 +8,135 @@ cycles. The design is a top level (`havelock_bpu`) with two hardened
 partitions: `seg_bank`, placed four times (`u_seg_bank0` to `u_seg_bank3`),
 and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
-![Top level routed, with the four banks, fusion and the top's own logic (run 066)](runs/066-havelock_bpu-make-signoff.png)
+![Assembled top GDS of run 066: the top's cells (yellow), the banks (blue), fusion (green) and the 20 SRAM abstracts (purple)](runs/075-handoff.png)
 
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
-middle under the prediction pins, and the top's own logic (yellow and green)
-below it.
+middle under the prediction pins, and the top's own logic below it.
 
-The RTL is frozen at commit 11da6f9 (`doc/plan.rst`, section RTL freeze),
-with the outline and the partition port budgets (`doc/integration.rst`).
-The design is not signed off. The figures below come from the first
-`make signoff` from an empty build (run 066: partitions at commit e343130,
-the top at commit 3c7bcd9), from the run records in `runs/` (see
-`runs/table.rst`), from `runs/signoff.csv` (written by `signoff run
---record` in run 066), and from the bench, mutant and coverage runs on the
-frozen RTL. CI passed (13 steps) in fresh clones of commit e08f35d, of
-commit dc27038 (with the new directed cases) and of commit 4637c33.
+**The design is not signed off.** The sign-off figures below are those of
+run 066, the last `make signoff` (partitions at commit e343130, the top at
+commit 3c7bcd9), recorded in `runs/signoff.csv`. This commit carries a
+change for most open classes since then: the registered reset (an RTL
+change after freeze), scan ports timed in shift only, minimum input
+budgets, port buffers at placement, an ECO stage on by default for seg_bank
+and the top, a lane floorplan for seg_bank, a new fusion floorplan and top
+pins, balanced clocks across levels and a new top power grid. Each was
+judged on its own (runs 068 to 075, in `runs/table.rst`), at placement,
+global route or on run 066's routed databases. No `make signoff` has run on
+them together yet, and no level has been rebuilt with all of them.
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Predictions a cycle (workload run) | 1.0 | 1.000 | bench, workload run |
-| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | bench, workload run |
-| Core clock at SS, placed WNS | 1066.6 ps, WNS no worse than -53 ps | seg_bank -19.7 ps, fusion -51.8 ps, top -2.5 ps | runs 018, 023, 032 |
-| Utilization (standard cells over core less macros) | 56% at placement | seg_bank 51.7%, fusion 54.4%; 60.6% and 61.1% at the final stage before fill | runs 017, 022; 064 |
-| Channels between partitions | at most 10 um | 8.02 and 9.67 um | run 032, floorplan check |
-| Die aspect | about 2:1 | 2.06:1 (376.758 x 183.06 um) | run 032 |
-| SLVT share | at most 35% | 15.5% of the die's cells | run 066 |
-| Cells | about 110,000 placed | 106,012 mapped (4 x 17,160 + 33,413 + 3,959); 127,310 placed with taps and repair buffers | `doc/plan.rst`, section Sizing |
-| Scan chains | 12, stitched | 12 (18,253 flops), shift simulation passes through all of them on the final netlists | run 066 |
-| Static IR drop, top mesh | 2.4% | VDD 2.24%, VSS 3.97% (own check, the requirements' macro powers and feed points); sign-off's run VSS 3.15%, VDD passes | run 066 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; seg_bank and fusion 30 of 30 and 18 of 20 each with the new directed cases, the control survivors argued unobservable | `doc/verification.rst`, section Mutants |
-| Line and branch coverage | 90% | 670 of 670 lines, 313 of 313 branches | sign-off coverage check, frozen RTL |
-| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -141.5 ps, fusion -97.7 ps, top -96.9 ps | run 066 |
-| Hold at FF, routed and extracted (sign-off) | no violation | seg_bank -41.1 ps, fusion -7.6 ps, top -5.1 ps | run 066 |
-| Clock insertion at SS / FF (final stage) | balanced across levels | seg_bank 350.8 / 200.1 ps, fusion 357.6 / 200.4 ps, top 503.3 / 267.9 ps | run 066 |
-| Routing | no violation | router violations left: seg_bank 157, fusion 1,149, top 27 | run 066 |
-| GDS | every level | seg_bank, fusion, top | run 066 |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN and fusion OPEN (21 checks pass each; routing, drc, lvs, slack, clocks, electrical open), top FAIL (21 checks pass; macros fails only on a pending row that the run no longer needed, which is now removed; routing, ir, drc, lvs, slack, electrical and levels open) | run 066, `runs/signoff.csv`, `signoff/pending` |
-| Flat timing, both corners, extracted | closes | SS setup -217.7 ps (TNS -100.03 ns), FF hold -24.0 ps inside u_seg_bank0, every partition copy's crossings short at SS (-78.5 to -217.7 ps) | run 066 |
-| ECO on the routed bank (trial) | | seg_bank setup -121.8 ps, hold -23.4 ps, no unbuffered port, but 204 router violations | run 067 |
+| Target | Required | Sign-off, run 066 | Best since, with its run | Source |
+|---|---|---|---|---|
+| Predictions a cycle (workload run) | 1.0 | 1.000 | 1.000 with the registered reset | bench, run 068 |
+| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | 0.515 | bench, run 068 |
+| Setup at SS, routed and extracted | WNS 0 | seg_bank -141.5, fusion -97.7, top -96.9 ps | seg_bank -33.5 ps (lane floorplan, final stage, run 070); top -83.7 ps (balanced clock, run 073) and -85.2 ps (ECO, run 074), both on run 066's partitions | runs 066, 070, 073, 074 |
+| Hold at FF, routed and extracted | no violation | seg_bank -41.1, fusion -7.6, top -5.1 ps | top +5.3 ps (run 073); seg_bank -20.3 ps on run 066's floorplan with the ECO, -46.5 ps at the SRAM inputs on the lane floorplan | runs 073, 074, 070 |
+| Register means of the six level instances | within 30 ps at SS and FF | 46.4 / 10.8 ps (measured on the SPEF, run 073's check) | 10.5 / 13.8 ps | run 073 |
+| Flat timing, both corners, extracted | closes | SS -217.7 ps (scan path), FF hold -24.0 ps | SS -203.3 ps (run 073); the scan ports no longer set it (run 069) | runs 066, 069, 073 |
+| Port budgets | 161 groups met | 31 short | 30 short (run 073) | budget check |
+| Routing | no violation | seg_bank 157, fusion 1,149, top 27 | seg_bank 0 (run 070), top 16 to 25 (runs 072 to 074), fusion FUSION_ROUTE | runs 070 to 074 |
+| Static IR drop, top mesh | 2.4% | sign-off VSS 3.15%, VDD 2.02% | 1.17% on each rail at sign-off, own check 1.48% (new grid, run 066's partitions) | run 072 |
+| Ports with a buffer | every port that switches | 21, 278 and 322 without | seg_bank 0 and top 44 (`pred_*`) without, after the ECO | run 074 |
+| Utilization (cells over core less macros, routed, before fill) | 56% | 60.6% and 61.1% | not met; the plan now names the stage | runs 064, 066 |
+| Channels between partitions | at most 10 um | 8.02 and 9.67 um | unchanged | run 032 |
+| Die outline | at most 68,970 um2 | 68,969.3 um2 (376.758 x 183.06 um) | unchanged | floorplan |
+| SLVT share | at most 35% | 15.5% of the die's cells | seg_bank 19.7% after its ECO | runs 066, 074 |
+| Scan chains | 12, stitched | 12 (18,253 flops), shift passes | 18,265 flops with the reset registers; shift passes on the new top grid (run 072) | runs 066, 068, 072 |
+| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; partitions 30 of 30, 18 of 20 | the same on the registered reset | run 068 |
+| Line and branch coverage | 90% | 670 of 670, 313 of 313 | 679 of 679, 313 of 313 (top) | run 068 |
+| Hand-off views | every level | | 30 views written and read back (LEF and Liberty by OpenROAD, netlists by Yosys, GDS by KLayout, SDC by OpenSTA) | run 075 |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN, fusion OPEN, top FAIL (21 checks pass each) | not run on this commit | run 066, `signoff/pending` |
+
+CI passed (13 steps) on the registered reset's branch (commit ce137d7 and
+later). CI_LINE
 
 ## What is closed and what is open
 
-Closed:
+Each class of the closure work, with what this commit changed and where it
+stands. Figures name their run; none of them is a sign-off of this commit.
 
-- The specification (`doc/interface.rst`) gives every port and register
-  cycle by cycle. The reference model (`model/`) follows it and writes the
-  traces of the ten bench runs, which all pass on the RTL.
-- Placed timing at SS meets -53 ps at every level (runs 017, 022, 032), with
-  scan flops, clock gates, 5% OCV, 10% on the fakerams and 30 ps of
-  uncertainty.
-- The sustained update rate meets its goal at `UPDATE_QUEUE_DEPTH` = 8.
-- Scan chains are stitched by placement at every level, and the scan shift
-  simulation passes through all twelve chains on the final netlists.
-- RTL freeze, with the outline and the port budgets written down.
-- `make signoff` rebuilds every level to GDS from an empty build folder and
-  runs the sign-off command on each and the own checks (run 066, with the
-  top's build and the last steps completed by hand after a global-route
-  fix, as that record says). The partitions rebuilt figure for figure equal
-  to their earlier runs.
-- A full `signoff run` of every level in both modes, recorded in
-  `runs/signoff.csv`.
-- Every mutant that survived the partitions' mutants checks is answered by
-  a directed case, or argued unobservable (`doc/verification.rst`).
-- CI (`make ci`) runs the sign-off command's lock, design, bench, mutant and
-  coverage checks, the seg_bank flow through placement, the early sign-off
-  runs of all three levels, the floorplan check, the four-state reset run and
-  the scan shift cases, with the bad inputs of the floorplan, four-state and
-  levels checks. The budget, flat timing and IR-drop checks need all three
-  routed levels and run in `make signoff` (`make checks-bad` for their bad
-  inputs).
+- Clock across levels (run 073). The levels check now measures on the
+  SPEF from an ideal edge at each partition's clock pin, which showed that
+  run 066's partitions were 7 to 46 ps early, not 36 to 113 ps late. Each
+  partition's view stage writes its insertion per corner, the top's tree
+  aims at it, and the top's chain and tree are SLVT, which scale from FF to
+  SS as the partitions do. The six register means lie within 10.5 ps at SS
+  and 13.8 ps at FF on the top rebuilt over run 066's partitions: closed
+  there, to be confirmed on the next full run. The partitions' insertion
+  (about 262 ps at SS, 105 ps of it six delay buffers at the root) and
+  fusion's clock slew at TT (83.7 ps against 60) were not reduced.
+- Reset (run 068). `rst_n` is registered at the top and again at each
+  partition's entry, so every level resets two edges after it is sampled.
+  The specification, model, traces and bench follow, a review of the
+  change found eight faults (design review RR1 to RR8), and bench, mutants
+  and coverage pass at every level. Not placed or routed beyond CI's
+  seg_bank placement. The top's take into the banks' `fetch_valid` also
+  waits for `redirect_valid`, at -92.0 ps on run 066's routed top, so that
+  path stays open.
+- Scan ports (run 069). The func SDCs take setup off `scan_in` and
+  `scan_out`, which shift times at 10 ns, and `make scan-proof` proves on
+  the final netlists that `scan_en` at 0 leaves them without data. The
+  flat worst path is now functional (`fetch_addr[5]` into fusion).
+- Floorplans. seg_bank by lane (run 070): 127 nets over the eastern macro
+  where 1,033 were, 0 router violations, extracted setup -33.5 ps, but with
+  its SRAM clocks late, hold at the SRAM inputs misses by 46.5 ps at FF and
+  `u_t_even` sits 1.4 ps outside the port-register window. FUSION_CLASS
+- Timing after routing (run 074). The ECO stage keeps the detailed route's
+  guides and gives new guides only to the nets that it touches, and it is
+  on by default for seg_bank and the top. It still routes every net again
+  along the old guides: with only the touched nets' wires removed, the
+  router's first pass read 358,058 violations. fusion keeps it off, for the
+  length of a second fusion route.
+- Hold (runs 069, 070). Registered partition inputs have a 24 ps minimum
+  delay, which took seg_bank's hold at FF from -41.1 to -25.3 ps on the same
+  wires. The SRAM input hold of the lane floorplan is open.
+- Electrical (run 074). Placement buffers every port (`buffer_ports`),
+  except a top port wired straight to partition pins or one whose pin lies
+  over a partition. The top's 44 `pred_*` outputs stay without a buffer,
+  since their pins lie right above fusion's, and the sign-off command counts
+  a partition pin as logic. Slew misses fell to 30 (seg_bank) and 9 (top)
+  pins after the ECO.
+- IR drop (run 072). Pads on a VDD/VSS checkerboard, an M8/M9 mesh at
+  10 um phased to them and M7 straps in pairs beside fusion read 1.17% on
+  each rail at sign-off, against the top's 2.4% share. Closed on run 066's
+  partitions and placement.
+- Utilization. The plan now names the stage at which 56% is measured (the
+  routed design before fill), where the partitions read 60.6% and 61.1%
+  (run 066). No attempt to meet it has run; the minimum input budgets and
+  port buffers at placement (runs 069, 074) cut some growth, unmeasured at
+  that stage.
+- `make signoff`. Not run on this commit. It rebuilds every level (the
+  RTL, the SDCs and the clock-tree script changed), and with the ECO stage
+  on for seg_bank and the top it should take about five hours.
+- Hand-off (run 075). `make handoff` writes GDS, LEF, Liberty at SS, TT and
+  FF, netlists, SPEF and the SDC of each mode for every level, with pin
+  maps and the budget table, and reads each view back. The views of run 075
+  are those of run 066.
 
-Open (each open sign-off item has a row in `signoff/pending`):
+Also closed, from earlier runs: the specification (`doc/interface.rst`)
+with the model and ten bench runs; placed timing at SS within -53 ps at
+every level (runs 017, 022, 032); the sustained update rate; scan chains
+stitched at every level and shifted through on the final netlists; RTL
+freeze; every partition mutant survivor answered (`doc/verification.rst`);
+CI (`make ci`): the sign-off command's lock, design, bench, mutant and
+coverage checks, the seg_bank flow through placement, the early sign-off
+runs of all three levels, the floorplan check, the four-state reset run and
+the scan shift cases, with the bad inputs of the floorplan, four-state and
+levels checks. The budget, flat timing, IR and scan-proof checks need the
+routed levels and run in `make signoff`.
 
-- Timing after routing. The flow repairs setup and hold after the tree and
-  at global route, and not after detailed routing unless a level sets
-  `LEVEL_ECO=1`. Extracted, seg_bank misses setup at SS by 141.5 ps
-  (`lookup_index` into the western SRAMs), fusion by 97.7 ps (`rst_n` into
-  the training registers), the top by 96.9 ps (`rst_n` into the banks' `fetch_valid`). Port-register
-  skew in seg_bank is 58.6 ps against 53.3 ps.
-- The ECO stage (`flow/common/eco.tcl`) is opt-in. On seg_bank it took
-  setup from -141.5 to -121.8 ps and hold at FF from -41.1 to -23.4 ps and
-  buffered every port, but its repair estimate (-70.2 ps) does not hold
-  once every net is routed again, and routing got worse (157 to 204
-  violations) on guides that the stage's first fault left stale. No ECO
-  run of fusion or of the top has ended (runs 065, 067).
-- Routing. The detailed routes stop after a fixed number of passes, with
-  violations left where the floorplans crowd M6 (seg_bank, over the
-  eastern macro that about 930 nets cross) and M2 to M5 (fusion, the south
-  end of the column between its macros), and at the top's north edge over
-  fusion. Those shorts also fail the layout trace (lvs).
-- Electrical. Some pins exceed the 320 ps slew limit at every level, and
-  the flow does not buffer ports without the ECO. fusion's register clock
-  pins reach 83.7 ps of slew at TT against 60 ps.
-- Clock balance across levels. The top's tree leads each partition pin by
-  that partition's insertion, but the levels check finds the partitions'
-  register means 35.8 to 112.9 ps after the top's at SS (run 066).
-- The ECO stage's route at the top reached 39,021 violations after its
-  first pass. Two faults of the stage caused it (record 065): its global
-  route kept the old guides of every net that still had wires, and the
-  port buffers of the `pred_*` outputs drew their nets sideways across
-  fusion. With both fixed (commits 2b9610f and ec49603) the first pass
-  ends at 1,591 violations and the route at 35 (27 in the top's own
-  route). Its final stage meets hold (+2.9 ps) but reads setup 76 ps worse
-  (-174.2 ps), for a cause not yet looked into.
-- Own checks of run 066: the four-state reset run, the scan cases and the
-  bad inputs of every own check pass; levels (utilization 60.6% and 61.1%
-  against 54 to 57%, 112.9 ps at SS and 119.3 ps at FF between the levels'
-  register means), flat timing, the budgets (31 of 161 port groups short)
-  and the IR drop (VSS 3.97%) fail.
-- The top's clock-tree script (`flow/havelock_bpu/cts.tcl`) is a copy of
-  `flow/common/cts.tcl` with a per-corner target and a second pass over the
-  held pins. It folds back into the common script when the partitions are
-  next rebuilt, since any edit there rebuilds their trees.
-- A plain `make signoff` from an empty folder has not yet run through at
-  the current commit: run 066 needed the top's global-route fix midway.
-- Weaknesses of the own checks: the levels check measures insertion with
-  placement estimates, not the SPEF; the budget check reads the SDC before
-  the parasitics; the global-route and clock-tree stages read the SDC
-  before the wires, so their port delays count from a register chosen on
-  estimates; flat timing and the budget check read each level's one SPEF
-  for both corners.
+Known weaknesses:
+
+- Flat timing and the budget check read each level's one SPEF for both
+  corners, and the budget check reads the -max delays only.
+- The global-route and clock-tree stages read the SDC before the wires, so
+  their port delays count from a register chosen on estimates.
+- The ECO's repair sees no parasitics on the nets it makes (EST-0027), so
+  its estimate is optimistic (-70.2 ps against -124.0 ps on seg_bank).
+- The changes of this commit were judged one at a time, each on run 066's
+  databases or on a level rebuilt alone; port buffers at placement have not
+  run on seg_bank's lane floorplan, whose index pins stand behind a strip
+  without rows.
 
 ## Use
 
