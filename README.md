@@ -150,12 +150,17 @@ level from the committed files, stage by stage (`make place-LEVEL`,
 rebuilds every level to GDS, runs the sign-off command on each
 (`SIGNOFF_JOBS`, default 4, sets its `-j`) and then the own checks, and
 writes a verdict line for each step to `build/signoff_results.txt`. The
-ECO stage on the routed database runs where `LEVEL_ECO=1` is given (for
-example `make seg_bank_ECO=1 final-seg_bank`). The
-project's own checks have targets of their own (`make xcheck`,
-`make coverage`, `make scan-cases`, `make check-floorplan`,
-`make check-levels`, `make check-budgets`, `make flat-timing`,
-`make ir-havelock_bpu`). Build results go to `build/`.
+ECO stage on the routed database runs by default on seg_bank and the top
+(`LEVEL_ECO`, set in their `level.mk`; `make fusion_ECO=1 final-fusion`
+runs it on fusion). `make handoff` writes the hand-off views of every level
+into `build/handoff/` and reads each one back (`make handoff-bad` shows a
+broken view failing). The project's own checks have targets of their own
+(`make xcheck`, `make coverage`, `make scan-cases`, `make scan-proof`,
+`make check-floorplan`, `make check-levels`, `make check-budgets`,
+`make flat-timing`, `make ir-havelock_bpu`, `make crossings-LEVEL`).
+`make checks-bad` runs the bad inputs of the levels, budgets, flat timing
+and IR checks, and `make scan-proof` runs its own first. Build results go
+to `build/`.
 
 The project needs these tools on the machine: the `signoff` command (the
 project's sign-off; only SIGNOFF PASS counts as signed off), Yosys with
