@@ -13,7 +13,12 @@ source $platform/openRoad/make_tracks.tcl
 # The fusion macros lie along the south edge and face the column between
 # them, under the read index and command pins from the top region, because
 # the read index through the set select and the table unit's compares to
-# their data pins is the longest path of the partition. The choice macros,
+# their data pins is the longest path of the partition. They are flipped
+# upside down, so that their address, enable and clock pins lie at the
+# column foot beside the read index, and their 512 read data pins at the
+# head of the column under the fusion entries in the band. Upright, the
+# read data left from the column foot and climbed the whole column, and the
+# detailed route left most of its violations there. The choice macros,
 # whose read index has no set select, stand along the north edge at the
 # sides and face the middle. The band between holds the late select next to
 # the bank pins on the west and east edges.
@@ -30,21 +35,36 @@ set fusion_macro_width 33.25
 set fusion_macro_height 46.8
 set choice_macro_width 16.72
 set choice_macro_height 42.0
-# The macros keep their M4 pins on the tracks, 48 nm apart from the die origin.
 set fusion_y [expr {ceil($core_margin / 0.048) * 0.048}]
 set choice_y [expr {floor(($height - $core_margin - $choice_macro_height) / 0.048) * 0.048}]
 set column [expr {$width - 2 * $fusion_macro_width}]
 if {$column < $min_column} { error "floorplan: fusion column of $column um is under $min_column um" }
 puts [format "floorplan: fusion column %.3f um, band %.3f to %.3f um" $column [expr {$fusion_y + $fusion_macro_height}] $choice_y]
 
+# Each macro moves up onto the M4 tracks (48 nm apart from the die origin),
+# which its pins must lie on. A flipped fusion macro moves 24 nm.
+proc m4_track_shift {inst} {
+  set tracks [[[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    return [expr {([lindex $tracks 0] - ([$box yMin] + [$box yMax]) / 2) % $pitch}]
+  }
+  error "floorplan: [$inst getName] has no signal pin"
+}
+
 set placements [list \
-  fakeram7_64x256 *u_fusion_even* 0.0 $fusion_y MY \
-  fakeram7_64x256 *u_fusion_odd* [expr {$width - $fusion_macro_width}] $fusion_y R0 \
+  fakeram7_64x256 *u_fusion_even* 0.0 $fusion_y R180 \
+  fakeram7_64x256 *u_fusion_odd* [expr {$width - $fusion_macro_width}] $fusion_y MX \
   fakeram_256x64 *u_choice_even* 0.0 $choice_y MY \
   fakeram_256x64 *u_choice_odd* [expr {$width - $choice_macro_width}] $choice_y R0]
 foreach {master pattern x y orient} $placements {
   set inst [fusion_macro $master $pattern]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] placed_x placed_y
+  $inst setLocation $placed_x [expr {$placed_y + [m4_track_shift $inst]}]
   $inst setPlacementStatus FIRM
 }
 
@@ -82,7 +102,12 @@ foreach {edge y tall side} $edges {
 # The rows in the column are cut for the macros first, so that the registers
 # there lie in rows that keep their cut. Every block stays clear of the tap
 # columns and leaves room at both pin edges of the column.
-proc fix_registers {pattern x y columns} {
+#
+# The column registers take every other row and leave the rows between to
+# their own next-state and select logic. Packed solid, the 512 histories
+# pushed that logic to the block's north edge, where it met the tag and row
+# registers and the pin nets, and the router left its violations there.
+proc fix_registers {pattern x y columns {row_step 1}} {
   set block [ord::get_db_block]
   set row_site [[lindex [$block getRows] 0] getSite]
   set registers {}
@@ -99,7 +124,7 @@ proc fix_registers {pattern x y columns} {
   foreach pair [lsort -dictionary -index 0 $registers] {
     set inst [lindex $pair 1]
     set inst_x [expr {$left + ($index % $columns) * [[$inst getMaster] getWidth]}]
-    set inst_y [expr {$bottom + ($index / $columns) * [$row_site getHeight]}]
+    set inst_y [expr {$bottom + ($index / $columns) * $row_step * [$row_site getHeight]}]
     set orient ""
     foreach row [$block getRows] {
       if {[lindex [$row getOrigin] 1] == $inst_y} { set orient [$row getOrient] }
@@ -111,7 +136,7 @@ proc fix_registers {pattern x y columns} {
     incr index
   }
   puts [format "floorplan: %d registers %s fixed from %.3f, %.3f um" $index $pattern [ord::dbu_to_microns $left] [ord::dbu_to_microns $bottom]]
-  return [expr {$bottom + (($index + $columns - 1) / $columns) * [$row_site getHeight]}]
+  return [expr {$bottom + (($index + $columns - 1) / $columns) * $row_step * [$row_site getHeight]}]
 }
 
 cut_rows -halo_width_x $row_halo_x -halo_width_y $row_halo_y
@@ -123,15 +148,14 @@ fix_registers u_row_buffer.g_entry*choice_part* [expr {$width / 2 + 1.2}] [ord::
 fix_registers u_row_buffer.g_entry*fusion_part* [expr {$width / 2 - 23.0}] $band_row 16
 
 set column_x [expr {$width / 2 - 8.9}]
-set next_row [fix_registers u_set_history.* $column_x [expr {$core_margin + 0.27}] 12]
-set next_row [fix_registers u_fusion_unit.tag_index* $column_x [ord::dbu_to_microns $next_row] 12]
-set next_row [fix_registers u_fusion_unit.lane*row_addr* $column_x [ord::dbu_to_microns $next_row] 12]
+set next_row [fix_registers u_set_history.* $column_x [expr {$core_margin + 0.27}] 12 2]
+set next_row [fix_registers u_fusion_unit.tag_index* $column_x [ord::dbu_to_microns $next_row] 12 2]
+set next_row [fix_registers u_fusion_unit.lane*row_addr* $column_x [ord::dbu_to_microns $next_row] 12 2]
 fix_registers train_done* $column_x [ord::dbu_to_microns $next_row] 12
 fix_registers train_idle* [expr {$column_x + 8 * 1.35}] [ord::dbu_to_microns $next_row] 1
 
 # PINS
 source flow/fusion/pins.tcl
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
 
 
 # NETLIST REPAIR

@@ -46,3 +46,53 @@ set_io_pin_constraint -region "bottom:$column_west-$column_east" -pin_names {
   train_taken train_choice train_pred train_set train_enable train_segment
   train_flush train_done train_idle
 }
+
+# SOUTH AND NORTH SPACING
+# The pin placer packs pins two tracks apart next to their loads, and
+# fusion's and the top's routers then shorted and blocked neighbouring pins
+# at both edges. The order that it finds is kept, and the pins are spread
+# evenly along the column and between the choice macros. The place stage
+# frees the spread pins of the floorplan stage first, so that the order
+# follows the cells placed since. The supply pins of the grid are left as
+# they are, since the pin placer moves a freed one like a signal.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] eq "FIRM"} { $bpin setPlacementStatus PLACED }
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
+
+proc spread_pins {edge low high} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if {($edge eq "bottom" && [$box yMin] == [$die yMin]) || ($edge eq "top" && [$box yMax] == [$die yMax])} {
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [$bterm getName] $box]
+      }
+    }
+  }
+  set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridX]
+  set pitch [expr {($high - $low) / [llength $pins]}]
+  set index 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin centre name box
+    set target [ord::microns_to_dbu [expr {$low + ($index + 0.5) * $pitch}]]
+    set x [lindex $tracks 0]
+    foreach track $tracks {
+      if {abs($track - $target) < abs($x - $target)} { set x $track }
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    place_pin -pin_name $name -layer M5 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -pin_size [list [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+    incr index
+  }
+  puts [format "pins: %d on the %s edge from %.3f to %.3f um, %.3f um apart" $index $edge $low $high $pitch]
+}
+
+spread_pins bottom [expr {$column_west + $pin_edge_keepout}] [expr {$column_east - $pin_edge_keepout}]
+spread_pins top [expr {$middle_west + $pin_edge_keepout}] [expr {$middle_east - $pin_edge_keepout}]
