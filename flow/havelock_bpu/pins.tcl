@@ -40,12 +40,26 @@ place_pin -pin_name {fetch_addr[5]} -layer M5 -location [list $centre $north_y] 
 
 # Nothing of the top can stand over fusion, so the fetch inputs enter over
 # the west channel, where their repeaters can sit on the way down to the top
-# region. The prediction pins stay over fusion's own output pins.
+# region.
 set_io_pin_constraint -region "top:$west-$middle_west" -pin_names {
   fetch_valid fetch_addr
 }
-set_io_pin_constraint -region "top:$middle_west-$middle_east" -pin_names {
-  pred_valid pred_taken pred_slot pred_snapshot
+
+# Each prediction pin stands on the M5 track of the fusion pin that drives
+# it, so that its net is one straight M5 wire across the core margin above
+# fusion. Left to the pin placer, the pins lay beside fusion's, and the
+# router jogged the nets through that 0.27 um margin on M3 and M4, with cut
+# spacing misses and shorts to the fusion abstract.
+foreach bterm [$block getBTerms] {
+  if {![string match pred_* [$bterm getName]]} continue
+  set driver ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getName] eq "u_fusion"} { set driver $iterm }
+  }
+  if {$driver eq ""} { error "pins: [$bterm getName] is not wired to a u_fusion pin" }
+  set x [ord::dbu_to_microns [[$driver getBBox] xCenter]]
+  if {[on_track $x] != $x} { error "pins: the u_fusion pin of [$bterm getName] at $x um is off the M5 tracks" }
+  place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $north_y] -pin_size $pin_size
 }
 set_io_pin_constraint -region "bottom:$west-$east" -pin_names {
   redirect_valid redirect_addr redirect_hist
