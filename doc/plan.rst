@@ -336,10 +336,16 @@ in a strip at the edge facing the middle.
 
 In fusion the two fusion macros lie along the south edge under the read
 index pins, facing the column between them, and the two choice macros stand
-in the north corners (run 020). The prediction logic fills the band between
-them, next to the bank pins, and the prediction registers are fixed in that
-band beside the late select. In the top region the queue sits at the south pins and
-the history and index folding just below fusion.
+in the north corners (run 020). The fusion macros are upside down (R180 and
+MX), so their address, enable and clock pins lie at the column foot beside
+the read index, and their read data pins at the column head under the
+fusion entries in the band (run 071). The per-set histories and the fusion
+unit's tag and row registers are fixed at the column foot in every other
+row, and the rows between hold their own logic. The prediction logic fills
+the band between the macro pairs, next to the bank pins, and the prediction
+registers are fixed in that band beside the late select. In the top region
+the queue sits at the south pins and the history and index folding just
+below fusion.
 
 ========  ================================================  =======
 Edge      Ports                                             Pins
@@ -354,6 +360,28 @@ only decoded commands reach the partitions. Their 405 south pins are placed
 across the middle column and its channels, 104 um in the first outline and
 about 116 um now, or about 0.29 um a pin. The outline is fixed at RTL freeze
 from measured areas.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The pin placer orders a partition's pins by their loads, but packs them two
+M5 tracks apart. On fusion's south and north edges we keep its order and
+spread the pins evenly (run 071):
+
+=====  ==============================================  ====  ==========================
+Edge   Span in fusion                                  Pins  Pitch
+=====  ==============================================  ====  ==========================
+south  column less 2.16 um at each macro, 35.4 to      119   0.243 um, about 5 tracks
+       64.4 um
+north  between the choice macros less 2.16 um, 18.9    44    1.41 um
+       to 80.9 um
+=====  ==============================================  ====  ==========================
+
+Fusion's north edge lies 0.27 um (the core margin) below the die's north
+edge. The top places every ``pred_*`` pin on the M5 track of the fusion pin
+that drives it, so each prediction net is one straight M5 wire across that
+margin, and no other layer is needed there. The west and east pins of fusion
+and all seg_bank pins keep the placer's two-track spacing.
 
 Outlines from the measured areas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
