@@ -129,8 +129,9 @@ sets a false path from ``rst_n``), against -38.9 ps and -16.62 ns for all
 paths in run 066, so the rest got worse after the tree. The flipped
 macros take their clock at the column foot, near the clock pin, and the
 tree builder left their clock pins 16.6 and 16.9 ps ahead of the
-registers' mean, where they had been 8.9 and 15.4 ps late. That takes 26 to 32 ps from every path into the fusion macro
-pins (``lookup_set[0]`` to ``u_fusion_even`` at -57.5 ps after the tree).
+registers' mean, where they had been 8.9 and 15.4 ps late. That takes 26
+to 32 ps from every path into the fusion macro pins (``lookup_set[0]``
+to ``u_fusion_even`` at -57.5 ps after the tree).
 
 ``lookup_taken`` (-42.5 ps in run 066) was not worked on here. Its path
 enters at ``lookup_select2[23]`` on the east edge, crosses the band
