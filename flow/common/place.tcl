@@ -62,22 +62,13 @@ if {![info exists port_buffer]} { set port_buffer BUFx4f_ASAP7_75t_R }
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 if {[llength $straight]} { unset_dont_touch $straight }
 
-# Setup repair removed 18 buffers on seg_bank, port buffers among them, so
-# the port buffers are kept from every later repair.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} { [$iterm getInst] setDoNotTouch 1 }
-  }
-}
-
 repair_design
 set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 # Timing repair takes the worst tenth of the failing endpoints only, since a
-# pass over all of them took 15 minutes with thousands failing.
+# pass over all of them took 15 minutes with thousands failing. It removes
+# no buffer, since on seg_bank it took out 18, most of them port buffers.
 if {$place_repair_timing} {
-  repair_timing -setup -skip_last_gasp -repair_tns 10
+  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 10
 }
 
 # DETAILED PLACEMENT
