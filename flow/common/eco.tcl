@@ -107,16 +107,8 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_port_names} continue
   set iterms [$net getITerms]
   if {[llength $iterms] == 0} continue
-  # A port wired straight to partition pins keeps its net. Its buffer could
-  # stand only in a channel or below fusion, and at the top the pred_* nets
-  # then crossed fusion sideways, where no layer runs that way.
-  set to_blocks 1
-  foreach iterm $iterms {
-    if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
-  }
-  if {$to_blocks} continue
   # A port whose pin lies farther than port_buffer_reach from any row keeps
-  # its net too, as at placement.
+  # its net, as at placement.
   set location [port_location $bterm]
   set box [$bterm getBBox]
   set dbu [$block getDbUnitsPerMicron]

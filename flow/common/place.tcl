@@ -29,22 +29,17 @@ set scan_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : 
 unset_case_analysis [get_ports scan_en]
 
 # PORT BUFFERS
-# Every port that switches gets a buffer next to its pin. A top port wired
-# straight to partition pins keeps its net, because its buffer could stand
-# only in a channel and the pred_* nets then crossed fusion sideways. So
-# does a port whose pin lies farther than port_buffer_reach from any row:
-# at the top a buffer for fetch_addr[5], whose pin is over fusion, stood
-# 51 um away and its net ran round fusion (-587.9 ps).
+# Every port that switches gets a buffer next to its pin, except one whose
+# pin lies farther than port_buffer_reach from any row: at the top a buffer
+# for fetch_addr[5], whose pin is over fusion, stood 51 um away and its net
+# ran round fusion (-587.9 ps). The pred_* pins have a strip of rows above
+# fusion for theirs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set straight {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} continue
-  set to_blocks 1
-  foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { set to_blocks 0 }
-  }
   set box [$bterm getBBox]
   set reach 1e9
   foreach row [$block getRows] {
@@ -53,7 +48,7 @@ foreach bterm [$block getBTerms] {
     set dy [expr {max([$rbox yMin] - [$box yMax], [$box yMin] - [$rbox yMax], 0)}]
     set reach [expr {min($reach, double($dx + $dy) / $dbu)}]
   }
-  if {$to_blocks || ([info exists port_buffer_reach] && $reach > $port_buffer_reach)} {
+  if {[info exists port_buffer_reach] && $reach > $port_buffer_reach} {
     lappend straight [get_nets [$net getName]]
   }
 }

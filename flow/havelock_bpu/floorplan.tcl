@@ -34,7 +34,10 @@ set width [round_up [expr {2 * $middle_x + $fusion_width}] 0.054]
 set core_height [round_up [expr {2 * $bank_height + $channel_y}] 0.27]
 set height [expr {$core_height + 2 * $core_margin}]
 set core_top [expr {$height - $core_margin}]
-set region_height [expr {$core_height - $fusion_height}]
+# A strip of rows between fusion and the north edge holds the buffers of
+# the pred_* ports, whose pins stand right above fusion's own output pins.
+set port_strip 2.16
+set region_height [expr {$core_height - $fusion_height - $port_strip}]
 set region_need [expr {[std_cell_area] * (1 + $growth) / $utilization / $fusion_width}]
 puts [format "floorplan: die %.3f x %.3f um, banks %.3f x %.3f, fusion %.3f x %.3f, top region %.1f um high (%.1f needed)" \
   $width $height $bank_width $bank_height $fusion_width $fusion_height $region_height $region_need]
@@ -53,7 +56,7 @@ set placements [list \
   u_seg_bank1 0.0 $core_margin R0 \
   u_seg_bank2 $right_x $upper_y R180 \
   u_seg_bank3 $right_x $core_margin MY \
-  u_fusion $middle_x [expr {$core_top - $fusion_height}] R0]
+  u_fusion $middle_x [expr {$core_top - $fusion_height - $port_strip}] R0]
 
 # A block's pins must land on the top's tracks (M4 across, M5 up). The
 # block moves toward the middle of the die by less than one pitch.
