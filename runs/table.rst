@@ -718,6 +718,28 @@ written, read from the reports of that time.
      - 93.0%
      - 5,052.2
      - lane floorplan routes clean; SRAM input hold open
+   * - 071
+     - fusion
+     - detailed placement
+     - -49.1
+     - -9.81
+     - -3.7
+     - –
+     - –
+     - 55.7%
+     - 5,014.1
+     - fusion macros upside down, column registers in every other row, pins spread
+   * - 071
+     - fusion
+     - global route
+     - -59.1
+     - -21.83
+     - -13.3
+     - 0
+     - not run
+     - 60.9%
+     - 5,485.7
+     - 366,105 um of wire (400,422 in run 066), M5 use 23.9% (31.2%)
    * - 072
      - havelock_bpu
      - final

@@ -229,7 +229,7 @@ report_clock_arrivals $out/reports/cts_clock.txt
 # The margin covers hold inside a block that flat timing reads worse than
 # the block alone.
 repair_design
-repair_timing -setup -skip_last_gasp -skip_gate_cloning -skip_buffer_removal -repair_tns $cts_repair_tns -max_iterations $repair_iterations
+repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $cts_repair_tns -max_iterations $repair_iterations
 # The hold cells are offered to hold repair alone, as after routing.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

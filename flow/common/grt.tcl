@@ -37,7 +37,7 @@ if {$congested} {
   if {![info exists grt_incremental]} { set grt_incremental 1 }
   if {$grt_incremental} { global_route -start_incremental }
   repair_design
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -skip_buffer_removal -repair_tns $route_repair_tns -max_iterations $repair_iterations
+  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
   detailed_placement

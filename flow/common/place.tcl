@@ -60,10 +60,9 @@ if {[llength $straight]} { unset_dont_touch $straight }
 repair_design
 set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 # Timing repair takes the worst tenth of the failing endpoints only, since a
-# pass over all of them took 15 minutes with thousands failing. It removes
-# no buffer, since on seg_bank it took out 18, most of them port buffers.
+# pass over all of them took 15 minutes with thousands failing.
 if {$place_repair_timing} {
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -repair_tns 10
+  repair_timing -setup -skip_last_gasp -repair_tns 10
 }
 
 # DETAILED PLACEMENT

@@ -34,7 +34,7 @@ them together yet, and no level has been rebuilt with all of them.
 | Register means of the six level instances | within 30 ps at SS and FF | 46.4 / 10.8 ps (measured on the SPEF, run 073's check) | 10.5 / 13.8 ps | run 073 |
 | Flat timing, both corners, extracted | closes | SS -217.7 ps (scan path), FF hold -24.0 ps | SS -203.3 ps (run 073); the scan ports no longer set it (run 069) | runs 066, 069, 073 |
 | Port budgets | 161 groups met | 31 short | 30 short (run 073) | budget check |
-| Routing | no violation | seg_bank 157, fusion 1,149, top 27 | seg_bank 0 (run 070), top 16 to 25 (runs 072 to 074), fusion FUSION_ROUTE | runs 070 to 074 |
+| Routing | no violation | seg_bank 157, fusion 1,149, top 27 | seg_bank 0 (run 070), top 16 to 25 (runs 072 to 074), fusion not routed since (global route without overflow on its new floorplan, run 071) | runs 070 to 074 |
 | Static IR drop, top mesh | 2.4% | sign-off VSS 3.15%, VDD 2.02% | 1.17% on each rail at sign-off, own check 1.48% (new grid, run 066's partitions) | run 072 |
 | Ports with a buffer | every port that switches | 21, 278 and 322 without | seg_bank 0 and top 44 (`pred_*`) without, after the ECO | run 074 |
 | Utilization (cells over core less macros, routed, before fill) | 56% | 60.6% and 61.1% | not met; the plan now names the stage | runs 064, 066 |
@@ -80,7 +80,18 @@ stands. Figures name their run; none of them is a sign-off of this commit.
 - Floorplans. seg_bank by lane (run 070): 127 nets over the eastern macro
   where 1,033 were, 0 router violations, extracted setup -33.5 ps, but with
   its SRAM clocks late, hold at the SRAM inputs misses by 46.5 ps at FF and
-  `u_t_even` sits 1.4 ps outside the port-register window. FUSION_CLASS
+  `u_t_even` sits 1.4 ps outside the port-register window. fusion (run
+  071): the crowding at the south end of its column came from the 512
+  set-history registers packed solid at the column foot, the read data
+  climbing the whole column from upright macros, and south pins packed
+  96 nm apart. The macros are now upside down, the column registers sit in
+  every other row and the pins are spread; global route ends without
+  overflow at -59.1 ps (-74.6 ps in run 066) with 9% less wire, and fusion
+  has not been routed in detail since. The top's `pred_*` pins now stand on
+  the M5 tracks of fusion's pins (each had sat one track off, where 26 of
+  the top's 27 router violations lay), and fusion stands 2.16 um below the
+  north edge so that a strip of rows holds the `pred_*` port buffers; the
+  top has not been built on fusion's new views.
 - Timing after routing (run 074). The ECO stage keeps the detailed route's
   guides and gives new guides only to the nets that it touches, and it is
   on by default for seg_bank and the top. It still routes every net again
