@@ -418,10 +418,12 @@ north  between the choice macros less 2.16 um, 18.9    44    1.41 um
        to 80.9 um
 =====  ==============================================  ====  ==========================
 
-Fusion's north edge lies 0.27 um (the core margin) below the die's north
-edge. The top places every ``pred_*`` pin on the M5 track of the fusion pin
-that drives it, so each prediction net is one straight M5 wire across that
-margin, and no other layer is needed there. The west and east pins of fusion
+Fusion's north edge lies 2.43 um below the die's north edge: the core
+margin of 0.27 um and a strip of 2.16 um, whose 7 rows hold the buffers
+of the ``pred_*`` ports, since the sign-off command counts a port wired
+straight to a partition pin as unbuffered (44 ports in run 074). The top
+places every ``pred_*`` pin on the M5 track of the fusion pin that drives
+it, so each prediction net runs straight down through its buffer. The west and east pins of fusion
 and all seg_bank pins keep the placer's two-track spacing.
 
 Outlines from the measured areas

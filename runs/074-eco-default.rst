@@ -119,8 +119,19 @@ Not run or open
   does not keep the wires of the other nets.
 * No full sign-off run reads an ECO database. The figures above are the
   final stage's and those of ``signoff run --only`` on it.
-* At the top 44 ports (``pred_*``) stay without a buffer, since their pins
-  lie over fusion with fusion's own output pins right under them, and the
-  sign-off command counts a partition pin as logic. A row strip between
-  fusion and the north edge would give their buffers a place.
+* At the top 44 ports (``pred_*``) stayed without a buffer, since their
+  pins lie over fusion with fusion's own output pins right under them, and
+  the sign-off command counts a partition pin as logic. From commit
+  8f07f28 fusion stands 2.16 um below the north edge, and the 7 rows above
+  it hold those buffers. The top placed on run 066's partition views with
+  that floorplan and the scripts of commit ed425e4 (setup +4.6 ps, hold
+  -10.3 ps at placement), but no ECO has run on it, so the buffers
+  themselves are not yet seen.
+* The top's own placement script does not buffer ports, so at the top the
+  port buffers come from the ECO alone.
+* Commit 78cf423 barred buffer removal from setup repair, on the reading
+  that repair had removed port buffers at seg_bank's placement. That
+  reading came from a check that took a resized port buffer for a missing
+  one; with a corrected check every seg_bank port had a buffer, and commit
+  daba6bc allows removal again.
 * fusion's ECO did not run.
