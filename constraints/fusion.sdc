@@ -102,7 +102,10 @@ budget_out [expr {$period / 2 + 200}] [get_ports scan_out]
 # reads no partition's scan_out, so setup is not checked on the scan data
 # ports there. Shift checks it at its own period, and hold stays in both
 # modes (proof on the final netlists: make scan-proof).
-if {$mode eq "func"} {
+# The chains are stitched at placement, so in a synthesized netlist no
+# pin hangs on scan_in and the exceptions would match nothing.
+set chained [llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*]]]
+if {$mode eq "func" && $chained} {
   # scan_en at 0 holds every scan flop on D, so scan_in is read in shift only
   set_false_path -setup -from [get_ports scan_in]
   # scan_out is defined in shift only

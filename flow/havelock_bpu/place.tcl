@@ -107,7 +107,7 @@ proc partition_budgets {sdc} {
   $reader eval {rename source source_file}
   foreach command {create_clock set_clock_uncertainty get_clocks set_propagated_clock set_timing_derate
                    get_lib_cells set_case_analysis set_load all_outputs all_inputs set_driving_cell at_mean_arrival
-                   set_false_path} {
+                   set_false_path get_pins get_nets} {
     $reader alias $command list
   }
   $reader alias source list
