@@ -67,6 +67,15 @@ Flat hold at FF (ps)                              -24.0            -24.0
 seg_bank hold at FF, extracted (ps)               -41.1            -25.3
 ================================================  ===============  ================
 
+CI's early sign-off run of fusion, on its synthesized netlist, then failed
+the exception check (``2 of 3 exceptions match no path in any mode``):
+the chains are stitched at placement, so no pin hangs on ``scan_in``
+before it. The SDCs now set the two exceptions only where a pin hangs on a
+``scan_in`` net. The early runs then passed the exception check at every
+level (fusion synthesized: 1 exception; seg_bank placed: 3 exceptions and
+4 excepted endpoints; the top synthesized, whose ``scan_in`` pins reach the
+partitions).
+
 Not run
 -------
 
