@@ -76,6 +76,13 @@ level (fusion synthesized: 1 exception; seg_bank placed: 3 exceptions and
 4 excepted endpoints; the top synthesized, whose ``scan_in`` pins reach the
 partitions).
 
+The placement stage read the SDC before it stitched the chains, so there
+the exceptions were left out and the scan paths were timed in func: CI's
+seg_bank placement read -51.2 ps (commit 030718b), on ``lookup_index[4]``
+into the row buffer, which lost the repair that went to the scan paths.
+Placement now reads the SDC after stitching, and seg_bank places at
+-19.0 ps (TNS -0.81 ns) with every port buffered.
+
 Not run
 -------
 
