@@ -29,6 +29,7 @@ them together yet, and no level has been rebuilt with all of them.
 |---|---|---|---|---|
 | Predictions a cycle (workload run) | 1.0 | 1.000 | 1.000 with the registered reset | bench, run 068 |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | 0.515 | bench, run 068 |
+| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.7, fusion -51.8, top -2.5 ps (runs 018, 023, 032) | seg_bank -19.0 ps on the lane floorplan with port buffers (CI placement, commit dc26563), fusion -49.1 ps (run 071), top +4.6 ps with the port strip (record 074) | CI, runs 071, 074 |
 | Setup at SS, routed and extracted | WNS 0 | seg_bank -141.5, fusion -97.7, top -96.9 ps | seg_bank -33.5 ps (lane floorplan, final stage, run 070); top -83.7 ps (balanced clock, run 073) and -85.2 ps (ECO, run 074), both on run 066's partitions | runs 066, 070, 073, 074 |
 | Hold at FF, routed and extracted | no violation | seg_bank -41.1, fusion -7.6, top -5.1 ps | top +5.3 ps (run 073); seg_bank -20.3 ps on run 066's floorplan with the ECO, -46.5 ps at the SRAM inputs on the lane floorplan | runs 073, 074, 070 |
 | Register means of the six level instances | within 30 ps at SS and FF | 46.4 / 10.8 ps (measured on the SPEF, run 073's check) | 10.5 / 13.8 ps | run 073 |
@@ -47,8 +48,9 @@ them together yet, and no level has been rebuilt with all of them.
 | Hand-off views | every level | | 30 views written and read back (LEF and Liberty by OpenROAD, netlists by Yosys, GDS by KLayout, SDC by OpenSTA) | run 075 |
 | Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN, fusion OPEN, top FAIL (21 checks pass each) | not run on this commit | run 066, `signoff/pending` |
 
-CI passed (13 steps) on the registered reset's branch (commit ce137d7 and
-later). CI_LINE
+CI passed (13 steps, about 15 minutes on a loaded machine) in a fresh
+clone of commit dc26563 with an empty HOME; the commits after it change
+only documents.
 
 ## What is closed and what is open
 
