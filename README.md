@@ -42,7 +42,7 @@ them together yet, and no level has been rebuilt with all of them.
 | Channels between partitions | at most 10 um | 8.02 and 9.67 um | unchanged | run 032 |
 | Die outline | at most 68,970 um2 | 68,969.3 um2 (376.758 x 183.06 um) | unchanged | floorplan |
 | SLVT share | at most 35% | 15.5% of the die's cells | seg_bank 19.7% after its ECO | runs 066, 074 |
-| Scan chains | 12, stitched | 12 (18,253 flops), shift passes | 18,265 flops with the reset registers; shift passes on the new top grid (run 072) | runs 066, 068, 072 |
+| Scan chains | 12, stitched | 12 (18,253 flops), shift passes | 18,265 flops with the reset registers (synthesis, run 068); the shift passed on run 072's top, which predates them | runs 066, 068, 072 |
 | Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; partitions 30 of 30, 18 of 20 | the same on the registered reset | run 068 |
 | Line and branch coverage | 90% | 670 of 670, 313 of 313 | 679 of 679, 313 of 313 (top) | run 068 |
 | Hand-off views | every level | | 30 views written and read back (LEF and Liberty by OpenROAD, netlists by Yosys, GDS by KLayout, SDC by OpenSTA) | run 075 |
