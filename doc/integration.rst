@@ -211,10 +211,14 @@ Level               Register mean,    Register spread,  Model clock tree path  P
 ``fusion``          357.6 / 200.4     53.9 / 42.4       271.2 / 175.8          -271.8 / -161.3
 ==================  ================  ================  =====================  ===================
 
-A routed partition's register mean lies 81 to 86 ps above its model
-midpoint at SS, and the levels check of run 066 puts the partitions'
-registers 35.8 to 112.9 ps after the top's at SS, against 30 ps. This is
-open.
+The partitions' register means in this table count from the SDC's BUFx2
+driver at the clock pin, which adds 88 ps at SS and 30 ps at FF. From an
+ideal edge at the pin, seg_bank's insertion is 262.4 / 169.8 ps and
+fusion's 265.2 / 169.2 ps at SS / FF, and on run 066's databases the
+partitions' registers lie 7 to 46 ps before the top's at SS. From run 073
+the views stage writes that insertion for each corner, the top's tree aims
+each partition pin at it, and the six register means lie within 10.5 ps at
+SS and 13.8 ps at FF (the top rebuilt over run 066's partitions).
 
 Reset
 -----
