@@ -880,12 +880,14 @@ in short:
   seg_bank's eastern macro, crossed by 1,033 nets on M6 before, is crossed
   by 127 on the lane floorplan, and the bank routes without a violation
   (run 070).
-* The ECO stage on the routed database gained 20 ps of setup and most of
-  the hold misses in seg_bank, but made its routing worse (run 067), on
-  guides that a fault of its global route left stale (record 065, fixed
-  since). It stays off until it routes clean.
-* Clock balance across the levels (116 ps between the register means of
-  the levels in run 064) and the port budgets of the far banks.
+* The ECO stage now keeps the detailed route's guides and runs by default
+  on seg_bank and the top (run 074). On run 066's seg_bank it gained
+  17.5 ps of setup and 20.8 ps of hold but left 249 router violations
+  against 157, and it still routes every net again. fusion keeps it off.
+* The register means of the six level instances lie within 10.5 ps at SS
+  and 13.8 ps at FF on the top rebuilt over run 066's partitions (run 073),
+  but 30 of the 161 port groups still miss their budgets, most of them the
+  far banks' ``fetch_valid``.
 
 SRAM timing rests on the typical-only fakeram models, so every SRAM figure
 above is an estimate.
