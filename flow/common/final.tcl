@@ -9,6 +9,27 @@ global_connect
 check_placement -verbose
 check_supply {VDD VSS}
 
+# NAMES
+# Verilog keeps nets and instances in one name space, and insert_buffer
+# appends the same number to the buffer and to the net that it makes (the
+# top's clock chain, clock_delay_*), so a net that shares an instance's name
+# gets another. In run 076 the top's netlist failed to compile in the scan
+# shift for 14 such names.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { append new _ }
+  $net rename $new
+  incr renamed
+}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { error "final: net [$net getName] still shares an instance's name" }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # OUTPUTS
 # Written before extraction, which drops the router's patches.
 write_db $out/6_final.odb
