@@ -12,6 +12,7 @@ if {[file exists flow/$level/detail.tcl]} { source flow/$level/detail.tcl }
 foreach {name value} {
   eco_port_buffer BUFx4f_ASAP7_75t_R
   eco_setup_margin_ps 0
+  eco_slew_margin 10
 } {
   if {![info exists ::$name]} { set ::$name $value }
 }
@@ -144,7 +145,12 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers"
 
 # REPAIR
-repair_design
+# Repair sees no wire on the nets that it makes (EST-0027), and the re-route
+# lengthens some wires, so slew is repaired eco_slew_margin percent below
+# the limit: seg_bank's ECO in run 076 left 12 pins 0.1 to 1.8% over 320 ps
+# at FF, and none with a margin of 10 (run 077). Gate cloning, tried in the
+# same trial, gained no setup and stays off.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
   -repair_tns $route_repair_tns -max_iterations $repair_iterations
 # The hold cells are offered to hold repair alone. Slew repair, which sees
