@@ -13,6 +13,7 @@ foreach {name value} {
   eco_port_buffer BUFx4f_ASAP7_75t_R
   eco_setup_margin_ps 0
   eco_slew_margin 10
+  eco_incremental 1
 } {
   if {![info exists ::$name]} { set ::$name $value }
 }
@@ -45,8 +46,10 @@ puts "eco: before [timing_line]"
 # GUIDES
 # The global router starts from the guides that the detailed route
 # followed, and only the nets that the edits touch get new ones, so every
-# other net keeps its wires and its timing.
-global_route -start_incremental
+# other net keeps its wires and its timing. A level whose incremental route
+# stops on congestion that a whole route clears sets eco_incremental to 0
+# in its routing.tcl, and every net then gets a new guide.
+if {$eco_incremental} { global_route -start_incremental }
 
 # SNAPSHOT
 # Each instance's master, place and nets before the edits.
@@ -205,7 +208,11 @@ puts "eco: [dict size $touched] nets touched by the edits; $rerouted nets routed
 
 # GLOBAL ROUTE
 file delete -force $out/reports/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+if {$eco_incremental} {
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+} else {
+  global_route -congestion_report_file $out/reports/eco_congestion.rpt
+}
 global_connect
 
 # DETAILED ROUTE
