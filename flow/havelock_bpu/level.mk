@@ -71,4 +71,7 @@ feeds-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
 	@grep "^feeds:" $(BUILD)/havelock_bpu/logs/feeds.log
 
 # ECO after detailed routing
-havelock_bpu_ECO ?= 1
+# Off: in run 076 its incremental global route stopped on the pred_* port
+# buffers' congestion, and with a whole global route (run 077) setup fell
+# from -45.3 to -102.6 ps. The top's ports then stay without buffers.
+havelock_bpu_ECO ?= 0

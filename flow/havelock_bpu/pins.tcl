@@ -37,12 +37,15 @@ place_pin -pin_name rst_n -layer M5 -location [list [on_track [expr {$centre - 2
 
 # fetch_addr[5] feeds the banks on both sides, so it enters at the middle.
 place_pin -pin_name {fetch_addr[5]} -layer M5 -location [list $centre $north_y] -pin_size $pin_size
+# fetch_valid meets redirect_valid in the top region under fusion and the
+# take then fans out to all four banks, so it enters at the middle too.
+place_pin -pin_name fetch_valid -layer M5 -location [list [on_track [expr {$centre - 2.0}]] $north_y] -pin_size $pin_size
 
 # Nothing of the top can stand over fusion, so the fetch inputs enter over
 # the west channel, where their repeaters can sit on the way down to the top
 # region.
 set_io_pin_constraint -region "top:$west-$middle_west" -pin_names {
-  fetch_valid fetch_addr
+  fetch_addr
 }
 
 # Each prediction pin stands on the M5 track of the fusion pin that drives
