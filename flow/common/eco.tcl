@@ -12,6 +12,8 @@ if {[file exists flow/$level/detail.tcl]} { source flow/$level/detail.tcl }
 foreach {name value} {
   eco_port_buffer BUFx4f_ASAP7_75t_R
   eco_setup_margin_ps 0
+  eco_slew_margin 10
+  eco_incremental 1
 } {
   if {![info exists ::$name]} { set ::$name $value }
 }
@@ -44,8 +46,10 @@ puts "eco: before [timing_line]"
 # GUIDES
 # The global router starts from the guides that the detailed route
 # followed, and only the nets that the edits touch get new ones, so every
-# other net keeps its wires and its timing.
-global_route -start_incremental
+# other net keeps its wires and its timing. A level whose incremental route
+# stops on congestion that a whole route clears sets eco_incremental to 0
+# in its routing.tcl, and every net then gets a new guide.
+if {$eco_incremental} { global_route -start_incremental }
 
 # SNAPSHOT
 # Each instance's master, place and nets before the edits.
@@ -144,7 +148,12 @@ foreach bterm [$block getBTerms] {
 puts "eco: $port_buffers port buffers"
 
 # REPAIR
-repair_design
+# Repair sees no wire on the nets that it makes (EST-0027), and the re-route
+# lengthens some wires, so slew is repaired eco_slew_margin percent below
+# the limit: seg_bank's ECO in run 076 left 12 pins 0.1 to 1.8% over 320 ps
+# at FF, and none with a margin of 10 (run 077). Gate cloning, tried in the
+# same trial, gained no setup and stays off.
+repair_design -slew_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -skip_gate_cloning -skip_buffer_removal \
   -repair_tns $route_repair_tns -max_iterations $repair_iterations
 # The hold cells are offered to hold repair alone. Slew repair, which sees
@@ -199,7 +208,11 @@ puts "eco: [dict size $touched] nets touched by the edits; $rerouted nets routed
 
 # GLOBAL ROUTE
 file delete -force $out/reports/eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+if {$eco_incremental} {
+  global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+} else {
+  global_route -congestion_report_file $out/reports/eco_congestion.rpt
+}
 global_connect
 
 # DETAILED ROUTE
