@@ -880,10 +880,13 @@ in short:
   seg_bank's eastern macro, crossed by 1,033 nets on M6 before, is crossed
   by 127 on the lane floorplan, and the bank routes without a violation
   (run 070).
-* The ECO stage now keeps the detailed route's guides and runs by default
-  on seg_bank and the top (run 074). On run 066's seg_bank it gained
-  17.5 ps of setup and 20.8 ps of hold but left 249 router violations
-  against 157, and it still routes every net again. fusion keeps it off.
+* The ECO stage keeps the detailed route's guides and runs by default on
+  seg_bank (run 074). On run 076's seg_bank it took setup from -35.0 to
+  -22.3 ps at sign-off and routed to 0 violations, but it still routes every
+  net again. The top keeps it off since run 077: its incremental global
+  route stopped on the congestion of the ``pred_*`` port buffers north of
+  fusion (run 076), and a whole global route cost 57 ps of setup. fusion
+  keeps it off for time.
 * The register means of the six level instances lie within 10.5 ps at SS
   and 13.8 ps at FF on the top rebuilt over run 066's partitions (run 073),
   but 30 of the 161 port groups still miss their budgets, most of them the

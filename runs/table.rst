@@ -817,6 +817,72 @@ written, read from the reports of that time.
      - –
      - –
      - 30 views written and read back by the tools that consume them
+   * - 076
+     - seg_bank
+     - final (ECO)
+     - -23.7
+     - -1.00
+     - +4.0
+     - 0
+     - 0
+     - 93.0%
+     - 5,089.3
+     - make signoff from an empty build: sign-off setup -22.3 ps, hold passes; routing, LVS, DRC and clocks pass; 12 slew pins
+   * - 076
+     - fusion
+     - final
+     - -71.1
+     - -22.50
+     - -11.4
+     - 0
+     - 71
+     - 97.4%
+     - 8,779.2
+     - floorplan of run 071 routed: 71 violations (1,149 in run 066), sign-off setup -69.5 ps, no ECO
+   * - 076
+     - havelock_bpu
+     - final (ECO off)
+     - -45.3
+     - -0.12
+     - +2.0
+     - 0
+     - 2
+     - 90.1%
+     - 9,104.9
+     - ECO stopped (GRT-0232), netlist names mended (1b7c1bd); sign-off setup -45.0 ps, hold, clocks and LVS pass; 378 ports without a buffer
+   * - 077
+     - seg_bank
+     - final (ECO trial)
+     - -26.0
+     - -1.13
+     - +3.7
+     - 0
+     - 0
+     - 93.0%
+     - 5,089.3
+     - ECO with a 10% slew margin and gate cloning: no slew pin, sign-off setup -25.1 ps
+   * - 077
+     - havelock_bpu
+     - final (ECO trial)
+     - -102.6
+     - -1.87
+     - +5.7
+     - 0
+     - 1
+     - 90.1%
+     - 9,104.9
+     - ECO with a whole global route: runs through, 57 ps worse than without it; the top keeps it off
+   * - 077
+     - havelock_bpu
+     - global route
+     - -63.6
+     - -0.07
+     - +5.2
+     - 0
+     - not run
+     - 8.9%
+     - 898.6
+     - fetch_valid at the middle of the north edge: TNS -1.78 to -0.07 ns
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -13,122 +13,118 @@ and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic below it.
 
-**The design is not signed off.** The sign-off figures below are those of
-run 066, the last `make signoff` (partitions at commit e343130, the top at
-commit 3c7bcd9), recorded in `runs/signoff.csv`. This commit carries a
-change for most open classes since then: the registered reset (an RTL
-change after freeze), scan ports timed in shift only, minimum input
-budgets, port buffers at placement, an ECO stage on by default for seg_bank
-and the top, a lane floorplan for seg_bank, a new fusion floorplan and top
-pins, balanced clocks across levels and a new top power grid. Each was
-judged on its own (runs 068 to 075, in `runs/table.rst`), at placement,
-global route or on run 066's routed databases. No `make signoff` has run on
-them together yet, and no level has been rebuilt with all of them.
+**The design is not signed off, and Release 1.0 has not been made.** The
+figures below come from run 076 (`runs/076-make-signoff.rst`): a `make
+signoff SIGNOFF_FLAGS=--record` from an empty build folder at commit
+c628b3a, with every change of runs 068 to 075 in it. The partitions built
+through without a stop. The top stopped twice, in its ECO stage (GRT-0232)
+and in its scan shift (its netlist gave 14 nets the names of their
+buffers, mended in commit 1b7c1bd), and was finished in the same folder at
+commit 1b7c1bd with the top's ECO off from make's command line. So run 076
+is not the untouched run that the closure and the release need. The top's
+sign-off run was still in its DRC windows when this commit was written and
+has no verdict line; its other checks are below. The own checks were run
+by hand, with the recipe's own commands, beside that DRC. Commits after
+c628b3a that change the flow (b17e3b2, 3916fb0, 7ffe0f0: the ECO's slew
+margin, the top's ECO off by default and `fetch_valid` moved) were tried
+only on run 076's databases (run 077), and `make signoff` has not run on
+them.
 
-| Target | Required | Sign-off, run 066 | Best since, with its run | Source |
+| Target | Required | Run 076 | Run 066 | Source |
 |---|---|---|---|---|
-| Predictions a cycle (workload run) | 1.0 | 1.000 | 1.000 with the registered reset | bench, run 068 |
-| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | 0.515 | bench, run 068 |
-| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.7, fusion -51.8, top -2.5 ps (runs 018, 023, 032) | seg_bank -19.0 ps on the lane floorplan with port buffers (CI placement, commit dc26563), fusion -49.1 ps (run 071), top +4.6 ps with the port strip (record 074) | CI, runs 071, 074 |
-| Setup at SS, routed and extracted | WNS 0 | seg_bank -141.5, fusion -97.7, top -96.9 ps | seg_bank -33.5 ps (lane floorplan, final stage, run 070); top -83.7 ps (balanced clock, run 073) and -85.2 ps (ECO, run 074), both on run 066's partitions | runs 066, 070, 073, 074 |
-| Hold at FF, routed and extracted | no violation | seg_bank -41.1, fusion -7.6, top -5.1 ps | top +5.3 ps (run 073); seg_bank -20.3 ps on run 066's floorplan with the ECO, -46.5 ps at the SRAM inputs on the lane floorplan | runs 073, 074, 070 |
-| Register means of the six level instances | within 30 ps at SS and FF | 46.4 / 10.8 ps (measured on the SPEF, run 073's check) | 10.5 / 13.8 ps | run 073 |
-| Flat timing, both corners, extracted | closes | SS -217.7 ps (scan path), FF hold -24.0 ps | SS -203.3 ps (run 073); the scan ports no longer set it (run 069) | runs 066, 069, 073 |
-| Port budgets | 161 groups met | 31 short | 30 short (run 073) | budget check |
-| Routing | no violation | seg_bank 157, fusion 1,149, top 27 | seg_bank 0 (run 070), top 16 to 25 (runs 072 to 074), fusion not routed since (global route without overflow on its new floorplan, run 071) | runs 070 to 074 |
-| Static IR drop, top mesh | 2.4% | sign-off VSS 3.15%, VDD 2.02% | 1.17% on each rail at sign-off, own check 1.48% (new grid, run 066's partitions) | run 072 |
-| Ports with a buffer | every port that switches | 21, 278 and 322 without | seg_bank 0 and top 44 (`pred_*`) without, after the ECO | run 074 |
-| Utilization (cells over core less macros, routed, before fill) | 56% | 60.6% and 61.1% | not met; the plan now names the stage | runs 064, 066 |
-| Channels between partitions | at most 10 um | 8.02 and 9.67 um | unchanged | run 032 |
-| Die outline | at most 68,970 um2 | 68,969.3 um2 (376.758 x 183.06 um) | unchanged | floorplan |
-| SLVT share | at most 35% | 15.5% of the die's cells | seg_bank 19.7% after its ECO | runs 066, 074 |
-| Scan chains | 12, stitched | 12 (18,253 flops), shift passes | 18,265 flops with the reset registers (synthesis, run 068); the shift passed on run 072's top, which predates them | runs 066, 068, 072 |
-| Mutants | 26 of 30, 14 of 20 control | top 29 of 30, 20 of 20; partitions 30 of 30, 18 of 20 | the same on the registered reset | run 068 |
-| Line and branch coverage | 90% | 670 of 670, 313 of 313 | 679 of 679, 313 of 313 (top) | run 068 |
-| Hand-off views | every level | | 30 views written and read back (LEF and Liberty by OpenROAD, netlists by Yosys, GDS by KLayout, SDC by OpenSTA) | run 075 |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN, fusion OPEN, top FAIL (21 checks pass each) | not run on this commit | run 066, `signoff/pending` |
+| Predictions a cycle (workload run) | 1.0 | 1.000 | 1.000 | sign-off bench, run 076 |
+| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 | 0.515 | sign-off bench, run 076 |
+| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top -0.3 ps | -19.7, -51.8, -2.5 ps | flow reports, run 076 |
+| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -22.3, fusion -69.5, top -45.0 ps | -141.5, -97.7, -96.9 ps | sign-off slack, run 076 |
+| Hold at every corner (sign-off) | no violation | seg_bank and top pass; fusion -11.5 ps at FF, -5.7 ps at TT (36 scan inputs) | -41.1, -7.6, -5.1 ps | sign-off slack, run 076 |
+| Register means of the six level instances | within 30 ps at SS and FF | spread 36.1 ps at SS (u_fusion 414.0, top 384.3 ps), 28.5 ps at FF | 112.9 / 119.3 ps | check-levels, run 076 |
+| Flat timing, both corners, extracted | closes | SS setup -74.6 ps (`fetch_valid` into u_seg_bank2), FF hold -11.4 ps (inside fusion); every loaded net annotated | SS -217.7 ps, FF hold -24.0 ps | flat-timing, run 076 |
+| Port budgets | 161 groups met | 8 short, 6 of them `fetch_valid` (worst u_seg_bank2, -78.4 ps) | 31 short | check-budgets, run 076 |
+| Routing (sign-off markers) | none | seg_bank 0, fusion 73 (71 router violations), top 2 | 157, 1,149, 27 violations | sign-off routing, run 076 |
+| LVS (layout trace) | no short or open | seg_bank and top pass; fusion 17 shorts | 35, 98, 2 shorts | sign-off lvs, run 076 |
+| DRC (windows drawn) | none | seg_bank and fusion pass; top not finished | every level fails | sign-off drc, run 076 |
+| Clocks (tree, slew, port-register window) | pass | seg_bank and top pass; fusion 65.6 ps of slew at TT at 10 pins (60) | every level fails | sign-off clocks, run 076 |
+| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 4.16% (26.2 mV at the top's cells) and VSS 2.41%, at the partitions' 193.9 mW | VSS 3.15% at the top | sign-off ir and own check, run 076 |
+| Slew and port buffers | 320 ps; a buffer at each port | seg_bank 12 pins at FF (325.9 ps; 0 with the ECO margin of run 077), fusion 4 pins (334.1 ps), top 15 pins (557.6 ps) and 378 ports without a buffer (ECO off) | 51, 62, 20 pins; 21, 278, 322 ports | sign-off electrical, runs 076, 077 |
+| Utilization (cells over core less macros, routed, before fill) | 56% | 60.90% and 60.76% (the check's window 54 to 57%) | 60.6% and 61.1% | check-levels, run 076 |
+| SLVT share | at most 35% | seg_bank 14.4%, fusion 10.2%, top 7.7%; 12.9% of the die's 134,094 cells | 15.5% of the die's cells | check-levels, run 076 |
+| Channels between partitions | at most 10 um | 8.02 and 9.67 um | the same | run 032 |
+| Die outline | at most 68,970 um2 | 68,969.3 um2 (376.758 x 183.06 um) | the same | floorplan |
+| Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass | 18,253 flops, pass | scan shift, run 076 |
+| Scan ports silent in func | proof | passes on the final netlists | not run | scan-proof, run 076 |
+| Mutants | 26 of 30, 14 of 20 control | pass at every level | pass | sign-off mutants, run 076 |
+| Line and branch coverage | 90% | pass at every level | 670 of 670, 313 of 313 | sign-off coverage, run 076 |
+| Hand-off views | every level | not built on run 076; 30 views of run 066 written and read back | | run 075 |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL, fusion FAIL, top no verdict (see below) | OPEN, OPEN, FAIL | run 076 |
 
-CI passed (13 steps, about 15 minutes on a loaded machine) in a fresh
-clone of commit dc26563 with an empty HOME; the commits after it change
-only documents.
+seg_bank's verdict (SIGNOFF FAIL: failed routing, drc, lvs, clocks; open
+slack, electrical) fails routing, drc, lvs and clocks only because their
+pending rows had nothing left under them; those rows are gone from this
+commit. fusion's fails drc for the same reason. The top passed 24 checks
+before its DRC, and its lvs fails only for its old pending row; it fails
+`crossings`, new in this run: with setup taken off the scan inputs in func
+(run 069), the command takes `scan_in` as an asynchronous input and asks
+for a `[[crossing]]` entry for each of 10 scan inputs.
+
+CI passed (13 steps, about 18 minutes on the loaded machine) in a fresh
+clone of commit b783a6d with an empty HOME; the commits after it change
+documents and the pending rows of the sign-off configuration.
 
 ## What is closed and what is open
 
-Each class of the closure work, with what this commit changed and where it
-stands. Figures name their run; none of them is a sign-off of this commit.
+Each class of the closure work, as run 076 left it. Records 068 to 077
+hold the causes, fixes and before-and-after tables; `runs/table.rst` has a
+row for each run.
 
-- Clock across levels (run 073). The levels check now measures on the
-  SPEF from an ideal edge at each partition's clock pin, which showed that
-  run 066's partitions were 7 to 46 ps early, not 36 to 113 ps late. Each
-  partition's view stage writes its insertion per corner, the top's tree
-  aims at it, and the top's chain and tree are SLVT, which scale from FF to
-  SS as the partitions do. The six register means lie within 10.5 ps at SS
-  and 13.8 ps at FF on the top rebuilt over run 066's partitions: closed
-  there, to be confirmed on the next full run. The partitions' insertion
-  (about 262 ps at SS, 105 ps of it six delay buffers at the root) and
-  fusion's clock slew at TT (83.7 ps against 60) were not reduced.
-- Reset (run 068). `rst_n` is registered at the top and again at each
-  partition's entry, so every level resets two edges after it is sampled.
-  The specification, model, traces and bench follow, a review of the
-  change found eight faults (design review RR1 to RR8), and bench, mutants
-  and coverage pass at every level. Not placed or routed beyond CI's
-  seg_bank placement. The top's take into the banks' `fetch_valid` also
-  waits for `redirect_valid`, at -92.0 ps on run 066's routed top, so that
-  path stays open.
-- Scan ports (run 069). The func SDCs take setup off `scan_in` and
-  `scan_out`, which shift times at 10 ns, and `make scan-proof` proves on
-  the final netlists that `scan_en` at 0 leaves them without data. The
-  flat worst path is now functional (`fetch_addr[5]` into fusion).
-- Floorplans. seg_bank by lane (run 070): 127 nets over the eastern macro
-  where 1,033 were, 0 router violations, extracted setup -33.5 ps, but with
-  its SRAM clocks late, hold at the SRAM inputs misses by 46.5 ps at FF and
-  `u_t_even` sits 1.4 ps outside the port-register window. fusion (run
-  071): the crowding at the south end of its column came from the 512
-  set-history registers packed solid at the column foot, the read data
-  climbing the whole column from upright macros, and south pins packed
-  96 nm apart. The macros are now upside down, the column registers sit in
-  every other row and the pins are spread; global route ends without
-  overflow at -59.1 ps (-74.6 ps in run 066) with 9% less wire, and fusion
-  has not been routed in detail since. The top's `pred_*` pins now stand on
-  the M5 tracks of fusion's pins (each had sat one track off, where 26 of
-  the top's 27 router violations lay), and fusion stands 2.16 um below the
-  north edge so that a strip of rows holds the `pred_*` port buffers; the
-  top has not been built on fusion's new views.
-- Timing after routing (run 074). The ECO stage keeps the detailed route's
-  guides and gives new guides only to the nets that it touches, and it is
-  on by default for seg_bank and the top. It still routes every net again
-  along the old guides: with only the touched nets' wires removed, the
-  router's first pass read 358,058 violations. fusion keeps it off, for the
-  length of a second fusion route.
-- Hold (runs 069, 070). Registered partition inputs have a 24 ps minimum
-  delay, which took seg_bank's hold at FF from -41.1 to -25.3 ps on the same
-  wires. The SRAM input hold of the lane floorplan is open.
-- Electrical (run 074). Placement buffers every port (`buffer_ports`),
-  except a top port wired straight to partition pins or one whose pin lies
-  over a partition. The top's 44 `pred_*` outputs stay without a buffer,
-  since their pins lie right above fusion's, and the sign-off command counts
-  a partition pin as logic. Slew misses fell to 30 (seg_bank) and 9 (top)
-  pins after the ECO.
-- IR drop (run 072). Pads on a VDD/VSS checkerboard, an M8/M9 mesh at
-  10 um phased to them and M7 straps in pairs beside fusion read 1.17% on
-  each rail at sign-off, against the top's 2.4% share. Closed on run 066's
-  partitions and placement.
-- Utilization. The plan now names the stage at which 56% is measured (the
-  routed design before fill), where the partitions read 60.6% and 61.1%
-  (run 066). No attempt to meet it has run; the minimum input budgets and
-  port buffers at placement (runs 069, 074) cut some growth, unmeasured at
-  that stage.
-- `make signoff`. Not run on this commit. It rebuilds every level (the
-  RTL, the SDCs and the clock-tree script changed), and with the ECO stage
-  on for seg_bank and the top it should take about five hours.
-- Hand-off (run 075). `make handoff` writes GDS, LEF, Liberty at SS, TT and
-  FF, netlists, SPEF and the SDC of each mode for every level, with pin
-  maps and the budget table, and reads each view back. The views of run 075
-  are those of run 066.
+- Clock across levels (runs 073, 076). The levels check measures insertion
+  on the SPEF from an ideal edge at each partition's clock pin, the views
+  give each partition's insertion per corner and the top's tree aims at it.
+  In run 076 the six register means spread 36.1 ps at SS (u_fusion at
+  414.0 ps, the top at 384.3) and 28.5 ps at FF, against 30: FF closed, SS
+  open by 6.1 ps. fusion's clock slew at TT is down to 65.6 ps at 10 pins
+  (83.7 ps at 65 pins in run 066), against 60. Open.
+- Reset (runs 068, 076). `rst_n` is registered at the top and at each
+  partition's entry; no reset path is among the worst of any level in run
+  076. Bench, mutants, coverage and the four-state run pass. Closed at
+  every level.
+- Scan ports (runs 069, 076). Setup is off `scan_in` and `scan_out` in func
+  where the chains are stitched, and `make scan-proof` passes on run 076's
+  final netlists. The top's sign-off now fails `crossings`, which takes
+  the ten scan inputs for asynchronous inputs without a `[[crossing]]`
+  entry. Open at the top.
+- Floorplans (runs 070, 071, 076). seg_bank's lane floorplan routes with 0
+  violations and passes LVS, DRC and the clock checks. fusion's floorplan of
+  run 071 took its router violations from 1,149 to 71 (17 LVS shorts), now
+  at the macros' north ends. The top has 2 markers (M3 spacing). Open at
+  fusion and the top.
+- Timing after routing (runs 074, 076, 077). The ECO, on by default for
+  seg_bank, took its setup from -35.0 to -22.3 ps at sign-off (lookup index
+  through the index compare into the SRAM write data) and routed to 0
+  violations. At the top it stopped on the congestion of the 44 `pred_*`
+  port buffers in the strip north of fusion, and with a whole global route
+  it cost 57 ps (run 077), so it is off there; the top signs at -45.0 ps.
+  fusion (no ECO) at -69.5 ps. Moving `fetch_valid` to the middle of the
+  north edge took the top's global-route TNS from -1.78 to -0.07 ns (run
+  077, not yet routed). Open.
+- Hold (runs 069, 076). seg_bank and the top pass hold at every corner;
+  fusion misses by 11.5 ps at FF on 36 scan inputs between its table rows.
+  Open at fusion.
+- Electrical (runs 074, 076, 077). Every partition port is buffered.
+  seg_bank's 12 slew pins (up to 1.8% over) are gone with the ECO's 10%
+  slew margin (run 077, not yet in a full run); fusion has 4, the top 15,
+  and with its ECO off the top's 378 ports have no buffer. Open.
+- IR (runs 072, 076). Sign-off's ir passes at every level. The own check, at the partitions' sign-off power (193.9 mW, against 163.5 mW in run 072), reads VSS 2.41% against 2.4% and VDD 4.16%, with the worst VDD drop at the top's own cells (26.2 mV, where VSS reads 7.6 mV): a VDD path to the top region that run 072's grid did not show on run 066's placement. Open.
+- Utilization (run 076). 60.90% and 60.76% at the routed stage against
+  56%. seg_bank's hold repair after the tree put 1,735 hold buffers on 568
+  endpoints, most at the SRAM inputs whose clocks stand 23 to 41 ps late:
+  most of its growth from 51.8% at placement. Open; no attempt.
+- `make signoff` (run 076). Stopped twice at the top, as above, and the
+  top's DRC windows take longer than the session. Open.
+- Hand-off (run 075). `make handoff` builds and reads back every view, on
+  run 066's databases; not run on run 076's.
 
 Also closed, from earlier runs: the specification (`doc/interface.rst`)
-with the model and ten bench runs; placed timing at SS within -53 ps at
-every level (runs 017, 022, 032); the sustained update rate; scan chains
+with the model and ten bench runs; the sustained update rate; scan chains
 stitched at every level and shifted through on the final netlists; RTL
 freeze; every partition mutant survivor answered (`doc/verification.rst`);
 CI (`make ci`): the sign-off command's lock, design, bench, mutant and
@@ -136,7 +132,9 @@ coverage checks, the seg_bank flow through placement, the early sign-off
 runs of all three levels, the floorplan check, the four-state reset run and
 the scan shift cases, with the bad inputs of the floorplan, four-state and
 levels checks. The budget, flat timing, IR and scan-proof checks need the
-routed levels and run in `make signoff`.
+routed levels and run in `make signoff`. Placed timing at SS met -53 ps at
+every level in runs 017, 022 and 032; in run 076 fusion placed 2.0 ps
+outside it (-55.0 ps).
 
 Known weaknesses:
 
@@ -144,12 +142,13 @@ Known weaknesses:
   corners, and the budget check reads the -max delays only.
 - The global-route and clock-tree stages read the SDC before the wires, so
   their port delays count from a register chosen on estimates.
-- The ECO's repair sees no parasitics on the nets it makes (EST-0027), so
-  its estimate is optimistic (-70.2 ps against -124.0 ps on seg_bank).
-- The changes of this commit were judged one at a time, each on run 066's
-  databases or on a level rebuilt alone; port buffers at placement have not
-  run on seg_bank's lane floorplan, whose index pins stand behind a strip
-  without rows.
+- The ECO's repair sees no parasitics on the nets it makes (EST-0027): on
+  run 076's seg_bank it stopped at -10.3 ps in its own view, and sign-off
+  read -22.3 ps. The ECO still routes every net of the level again.
+- The top's own placement does not buffer its ports, and with its ECO off
+  no stage does.
+- SRAM timing rests on the typical-only fakeram views, so every SRAM
+  figure is an estimate.
 
 ## Use
 
@@ -163,8 +162,8 @@ level from the committed files, stage by stage (`make place-LEVEL`,
 rebuilds every level to GDS, runs the sign-off command on each
 (`SIGNOFF_JOBS`, default 4, sets its `-j`) and then the own checks, and
 writes a verdict line for each step to `build/signoff_results.txt`. The
-ECO stage on the routed database runs by default on seg_bank and the top
-(`LEVEL_ECO`, set in their `level.mk`; `make fusion_ECO=1 final-fusion`
+ECO stage on the routed database runs by default on seg_bank
+(`LEVEL_ECO`, set in each `level.mk`; `make fusion_ECO=1 final-fusion`
 runs it on fusion). `make handoff` writes the hand-off views of every level
 into `build/handoff/` and reads each one back (`make handoff-bad` shows a
 broken view failing). The project's own checks have targets of their own
