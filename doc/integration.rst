@@ -79,15 +79,19 @@ Item                                   Size (um)
 =====================================  =============================
 Die                                    376.758 x 183.06 (2.06:1)
 Core                                   376.758 x 182.52
-``seg_bank``, four copies              130.464 x 86.4
+``seg_bank``, four copies              130.896 x 86.4
 ``fusion``                             99.792 x 136.08
-Channels, bank column to middle        8.02
+Channels, bank column to middle        7.58 set (8.02 built)
 Channel, upper to lower banks          9.67
 Top region below fusion                99.792 x 46.4
 =====================================  =============================
 
 The figures are those of run 032 ("havelock_bpu: on fusion's run 022
 views" in ``runs/``), and the outline is fixed with the RTL freeze. The
+bank is 130.896 um wide since its lane floorplan (run 070), and the
+bank-to-middle channels are set to 7.58 um so that the die keeps its
+width (run 077, at the floorplan only); run 076 was built with 8.0 um
+channels and a die of 377.622 um. The
 partition LEFs of run 066 have the same sizes. The top's own cells need
 about 15 um of the region's 46.4 um height, and the rest holds repeaters.
 

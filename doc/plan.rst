@@ -459,11 +459,13 @@ settings and of runs 017, 022 and 032.
 ============  ==========================  ==========================================
 Item          Size (um)                   Derivation
 ============  ==========================  ==========================================
-seg_bank      130.464 x 86.4              measured cell area at 56% beside four
-                                          macros one macro high (run 017)
+seg_bank      130.896 x 86.4              measured cell area at 56% beside four
+                                          macros one macro high (run 017;
+                                          130.464 until the lane floorplan of
+                                          run 070)
 fusion        99.792 x 136.08             width of the macro pair and the index
                                           column, height from 56% (run 022)
-Die           376.758 x 183.06 (2.06:1)   2 x (130.464 + 8.0) + 99.792 wide, two
+Die           376.758 x 183.06 (2.06:1)   2 x (130.896 + 7.58) + 99.792 wide, two
                                           banks and a 9.5 um channel high, on the
                                           site and row grids
 Core          376.758 x 182.52            676 rows, 0.27 um from the north and
@@ -475,6 +477,11 @@ Top region    99.792 x 46.4               below fusion; the top's own cells need
 The channels are 8.02 um (bank column to middle column) and 9.67 um
 (upper to lower banks). The port budgets that go with this outline are in
 the integration notes.
+
+Run 076 kept the 8.0 um channels with the wider bank, and its die came out
+377.622 um wide (69,127.5 um2), over the outline; the channels of 7.58 um
+give back 376.758 um at the floorplan (run 077's floorplan check), so the
+measured bank-to-middle channels will be about 7.6 um once built.
 
 Single-cycle crossings
 ----------------------

@@ -149,31 +149,32 @@ At global route every worst path started at ``fetch_valid``, which enters
 over the west channel; its net ran down to the take gate under fusion and
 the take ran back up to the four banks (record 077 moves the pin).
 
-Sign-off of the top, as far as it ran: its DRC windows were still running
-when this record was written (about 120 of the 722 windows of run 066 in
-the first 40 minutes), so it has no verdict line. Its rows in
-``runs/signoff.csv`` are those that the first make run's top sign-off,
-on the failed build, wrote with ``--record``: ``synth_cells`` alone; run
-066's top rows are gone from the file.
+Sign-off of the top ran through in 75 minutes, 62 of them in its DRC
+windows, alongside the own checks:
 
 .. code-block:: text
 
-   PASS  lock design placement size structure grid equiv parasitics
-         corners clocks exceptions constrained sdc macros rtl bench power
-         gatesim coverage ir mutants
-   OPEN  electrical  slew/func/SS 15 pins over (worst _6226_/A 557.6 ps);
-                     port_buffers: 378 ports meet logic with no buffer
-   OPEN  slack       setup/func/SS -45.0 ps, fetch_addr[38] to
-                     u_fetch_history.a2[6], 6 of 2,760 endpoints;
-                     every hold item passes
-   OPEN  routing     2 M3 spacing markers: VSS and net1811 at
-                     (177.3, 13.3) um, u_seg_bank0 and scan_in[1] at
-                     (0.05, 96.4) um
-   FAIL  crossings   10 crossings with no [[crossing]] entry:
-                     scan_in[7] (asynchronous) to u_seg_bank3.scan_in[1]
-   FAIL  lvs         only "nothing fails under the pending row
-                     havelock_bpu:lvs: remove the row"
-   (drc and the verdict: not finished)
+   SIGNOFF FAIL havelock_bpu (not signed off): 21 passed; failed:
+   crossings, drc, lvs, goals; open: routing, slack, electrical, levels
+
+   drc, lvs    only "nothing fails under the pending row ...: remove the row"
+   goals       die_area_um2: 69127 (at most 68970)
+   electrical  slew/func/SS 15 pins over (worst _6226_/A 557.6 ps);
+               port_buffers: 378 ports meet logic with no buffer
+   slack       setup/func/SS -45.0 ps, fetch_addr[38] to
+               u_fetch_history.a2[6], 6 of 2,760 endpoints; every hold
+               item passes
+   routing     2 M3 spacing markers: VSS and net1811 at (177.3, 13.3) um,
+               u_seg_bank0 and scan_in[1] at (0.05, 96.4) um
+   crossings   10 crossings with no [[crossing]] entry: scan_in[7]
+               (asynchronous) to u_seg_bank3.scan_in[1]
+   levels      seg_bank and fusion report SIGNOFF FAIL
+
+The die came out 377.622 x 183.06 um (69,127.5 um2), over the goal of
+68,970 um2: seg_bank's lane floorplan (run 070) is 130.896 um wide where it
+was 130.464, and the top kept its channels of 8.0 um, so the die grew by
+twice 0.432 um. Channels of 7.58 um give back 376.758 um (commit after this
+record; not yet built).
 
 The ``crossings`` failure is new: with setup taken off the scan inputs in
 func (run 069), the command takes each ``scan_in`` as an asynchronous input
@@ -231,8 +232,7 @@ Sign-off hold                    -41.1, -7.6, -5.1    pass, -11.5, pass
 Router violations                157, 1,149, 27       0, 71, 2
 LVS shorts                       35, 98, 2            0, 17, 0
 Checks open or failed            6, 6, 8              2 (+4 stale rows),
-                                                      5 (+1), top: 4 and
-                                                      drc unfinished
+                                                      5 (+1), 6 (+2)
 Flat setup / hold                -217.7 / -24.0 ps    -74.6 / -11.4 ps
 Budget misses                    31                   8
 Register means, SS / FF          112.9 / 119.3 ps     36.1 / 28.5 ps
@@ -240,7 +240,7 @@ Utilization, partitions          60.6% / 61.1%        60.90% / 60.76%
 ===============================  ===================  ===================
 
 The pending rows that had nothing left under them (seg_bank routing, drc,
-lvs, clocks; fusion drc; the top's lvs) are removed in the commit of this
+lvs, clocks; fusion drc; the top's drc and lvs) are removed in the commit of this
 record, and the others carry run 076's figures.
 
 Cause of the top's ECO stop

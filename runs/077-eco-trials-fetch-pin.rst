@@ -96,3 +96,17 @@ No path from ``fetch_valid`` is among the three worst any more; the worst
 is now ``fetch_addr[5]``, whose pin drives 25.4 fF of wire down across
 fusion with no buffer (202.9 ps of slew at the pin). The top was not routed
 in detail in this trial. Commit 7ffe0f0 moves the pin.
+
+Top: channels for the wider bank
+--------------------------------
+
+Run 076's top came out 377.622 um wide, over the die goal of 68,970 um2,
+since seg_bank's lane floorplan made the bank 0.432 um wider and the top
+kept its 8.0 um channels. With ``channel_x`` 7.58 the top's floorplan
+stage (synthesis and floorplan only, in the same scratch folder) reads:
+
+.. code-block:: text
+
+   floorplan: die 376.758 x 183.060 um, banks 130.896 x 86.400, fusion 99.792 x 136.080, top region 44.3 um high (14.6 needed)
+
+The top was not placed or routed with it.

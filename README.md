@@ -21,10 +21,11 @@ through without a stop. The top stopped twice, in its ECO stage (GRT-0232)
 and in its scan shift (its netlist gave 14 nets the names of their
 buffers, mended in commit 1b7c1bd), and was finished in the same folder at
 commit 1b7c1bd with the top's ECO off from make's command line. So run 076
-is not the untouched run that the closure and the release need. The top's
-sign-off run was still in its DRC windows when this commit was written and
-has no verdict line; its other checks are below. The own checks were run
-by hand, with the recipe's own commands, beside that DRC. Commits after
+is not the untouched run that the closure and the release need. The own
+checks were run by hand, with the recipe's own commands, beside the top's
+sign-off run. The top's die came out 0.864 um wider than the outline fixed
+at RTL freeze, since seg_bank's lane floorplan is wider and the channels
+were kept; a later commit narrows the channels (not yet built). Commits after
 c628b3a that change the flow (b17e3b2, 3916fb0, 7ffe0f0: the ECO's slew
 margin, the top's ECO off by default and `fetch_valid` moved) were tried
 only on run 076's databases (run 077), and `make signoff` has not run on
@@ -42,29 +43,31 @@ them.
 | Port budgets | 161 groups met | 8 short, 6 of them `fetch_valid` (worst u_seg_bank2, -78.4 ps) | 31 short | check-budgets, run 076 |
 | Routing (sign-off markers) | none | seg_bank 0, fusion 73 (71 router violations), top 2 | 157, 1,149, 27 violations | sign-off routing, run 076 |
 | LVS (layout trace) | no short or open | seg_bank and top pass; fusion 17 shorts | 35, 98, 2 shorts | sign-off lvs, run 076 |
-| DRC (windows drawn) | none | seg_bank and fusion pass; top not finished | every level fails | sign-off drc, run 076 |
+| DRC (windows drawn) | none | pass at every level | every level fails | sign-off drc, run 076 |
 | Clocks (tree, slew, port-register window) | pass | seg_bank and top pass; fusion 65.6 ps of slew at TT at 10 pins (60) | every level fails | sign-off clocks, run 076 |
 | Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 4.16% (26.2 mV at the top's cells) and VSS 2.41%, at the partitions' 193.9 mW | VSS 3.15% at the top | sign-off ir and own check, run 076 |
 | Slew and port buffers | 320 ps; a buffer at each port | seg_bank 12 pins at FF (325.9 ps; 0 with the ECO margin of run 077), fusion 4 pins (334.1 ps), top 15 pins (557.6 ps) and 378 ports without a buffer (ECO off) | 51, 62, 20 pins; 21, 278, 322 ports | sign-off electrical, runs 076, 077 |
 | Utilization (cells over core less macros, routed, before fill) | 56% | 60.90% and 60.76% (the check's window 54 to 57%) | 60.6% and 61.1% | check-levels, run 076 |
 | SLVT share | at most 35% | seg_bank 14.4%, fusion 10.2%, top 7.7%; 12.9% of the die's 134,094 cells | 15.5% of the die's cells | check-levels, run 076 |
 | Channels between partitions | at most 10 um | 8.02 and 9.67 um | the same | run 032 |
-| Die outline | at most 68,970 um2 | 68,969.3 um2 (376.758 x 183.06 um) | the same | floorplan |
+| Die outline | at most 68,970 um2 | 69,127.5 um2 (377.622 x 183.06 um), over | 68,969.3 um2 (376.758 x 183.06 um) | sign-off goals, run 076 |
 | Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass | 18,253 flops, pass | scan shift, run 076 |
 | Scan ports silent in func | proof | passes on the final netlists | not run | scan-proof, run 076 |
 | Mutants | 26 of 30, 14 of 20 control | pass at every level | pass | sign-off mutants, run 076 |
 | Line and branch coverage | 90% | pass at every level | 670 of 670, 313 of 313 | sign-off coverage, run 076 |
 | Hand-off views | every level | not built on run 076; 30 views of run 066 written and read back | | run 075 |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL, fusion FAIL, top no verdict (see below) | OPEN, OPEN, FAIL | run 076 |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL, fusion FAIL, top FAIL (see below) | OPEN, OPEN, FAIL | run 076 |
 
 seg_bank's verdict (SIGNOFF FAIL: failed routing, drc, lvs, clocks; open
 slack, electrical) fails routing, drc, lvs and clocks only because their
 pending rows had nothing left under them; those rows are gone from this
-commit. fusion's fails drc for the same reason. The top passed 24 checks
-before its DRC, and its lvs fails only for its old pending row; it fails
-`crossings`, new in this run: with setup taken off the scan inputs in func
-(run 069), the command takes `scan_in` as an asynchronous input and asks
-for a `[[crossing]]` entry for each of 10 scan inputs.
+commit. fusion's fails drc for the same reason. The top's (SIGNOFF FAIL:
+21 passed; failed crossings, drc, lvs, goals; open routing, slack,
+electrical, levels) fails drc and lvs for the same reason, goals for the
+die area above, and `crossings`, new in this run: with setup taken off the
+scan inputs in func (run 069), the command takes `scan_in` as an
+asynchronous input and asks for a `[[crossing]]` entry for each of 10 scan
+inputs.
 
 CI passed (13 steps, about 18 minutes on the loaded machine) in a fresh
 clone of commit b783a6d with an empty HOME; the commits after it change
@@ -95,12 +98,13 @@ row for each run.
 - Floorplans (runs 070, 071, 076). seg_bank's lane floorplan routes with 0
   violations and passes LVS, DRC and the clock checks. fusion's floorplan of
   run 071 took its router violations from 1,149 to 71 (17 LVS shorts), now
-  at the macros' north ends. The top has 2 markers (M3 spacing). Open at
-  fusion and the top.
+  at the macros' north ends. The top has 2 markers (M3 spacing), and its
+  die grew to 377.622 um with seg_bank's wider outline (narrower channels
+  committed, not built). Open at fusion and the top.
 - Timing after routing (runs 074, 076, 077). The ECO, on by default for
-  seg_bank, took its setup from -35.0 to -22.3 ps at sign-off (lookup index
-  through the index compare into the SRAM write data) and routed to 0
-  violations. At the top it stopped on the congestion of the 44 `pred_*`
+  seg_bank, took its setup from -35.0 ps (its own reading of the route) to
+  -22.3 ps at sign-off (lookup index through the index compare into the
+  SRAM write data) and routed to 0 violations. At the top it stopped on the congestion of the 44 `pred_*`
   port buffers in the strip north of fusion, and with a whole global route
   it cost 57 ps (run 077), so it is off there; the top signs at -45.0 ps.
   fusion (no ECO) at -69.5 ps. Moving `fetch_valid` to the middle of the
@@ -113,13 +117,19 @@ row for each run.
   seg_bank's 12 slew pins (up to 1.8% over) are gone with the ECO's 10%
   slew margin (run 077, not yet in a full run); fusion has 4, the top 15,
   and with its ECO off the top's 378 ports have no buffer. Open.
-- IR (runs 072, 076). Sign-off's ir passes at every level. The own check, at the partitions' sign-off power (193.9 mW, against 163.5 mW in run 072), reads VSS 2.41% against 2.4% and VDD 4.16%, with the worst VDD drop at the top's own cells (26.2 mV, where VSS reads 7.6 mV): a VDD path to the top region that run 072's grid did not show on run 066's placement. Open.
+- IR (runs 072, 076). Sign-off's ir passes at every level. The own check, at
+  the partitions' sign-off power (193.9 mW, against 163.5 mW in run 072),
+  reads VSS 2.41% against 2.4% and VDD 4.16%, with the worst VDD drop at the
+  top's own cells (26.2 mV, where VSS reads 7.6 mV): a weakness of the VDD
+  path to the top region that run 072, on run 066's placement, did not show;
+  its cause has not been looked for. Open.
 - Utilization (run 076). 60.90% and 60.76% at the routed stage against
   56%. seg_bank's hold repair after the tree put 1,735 hold buffers on 568
   endpoints, most at the SRAM inputs whose clocks stand 23 to 41 ps late:
   most of its growth from 51.8% at placement. Open; no attempt.
-- `make signoff` (run 076). Stopped twice at the top, as above, and the
-  top's DRC windows take longer than the session. Open.
+- `make signoff` (run 076). Stopped twice at the top, as above; each
+  level's sign-off then ran through (the top's in 75 minutes, most of it
+  DRC). Open until one run goes through untouched.
 - Hand-off (run 075). `make handoff` builds and reads back every view, on
   run 066's databases; not run on run 076's.
 
