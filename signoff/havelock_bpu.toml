@@ -20,6 +20,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis with SI tied low, and the chains are stitched at placement"
 
+# The scan inputs carry data only in shift. In func their setup is off
+# (constraints, section RESET AND SCAN), so the crossing search takes them for
+# asynchronous inputs into the partitions' chains.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_fusion.scan_in", "u_seg_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in func and every scan mux selects D, so scan_in reaches no register's data; make scan-proof proves this on the final netlists, and shift times the chains"
+
 # Address bits that the specification leaves unused.
 [[allow]]
 what = "unread_input"
