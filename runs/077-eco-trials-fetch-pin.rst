@@ -110,3 +110,25 @@ stage (synthesis and floorplan only, in the same scratch folder) reads:
    floorplan: die 376.758 x 183.060 um, banks 130.896 x 86.400, fusion 99.792 x 136.080, top region 44.3 um high (14.6 needed)
 
 The top was not placed or routed with it.
+
+Top: the scan inputs as a static crossing
+-----------------------------------------
+
+Run 076's top failed ``crossings``: with setup taken off ``scan_in`` in
+func (run 069), the command takes the ten scan inputs for asynchronous
+inputs into the partitions' chains. They carry data only in shift, and
+``make scan-proof`` proves on the final netlists that with ``scan_en`` at 0
+they reach no register's data. Commit da77aa4 lists them in the top's
+sign-off configuration as one ``[[crossing]]`` of scheme ``static``, modes
+``func``, with that reason. ``signoff run --only crossings`` on run 076's
+top, with the configuration of that commit:
+
+.. code-block:: text
+
+   FAIL  crossings    3 of 4 items passed, 54 s
+           fail pending/*: nothing fails under the pending row havelock_bpu:crossings: remove the row
+           note: listed with a reason, and not verified: static/scan_in
+
+The crossing items pass, and the command prints the entry as not
+verified, as it does for every static scheme; the pending row is removed
+in the same commit.

@@ -94,7 +94,9 @@ row for each run.
   where the chains are stitched, and `make scan-proof` passes on run 076's
   final netlists. The top's sign-off now fails `crossings`, which takes
   the ten scan inputs for asynchronous inputs without a `[[crossing]]`
-  entry. Open at the top.
+  entry. Commit da77aa4 lists them as a static crossing in func, with the
+  scan proof as its reason, and `signoff run --only crossings` on run
+  076's top then passes them (run 077). Open until a full run.
 - Floorplans (runs 070, 071, 076). seg_bank's lane floorplan routes with 0
   violations and passes LVS, DRC and the clock checks. fusion's floorplan of
   run 071 took its router violations from 1,149 to 71 (17 LVS shorts), now
