@@ -25,11 +25,11 @@ is not the untouched run that the closure and the release need. The own
 checks were run by hand, with the recipe's own commands, beside the top's
 sign-off run. The top's die came out 0.864 um wider than the outline fixed
 at RTL freeze, since seg_bank's lane floorplan is wider and the channels
-were kept; a later commit narrows the channels (not yet built). Commits after
-c628b3a that change the flow (b17e3b2, 3916fb0, 7ffe0f0: the ECO's slew
-margin, the top's ECO off by default and `fetch_valid` moved) were tried
-only on run 076's databases (run 077), and `make signoff` has not run on
-them.
+were kept. The commits after 1b7c1bd that change the flow or the sign-off
+configuration (b17e3b2, 3916fb0, 7ffe0f0, 8ddbcdc, da77aa4: the ECO's slew
+margin, the top's ECO off by default, `fetch_valid` moved, narrower
+channels, the scan inputs listed as a static crossing) were tried only on
+run 076's databases (run 077), and `make signoff` has not run on them.
 
 | Target | Required | Run 076 | Run 066 | Source |
 |---|---|---|---|---|
