@@ -34,7 +34,25 @@ havelock_bpu_ECO=0`` at commit 1b7c1bd in the same folder, ran the final
 stage of every level again (the partitions renamed nothing and their views
 came out byte for byte the same, so nothing before the top's final stage
 ran again), every sign-off run and the own checks. The figures below are
-those of that third run unless a line says otherwise. So this is not the
+those of that third run unless a line says otherwise. It ended at 05:07
+UTC with these verdict lines:
+
+.. code-block:: text
+
+   PASS build seg_bank
+   PASS build fusion
+   SIGNOFF FAIL seg_bank (not signed off): 21 passed; failed: routing, drc, lvs, clocks; open: slack, electrical
+   PASS build havelock_bpu
+   SIGNOFF FAIL fusion (not signed off): 21 passed; failed: drc; open: routing, lvs, slack, clocks, electrical
+   SIGNOFF FAIL havelock_bpu (not signed off): 21 passed; failed: crossings, drc, lvs, goals; open: routing, slack, electrical, levels
+   PASS own xcheck
+   PASS own scan-cases
+   PASS own scan-proof
+   FAIL own check-levels
+   FAIL own flat-timing
+   FAIL own check-budgets
+   FAIL own ir-havelock_bpu
+   PASS own checks-bad So this is not the
 untouched run that the closure needs: the top's ECO is off, and the fix
 came midway.
 
@@ -149,8 +167,8 @@ At global route every worst path started at ``fetch_valid``, which enters
 over the west channel; its net ran down to the take gate under fusion and
 the take ran back up to the four banks (record 077 moves the pin).
 
-Sign-off of the top ran through in 75 minutes, 62 of them in its DRC
-windows, alongside the own checks:
+Sign-off of the top ran through in 75 minutes (its DRC item ended last,
+at 4,500 s):
 
 .. code-block:: text
 
@@ -183,9 +201,12 @@ that reaches a register, and wants a ``[[crossing]]`` entry for it.
 Own checks
 ----------
 
-Run by hand with the recipe's own commands (``make CHECK`` for each of
-``SIGNOFF_OWN``, in the recipe's order) while the top's sign-off run was
-in its DRC windows; the make run would have run them after it.
+First run by hand with the recipe's own commands (``make CHECK`` for each
+of ``SIGNOFF_OWN``, in the recipe's order) while the top's sign-off run was
+in its DRC windows, and then by the make run itself after the top's
+sign-off, which gave the same figures. The make run's verdict lines
+(``build/signoff_results.txt``) follow; the hand run's ``checks-bad`` was
+stopped so that the two would not share the flat check's folder.
 
 .. code-block:: text
 
@@ -211,7 +232,7 @@ in its DRC windows; the make run would have run them after it.
    FAIL own ir-havelock_bpu VDD 4.16% (26.2 mV at the top's cells), VSS
                            2.41% (15.2 mV), limit 2.4%, at partitions of
                            193.9 mW and top cells of 4.4 mW
-   (checks-bad: still running when this record was written)
+   PASS own checks-bad     every own check failed on its bad input
 
 Against run 066: flat setup -217.7 to -74.6 ps, flat hold -24.0 to -11.4
 ps, budget misses 31 to 8, register-mean spread 112.9 to 36.1 ps at SS

@@ -22,10 +22,10 @@ and in its scan shift (its netlist gave 14 nets the names of their
 buffers, mended in commit 1b7c1bd), and was finished in the same folder at
 commit 1b7c1bd with the top's ECO off from make's command line. So run 076
 is not the untouched run that the closure and the release need. The own
-checks were run by hand, with the recipe's own commands, beside the top's
-sign-off run. The top's die came out 0.864 um wider than the outline fixed
-at RTL freeze, since seg_bank's lane floorplan is wider and the channels
-were kept. The commits after 1b7c1bd that change the flow or the sign-off
+checks ran by hand beside the top's sign-off run, and again in the make
+run after it, with the same figures. The top's die came out 0.864 um
+wider than the outline fixed at RTL freeze, since seg_bank's lane
+floorplan is wider and the channels were kept. The commits after 1b7c1bd that change the flow or the sign-off
 configuration (b17e3b2, 3916fb0, 7ffe0f0, 8ddbcdc, da77aa4: the ECO's slew
 margin, the top's ECO off by default, `fetch_valid` moved, narrower
 channels, the scan inputs listed as a static crossing) were tried only on
@@ -70,8 +70,8 @@ asynchronous input and asks for a `[[crossing]]` entry for each of 10 scan
 inputs.
 
 CI passed (13 steps, about 18 minutes on the loaded machine) in a fresh
-clone of commit b783a6d with an empty HOME; the commits after it change
-documents and the pending rows of the sign-off configuration.
+clone of commit 78fcc72 with an empty HOME; the commits after it change
+only documents.
 
 ## What is closed and what is open
 
