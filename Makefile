@@ -259,7 +259,8 @@ scan-cases:
 # Every level to GDS with its views and its scan shift, the sign-off command
 # on each level in a folder of its own, and then the project's own checks.
 # The two partitions build side by side; their sign-off runs go alongside
-# the top's build, and the top's run reads their reports, so it comes last.
+# the top's build, and the top's run reads their reports, so it comes after
+# them, alongside the project's own checks, which read only the built levels.
 # A failed step does not stop the next, and each step's verdict is a line of
 # build/signoff_results.txt. Only SIGNOFF PASS at every level, with every
 # build step and own check passed, signs the design off.
@@ -278,9 +279,9 @@ signoff:
 	@mkdir -p $(BUILD) && : > $(SIGNOFF_RESULTS)
 	@{ $(call signoff_build,seg_bank); } & { $(call signoff_build,fusion); } & wait
 	@{ $(call signoff_run,seg_bank); } & { $(call signoff_run,fusion); } & { $(call signoff_build,havelock_bpu); } & wait
-	@$(call signoff_run,havelock_bpu)
-	@for check in $(SIGNOFF_OWN); do \
+	@{ $(call signoff_run,havelock_bpu); } & \
+	{ for check in $(SIGNOFF_OWN); do \
 	  if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; \
 	  then echo "PASS own $$check"; else echo "FAIL own $$check"; fi | tee -a $(SIGNOFF_RESULTS); \
-	done
+	done; } & wait
 	@! grep -qv "^PASS build\|^PASS own\|^SIGNOFF PASS" $(SIGNOFF_RESULTS)
