@@ -89,7 +89,7 @@ $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/stamps/pdn.sha
 
 # PLACEMENT
 $(BUILD)/$(1)/stamps/place.sha: $(BUILD)/$(1)/3_pdn.odb FORCE
-	$$(call stamp,$$< $$($(1)_PLACE_TCL) flow/common/scan.tcl $$($(1)_SDC) flow/scripts/reports.tcl $$($(1)_COMMON))
+	$$(call stamp,$$< $$($(1)_PLACE_TCL) flow/common/scan.tcl flow/common/ports.tcl $$($(1)_SDC) flow/scripts/reports.tcl $$($(1)_COMMON))
 
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/stamps/place.sha
 	$$($(1)_ENV) $(OPENROAD) $$($(1)_PLACE_TCL) > $(BUILD)/$(1)/logs/4_place.log 2>&1 \

@@ -32,34 +32,10 @@ estimate_parasitics -placement
 set scan_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 unset_case_analysis [get_ports scan_en]
 
-# PORT BUFFERS
-# Every port that switches gets a buffer next to its pin, except one whose
-# pin lies farther than port_buffer_reach from any row: at the top a buffer
-# for fetch_addr[5], whose pin is over fusion, stood 51 um away and its net
-# ran round fusion (-587.9 ps). The pred_* pins have a strip of rows above
-# fusion for theirs.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set straight {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] == 0} continue
-  set box [$bterm getBBox]
-  set reach 1e9
-  foreach row [$block getRows] {
-    set rbox [$row getBBox]
-    set dx [expr {max([$rbox xMin] - [$box xMax], [$box xMin] - [$rbox xMax], 0)}]
-    set dy [expr {max([$rbox yMin] - [$box yMax], [$box yMin] - [$rbox yMax], 0)}]
-    set reach [expr {min($reach, double($dx + $dy) / $dbu)}]
-  }
-  if {[info exists port_buffer_reach] && $reach > $port_buffer_reach} {
-    lappend straight [get_nets [$net getName]]
-  }
-}
-if {[llength $straight]} { set_dont_touch $straight }
+# PORT BUFFERS (flow/common/ports.tcl)
+source flow/common/ports.tcl
 if {![info exists port_buffer]} { set port_buffer BUFx4f_ASAP7_75t_R }
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-if {[llength $straight]} { unset_dont_touch $straight }
+buffer_ports_near_rows $port_buffer
 
 repair_design
 set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]

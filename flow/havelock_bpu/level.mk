@@ -45,7 +45,7 @@ $(BUILD)/havelock_bpu/3_pdn.odb: $(BUILD)/havelock_bpu/stamps/pdn.sha
 	  || { grep -v "STA-1212\|STA-1111" $(havelock_bpu_LOG) | tail -20; exit 1; }
 
 $(BUILD)/havelock_bpu/stamps/place.sha: $(BUILD)/havelock_bpu/3_pdn.odb FORCE
-	$(call stamp,$< constraints/havelock_bpu.sdc flow/scripts/reports.tcl $(havelock_bpu_COMMON))
+	$(call stamp,$< constraints/havelock_bpu.sdc flow/scripts/reports.tcl flow/common/ports.tcl $(havelock_bpu_COMMON))
 
 $(BUILD)/havelock_bpu/4_place.odb: $(BUILD)/havelock_bpu/stamps/place.sha
 	$(havelock_bpu_ENV) $(OPENROAD) flow/havelock_bpu/place.tcl > $(havelock_bpu_LOG) 2>&1 \

@@ -63,7 +63,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # PARTITION GRID
 # Only a connection: the partitions bring their own M6 straps as pins.
 # pdngen's V6 cuts otherwise stand closer than the deck allows.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $macros -halo "$row_halo_x $row_halo_y $row_halo_x $row_halo_y"
+# The first rows stand one row height (row_halo_y) from a partition's north
+# and south edges, and their rail there reaches 9 nm into a halo of that
+# height, where pdngen drops its via stacks: in run 076 the VDD rail of the
+# first row over fusion reached M7 only through 50 um of M1 and M2 (26.2 mV
+# at its cells in the own IR check, against 7.6 mV on VSS). The halo is
+# therefore 20 nm short of a row height, so that it still cuts the rail on
+# the partition's edge and no longer the first row's.
+set pdn_halo_y [expr {$row_halo_y - 0.02}]
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $macros -halo "$row_halo_x $pdn_halo_y $row_halo_x $pdn_halo_y"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen

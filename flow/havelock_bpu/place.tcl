@@ -176,6 +176,20 @@ estimate_parasitics -placement
 # fanout are repaired, and held again for timing repair.
 set scan_mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 unset_case_analysis [get_ports scan_en]
+# PORT BUFFERS (flow/common/ports.tcl), after the roots and the chains,
+# which name the nets at the pins. Ports whose pins lie over a partition
+# keep their nets.
+# buffer_ports leaves fetch_addr[5] alone, whose loads are the two roots
+# under dont_touch (RSZ-0085), so its buffer goes in by hand, in the rows
+# north of fusion under its pin.
+source flow/common/ports.tcl
+if {![info exists port_buffer]} { set port_buffer BUFx4f_ASAP7_75t_R }
+buffer_ports_near_rows $port_buffer
+set fetch_pin [[$block findBTerm {fetch_addr[5]}] getBBox]
+foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
+insert_buffer -net {fetch_addr[5]} -load_pins [get_pins {fetch_root_*/A}] -buffer_cell $port_buffer \
+  -location [list [ord::dbu_to_microns [$fetch_pin xMin]] [expr {$north_y + 1.5}]] -buffer_name fetch_port
+foreach {name x y} $roots { set_dont_touch [get_cells ${name}*] }
 repair_design
 set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
 set held [hold_to_budgets]
