@@ -883,6 +883,39 @@ written, read from the reports of that time.
      - 8.9%
      - 898.6
      - fetch_valid at the middle of the north edge: TNS -1.78 to -0.07 ns
+   * - 079
+     - havelock_bpu
+     - global route
+     - -18.2
+     - -0.03
+     - +3.4
+     - 0
+     - not run
+     - 9.4%
+     - 935.2
+     - 460 port buffers at the top's placement (fetch_addr[5] by hand), on run 076's partitions
+   * - 079
+     - havelock_bpu
+     - final (trial)
+     - -16.3
+     - -0.02
+     - -0.5
+     - 0
+     - 2
+     - 89.9%
+     - 8,947.3
+     - port buffers and the first rows' via stacks: sign-off setup -13.8 ps, 0 ports without a buffer, own IR 2.40% / 2.38%, register means 27.2 / 28.8 ps
+   * - 079
+     - fusion
+     - final (ECO trial)
+     - -170.6
+     - -20.15
+     - +2.0
+     - 0
+     - 162
+     - 97.4%
+     - 8,779.2
+     - ECO on run 076's fusion: hold closes, a hold cell on a 33.2 fF net costs 100 ps of setup; ECO stays off
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -64,7 +64,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Only a connection: the partitions bring their own M6 straps as pins.
 # pdngen's V6 cuts otherwise stand closer than the deck allows.
 # The first rows stand one row height (row_halo_y) from a partition's north
-# and south edges, and their rail there reaches 9 nm into a halo of that
+# and south edges, and their rail there reaches 3 nm into a halo of that
 # height, where pdngen drops its via stacks: in run 076 the VDD rail of the
 # first row over fusion reached M7 only through 50 um of M1 and M2 (26.2 mV
 # at its cells in the own IR check, against 7.6 mV on VSS). The halo is
