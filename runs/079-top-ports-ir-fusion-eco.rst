@@ -85,19 +85,33 @@ reads only the figures of a full run and reports nothing here):
    PASS  VDD  worst 15.10 mV (2.40%) over 120 feed points, at the pins in mV: u_fusion 7.51, u_seg_bank0 15.06, u_seg_bank1 15.12, u_seg_bank2 13.91, u_seg_bank3 13.97, top cells 7.81
    PASS  VSS  worst 15.00 mV (2.38%) over 120 feed points, at the pins in mV: u_fusion 7.50, u_seg_bank0 13.77, u_seg_bank1 14.39, u_seg_bank2 14.37, u_seg_bank3 14.98, top cells 6.43
 
-========================================  ==================  ==================
-Top, on run 076's partitions              run 076             trial (822d322)
-========================================  ==================  ==================
-Ports with no buffer (sign-off)           378                 0
-Setup at global route (ps)                -89.4               -18.2
-Setup at SS, sign-off (ps)                -45.0               -13.8 (1 endpoint)
-Hold at FF, sign-off (ps)                 pass                -0.5 (1 endpoint)
-Pins over the slew limit at SS            15 (557.6 ps)       10 (402.9 ps)
-Routing markers                           2                   2
-Register means at SS / FF (ps)            36.1 / 28.5         27.2 / 28.8
-Own IR check, VDD / VSS                   4.16% / 2.41%       2.40% / 2.38%
-VDD drop at the top's cells (mV)          26.2                7.8
-========================================  ==================  ==================
+==================================  ==============  ==============  ==============
+Top                                 run 076         run 078         trial (822d322)
+==================================  ==============  ==============  ==============
+Partitions under the top            run 076's       run 078's       run 076's
+Ports with no buffer (sign-off)     378             not reached     0
+Setup at global route (ps)          -89.4           -30.7           -18.2
+Setup at SS, final stage (ps)       not recorded    -16.1           -16.3
+Hold at FF, final stage (ps)        not recorded    +3.5            -0.5
+Setup at SS, sign-off (ps)          -45.0           not reached     -13.8 (1 endpoint)
+Hold at FF, sign-off (ps)           pass            not reached     -0.5 (1 endpoint)
+Pins over the slew limit at SS      15 (557.6 ps)   not reached     10 (402.9 ps)
+Routing markers                     2               not reached     2
+Register means at SS / FF (ps)      36.1 / 28.5     33.3 / 29.2     27.2 / 28.8
+Own IR check, VDD / VSS             4.16% / 2.41%   5.78% / 2.38%   2.40% / 2.38%
+VDD drop at the top's cells (mV)    26.2            36.4            7.8
+==================================  ==============  ==============  ==============
+
+Run 078's column is what that run had reached when the machine stopped
+(its top's sign-off run had not ended; record 078). Run 078 holds the
+commits after run 076 (``fetch_valid`` moved, channels of 7.58 um, the
+ECO's slew margin) but not 822d322, so the setup gain against run 076 at
+global route and at the final stage comes mostly from those commits, not
+from the port buffers: against run 078 the trial gains 12.5 ps at global
+route and nothing at the final stage, and loses 4.0 ps of hold at FF on
+one scan input. What the trial's commit does gain is every port
+buffered and the VDD drop at the top's cells (36.4 mV in run 078, 7.8 mV
+in the trial).
 
 Both IR rails now pass the top's 2.4%, VDD by 0.02 mV: the banks' supply
 pins on the west edge are the worst nodes on both rails. The register

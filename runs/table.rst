@@ -883,6 +883,28 @@ written, read from the reports of that time.
      - 8.9%
      - 898.6
      - fetch_valid at the middle of the north edge: TNS -1.78 to -0.07 ns
+   * - 078
+     - seg_bank
+     - final (ECO)
+     - -23.0
+     - not kept
+     - +3.5
+     - 0
+     - 0
+     - 93.0%
+     - not kept
+     - release run at a6b49c1, ended by a machine stop: sign-off setup -21.6 ps, no slew pin left (record 078)
+   * - 078
+     - havelock_bpu
+     - final
+     - -16.1
+     - not kept
+     - +3.5
+     - 0
+     - 2
+     - 89.9%
+     - not kept
+     - fetch_valid moved and channels of 7.58 um: -30.7 ps at global route; own IR VDD 5.78%; no top verdict before the stop
    * - 079
      - havelock_bpu
      - global route
