@@ -299,8 +299,9 @@ Level              Power (mW)             Static IR drop                        
 =================  =====================  ======================================  ========
 ``seg_bank``       23.7 each              no open sign-off item                   0.6%
 ``fusion``         26.7                   no open sign-off item                   0.6%
-``havelock_bpu``   123.1, partitions      VSS 3.15%, VDD passes (sign-off); own   2.4%
-                   included               check VDD 2.24%, VSS 3.97%
+``havelock_bpu``   123.1, partitions      sign-off ir passes (run 076); own       2.4%
+                   included               check VDD 5.78%, VSS 2.38% (run 078),
+                                          VDD 2.40%, VSS 2.38% (run 079 trial)
 =================  =====================  ======================================  ========
 
 The power figures are those of the sign-off power run of run 066
@@ -526,32 +527,42 @@ Port groups                            Far end                                 W
 Open points
 -----------
 
-Each of these stands in ``signoff/pending`` with its figure (run 066):
+Each of these stands in ``signoff/pending`` with its figure. The figures
+are those of run 078 (commit a6b49c1, ended by a machine stop before the
+top's verdict) where it reached them, of run 076 otherwise, and of the top
+trial of run 079 (commit 822d322, on run 076's partitions) where that
+trial is named:
 
-* Timing after routing. Setup at SS misses by 141.5 ps in seg_bank
-  (``lookup_index`` into the western SRAMs), 97.7 ps in fusion (``rst_n``
-  into the training registers) and 96.9 ps at the top. Hold at FF misses
-  in every level. No level repairs timing after detailed routing unless
-  its ECO stage runs, and no ECO run has yet ended at every level.
-* Routing and layout. Router violations are left in every level (seg_bank
-  157, fusion 1,149, top 27), and their shorts also fail LVS. The top's 27
-  lie mostly on the ``pred_*`` nets over fusion at the north edge.
-* Electrical. Some pins exceed the 320 ps slew limit at every level, and
-  no port is buffered without the ECO stage. Fusion's register clock pins
-  reach 83.7 ps of slew at TT against 60 ps.
-* Clock balance across levels and the port budgets (sections Clock and
-  Budgets as met).
-* Static IR drop of the top on VSS (section Power).
+* Timing after routing. Setup at SS misses by 21.6 ps in seg_bank
+  (``lookup_index[2]`` through the index compare, run 078), 69.5 ps in
+  fusion (``lookup_set[1]`` into ``u_row_buffer.fusion_hold``, runs 076
+  and 078) and 13.8 ps at the top (``fetch_addr[29]``, run 079 trial;
+  45.0 ps in run 076). Hold at FF misses in fusion by 11.5 ps on 36 scan
+  inputs, and at the top by 0.5 ps on one scan input (run 079 trial).
+  seg_bank repairs timing after routing in its ECO stage; fusion and the
+  top have none.
+* Routing and layout. fusion has 71 router violations (73 markers) at the
+  north ends of its macros, whose shorts fail LVS (17); the top has 2
+  markers (run 079 trial). seg_bank routes clean.
+* Electrical. fusion has 4 pins over the 320 ps slew limit and the top 10
+  (run 079 trial); every port of every level is buffered from commit
+  822d322. fusion's register clock pins reach 65.6 ps of slew at TT at 10
+  pins against 60 ps.
+* Clock balance across levels: the register means spread 33.3 ps at SS
+  against 30 (run 078), and 4 of 161 port groups miss their budgets
+  (sections Clock and Budgets as met).
+* Flat timing across both levels misses setup at SS by 43.9 ps
+  (``fetch_addr[6]`` into ``u_fusion``) and hold at FF by 11.4 ps inside
+  ``u_fusion`` (run 078).
+* Utilization: 60.91% and 60.76% at the routed stage against 56%.
 
 The README also lists these, which bear on the figures above:
 
-* Flat timing across both levels misses at SS by 217.7 ps (``scan_in[4]``
-  into ``u_seg_bank2``), and misses hold at FF by 24.0 ps inside
-  ``u_seg_bank0``.
 * The budget check reads the top's SDC before its parasitics, and it and
   flat timing read each level's one SPEF for both corners.
-* A plain ``make signoff`` from an empty folder has not yet run through at
-  the current commit. Run 066 needed the top's global-route fix midway.
+* A plain ``make signoff`` from an empty folder has not yet run through
+  untouched at any commit: run 076 needed two fixes midway and run 078
+  ended with its machine.
 
 These points concern the hand-off itself:
 
