@@ -307,9 +307,12 @@ Level              Power (mW)             Static IR drop                        
 The power figures are those of the sign-off power run of run 066
 (``power_mw`` in ``runs/signoff.csv``). The top's run counts each partition
 instance at the power of its own run, which leaves about 1.7 mW for the
-top's own cells. The own IR check of run 066 takes the requirements' SRAM
-powers instead (163.5 mW for the partitions). Its drop on VSS lies at the
-top's cells.
+top's own cells. The own IR check of run 066 took the requirements' SRAM
+powers instead (163.5 mW for the partitions); from run 076 it takes the
+partitions' sign-off power, 193.9 mW. In run 078 its worst VDD drop lay
+at the top's first row north of fusion, whose rail had no via stack under
+the partition's grid halo; the halo of commit 822d322 is 20 nm short of a
+row height, which gives that rail its stacks (run 079 trial).
 
 Timing views
 ------------
