@@ -938,6 +938,28 @@ written, read from the reports of that time.
      - 97.4%
      - 8,779.2
      - ECO on run 076's fusion: hold closes, a hold cell on a 33.2 fF net costs 100 ps of setup; ECO stays off
+   * - 080
+     - seg_bank, fusion
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0, 71
+     - 
+     - 
+     - release run at cff1c4d: seg_bank SIGNOFF OPEN (slack), fusion SIGNOFF OPEN; the top not out when recorded
+   * - 081
+     - seg_bank
+     - global route (trial)
+     - -30.0
+     - -4.00
+     - +2.8
+     - 0
+     - not run
+     - 59.5%
+     - 3,254.6
+     - SRAM clock pins at the registers' mean: 1.2 points of utilization for 15.7 ps of setup, more hold buffers; stays at -30 ps
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
