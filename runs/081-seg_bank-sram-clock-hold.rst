@@ -42,9 +42,10 @@ Hold WNS at FF, global route (ps)   +2.7                +2.8
 
 The trial takes 1.2 points of utilization off at global route but costs
 15.7 ps of setup, and it puts in more hold buffers, not fewer: with the
-SRAM clocks earlier, hold at the tree fails at 1,170 endpoints, most of
-them scan inputs between the table rows (the worst after repair is
-``row_bits[250]`` to ``row_bits[228]/SI``), and the cells saved come from
-the repair's choice of smaller cells, not from fewer buffers. The SRAM
-lead is not the main cause of the growth. The setting stays at -30 ps.
-The trial was not routed, so its sign-off figures are not known.
+SRAM clocks earlier, hold at the tree fails at 1,170 endpoints. The worst
+hold path left after the tree's repair is a scan input between table rows
+(``row_bits[250]`` to ``row_bits[228]/SI``); which endpoints failed before
+the repair, and why fewer buffers' worth of area stands at global route
+despite more buffers, were not read. The SRAM lead is not shown to be the
+main cause of the growth. The setting stays at -30 ps. The trial was not
+routed, so its sign-off figures are not known.

@@ -18,7 +18,10 @@ level has reached SIGNOFF PASS, and the own checks of levels, flat
 timing and budgets fail. The release run, `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of
 commit cff1c4d, began at 11:37 UTC on 2026-12-22 and had not ended when
-this README was written; its results are not in this commit. The run
+this README was written: seg_bank and fusion have signed as SIGNOFF OPEN
+(seg_bank open only on slack; fusion on routing, lvs, slack, clocks and
+electrical), and the top's verdict and the own checks are not in this
+commit (`runs/080-release-run-partitions.rst`). The run
 before it (run 078, commit a6b49c1, `runs/078-make-signoff-stopped.rst`)
 ended when its machine stopped, before the top's verdict.
 
@@ -133,10 +136,14 @@ row for each run.
   short of a row (commit 822d322) the trial of run 079 read VDD 2.40% and
   VSS 2.38%, both inside the top's 2.4%, VDD by 0.02 mV. Open until a full
   run.
-- Utilization (run 076). 60.90% and 60.76% at the routed stage against
-  56%. seg_bank's hold repair after the tree put 1,735 hold buffers on 568
-  endpoints, most at the SRAM inputs whose clocks stand 23 to 41 ps late:
-  most of its growth from 51.8% at placement. Open; no attempt.
+- Utilization (runs 076, 078, 081). 60.91% and 60.76% at the routed stage
+  against 56% (run 078). A first attempt, seg_bank's SRAM clock pins at the
+  registers' mean instead of 30 ps after it, took 1.2 points off at global
+  route for 15.7 ps of setup and more hold buffers, and was not kept (run
+  081). seg_bank's hold repair at global route put 1,735 hold buffers on
+  568 endpoints in run 080 (57.3% at the tree, 60.7% after it); the worst
+  hold path at the tree ends at an SRAM input whose clock stands 63 ps
+  after its launching register at FF. Open; one attempt.
 - `make signoff` (runs 076, 078). Run 076 stopped twice at the top; run
   078 went through the partitions and the top's build untouched and ended
   with its machine, in the top's sign-off run. Since commit a6b49c1 the
