@@ -20,8 +20,9 @@ SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of
 commit cff1c4d, began at 11:37 UTC on 2026-12-22 and had not ended when
 this README was written: seg_bank and fusion have signed as SIGNOFF OPEN
 (seg_bank open only on slack; fusion on routing, lvs, slack, clocks and
-electrical), and the top's verdict and the own checks are not in this
-commit (`runs/080-release-run-partitions.rst`). The run
+electrical), the own checks ended (levels fails on utilization alone,
+flat timing and budgets fail, IR passes), and the top's verdict is not
+in this commit (`runs/080-release-run-partitions.rst`). The run
 before it (run 078, commit a6b49c1, `runs/078-make-signoff-stopped.rst`)
 ended when its machine stopped, before the top's verdict.
 
@@ -39,14 +40,14 @@ is in commit cff1c4d; `make signoff` has not yet finished on it.
 | Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top -0.3 ps (flow reports, run 076) | -19.7, -51.8, -2.5 ps |
 | Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -21.6 ps (run 078), fusion -69.5 ps (runs 076, 078), top -45.0 ps (run 076); the top's final stage -16.1 ps (run 078) and sign-off -13.8 ps in the trial of run 079 | -141.5, -97.7, -96.9 ps |
 | Hold at every corner (sign-off) | no violation | seg_bank passes (run 078); fusion -11.5 ps at FF, -5.7 ps at TT on 36 scan inputs (runs 076, 078); top passes in run 076, -0.5 ps at FF at one scan input in the trial of run 079 | -41.1, -7.6, -5.1 ps |
-| Register means of the six level instances | within 30 ps at SS and FF | spread 33.3 ps at SS (u_seg_bank2 413.3, u_seg_bank1 380.0 ps), 29.2 ps at FF (check-levels, run 078); 27.2 / 28.8 ps in the trial of run 079 | 112.9 / 119.3 ps |
-| Flat timing, both corners, extracted | closes | SS setup -43.9 ps (`fetch_addr[6]` into u_fusion), FF hold -11.4 ps inside fusion (flat-timing, run 078) | SS -217.7 ps, FF hold -24.0 ps |
-| Port budgets | 161 groups met | 4 short: u_seg_bank0 `train_tag` 23.2, `train_valid` 12.9, `fetch_valid` 4.7 ps, u_fusion `fetch_addr` 21.4 ps (check-budgets, run 078) | 31 short |
+| Register means of the six level instances | within 30 ps at SS and FF | spread 21.1 ps at SS and 17.8 ps at FF, both passing (check-levels, run 080); 33.3 / 29.2 ps in run 078 | 112.9 / 119.3 ps |
+| Flat timing, both corners, extracted | closes | SS setup -39.7 ps inside u_fusion, FF hold -11.4 ps inside fusion (flat-timing, run 080; -43.9 ps in run 078) | SS -217.7 ps, FF hold -24.0 ps |
+| Port budgets | 161 groups met | 11 short, worst u_seg_bank0 `train_tag` -48.7 ps (check-budgets, run 080); 4 short in run 078 | 31 short |
 | Routing (sign-off markers) | none | seg_bank 0, fusion 73 (71 router violations), top 2 (runs 076, 078; the top 2 in the trial of run 079) | 157, 1,149, 27 violations |
 | LVS (layout trace) | no short or open | seg_bank passes (run 078), fusion 17 shorts (runs 076, 078), top passes (run 076) | 35, 98, 2 shorts |
 | DRC (windows drawn) | none | passes at every level (run 076; the partitions in run 078) | every level fails |
 | Clocks (tree, slew, port-register window) | pass | seg_bank passes (run 078), fusion 65.6 ps of slew at TT at 10 pins against 60 (runs 076, 078), top passes (run 076 and the trial of run 079) | every level fails |
-| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level (run 076); own check VDD 5.78% (36.4 mV at the top's first row north of fusion), VSS 2.38% (run 078); VDD 2.40%, VSS 2.38%, both passing, with the via stacks of commit 822d322 (trial of run 079) | VSS 3.15% at the top |
+| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level (run 076); own check VDD 2.40%, VSS 2.38%, both passing, with the via stacks of commit 822d322 (run 080); VDD 5.78% in run 078 | VSS 3.15% at the top |
 | Slew and port buffers | 320 ps; a buffer at each port | seg_bank none over (run 078), fusion 4 pins at up to 334.1 ps (runs 076, 078), top 10 pins at up to 402.9 ps and every port buffered (trial of run 079; 15 pins and 378 unbuffered ports in run 076) | 51, 62, 20 pins; 21, 278, 322 ports |
 | Utilization (cells over core less macros, routed, before fill) | 56% | 60.91% and 60.76% (the check's window 54 to 57%) (check-levels, run 078) | 60.6% and 61.1% |
 | SLVT share | at most 35% | seg_bank 14.4%, fusion 10.2%, top 7.7%; 12.9% of the die's 134,094 cells (check-levels, run 076) | 15.5% of the die's cells |
