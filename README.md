@@ -87,7 +87,9 @@ row for each run.
   413.3 ps, u_seg_bank1 at 380.0) and 29.2 ps at FF, against 30 (36.1 and
   28.5 ps in run 076). The trial of run 079 read 27.2 and 28.8 ps, inside
   the limit by chance: the partition pins move against the tree's targets
-  by up to 26 ps between the tree and the final stage. fusion's clock slew at TT is down to 65.6 ps at 10 pins
+  by up to 26 ps between the tree and the final stage.
+  In run 080 (commit cff1c4d) they spread 21.1 ps at SS and 17.8 ps at FF,
+  both within 30. fusion's clock slew at TT is down to 65.6 ps at 10 pins
   (83.7 ps at 65 pins in run 066), against 60. Open.
 - Reset (runs 068, 076). `rst_n` is registered at the top and at each
   partition's entry; no reset path is among the worst of any level in run
