@@ -960,6 +960,28 @@ written, read from the reports of that time.
      - 59.5%
      - 3,254.6
      - SRAM clock pins at the registers' mean: 1.2 points of utilization for 15.7 ps of setup, more hold buffers; stays at -30 ps
+   * - 084a
+     - seg_bank
+     - global route (trial)
+     - -55.0
+     - -12.97
+     - -5.5
+     - 0
+     - not run
+     - 56.8%
+     - 3,234.6
+     - write-data latch on the SRAMs: 3,389 hold cells to 1,006, 59.1% on the release outline, 41 ps of setup lost on the index path; not kept
+   * - 084b
+     - seg_bank
+     - global route (trial)
+     - -37.2
+     - -4.78
+     - -6.4
+     - 0
+     - not run
+     - 56.8%
+     - 3,233.1
+     - write-data latch with the SRAM clock aimed 70 ps late: setup moves to the read side; not kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
