@@ -40,6 +40,18 @@ The failing hold endpoints of seg_bank, read on a copy of run 082's
    global-route parasitics:   498 endpoints, 497 wd_in and 1 we_in, worst -61.4 ps, median -31.0 ps
    worst: u_table_unit.lane[0].row[0].row_bits[94]/QN -> u_t_even.u_macro/wd_in[94]
 
+By what each hold cell's chain feeds in the final databases (a register's
+scan input, other logic, or both, followed through chains of hold cells):
+
+=================================  ==============  ==============
+run 082, ``6_final.odb``           seg_bank        fusion
+=================================  ==============  ==============
+hold cells                         3,474           2,880
+feeding logic only                 2,243           1,114
+feeding scan inputs and logic      1,065           1,319
+feeding scan inputs only           166             447
+=================================  ==============  ==============
+
 So the hold cells of seg_bank sit on the SRAMs' 512 write-data pins,
 launched by the table's row registers through the write-data select. The
 fakeram view asks 50 ps of hold at every corner, and the SRAM clock pins
@@ -106,5 +118,7 @@ the same data is the latest path of the bank, so a delay at the pin costs
 area and a delay in the path costs setup. Two causes stay untried: a
 write-data register next to the macros clocked with them, which takes
 the index compare out of the write-data path, and the bank outlines
-inside the fixed die. The fusion hold cells (3.3 points) were not read
-by endpoint.
+inside the fixed die. fusion's hold cells (3.3 points) were not read by endpoint; more
+than half of them feed scan inputs, alone or with logic, so the chain
+order and the clock skew between neighbours in a chain are a cause there
+that this record did not try.
