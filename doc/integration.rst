@@ -301,7 +301,7 @@ Level              Power (mW)             Static IR drop                        
 ``fusion``         26.7                   no open sign-off item                   0.6%
 ``havelock_bpu``   123.1, partitions      sign-off ir passes (run 076); own       2.4%
                    included               check VDD 5.78%, VSS 2.38% (run 078),
-                                          VDD 2.40%, VSS 2.38% (run 079 trial)
+                                          VDD 2.40%, VSS 2.38% (runs 080, 082)
 =================  =====================  ======================================  ========
 
 The power figures are those of the sign-off power run of run 066
@@ -531,41 +531,33 @@ Open points
 -----------
 
 Each of these stands in ``signoff/pending`` with its figure. The figures
-are those of run 078 (commit a6b49c1, ended by a machine stop before the
-top's verdict) where it reached them, of run 076 otherwise, and of the top
-trial of run 079 (commit 822d322, on run 076's partitions) where that
-trial is named:
+are those of run 082, the release run (commit 7c408fb):
 
 * Timing after routing. Setup at SS misses by 21.6 ps in seg_bank
-  (``lookup_index[2]`` through the index compare, run 078), 69.5 ps in
-  fusion (``lookup_set[1]`` into ``u_row_buffer.fusion_hold``, runs 076
-  and 078) and 13.8 ps at the top (``fetch_addr[29]``, run 079 trial;
-  45.0 ps in run 076). Hold at FF misses in fusion by 11.5 ps on 36 scan
-  inputs, and at the top by 0.5 ps on one scan input (run 079 trial).
-  seg_bank repairs timing after routing in its ECO stage; fusion and the
-  top have none.
+  (``lookup_index[2]`` through the index compare), 69.5 ps in fusion
+  (``lookup_set[1]`` into ``u_row_buffer.fusion_hold``) and 25.1 ps at the
+  top (``fetch_addr[36]`` into ``u_fetch_history``, two endpoints behind one
+  unbuffered 143 um wire). Hold at FF misses in fusion by 11.5 ps on 36
+  scan inputs; the top and seg_bank pass hold at every corner. seg_bank
+  repairs timing after routing in its ECO stage; fusion and the top have
+  none.
 * Routing and layout. fusion has 71 router violations (73 markers) at the
-  north ends of its macros, whose shorts fail LVS (17); the top has 2
-  markers (run 079 trial). seg_bank routes clean.
+  north ends of its macros, whose shorts fail LVS (17); the top has 3
+  spacing markers. seg_bank routes clean. DRC passes at every level.
 * Electrical. fusion has 4 pins over the 320 ps slew limit and the top 10
-  (run 079 trial); every port of every level is buffered from commit
-  822d322. fusion's register clock pins reach 65.6 ps of slew at TT at 10
-  pins against 60 ps.
-* Clock balance across levels: the register means spread 33.3 ps at SS
-  against 30 (run 078), and 4 of 161 port groups miss their budgets
-  (sections Clock and Budgets as met).
-* Flat timing across both levels misses setup at SS by 43.9 ps
-  (``fetch_addr[6]`` into ``u_fusion``) and hold at FF by 11.4 ps inside
-  ``u_fusion`` (run 078).
+  (worst 456.6 ps, the far end of the same 143 um wire); every port of
+  every level is buffered. fusion's register clock pins reach 65.6 ps of
+  slew at TT at 10 pins against 60 ps.
+* Budgets: 11 of 161 port groups miss (section Budgets as met); the
+  register means spread 21.1 ps at SS and 17.8 ps at FF, within 30.
+* Flat timing across both levels misses setup at SS by 39.7 ps inside
+  ``u_fusion`` and hold at FF by 11.4 ps inside ``u_fusion``.
 * Utilization: 60.91% and 60.76% at the routed stage against 56%.
 
 The README also lists these, which bear on the figures above:
 
 * The budget check reads the top's SDC before its parasitics, and it and
   flat timing read each level's one SPEF for both corners.
-* A plain ``make signoff`` from an empty folder has not yet run through
-  untouched at any commit: run 076 needed two fixes midway and run 078
-  ended with its machine.
 
 These points concern the hand-off itself:
 

@@ -17,30 +17,30 @@ fusion,wire_length_um,297117
 havelock_bpu,bench_predictions_per_cycle,1
 havelock_bpu,bench_updates_per_cycle,0.515
 havelock_bpu,bench_write_fraction,0.258
-havelock_bpu,cell_area_um2,818.609
-havelock_bpu,core_area_um2,68923.6
-havelock_bpu,die_area_um2,69127.5
+havelock_bpu,cell_area_um2,850.801
+havelock_bpu,core_area_um2,68765.9
+havelock_bpu,die_area_um2,68969.3
 havelock_bpu,excepted_endpoints,24
 havelock_bpu,exceptions,3
-havelock_bpu,hold_slack_ns,0.002023
+havelock_bpu,hold_slack_ns,0.004631
 havelock_bpu,period_ns,1.0666
-havelock_bpu,power_mw,121.896
-havelock_bpu,setup_slack_ns,-0.044983
+havelock_bpu,power_mw,121.935
+havelock_bpu,setup_slack_ns,-0.02509
 havelock_bpu,synth_cells,3948
 havelock_bpu,timed_endpoints,5624
-havelock_bpu,wire_length_um,81004.2
+havelock_bpu,wire_length_um,81037.4
 seg_bank,bench_predictions_per_cycle,1
 seg_bank,bench_updates_per_cycle,0.515
 seg_bank,bench_write_fraction,0.258
-seg_bank,cell_area_um2,3290.74
+seg_bank,cell_area_um2,3291.17
 seg_bank,core_area_um2,11090.4
 seg_bank,die_area_um2,11309.4
 seg_bank,excepted_endpoints,4
 seg_bank,exceptions,3
-seg_bank,hold_slack_ns,0.00405
+seg_bank,hold_slack_ns,0.00354
 seg_bank,period_ns,1.0666
 seg_bank,power_mw,23.2811
-seg_bank,setup_slack_ns,-0.022328
+seg_bank,setup_slack_ns,-0.02162
 seg_bank,synth_cells,17082
 seg_bank,timed_endpoints,13420
-seg_bank,wire_length_um,183662
+seg_bank,wire_length_um,183703

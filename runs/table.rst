@@ -960,6 +960,17 @@ written, read from the reports of that time.
      - 59.5%
      - 3,254.6
      - SRAM clock pins at the registers' mean: 1.2 points of utilization for 15.7 ps of setup, more hold buffers; stays at -30 ps
+   * - 082
+     - all
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0, 71, 3
+     - 60.9%, 60.8%
+     - 
+     - release run at 7c408fb, through untouched: every level SIGNOFF OPEN; the top passes drc, lvs, goals and crossings; Release 1.0
    * - 084a
      - seg_bank
      - global route (trial)

@@ -8,76 +8,63 @@ cycles. The design is a top level (`havelock_bpu`) with two hardened
 partitions: `seg_bank`, placed four times (`u_seg_bank0` to `u_seg_bank3`),
 and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
-![Assembled top GDS of run 066: the top's cells (yellow), the banks (blue), fusion (green) and the 20 SRAM abstracts (purple)](runs/075-handoff.png)
+![Assembled top GDS of run 082, drawn by make handoff: the banks' cells (blue), fusion's (green), the top's (yellow) and the 20 SRAMs (purple)](runs/082-handoff.png)
 
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic below it.
 
-**The design is not signed off, and Release 1.0 has not been made.** No
-level has reached SIGNOFF PASS, and the own checks of levels, flat
-timing and budgets fail. The release run, `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder in a fresh clone of
-commit cff1c4d, began at 11:37 UTC on 2026-12-22 and had not ended when
-this README was written: seg_bank and fusion have signed as SIGNOFF OPEN
-(seg_bank open only on slack; fusion on routing, lvs, slack, clocks and
-electrical), the own checks ended (levels fails on utilization alone,
-flat timing and budgets fail, IR passes), and the top's verdict is not
-in this commit (`runs/080-release-run-partitions.rst`). The run
-before it (run 078, commit a6b49c1, `runs/078-make-signoff-stopped.rst`)
-ended when its machine stopped, before the top's verdict.
+**The design is not signed off.** Release 1.0 is made from run 082, but
+no level has reached SIGNOFF PASS, and the own checks of levels, flat
+timing and budgets fail. Run 082 (`runs/082-release-run.rst`) is `make
+signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
+clone of commit 7c408fb, which ran through untouched on 2026-12-22 (17:05
+to 19:33 UTC): seg_bank, fusion and havelock_bpu each signed SIGNOFF OPEN
+(every failing item stands under a row of `signoff/pending`), and the
+own checks xcheck, scan-cases, scan-proof, ir-havelock_bpu and
+checks-bad passed while check-levels, flat-timing and check-budgets
+failed. Every figure in the table below comes from run 082 unless it
+names another run.
 
-The table gives the last full figures of each item: run 076
-(`runs/076-make-signoff.rst`, commit c628b3a, finished at 1b7c1bd with the
-top's ECO off), and where run 078 reached further, run 078. Run 079
-(`runs/079-top-ports-ir-fusion-eco.rst`) is a trial of the top's commit
-822d322 (port buffers, first-row via stacks) on run 076's partitions, and
-is in commit cff1c4d; `make signoff` has not yet finished on it.
-
-| Target | Required | Last figures (run) | Run 066 |
+| Target | Required | Run 082 (commit 7c408fb) | Run 066 |
 | --- | --- | --- | --- |
-| Predictions a cycle (workload run) | 1.0 | 1.000 (sign-off bench, run 076) | 1.000 |
-| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 (sign-off bench, run 076) | 0.515 |
-| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top -0.3 ps (flow reports, run 076) | -19.7, -51.8, -2.5 ps |
-| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -21.6 ps (run 078), fusion -69.5 ps (runs 076, 078), top -45.0 ps (run 076); the top's final stage -16.1 ps (run 078) and sign-off -13.8 ps in the trial of run 079 | -141.5, -97.7, -96.9 ps |
-| Hold at every corner (sign-off) | no violation | seg_bank passes (run 078); fusion -11.5 ps at FF, -5.7 ps at TT on 36 scan inputs (runs 076, 078); top passes in run 076, -0.5 ps at FF at one scan input in the trial of run 079 | -41.1, -7.6, -5.1 ps |
-| Register means of the six level instances | within 30 ps at SS and FF | spread 21.1 ps at SS and 17.8 ps at FF, both passing (check-levels, run 080); 33.3 / 29.2 ps in run 078 | 112.9 / 119.3 ps |
-| Flat timing, both corners, extracted | closes | SS setup -39.7 ps inside u_fusion, FF hold -11.4 ps inside fusion (flat-timing, run 080; -43.9 ps in run 078) | SS -217.7 ps, FF hold -24.0 ps |
-| Port budgets | 161 groups met | 11 short, worst u_seg_bank0 `train_tag` -48.7 ps (check-budgets, run 080); 4 short in run 078 | 31 short |
-| Routing (sign-off markers) | none | seg_bank 0, fusion 73 (71 router violations), top 2 (runs 076, 078; the top 2 in the trial of run 079) | 157, 1,149, 27 violations |
-| LVS (layout trace) | no short or open | seg_bank passes (run 078), fusion 17 shorts (runs 076, 078), top passes (run 076) | 35, 98, 2 shorts |
-| DRC (windows drawn) | none | passes at every level (run 076; the partitions in run 078) | every level fails |
-| Clocks (tree, slew, port-register window) | pass | seg_bank passes (run 078), fusion 65.6 ps of slew at TT at 10 pins against 60 (runs 076, 078), top passes (run 076 and the trial of run 079) | every level fails |
-| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level (run 076); own check VDD 2.40%, VSS 2.38%, both passing, with the via stacks of commit 822d322 (run 080); VDD 5.78% in run 078 | VSS 3.15% at the top |
-| Slew and port buffers | 320 ps; a buffer at each port | seg_bank none over (run 078), fusion 4 pins at up to 334.1 ps (runs 076, 078), top 10 pins at up to 402.9 ps and every port buffered (trial of run 079; 15 pins and 378 unbuffered ports in run 076) | 51, 62, 20 pins; 21, 278, 322 ports |
-| Utilization (cells over core less macros, routed, before fill) | 56% | 60.91% and 60.76% (the check's window 54 to 57%) (check-levels, run 078) | 60.6% and 61.1% |
-| SLVT share | at most 35% | seg_bank 14.4%, fusion 10.2%, top 7.7%; 12.9% of the die's 134,094 cells (check-levels, run 076) | 15.5% of the die's cells |
-| Channels between partitions | at most 10 um | 7.58 um between columns and 9.5 um between banks, as built in run 078 | 8.02 and 9.67 um |
-| Die outline | at most 68,970 um2 | 376.758 x 183.06 um = 68,970 um2 as built in run 078 (69,127.5 um2 in run 076); the goals item has not yet been read by a full top sign-off run | 68,969.3 um2 |
-| Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass (scan shift, run 076) | 18,253 flops, pass |
-| Scan ports silent in func | proof | passes on the final netlists (scan-proof, run 078) | not run |
-| Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants, run 076; CI at cff1c4d) | pass |
-| Line and branch coverage | 90% | pass at every level (sign-off coverage, run 076; CI at cff1c4d) | 670 of 670, 313 of 313 |
-| Hand-off views | every level | not built on run 076 or later; 30 views of run 066 written and read back (run 075) |  |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL (only a stale pending row, since removed; open slack), fusion OPEN (run 078); top FAIL (run 076) | OPEN, OPEN, FAIL |
+| Predictions a cycle (workload run) | 1.0 | 1.000 (sign-off bench) | 1.000 |
+| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 (sign-off bench) | 0.515 |
+| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top +1.2 ps (flow reports) | -19.7, -51.8, -2.5 ps |
+| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -21.6 ps, fusion -69.5 ps, top -25.1 ps (2 endpoints, one 143 um wire) | -141.5, -97.7, -96.9 ps |
+| Hold at every corner (sign-off) | no violation | seg_bank and top pass; fusion -11.5 ps at FF, -5.7 ps at TT on 36 scan inputs | -41.1, -7.6, -5.1 ps |
+| Register means of the six level instances | within 30 ps at SS and FF | spread 21.1 ps at SS and 17.8 ps at FF, both passing (check-levels) | 112.9 / 119.3 ps |
+| Flat timing, both corners, extracted | closes | SS setup -39.7 ps inside u_fusion, FF hold -11.4 ps inside fusion (flat-timing) | SS -217.7 ps, FF hold -24.0 ps |
+| Port budgets | 161 groups met | 150 met, 11 short, worst u_seg_bank0 `train_tag` -48.7 ps (check-budgets) | 31 short |
+| Routing (sign-off markers) | none | seg_bank 0, fusion 73 (71 router violations), top 3 | 157, 1,149, 27 violations |
+| LVS (layout trace) | no short or open | seg_bank and top pass, fusion 17 shorts | 35, 98, 2 shorts |
+| DRC (windows drawn) | none | passes at every level | every level fails |
+| Clocks (tree, slew, port-register window) | pass | seg_bank and top pass, fusion 65.6 ps of slew at TT at 10 pins against 60 | every level fails |
+| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 2.40%, VSS 2.38%, both passing | VSS 3.15% at the top |
+| Slew and port buffers | 320 ps; a buffer at each port | seg_bank none over, fusion 4 pins at up to 334.1 ps, top 10 pins at up to 456.6 ps; every port buffered | 51, 62, 20 pins; 21, 278, 322 ports |
+| Utilization (cells over core less macros, routed, before fill) | 56% | 60.91% and 60.76% (the check's window 54 to 57%) (check-levels) | 60.6% and 61.1% |
+| SLVT share | at most 35% | seg_bank 14.4%, fusion 10.2%, top 8.5%; 13.0% of the die's 134,460 cells (check-levels) | 15.5% of the die's cells |
+| Channels between partitions | at most 10 um | 7.58 um between columns and 9.67 um between banks (check-levels) | 8.02 and 9.67 um |
+| Die outline | at most 68,970 um2 | 376.758 x 183.06 um, 68,969.3 um2 (sign-off goals passes) | 68,969.3 um2 |
+| Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass (scan shift) | 18,253 flops, pass |
+| Scan ports silent in func | proof | passes on the final netlists (scan-proof) | not run |
+| Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants) | pass |
+| Line and branch coverage | 90% | pass at every level (sign-off coverage) | 670 of 670, 313 of 313 |
+| Hand-off views | every level | 30 views written and 11 read-back reports passed (`make handoff` on run 082's databases) |  |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (slack), fusion OPEN (routing, lvs, slack, clocks, electrical), top OPEN (routing, slack, electrical, levels) | OPEN, OPEN, FAIL |
 
-In run 076 the top's verdict was SIGNOFF FAIL (21 passed; failed
-crossings, drc, lvs, goals; open routing, slack, electrical, levels):
-drc and lvs failed only on pending rows with nothing left under them,
-goals on the die area of that run, and crossings on the scan inputs,
-which commit da77aa4 lists as a static crossing (passed by `signoff run
---only crossings` on run 076's top, run 077). In run 078 seg_bank's
-verdict was SIGNOFF FAIL (25 passed; failed electrical; open slack), and
-electrical failed only on its stale pending row, removed in commit
-cff1c4d; fusion's was SIGNOFF OPEN, every failure under its pending row.
+In run 082 the top passes drc, lvs, goals and crossings for the first
+time in a full run (in run 076 they failed on stale pending rows, the die
+area of that run and the scan inputs). Its setup miss and its slew pins
+lie on one wire: a BUFx3 in the strip north of fusion drives 143 um down
+the channel to the fetch history logic south of fusion, and no repair
+stage buffers it (record 082).
 
-CI passed (13 of 13 steps, 17 minutes) in a fresh clone of commit
-cff1c4d with an empty HOME, beside the release run; the commits after it
-change only documents.
+CI on the Release 1.0 commit: see the Release 1.0 section.
 
 ## What is closed and what is open
 
-Each class of the closure work, as runs 076 to 079 left it. Records 068 to 079
-hold the causes, fixes and before-and-after tables; `runs/table.rst` has a
+Each class of the closure work, as run 082 and the trials after it leave
+it. Records 068 to 084 hold the causes, fixes and before-and-after tables; `runs/table.rst` has a
 row for each run.
 
 - Clock across levels (runs 073, 076). The levels check measures insertion
@@ -89,8 +76,9 @@ row for each run.
   the limit by chance: the partition pins move against the tree's targets
   by up to 26 ps between the tree and the final stage.
   In run 080 (commit cff1c4d) they spread 21.1 ps at SS and 17.8 ps at FF,
-  both within 30. fusion's clock slew at TT is down to 65.6 ps at 10 pins
-  (83.7 ps at 65 pins in run 066), against 60. Open.
+  both within 30, and run 082 read the same. fusion's clock slew at TT is
+  down to 65.6 ps at 10 pins (83.7 ps at 65 pins in run 066), against 60.
+  Open at fusion.
 - Reset (runs 068, 076). `rst_n` is registered at the top and at each
   partition's entry; no reset path is among the worst of any level in run
   076. Bench, mutants, coverage and the four-state run pass. Closed at
@@ -100,16 +88,16 @@ row for each run.
   final netlists. The top's sign-off now fails `crossings`, which takes
   the ten scan inputs for asynchronous inputs without a `[[crossing]]`
   entry. Commit da77aa4 lists them as a static crossing in func, with the
-  scan proof as its reason, and `signoff run --only crossings` on run
-  076's top then passes them (run 077). Open until a full top sign-off
-  run (run 078 stopped before the top's verdict).
+  scan proof as its reason, and the top's full sign-off run passes
+  `crossings` (run 082). Closed.
 - Floorplans (runs 070, 071, 076). seg_bank's lane floorplan routes with 0
   violations and passes LVS, DRC and the clock checks (runs 076, 078).
   fusion's floorplan of run 071 took its router violations from 1,149 to
-  71 (17 LVS shorts), now at the macros' north ends. The top has 2 markers
-  (M3 spacing in run 076; M3 and M5 in the trial of run 079). With channels
-  of 7.58 um the top's die is back to 376.758 x 183.06 um (run 078). Open
-  at fusion and the top.
+  71 (17 LVS shorts), now at the macros' north ends (run 082). The top has
+  3 markers in run 082 (two M3 spacing, one M5 spacing where the
+  `pred_snapshot[2]` wire passes a rail's via stack). The die is 376.758 x
+  183.06 um and sign-off's goals pass (run 082). Open at fusion and the
+  top.
 - Timing after routing (runs 074, 076, 077). The ECO, on by default for
   seg_bank, took its setup from -35.0 ps (its own reading of the route) to
   -22.3 ps at sign-off (lookup index through the index compare into the
@@ -118,42 +106,49 @@ row for each run.
   it cost 57 ps (run 077), so it is off there; the top signed at -45.0 ps
   in run 076. With `fetch_valid` in the middle of the north edge and the
   narrower channels, run 078's top reached -30.7 ps at global route and
-  -16.1 ps at its final stage; the trial of run 079 signed at -13.8 ps.
+  -16.1 ps at its final stage; the trial of run 079 signed at -13.8 ps,
+  and run 082 at -25.1 ps on two endpoints behind one unbuffered 143 um
+  wire.
   fusion (no ECO) stays at -69.5 ps: an ECO trial on it closed hold and
   lost 100 ps of setup on one hold buffer whose wire the repair could not
   see (run 079). Open.
 - Hold (runs 069, 076, 078, 079). seg_bank passes hold at every corner;
   fusion misses by 11.5 ps at FF on 36 scan inputs between its table rows;
-  the top passed in run 076 and missed by 0.5 ps at one scan input in the
-  trial of run 079. Open at fusion and the top.
+  the top passes at every corner in run 082 (+4.6 ps). Open at fusion.
 - Electrical (runs 074, 076 to 079). Every partition port is buffered.
   seg_bank has no slew pin left with the ECO's 10% slew margin (run 078);
   fusion has 4. The top's placement now buffers its ports (commit 822d322):
-  0 unbuffered ports and 10 slew pins at up to 402.9 ps in the trial of run
-  079 (378 and 15 in run 076). Open at fusion and the top.
+  0 unbuffered ports and 10 slew pins at up to 456.6 ps in run 082, the
+  worst at the far end of the 143 um wire above (378 and 15 in run 076).
+  Open at fusion and the top.
 - IR (runs 072, 076, 078, 079). Sign-off's ir passes at every level (run
   076). The own check, at the partitions' sign-off power of 193.9 mW, read
   VDD 5.78% in run 078 (36.4 mV at the top's first row north of fusion)
   and VSS 2.38%. The cause: the power grid's halo around each partition
   took the via stacks off the first row's rail beside it. With a halo 20 nm
   short of a row (commit 822d322) the trial of run 079 read VDD 2.40% and
-  VSS 2.38%, both inside the top's 2.4%, VDD by 0.02 mV. Open until a full
-  run.
-- Utilization (runs 076, 078, 081). 60.91% and 60.76% at the routed stage
-  against 56% (run 078). A first attempt, seg_bank's SRAM clock pins at the
-  registers' mean instead of 30 ps after it, took 1.2 points off at global
-  route for 15.7 ps of setup and more hold buffers, and was not kept (run
-  081). seg_bank's hold repair at global route put 1,735 hold buffers on
-  568 endpoints in run 080 (57.3% at the tree, 60.7% after it); the worst
-  hold path at the tree ends at an SRAM input whose clock stands 63 ps
-  after its launching register at FF. Open; one attempt.
-- `make signoff` (runs 076, 078). Run 076 stopped twice at the top; run
-  078 went through the partitions and the top's build untouched and ended
-  with its machine, in the top's sign-off run. Since commit a6b49c1 the
-  own checks run beside the top's sign-off run. The release run at
-  cff1c4d had not ended when this README was written. Open.
-- Hand-off (run 075). `make handoff` builds and reads back every view, on
-  run 066's databases; not run on run 076's.
+  VSS 2.38%, both inside the top's 2.4%, VDD by 0.02 mV; the full runs 080
+  and 082 read the same, and sign-off's ir passes at every level (run
+  082). Closed, with 0.02 mV to spare on VDD.
+- Utilization (runs 078, 081, 082, 084). 60.91% and 60.76% at the routed
+  stage against 56% (run 082). Counted by instance, the hold cells of run
+  082 are 6.3 points of seg_bank's utilization (3,389 HB4xp67, on the
+  SRAMs' 512 write-data pins, which must hold 50 ps after an SRAM clock
+  that stands late for the index path) and 3.3 points of fusion's, over
+  half of them on scan inputs (record 084). A first attempt, the SRAM
+  clock pins at the registers' mean, took 1.2 points off at global route
+  for 15.7 ps of setup (record 081). A second, a latch on the write data
+  that opens on the clock's low phase, took seg_bank's hold cells from
+  3,389 to about 1,000 and its utilization from 60.7% to 59.1% on the same
+  outline, for 23 to 41 ps of setup on the index path (record 084). Neither
+  is kept. Open; two attempts.
+- `make signoff` (runs 076, 078, 080, 082). Run 082 ran through untouched
+  from a fresh clone with an empty build folder in 2 h 28 min, with every
+  verdict, own check and `--record` row. Closed.
+- Hand-off (runs 075, 082). `make handoff` builds and reads back all 30
+  views on run 082's databases; its first try failed its own read-back on
+  a stale expected bank width, corrected in the Release 1.0 commit
+  (record 082).
 
 Also closed, from earlier runs: the specification (`doc/interface.rst`)
 with the model and ten bench runs; the sustained update rate; scan chains
@@ -185,13 +180,30 @@ Known weaknesses:
 
 ## Release 1.0
 
-Not made. Release 1.0 is to be the commit whose `make signoff
-SIGNOFF_FLAGS=--record`, from a fresh clone with an empty build folder,
-runs through untouched, with its record, its rows in `runs/signoff.csv`
-and CI passing on it. Run 078 at a6b49c1 ended with its machine; the run
-at cff1c4d began at 11:37 UTC on 2026-12-22 and its results are not in
-this commit. Whichever run becomes the release, no level is expected to
-sign off in it: the items of `signoff/pending` are open.
+Release 1.0 is the commit whose message begins "Release 1.0". Its
+figures come from run 082: `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone of commit 7c408fb with an empty build folder, which ran
+through untouched (`runs/082-release-run.rst`, `runs/signoff.csv`). The
+release commit adds only documents, run records, `runs/signoff.csv` and
+the texts of `signoff/pending` to 7c408fb, and one line of `flow/handoff.mk` (the read-back's expected
+bank width, which `make signoff` does not read). `make handoff` ran on
+run 082's databases with that line and passed (30 views, 11 read-back
+reports).
+
+It contains the RTL and bench of the three levels, the constraints of
+both modes, the Yosys and OpenROAD flow driven by make, the sign-off
+configuration with the specification's limits, the own checks, the hand-off
+target, the documents (`doc/`) and the run records (`runs/`).
+
+What is open in it: **no level is signed off.** seg_bank, fusion and
+havelock_bpu signed SIGNOFF OPEN, and the own checks check-levels
+(utilization), flat-timing and check-budgets fail. Each open item stands
+in `signoff/pending` with its best figure: seg_bank slack; fusion
+routing, lvs, slack, clocks and electrical; the top's routing, slack,
+electrical and levels; the budgets, flat timing and utilization.
+
+CI (`.ci/run`, empty HOME, fresh clone) runs on the release commit after
+it is made, and its result is written in the commit after it.
 
 ## Use
 
