@@ -14,17 +14,17 @@ The hold cells were counted by instance in the databases (every
 ``hold*`` instance is an HB4xp67, 0.378 x 0.27 um, 0.102 um2), with an
 OpenROAD script in the scratch folder:
 
-==========================  ==============  ==============
-run 082                     seg_bank        fusion
-==========================  ==============  ==============
-HB4xp67 at ``5_cts.odb``    1,654           2,387
-HB4xp67 at ``6_1_grt.odb``  3,389           2,880
-their area at global route  345.9 um2       293.9 um2
-core less macros            5,472.5 um2     9,009.1 um2
-points of utilization       6.3             3.3
-utilization at global route 60.7%           60.8%
-without the hold cells      54.4%           57.5%
-==========================  ==============  ==============
+============================  ==============  ==============
+run 082                       seg_bank        fusion
+============================  ==============  ==============
+HB4xp67 at ``5_cts.odb``      1,654           2,387
+HB4xp67 at ``6_1_grt.odb``    3,389           2,880
+their area at global route    345.9 um2       293.9 um2
+core less macros              5,472.5 um2     9,009.1 um2
+points of utilization         6.3             3.3
+utilization at global route   60.7%           60.8%
+without the hold cells        54.4%           57.5%
+============================  ==============  ==============
 
 The tool's own count lines say much less (seg_bank: ``Inserted 19 hold
 buffers`` at the tree and ``Inserted 1735 hold buffers`` at global route),

@@ -971,6 +971,28 @@ written, read from the reports of that time.
      - 60.9%, 60.8%
      - 
      - release run at 7c408fb, through untouched: every level SIGNOFF OPEN; the top passes drc, lvs, goals and crossings; Release 1.0
+   * - 083a
+     - fusion
+     - global route (trial)
+     - -59.0
+     - see record
+     - +5.0
+     - 0
+     - not run
+     - 60.8%
+     - 
+     - band registers on every other row: setup 10 ps worse at global route, route stopped; not kept
+   * - 083b
+     - fusion
+     - sign-off (trial)
+     - -71.4
+     - see record
+     - -11.5
+     - 0
+     - 0
+     - 60.8%
+     - 
+     - router run past its fifth pass: 71 violations to 0, LVS and routing pass; kept
    * - 084a
      - seg_bank
      - global route (trial)

@@ -1,6 +1,7 @@
 # DETAILED ROUTE
-# A pass took 14 to 23 minutes at first (20,033, 6,139 and 5,697 violations
-# after the first three), and seg_bank's count stalled in its later passes,
-# so fusion stops earlier: the router counts its passes from 0, so this
-# stops it after its fifth. What is left stands in the DRC count.
-set route_end_iteration 4
+# The router runs until no violation is left, or after its 31st pass (it
+# counts from 0). Stopped after its fifth pass, as before, it left 71
+# violations at the mouth of the macro column (runs 076 to 082) while the
+# count was still falling (293, then 71); run on, it reached 55, 29, 4 and
+# 0 after its ninth pass (record 083).
+set route_end_iteration 30
