@@ -1015,6 +1015,17 @@ written, read from the reports of that time.
      - 56.8%
      - 3,233.1
      - write-data latch with the SRAM clock aimed 70 ps late: setup moves to the read side; not kept
+   * - 085
+     - seg_bank
+     - global route (trial)
+     - -14.7
+     - -0.53
+     - -25.3
+     - 0
+     - not run
+     - 60.4%
+     - 3,305.5
+     - scan chains grouped by clock gate: scan-path hold cells 1,151 to 11, 158 fewer in all; fusion stopped in placement; not kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -59,7 +59,8 @@ lie on one wire: a BUFx3 in the strip north of fusion drives 143 um down
 the channel to the fetch history logic south of fusion, and no repair
 stage buffers it (record 082).
 
-CI on the Release 1.0 commit: see the Release 1.0 section.
+CI passed (13 of 13 steps, under 9 minutes) in a fresh clone of the
+Release 1.0 commit (13f4df9) with an empty HOME.
 
 ## What is closed and what is open
 
@@ -96,8 +97,13 @@ row for each run.
   71 (17 LVS shorts), now at the macros' north ends (run 082). The top has
   3 markers in run 082 (two M3 spacing, one M5 spacing where the
   `pred_snapshot[2]` wire passes a rail's via stack). The die is 376.758 x
-  183.06 um and sign-off's goals pass (run 082). Open at fusion and the
-  top.
+  183.06 um and sign-off's goals pass (run 082). fusion's 71 violations
+  were the router stopped after its fifth pass: run on, it reaches 0 after
+  its ninth, and a trial sign-off passes routing, LVS and DRC (record 083).
+  That change follows Release 1.0 (commit 7f6cb92), and the rows
+  `fusion:routing` and `fusion:lvs` left `signoff/pending` with it; a full
+  `make signoff` on it had not ended when this was written. Open at the
+  top; at fusion closed in the trial.
 - Timing after routing (runs 074, 076, 077). The ECO, on by default for
   seg_bank, took its setup from -35.0 ps (its own reading of the route) to
   -22.3 ps at sign-off (lookup index through the index compare into the
@@ -141,7 +147,13 @@ row for each run.
   that opens on the clock's low phase, took seg_bank's hold cells from
   3,389 to about 1,000 and its utilization from 60.7% to 59.1% on the same
   outline, for 23 to 41 ps of setup on the index path (record 084). Neither
-  is kept. Open; two attempts.
+  is kept. A third, scan chains grouped by clock gate, took seg_bank's
+  chain steps across clock gates from 2,243 to 41 and its scan-path hold
+  cells from 1,151 to 11, but the total only by 158 cells (60.4%), since
+  the same register outputs feed the write data; on fusion it stopped in
+  placement on two fixed registers that the repair sized into each other
+  (record 085). Not kept. Open after three attempts: what limits it is the
+  SRAM write-data hold in seg_bank.
 - `make signoff` (runs 076, 078, 080, 082). Run 082 ran through untouched
   from a fresh clone with an empty build folder in 2 h 28 min, with every
   verdict, own check and `--record` row. Closed.
@@ -202,8 +214,8 @@ in `signoff/pending` with its best figure: seg_bank slack; fusion
 routing, lvs, slack, clocks and electrical; the top's routing, slack,
 electrical and levels; the budgets, flat timing and utilization.
 
-CI (`.ci/run`, empty HOME, fresh clone) runs on the release commit after
-it is made, and its result is written in the commit after it.
+CI (`.ci/run`, empty HOME, fresh clone) passed on the release commit,
+13f4df9: 13 of 13 steps, under 9 minutes.
 
 ## Use
 
