@@ -1026,6 +1026,17 @@ written, read from the reports of that time.
      - 60.4%
      - 3,305.5
      - scan chains grouped by clock gate: scan-path hold cells 1,151 to 11, 158 fewer in all; fusion stopped in placement; not kept
+   * - 086
+     - fusion
+     - clock tree (trial)
+     - -56.0
+     - -20.73
+     - -16.7
+     - not run
+     - not run
+     - 59.4%
+     - 5,349.7
+     - tree clusters at most 25 um across: the 51 um leaf behind clock gate _31343_ is unchanged; not kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -78,8 +78,10 @@ row for each run.
   by up to 26 ps between the tree and the final stage.
   In run 080 (commit cff1c4d) they spread 21.1 ps at SS and 17.8 ps at FF,
   both within 30, and run 082 read the same. fusion's clock slew at TT is
-  down to 65.6 ps at 10 pins (83.7 ps at 65 pins in run 066), against 60.
-  Open at fusion.
+  down to 65.6 ps at 10 pins (83.7 ps at 65 pins in run 066), against 60:
+  the worst pin's leaf is one BUFx12f driving 10 registers of one clock
+  gate spread over 51.3 um, and a tree with clusters at most 25 um across
+  left that leaf as it was (record 086). Open at fusion.
 - Reset (runs 068, 076). `rst_n` is registered at the top and at each
   partition's entry; no reset path is among the worst of any level in run
   076. Bench, mutants, coverage and the four-state run pass. Closed at
