@@ -191,6 +191,13 @@ Known weaknesses:
   step in the top's placement, outside the general port buffering.
 - SRAM timing rests on the typical-only fakeram views, so every SRAM
   figure is an estimate.
+- fusion's floorplan fixes registers side by side with no room for a
+  larger size: a placement repair that sized `train_done[7]` up made it
+  overlap `train_idle` and stopped the placement (record 085, under a
+  changed scan order; not seen in the released flow).
+- No repair stage buffers a wire that crosses over a partition: the top's
+  worst path and its slew pins lie on one BUFx3 driving 143 um over fusion
+  (record 082).
 
 ## Release 1.0
 
