@@ -55,7 +55,7 @@ The worst setup path and the two worst slew pins lie on one wire. In the
 final database the path runs from ``fetch_addr[36]`` (north edge) through
 ``input1839`` (x 137.1, y 182.0 um) and two XNORs to ``place1669``, a
 BUFx3 at (173.3, 180.9) um in the strip north of fusion, which drives a
-45.8 fF wire down the channel beside fusion to ``_6208_`` at (182.0, 37.5)
+45.8 fF wire to ``_6208_`` at (182.0, 37.5)
 um in the top's region south of fusion, 143 um away. The flow's final
 report reads 200.9 ps of slew at the buffer's output and 275.1 ps of
 delay in ``_6208_``; sign-off reads 456.6 ps at ``_6208_/A``, the wire's

@@ -55,8 +55,8 @@ names another run.
 In run 082 the top passes drc, lvs, goals and crossings for the first
 time in a full run (in run 076 they failed on stale pending rows, the die
 area of that run and the scan inputs). Its setup miss and its slew pins
-lie on one wire: a BUFx3 in the strip north of fusion drives 143 um down
-the channel to the fetch history logic south of fusion, and no repair
+lie on one wire: a BUFx3 in the strip north of fusion drives a wire to
+the fetch history logic south of fusion, 143 um away, and no repair
 stage buffers it (record 082).
 
 CI passed (13 of 13 steps, under 9 minutes) in a fresh clone of the
@@ -196,8 +196,8 @@ Known weaknesses:
   overlap `train_idle` and stopped the placement (record 085, under a
   changed scan order; not seen in the released flow).
 - No repair stage buffers a wire that crosses over a partition: the top's
-  worst path and its slew pins lie on one BUFx3 driving 143 um over fusion
-  (record 082).
+  worst path and its slew pins lie on one BUFx3 in the strip north of fusion that drives
+  logic south of it, 143 um away (record 082); the wire's route was not read.
 
 ## Release 1.0
 
