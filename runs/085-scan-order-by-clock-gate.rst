@@ -64,7 +64,7 @@ hold checks within margin`` at the tree and at global route, -24.2 ps
 left at ``u_nt_even.u_macro/wd_in[92]``), so the trial's cell count is
 not the count of a complete repair.
 
-fusion stopped in placement:
+fusion stopped in placement at first:
 
 .. code-block:: text
 
@@ -79,8 +79,35 @@ of the floorplan's fixed registers (no room for a larger size) that the
 trial exposed, and it is not yet mended. fusion's figures under the new
 order are not known.
 
-The change is not kept: on seg_bank it gains 0.3 points and loses hold
-closure at global route, and on fusion it has no result. The class stays
+fusion again, with ``train_idle`` fixed one register width further east
+(``column_x + 9 * 1.35`` in ``flow/fusion/floorplan.tcl``) so that the
+repair has room, from synthesis of run 082 to global route:
+
+==========================================  ==============  ==============
+fusion                                      run 082         trial
+==========================================  ==============  ==============
+chain steps across clock gates              2,836           81
+hold cells on scan paths at global route    1,766 (final)   38
+hold cells at global route, all             2,880           2,411
+utilization at global route                 60.8%           60.0%
+setup WNS at SS, global route (ps)          -49.2           -61.0
+setup TNS at SS, global route (ns)          -14.76          -17.11
+hold WNS at FF, tree (ps)                   -34.1           +4.2
+hold WNS at FF, global route (ps)           -11.3           +0.5
+==========================================  ==============  ==============
+
+On fusion the grouping takes the scan-path hold cells out (469 fewer
+hold cells, and utilization 0.8 points lower at global route), and hold repair completes at the tree and at
+global route, where run 082's stopped with -34.1 and -11.3 ps left; the
+hold misses of fusion's sign-off are scan steps between table rows. Setup
+at global route reads 11.8 ps worse; fusion's setup moved by 9.8 ps in
+record 083's band trial, which changed only where fixed registers sit, so the
+cause of this move was not read. The trial was not routed.
+
+The change is not kept in this session: on seg_bank it gains 0.3 points
+and leaves hold unrepaired at global route, and on fusion it gains 0.8
+points and closes hold at global route but costs setup there, and no
+routed or signed figure exists for it. The class stays
 open after three attempts (records 081, 084 and this one). What limits
 it is the SRAM write-data hold in seg_bank and, untried, the
 cross-gate scan steps in fusion.

@@ -1026,6 +1026,17 @@ written, read from the reports of that time.
      - 60.4%
      - 3,305.5
      - scan chains grouped by clock gate: scan-path hold cells 1,151 to 11, 158 fewer in all; fusion stopped in placement; not kept
+   * - 085b
+     - fusion
+     - global route (trial)
+     - -61.0
+     - -17.11
+     - +0.5
+     - 0
+     - not run
+     - 60.0%
+     - 5,407.7
+     - scan chains grouped by clock gate: hold repair completes, 469 fewer hold cells, setup 11.8 ps worse; not kept
    * - 086
      - fusion
      - clock tree (trial)

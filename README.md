@@ -152,9 +152,12 @@ row for each run.
   is kept. A third, scan chains grouped by clock gate, took seg_bank's
   chain steps across clock gates from 2,243 to 41 and its scan-path hold
   cells from 1,151 to 11, but the total only by 158 cells (60.4%), since
-  the same register outputs feed the write data; on fusion it stopped in
-  placement on two fixed registers that the repair sized into each other
-  (record 085). Not kept. Open after three attempts: what limits it is the
+  the same register outputs feed the write data; on fusion, with room
+  left beside two fixed registers that the repair had sized into each
+  other, it took 469 hold cells out (60.0% at global route against 60.8%)
+  and hold repair completed (+0.5 ps against -11.3 ps), for 11.8 ps of
+  setup at global route (record 085). Not kept, since no routed figure
+  exists for it. Open after three attempts: what limits it is the
   SRAM write-data hold in seg_bank.
 - `make signoff` (runs 076, 078, 080, 082). Run 082 ran through untouched
   from a fresh clone with an empty build folder in 2 h 28 min, with every
