@@ -104,10 +104,35 @@ at global route reads 11.8 ps worse; fusion's setup moved by 9.8 ps in
 record 083's band trial, which changed only where fixed registers sit, so the
 cause of this move was not read. The trial was not routed.
 
+The fusion trial was then routed (with the router's five passes of
+commit 7c408fb, so its routing is not judged), taken through the final
+stage, and read by ``signoff run --only slack``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.082442 ns (at least 0), lookup_set[0] to u_fusion_odd.u_macro/wd_in[174]; 889 of 10843 endpoints miss
+   fail output_setup/func/SS: -0.042599 ns (at least 0), lookup_select2[3] to lookup_taken; 7 of 54 endpoints miss
+   fail hold/func/SS: -0.003367 ns (at least 0), train_a2[8] to u_choice_unit.tag_index[6][8]$_DFFE_PP_/D; 2 of 10845 endpoints miss
+   fail hold/func/FF: -0.002414 ns (at least 0), u_fusion_unit.lane[0].row[1].row_bits[95]$_DFFE_PP_/QN to u_fusion_even.u_macro/wd_in[95]; 1 of 10845 endpoints miss
+
+=====================================  ==================  ==================
+fusion, sign-off slack                 run 082             trial
+=====================================  ==================  ==================
+setup WNS at SS                        -69.5 ps (833)      -82.4 ps (889)
+hold WNS at FF                         -11.5 ps (36)       -2.4 ps (1)
+hold WNS at TT                         -5.7 ps (9)         passes
+hold WNS at SS                         passes              -3.4 ps (2)
+=====================================  ==================  ==================
+
+The scan-input hold misses are gone at every corner; three endpoints
+still miss hold by up to 3.4 ps, none of them a scan input, and setup is
+12.9 ps worse.
+
 The change is not kept in this session: on seg_bank it gains 0.3 points
 and leaves hold unrepaired at global route, and on fusion it gains 0.8
-points and closes hold at global route but costs setup there, and no
-routed or signed figure exists for it. The class stays
+points and removes the scan-input hold misses but costs 12.9 ps of setup
+at sign-off. It is the first candidate for the hold class at fusion, once
+the setup cost is understood. The class stays
 open after three attempts (records 081, 084 and this one). What limits
 it is the SRAM write-data hold in seg_bank and, untried, the
 cross-gate scan steps in fusion.

@@ -1048,6 +1048,17 @@ written, read from the reports of that time.
      - 59.4%
      - 5,349.7
      - tree clusters at most 25 um across: the 51 um leaf behind clock gate _31343_ is unchanged; not kept
+   * - 087
+     - all
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0, 0, 2
+     - 60.9%, 60.8%
+     - 
+     - make signoff at 7f6cb92, through untouched: fusion passes routing, lvs and drc; every level still open
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

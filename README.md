@@ -103,9 +103,11 @@ row for each run.
   were the router stopped after its fifth pass: run on, it reaches 0 after
   its ninth, and a trial sign-off passes routing, LVS and DRC (record 083).
   That change follows Release 1.0 (commit 7f6cb92), and the rows
-  `fusion:routing` and `fusion:lvs` left `signoff/pending` with it; a full
-  `make signoff` on it had not ended when this was written. Open at the
-  top; at fusion closed in the trial.
+  `fusion:routing` and `fusion:lvs` left `signoff/pending` with it. Run
+  087, `make signoff` untouched from an empty build at 7f6cb92, confirms
+  it: fusion signs SIGNOFF OPEN with routing, lvs and drc passing, open
+  only on slack, clocks and electrical (record 087). Closed at fusion;
+  open at the top (2 markers in run 087).
 - Timing after routing (runs 074, 076, 077). The ECO, on by default for
   seg_bank, took its setup from -35.0 ps (its own reading of the route) to
   -22.3 ps at sign-off (lookup index through the index compare into the
@@ -156,8 +158,10 @@ row for each run.
   left beside two fixed registers that the repair had sized into each
   other, it took 469 hold cells out (60.0% at global route against 60.8%)
   and hold repair completed (+0.5 ps against -11.3 ps), for 11.8 ps of
-  setup at global route (record 085). Not kept, since no routed figure
-  exists for it. Open after three attempts: what limits it is the
+  setup at global route; routed and signed for slack, fusion's hold
+  misses fell from 36 endpoints at -11.5 ps (FF) to 3 at up to -3.4 ps,
+  none of them a scan input, and setup from -69.5 to -82.4 ps (record
+  085). Not kept. Open after three attempts: what limits it is the
   SRAM write-data hold in seg_bank.
 - `make signoff` (runs 076, 078, 080, 082). Run 082 ran through untouched
   from a fresh clone with an empty build folder in 2 h 28 min, with every
