@@ -3,8 +3,8 @@ make signoff at commit 7f6cb92: fusion routed clean
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
 7f6cb92 (Release 1.0 and the router change of record 083) with an empty
-build folder, from 20:12 UTC on 2026-12-22, on the 15-core machine, with
-no step done by hand, beside the trials of records 085 and 086 and a CI
+build folder, from 20:12 to 22:44 UTC on 2026-12-22, on the 15-core machine, with
+no step done by hand, through untouched, beside the trials of records 085 and 086 and a CI
 run. Its ``--record`` rows were not committed, so ``runs/signoff.csv``
 keeps run 082's, which the README cites.
 
@@ -65,8 +65,15 @@ u_seg_bank2 ``train_taken`` -38.2, ``lookup_hist`` -24.3,
 ``train_choice`` -20.5, ``fetch_valid`` -15.6, ``train_flush`` -0.8 ps;
 ``u_fusion`` ``fetch_addr`` now meets its budget.
 
-The top's sign-off run, read while its drc and mutants items were still
-running:
+The top's verdict, the last line of the run, which ended at 22:44 UTC
+with every step run and ``make``'s designed error:
+
+.. code-block:: text
+
+   SIGNOFF OPEN havelock_bpu (not signed off): 25 passed; open: routing, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record havelock_bpu
+
+No level is signed off; every level's verdict is OPEN, with every failing
+item under a pending row. The top's open items:
 
 .. code-block:: text
 
