@@ -23,7 +23,10 @@ to 19:33 UTC): seg_bank, fusion and havelock_bpu each signed SIGNOFF OPEN
 own checks xcheck, scan-cases, scan-proof, ir-havelock_bpu and
 checks-bad passed while check-levels, flat-timing and check-budgets
 failed. Every figure in the table below comes from run 082 unless it
-names another run.
+names another run. Run 087, the same `make signoff` at commit 7f6cb92
+after the release, also ran through untouched (20:12 to 22:44 UTC): with
+fusion's router run to the end, fusion passes routing, lvs and drc, and
+every level again signs SIGNOFF OPEN (`runs/087-make-signoff-fusion-routed.rst`).
 
 | Target | Required | Run 082 (commit 7c408fb) | Run 066 |
 | --- | --- | --- | --- |
