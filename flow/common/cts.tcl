@@ -44,6 +44,102 @@ unset_dont_use [get_lib_cells [lmap cell [concat $cts_root_buffer $cts_buffers] 
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers {*}$cts_options
 set_dont_use $place_dont_use
 
+# FAR LEAVES
+# The tree builder can leave a leaf buffer far from its registers: on
+# fusion in run 087, clkbuf_2_0_0__31343_ stood at y = 56.4 um with only
+# the tree's dummy load beside it and drove nine registers at y = 88.6 to
+# 107.5 um, and those were the clock pins over the slew limit at sign-off.
+# Where a level sets cts_leaf_reach, a leaf whose farthest register lies
+# further than that from its buffer is mended: if its registers span more
+# than the reach, they are split once at the widest gap along their longer
+# side, and the second group gets a copy of the buffer fed from the same
+# net, so that the tree keeps its depth. Each buffer then stands at the
+# centre of its registers, and the tree's dummy loads move with the first.
+proc split_far_leaves {reach} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set mended 0
+  set splits 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set sinks {}
+    set dummies {}
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } else {
+        incr other
+      }
+    }
+    if {$driver eq "NULL" || $other || [llength $sinks] == 0} continue
+    if {[lsearch -exact $::cts_buffers [[$driver getMaster] getName]] < 0} continue
+    lassign [$driver getLocation] dx dy
+    set far 0
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 1] - $dx) + abs([lindex $sink 2] - $dy)}]
+      if {$distance > $far} { set far $distance }
+    }
+    if {$far <= $limit} continue
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set groups [list $sinks]
+    if {$width + $height > $limit && [llength $sinks] > 1} {
+      set axis [expr {$width >= $height ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $sinks]
+      set gap -1
+      set cut 1
+      for {set i 1} {$i < [llength $sorted]} {incr i} {
+        set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+        if {$step > $gap} { set gap $step; set cut $i }
+      }
+      set groups [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+    }
+    set buffers [list $driver]
+    if {[llength $groups] == 2} {
+      set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+      set copy_net [odb::dbNet_create $block [$net getName]_split]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach sink [lindex $groups 1] {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $copy_net
+      }
+      lappend buffers $copy
+      incr splits
+    }
+    foreach buffer $buffers group $groups {
+      set cx 0
+      set cy 0
+      foreach sink $group { incr cx [lindex $sink 1]; incr cy [lindex $sink 2] }
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+      $buffer setLocation $cx $cy
+      $buffer setPlacementStatus PLACED
+      if {$buffer eq $driver} {
+        foreach dummy $dummies { $dummy setLocation $cx $cy ; $dummy setPlacementStatus PLACED }
+      }
+      puts [format "cts: leaf %s reached %.1f um; %s drives %d of its %d registers from (%.1f, %.1f)" [$net getName] \
+        [ord::dbu_to_microns $far] [$buffer getName] [llength $group] [llength $sinks] [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]]
+    }
+    incr mended
+  }
+  puts "cts: $mended far leaves mended, $splits of them split"
+}
+if {[info exists cts_leaf_reach]} {
+  split_far_leaves $cts_leaf_reach
+  global_connect
+}
+
 # Each held pin gets a buffer of its own, of the leaf buffers' size, fed
 # from the net above the nearest leaf of the free-running tree. The pin is
 # then clocked like the registers of that leaf, and its load leaves their

@@ -36,10 +36,38 @@ if {$congested} {
 } else {
   if {![info exists grt_incremental]} { set grt_incremental 1 }
   if {$grt_incremental} { global_route -start_incremental }
-  repair_design
-  repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns -max_iterations $repair_iterations
+  # Cells that the floorplan fixed (FIRM) abut their neighbours. Repair may
+  # swap their threshold flavour, but a wider master would overlap: with
+  # fusion's slew margin, two fixed train_done registers came back as
+  # SDFHx4 and the legaliser stopped (DPL-0033). Such a resize is taken back
+  # to the cell's own size in the flavour that repair chose.
+  set firm_masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { dict set firm_masters [$inst getName] [$inst getMaster] }
+  }
+  # Slew is repaired grt_slew_margin percent below the limit where a level
+  # sets it, since the extracted wires are heavier than the global route's
+  # estimate (routing.tcl of the level gives the measured ratio).
+  if {![info exists grt_slew_margin]} { set grt_slew_margin 0 }
+  repair_design -slew_margin $grt_slew_margin
+  # A level may repair setup grt_setup_margin_ps beyond zero, where routing
+  # takes back what repair gains on the global route's estimate.
+  if {![info exists grt_setup_margin_ps]} { set grt_setup_margin_ps 0 }
+  repair_timing -setup -setup_margin $grt_setup_margin_ps -skip_last_gasp -skip_gate_cloning -repair_tns $route_repair_tns \
+    -max_iterations $repair_iterations
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+  set narrowed 0
+  dict for {name master} $firm_masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getWidth] <= [$master getWidth]} continue
+    regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
+    set own [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]$flavour]
+    if {$own eq "NULL"} { error "grt: no master [$master getName] in the flavour of [[$inst getMaster] getName]" }
+    $inst swapMaster $own
+    incr narrowed
+  }
+  puts "grt: $narrowed fixed cells taken back to their own width"
   detailed_placement
   check_placement -verbose
   if {$grt_incremental} {

@@ -10,3 +10,11 @@ set route_adjustment {M2 0.15 M3 0.15 M4 0.1 M5 0.0 M6 0.0}
 # flipped, as it had the top's. Fusion therefore repairs on the first
 # route's parasitics and then routes again whole.
 set grt_incremental 0
+
+# SLEW MARGIN AT GLOBAL ROUTE
+# Run 087's fusion had no slew miss at global route and four after routing
+# (_55707_/Y at 332.5 ps, its loads at up to 334.1 ps against 320). With
+# repair aiming 10 percent below the limit (record 089), the same net
+# (_28201_) read 243.8 ps on the global route and 320.6 ps after routing,
+# 1.31 times as much, so repair at global route aims 25 percent below it.
+set grt_slew_margin 25

@@ -34,6 +34,12 @@ set place_repair_timing 1
 # ROUTING
 set route_layers {M1 M6}
 
+# CLOCK TREE
+# Far leaves are mended after the tree (flow/common/cts.tcl): in run 087
+# the eight clock gates' registers lay in two groups 70 um apart, and 23
+# leaves reached a register more than 30 um from their buffer.
+set cts_leaf_reach 30
+
 # REPORTS
 # Groups drawn in their own colours in the placement picture.
 set picture_groups {u_choice_unit.* u_fusion_unit.* u_select.* u_row_buffer.*}

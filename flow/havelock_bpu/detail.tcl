@@ -1,6 +1,7 @@
 # DETAILED ROUTE
-# On stand-in views the first pass took six minutes and left 1,470
-# violations. The router counts its passes from 0, so this stops it after
-# its ninth pass, and the top's final database and GDS follow within the
-# hour. What is left stands in the DRC count.
-set route_end_iteration 8
+# The router runs until no violation is left, or after its 31st pass (it
+# counts from 0). Stopped after its ninth pass, as up to run 087, it left 2
+# to 3 markers that had stood since its sixth (1,503, 245, 176, 21, 12, 12,
+# 2, 2, 2 in run 087, seven minutes in all), so the passes that follow cost
+# little against the top's sign-off.
+set route_end_iteration 30

@@ -68,6 +68,9 @@ set_io_pin_constraint -region "bottom:$west-$east" -pin_names {
   redirect_valid redirect_addr redirect_hist
   update_valid update_ready update_addr update_hist update_branch update_taken update_snapshot
 }
-set_io_pin_constraint -region "left:$channel_south-$channel_north" -pin_names {
+# The scan pins keep 1 um from the banks' edges: a pin at the channel's north
+# end stood 12 nm below u_seg_bank0 and broke M3 spacing with its
+# abstract's obstruction (runs 076 to 087).
+set_io_pin_constraint -region "left:[expr {$channel_south + 1.0}]-[expr {$channel_north - 1.0}]" -pin_names {
   scan_en scan_in scan_out
 }
