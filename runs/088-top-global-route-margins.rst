@@ -103,8 +103,10 @@ pending row; setup +9.3 ps at SS (``fetch_addr[38]`` into
 ``u_fetch_history.a2[6]``), hold +1.7 ps at FF, no slew pin over 320
 ps. lock, design, placement, size, structure, equiv, crossings, grid,
 parasitics, bench, corners, power, clocks, constrained, exceptions,
-sdc, macros, rtl, ir, gatesim, coverage, lvs and mutants pass; levels
-stays open on the partitions' own verdicts. The own checks on trial 2
+sdc, macros, rtl, ir, gatesim, coverage, lvs, mutants and drc (145 of
+722 windows, 2,235 s) pass; levels stays open on the partitions' own
+verdicts, and record fails only because this run's setup figure is not
+run 082's in ``runs/signoff.csv`` (the run had no ``--record``). The own checks on trial 2
 with run 087's partitions:
 
 .. code-block:: text
@@ -134,7 +136,5 @@ pin margin).
 Not run
 -------
 
-* The DRC of trial 2's sign-off run had not ended when this record was
-  written; the top's DRC is judged in the next full run.
 * The partitions were not built again: their items and the levels check
   come from the next full run.

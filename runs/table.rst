@@ -1059,6 +1059,50 @@ written, read from the reports of that time.
      - 60.9%, 60.8%
      - 
      - make signoff at 7f6cb92, through untouched: fusion passes routing, lvs and drc; every level still open
+   * - 088
+     - havelock_bpu
+     - final (trial 1)
+     - -17.7
+     - -0.02
+     - +1.0
+     - 0
+     - 0
+     - 89.9%
+     - 8,947.3
+     - slew margin 30% at global route, router run to the end, scan pins 1 um off the banks: sign-off electrical and routing pass, setup -15.6 ps
+   * - 088b
+     - havelock_bpu
+     - final (trial 2)
+     - +6.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 89.9%
+     - 8,947.3
+     - and a setup margin of 20 ps at global route: sign-off setup +9.3 ps, slack, electrical, routing and drc pass, budgets 158 of 161; kept
+   * - 088c
+     - havelock_bpu
+     - final (trial 3)
+     - -12.4
+     - -0.02
+     - +2.5
+     - 0
+     - 0
+     - 89.9%
+     - 8,947.3
+     - and the partition budgets held at global route: budgets 161 of 161, top setup 18.9 ps worse; not kept
+   * - 089
+     - fusion
+     - global route (trial)
+     - -22.7
+     - -3.49
+     - -2.2
+     - 0
+     - not run
+     - 60.6%
+     - 5,463.9
+     - far clock leaves mended (24, 19 split), slew margin 10%, fixed cells kept to their width; sign-off clock slew 47.6 ps, setup -66.8 ps, FF hold -5.2 ps, 2 slew pins at 320.6 ps; kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
