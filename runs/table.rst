@@ -1103,6 +1103,17 @@ written, read from the reports of that time.
      - 60.6%
      - 5,463.9
      - far clock leaves mended (24, 19 split), slew margin 10%, fixed cells kept to their width; sign-off clock slew 47.6 ps, setup -66.8 ps, FF hold -5.2 ps, 2 slew pins at 320.6 ps; kept
+   * - 090
+     - fusion
+     - ECO (trial)
+     - -38.5
+     - -10.11
+     - +5.1
+     - not run
+     - not run
+     - not read
+     - not read
+     - repair on the routed fusion with only the touched nets' wires removed: the router stopped on 2,738 broken nets and a segmentation fault; not kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
