@@ -1114,6 +1114,17 @@ written, read from the reports of that time.
      - not read
      - not read
      - repair on the routed fusion with only the touched nets' wires removed: the router stopped on 2,738 broken nets and a segmentation fault; not kept
+   * - 091
+     - all
+     - sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0, 0, 0
+     - 60.9%, 60.7%
+     - 
+     - make signoff at c4b89f2, through untouched: fusion open only on slack, the top only on levels; own checks: levels (utilization), flat timing and budgets (3 of 161) fail
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

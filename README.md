@@ -13,62 +13,64 @@ and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic below it.
 
-**The design is not signed off.** Release 1.0 is made from run 082, but
-no level has reached SIGNOFF PASS, and the own checks of levels, flat
-timing and budgets fail. Run 082 (`runs/082-release-run.rst`) is `make
-signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
-clone of commit 7c408fb, which ran through untouched on 2026-12-22 (17:05
-to 19:33 UTC): seg_bank, fusion and havelock_bpu each signed SIGNOFF OPEN
-(every failing item stands under a row of `signoff/pending`), and the
-own checks xcheck, scan-cases, scan-proof, ir-havelock_bpu and
-checks-bad passed while check-levels, flat-timing and check-budgets
-failed. Every figure in the table below comes from run 082 unless it
-names another run. Run 087, the same `make signoff` at commit 7f6cb92
-after the release, also ran through untouched (20:12 to 22:44 UTC): with
-fusion's router run to the end, fusion passes routing, lvs and drc, and
-every level again signs SIGNOFF OPEN (`runs/087-make-signoff-fusion-routed.rst`).
+**The design is not signed off.** No level has reached SIGNOFF PASS.
+The figures below come from run 091 (`runs/091-make-signoff-top-open-on-levels.rst`):
+`make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
+fresh clone of commit c4b89f2, which ran through untouched on 2026-12-23
+(00:42 to 03:18 UTC), with its rows in `runs/signoff.csv`. seg_bank and
+fusion each signed SIGNOFF OPEN on slack alone, and havelock_bpu signed
+SIGNOFF OPEN on `levels` alone (the item that reads the partitions' own
+verdicts): the top passes routing, lvs, drc, slack, electrical, clocks
+and the rest. Every failing item stands under a row of `signoff/pending`.
+The own checks xcheck, scan-cases, scan-proof, ir-havelock_bpu and
+checks-bad passed; check-levels (utilization), flat-timing (inside
+fusion) and check-budgets (3 of 161 groups) failed. Release 1.0 (run
+082, commit 13f4df9) is described below; its figures are in the column
+of run 082.
 
-| Target | Required | Run 082 (commit 7c408fb) | Run 066 |
+| Target | Required | Run 091 (commit c4b89f2) | Run 082 (Release 1.0) |
 | --- | --- | --- | --- |
 | Predictions a cycle (workload run) | 1.0 | 1.000 (sign-off bench) | 1.000 |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.515 (sign-off bench) | 0.515 |
-| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top +1.2 ps (flow reports) | -19.7, -51.8, -2.5 ps |
-| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -21.6 ps, fusion -69.5 ps, top -25.1 ps (2 endpoints, one 143 um wire) | -141.5, -97.7, -96.9 ps |
-| Hold at every corner (sign-off) | no violation | seg_bank and top pass; fusion -11.5 ps at FF, -5.7 ps at TT on 36 scan inputs | -41.1, -7.6, -5.1 ps |
-| Register means of the six level instances | within 30 ps at SS and FF | spread 21.1 ps at SS and 17.8 ps at FF, both passing (check-levels) | 112.9 / 119.3 ps |
-| Flat timing, both corners, extracted | closes | SS setup -39.7 ps inside u_fusion, FF hold -11.4 ps inside fusion (flat-timing) | SS -217.7 ps, FF hold -24.0 ps |
-| Port budgets | 161 groups met | 150 met, 11 short, worst u_seg_bank0 `train_tag` -48.7 ps (check-budgets) | 31 short |
-| Routing (sign-off markers) | none | seg_bank 0, fusion 73 (71 router violations), top 3 | 157, 1,149, 27 violations |
-| LVS (layout trace) | no short or open | seg_bank and top pass, fusion 17 shorts | 35, 98, 2 shorts |
-| DRC (windows drawn) | none | passes at every level | every level fails |
-| Clocks (tree, slew, port-register window) | pass | seg_bank and top pass, fusion 65.6 ps of slew at TT at 10 pins against 60 | every level fails |
-| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 2.40%, VSS 2.38%, both passing | VSS 3.15% at the top |
-| Slew and port buffers | 320 ps; a buffer at each port | seg_bank none over, fusion 4 pins at up to 334.1 ps, top 10 pins at up to 456.6 ps; every port buffered | 51, 62, 20 pins; 21, 278, 322 ports |
-| Utilization (cells over core less macros, routed, before fill) | 56% | 60.91% and 60.76% (the check's window 54 to 57%) (check-levels) | 60.6% and 61.1% |
-| SLVT share | at most 35% | seg_bank 14.4%, fusion 10.2%, top 8.5%; 13.0% of the die's 134,460 cells (check-levels) | 15.5% of the die's cells |
-| Channels between partitions | at most 10 um | 7.58 um between columns and 9.67 um between banks (check-levels) | 8.02 and 9.67 um |
-| Die outline | at most 68,970 um2 | 376.758 x 183.06 um, 68,969.3 um2 (sign-off goals passes) | 68,969.3 um2 |
-| Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass (scan shift) | 18,253 flops, pass |
-| Scan ports silent in func | proof | passes on the final netlists (scan-proof) | not run |
+| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top +3.4 ps (flow reports) | -19.0, -55.0, +1.2 ps |
+| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -21.6 ps, fusion -68.3 ps, top +5.3 ps | -21.6, -69.5, -25.1 ps |
+| Hold at every corner (sign-off) | no violation | seg_bank and top pass; fusion -10.9 ps at FF (30 endpoints), -6.6 ps at TT (9), scan steps between table rows | fusion -11.5 ps at FF |
+| Register means of the six level instances | within 30 ps at SS and FF | spread 29.5 ps at SS and 24.5 ps at FF, both passing (check-levels) | 21.1 / 17.8 ps |
+| Flat timing, both corners, extracted | closes | SS setup -41.7 ps and FF hold -11.1 ps, both inside u_fusion; every crossing meets (flat-timing) | -39.7 / -11.4 ps, crossings to -13.5 ps |
+| Port budgets | 161 groups met | 158 met, 3 short, worst u_seg_bank2 `train_taken` -18.8 ps (check-budgets) | 150 met, 11 short |
+| Routing (sign-off markers) | none | 0 at every level | seg_bank 0, fusion 73, top 3 |
+| LVS (layout trace) | no short or open | passes at every level | fusion 17 shorts |
+| DRC (windows drawn) | none | passes at every level | passes at every level |
+| Clocks (tree, slew, port-register window) | pass | pass at every level; fusion's clock slew 48.3 ps at TT against 60 | fusion 65.6 ps at 10 pins |
+| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 2.40%, VSS 2.38%, both passing | the same |
+| Slew and port buffers | 320 ps; a buffer at each port | no pin over 320 ps at any level; every port buffered | fusion 4 pins, top 10 pins |
+| Utilization (cells over core less macros, routed, before fill) | 56% | 60.91% and 60.67% (the check's window 54 to 57%) (check-levels) | 60.91% and 60.76% |
+| SLVT share | at most 35% | seg_bank 14.4%, fusion 10.0%, top 9.2%; 13.0% of the die's 134,396 cells (check-levels) | 13.0% |
+| Channels between partitions | at most 10 um | 7.58 to 7.59 um between columns and 9.67 um between banks (check-levels) | 7.58 and 9.67 um |
+| Die outline | at most 68,970 um2 | 376.758 x 183.06 um, 68,969.3 um2 (sign-off goals passes) | the same |
+| Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass (scan shift) | the same |
+| Scan ports silent in func | proof | passes on the final netlists (scan-proof) | passes |
 | Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants) | pass |
-| Line and branch coverage | 90% | pass at every level (sign-off coverage) | 670 of 670, 313 of 313 |
-| Hand-off views | every level | 30 views written and 11 read-back reports passed (`make handoff` on run 082's databases) |  |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (slack), fusion OPEN (routing, lvs, slack, clocks, electrical), top OPEN (routing, slack, electrical, levels) | OPEN, OPEN, FAIL |
+| Line and branch coverage | 90% | pass at every level (sign-off coverage) | pass |
+| Hand-off views | every level | not run on run 091 | 30 views, 11 read-backs pass (`make handoff`) |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (slack), fusion OPEN (slack), top OPEN (levels) | OPEN, OPEN, OPEN |
 
-In run 082 the top passes drc, lvs, goals and crossings for the first
-time in a full run (in run 076 they failed on stale pending rows, the die
-area of that run and the scan inputs). Its setup miss and its slew pins
-lie on one wire: a BUFx3 in the strip north of fusion drives a wire to
-the fetch history logic south of fusion, 143 um away, and no repair
-stage buffers it (record 082).
+Run 091 carries the flow changes of records 088 and 089: the top repairs
+at global route 30 percent below the slew limit and 20 ps beyond zero of
+setup, which put a strong driver at the near end of each net across
+fusion (record 088); the top's router runs until no violation is left;
+fusion's clock leaves whose registers lie far from their buffer are
+split and moved to their registers (record 089); fusion repairs slew 25
+percent below the limit at global route.
 
-CI passed (13 of 13 steps, under 9 minutes) in a fresh clone of the
-Release 1.0 commit (13f4df9) with an empty HOME.
+CI passed (13 of 13 steps, under 9 minutes) in a fresh clone of commit
+c4b89f2 with an empty HOME, as it did on the Release 1.0 commit
+(13f4df9).
 
 ## What is closed and what is open
 
-Each class of the closure work, as run 082 and the trials after it leave
-it. Records 068 to 084 hold the causes, fixes and before-and-after tables; `runs/table.rst` has a
+Each class of the closure work, as runs 082 to 091 and the trials
+between them leave it. Records 068 to 091 hold the causes, fixes and before-and-after tables; `runs/table.rst` has a
 row for each run.
 
 - Clock across levels (runs 073, 076). The levels check measures insertion
@@ -84,7 +86,14 @@ row for each run.
   down to 65.6 ps at 10 pins (83.7 ps at 65 pins in run 066), against 60:
   the worst pin's leaf is one BUFx12f driving 10 registers of one clock
   gate spread over 51.3 um, and a tree with clusters at most 25 um across
-  left that leaf as it was (record 086). Open at fusion.
+  left that leaf as it was (record 086). The fourth attempt found the
+  cause: the tree builder left that leaf's buffer beside its dummy load,
+  32 to 51 um from all nine registers, and 23 leaves reached a register
+  more than 30 um away. Mending them after the tree (each split at the
+  widest gap of its registers and each buffer moved to its registers)
+  took the clock slew to 47.6 ps (record 089) and 48.3 ps in run 091,
+  where every level passes clocks. The register means spread 29.5 ps at
+  SS in run 091, 0.5 ps inside the limit. Closed.
 - Reset (runs 068, 076). `rst_n` is registered at the top and at each
   partition's entry; no reset path is among the worst of any level in run
   076. Bench, mutants, coverage and the four-state run pass. Closed at
@@ -109,8 +118,11 @@ row for each run.
   `fusion:routing` and `fusion:lvs` left `signoff/pending` with it. Run
   087, `make signoff` untouched from an empty build at 7f6cb92, confirms
   it: fusion signs SIGNOFF OPEN with routing, lvs and drc passing, open
-  only on slack, clocks and electrical (record 087). Closed at fusion;
-  open at the top (2 markers in run 087).
+  only on slack, clocks and electrical (record 087). The top's two
+  markers stood from its router's sixth pass to its ninth, where it was
+  stopped; run to the end, with the scan pins 1 um from the banks'
+  edges, it reaches 0 (record 088), and run 091 passes routing, lvs and
+  drc at every level. Closed.
 - Timing after routing (runs 074, 076, 077). The ECO, on by default for
   seg_bank, took its setup from -35.0 ps (its own reading of the route) to
   -22.3 ps at sign-off (lookup index through the index compare into the
@@ -124,16 +136,28 @@ row for each run.
   wire.
   fusion (no ECO) stays at -69.5 ps: an ECO trial on it closed hold and
   lost 100 ps of setup on one hold buffer whose wire the repair could not
-  see (run 079). Open.
+  see (run 079). Run 091: the top, with repair at global route 30
+  percent below the slew limit and 20 ps beyond zero of setup, signs at
+  +5.3 ps (record 088); seg_bank at -21.6 ps; fusion at -68.3 ps, where
+  global route reads -27.0 ps and routing takes the rest, since fusion has
+  no repair after routing. Repair on fusion's routed database reached
+  -38.5 ps, but a route of only the nets it touched broke 2,738 kept nets
+  and crashed (record 090). Closed at the top; open at seg_bank and
+  fusion.
 - Hold (runs 069, 076, 078, 079). seg_bank passes hold at every corner;
   fusion misses by 11.5 ps at FF on 36 scan inputs between its table rows;
-  the top passes at every corner in run 082 (+4.6 ps). Open at fusion.
+  the top passes at every corner in run 082 (+4.6 ps). With fusion's
+  mended clock leaves its hold misses fell to 24 at -5.2 ps in record
+  089's trial, and stand at 30 at -10.9 ps (FF) and 9 at -6.6 ps (TT) in
+  run 091. Open at fusion.
 - Electrical (runs 074, 076 to 079). Every partition port is buffered.
   seg_bank has no slew pin left with the ECO's 10% slew margin (run 078);
   fusion has 4. The top's placement now buffers its ports (commit 822d322):
   0 unbuffered ports and 10 slew pins at up to 456.6 ps in run 082, the
   worst at the far end of the 143 um wire above (378 and 15 in run 076).
-  Open at fusion and the top.
+  With repair at global route aiming below the limit (30 percent at the
+  top, 25 at fusion; records 088 and 089), run 091 has no slew pin over
+  320 ps at any level. Closed.
 - IR (runs 072, 076, 078, 079). Sign-off's ir passes at every level (run
   076). The own check, at the partitions' sign-off power of 193.9 mW, read
   VDD 5.78% in run 078 (36.4 mV at the top's first row north of fusion)
@@ -169,6 +193,11 @@ row for each run.
 - `make signoff` (runs 076, 078, 080, 082). Run 082 ran through untouched
   from a fresh clone with an empty build folder in 2 h 28 min, with every
   verdict, own check and `--record` row. Closed.
+- Port budgets and flat timing (runs 082, 087, 091). 3 of 161 groups
+  short in run 091 (11 before); holding the budgets during the top's
+  repair at global route met all 161 but cost the top 18.9 ps of its own
+  setup (record 088), and is not kept. Every flat crossing meets in run
+  091; flat setup and hold miss inside u_fusion only. Open.
 - Hand-off (runs 075, 082). `make handoff` builds and reads back all 30
   views on run 082's databases; its first try failed its own read-back on
   a stale expected bank width, corrected in the Release 1.0 commit
@@ -202,12 +231,19 @@ Known weaknesses:
 - SRAM timing rests on the typical-only fakeram views, so every SRAM
   figure is an estimate.
 - fusion's floorplan fixes registers side by side with no room for a
-  larger size: a placement repair that sized `train_done[7]` up made it
-  overlap `train_idle` and stopped the placement (record 085, under a
-  changed scan order; not seen in the released flow).
-- No repair stage buffers a wire that crosses over a partition: the top's
-  worst path and its slew pins lie on one BUFx3 in the strip north of fusion that drives
-  logic south of it, 143 um away (record 082); the wire's route was not read.
+  larger size. At global route, a fixed cell that repair widened is taken
+  back to its own size in the flavour repair chose (record 089), so such
+  a register cannot be upsized there; in placement and the tree stage the
+  rule is not applied (record 085 met the overlap in placement).
+- No repeater can stand over a partition. The top's nets across fusion
+  meet the slew limit only through a strong driver at the near end, which
+  the 30 percent slew margin at global route makes repair choose (record
+  088); the margin rests on ratios measured on one run.
+- The budget hold of the top's placement works its limits out for an
+  ideal clock and cannot be used once the tree is built (record 088).
+- fusion's leaf mending moves a leaf buffer to its registers and lengthens
+  the wire above it; the slew at the leaf buffers' inputs is not limited
+  by the specification and was not read.
 
 ## Release 1.0
 
