@@ -34,7 +34,7 @@ ten pass on the current RTL.
      - Each unit serves the oldest update that can act, with two write-back rows an interleave.
        The estimate is then about 0.57 at depth 8 (plan, section Update pipeline). The first
        implementation still missed the goal, see F1.
-     - workload passes at 0.515 updates a cycle after F1
+     - workload passes at 0.515 updates a cycle after F1 (0.509 after W5)
    * - R3
      - Two updates of one block in flight. The first moves a bank counter across its midpoint, so the
        second reads another segment bit and trains a fusion counter that its prediction did not use.
@@ -147,7 +147,7 @@ the placed figures are in the run records in ``runs/``.
        configuration packets wait for ``train_idle``, four buffer rows per interleave, send at the
        edge that accepts, retire on the last report driven, T and NT saturated after a walk (plan,
        section Update pipeline).
-     - workload passes at 0.515 updates a cycle, write fraction 0.258
+     - workload passes at 0.515 updates a cycle, write fraction 0.258 (0.509 and 0.261 after W5)
    * - F2
      - The RTL clock gate was a latch model on a derived clock, which the simulation of the RTL as
        Yosys reads it (used by the mutants check) can race on. That simulation failed the workload
@@ -277,3 +277,138 @@ runs are listed in "Havelock-BPU verification".
      - Freeze wording fixed, and chain lengths marked as derived from the flop counts where no
        stitched chain measures them. R4 is covered by the reset run on the new RTL.
      - reset run on the RTL with the registered reset
+
+Write data from buffer state
+----------------------------
+
+Taking the prediction index off the SRAM write data (plan, section Write
+data from buffer state) changes the table access rules after RTL freeze, so
+the plan and the specification with the change were read once more on their
+own, against the requirements, before the RTL was changed. The first draft
+clocked the buffer-row data registers after the SRAM pins by delay buffers
+ahead of their clock gates. W1, W4, W9 and W10 are faults of that draft, and
+it was withdrawn: no register is clocked apart, and seg_bank's SRAM clock
+pins move from 30 ps after the register mean to the mean (plan, section
+Clock groups). The probes named below are bench runs on RTL edited for the
+probe and then restored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - With the data registers late, every short path from row state, owner and trainer controls
+       into them (a returning row's load select, the clock-gate enables) misses hold at FF by
+       about the offset, on 2,048 flops in a bank and 2,560 in fusion.
+     - serious
+     - The late group is withdrawn. The write data meet the macro's hold through the position of
+       the SRAM clock pins instead.
+     - record 092 (hold cells at the tree and global route by level)
+   * - W2
+     - The draft took 50 ps of SRAM hold and 20 ps between group means, where the derated hold,
+       uncertainty and OCV need about 35 ps between the earliest data flop and the latest SRAM
+       pin. The SRAM pin positions quoted in the plan disagreed with each other.
+     - medium
+     - No offset between groups. The SRAM pins' offsets from the register mean are taken from each
+       run's clock report and written in the plan with the run that gave them.
+     - record 092, FF hold on the write-data pins at sign-off
+   * - W3
+     - The write-row select (lowest trained dirty row) and the walk flag also reach the write data
+       and launch from the ordinary tree, so a late SRAM clock gives them too little hold.
+     - medium
+     - With the SRAM pins at the register mean every write-data source is a register of the same
+       tree. The walk drives its clear values through the same select, from the walk state.
+     - record 092, FF hold on the write-data pins at sign-off; walk run
+   * - W4
+     - Scan chains stitched by location hop between early and late flops, which misses hold in
+       shift at FF.
+     - medium
+     - No late group, so no such hop.
+     - shift-mode hold at sign-off
+   * - W5
+     - The plan still gave 0.515 updates a cycle in three places, and 0.509 is only 1.8% above the
+       goal.
+     - medium
+     - The testbench measures 0.509 on the workload (``FIGURE updates_per_cycle``), the model
+       0.384 at depth 4, and the plan's tables say so. With two other random programs of the
+       workload generator the model gives 0.669 and 0.485 (0.691 and 0.473 with the rules of run
+       091), so the goal holds on the workload of the requirements' figure, not on every program.
+       The plan says so.
+     - workload run; model runs listed in record 092
+   * - W6
+     - One-block loop, X predicted every cycle at row P. Row 0 holds P and alternates between held
+       and trained dirty, row 1 holds Q trained dirty. Each displacement can fall on a cycle in
+       which row 0 is the lowest writable row, so it writes row 0 and row 1 waits for as long as
+       updates of P keep that cadence. The rule predates this change.
+     - medium
+     - None in this change. The proposed rule (a displacement whose write is the prediction's own
+       row performs the prediction and keeps the counter at 16) needs its own model, traces and
+       review. It is listed as a weakness in the verification note.
+     - none; loop_one and loop_two bound the refusals that the bench sees
+   * - W7
+     - A held row that trains at the prediction's edge gives its trained counters when it is dirty,
+       but a clean held or returning row gives the macro's counters from before the training.
+     - low
+     - Intended: a clean row matches the macro, and only a dirty row is taken from the buffer. The
+       specification's table of meeting requests states it.
+     - traces with the model's count ``prediction_meets_training`` (81 in the workload)
+   * - W8
+     - A prediction that meets a dirty row it does not write still reads the macro, and the data
+       are not used.
+     - low
+     - None. Gating the macro enable with the compare puts the index on the enable pins, and using
+       the cycle for the write would put it on the address select. Both were weighed against the
+       read's power, which the power item of sign-off counts.
+     - power at sign-off
+   * - W9
+     - A late data group would start the bank's combinational ``train_seg_bits`` paths 80 to 90 ps
+       late at SS, outside the 53 ps window of the clock check.
+     - low
+     - No late group.
+     - clocks at sign-off
+   * - W10
+     - A mean over all flops would move by about 33 ps with a late group, and the views, the levels
+       check and the top's taps would disagree.
+     - low
+     - No late group, so the insertion stays the mean over every register.
+     - levels check
+   * - W11
+     - No figure showed the gain, and fusion's next worst path is likely the index compare into
+       the write enable.
+     - low
+     - Placed and global-route figures of both partitions before and after.
+     - record 092
+   * - W12
+     - The fill select could route 256 bits of each lane to the row buffer across the macro
+       column.
+     - low
+     - Each lane selects its row by the registered compare inside the table unit, and the unit
+       sends one word (of which the bank reads 128 bits and fusion 160).
+     - global route overflow in record 092
+   * - W13
+     - Figures and wording in the plan disagreed: the source of the 3,389 hold cells, 50 against 55
+       ps of SRAM hold, the stale open item on SRAM input hold, the claim that no port path ends on
+       fusion's macros, and rule 3's fill edge.
+     - low
+     - Fixed in the plan and the specification.
+     - none
+
+The reading also asked for traces of each new case. The model counts them on
+the ten traces, and each occurs: a prediction that meets a dirty row it does
+not write (``prediction_from_buffer``, 748 in the workload), a held dirty row
+that trains at the prediction's edge (``prediction_meets_training``, 81), a
+prediction write with a take-over at the same edge
+(``prediction_meets_take_over``, 153), a filled row freed and allocated again
+in the fill cycle (``fill_row_reallocated``, 219), a displacement that meets
+a dirty row (``displaced_hit``, 13) and a prediction that meets a bank row
+with one dirty table (``prediction_from_one_dirty_table``, 1,007). A model
+that gives the row before the edge instead of after it changes six of the
+ten expected traces. Bench probes fail on each of these RTL edits: the old
+write rule (every dirty hit written), the bank or fusion or choice fill
+ignoring the buffer, and the compare registered without the prediction's
+interleave.

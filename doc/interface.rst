@@ -473,10 +473,13 @@ cycle without a walk:
    train, trains now.
 3. **Prediction access.** When this cycle's prediction read uses X, it takes
    the macro unless displaced (rule 6). If a buffer row holds the same row
-   and is dirty, the macro writes that row's data (each table whose dirty
-   flag is set) in place of the read, the prediction's row-buffer entry
-   loads that data and the dirty flags clear. Otherwise the macro reads the
-   row.
+   and is dirty, the prediction's row-buffer entry loads, at the next edge,
+   that buffer row's data as the edge that ends this cycle leaves them, so a
+   held row that trains at that edge gives its trained data. If that buffer row is also
+   the lowest-numbered row that is trained and dirty, the macro writes it
+   (each table whose dirty flag is set) in place of the read and its dirty
+   flags clear. In every other case the macro reads the row, and with a
+   dirty buffer row its read data is not used.
 4. **Update action.** An update is *forwardable* when a trained buffer row
    holds its row, and *readable* when no buffer row holds its row and a
    buffer row is free. When X has a prediction access, the oldest pending
@@ -504,8 +507,8 @@ it can train from the cycle in which the last of the four banks drives its
 segment bits on a lane (a disabled segment counts as returned, with bits 0).
 Training changes the counters of the update's branch slots in the row as
 below, and the update is done at that edge. When no dirty flag is then set,
-the buffer row is freed. A write frees a trained row. A prediction write of
-a held row leaves it held with its owner.
+the buffer row is freed. A write frees a trained row, unless an update
+takes it over at the same edge, which leaves it held and clean.
 
 * Bank: for each branch slot the counter ``c = {h1, h2, A[5]}`` of T when
   ``choice_dir`` is 1, else of NT, moves toward the outcome. The counter's
@@ -549,7 +552,8 @@ the right-hand side is the state at the start of the cycle.
    readable(t)    = pending(t) and index(t)[0] == X
                     and no row (any state) holds index(t) and a row is free
    writable(k)    = row k is TRAINED and any dirty flag is set
-   pw        = the row holding P with a dirty flag set, if pred
+   hit       = the row holding P with a dirty flag set, if pred
+   pw        = hit, if hit is the lowest writable row
    waiting   = pred and (some readable t has index(t) != P
                          or some writable k holds a row other than P)
 
@@ -559,8 +563,10 @@ the right-hand side is the state at the start of the cycle.
        else: lowest writable k is written
        wait = 0
    elif pred:
-       if pw: macro writes pw (dirty tables), prediction data = pw data
-       else: macro reads P, prediction data = macro data next cycle
+       if pw: macro writes pw (dirty tables)
+       else: macro reads P
+       if hit: prediction data = data of hit after the edge
+       else:   prediction data = macro data next cycle
        t = oldest with (forwardable(t) and fwd_ok) or (readable(t) and index(t) == P)
        if t forwardable: t takes over that row
        elif t: t shares the read; lowest free row becomes READING for t
@@ -600,7 +606,13 @@ Where requests meet
    * - Case
      - Outcome
    * - Prediction read and update write of one row
-     - The write takes the macro, and the prediction sees the written row.
+     - The prediction takes the row from the write-back buffer, as it
+       stands after the edge. The write takes the macro when the row is the
+       lowest trained dirty row, else it waits.
+   * - Prediction read and training of one row in a buffer row
+     - A dirty row gives the prediction its trained counters. A clean row
+       (held, or returning from a read) gives the macro's counters from
+       before the training.
    * - Prediction read and update read of one row
      - One read serves both.
    * - Two updates of one row

@@ -149,9 +149,10 @@ Update queue, and the buffer rules are in its section Table access rules.
 
 The first implementation of the plan's rules gave 0.262 updates a cycle on
 the workload at depth 8, with a write fraction of 0.432, against the goal of
-0.5. The rules below replaced them. Together they give 0.515 updates a cycle
+0.5. The rules below replaced them. Together they gave 0.515 updates a cycle
 and a write fraction of 0.258 on the same workload, and the ones that came
-later for timing did not lower the rate.
+later for timing did not lower the rate until the write data were taken from
+buffer state (section Write data from buffer state), which gives 0.509.
 
 * Every unit takes its interleave bit from bit 0 of ``a2``. ``bank_index`` is
   ``a2 ^ {fold_8(S), 0}``, and bit 0 of ``f_index`` is bit 0 of ``a2``. One
@@ -168,7 +169,7 @@ later for timing did not lower the rate.
   takes effect.
 * ``train_idle`` is loaded with the state of the cycle that the edge ends, so
   it lags the rows by one cycle. This keeps the next-state logic of the
-  buffer rows off that register, and the workload stays at 0.515. The lag is
+  buffer rows off that register, and the workload stayed at 0.515. The lag is
   safe because an update is reported done no sooner than its row leaves the
   reading and held states.
 * An update is sent at the edge that accepts it when no other packet waits
@@ -218,20 +219,24 @@ the walk and the figure is the sustained one.
 Workload            First rules, depth 8   Depth 4  Depth 8
 ==================  =====================  =======  =====================
 Predictions/cycle   1.000                  1.000    1.000
-Updates/cycle       0.262                  0.385    0.515
-Write fraction      0.432                  0.278    0.258
+Updates/cycle       0.262                  0.384    0.509
+Write fraction      0.432                  0.276    0.261
 Measured by         model and testbench    model    model and testbench
 ==================  =====================  =======  =====================
 
 The first-rules figure was taken with a window that opened sooner after the
-walk. The testbench runs the design at its built depth, so the depth-4 figure
+walk. With the rules of run 091 the depth-8 figure was 0.515 and the depth-4
+one 0.385. The margin over the goal depends on the program: two other random
+programs of the workload generator give 0.669 and 0.485 at depth 8 in the
+model (0.691 and 0.473 with the rules of run 091), so the goal is met on the
+workload that the goal figure names, not on every program of that kind. The testbench runs the design at its built depth, so the depth-4 figure
 is the model's alone (``python3 model/gen_cases.py workload --depth 4``).
 
 Sizing
 ~~~~~~
 
 ``UPDATE_QUEUE_DEPTH`` is the one sizing parameter, and 4 to 8 are accepted.
-It stays 8, because depth 4 gives 0.385 updates a cycle and misses the goal
+It stays 8, because depth 4 gives 0.384 updates a cycle and misses the goal
 of 0.5. A queue entry holds about 95 bits once decoded (four bank indices of
 9 bits, ``a2``, ``f_index``, set, selects, four 8-bit masks and a packet
 flag), so we estimate 35 um2 of scan flops an entry and about 47 um2 with its
@@ -548,7 +553,7 @@ Top register clock-to-Q (``a2`` and bank fold, SDFHx1)                 95
 One XOR2 of the two registers                                          35
 Top output buffer and wire to the bank edge (about 160 um, 3 buffers)  200
 Compare with the four buffer-row addresses, XNOR2 and three levels     130
-Bank write-enable and data select, two AO22                            95
+Bank write enable, two AO22                                            95
 Wire to the outer macro column (about 50 um, one buffer)               60
 SRAM setup (50 ps typical, derated)                                    55
 Setup uncertainty                                                      30
@@ -560,13 +565,54 @@ The index crossing takes about 770 ps and leaves about 300 ps. The top side
 lost the three XOR2 levels of the fold (150 ps), and the bank side gained the
 compare of the prediction index with the buffer rows, which decides between a
 read and a write of a dirty row. The macro address pins take the prediction
-index through the address select alone. Unplaced at SS the top's registers
+index through the address select alone, and the write data takes none of it
+(section Write data from buffer state). Unplaced at SS the top's registers
 reach the bank index pins in 161 ps (422 ps with the fold in the read cycle)
 and ``lookup_a2`` in 121 ps (was 177 ps). The bank side is deeper than this
 estimate. On the restructured table unit the worst path from
 ``lookup_index`` to macro write data had -50 ps in the bank's 586.6 ps share
 unplaced, and -178.4 ps placed with repair ("seg_bank: timing repair at
 placement" in ``runs/``).
+
+Write data from buffer state
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to run 091 a prediction that met a dirty buffer row wrote that row in
+place of its read, and the row buffer loaded the written data. The
+prediction index then chose, in the cycle in which it crossed from the top,
+which buffer row drove the 256 write-data pins of the macro and the
+row-buffer registers behind it. That cone set the worst path of both
+partitions in run 091: ``lookup_set[1]`` through the per-set history, the
+fold into ``f_index``, the buffer-row compares and the write-data select into
+``u_fusion_odd.u_macro/wd_in[57]`` in fusion (-68.3 ps at SS, 865
+endpoints), and ``lookup_index[2]`` through the compare into
+``u_row_buffer.written[15]`` in seg_bank (-21.6 ps, 125 endpoints). It also
+set seg_bank's SRAM clock 30 ps late for the index path, which left each
+write-data pin short of the macro's hold. Run 091's bank carries 3,389
+HB4xp67 hold cells for it, about 6.3 points of utilization.
+
+The write data now comes from buffer state alone:
+
+* The macro write data of an interleave is always the lowest-numbered row
+  that is trained and dirty, whether the write is an idle write, a
+  displacement write or a prediction write. A prediction writes its row only
+  when it is that row, so the prediction index reaches only the write
+  enable, the address select and registers.
+* A prediction that meets a dirty buffer row takes its counters from that
+  row on the read side. The compare is registered (one bit for each buffer
+  row of each interleave), and in the fill cycle the row buffer selects the
+  buffer row's data in place of the macro's read data. The data are the
+  row's as they stand after the prediction's edge, so a held row that trains
+  at that edge gives its trained counters. The interface specification,
+  section Table access rules, states the rule.
+* A dirty row that a prediction meets and does not write stays dirty and is
+  written by rule 4 in a later idle cycle of its interleave, or by a
+  displacement.
+
+The 128-bit ``written`` register of the bank row buffer and the 320 hold
+registers of the fusion row buffer are no longer needed, and each table unit
+gains eight compare registers. On the workload the model gives 0.509 updates
+a cycle at depth 8 (0.515 before), with a write fraction of 0.261.
 
 Clocking
 --------
@@ -613,27 +659,48 @@ that the clock path that a top flop and a partition flop do not share
 cannot be shorter than the partition's insertion and its feed, about
 300 ps at SS, so a crossing between them carries about 30 ps of OCV.
 
-In seg_bank the SRAM address pins capture the index crossing, so the SRAMs
-count as port registers. The bank therefore balances its SRAM clock pins with
-its flops within the port-register window of 5% of the period (53 ps in
-``func``) at every corner. Inside that window the SRAM clock pins are set
-late, 30 ps after the registers' mean at the clock tree, so that the index
-crossing gains that time. The SRAM input hold is met by budgeted buffers
-instead of an early SRAM clock. The derated SRAM hold of 55 ps, 8 ps of
-uncertainty and an SRAM clock up to 53 ps later than the launching flop's,
-less about 42 ps of flop clock-to-Q at FF, leave about 74 ps to add on a short
-net. That is two or three ASAP7 hold buffers (HB2 to HB4, 30 to 50 ps each at
-FF) on each of about 300 nets a bank, 600 to 900 cells. Fusion drives every
-SRAM input from its own flops and no port path ends on its macros, so it may
-clock its SRAMs early instead.
+The SRAM address pins capture the index crossing in seg_bank, and the
+``f_index`` path from ``lookup_set`` in fusion, so the SRAMs count as port
+registers. Each level therefore balances its SRAM clock pins with its flops
+within the port-register window of 5% of the period (53 ps in ``func``) at
+every corner. Up to run 091 seg_bank set its pins 30 ps after the registers'
+mean, so that the index crossing gained that time, and met the SRAM input
+hold with delay cells (3,389 in run 091, counted in record 084). Section
+Clock groups replaces that.
 
 Each SRAM clock pin hangs on the register tree by a buffer of its own, fed
 from the tree level that brings the pin nearest the register mean. A level
 can set another target for a macro master (``cts_hung_offsets`` in its
 settings, in ps ahead of the mean). A negative figure clocks the SRAMs
 after the flops, which gives the index path into them more time at the cost
-of their input hold. No level sets one yet. After routing, seg_bank's SRAM
-pins sit 31 to 43 ps ahead of its register mean at SS.
+of their input hold.
+
+Clock groups
+~~~~~~~~~~~~
+
+With the write data taken from buffer state (section Write data from buffer
+state), every write-data pin is driven through a four-way select by a
+buffer-row data register, or by the walk's clear value, all on the register
+tree. The SRAM hold (50 ps in the fakeram model, 55 ps with the 10% derate),
+8 ps of hold uncertainty and OCV are then met by clock-to-Q and the select
+alone as long as the SRAM clock pins do not stand after the registers'
+mean. seg_bank's pins therefore aim at the mean (``cts_hung_offsets`` 0),
+where up to run 091 they aimed 30 ps after it for the index path. That path
+now ends only on the address and write-enable pins. No register is clocked
+apart from the tree.
+
+=========  ===================  =========================  ====================
+Level      Group                Target                     Reason
+=========  ===================  =========================  ====================
+seg_bank   registers            mean                       port budgets
+seg_bank   SRAM clock pins      mean                       write-data hold
+fusion     registers            mean                       port budgets
+fusion     SRAM clock pins      mean                       write-data hold
+=========  ===================  =========================  ====================
+
+The pins' measured offsets from the mean at SS and FF, and the setup and hold
+on each side, are in record 092 and the sign-off runs after it. A later
+change of the target must keep the write-data pins' hold without delay cells.
 
 Power
 -----
@@ -856,6 +923,17 @@ Changes after the freeze:
   ``rst_n`` stay as frozen. The top's ``fetch_valid`` path gains only about
   8 ps, because the take still waits for ``redirect_valid`` (section Reset
   and clear walk).
+
+* Write data from buffer state (section Write data from buffer state). The
+  sign-off reports of run 091 have the prediction index into the macro write
+  data and the bank's ``written`` register as the worst paths of fusion
+  (-68.3 ps) and seg_bank (-21.6 ps), and record 084 counts 3,389 hold cells
+  on seg_bank's write-data pins. A prediction that meets a dirty buffer row
+  now takes it on the read side, and writes it only when it is the
+  interleave's next write. It is a behaviour change at the ports: such a
+  prediction sees the row as it stands after its edge, and the write of a
+  row that a prediction meets can come later. The pins, the outline and the
+  port budgets stay as frozen.
 
 Open items
 ----------
