@@ -229,8 +229,10 @@ def fusion_step_sweep(front, before, addr, history):
     drain(front)
 
 
-# A prediction read of a row that a write-back buffer row holds trained and dirty writes that row
-# in place of the read. For each buffer row k of both interleaves and each bank table, the probe
+# A prediction read of a row that a write-back buffer row holds trained and dirty takes that row
+# from the buffer, and writes it in place of the read when it is the lowest trained dirty row.
+# While lower rows still wait for their writes, the prediction only reads the row from the buffer.
+# For each buffer row k of both interleaves and each bank table, the probe
 # row is prepared first. Then k other rows are made dirty and two steps of one counter of the probe
 # row follow, so that row takes buffer row k. The first probe is redirected so that its read meets
 # that row in every bank before the idle writes reach it, and the second probe reads the written

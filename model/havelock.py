@@ -119,6 +119,7 @@ class TableUnit:
     def reset(self):
         self.buffers = [[BufferRow() for _ in range(BUFFER_ROWS)] for _ in (0, 1)]
         self.wait = [0, 0]
+        self.last_hit = [None, None]
         self.read_data = [None, None]
         self.pending = []
         self.done = set()
@@ -224,13 +225,14 @@ class TableUnit:
             model.note("buffer_full")
 
         writable = [k for k in range(BUFFER_ROWS) if rows[k].state == TRAINED and rows[k].dirty]
-        pw = holder(prediction) if prediction is not None else None
-        if pw is not None and not rows[pw].dirty:
-            pw = None
+        hit = holder(prediction) if prediction is not None else None
+        if hit is not None and not rows[hit].dirty:
+            hit = None
+        pw = hit if hit is not None and writable and writable[0] == hit else None
         waiting = prediction is not None and (
             any(readable(c) and self.index_of(c.packet) != prediction for c in pending)
             or any(rows[k].index != prediction for k in writable))
-        if prediction is not None and (waiting or pw is not None) and model.redirect_read:
+        if prediction is not None and (waiting or hit is not None) and model.redirect_read:
             model.note("redirect_read_meets_update")
 
         # macro access
@@ -240,6 +242,8 @@ class TableUnit:
         if waiting and self.wait[x] == WAIT_BOUND:
             self.performed = False
             model.note("displacement")
+            if hit is not None:
+                model.note("displaced_hit")
             candidates = [c for c in pending if readable(c)]
             if candidates:
                 reader = candidates[0]
@@ -250,9 +254,14 @@ class TableUnit:
         elif prediction is not None:
             if pw is not None:
                 written = pw
-                self.prediction_data = dict(rows[pw].data)
                 model.note("prediction_write")
-            else:
+            elif hit is not None:
+                model.note("prediction_from_buffer")
+            if hit is not None and len(self.tables) > 1 and len(rows[hit].dirty) == 1:
+                model.note("prediction_from_one_dirty_table")
+            if hit is not None and hit == train_row:
+                model.note("prediction_meets_training")
+            if hit is None:
                 self.prediction_data = self.read_macro(x, prediction)
             for c in pending:
                 if forwardable(c) and forward_allowed:
@@ -290,6 +299,8 @@ class TableUnit:
 
         # buffer rows at the edge
         taken_row = holder(self.index_of(taken_over.packet)) if taken_over is not None else None
+        if hit is not None and self.performed and taken_row == hit:
+            model.note("prediction_meets_take_over")
         for k in range(BUFFER_ROWS):
             row = rows[k]
             if k == written:
@@ -314,6 +325,11 @@ class TableUnit:
                 row.state, row.owner = HELD, taken_over
             elif k == written and row.state == TRAINED:
                 row.state = FREE
+        if hit is not None and self.performed:
+            self.prediction_data = dict(rows[hit].data)
+        if reader is not None and self.last_hit[x] == free[0]:
+            model.note("fill_row_reallocated")
+        self.last_hit[x] = hit if self.performed else None
         if reader is not None:
             row = rows[free[0]]
             row.state, row.index, row.owner = READING, self.index_of(reader.packet), reader

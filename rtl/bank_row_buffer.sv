@@ -7,9 +7,9 @@ module bank_row_buffer (
   input  logic lookup_read,
   input  logic lookup_entry,
   input  logic pred_performed,
-  input  logic pred_wrote,
+  input  logic pred_buffered,
   input  logic pred_interleave,
-  input  logic [255:0] pred_wdata,
+  input  logic [255:0] pred_row,               // buffer row of a buffered prediction, in the fill cycle
   input  logic [1:0][255:0] mem_rdata,
   input  logic fetch_valid,
   input  logic fetch_parity,
@@ -32,9 +32,8 @@ module bank_row_buffer (
   logic fill;                                  // a prediction read was made last cycle
   logic fill_entry;
   logic fill_performed;
-  logic fill_wrote;
+  logic fill_buffered;
   logic fill_interleave;
-  logic [127:0] written;                       // upper bits of a row that a prediction wrote
   logic [255:0] fill_row;
   logic [127:0] fill_data;
 
@@ -43,30 +42,22 @@ module bank_row_buffer (
       fill <= 1'b0;
       fill_entry <= 1'b0;
       fill_performed <= 1'b0;
-      fill_wrote <= 1'b0;
+      fill_buffered <= 1'b0;
       fill_interleave <= 1'b0;
     end else begin
       fill <= lookup_read;
       fill_entry <= lookup_entry;
       fill_performed <= pred_performed;
-      fill_wrote <= pred_wrote;
+      fill_buffered <= pred_buffered;
       fill_interleave <= pred_interleave;
-    end
-  end
-
-  // Loaded with every prediction read, since it is used only after a write
-  // and the write decision comes late in the cycle.
-  always_ff @(posedge clk) begin
-    if (lookup_read) begin
-      written <= {upper_bits(pred_wdata[255:128]), upper_bits(pred_wdata[127:0])};
     end
   end
 
   assign fill_row = mem_rdata[fill_interleave];
 
   always_comb begin
-    if (fill_wrote) begin
-      fill_data = written;
+    if (fill_buffered) begin
+      fill_data = {upper_bits(pred_row[255:128]), upper_bits(pred_row[127:0])};
     end else begin
       fill_data = {upper_bits(fill_row[255:128]), upper_bits(fill_row[127:0])};
     end

@@ -208,7 +208,8 @@ module fusion (
 
   // CHOICE TABLE
   logic choice_performed;
-  logic choice_wrote;
+  logic choice_buffered;
+  logic [63:0] choice_buffer_row;
   logic [1:0] choice_enable;
   logic [1:0][0:0] choice_write;
   logic [1:0][7:0] choice_addr;
@@ -238,10 +239,8 @@ module fusion (
     .pred_read(pred_read),
     .pred_index(lookup_a2),
     .pred_performed(choice_performed),
-    .pred_wrote(choice_wrote),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .pred_wdata(),                        // the row buffer takes each interleave's write data
-    /* verilator lint_on PINCONNECTEMPTY */
+    .pred_buffered(choice_buffered),
+    .pred_row(choice_buffer_row),
     .mem_enable(choice_enable),
     .mem_write(choice_write),
     .mem_addr(choice_addr),
@@ -275,7 +274,8 @@ module fusion (
 
   // FUSION TABLE
   logic fusion_performed;
-  logic fusion_wrote;
+  logic fusion_buffered;
+  logic [255:0] fusion_buffer_row;
   logic [1:0] fusion_enable;
   logic [1:0][0:0] fusion_write;
   logic [1:0][5:0] fusion_addr;
@@ -305,10 +305,8 @@ module fusion (
     .pred_read(pred_read),
     .pred_index(lookup_findex),
     .pred_performed(fusion_performed),
-    .pred_wrote(fusion_wrote),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .pred_wdata(),                        // the row buffer takes each interleave's write data
-    /* verilator lint_on PINCONNECTEMPTY */
+    .pred_buffered(fusion_buffered),
+    .pred_row(fusion_buffer_row),
     .mem_enable(fusion_enable),
     .mem_write(fusion_write),
     .mem_addr(fusion_addr),
@@ -438,12 +436,12 @@ module fusion (
     .lookup_a2(lookup_a2),
     .lookup_findex(lookup_findex),
     .choice_performed(choice_performed),
-    .choice_wrote(choice_wrote),
-    .choice_wdata(choice_mem_wdata),
+    .choice_buffered(choice_buffered),
+    .choice_buffer_row(choice_buffer_row),
     .choice_rdata(choice_rdata),
     .fusion_performed(fusion_performed),
-    .fusion_wrote(fusion_wrote),
-    .fusion_wdata(fusion_mem_wdata),
+    .fusion_buffered(fusion_buffered),
+    .fusion_buffer_row(fusion_buffer_row),
     .fusion_rdata(fusion_rdata),
     .fetch_valid(fetch_valid),
     .fetch_parity(fetch_parity),

@@ -9,12 +9,12 @@ module fusion_row_buffer (
   input  logic [8:0] lookup_a2,
   input  logic [6:0] lookup_findex,
   input  logic choice_performed,
-  input  logic choice_wrote,
-  input  logic [1:0][63:0] choice_wdata,  // macro write data of each interleave
+  input  logic choice_buffered,
+  input  logic [63:0] choice_buffer_row,  // buffer row of a buffered prediction, in the fill cycle
   input  logic [1:0][63:0] choice_rdata,
   input  logic fusion_performed,
-  input  logic fusion_wrote,
-  input  logic [1:0][255:0] fusion_wdata,
+  input  logic fusion_buffered,
+  input  logic [255:0] fusion_buffer_row,
   input  logic [1:0][255:0] fusion_rdata,
   input  logic fetch_valid,               // a block is taken at this edge
   input  logic fetch_parity,
@@ -35,10 +35,8 @@ module fusion_row_buffer (
   logic fill_performed;
   logic choice_odd;
   logic fusion_odd;
-  logic choice_held;                      // the read was a write of a buffer row
+  logic choice_held;                      // the prediction takes a buffer row
   logic fusion_held;
-  logic [1:0][31:0] choice_hold;
-  logic [1:0][127:0] fusion_hold;
 
   logic [31:0] choice_upper;
   logic [127:0] fusion_upper;
@@ -78,26 +76,16 @@ module fusion_row_buffer (
       fill_performed <= choice_performed & fusion_performed;
       choice_odd <= lookup_a2[0];
       fusion_odd <= lookup_findex[0];
-      choice_held <= choice_wrote;
-      fusion_held <= fusion_wrote;
-    end
-  end
-
-  // A read that became a write leaves no macro data behind, so the written
-  // upper bits are kept for the fill. Both interleaves load at every edge,
-  // which keeps the late prediction index off their enables and selects.
-  always_ff @(posedge clk) begin
-    for (int x = 0; x < 2; x++) begin
-      choice_hold[x] <= upper32(choice_wdata[x]);
-      fusion_hold[x] <= upper128(fusion_wdata[x]);
+      choice_held <= choice_buffered;
+      fusion_held <= fusion_buffered;
     end
   end
 
   // FILL
   assign choice_row = choice_rdata[choice_odd];
   assign fusion_row = fusion_rdata[fusion_odd];
-  assign choice_upper = choice_held ? choice_hold[choice_odd] : upper32(choice_row);
-  assign fusion_upper = fusion_held ? fusion_hold[fusion_odd] : upper128(fusion_row);
+  assign choice_upper = choice_held ? upper32(choice_buffer_row) : upper32(choice_row);
+  assign fusion_upper = fusion_held ? upper128(fusion_buffer_row) : upper128(fusion_row);
 
   // The counter bits of an entry are not reset. They are used only while the
   // entry is valid, and the late select masks them otherwise.

@@ -99,8 +99,8 @@ module seg_bank (
 
   // TABLE UNIT
   logic pred_performed;
-  logic pred_wrote;
-  logic [255:0] pred_wdata;
+  logic pred_buffered;
+  logic [255:0] pred_row;
   logic [1:0] mem_enable;
   logic [1:0][1:0] mem_write;
   logic [1:0][7:0] mem_addr;
@@ -135,8 +135,8 @@ module seg_bank (
     .pred_read      (lookup_read && !walk),
     .pred_index     (lookup_index),
     .pred_performed (pred_performed),
-    .pred_wrote     (pred_wrote),
-    .pred_wdata     (pred_wdata),
+    .pred_buffered  (pred_buffered),
+    .pred_row       (pred_row),
     .mem_enable     (mem_enable),
     .mem_write      (mem_write),
     .mem_addr       (mem_addr),
@@ -275,9 +275,9 @@ module seg_bank (
     .lookup_read     (lookup_read),
     .lookup_entry    (lookup_entry),
     .pred_performed  (pred_performed),
-    .pred_wrote      (pred_wrote),
+    .pred_buffered   (pred_buffered),
     .pred_interleave (lookup_index[0]),
-    .pred_wdata      (pred_wdata),
+    .pred_row        (pred_row),
     .mem_rdata       (mem_rdata),
     .fetch_valid     (fetch_valid),
     .fetch_parity    (fetch_parity),

@@ -21,8 +21,8 @@ module table_unit #(
   input  logic pred_read,
   input  logic [INDEX_BITS-1:0] pred_index,
   output logic pred_performed,
-  output logic pred_wrote,
-  output logic [DATA_BITS-1:0] pred_wdata,
+  output logic pred_buffered,                  // the prediction's row is dirty in a buffer row
+  output logic [DATA_BITS-1:0] pred_row,       // that row in the fill cycle
   output logic [1:0] mem_enable,
   output logic [1:0][TABLES-1:0] mem_write,
   output logic [1:0][INDEX_BITS-2:0] mem_addr,
@@ -208,8 +208,9 @@ module table_unit #(
 
   // INTERLEAVES
   logic [1:0] lane_performed;
-  logic [1:0] lane_wrote;
+  logic [1:0] lane_buffered;
   logic [1:0] lane_idle;
+  logic [1:0][DATA_BITS-1:0] lane_row;
 
   // Each interleave is split into terms of its state, ready early in the
   // cycle, and the decisions that take the prediction index. The state terms
@@ -352,6 +353,7 @@ module table_unit #(
     (* keep *) logic full;
     logic regular;
     logic [ROWS-1:0] row_at_pred;
+    logic [ROWS-1:0] hit;
     logic [ROWS-1:0] pw;
     logic waiting;
     logic displace;
@@ -365,7 +367,8 @@ module table_unit #(
     always_comb begin
       for (int k = 0; k < ROWS; k++) begin
         row_at_pred[k] = row_addr[k] == pred_addr;
-        pw[k] = row_at_pred[k] && busy_dirty[k];
+        hit[k] = row_at_pred[k] && busy_dirty[k];
+        pw[k] = row_at_pred[k] && first_writable[k];
       end
     end
 
@@ -462,14 +465,12 @@ module table_unit #(
     end
 
     // macro
-    // The write data select is kept as a net, so that synthesis maps the
-    // wide data multiplexer with the select at its last gate.
-    (* keep *) logic [ROWS-1:0] data_select;
+    // Every write is of the first writable row, so the write data come from
+    // buffer state alone and the prediction index reaches only the enables
+    // and the address.
     (* keep *) logic [TABLES-1:0] idle_dirty;
     (* keep *) logic [TABLES-1:0] blocked_dirty;
     logic [TABLES-1:0] pred_dirty;
-
-    assign data_select = serve_update ? first_writable : row_at_pred & ~free;
 
     always_comb begin
       idle_dirty = '0;
@@ -486,7 +487,7 @@ module table_unit #(
         if (pw[k]) begin
           pred_dirty = pred_dirty | dirty[k];
         end
-        if (data_select[k]) begin
+        if (first_writable[k]) begin
           mem_wdata[x] = mem_wdata[x] | data[k];
         end
       end
@@ -538,8 +539,25 @@ module table_unit #(
     assign lane_done[x] = train_fire[x] ? 8'd1 << train_tag[x] : 8'd0;
 
     // prediction result
+    // A prediction that meets a dirty buffer row takes that row in the fill
+    // cycle, as it stands after the prediction's edge.
+    logic [ROWS-1:0] fill_hit;
+
+    always_ff @(posedge clk) begin
+      fill_hit <= pred ? hit : '0;
+    end
+
+    always_comb begin
+      lane_row[x] = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (fill_hit[k]) begin
+          lane_row[x] = lane_row[x] | data[k];
+        end
+      end
+    end
+
     assign lane_performed[x] = performed;
-    assign lane_wrote[x] = performed && |pw;
+    assign lane_buffered[x] = performed && |hit;
     assign lane_idle[x] = &free;
 
     // BUFFER ROWS
@@ -720,10 +738,9 @@ module table_unit #(
   end
 
   // PREDICTION RESULT
-  // A prediction write drives the written row on mem_wdata of its interleave.
   assign pred_performed = |lane_performed;
-  assign pred_wrote = |lane_wrote;
-  assign pred_wdata = mem_wdata[pred_index[0]];
+  assign pred_buffered = |lane_buffered;
+  assign pred_row = lane_row[0] | lane_row[1];
 
   assign idle = &lane_idle;
 
