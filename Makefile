@@ -54,7 +54,7 @@ $(1)_VIEWS_TCL ?= flow/common/views.tcl
 $(1)_ENV = LEVEL=$(1) TOP=$$($(1)_TOP) LEVEL_DIR=$(BUILD)/$(1) SDC_FILE=$$($(1)_SDC)
 $(1)_ROUTING = $$(wildcard flow/$(1)/routing.tcl)
 $(1)_DETAIL = $$(wildcard flow/$(1)/detail.tcl)
-$(1)_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl \
+$(1)_COMMON = flow/common/kit.tcl flow/common/load.tcl flow/common/layer_rc.tcl flow/scripts/checks.tcl \
   $$(filter-out $$($(1)_ROUTING) $$($(1)_DETAIL),$$(wildcard flow/$(1)/*.tcl)) $$($(1)_DEPS)
 
 all: $$($(1)_GOAL)

@@ -698,9 +698,91 @@ fusion     registers            mean                       port budgets
 fusion     SRAM clock pins      mean                       write-data hold
 =========  ===================  =========================  ====================
 
-The pins' measured offsets from the mean at SS and FF, and the setup and hold
-on each side, are in record 092 and the sign-off runs after it. A later
+In seg_bank the four SRAM buffers hang from one feed buffer at their centre
+(``cts_shared_macro_feed``), so that the tree net that feeds them carries
+one wire. Tapped one by one from the trunk, they raised the register spread
+at the tree from 53.9 to 66.4 ps (record 092). The pins' measured offsets
+from the mean at SS and FF, and the setup and hold on each side, are in
+records 092 and 094 and the sign-off runs after them. A later
 change of the target must keep the write-data pins' hold without delay cells.
+
+Wire parasitics before routing
+------------------------------
+
+Placement, the clock tree, global route and the ECO time the design on
+estimated wires, and sign-off times it on the wires that OpenRCX extracts
+from the routed layout with the kit's rules. The kit's per-layer values
+(setRC.tcl) were fitted on other designs, so we fitted our own on fusion's
+routed database of run 091 (record 093). For each net we took the routed length on every
+layer and the via count on every cut layer from the database, and its total
+resistance and capacitance from the extracted SPEF. A least squares fit over
+the 39,055 signal nets gives the values below, which flow/common/layer_rc.tcl
+sets after the kit's file in every stage.
+
+The extractor's resistance is a fixed value per layer and per via. The fit
+leaves 0.2% rms on the nets' totals, and seg_bank gives the same ratios to
+within 0.01, so the resistance column holds for every level. Capacitance
+depends on the neighbours, so its fit leaves 14% rms per net. The M2 and M3
+figures agree between fusion and seg_bank, but M4 to M6 differ by up to 15%
+(seg_bank reads 1.01, 0.96 and 1.07).
+
+Fusion, run 091, every signal net (R in ohm/um, C in fF/um):
+
+===== ====== ========= ====== ========= ===== ====== ========= =====
+Layer Nets   Length um Kit R  Extracted Ratio Kit C  Extracted Ratio
+===== ====== ========= ====== ========= ===== ====== ========= =====
+M2    37,792    50,021  46.23     29.96  0.65  0.185     0.192  1.04
+M3    37,308   105,954  36.33     31.35  0.86  0.154     0.177  1.15
+M4    12,109    64,692  20.31     18.00  0.89  0.189     0.202  1.07
+M5     3,718    49,951  19.30     18.98  0.98  0.172     0.191  1.11
+M6     1,174    11,241  11.86     11.88  1.00  0.176     0.165  0.93
+===== ====== ========= ====== ========= ===== ====== ========= =====
+
+M1 carries no routed signal wire (pins are reached by V1 from M2), so it
+keeps the kit's value. Via resistance per cut, fitted with the layers, is
+within 4% of the kit's: V1 17.4, V2 17.7, V3 17.8, V4 12.2 and V5 12.2 ohm,
+against 17.2, 17.2, 17.2, 11.8 and 11.8.
+
+The nets of the paths to the 200 worst setup endpoints at SS (982 nets,
+17,041 um) have the same resistance, but 65% of their capacitance is
+coupling, against 59% for all nets, and they read heavier:
+
+===== =============== ============ ========== ================
+Layer C ratio, fusion Worst paths  Clock nets seg_bank, all
+===== =============== ============ ========== ================
+M2    1.04            1.02         1.07       1.05
+M3    1.15            1.19         1.11       1.15
+M4    1.07            1.08         0.97       1.01
+M5    1.11            1.31         1.05       0.96
+M6    0.93            0.78 (1)     1.53 (2)   1.07
+===== =============== ============ ========== ================
+
+(1) 107 nets, 1,142 um. (2) 10 nets, 37 um.
+
+Per net, the global route's estimate with the kit's values is 3% heavier
+than the extraction in capacitance over all signal nets, but 10% lighter on
+the worst paths (extracted over estimated, 1.107), whose extracted
+capacitance per routed micron is 15% above the kit's. With layer_rc.tcl the
+worst-path nets read 1.02 in capacitance and 1.07 in resistance, and all
+signal nets 0.89 and 1.00, so the average net is now estimated 11% heavy.
+The placement estimate with the kit's signal values is light in both,
+since it has no vias. Over every signal net the extraction reads 1.14 times
+its capacitance and 1.39 times its resistance, and the corrected
+set_wire_rc -signal takes those ratios.
+
+Clock wires keep set_wire_rc -clock -layer M5. The placement estimate uses
+the clock value on 234 of the 710 clock nets, and on those the M5 figure is
+within 4% of the extracted resistance and 8% of the capacitance, where the
+kit's clock value would double the resistance. The other 476 (mostly leaf
+nets) get the signal value.
+
+The stages before routing also read the SDC only once the wires have
+estimated parasitics (the clock tree and global route stages, as the ECO
+and final stages already did), since the port delays count from the
+register at the mean clock arrival when the SDC is read. Read before, on
+run 091's fusion, that register stood 25.7 ps early on one worst path, and
+of the 41.3 ps between the global route's -27.0 ps and sign-off's -68.3 ps,
+23.7 ps came from that order and 5.7 ps from the layer values (record 093).
 
 Power
 -----
@@ -758,7 +840,12 @@ Scan and threshold voltage
 --------------------------
 
 The design is full scan. Synthesis swaps every flop for its ASAP7 scan twin
-(SDFH), and the flow stitches the chains by location after the first global
+(SDFH), and the flow stitches the chains by location. In the partitions the
+chains are stitched on the final global placement, so that the links do not
+pull it, and the registers of each clock net stay together on a chain: a
+chain step between two clock gates carries their skew into the shift path,
+and in run 091 such steps held 1,652 of fusion's 2,784 hold cells at global
+route (record 094). The top stitches its chains after its first global
 placement. There are 12 chains, two in each partition and two in the top,
 and their top-level ports are on the west edge. With the registered reset
 a bank chain holds 1,515 or 1,514 flops, a fusion chain 2,525 and a top

@@ -108,3 +108,31 @@ proc timing_line {} {
   set hold [expr {1e12 * [sta::worst_slack_scene [sta::find_scene FF] min]}]
   return [format "setup_wns_ss_ps %.1f setup_tns_ss_ps %.1f hold_wns_ff_ps %.1f" $setup $tns $hold]
 }
+
+# FIXED CELLS
+# Cells that the floorplan fixed (FIRM) abut their neighbours. Repair may
+# swap their threshold flavour, but a wider master would overlap: two fixed
+# train_done registers of fusion came back as SDFHx4 and the legaliser
+# stopped (DPL-0033). Such a resize is taken back to the cell's own size in
+# the flavour that repair chose.
+proc firm_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { dict set masters [$inst getName] [$inst getMaster] }
+  }
+  return $masters
+}
+
+proc narrow_firm {masters stage} {
+  set narrowed 0
+  dict for {name master} $masters {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getWidth] <= [$master getWidth]} continue
+    regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
+    set own [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]$flavour]
+    if {$own eq "NULL"} { error "$stage: no master [$master getName] in the flavour of [[$inst getMaster] getName]" }
+    $inst swapMaster $own
+    incr narrowed
+  }
+  puts "$stage: $narrowed fixed cells taken back to their own width"
+}

@@ -10,6 +10,7 @@ if {[llength [open_chains]]} { stitch_chains }
 
 read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 set_dont_use $place_dont_use
 
 # The platform estimates clock wires at 51 ohm/um, where the tree is routed
@@ -201,6 +202,35 @@ foreach iterm $hung {
   incr index
 }
 
+# Where a level sets cts_shared_macro_feed, the held buffers hang from one
+# feed buffer at their centre, so that the tree net that feeds them carries
+# one wire and not one to each macro. On seg_bank, with its four SRAM pins
+# tapped from the trunk, the register spread rose from 53.9 to 66.4 ps.
+if {[info exists cts_shared_macro_feed] && $cts_shared_macro_feed && [llength $held_buffers] > 1} {
+  set first [lindex $held_buffers 0]
+  set cx 0
+  set cy 0
+  foreach buffer $held_buffers {
+    lassign [$buffer getLocation] x y
+    incr cx $x
+    incr cy $y
+  }
+  set feed [odb::dbInst_create $block [$first getMaster] macro_clock_feed]
+  set feed_net [odb::dbNet_create $block macro_clock_feed]
+  $feed_net setSigType CLOCK
+  [$feed findITerm A] connect [[$first findITerm A] getNet]
+  [$feed findITerm Y] connect $feed_net
+  foreach buffer $held_buffers {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed_net
+  }
+  $feed setLocation [expr {$cx / [llength $held_buffers]}] [expr {$cy / [llength $held_buffers]}]
+  $feed setPlacementStatus PLACED
+  set held_leaf($feed) $held_leaf($first)
+  puts "cts: [llength $held_buffers] held buffers fed by macro_clock_feed"
+  set held_buffers [list $feed]
+}
+
 # The tree's buffers and the SRAM buffers are legalized before any timing,
 # since repair on their first locations lost its hold margin in the
 # legalization that followed.
@@ -208,7 +238,8 @@ detailed_placement
 
 # TIMING AFTER THE TREE
 # Port budgets now count from the mean clock arrival, so the SDC is read
-# again with the tree in place.
+# again with the tree in place and its wires estimated.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 estimate_parasitics -placement
@@ -240,12 +271,29 @@ proc pin_targets {master corners} {
   return $targets
 }
 
-proc pin_miss {pin_name means targets} {
-  set offsets [clock_offsets $pin_name $means]
-  if {![dict size $offsets]} { error "cts: no clock reaches $pin_name" }
+proc pin_miss {pin_names means targets} {
   set misses {}
-  dict for {corner offset} $offsets { lappend misses [expr {abs($offset - [dict get $targets $corner])}] }
+  foreach pin_name $pin_names {
+    set offsets [clock_offsets $pin_name $means]
+    if {![dict size $offsets]} { error "cts: no clock reaches $pin_name" }
+    dict for {corner offset} $offsets { lappend misses [expr {abs($offset - [dict get $targets $corner])}] }
+  }
   return [tcl::mathfunc::max {*}$misses]
+}
+
+# The macro clock pins below a held buffer, through a shared feed.
+proc held_pins {buffer} {
+  set pins {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $buffer} continue
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]]
+    } else {
+      lappend pins {*}[held_pins $inst]
+    }
+  }
+  return $pins
 }
 
 proc tree_driver {net} {
@@ -288,13 +336,14 @@ lassign [::clock_arrival::measure clk] clock_name registers means
 set corners [dict keys $means]
 set feeds {}
 foreach buffer $held_buffers {
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set master [[[$iterm getInst] getMaster] getName]
-    }
+  set pin_name {}
+  set masters {}
+  foreach pin [held_pins $buffer] {
+    lappend pin_name [lindex $pin 0]
+    lappend masters [lindex $pin 1]
   }
-  set targets [pin_targets $master $corners]
+  if {[llength [lsort -unique $masters]] != 1} { error "cts: one feed for macros of masters [lsort -unique $masters]" }
+  set targets [pin_targets [lindex $masters 0] $corners]
   set path [list [[$buffer findITerm A] getNet]]
   while {[set driver [tree_driver [lindex $path end]]] ne "NULL"} {
     lappend path [[$driver findITerm A] getNet]
@@ -324,11 +373,13 @@ report_clock_arrivals $out/reports/cts_clock.txt
 # REPAIR
 # The margin covers hold inside a block that flat timing reads worse than
 # the block alone.
+set firm [firm_masters]
 repair_design
 repair_timing -setup -skip_last_gasp -skip_gate_cloning -repair_tns $cts_repair_tns -max_iterations $repair_iterations
 # The hold cells are offered to hold repair alone, as after routing.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
+narrow_firm $firm cts
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -19,6 +19,7 @@ foreach {name value} {
 }
 read_db $out/6_2_route.odb
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 set block [ord::get_db_block]
 
 set_route_layers

@@ -40,6 +40,7 @@ write_verilog $out/6_final.v
 # The SDC is read after them, so that its port delays count from the
 # register that is at the mean clock arrival with the extracted wires.
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef

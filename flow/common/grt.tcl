@@ -2,9 +2,8 @@ source flow/common/load.tcl
 source flow/common/backend.tcl
 if {[file exists flow/$level/routing.tcl]} { source flow/$level/routing.tcl }
 read_db $out/5_cts.odb
-set ::clock_tree_built 1
-read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $place_dont_use
 
@@ -25,6 +24,15 @@ file delete -force $out/reports/congestion.rpt
 global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $out/reports/congestion.rpt
 set congested [expr {[file exists $out/reports/congestion.rpt] && [file size $out/reports/congestion.rpt] > 0}]
 estimate_parasitics -global_routing
+
+# CONSTRAINTS
+# Read once the wires have parasitics, since the port delays count from the
+# register at the mean clock arrival when the SDC is read. Read before, on
+# run 091's fusion, that register stood 25.7 ps early on one worst path,
+# and the stage read -27.0 ps where sign-off read -68.3 ps.
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+estimate_parasitics -global_routing
 puts "grt: before repair [timing_line]"
 
 # REPAIR ON ROUTED WIRES
@@ -36,15 +44,7 @@ if {$congested} {
 } else {
   if {![info exists grt_incremental]} { set grt_incremental 1 }
   if {$grt_incremental} { global_route -start_incremental }
-  # Cells that the floorplan fixed (FIRM) abut their neighbours. Repair may
-  # swap their threshold flavour, but a wider master would overlap: with
-  # fusion's slew margin, two fixed train_done registers came back as
-  # SDFHx4 and the legaliser stopped (DPL-0033). Such a resize is taken back
-  # to the cell's own size in the flavour that repair chose.
-  set firm_masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} { dict set firm_masters [$inst getName] [$inst getMaster] }
-  }
+  set firm [firm_masters]
   # Slew is repaired grt_slew_margin percent below the limit where a level
   # sets it, since the extracted wires are heavier than the global route's
   # estimate (routing.tcl of the level gives the measured ratio).
@@ -57,17 +57,7 @@ if {$congested} {
     -max_iterations $repair_iterations
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
-  set narrowed 0
-  dict for {name master} $firm_masters {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL" || [[$inst getMaster] getWidth] <= [$master getWidth]} continue
-    regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
-    set own [[ord::get_db] findMaster [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]$flavour]
-    if {$own eq "NULL"} { error "grt: no master [$master getName] in the flavour of [[$inst getMaster] getName]" }
-    $inst swapMaster $own
-    incr narrowed
-  }
-  puts "grt: $narrowed fixed cells taken back to their own width"
+  narrow_firm $firm grt
   detailed_placement
   check_placement -verbose
   if {$grt_incremental} {

@@ -1,8 +1,13 @@
 source flow/common/load.tcl
+source flow/common/backend.tcl
 source flow/common/scan.tcl
 read_db $out/3_pdn.odb
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 set_dont_use $place_dont_use
+# The timing-driven placement keeps some of its resizes, so the fixed
+# cells' own masters are taken before it.
+set firm [firm_masters]
 
 # GLOBAL PLACEMENT
 # A first pass without pins gives place_pins the cell locations, then the
@@ -11,17 +16,20 @@ global_placement -skip_io -density $place_density
 source flow/$level/pins.tcl
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -min_distance_in_tracks
 
-# SCAN
-# The chains are stitched on the first pass's locations, before the timer
-# has built its graph, and the timing-driven pass then places them too.
-stitch_chains
-
-# The SDC is read once the chains stand, since its scan exceptions apply
-# only where a pin hangs on scan_in. Read before, they left the scan paths
-# timed in func, and seg_bank placed at -51.2 ps against -19.0 ps.
+# Until the chains stand every SI pin is tied, so the SDC times no scan
+# path here.
 read_sdc_strict $::env(SDC_FILE)
-
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN
+# The chains are stitched on the final global placement, so that their
+# links do not pull it. Stitched before the timing-driven pass, seg_bank's
+# global route read -93.6 ps with its chains grouped by clock net and
+# -34.9 ps with the plain order, against -26.6 ps stitched here (record
+# 094). The SDC is read again once the chains stand, since its scan
+# exceptions apply only where a pin hangs on scan_in.
+stitch_chains
+read_sdc_strict $::env(SDC_FILE)
 
 # REPAIR
 estimate_parasitics -placement
@@ -46,6 +54,7 @@ if {$place_repair_timing} {
 }
 
 # DETAILED PLACEMENT
+narrow_firm $firm place
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,6 +5,9 @@
 
 if {![info exists scan_buffer]} { set scan_buffer BUFx2_ASAP7_75t_R }
 if {![info exists scan_column_um]} { set scan_column_um 4.0 }
+# A level that stitches on its final placement keeps each clock net's
+# registers together (group_by_clock below).
+if {![info exists scan_group_by_clock]} { set scan_group_by_clock 0 }
 
 proc cell_center {inst} {
   set box [$inst getBBox]
@@ -125,6 +128,33 @@ proc link_scan_output {bit net} {
   }
 }
 
+# Registers of one clock net stay together, each group in the snake's order
+# and the groups in the order in which the snake first meets them. A chain
+# step between two clock gates carries their skew into the shift path, and
+# run 082 had almost all of its scan-path hold cells on such steps.
+proc group_by_clock {ordered} {
+  set groups {}
+  foreach inst $ordered {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend groups [expr {$net eq "NULL" ? "" : [$net getName]}] $inst
+  }
+  set grouped {}
+  dict for {name members} $groups { lappend grouped {*}$members }
+  return $grouped
+}
+
+proc clock_steps {ordered} {
+  set steps 0
+  set previous ""
+  foreach inst $ordered {
+    set net [[$inst findITerm CLK] getNet]
+    set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {$previous ne "" && $name ne $previous} { incr steps }
+    set previous $name
+  }
+  return $steps
+}
+
 proc stitch_chains {} {
   set block [ord::get_db_block]
   set chains [open_chains]
@@ -147,6 +177,7 @@ proc stitch_chains {} {
   set die [$block getDieArea]
   set width [expr {[$block micronsToDbu $::scan_column_um]}]
   set lengths {}
+  set steps 0
   foreach bit $chains group $groups {
     set pin [$block findBTerm "scan_in\[$bit\]"]
     set pin_box [$pin getBBox]
@@ -160,6 +191,8 @@ proc stitch_chains {} {
     set ordered [concat \
       [snake_order [lrange $lane 0 [expr {$split - 1}]] $pin_east 1 $width] \
       [snake_order [lrange $lane $split end] $pin_east 0 $width]]
+    if {$::scan_group_by_clock} { set ordered [group_by_clock $ordered] }
+    incr steps [clock_steps $ordered]
 
     set net [$pin getNet]
     set index 0
@@ -171,5 +204,5 @@ proc stitch_chains {} {
     link_scan_output $bit $net
     lappend lengths "scan_in\[$bit\] [llength $ordered]"
   }
-  puts "scan: [llength $flops] flops in chains: [join $lengths {, }]"
+  puts "scan: [llength $flops] flops in chains: [join $lengths {, }]; $steps steps between clock nets"
 }

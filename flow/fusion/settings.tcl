@@ -43,3 +43,6 @@ set cts_leaf_reach 30
 # REPORTS
 # Groups drawn in their own colours in the placement picture.
 set picture_groups {u_choice_unit.* u_fusion_unit.* u_select.* u_row_buffer.*}
+
+# SCAN
+set scan_group_by_clock 1

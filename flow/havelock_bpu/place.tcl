@@ -3,6 +3,7 @@ source flow/common/scan.tcl
 read_db $out/3_pdn.odb
 read_sdc_strict $::env(SDC_FILE)
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 set_dont_use $place_dont_use
 
 # GLOBAL PLACEMENT

@@ -76,5 +76,9 @@ place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 -min_distance 2 -mi
 # for the wire that placement adds to those paths, and the outline above
 # is still sized from the synthesized area.
 source $platform/setRC.tcl
+source flow/common/layer_rc.tcl
 set_dont_use $place_dont_use
+source flow/common/backend.tcl
+set firm [firm_masters]
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,vt_swap" -setup_margin 100 -repair_tns 100
+narrow_firm $firm floorplan

@@ -42,10 +42,10 @@ set place_density 0.62
 set place_repair_timing 1
 
 # CLOCK TREE
-# The SRAM clock pins aim 30 ps after the registers' mean, since the index
-# path ends at their address pins and their reads have 90 ps to spare. The
-# held buffers then stay on the net above their nearest leaf (run 070).
-set cts_hung_offsets {fakeram_256x128 -30}
+# The SRAM clock pins aim at the registers' mean, so that the write data,
+# which come from buffer state, meet the macros' hold without delay cells.
+set cts_hung_offsets {fakeram_256x128 0}
+set cts_shared_macro_feed 1
 # About 200 endpoints fail after the tree, so setup repair takes all of
 # them rather than the common 2%.
 set cts_repair_tns 100
@@ -54,3 +54,6 @@ set cts_repair_tns 100
 # Groups drawn in their own colours in the placement picture: the E lane,
 # the O lane, the row buffer and the training fields.
 set picture_groups {{u_table_unit.lane\\\[0*} {u_table_unit.lane\\\[1*} u_row_buffer.* field_*}
+
+# SCAN
+set scan_group_by_clock 1
