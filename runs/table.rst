@@ -1125,6 +1125,39 @@ written, read from the reports of that time.
      - 60.9%, 60.7%
      - 
      - make signoff at c4b89f2, through untouched: fusion open only on slack, the top only on levels; own checks: levels (utilization), flat timing and budgets (3 of 161) fail
+   * - 092
+     - seg_bank
+     - sign-off (no ECO)
+     - -32.9
+     - -0.729
+     - passes
+     - 0
+     - 0
+     - 55.8% (global route)
+     - 3,035.5 (global route)
+     - write data from buffer state, SRAM clock at the mean: 1,342 hold cells (3,389), 59 endpoints short; kept (b2399b2)
+   * - 093
+     - fusion
+     - global route (run 091's database)
+     - -57.3
+     - -20.65
+     - -3.9
+     - 0
+     - not run
+     - not read
+     - 5,469.6
+     - SDC read after the estimate and layer RC from the extraction: global route reads -57.3 ps where it read -27.0 (sign-off -68.3); kept (f2a8d2b)
+   * - 094
+     - seg_bank, fusion
+     - global route
+     - -10.9, -19.7
+     - -0.094, -0.035
+     - -24.0, -1.7
+     - 0
+     - not run
+     - 55.9%, 58.8%
+     - 3,036.5, 5,166.5
+     - chains grouped by clock net and stitched on the final placement, one SRAM feed in seg_bank: scan-input hold cells 31 and 36 (623, 1,652); kept (f2a8d2b)
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
