@@ -141,6 +141,96 @@ if {[info exists cts_leaf_reach]} {
   global_connect
 }
 
+# UNGATED BRANCH
+# The tree builder balances the ungated registers against the branches
+# behind clock gates with a chain of delay buffers, coarsely: on seg_bank
+# the 421 ungated registers, the port registers among them, stood 39.5 ps
+# after the 2,488 gated ones at SS (mean 386.8 against 347.3 ps). Where a
+# level sets cts_trim_ungated, buffers of that chain are taken out while
+# that brings the two means nearer.
+proc gated_register {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Mean arrival of the first group less that of the second, in the SDC's
+# time unit, at the slow corner.
+proc branch_gap {ungated gated} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set sums {0.0 0.0}
+  foreach group [list $ungated $gated] index {0 1} {
+    set total 0.0
+    foreach pin $group { set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}] }
+    lset sums $index [expr {$total / [llength $group]}]
+  }
+  return [expr {[lindex $sums 0] - [lindex $sums 1]}]
+}
+
+proc trim_ungated {} {
+  set block [ord::get_db_block]
+  set ungated {}
+  set gated {}
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {[gated_register $iterm]} {
+      lappend gated [$inst getName]/CLK
+    } else {
+      lappend ungated [$inst getName]/CLK
+      if {![llength $chain]} {
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+          set driver "NULL"
+          foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+          }
+          if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+          if {[string match delaybuf_* [$driver getName]]} { lappend chain $driver }
+          set net [[$driver findITerm A] getNet]
+        }
+      }
+    }
+  }
+  if {![llength $ungated] || ![llength $gated]} { return }
+  set_propagated_clock [all_clocks]
+  set gap [branch_gap $ungated $gated]
+  set removed 0
+  foreach buffer $chain {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads {}
+    foreach term [$output getITerms] {
+      if {[$term getInst] ne $buffer} { lappend loads $term }
+    }
+    foreach term $loads { $term disconnect ; $term connect $input }
+    set trial [branch_gap $ungated $gated]
+    if {abs($trial) >= abs($gap)} {
+      foreach term $loads { $term disconnect ; $term connect $output }
+      break
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set gap $trial
+    incr removed
+  }
+  puts [format "cts: %d of %d delay buffers taken off the ungated branch; its %d registers stand %.1f ps from the %d gated ones" \
+    $removed [llength $chain] [llength $ungated] $gap [llength $gated]]
+}
+if {[info exists cts_trim_ungated] && $cts_trim_ungated} { trim_ungated }
+
 # Each held pin gets a buffer of its own, of the leaf buffers' size, fed
 # from the net above the nearest leaf of the free-running tree. The pin is
 # then clocked like the registers of that leaf, and its load leaves their

@@ -46,6 +46,7 @@ set place_repair_timing 1
 # which come from buffer state, meet the macros' hold without delay cells.
 set cts_hung_offsets {fakeram_256x128 0}
 set cts_shared_macro_feed 1
+set cts_trim_ungated 1
 # About 200 endpoints fail after the tree, so setup repair takes all of
 # them rather than the common 2%.
 set cts_repair_tns 100
