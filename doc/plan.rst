@@ -698,7 +698,12 @@ fusion     registers            mean                       port budgets
 fusion     SRAM clock pins      mean                       write-data hold
 =========  ===================  =========================  ====================
 
-In seg_bank the four SRAM buffers hang from one feed buffer at their centre
+The tree builder balances the ungated registers against the branches
+behind clock gates with a chain of delay buffers, and on seg_bank it left
+the ungated ones, the port registers among them, 39.5 ps late at SS. The
+bank takes buffers of that chain out while that brings the two groups'
+means nearer (``cts_trim_ungated``, record 094). In seg_bank the four SRAM
+buffers hang from one feed buffer at their centre
 (``cts_shared_macro_feed``), so that the tree net that feeds them carries
 one wire. Tapped one by one from the trunk, they raised the register spread
 at the tree from 53.9 to 66.4 ps (record 092). The pins' measured offsets

@@ -81,12 +81,42 @@ estimate (record 093), so its
 -27.0 ps reads about 24 ps light against the other two. The fusion figures
 include the RTL of record 092.
 
+The ungated branch
+------------------
+
+The spread that the shared feed leaves comes from the tree itself. On the
+tree of the last column the 421 ungated registers (control and port
+registers) stood apart from the 2,488 gated ones at SS:
+
+.. code-block:: text
+
+   FREE n=421 min=373.1 p10=375.2 med=383.9 p90=400.3 max=401.1 mean=386.8
+   GATED n=2488 min=320.8 p10=328.8 med=348.2 p90=367.8 max=387.9 mean=347.3
+
+The tree builder had put seven delay buffers ahead of the ungated branch.
+``cts_trim_ungated`` (commit 058d0f4) takes them out one at a time while
+that brings the two means nearer; on this placement it took one, and the
+ungated registers then stood 4.6 ps from the gated ones.
+
+=====================================  ==============  ==============
+seg_bank, same placement               shared feed     and trimmed
+=====================================  ==============  ==============
+register spread at the tree, SS (ps)   73.8            64.1
+setup WNS at global route (ps)         -10.9           -4.2
+setup TNS at global route (ns)         -0.094          -0.020
+hold WNS at FF, global route (ps)      -24.0           -15.8
+utilization at global route            55.9%           56.3%
+=====================================  ==============  ==============
+
+The hold miss left is ``fetch_valid`` into ``u_row_buffer.lookup_valid``
+again, an input whose minimum delay is 0, and three write-data pins by up
+to 2.6 ps.
+
 What it leaves
 --------------
 
 The grouping takes the scan inputs' hold cells out at both partitions
 (seg_bank 623 to 31, fusion 1,652 to 36). seg_bank's register spread is
-still 73.8 ps at the tree against run 091's 49.7 ps: the shared feed took
-back 18.3 of the 25.7 ps that the trunk taps added, and the rest was not
-traced to a cause. fusion's utilization at global route (58.8%) stays
+still 64.1 ps at the tree against run 091's 49.7 ps, inside the gated
+branches, and that part was not traced further. fusion's utilization at global route (58.8%) stays
 above the plan's 56% and the check's 57%. Both are open.

@@ -1158,6 +1158,17 @@ written, read from the reports of that time.
      - 55.9%, 58.8%
      - 3,036.5, 5,166.5
      - chains grouped by clock net and stitched on the final placement, one SRAM feed in seg_bank: scan-input hold cells 31 and 36 (623, 1,652); kept (f2a8d2b)
+   * - 094b
+     - seg_bank
+     - global route
+     - -4.2
+     - -0.020
+     - -15.8
+     - 0
+     - not run
+     - 56.3%
+     - 3,057.4
+     - one of seven delay buffers off the ungated branch: ungated registers 4.6 ps from the gated ones (39.5); kept (058d0f4)
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -14,19 +14,27 @@ The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic below it.
 
 **The design is not signed off.** No level has reached SIGNOFF PASS.
-The figures below come from run 091 (`runs/091-make-signoff-top-open-on-levels.rst`):
+The newest figures come from run 095 (`runs/095-release-run.rst`):
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
-fresh clone of commit c4b89f2, which ran through untouched on 2026-12-23
-(00:42 to 03:18 UTC), with its rows in `runs/signoff.csv`. seg_bank and
-fusion each signed SIGNOFF OPEN on slack alone, and havelock_bpu signed
-SIGNOFF OPEN on `levels` alone (the item that reads the partitions' own
-verdicts): the top passes routing, lvs, drc, slack, electrical, clocks
-and the rest. Every failing item stands under a row of `signoff/pending`.
-The own checks xcheck, scan-cases, scan-proof, ir-havelock_bpu and
-checks-bad passed; check-levels (utilization), flat-timing (inside
-fusion) and check-budgets (3 of 161 groups) failed. Release 1.0 (run
-082, commit 13f4df9) is described below; its figures are in the column
-of run 082.
+fresh clone of commit 058d0f4, through untouched on 2026-12-23 (08:33 to
+10:17 UTC), with its rows in `runs/signoff.csv`. It carries the write data
+from buffer state (records 092, plan section of that name), the estimates
+fitted to sign-off (record 093) and the scan order by clock net, the
+shared SRAM feed and the trimmed ungated branch (record 094). seg_bank
+and fusion signed SIGNOFF OPEN on slack alone: seg_bank setup -19.9 ps
+(23 endpoints), output -30.0 ps, hold -9.1 ps at FF; fusion setup -12.7 ps
+(25 endpoints, against 865 at -68.3 ps in run 091), output -18.1 ps, hold
+-4.2 ps at FF. havelock_bpu signed SIGNOFF OPEN on `levels` alone, with
++14.6 ps of setup and +2.3 ps of hold. Own checks: xcheck, scan-cases,
+scan-proof, ir-havelock_bpu (VDD 1.97%, VSS 1.94%) and checks-bad pass;
+check-levels fails on fusion's utilization (58.75%; seg_bank 56.28%
+passes; register means within 5.5 ps at SS), flat-timing fails (SS -36.4
+ps, crossings into u_fusion -36.4 ps) and check-budgets fails 11 of 161
+groups. `make handoff` on run 095 stopped at its own read-back (the
+expected seg_bank width in `flow/handoff.mk` is stale), so its views are
+not all read back. The table below still gives run 091's and Release
+1.0's columns; run 095's figures are in its record and in the Release 1.1
+section.
 
 | Target | Required | Run 091 (commit c4b89f2) | Run 082 (Release 1.0) |
 | --- | --- | --- | --- |
@@ -244,6 +252,43 @@ Known weaknesses:
 - fusion's leaf mending moves a leaf buffer to its registers and lengthens
   the wire above it; the slew at the leaf buffers' inputs is not limited
   by the specification and was not read.
+
+## Release 1.1
+
+Release 1.1 is the commit whose message begins "Release 1.1". Its figures
+come from run 095, `make signoff SIGNOFF_FLAGS=--record` at commit
+058d0f4, and the release commit adds only that run's records, pictures
+(`runs/095-*-final.png`), `runs/signoff.csv`, the texts of
+`signoff/pending`, this README and documents to 058d0f4. **It is not
+signed off**: every level signs SIGNOFF OPEN (the partitions on slack, the
+top on levels), and check-levels (fusion utilization), flat-timing and
+check-budgets fail. `make handoff` did not complete its read-back.
+
+By finding of the closure work:
+
+- Prediction index off the SRAM write data: done in RTL, specification,
+  model and traces, with an independent review (design review W1 to W13)
+  and the bench, mutants, coverage and four-state run on the new RTL. Hold
+  cells at global route: seg_bank 3,389 to about 500, fusion 2,784 to
+  about 690; fusion's worst setup -68.3 to -12.7 ps. Open on the remaining
+  slack.
+- Scan order by clock net: done; scan-input hold cells at global route
+  623 to 31 (seg_bank) and 1,652 to 36 (fusion), fusion's scan-step hold
+  misses gone (record 094).
+- Estimates against sign-off: layer RC fitted and the SDC read after the
+  estimate (record 093); fusion's global route reads within 1.6 ps of
+  sign-off, seg_bank's 25.8 ps light on its segment-lane outputs. Open at
+  seg_bank.
+- Repair after routing that keeps untouched wires: not landed. The
+  whole-route ECO stays on seg_bank only; fusion and the top have none.
+- Port budgets: the corrected budget hold (record 096) met 161 of 161 on
+  run 091's partitions and lands after the release commit; run 095's top
+  does not have it (150 of 161).
+- Margins re-read on run 095: register means 5.5 and 14.3 ps against 30,
+  VDD drop 1.97% against 2.4%.
+
+CI is described below the release commit in the closing lines of this
+section once run.
 
 ## Release 1.0
 
