@@ -203,6 +203,42 @@ def bank_step_sweep(front, addrs, history, rng):
                     front.push_update(other, hist, 0xFF, back_taken, snapshot(a2, f_index, back_choice, back_pred))
 
 
+# Each bank counter of one row is trained toward taken once more after it has saturated at 11,
+# one counter select after the other, and a probe reads it back, so a counter that wraps from 11
+# to 00 shows. T counters start at 11, NT counters take three steps from 00 first, behind choice
+# counters walked to 00. Fusion counter 15 is trained taken and fusion counter 0 stays at or
+# returns to 01, so a wrap in every bank moves the prediction from fusion counter 15 to fusion
+# counter 0. The first two NT steps train fusion counter 0 taken, so two updates under a history
+# that names other bank rows, still at 00, train it back before the last step.
+def saturation_sweep(front, addrs, history, rng):
+    assert [(addr >> 5) & 3 for addr in addrs] == [0, 1] and all(addr & 0x1C == 0 for addr in addrs)
+    selects = [history & ~3 | select >> 2 | (select >> 1 & 1) << 1 for select in range(8)]
+    flush(front)
+
+    used = set()
+    for interleave, table in ((0, "T"), (0, "NT"), (1, "T"), (1, "NT")):
+        before, a2, f_index = fresh_before(front, rng, interleave, used, addrs)
+        preparation = [(addrs[0], selects[0], 0xFF, 0xFF, 0xFF)] * 2
+        if table == "NT":
+            preparation = [(addr, selects[0], 0, 0, 0xFF) for addr in addrs for _ in range(2)] + preparation
+        for addr, select, choice, taken, pred in preparation:
+            front.push_update(addr, select, 0xFF, taken, snapshot(a2, f_index, choice, pred))
+        drain(front)
+
+        choice = 0xFF if table == "T" else 0
+        other_rows = sum(1 << (32 * segment + 8) for segment in range(4))
+        for select in range(8):
+            addr = addrs[select & 1]
+            if table == "NT":
+                for _ in range(3):
+                    front.push_update(addr, selects[select], 0xFF, 0xFF, snapshot(a2, f_index, 0, 0xFF))
+                for _ in range(2):
+                    front.push_update(addr, selects[select] ^ other_rows, 0xFF, 0, snapshot(a2, f_index, 0, 0))
+            front.push_update(addr, selects[select], 0xFF, 0xFF, snapshot(a2, f_index, choice, 0xFF))
+            drain(front)
+            probe(front, addr, before, selects[select])
+
+
 # Each fusion counter of one row steps 01, 10, 11, 10, 01 under segment enables that make its
 # number the segment bits, and a probe with the same enables reads it at 10 and at 01. The steps
 # share two T counter selects, so every T counter on the way stays at 10 or 11 and its upper bit
@@ -671,6 +707,17 @@ def inflight(log):
     return front, None, 0
 
 
+def saturation(log):
+    front = FrontEnd(new_model(log), loop_program(1001, [LOOP_BLOCK]), LOOP_BLOCK << 5, seed=1002)
+    front.reset(3)
+    front.run(600)
+    saturation_sweep(front, [0x4B2_0E17_3000, 0x4B2_0E17_3020], 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C,
+                     random.Random(1003))
+    front.switch(loop_program(1001, [LOOP_BLOCK]), LOOP_BLOCK << 5)
+    front.run(200)
+    return front, None, 0
+
+
 def backpressure(log):
     program = realistic_program(901, CODE_BASE)
     front = FrontEnd(new_model(log), program, CODE_BASE << 5, seed=902)
@@ -708,7 +755,7 @@ def mixed(log):
     return front, None, 0
 
 
-TESTS = [workload, loop_one, loop_two, redirect, config, reset, walk, inflight, backpressure, mixed]
+TESTS = [workload, loop_one, loop_two, redirect, config, reset, walk, inflight, backpressure, mixed, saturation]
 
 
 # OUTPUT

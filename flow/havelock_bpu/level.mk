@@ -28,6 +28,8 @@ havelock_bpu_BLOCK_DBS := $(foreach block,seg_bank fusion,$(BUILD)/$(block)/4_pl
 havelock_bpu_COMMON := flow/common/kit.tcl flow/common/load.tcl flow/scripts/checks.tcl \
   $(filter-out flow/havelock_bpu/routing.tcl flow/havelock_bpu/detail.tcl,$(wildcard flow/havelock_bpu/*.tcl)) \
   $(havelock_bpu_VIEWS) $(havelock_bpu_BLOCK_DBS)
+havelock_bpu_ROUTING := flow/havelock_bpu/routing.tcl
+havelock_bpu_DETAIL := flow/havelock_bpu/detail.tcl
 havelock_bpu_LOG = $(BUILD)/havelock_bpu/logs/$(basename $(@F)).log
 
 $(BUILD)/havelock_bpu/stamps/floorplan.sha: $(BUILD)/havelock_bpu/1_synth.v $(havelock_bpu_VIEWS) FORCE

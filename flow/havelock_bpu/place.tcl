@@ -100,9 +100,9 @@ puts "place: [llength $register_clocks] top clock pins behind $clock_delay_stage
 # PARTITION BUDGETS
 # The placed views of the partitions often ask less at an input than their
 # budget allows, and repair then leaves the top late against the budget.
-# While the top is repaired, each partition input is also held to its input
-# delay from the partition's own SDC, by a set_max_delay worked out from the
-# view's setup time. The exceptions are taken off again before the reports.
+# After the top's own repair, each partition input is held to its input
+# delay from the partition's own SDC by a set_max_delay and repaired once
+# more. The exceptions are taken off again before detailed placement.
 proc partition_budgets {sdc} {
   set reader [interp create]
   $reader eval {rename source source_file}
@@ -132,9 +132,9 @@ proc record_budget {reader args} {
   $reader eval [list lappend ::budgets [lindex $args [expr {$max + 1}]] [lindex $args end]]
 }
 
-proc hold_to_budgets {} {
+proc hold_to_budgets {margin} {
   set period [get_property [get_clocks clk] period]
-  set limits {}
+  set budgets {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $::macros} continue
@@ -143,27 +143,50 @@ proc hold_to_budgets {} {
         if {[string match scan_* $port]} continue
         set patterns [list [$inst getName]/$port [$inst getName]/$port\[*\]]
         foreach pin [get_pins -quiet $patterns] {
-          set required {}
-          foreach edge {rise fall} {
-            set arrival [get_property $pin arrival_max_$edge]
-            set slack [get_property $pin slack_max_$edge]
-            if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} continue
-            lappend required [expr {$arrival + $slack}]
-          }
-          if {[llength $required] && $delay < [tcl::mathfunc::min {*}$required]} {
-            lappend limits [expr {$delay + $period - [tcl::mathfunc::min {*}$required]}] $pin
-          }
+          set required [pin_required $pin rise fall]
+          if {$required ne "" && $delay < $required} { lappend budgets $pin [expr {$delay - $margin}] }
         }
       }
     }
   }
 
+  # A max delay is timed without the clock tree delay of the partition's
+  # model, which its setup check counts (202.2 ps in seg_bank), and a view's
+  # setup time differs between edges by up to 27 ps. Each edge of a pin is
+  # therefore held to the period first, and its limit then follows from the
+  # required time that this gives.
   # set_max_delay reads the text of every calling frame as a list, which the
   # loops above are not.
   set held {}
-  foreach {limit pin} $limits { set_max_delay $limit -to $pin ; lappend held $pin }
-  puts "budgets: [llength $held] partition inputs held to their input delay during repair"
+  foreach {pin delay} $budgets {
+    set_max_delay $period -rise_to $pin
+    set_max_delay $period -fall_to $pin
+    lappend held $pin
+  }
+  set limits {}
+  foreach {pin delay} $budgets {
+    lappend limits [expr {$delay + $period - [pin_required $pin rise]}] [expr {$delay + $period - [pin_required $pin fall]}] $pin
+  }
+  foreach {rise fall pin} $limits {
+    set_max_delay $rise -rise_to $pin
+    set_max_delay $fall -fall_to $pin
+  }
+  puts "budgets: [llength $held] partition inputs held to their input delay less $margin ps during repair"
   return $held
+}
+
+# Earliest required time at a pin over the given edges, or nothing where no
+# check reaches it.
+proc pin_required {pin args} {
+  set required {}
+  foreach edge $args {
+    set arrival [get_property $pin arrival_max_$edge]
+    set slack [get_property $pin slack_max_$edge]
+    if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} continue
+    lappend required [expr {$arrival + $slack}]
+  }
+  if {![llength $required]} { return "" }
+  return [tcl::mathfunc::min {*}$required]
 }
 
 # REPAIR
@@ -193,7 +216,6 @@ insert_buffer -net {fetch_addr[5]} -load_pins [get_pins {fetch_root_*/A}] -buffe
 foreach {name x y} $roots { set_dont_touch [get_cells ${name}*] }
 repair_design
 set_case_analysis [dict get {func 0 shift 1} $scan_mode] [get_ports scan_en]
-set held [hold_to_budgets]
 repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
 
 # REBUFFER CHAINS
@@ -212,7 +234,21 @@ if {[llength $chained]} {
   remove_buffers {*}$chained
   repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_gate_cloning
 }
-unset_path_exceptions -setup -to $held
+
+# BUDGET REPAIR
+# The partition inputs are held 60 ps inside their budgets. Ideal clocks
+# show none of the 30 ps of skew that a budget allows, and in run 091 the
+# routed channel wires to the upper banks took up to 37 ps more than their
+# placement estimate.
+# Only threshold swaps are allowed here, because they move no cell. Sizing
+# and buffering on the update queue's outputs move cells beside the west
+# channel, and with them the routing of the fetch wires into
+# u_fetch_history.a2, which have a few ps of margin.
+set budget_margin_ps 60
+set held [hold_to_budgets $budget_margin_ps]
+repair_timing -setup -sequence vt_swap -skip_last_gasp
+unset_path_exceptions -setup -rise_to $held
+unset_path_exceptions -setup -fall_to $held
 foreach {name x y} $roots { unset_dont_touch [get_cells ${name}*] }
 
 # DETAILED PLACEMENT

@@ -287,8 +287,11 @@ By finding of the closure work:
 - Margins re-read on run 095: register means 5.5 and 14.3 ps against 30,
   VDD drop 1.97% against 2.4%.
 
-CI is described below the release commit in the closing lines of this
-section once run.
+After the release commit, commit "Tests and top budgets after run 095"
+adds the saturation trace (for the seg_bank mutant survivor of run 095,
+`bank_trainer` wrapping a counter at 11) to the bench's runs and the
+corrected budget hold of record 096 to the top's placement. No make signoff
+has run on that commit.
 
 ## Release 1.0
 
