@@ -22,6 +22,7 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+ECO_ROUTE_TRIES ?= 8
 YOSYS := yosys -c
 KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
@@ -139,12 +140,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # of the one before and writes its own.
 define backend_rules
 $(1)_CTS_TCL ?= flow/common/cts.tcl
-# The ECO stage runs where NAME_ECO is 1 (a level.mk sets it, or make
-# NAME_ECO=1); the final stage otherwise reads the detailed route. The
-# stage routes the level a second time along its old guides, which on
-# fusion, whose own detailed route takes 70 minutes, would take make
-# signoff past a working day, so fusion keeps it off.
-$(1)_ECO ?= 0
+# The ECO stage runs on every level unless NAME_ECO is 0 (make NAME_ECO=0
+# final-NAME), and the final stage then reads the detailed route.
+$(1)_ECO ?= 1
 $(1)_FINAL_IN = $$(if $$(filter 1,$$($(1)_ECO)),6_3_eco.odb,6_2_route.odb)
 $(1)_BACKEND = flow/common/backend.tcl flow/scripts/reports.tcl constraints/$(1).sdc $$($(1)_COMMON)
 
@@ -179,15 +177,29 @@ $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	@grep -h "DRT-0199\|violations" $(BUILD)/$(1)/logs/6_2_route.log | tail -2
 
 # ECO
-# Port buffers, slew, setup and hold repair on the extracted routed wires,
-# then every net routed again (flow/common/eco.tcl).
+# Port buffers, slew, setup and hold repair on the extracted routed wires.
+# Only the nets whose pins the repair changed or moved are routed again,
+# and every other net keeps its wires (flow/common/eco.tcl, then
+# flow/common/eco_route.tcl). Where the detailed router stops with DRT-1231
+# on a kept net, the pin is listed in eco/no_access.txt and the route runs
+# again, at most ECO_ROUTE_TRIES times.
 $(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/6_2_route.odb FORCE
-	$$(call stamp,$$< flow/common/eco.tcl $$($(1)_ROUTING) $$($(1)_DETAIL) $$($(1)_BACKEND))
+	$$(call stamp,$$< flow/common/eco.tcl flow/common/eco_route.tcl $$($(1)_ROUTING) $$($(1)_DETAIL) $$($(1)_BACKEND))
 
 $(BUILD)/$(1)/6_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
+	rm -f $(BUILD)/$(1)/eco/no_access.txt
 	$$($(1)_ENV) $(OPENROAD) flow/common/eco.tcl > $(BUILD)/$(1)/logs/6_3_eco.log 2>&1 \
 	  || { grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_3_eco.log | tail -20; exit 1; }
-	@grep -h "^eco:\|DRT-0199" $(BUILD)/$(1)/logs/6_3_eco.log | tail -5
+	@for try in $$$$(seq $(ECO_ROUTE_TRIES)); do \
+	  if $$($(1)_ENV) $(OPENROAD) flow/common/eco_route.tcl > $(BUILD)/$(1)/logs/6_3_eco_route.log 2>&1; then break; fi; \
+	  pin=$$$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(BUILD)/$(1)/logs/6_3_eco_route.log); \
+	  if [ -z "$$$$pin" ] || [ $$$$try -eq $(ECO_ROUTE_TRIES) ]; then \
+	    grep -v "STA-1212\|STA-1111" $(BUILD)/$(1)/logs/6_3_eco_route.log | tail -20; exit 1; fi; \
+	  echo "eco-$(1): DRT-1231 on $$$$pin, routing again"; \
+	  echo "$$$$pin" >> $(BUILD)/$(1)/eco/no_access.txt; \
+	done
+	@grep -h "^eco:" $(BUILD)/$(1)/logs/6_3_eco.log $(BUILD)/$(1)/logs/6_3_eco_route.log | grep -v "beside the access point of"
+	@grep -h "DRT-0199" $(BUILD)/$(1)/logs/6_3_eco_route.log | tail -1
 
 $(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/$$($(1)_FINAL_IN) FORCE
 	$$(call stamp,$$< flow/common/final.tcl $$($(1)_BACKEND))

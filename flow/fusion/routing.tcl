@@ -18,3 +18,9 @@ set grt_incremental 0
 # (_28201_) read 243.8 ps on the global route and 320.6 ps after routing,
 # 1.31 times as much, so repair at global route aims 25 percent below it.
 set grt_slew_margin 25
+
+# ECO
+# Setup repair in the ECO inserts no buffers. It builds their trees on the
+# incremental global route, which reached 1 of the 6 pins of a net that
+# rebuffering had made (RSZ-0074), and the stage stopped.
+set eco_setup_buffering 0

@@ -71,9 +71,3 @@ feeds-havelock_bpu: $(BUILD)/havelock_bpu/3_pdn.odb
 	$(havelock_bpu_ENV) FEEDS=signoff/havelock_bpu.power.toml $(OPENROAD) flow/havelock_bpu/feeds.tcl \
 	  > $(BUILD)/havelock_bpu/logs/feeds.log 2>&1 || { tail -20 $(BUILD)/havelock_bpu/logs/feeds.log; exit 1; }
 	@grep "^feeds:" $(BUILD)/havelock_bpu/logs/feeds.log
-
-# ECO after detailed routing
-# Off: in run 076 its incremental global route stopped on the pred_* port
-# buffers' congestion, and with a whole global route (run 077) setup fell
-# from -45.3 to -102.6 ps. The top's ports then stay without buffers.
-havelock_bpu_ECO ?= 0

@@ -10,3 +10,11 @@ set route_adjustment {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0}
 # congestion (GRT-0116), so the bank is routed again whole after repair.
 set route_repair_tns 100
 set grt_incremental 0
+
+# ECO
+# Setup repair on the routed bank gained 1.1 ps (-33.1 to -32.0 ps on run
+# 095), and the detailed router, mending kept wires around its 56 new and
+# resized cells, lengthened branches of three scan-enable trees: 29 pins
+# ended 20 to 25% over the slew limit. The bank's ECO repairs slew and hold
+# only.
+set eco_setup_repair 0

@@ -332,9 +332,8 @@ level from the committed files, stage by stage (`make place-LEVEL`,
 rebuilds every level to GDS, runs the sign-off command on each
 (`SIGNOFF_JOBS`, default 4, sets its `-j`) and the own checks (these beside the
 top's sign-off run), and writes a verdict line for each step to `build/signoff_results.txt`. The
-ECO stage on the routed database runs by default on seg_bank
-(`LEVEL_ECO`, set in each `level.mk`; `make fusion_ECO=1 final-fusion`
-runs it on fusion). `make handoff` writes the hand-off views of every level
+ECO stage on the routed database runs on every level (`make LEVEL_ECO=0
+final-LEVEL` leaves it out). `make handoff` writes the hand-off views of every level
 into `build/handoff/` and reads each one back (`make handoff-bad` shows a
 broken view failing). The project's own checks have targets of their own
 (`make xcheck`, `make coverage`, `make scan-cases`, `make scan-proof`,
