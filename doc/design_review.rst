@@ -412,3 +412,74 @@ ten expected traces. Bench probes fail on each of these RTL edits: the old
 write rule (every dirty hit written), the bank or fusion or choice fill
 ignoring the buffer, and the compare registered without the prediction's
 interleave.
+
+Outline after run 095
+---------------------
+
+fusion ended run 095 at 58.75% utilization, over the window, because its
+growth allowance of 0.08 was below the 14.9% that it grew from the scan
+netlist to the routed design. The allowance becomes 0.14, which makes
+fusion 138.24 um high in place of 133.92 um, and the die goes back to its
+fixed width of 376.758 um from the 375.894 um of run 095 (plan, sections
+Floorplan and Outline at RTL freeze). The change was read on its own
+against the requirements, the plan and the specification before any run
+was built on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - O1
+     - The outlines are still derived in every run. fusion stays 138.24 um high only while its
+       synthesized area is within 4,425 to 4,531 um2, and a bank that narrows by five 0.432 um
+       steps would widen the channels past 10 um.
+     - medium
+     - The floorplan stops if a bank-to-middle channel would exceed 10 um, and the plan states
+       the band of synthesized area that keeps fusion's height. The outlines stay derived, so an
+       RTL change that leaves the band moves the top region with it.
+     - top floorplan (channel check); levels check
+   * - O2
+     - 8.01 um channels put fusion's origin off the site and M5 grids, so the ``pred_*`` pins
+       would miss the top's tracks.
+     - medium
+     - None needed in the flow: the top's floorplan already moves each block onto its M4 and M5
+       tracks, by less than one pitch toward the middle. The built channels are 8.064 and
+       7.974 um, written in the integration notes.
+     - top floorplan on the new outline (PDN stage built without errors)
+   * - O3
+     - fusion's south edge moves 4.32 um south, which lengthens the late select from the upper
+       banks, the take into the far banks' ``fetch_valid`` and the index to the upper banks, all
+       paths with small or negative margin.
+     - medium
+     - The port budgets are not changed. The next full run's budget check and flat timing show
+       the effect.
+     - check-budgets, flat-timing
+   * - O4
+     - The headroom to 57% is about 91 um2, measured on a fusion that does not yet meet timing,
+       and part of the growth was not assigned to a cause.
+     - medium
+     - The fallback is the next step, 140.4 um (54.7%), with a top region of 39.9 um.
+     - levels check
+   * - O5
+     - The plan's outline tables, channel widths, top-region height, allowance and the row count
+       of the ``pred_*`` strip were stale.
+     - low
+     - Fixed in the plan and the integration notes.
+     - none
+   * - O6
+     - The outline joins the locked limits at RTL freeze.
+     - low
+     - The locked limits bound the die area only (68,970 um2), which the fixed width keeps. No
+       limit changes.
+     - sign-off goals
+   * - O7
+     - The die widens by 0.864 um against run 095, so the bump sites and the feed points move.
+     - low
+     - The committed feed points were written for the 376.758 um die; the feed script on the new
+       floorplan writes the same file.
+     - top IR (sign-off and make ir-havelock_bpu)

@@ -69,34 +69,34 @@ Note the following about the views:
 Outline
 -------
 
-The die is the sum of its parts, two bank columns and the middle column, with
-plain channels between them. Each partition's outline comes from its own flow
-at 56% of its measured cell area. The top derives the die from those
-outlines in its floorplan settings.
+The die is fixed at 376.758 x 183.06 um, two bank columns and the middle
+column with plain channels between them. Each partition's outline comes
+from its own flow at 56% of its synthesized cell area with a growth
+allowance, and the bank-to-middle channels take the width that the
+partitions leave.
 
 =====================================  =============================
 Item                                   Size (um)
 =====================================  =============================
 Die                                    376.758 x 183.06 (2.06:1)
 Core                                   376.758 x 182.52
-``seg_bank``, four copies              130.896 x 86.4
-``fusion``                             99.792 x 136.08
-Channels, bank column to middle        7.58 set (8.02 built)
+``seg_bank``, four copies              130.464 x 86.4
+``fusion``                             99.792 x 138.24
+Channels, bank column to middle        8.064 west, 7.974 east
 Channel, upper to lower banks          9.67
-Top region below fusion                99.792 x 46.4
+Top region below fusion                99.792 x 42.1
 =====================================  =============================
 
-The figures are those of run 032 ("havelock_bpu: on fusion's run 022
-views" in ``runs/``), and the outline is fixed with the RTL freeze. The
-bank is 130.896 um wide since its lane floorplan (run 070), and the
-bank-to-middle channels are set to 7.58 um so that the die keeps its
-width (run 077, at the floorplan only); run 076 was built with 8.0 um
-channels and a die of 377.622 um. The
-partition LEFs of run 066 have the same sizes. The top's own cells need
-about 15 um of the region's 46.4 um height, and the rest holds repeaters.
+The partition sizes are those of the flow's floorplan settings after
+run 095, where fusion grew from 133.92 um to 138.24 um to meet the
+utilization window and the die went back from 375.894 um to its fixed
+width. The top's own cells need about 15 um of the region's 42.1 um
+height, and the rest holds repeaters.
 
-The partitions are placed as below (run 066). The lower left corner is that
-of the placed outline, in um from the die's lower left corner.
+The partitions are placed as below, by the top's floorplan on the outlines
+above. The lower left corner is that of the placed outline, in um from the
+die's lower left corner. Track alignment leaves the channels west and east
+of fusion at 8.064 and 7.974 um.
 
 =================  ===================  ===========
 Instance           Lower left (um)      Orientation
@@ -105,7 +105,7 @@ Instance           Lower left (um)      Orientation
 ``u_seg_bank1``    0, 0.288             R0
 ``u_seg_bank2``    246.294, 96.36       R180
 ``u_seg_bank3``    246.294, 0.288       MY
-``u_fusion``       138.48, 46.704       R0
+``u_fusion``       138.528, 42.384      R0
 =================  ===================  ===========
 
 Pins

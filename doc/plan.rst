@@ -302,12 +302,17 @@ Floorplan
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no
 fill or decap) over core area less macro area. It is 56% in both partitions,
 measured on the routed design before fill, since that is what the die
-carries. The levels check reads it there (54 to 57%). The outlines were
-derived at placement, and the clock tree, repair and hold buffers grew the
-cell area by about 17% after it (60.6% and 61.1% in run 066), so the
-target is not met. The growth has to come out at its causes first (hold
-buffers against unrealistic minimum budgets, repair after routing), before
-any partition is reshaped inside the fixed die.
+carries. The levels check reads it there (54 to 57%). Each partition's
+outline follows from its synthesized cell area, a growth allowance for what
+placement, the clock tree and repair add, and the 56% target. The allowance
+is the growth measured from the scan netlist to the routed design: 0.20 for
+seg_bank (18.0% in run 095) and 0.14 for fusion (14.9% in run 095, which
+ended at 58.75% on the earlier allowance of 0.08). fusion's height is
+rounded up to 2.16 um, so 0.14 gives 138.24 um and 56.0% on run 095's cell
+area, where the neighbouring steps give 57.3% (136.08 um) and 54.7%
+(140.4 um). The height stays at 138.24 um while the synthesized area stays
+within 4,425 to 4,531 um2, so an RTL change outside that band moves
+fusion's outline and the top region with it.
 The cell areas in the first outline took about 0.13 um2 a cell, plus the
 write-back buffers and the SRAM input hold buffers. The outlines in the flow
 now follow from the measured areas (below).
@@ -352,7 +357,7 @@ Every bank faces the middle column across one plain channel of 8 um, and the
 late-select and index pins of a bank lie on that edge. The bank
 orientations put the macros' address and clock pins (near the top of an
 unmirrored macro) and the late-select pins of all four banks near the die's
-horizontal centre line, where fusion's lower edge and the top region meet.
+horizontal centre line, facing fusion's west and east edges.
 The 10 um channel between the upper and lower banks carries the scan wiring
 from the west pins.
 
@@ -424,7 +429,7 @@ north  between the choice macros less 2.16 um, 18.9    44    1.41 um
 =====  ==============================================  ====  ==========================
 
 Fusion's north edge lies 2.43 um below the die's north edge: the core
-margin of 0.27 um and a strip of 2.16 um, whose 7 rows hold the buffers
+margin of 0.27 um and a strip of 2.16 um, whose 8 rows hold the buffers
 of the ``pred_*`` ports, since the sign-off command counts a port wired
 straight to a partition pin as unbuffered (44 ports in run 074). The top
 places every ``pred_*`` pin on the M5 track of the fusion pin that drives
@@ -441,52 +446,52 @@ records in ``runs/`` give the reasons and the placed results.
 ========  =============  ====================================  ==========================================
 Level     First outline  Outline in the flow                   Change
 ========  =============  ====================================  ==========================================
-seg_bank  127 x 84.5 um  134.352 x 86.4 um                     core inset by one row at the north and
+seg_bank  127 x 84.5 um  130.464 x 86.4 um                     core inset by one row at the north and
                                                                south edges, so the edge rails get vias
 fusion    88 x 103.4 um  99.792 um wide, height from the       at 88 um wide the top region below fusion
                          utilization (138.24 um on the         would have been about 21 um high
                          latest placed netlist)
 ========  =============  ====================================  ==========================================
 
-The die keeps the arrangement above. By the flow's outline rule it is
-2 x (134.352 + 8) + 99.792 = 384.5 um wide and 2 x 86.4 + 10 = 182.8 um high,
-about 2.1:1. With fusion 138.24 um high the top region is about 44 um high,
-and the top needs 694.4 x 1.2 / 0.56 = 1,488 um2 of it, about 15 um at the
-fusion width. The rest holds top-level repeaters.
+The die keeps the arrangement above, at the outline fixed at RTL freeze
+(below). The top needs 694.4 x 1.2 / 0.56 = 1,488 um2 of the top region,
+about 15 um at the fusion width, and the rest holds top-level repeaters.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze (commit 11da6f9) from the partitions'
-measured areas at 56%. The figures are those of the top's floorplan
-settings and of runs 017, 022 and 032.
+The die outline is fixed at RTL freeze (commit 11da6f9) at 376.758 x 183.06
+um, 68,969.3 um2. The top's floorplan takes the die width as a setting, and
+the channels between the bank columns and the middle column take what the
+partitions leave, so a partition that narrows widens the channels and not
+the die. Run 095's die came out 375.894 um wide, because its width was then
+the sum of the banks, the middle column and fixed channels of 7.58 um, and
+the bank had narrowed to 130.464 um.
 
 ============  ==========================  ==========================================
 Item          Size (um)                   Derivation
 ============  ==========================  ==========================================
-seg_bank      130.896 x 86.4              measured cell area at 56% beside four
-                                          macros one macro high (run 017;
-                                          130.464 until the lane floorplan of
-                                          run 070)
-fusion        99.792 x 136.08             width of the macro pair and the index
-                                          column, height from 56% (run 022)
-Die           376.758 x 183.06 (2.06:1)   2 x (130.896 + 7.58) + 99.792 wide, two
-                                          banks and a 9.5 um channel high, on the
-                                          site and row grids
+seg_bank      130.464 x 86.4              synthesized cell area with 0.20 growth at
+                                          56% beside four macros one macro high
+fusion        99.792 x 138.24             width of the macro pair and the index
+                                          column, height from 0.14 growth at 56%
+Die           376.758 x 183.06 (2.06:1)   fixed width, two banks and a 9.72 um
+                                          channel high, on the site and row grids
 Core          376.758 x 182.52            676 rows, 0.27 um from the north and
                                           south edges
-Top region    99.792 x 46.4               below fusion; the top's own cells need
-                                          14.6 um of its height at 56%
+Top region    99.792 x 42.1               below fusion and the 2.16 um pred_* row
+                                          strip; the top's own cells need 14.6 um
+                                          of its height at 56%
 ============  ==========================  ==========================================
 
-The channels are 8.02 um (bank column to middle column) and 9.67 um
-(upper to lower banks). The port budgets that go with this outline are in
-the integration notes.
-
-Run 076 kept the 8.0 um channels with the wider bank, and its die came out
-377.622 um wide (69,127.5 um2), over the outline; the channels of 7.58 um
-give back 376.758 um at the floorplan (run 077's floorplan check), so the
-measured bank-to-middle channels will be about 7.6 um once built.
+The bank-to-middle channels are (376.758 - 99.792 - 2 x 130.464) / 2 =
+8.01 um before each block moves onto the top's M4 and M5 tracks, which
+shifts it toward the middle of the die by less than one pitch, and the
+floorplan stops if a channel would exceed 10 um. The upper-to-lower bank
+channel is 9.72 um. fusion's south edge lies at 42.4 um, about 49 um below
+the die's centre line, so the banks' late-select pins and fusion's lower
+edge meet across the bank-to-middle channels and not on the centre line.
+The port budgets that go with this outline are in the integration notes.
 
 Single-cycle crossings
 ----------------------
@@ -1057,13 +1062,17 @@ in short:
   seg_bank's eastern macro, crossed by 1,033 nets on M6 before, is crossed
   by 127 on the lane floorplan, and the bank routes without a violation
   (run 070).
-* The ECO stage keeps the detailed route's guides and runs by default on
-  seg_bank (run 074). On run 076's seg_bank it took setup from -35.0 to
-  -22.3 ps at sign-off and routed to 0 violations, but it still routes every
-  net again. The top keeps it off since run 077: its incremental global
-  route stopped on the congestion of the ``pred_*`` port buffers north of
-  fusion (run 076), and a whole global route cost 57 ps of setup. fusion
-  keeps it off for time.
+* The ECO stage runs on every level and routes again only the nets whose
+  pins its edits changed or moved, and every other net keeps its wires
+  (record 097). On run 095's routed databases it left routing and slew
+  clean at all three levels and took fusion from -12.7 to -9.9 ps of setup
+  with hold met. seg_bank's output and setup misses fell from -30.0 and
+  -19.9 ps (after the whole-route ECO) to -26.8 and -11.8 ps, and its hold
+  miss moved from -9.1 ps on ``lookup_valid`` to -5.8 ps on write-data pins,
+  which the stage's own extraction read as met. The detailed router still
+  mends kept wires where new cells meet them, which on seg_bank lengthened
+  branches of scan-enable trees past the slew limit, so seg_bank's ECO
+  repairs slew and hold only.
 * The register means of the six level instances lie within 10.5 ps at SS
   and 13.8 ps at FF on the top rebuilt over run 066's partitions (run 073),
   but 30 of the 161 port groups still miss their budgets, most of them the

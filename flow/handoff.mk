@@ -18,8 +18,8 @@ handoff_run = mkdir -p $(@D) $(HANDOFF)/logs; $(1) > $(handoff_log) 2>&1 \
 
 # Size of each level's GDS and the cells placed below its top.
 havelock_bpu_HANDOFF_GDS := --size 376.758 183.06 --expect seg_bank=4 fusion=1 fakeram=20
-seg_bank_HANDOFF_GDS := --size 130.896 86.4 --expect fakeram_256x128=4
-fusion_HANDOFF_GDS := --size 99.792 136.08 --expect fakeram_256x64=2 fakeram7_64x256=2
+seg_bank_HANDOFF_GDS := --size 130.464 86.4 --expect fakeram_256x128=4
+fusion_HANDOFF_GDS := --size 99.792 138.24 --expect fakeram_256x64=2 fakeram7_64x256=2
 
 define handoff_rules
 # NETLIST AND PARASITICS

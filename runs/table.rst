@@ -1169,6 +1169,50 @@ written, read from the reports of that time.
      - 56.3%
      - 3,057.4
      - one of seven delay buffers off the ungated branch: ungated registers 4.6 ps from the gated ones (39.5); kept (058d0f4)
+   * - 095
+     - seg_bank, fusion, havelock_bpu
+     - sign-off (make signoff at 058d0f4)
+     - -30.0, -18.1, +14.6
+     - -0.281, -0.138, 0
+     - -9.1, -4.2, +2.3
+     - 0
+     - 0
+     - 56.3%, 58.8%
+     - 5,052.2, 8,563.7, 9,159.8
+     - release run; every level not signed off (slack on the partitions, levels at the top), fusion over the utilization window; Release 1.1 (e8d1ae3)
+   * - 096
+     - havelock_bpu
+     - sign-off (slack) on run 091's partitions
+     - +3.5
+     - 0
+     - +4.1
+     - 0
+     - not read
+     - not read
+     - not read
+     - partition inputs held to their budgets at placement: check-budgets 161 of 161 (158); kept (a62e2d1)
+   * - 097
+     - seg_bank, fusion, havelock_bpu
+     - ECO on run 095's routes, sign-off (slack, routing, electrical)
+     - -26.8, -14.6, +14.6
+     - -0.226, -0.042, 0
+     - -5.8, +4.9, +5.2
+     - 0
+     - 0
+     - as run 095
+     - 5,052.2, 8,563.7, 9,159.8
+     - ECO routes only the nets it changed, on every level; seg_bank repairs slew and hold only (29 SE pins over the slew limit with setup repair); kept
+   * - 098
+     - fusion
+     - global route
+     - -45.7, -40.4
+     - -1.393, not read
+     - -2.7, not read
+     - 0
+     - not run
+     - 56.3%, 56.0%
+     - 5,192.2, not read
+     - growth allowance 0.14 (138.24 um), die fixed at 376.758 um, train_idle register SDFHx4 (trial 2): utilization in the window, setup 20 to 26 ps worse with a wider register spread; kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

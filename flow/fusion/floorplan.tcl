@@ -152,6 +152,15 @@ set next_row [fix_registers u_set_history.* $column_x [expr {$core_margin + 0.27
 set next_row [fix_registers u_fusion_unit.tag_index* $column_x [ord::dbu_to_microns $next_row] 12 2]
 set next_row [fix_registers u_fusion_unit.lane*row_addr* $column_x [ord::dbu_to_microns $next_row] 12 2]
 fix_registers train_done* $column_x [ord::dbu_to_microns $next_row] 12
+# train_idle leaves from its register, about 28 um above its pin at the
+# column foot, and a fixed register keeps its size through repair. SDFHx1
+# took 107 ps at SS to drive that wire (-14.6 ps on the output in the ECO
+# trial on run 095), so the register is fixed as SDFHx4.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match train_idle* [$inst getName]] || ![regexp {^SDFHx1(_ASAP7_75t_[A-Z]+)$} $master -> flavour]} continue
+  $inst swapMaster [[ord::get_db] findMaster SDFHx4$flavour]
+}
 fix_registers train_idle* [expr {$column_x + 8 * 1.35}] [ord::dbu_to_microns $next_row] 1
 
 # PINS

@@ -9,7 +9,10 @@ set abc_load_ff 3.9
 # FLOORPLAN
 set utilization 0.56
 # Taps, repair and hold buffers and the clock tree, over the scan netlist.
-set growth 0.08
+# Run 095 grew 14.9% from the scan netlist to the routed design before fill
+# (4,495.8 to 5,166.5 um2) and ended at 58.75% on an allowance of 0.08. With
+# 0.14 the height rounds up to 138.24 um, 56.0% on run 095's cells.
+set growth 0.14
 # The width is the fusion macro pair and a 33.3 um column, which leaves a top
 # region of about 44 um below fusion in a die two banks high. The height
 # then comes from the utilization target.

@@ -29,8 +29,12 @@ set fusion_height [ord::dbu_to_microns [$fusion_master getHeight]]
 # Two bank columns and the middle column side by side, two banks and one
 # channel high. The middle column is as wide as fusion, and the top region
 # is what it leaves below fusion.
+set width $die_width
+set channel_x [expr {($width - $fusion_width - 2 * $bank_width) / 2}]
+if {$channel_x < 2 * $row_halo_x || $channel_x > 10.0} {
+  error [format "floorplan: bank-to-middle channels of %.3f um" $channel_x]
+}
 set middle_x [expr {$bank_width + $channel_x}]
-set width [round_up [expr {2 * $middle_x + $fusion_width}] 0.054]
 set core_height [round_up [expr {2 * $bank_height + $channel_y}] 0.27]
 set height [expr {$core_height + 2 * $core_margin}]
 set core_top [expr {$height - $core_margin}]
@@ -39,8 +43,8 @@ set core_top [expr {$height - $core_margin}]
 set port_strip 2.16
 set region_height [expr {$core_height - $fusion_height - $port_strip}]
 set region_need [expr {[std_cell_area] * (1 + $growth) / $utilization / $fusion_width}]
-puts [format "floorplan: die %.3f x %.3f um, banks %.3f x %.3f, fusion %.3f x %.3f, top region %.1f um high (%.1f needed)" \
-  $width $height $bank_width $bank_height $fusion_width $fusion_height $region_height $region_need]
+puts [format "floorplan: die %.3f x %.3f um, banks %.3f x %.3f, fusion %.3f x %.3f, channels %.3f um, top region %.1f um high (%.1f needed)" \
+  $width $height $bank_width $bank_height $fusion_width $fusion_height $channel_x $region_height $region_need]
 if {$region_height < $region_need} { error "floorplan: the top region is too low for the top's cells" }
 initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $core_margin $width $core_top" -site $site
 source $platform/openRoad/make_tracks.tcl

@@ -30,6 +30,8 @@ set m8_offset [expr {fmod($first_y + $quarter - $core_y, $mesh_pitch)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fusion"} { set fusion_box [$inst getBBox] }
 }
+set bank_width [ord::dbu_to_microns [[[ord::get_db] findMaster seg_bank] getWidth]]
+set channel_x [expr {([ord::dbu_to_microns [$die dx]] - [ord::dbu_to_microns [$fusion_box getDX]] - 2 * $bank_width) / 2}]
 set west [expr {[ord::dbu_to_microns [$fusion_box xMin]] - $channel_x / 2}]
 set east [expr {[ord::dbu_to_microns [$fusion_box xMax]] + $channel_x / 2}]
 set m7_offset [expr {fmod($west - $m7_pair / 2 - $core_x, $m7_pitch)}]

@@ -22,23 +22,22 @@ set abc_driver BUFx2_ASAP7_75t_R
 set abc_load_ff 3.9
 
 # FLOORPLAN
-# The die is the sum of its parts. Each partition's outline comes from its
-# own flow at 56% of its measured cell area, and the top adds two bank
-# columns and the middle column, with plain channels between them. On the
-# seg_bank of 130.896 x 86.4 um (its lane floorplan, run 070) and the fusion
-# of 99.792 x 140.4 um, with channels of 7.58 um:
-#   width  2 x (130.896 + 7.58) + 99.792 = 376.744, on the site grid 376.758 um
-# (run 076 kept the channels of 8.0 um, and the die grew to 377.622 um, over
-# the outline fixed at RTL freeze)
-#   core   2 x 86.4 + 9.5 = 182.3, rounded up to 676 rows, 182.52 um
-#   die    376.758 x (182.52 + 2 x 0.27) = 376.758 x 183.06 um, 2.06:1
+# The die width is fixed at the outline of RTL freeze, and the channels
+# between the bank columns and the middle column take what the partitions
+# leave. Each partition's outline comes from its own flow at 56% of its
+# measured cell area, so a partition that narrows widens the channels and
+# not the die. With the seg_bank of 130.464 x 86.4 um and the fusion of
+# 99.792 x 138.24 um:
+#   channels  (376.758 - 99.792 - 2 x 130.464) / 2 = 8.01 um, at most 10
+#   core      2 x 86.4 + 9.5 = 182.3, rounded up to 676 rows, 182.52 um
+#   die       376.758 x (182.52 + 2 x 0.27) = 376.758 x 183.06 um, 2.06:1
 # Below fusion the middle column leaves a region of 99.792 x 42.1 um. The
 # top's own cells, 680 um2 synthesized and grown by 20%, need 1,457 um2 of
 # it at 56%, 14.6 um of its height, and the rest holds repeaters.
+set die_width 376.758
 set utilization 0.56
 set growth 0.20
 set core_margin 0.27
-set channel_x 7.58         ;# bank column to middle column
 set channel_y 9.5          ;# upper to lower bank, under 10 after rounding
 set row_halo_x 1.0
 set row_halo_y 0.27
