@@ -74,9 +74,25 @@ Utilization now sits in the window, but setup at global route is 20 to
 and most of the loss is in the clock tree. Its register spread at SS grew
 from 46.9 to 62 to 75 ps. The register at the mean, which the input delays
 count from, now arrives 23 to 27 ps later than in run 095, while the lane
-registers on the ungated branch arrive no later. We did not find why the
-taller block spreads the tree. This is a cost of the change that the next
-full run measures at sign-off.
+registers on the ungated branch arrive no later. Mean clock arrival by
+register group at global route (SS, estimated wires, from the clock port):
+
+=============================  ===========  ========  ========
+Group                          Registers    Run 095   Trial 2
+=============================  ===========  ========  ========
+``u_set_history``              512          334.0     364.1
+``u_choice_unit`` lanes        716          335.0     348.4
+``g_tag`` fields               296          348.4     360.4
+``u_fusion_unit`` lanes        2,236        335.9     335.0
+``u_select.pred_taken``        8            334.6     321.2
+=============================  ===========  ========  ========
+
+The 512 per-set history registers, fixed at the column foot, and the
+choice unit under the north macros come 13 to 30 ps later on the taller
+block, and the lanes that end the worst paths do not move. We did not find
+why the tree builder serves those groups later, and no change to the tree
+was tried. This is a cost of the change that the next full run measures at
+sign-off.
 
 The top was taken through floorplan and power grid on the new fusion
 outline (an abstract of trial 1's placement) and run 095's seg_bank view:

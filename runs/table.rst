@@ -1213,6 +1213,17 @@ written, read from the reports of that time.
      - 56.3%, 56.0%
      - 5,192.2, not read
      - growth allowance 0.14 (138.24 um), die fixed at 376.758 um, train_idle register SDFHx4 (trial 2): utilization in the window, setup 20 to 26 ps worse with a wider register spread; kept
+   * - 099
+     - seg_bank, fusion, havelock_bpu
+     - sign-off (make signoff at d1eb178)
+     - -26.8, -44.5, +14.0
+     - -0.226, -0.636, 0
+     - -5.8, +5.1, +3.6
+     - 0
+     - 0
+     - 56.3%, 56.1%
+     - 5,052.2, 8,994.8, 8,877.5
+     - ECO at every level and the 138.24 um fusion: utilization and train budgets met, register means 51.8 ps apart at SS, fusion setup worse; no level signed off
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -8,74 +8,83 @@ cycles. The design is a top level (`havelock_bpu`) with two hardened
 partitions: `seg_bank`, placed four times (`u_seg_bank0` to `u_seg_bank3`),
 and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
-![Assembled top GDS of run 082, drawn by make handoff: the banks' cells (blue), fusion's (green), the top's (yellow) and the 20 SRAMs (purple)](runs/082-handoff.png)
+![Assembled top GDS of run 099, drawn by make handoff: the banks' cells (blue), fusion's (green), the top's (yellow) and the 20 SRAMs (purple)](runs/099-handoff.png)
 
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic below it.
 
 **The design is not signed off.** No level has reached SIGNOFF PASS.
-The newest figures come from run 095 (`runs/095-release-run.rst`):
+The newest figures come from run 099 (`runs/099-make-signoff-eco-outline.rst`):
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
-fresh clone of commit 058d0f4, through untouched on 2026-12-23 (08:33 to
-10:17 UTC), with its rows in `runs/signoff.csv`. It carries the write data
-from buffer state (records 092, plan section of that name), the estimates
-fitted to sign-off (record 093) and the scan order by clock net, the
-shared SRAM feed and the trimmed ungated branch (record 094). seg_bank
-and fusion signed SIGNOFF OPEN on slack alone: seg_bank setup -19.9 ps
-(23 endpoints), output -30.0 ps, hold -9.1 ps at FF; fusion setup -12.7 ps
-(25 endpoints, against 865 at -68.3 ps in run 091), output -18.1 ps, hold
--4.2 ps at FF. havelock_bpu signed SIGNOFF OPEN on `levels` alone, with
-+14.6 ps of setup and +2.3 ps of hold. Own checks: xcheck, scan-cases,
-scan-proof, ir-havelock_bpu (VDD 1.97%, VSS 1.94%) and checks-bad pass;
-check-levels fails on fusion's utilization (58.75%; seg_bank 56.28%
-passes; register means within 5.5 ps at SS), flat-timing fails (SS -36.4
-ps, crossings into u_fusion -36.4 ps) and check-budgets fails 11 of 161
-groups. `make handoff` on run 095 stopped at its own read-back (the
-expected seg_bank width in `flow/handoff.mk` is stale), so its views are
-not all read back. The table below still gives run 091's and Release
-1.0's columns; run 095's figures are in its record and in the Release 1.1
-section.
+fresh clone of commit d1eb178, through untouched on 2026-12-23 (from
+16:44 UTC), with its rows in `runs/signoff.csv`. It adds to run 095 the
+ECO that routes only what it changed, now on every level (record 097), the
+fusion outline of 138.24 um with the die back at 376.758 um (record 098)
+and the corrected budget hold at the top (record 096). seg_bank and fusion
+signed SIGNOFF OPEN on slack alone: seg_bank setup -11.8 ps (13
+endpoints), output -26.8 ps, hold -5.8 ps at FF on write-data pins;
+fusion setup -44.5 ps (43 endpoints), output -3.7 ps, hold met.
+havelock_bpu signed SIGNOFF OPEN on `levels` alone (the partitions' verdicts), with +14.0 ps of setup and +3.6 ps of hold. Own checks: xcheck, scan-cases, scan-proof and
+ir-havelock_bpu (VDD 1.98%, VSS 1.97%) pass; check-levels passes
+utilization at both partitions (56.28% and 56.05%) but fails the register
+means (spread 51.8 ps at SS and 40.8 ps at FF against 30, u_seg_bank0
+early and u_seg_bank2 late), flat-timing fails (SS -26.3 ps, FF hold
+-6.3 ps, crossings into u_seg_bank0 -26.3 ps) and check-budgets fails 5
+of 161 groups (`fetch_valid` into every bank and fusion, `fetch_addr` into
+fusion). `make handoff` on run 099 wrote 30 views and read back all 11 of its read-backs, with the expected extents corrected in `flow/handoff.mk`. Release 1.1 (below) stays the commit made from
+run 095, which is not signed off either: run 099 trades fusion's setup
+(-12.7 to -44.5 ps) and the register means for utilization, and is not a
+better run on the whole.
 
-| Target | Required | Run 091 (commit c4b89f2) | Run 082 (Release 1.0) |
+| Target | Required | Run 099 (commit d1eb178) | Run 095 (Release 1.1, commit 058d0f4) |
 | --- | --- | --- | --- |
 | Predictions a cycle (workload run) | 1.0 | 1.000 (sign-off bench) | 1.000 |
-| Updates a cycle (workload run, depth 8) | 0.5 | 0.515 (sign-off bench) | 0.515 |
-| Setup at SS, placed | WNS no worse than -53 ps | seg_bank -19.0, fusion -55.0 (2.0 ps short), top +3.4 ps (flow reports) | -19.0, -55.0, +1.2 ps |
-| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -21.6 ps, fusion -68.3 ps, top +5.3 ps | -21.6, -69.5, -25.1 ps |
-| Hold at every corner (sign-off) | no violation | seg_bank and top pass; fusion -10.9 ps at FF (30 endpoints), -6.6 ps at TT (9), scan steps between table rows | fusion -11.5 ps at FF |
-| Register means of the six level instances | within 30 ps at SS and FF | spread 29.5 ps at SS and 24.5 ps at FF, both passing (check-levels) | 21.1 / 17.8 ps |
-| Flat timing, both corners, extracted | closes | SS setup -41.7 ps and FF hold -11.1 ps, both inside u_fusion; every crossing meets (flat-timing) | -39.7 / -11.4 ps, crossings to -13.5 ps |
-| Port budgets | 161 groups met | 158 met, 3 short, worst u_seg_bank2 `train_taken` -18.8 ps (check-budgets) | 150 met, 11 short |
-| Routing (sign-off markers) | none | 0 at every level | seg_bank 0, fusion 73, top 3 |
-| LVS (layout trace) | no short or open | passes at every level | fusion 17 shorts |
-| DRC (windows drawn) | none | passes at every level | passes at every level |
-| Clocks (tree, slew, port-register window) | pass | pass at every level; fusion's clock slew 48.3 ps at TT against 60 | fusion 65.6 ps at 10 pins |
-| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 2.40%, VSS 2.38%, both passing | the same |
-| Slew and port buffers | 320 ps; a buffer at each port | no pin over 320 ps at any level; every port buffered | fusion 4 pins, top 10 pins |
-| Utilization (cells over core less macros, routed, before fill) | 56% | 60.91% and 60.67% (the check's window 54 to 57%) (check-levels) | 60.91% and 60.76% |
-| SLVT share | at most 35% | seg_bank 14.4%, fusion 10.0%, top 9.2%; 13.0% of the die's 134,396 cells (check-levels) | 13.0% |
-| Channels between partitions | at most 10 um | 7.58 to 7.59 um between columns and 9.67 um between banks (check-levels) | 7.58 and 9.67 um |
-| Die outline | at most 68,970 um2 | 376.758 x 183.06 um, 68,969.3 um2 (sign-off goals passes) | the same |
-| Scan chains | 12, stitched, shift passes | 12 chains, 18,265 flops, 2,800 cycles, pass (scan shift) | the same |
+| Updates a cycle (workload run, depth 8) | 0.5 | 0.509 (sign-off bench) | 0.509 |
+| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -26.8 ps (output), fusion -44.5 ps, top +14.0 ps | -30.0, -18.1, +14.6 ps |
+| Hold at every corner (sign-off) | no violation | seg_bank -5.8 ps at FF (8 write-data pins); fusion passes, top +3.6 ps | seg_bank -9.1, fusion -4.2 ps at FF |
+| Register means of the six level instances | within 30 ps at SS and FF | spread 51.8 ps at SS and 40.8 ps at FF (check-levels) | 5.5 / 14.3 ps |
+| Flat timing, both corners, extracted | closes | SS setup -26.3 ps, FF hold -6.3 ps, crossings into u_seg_bank0 -26.3 ps (flat-timing) | -36.4 / -6.2 ps, crossings to -36.4 ps |
+| Port budgets | 161 groups met | 156 met, 5 short, worst u_seg_bank0 `fetch_valid` -63.4 ps (check-budgets) | 150 met, 11 short |
+| Routing, LVS, DRC, clocks, electrical (sign-off) | pass | pass at every level | pass at every level |
+| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 1.98%, VSS 1.97% | 1.97% / 1.94% |
+| Utilization (cells over core less macros, routed, before fill) | 56% | 56.28% and 56.05%, inside the check's window of 54 to 57% (check-levels) | 56.28% and 58.75% |
+| SLVT share | at most 35% | seg_bank 11.2%, fusion 12.3%, top 13.3%; 11.6% of the die's 123,776 cells (check-levels) | 11.3% |
+| Channels between partitions | at most 10 um | 7.97 to 8.06 um between columns and 9.67 um between banks (check-levels) | 7.58 and 9.67 um |
+| Die outline | at most 68,970 um2 | 376.758 x 183.06 um, 68,969.3 um2 | 375.894 x 183.06 um |
+| Scan chains | 12, stitched, shift passes | 12 chains, 17,481 flops at the top, pass (scan shift) | the same |
 | Scan ports silent in func | proof | passes on the final netlists (scan-proof) | passes |
-| Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants) | pass |
+| Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants); seg_bank survivor 27 stands | pass |
 | Line and branch coverage | 90% | pass at every level (sign-off coverage) | pass |
-| Hand-off views | every level | not run on run 091 | 30 views, 11 read-backs pass (`make handoff`) |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (slack), fusion OPEN (slack), top OPEN (levels) | OPEN, OPEN, OPEN |
+| Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 099) | read-back stopped on a stale expected width |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (slack), fusion OPEN (slack), top OPEN (levels) | OPEN, OPEN, OPEN (levels) |
 
-Run 091 carries the flow changes of records 088 and 089: the top repairs
-at global route 30 percent below the slew limit and 20 ps beyond zero of
-setup, which put a strong driver at the near end of each net across
-fusion (record 088); the top's router runs until no violation is left;
-fusion's clock leaves whose registers lie far from their buffer are
-split and moved to their registers (record 089); fusion repairs slew 25
-percent below the limit at global route.
-
-CI passed (13 of 13 steps, under 9 minutes) in a fresh clone of commit
-c4b89f2 with an empty HOME, as it did on the Release 1.0 commit
-(13f4df9).
+CI passed (13 of 13 steps, 488 s) in a fresh clone of commit d1eb178 with
+an empty HOME.
 
 ## What is closed and what is open
+
+By finding of the Release 1.1 work, as run 099 leaves it:
+
+- Prediction index off the SRAM write data (records 092, 095): done.
+  Slack stays open on seg_bank (segment-lane outputs -26.8 ps, index into
+  the lane registers -11.8 ps) and on fusion (`lookup_set` into the lane
+  registers -44.5 ps).
+- Scan order by clock net (record 094): done; no scan-step hold miss at
+  any level.
+- Estimates against sign-off (record 093): done for fusion; seg_bank's
+  global route still reads light on its outputs.
+- ECO keeping the untouched wires (record 097): done and on by default at
+  every level. Open weaknesses: its own post-route timing differs from the
+  final stage's on seg_bank, its setup repair can report a worse slack on
+  its estimate, and each DRT-1231 stop costs a whole detailed route
+  (fusion took 56 minutes in run 099).
+- Port budgets (record 096): the train groups pass; 5 `fetch_valid` and
+  `fetch_addr` groups fail, following the register means below.
+- Margins: VDD and VSS drop 1.98% and 1.97% against 2.4%; utilization
+  56.28% and 56.05% (record 098); the register means of the six level
+  instances spread 51.8 ps at SS, over the limit of 30, open.
+
+The classes below are the earlier closure work.
 
 Each class of the closure work, as runs 082 to 091 and the trials
 between them leave it. Records 068 to 091 hold the causes, fixes and before-and-after tables; `runs/table.rst` has a
@@ -290,8 +299,11 @@ By finding of the closure work:
 After the release commit, commit "Tests and top budgets after run 095"
 adds the saturation trace (for the seg_bank mutant survivor of run 095,
 `bank_trainer` wrapping a counter at 11) to the bench's runs and the
-corrected budget hold of record 096 to the top's placement. No make signoff
-has run on that commit.
+corrected budget hold of record 096 to the top's placement. Commits
+fff7f8d and d1eb178 add the ECO of record 097 and the outline of record
+098, and run 099 is `make signoff` at d1eb178. It is not a release: it
+meets utilization and the train budgets, but fusion's setup and the
+register means are worse than in run 095, and no level signs off.
 
 ## Release 1.0
 
