@@ -11,7 +11,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_fusion",
-    "plusargs": ["+test=workload", "+test=loop_one", "+test=loop_two", "+test=redirect", "+test=config", "+test=reset", "+test=walk", "+test=inflight", "+test=backpressure", "+test=mixed"]
+    "plusargs": ["+test=workload", "+test=loop_one", "+test=loop_two", "+test=redirect", "+test=config", "+test=reset", "+test=walk", "+test=inflight", "+test=backpressure", "+test=mixed", "+test=saturation"]
   },
   "spec": "doc/interface.rst",
   "model": "model/havelock.py",
