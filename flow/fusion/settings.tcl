@@ -42,6 +42,16 @@ set route_layers {M1 M6}
 # the eight clock gates' registers lay in two groups 70 um apart, and 23
 # leaves reached a register more than 30 um from their buffer.
 set cts_leaf_reach 30
+# The tree is SLVT. Every port path of the partition is timed from the
+# registers' mean arrival, late derated at the reference and early derated
+# at the capture, so each picosecond of insertion costs about a tenth of a
+# picosecond of setup on every boundary path. On the rebuild of commit
+# 883ed5d (record 100) the LVT tree stood 346 ps deep at global route with
+# a register spread of 62 ps, and lookup_set[1] into
+# u_fusion_unit.lane[1].trained[2] read -40.4 ps; the SLVT tree stood
+# 289 ps deep with a spread of 46 ps, and the same stage read -27.5 ps.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
 
 # REPORTS
 # Groups drawn in their own colours in the placement picture.

@@ -11,6 +11,16 @@ set route_adjustment {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0}
 set route_repair_tns 100
 set grt_incremental 0
 
+# SETUP MARGIN AT GLOBAL ROUTE
+# The segment lanes leave the bank unregistered, and their output paths
+# (field_select to train_seg_bits) lost about 22 ps from global route to
+# sign-off in run 099 (-4.2 ps at the stage, -26.8 ps signed), where the
+# wires of their weak AND-OR cells were extracted heavier. Repair at global
+# route therefore aims 15 ps beyond zero: on the SLVT tree of record 100
+# the stage read -1.8 ps in place of -7.3 ps, with hold at -5.4 ps in place
+# of -10.6 ps.
+set grt_setup_margin_ps 15
+
 # ECO
 # Setup repair on the routed bank gained 1.1 ps (-33.1 to -32.0 ps on run
 # 095), and the detailed router, mending kept wires around its 56 new and

@@ -47,6 +47,11 @@ set place_repair_timing 1
 set cts_hung_offsets {fakeram_256x128 0}
 set cts_shared_macro_feed 1
 set cts_trim_ungated 1
+# The tree is SLVT, as fusion's is (its settings give the reason). On the
+# rebuild of commit 883ed5d (record 100) the insertion fell from 325 to
+# 286 ps at the tree, and hold at global route from -15.8 to -10.6 ps.
+set cts_root_buffer BUFx12f_ASAP7_75t_SL
+set cts_buffers {BUFx12f_ASAP7_75t_SL}
 # About 200 endpoints fail after the tree, so setup repair takes all of
 # them rather than the common 2%.
 set cts_repair_tns 100
