@@ -419,6 +419,23 @@ proc place_feed {buffer path level pin_name means targets} {
     }
   }
   try_feed $buffer [lindex $path $level] $pin_name $means $targets
+  # A level that lists cts_feed_sizes then tries each of those masters for
+  # the buffer on the level found, since one level of the tree is a coarse
+  # step, and keeps the one that brings the pin nearest its target.
+  if {[info exists ::cts_feed_sizes] && [llength $::cts_feed_sizes]} {
+    set db [ord::get_db]
+    set kept [[$buffer getMaster] getName]
+    foreach name $::cts_feed_sizes {
+      set master [$db findMaster $name]
+      if {$master eq "NULL"} { error "cts: no master $name in cts_feed_sizes" }
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set miss [pin_miss $pin_name $means $targets]
+      if {$miss < $best} { set best $miss; set kept $name }
+    }
+    $buffer swapMaster [$db findMaster $kept]
+    estimate_parasitics -placement
+  }
   return [list $best $level]
 }
 
@@ -450,14 +467,18 @@ foreach buffer $held_buffers {
 # A level with more than one pass measures the registers' mean again at the
 # start of each pass and places every pin again from where it stood.
 if {![info exists cts_feed_passes]} { set cts_feed_passes 1 }
-for {set pass 1} {$pass <= $cts_feed_passes} {incr pass} {
-  if {$pass > 1} { lassign [::clock_arrival::measure clk] clock_name registers means }
-  foreach {buffer path pin_name targets} $feeds {
-    lassign [place_feed $buffer $path $levels($buffer) $pin_name $means $targets] miss levels($buffer)
-    puts [format "cts: pass %d, %s within %.1f ps of its target from %s, level %d of %d" $pass $pin_name $miss \
-      [[lindex $path $levels($buffer)] getName] $levels($buffer) [llength $path]]
+proc feed_passes {passes label} {
+  global feeds levels means
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    if {$pass > 1 || $label ne "tree"} { lassign [::clock_arrival::measure clk] clock_name registers means }
+    foreach {buffer path pin_name targets} $feeds {
+      lassign [place_feed $buffer $path $levels($buffer) $pin_name $means $targets] miss levels($buffer)
+      puts [format "cts: %s pass %d, %s within %.1f ps of its target from %s, level %d of %d, %s" $label $pass $pin_name $miss \
+        [[lindex $path $levels($buffer)] getName] $levels($buffer) [llength $path] [[$buffer getMaster] getName]]
+    }
   }
 }
+feed_passes $cts_feed_passes tree
 report_clock_arrivals $out/reports/cts_clock.txt
 
 # REPAIR
@@ -472,6 +493,17 @@ repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffe
 narrow_firm $firm cts
 detailed_placement
 optimize_mirroring
+
+# Repair and legalization move the registers and cells around the feeds:
+# on the rebuild of commit 883ed5d (record 100) the top's bank pins, placed
+# within 16 ps of their targets, stood 20 and 25 ps off them at the end of
+# this stage. A level that sets cts_feed_after_repair places its feeds once
+# more here, on the repaired and legal placement.
+if {[info exists cts_feed_after_repair] && $cts_feed_after_repair && [llength $feeds]} {
+  estimate_parasitics -placement
+  feed_passes 1 repaired
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 

@@ -90,6 +90,14 @@ set root_buffer BUFx12f_ASAP7_75t_L
 # put the FF mean 11 ps high for seg_bank.
 set cts_hung_macros {seg_bank fusion}
 set cts_feed_passes 2
+# A level of the chain is about 17 ps at SS, and in run 099 the pins stood
+# up to 16 ps from their targets after the tree. Each pin's buffer then
+# takes the size among these that brings it nearest, a step of a few ps.
+set cts_feed_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# Repair after the tree moved the pins 20 and 25 ps off their targets
+# (record 100), so the feeds are placed again on the repaired placement.
+set cts_feed_after_repair 1
 proc view_insertion {path} {
   set handle [open $path]
   set text [read $handle]
