@@ -1224,6 +1224,17 @@ written, read from the reports of that time.
      - 56.3%, 56.1%
      - 5,052.2, 8,994.8, 8,877.5
      - ECO at every level and the 138.24 um fusion: utilization and train budgets met, register means 51.8 ps apart at SS, fusion setup worse; no level signed off
+   * - 100
+     - fusion, seg_bank
+     - global route, final stage (trials)
+     - -27.5, -21.8
+     - -0.259, -0.132
+     - -2.3, -2.0
+     - 0
+     - not run, 0
+     - 56.1%, 56.1% (both at global route)
+     - 5,175.3, 5,052.2
+     - SLVT trees in both partitions and a 15 ps setup margin at seg_bank's global route (fusion -40.4 to -27.5 ps at global route, seg_bank -26.7 to -21.8 ps final), the top's feeds sized and placed again after repair (pins within 15 ps of targets at the tree, from 30), the saturation trace in the partitions' bench (seg_bank survivor 27 caught); kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
