@@ -165,13 +165,23 @@ then drives the whole wire and the partition's clock pin, whose slew
 lengthens the partition's own insertion, and the search climbed to the
 clock port's own net without reaching the targets.
 
-Figures at routing and sign-off for this code come from the full run that
-follows (run 101). The trial on the rebuild's partitions was run through
-the top's final stage beside it.
+The trial of this code on the rebuild's (LVT) partitions went on through
+the top's ECO and final stage, and the levels check (``make check-levels``)
+then read the register means:
+
+.. code-block:: text
+
+   PASS  die          skew_SS      register means top 383.6, u_fusion 392.6, u_seg_bank0 382.9, u_seg_bank1 394.5, u_seg_bank2 377.6, u_seg_bank3 389.5, spread 17.0 ps (at most 30), every register 349.4 to 428.9 ps
+   PASS  die          skew_FF      register means top 246.8, u_fusion 252.7, u_seg_bank0 252.3, u_seg_bank1 253.1, u_seg_bank2 247.4, u_seg_bank3 250.1, spread 6.3 ps (at most 30), every register 227.2 to 285.6 ps
+
+against 51.8 and 40.8 ps in run 099. The top's final stage read +22.5 ps
+of setup and +3.5 ps of hold. Figures at sign-off for this code, with the
+SLVT partitions, come from the full run that follows (run 101).
 
 What was not run
 ----------------
 
 * No trial reached sign-off; the full run at commit fd5e636 is run 101.
 * The fusion SLVT trial was stopped in its ECO route.
-* The top trial used the LVT partitions of the rebuild, not SLVT ones.
+* The top trial used the LVT partitions of the rebuild, not SLVT ones,
+  and no sign-off run was made on it.

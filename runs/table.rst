@@ -1234,7 +1234,7 @@ written, read from the reports of that time.
      - not run, 0
      - 56.1%, 56.1% (both at global route)
      - 5,175.3, 5,052.2
-     - SLVT trees in both partitions and a 15 ps setup margin at seg_bank's global route (fusion -40.4 to -27.5 ps at global route, seg_bank -26.7 to -21.8 ps final), the top's feeds sized and placed again after repair (pins within 15 ps of targets at the tree, from 30), the saturation trace in the partitions' bench (seg_bank survivor 27 caught); kept
+     - SLVT trees in both partitions and a 15 ps setup margin at seg_bank's global route (fusion -40.4 to -27.5 ps at global route, seg_bank -26.7 to -21.8 ps final), the top's feeds sized and placed again after repair (register means 17.0 and 6.3 ps apart at SS and FF after the top's final stage, from 51.8 and 40.8), the saturation trace in the partitions' bench (seg_bank survivor 27 caught); kept
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
