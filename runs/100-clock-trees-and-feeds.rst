@@ -175,7 +175,28 @@ then read the register means:
    PASS  die          skew_FF      register means top 246.8, u_fusion 252.7, u_seg_bank0 252.3, u_seg_bank1 253.1, u_seg_bank2 247.4, u_seg_bank3 250.1, spread 6.3 ps (at most 30), every register 227.2 to 285.6 ps
 
 against 51.8 and 40.8 ps in run 099. The top's final stage read +22.5 ps
-of setup and +3.5 ps of hold. Figures at sign-off for this code, with the
+of setup and +3.5 ps of hold. On the same databases ``make flat-timing``
+read -19.0 ps of setup at SS (crossings into u_fusion -19.0, u_seg_bank2
+-3.4 ps) and -6.4 ps of hold at FF, and ``make check-budgets`` passed 156 of
+161 groups:
+
+.. code-block:: text
+
+   FAIL  u_fusion     fetch_addr             input   680.0 ps, slack -29.1 ps at fetch_addr[3]
+   FAIL  u_fusion     fetch_valid            input   783.3 ps, slack -17.8 ps at fetch_valid
+   FAIL  u_seg_bank0  fetch_valid            input   783.3 ps, slack -36.3 ps at fetch_valid
+   FAIL  u_seg_bank1  fetch_valid            input   783.3 ps, slack -2.4 ps at fetch_valid
+   FAIL  u_seg_bank2  fetch_valid            input   783.3 ps, slack -37.1 ps at fetch_valid
+
+So the ``fetch_valid`` misses are not the register means' doing. Their
+path starts at ``redirect_valid`` (530 ps of input delay, pin at
+(169.0, 0.0) on the south edge), passes four BUFx12f of the port's
+load-slew tree (82 ps over 35 um) before the NOR2, NAND3 and inverter
+that make ``fetch_valid`` at (187, 32), and then crosses to the banks'
+pins at y = 140.4 um around fusion, the last wire alone 61.4 ps into
+u_seg_bank2. The budget hold of record 096 applies during the placement's
+repair only, so the repairs after the tree do not see these paths as
+partition inputs. Figures at sign-off for this code, with the
 SLVT partitions, come from the full run that follows (run 101).
 
 What was not run
