@@ -651,6 +651,17 @@ seg_bank   262.4               169.8
 fusion     265.2               169.2
 =========  ==================  ==================
 
+From run 101 (record 100) both partitions build their trees from SLVT
+BUFx12f, since every port path of a partition is timed from the register
+at the mean arrival, late derated at that reference and early derated at
+the capture, and so pays about a tenth of the insertion. With the SLVT
+trees the views give 204.0 and 209.9 ps at SS for seg_bank and fusion.
+Their buffers draw more current: seg_bank's worst drop, at a delay buffer
+of its tree, is 0.60032% against the partition's 0.6% in run 101. Each
+partition pin's feed buffer also takes the size, among six, that brings
+the pin nearest its target, and the feeds are placed once more after the
+repair that follows the tree.
+
 About a third of a partition's insertion is RC delay of long clock wires,
 which is the same at both corners, so its insertion grows 1.55 times from
 FF to SS. LVT buffers grow 1.65 to 1.8 times, and with an LVT chain and

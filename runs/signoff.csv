@@ -2,45 +2,45 @@ name,figure,value
 fusion,bench_predictions_per_cycle,1
 fusion,bench_updates_per_cycle,0.509
 fusion,bench_write_fraction,0.261
-fusion,cell_area_um2,5125.58
+fusion,cell_area_um2,5135.48
 fusion,core_area_um2,13741.4
 fusion,die_area_um2,13795.2
 fusion,excepted_endpoints,4
 fusion,exceptions,3
-fusion,hold_slack_ns,0.003843
+fusion,hold_slack_ns,0.002527
 fusion,period_ns,1.0666
-fusion,power_mw,26.1791
-fusion,setup_slack_ns,-0.044472
+fusion,power_mw,26.7972
+fusion,setup_slack_ns,-0.019187
 fusion,synth_cells,32323
 fusion,timed_endpoints,20582
-fusion,wire_length_um,317848
+fusion,wire_length_um,317462
 havelock_bpu,bench_predictions_per_cycle,1
 havelock_bpu,bench_updates_per_cycle,0.509
 havelock_bpu,bench_write_fraction,0.261
-havelock_bpu,cell_area_um2,885.997
+havelock_bpu,cell_area_um2,901.321
 havelock_bpu,core_area_um2,68765.9
 havelock_bpu,die_area_um2,68969.3
 havelock_bpu,excepted_endpoints,24
 havelock_bpu,exceptions,3
-havelock_bpu,hold_slack_ns,0.003629
+havelock_bpu,hold_slack_ns,0.005164
 havelock_bpu,period_ns,1.0666
-havelock_bpu,power_mw,119.019
-havelock_bpu,setup_slack_ns,0.01397
+havelock_bpu,power_mw,121.094
+havelock_bpu,setup_slack_ns,0.021435
 havelock_bpu,synth_cells,3948
 havelock_bpu,timed_endpoints,5624
-havelock_bpu,wire_length_um,81258.4
+havelock_bpu,wire_length_um,81344.6
 seg_bank,bench_predictions_per_cycle,1
 seg_bank,bench_updates_per_cycle,0.509
 seg_bank,bench_write_fraction,0.261
-seg_bank,cell_area_um2,3017.08
+seg_bank,cell_area_um2,3006.86
 seg_bank,core_area_um2,11053.3
 seg_bank,die_area_um2,11272.1
 seg_bank,excepted_endpoints,4
 seg_bank,exceptions,3
-seg_bank,hold_slack_ns,-0.005758
+seg_bank,hold_slack_ns,-0.002034
 seg_bank,period_ns,1.0666
-seg_bank,power_mw,22.693
-seg_bank,setup_slack_ns,-0.026813
+seg_bank,power_mw,23.0564
+seg_bank,setup_slack_ns,-0.022128
 seg_bank,synth_cells,17221
 seg_bank,timed_endpoints,12938
-seg_bank,wire_length_um,201330
+seg_bank,wire_length_um,201211

@@ -1235,6 +1235,17 @@ written, read from the reports of that time.
      - 56.1%, 56.1% (both at global route)
      - 5,175.3, 5,052.2
      - SLVT trees in both partitions and a 15 ps setup margin at seg_bank's global route (fusion -40.4 to -27.5 ps at global route, seg_bank -26.7 to -21.8 ps final), the top's feeds sized and placed again after repair (register means 17.0 and 6.3 ps apart at SS and FF after the top's final stage, from 51.8 and 40.8), the saturation trace in the partitions' bench (seg_bank survivor 27 caught); kept
+   * - 101
+     - seg_bank, fusion, havelock_bpu
+     - sign-off (make signoff at fd5e636)
+     - -22.1, -19.2, +21.4
+     - -0.131, -0.125, 0
+     - -2.0, +3.4, +5.2
+     - 0
+     - 0
+     - 56.1%, 56.2%
+     - 5,052.2, 8,994.8, 8,877.5
+     - SLVT partition trees and the top's re-placed feeds: register means met (23.4 and 24.9 ps), fusion setup -44.5 to -19.2 ps, seg_bank IR fails by 0.0003 points at an SLVT clock buffer; no level signed off
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -8,81 +8,95 @@ cycles. The design is a top level (`havelock_bpu`) with two hardened
 partitions: `seg_bank`, placed four times (`u_seg_bank0` to `u_seg_bank3`),
 and `fusion` (`u_fusion`), with 20 SRAM macros in all.
 
-![Assembled top GDS of run 099, drawn by make handoff: the banks' cells (blue), fusion's (green), the top's (yellow) and the 20 SRAMs (purple)](runs/099-handoff.png)
+![Assembled top GDS of run 101, drawn by make handoff: the banks' cells (blue), fusion's (green), the top's (yellow) and the 20 SRAMs (purple)](runs/101-handoff.png)
 
 The die is 376.758 x 183.06 um: four banks in the corners, fusion at the top
 middle under the prediction pins, and the top's own logic below it.
 
 **The design is not signed off.** No level has reached SIGNOFF PASS.
-The newest figures come from run 099 (`runs/099-make-signoff-eco-outline.rst`):
+The newest figures come from run 101 (`runs/101-make-signoff-slvt-trees.rst`):
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a
-fresh clone of commit d1eb178, through untouched on 2026-12-23 (from
-16:44 UTC), with its rows in `runs/signoff.csv`. It adds to run 095 the
-ECO that routes only what it changed, now on every level (record 097), the
-fusion outline of 138.24 um with the die back at 376.758 um (record 098)
-and the corrected budget hold at the top (record 096). seg_bank and fusion
-signed SIGNOFF OPEN on slack alone: seg_bank setup -11.8 ps (13
-endpoints), output -26.8 ps, hold -5.8 ps at FF on write-data pins;
-fusion setup -44.5 ps (43 endpoints), output -3.7 ps, hold met.
-havelock_bpu signed SIGNOFF OPEN on `levels` alone (the partitions' verdicts), with +14.0 ps of setup and +3.6 ps of hold. Own checks: xcheck, scan-cases, scan-proof and
-ir-havelock_bpu (VDD 1.98%, VSS 1.97%) pass; check-levels passes
-utilization at both partitions (56.28% and 56.05%) but fails the register
-means (spread 51.8 ps at SS and 40.8 ps at FF against 30, u_seg_bank0
-early and u_seg_bank2 late), flat-timing fails (SS -26.3 ps, FF hold
--6.3 ps, crossings into u_seg_bank0 -26.3 ps) and check-budgets fails 5
-of 161 groups (`fetch_valid` into every bank and fusion, `fetch_addr` into
-fusion). `make handoff` on run 099 wrote 30 views and read back all 11 of its read-backs, with the expected extents corrected in `flow/handoff.mk`. Release 1.1 (below) stays the commit made from
-run 095, which is not signed off either: run 099 trades fusion's setup
-(-12.7 to -44.5 ps) and the register means for utilization, and is not a
-better run on the whole.
+fresh clone of commit fd5e636, through untouched from 23:09 UTC on
+2026-12-23 to 01:58 UTC on 2026-12-24, with its rows in
+`runs/signoff.csv`. It adds to run 099 SLVT clock trees in both
+partitions, a 15 ps setup margin at seg_bank's global route, the top's
+partition feeds sized and placed again after repair, and the saturation
+trace in the partitions' bench runs (record 100). fusion signed SIGNOFF
+OPEN on slack alone: setup -19.2 ps (10 endpoints, `lookup_set[1]` into
+the lane registers), output and hold met. seg_bank signed SIGNOFF FAIL:
+its VSS drop is 0.60032% against 0.6% at a buffer of its SLVT clock tree
+(0.467% on a rebuild of run 099's LVT tree), and slack stays open (output -22.1 ps on
+`train_seg_bits`, setup -10.0 ps, hold -2.0 ps at FF on 13 write-data
+pins). havelock_bpu signed SIGNOFF OPEN on `levels` alone (the partitions'
+verdicts), with +21.4 ps of setup and +5.2 ps of hold. Own checks: xcheck,
+scan-cases, scan-proof, check-levels (register means 23.4 ps at SS and
+24.9 ps at FF against 30; utilization 56.09% and 56.16%), ir-havelock_bpu
+(VDD 2.00%, VSS 1.98%) and checks-bad pass; flat-timing fails (SS -25.6 ps
+on `fetch_valid` into u_seg_bank2, FF hold -2.5 ps) and check-budgets
+fails 5 of 161 groups (`fetch_valid` into the four banks, worst -50.9 ps,
+and `fetch_addr` into fusion, -2.0 ps). `make handoff` on run 101 wrote 30
+views and read back all 11 of its read-backs. Release 1.1 (below) stays
+the commit made from run 095; no run since has signed off, and run 101's
+seg_bank verdict is FAIL where run 095's was OPEN, so no new release
+commit was made from it.
 
-| Target | Required | Run 099 (commit d1eb178) | Run 095 (Release 1.1, commit 058d0f4) |
+| Target | Required | Run 101 (commit fd5e636) | Run 095 (Release 1.1, commit 058d0f4) |
 | --- | --- | --- | --- |
 | Predictions a cycle (workload run) | 1.0 | 1.000 (sign-off bench) | 1.000 |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.509 (sign-off bench) | 0.509 |
-| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -26.8 ps (output), fusion -44.5 ps, top +14.0 ps | -30.0, -18.1, +14.6 ps |
-| Hold at every corner (sign-off) | no violation | seg_bank -5.8 ps at FF (8 write-data pins); fusion passes, top +3.6 ps | seg_bank -9.1, fusion -4.2 ps at FF |
-| Register means of the six level instances | within 30 ps at SS and FF | spread 51.8 ps at SS and 40.8 ps at FF (check-levels) | 5.5 / 14.3 ps |
-| Flat timing, both corners, extracted | closes | SS setup -26.3 ps, FF hold -6.3 ps, crossings into u_seg_bank0 -26.3 ps (flat-timing) | -36.4 / -6.2 ps, crossings to -36.4 ps |
-| Port budgets | 161 groups met | 156 met, 5 short, worst u_seg_bank0 `fetch_valid` -63.4 ps (check-budgets) | 150 met, 11 short |
+| Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -22.1 ps (output; -10.0 ps setup), fusion -19.2 ps, top +21.4 ps | -30.0, -18.1, +14.6 ps |
+| Hold at every corner (sign-off) | no violation | seg_bank -2.0 ps at FF (13 write-data pins); fusion +3.4 ps, top +5.2 ps | seg_bank -9.1, fusion -4.2 ps at FF |
+| Register means of the six level instances | within 30 ps at SS and FF | spread 23.4 ps at SS and 24.9 ps at FF, pass (check-levels) | 5.5 / 14.3 ps |
+| Flat timing, both corners, extracted | closes | SS setup -25.6 ps, FF hold -2.5 ps, crossings into u_seg_bank2 -25.6 ps (flat-timing) | -36.4 / -6.2 ps, crossings to -36.4 ps |
+| Port budgets | 161 groups met | 156 met, 5 short, worst u_seg_bank2 `fetch_valid` -50.9 ps (check-budgets) | 150 met, 11 short |
 | Routing, LVS, DRC, clocks, electrical (sign-off) | pass | pass at every level | pass at every level |
-| Static IR drop | 3% shared; top 2.4% | sign-off ir passes at every level; own check VDD 1.98%, VSS 1.97% | 1.97% / 1.94% |
-| Utilization (cells over core less macros, routed, before fill) | 56% | 56.28% and 56.05%, inside the check's window of 54 to 57% (check-levels) | 56.28% and 58.75% |
-| SLVT share | at most 35% | seg_bank 11.2%, fusion 12.3%, top 13.3%; 11.6% of the die's 123,776 cells (check-levels) | 11.3% |
+| Static IR drop | 3% shared; top 2.4%, partitions 0.6% | seg_bank fails (VSS 0.60032% at an SLVT clock buffer), fusion 0.577%, top 1.53%; own check VDD 2.00%, VSS 1.98% | 1.97% / 1.94% |
+| Utilization (cells over core less macros, routed, before fill) | 56% | 56.09% and 56.16%, inside the check's window of 54 to 57% (check-levels) | 56.28% and 58.75% |
+| SLVT share | at most 35% | seg_bank 12.7%, fusion 12.2%, top 13.3%; 12.6% of the die's 123,692 cells (check-levels) | 11.3% |
 | Channels between partitions | at most 10 um | 7.97 to 8.06 um between columns and 9.67 um between banks (check-levels) | 7.58 and 9.67 um |
 | Die outline | at most 68,970 um2 | 376.758 x 183.06 um, 68,969.3 um2 | 375.894 x 183.06 um |
 | Scan chains | 12, stitched, shift passes | 12 chains, 17,481 flops at the top, pass (scan shift) | the same |
 | Scan ports silent in func | proof | passes on the final netlists (scan-proof) | passes |
-| Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants); seg_bank survivor 27 stands | pass |
+| Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants); seg_bank survivor 27 caught once the partitions' bench runs the saturation trace | pass |
 | Line and branch coverage | 90% | pass at every level (sign-off coverage) | pass |
-| Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 099) | read-back stopped on a stale expected width |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (slack), fusion OPEN (slack), top OPEN (levels) | OPEN, OPEN, OPEN (levels) |
+| Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 101) | read-back stopped on a stale expected width |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank FAIL (ir; slack open), fusion OPEN (slack), top OPEN (levels) | OPEN, OPEN, OPEN (levels) |
 
-CI passed (13 of 13 steps, 488 s) in a fresh clone of commit d1eb178 with
+CI passed (13 of 13 steps, 540 s) in a fresh clone of commit fd5e636 with
 an empty HOME.
 
 ## What is closed and what is open
 
-By finding of the Release 1.1 work, as run 099 leaves it:
+By finding of the Release 1.1 work, as run 101 leaves it:
 
 - Prediction index off the SRAM write data (records 092, 095): done.
-  Slack stays open on seg_bank (segment-lane outputs -26.8 ps, index into
-  the lane registers -11.8 ps) and on fusion (`lookup_set` into the lane
-  registers -44.5 ps).
+  Slack stays open on seg_bank (segment-lane outputs -22.1 ps from
+  `field_select` through the training cycle's probe mux, `lookup_hist`
+  into the row buffer's select -10.0 ps, hold -2.0 ps on write-data pins)
+  and on fusion (`lookup_set` into the lane registers -19.2 ps).
 - Scan order by clock net (record 094): done; no scan-step hold miss at
   any level.
 - Estimates against sign-off (record 093): done for fusion; seg_bank's
-  global route still reads light on its outputs.
+  output paths still lose about 20 ps from global route to sign-off, with
+  a 15 ps margin at global route now (record 100).
 - ECO keeping the untouched wires (record 097): done and on by default at
   every level. Open weaknesses: its own post-route timing differs from the
-  final stage's on seg_bank, its setup repair can report a worse slack on
-  its estimate, and each DRT-1231 stop costs a whole detailed route
-  (fusion took 56 minutes in run 099).
-- Port budgets (record 096): the train groups pass; 5 `fetch_valid` and
-  `fetch_addr` groups fail, following the register means below.
-- Margins: VDD and VSS drop 1.98% and 1.97% against 2.4%; utilization
-  56.28% and 56.05% (record 098); the register means of the six level
-  instances spread 51.8 ps at SS, over the limit of 30, open.
+  final stage's on seg_bank (hold +5.1 ps in its estimate, -2.0 ps signed),
+  its setup repair can report a worse slack on its estimate, and each
+  DRT-1231 stop costs a whole detailed route (none in run 101).
+- Port budgets (record 096): the train groups pass; 4 `fetch_valid`
+  groups and one `fetch_addr` group fail. Record 100 found the cause:
+  `redirect_valid`'s load-slew tree (82 ps over 35 um) ahead of the logic
+  that makes `fetch_valid`, the crossing around fusion to the banks, and a
+  budget hold that only the placement's repair sees. Not fixed.
+- Margins: the register means pass again (23.4 and 24.9 ps, record 100's
+  feed sizing and second feed placement); the top's drop is 2.00% and
+  1.98% against 2.4%; utilization 56.09% and 56.16%. New: the SLVT
+  partition trees (record 100), which took fusion from -44.5 to -19.2 ps,
+  put seg_bank's worst VSS drop at 0.60032% against 0.6% (FAIL) and
+  fusion's at 0.577%, both at clock buffers.
+- Bench: the saturation trace now runs in the partitions' mutant draws,
+  and seg_bank's survivor 27 is caught (record 100).
 
 The classes below are the earlier closure work.
 
@@ -301,9 +315,12 @@ adds the saturation trace (for the seg_bank mutant survivor of run 095,
 `bank_trainer` wrapping a counter at 11) to the bench's runs and the
 corrected budget hold of record 096 to the top's placement. Commits
 fff7f8d and d1eb178 add the ECO of record 097 and the outline of record
-098, and run 099 is `make signoff` at d1eb178. It is not a release: it
-meets utilization and the train budgets, but fusion's setup and the
-register means are worse than in run 095, and no level signs off.
+098, and run 099 is `make signoff` at d1eb178. Commits cecef89, a20ef21
+and fd5e636 add record 100 (the trace in the partitions' bench, SLVT
+partition trees, seg_bank's setup margin, the top's feed sizing), and run
+101 is `make signoff` at fd5e636. Neither is a release: no level signs
+off in either, and run 101's seg_bank fails IR, where run 095's was open
+on slack alone.
 
 ## Release 1.0
 
