@@ -13,8 +13,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_cl
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 # The fakeram has a typical view only, so it carries 10% in place of 5%.
+# -cell_delay scales its arcs alone, and -cell_check its setup and hold
+# checks, which OpenSTA scales by the early factor for hold.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # MODE
 # scan_en is 0 in func and 1 in shift, where it also opens every clock gate.

@@ -51,11 +51,13 @@ foreach cell [get_cells *] {
 }
 
 read_sdc $sdc_file
-# The fakerams have a typical view only, so they carry 10% in place of 5%,
-# as in the partitions' own constraints.
+# The fakerams have a typical view only, so they carry 10% in place of 5%
+# on their arcs and checks, as in the partitions' own constraints.
 set rams [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $rams
 set_timing_derate -late 1.10 -cell_delay $rams
+set_timing_derate -early 1.10 -cell_check $rams
+set_timing_derate -late 1.10 -cell_check $rams
 
 # RESULTS
 set results {}
