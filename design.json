@@ -10,7 +10,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=loop_one", "+test=loop_two", "+test=redirect", "+test=config", "+test=reset", "+test=walk", "+test=inflight", "+test=backpressure", "+test=mixed", "+test=saturation"]
+    "plusargs": ["+test=workload", "+test=workload_12", "+test=loop_one", "+test=loop_two", "+test=redirect", "+test=config", "+test=reset", "+test=walk", "+test=inflight", "+test=backpressure", "+test=mixed", "+test=saturation"]
   },
   "spec": "doc/interface.rst",
   "model": "model/havelock.py",

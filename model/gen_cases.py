@@ -531,19 +531,38 @@ def workload(log):
 
     # The tables start from the walk values, so the window opens only once they have settled.
     front.run(SETTLE_CYCLES)
-    window_start = len(front.stim)
-    before = list(model.accesses)
-    front.run(WINDOW_CYCLES)
-    reads, writes = (after - first for after, first in zip(model.accesses, before))
+    window, write_fraction = measure(front, WINDOW_CYCLES)
     executed = program.executed
     print("  random branches %.3f of %d executed" % (executed["random"] / executed["all"], executed["all"]))
-    return front, (window_start, window_start + WINDOW_CYCLES), round(1000 * writes / max(reads + writes, 1))
+    return front, window, write_fraction
+
+
+# A second program of the same generator, whose rate is among the lowest of the seeds tried.
+def workload_12(log):
+    model = new_model(log)
+    program = realistic_program(12, CODE_BASE)
+    front = FrontEnd(model, program, CODE_BASE << 5, seed=13)
+    front.reset(4)
+    walk_done(front)
+    front.run(SETTLE_CYCLES)
+    window, write_fraction = measure(front, WINDOW_CYCLES)
+    return front, window, write_fraction
+
+
+# Rates over the next cycles, with the fraction of table accesses that are writes in thousandths.
+def measure(front, cycles):
+    start = len(front.stim)
+    before = list(front.model.accesses)
+    front.run(cycles)
+    reads, writes = (after - first for after, first in zip(front.model.accesses, before))
+    return (start, start + cycles), round(1000 * writes / max(reads + writes, 1))
 
 
 def loop_one(log):
     front = FrontEnd(new_model(log), loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5, seed=202)
     front.reset(3)
-    front.run(3000)
+    front.run(1000)
+    window, write_fraction = measure(front, 2000)
     prediction_write_sweep(front, 0x4B2_0E17_3000, 0x91C3_5A0E_77D2_0B64_E8F1_4C39_A605_D21C, random.Random(203))
     for block in (0x12348AB, 0x12348A9):
         wait_after_prediction_write(front, block, 0x4B2_0E17_3400)
@@ -558,17 +577,18 @@ def loop_one(log):
     shared_read_while_waiting(front, 0x4B2_0E17_3400)
     front.switch(loop_program(201, [LOOP_BLOCK]), LOOP_BLOCK << 5)
     front.run(200)
-    return front, None, 0
+    return front, window, write_fraction
 
 
 def loop_two(log):
     blocks = [LOOP_BLOCK, same_interleave_partner(LOOP_BLOCK)]
     front = FrontEnd(new_model(log), loop_program(301, blocks), LOOP_BLOCK << 5, seed=302)
     front.reset(3)
-    front.run(3000)
+    front.run(1000)
+    window, write_fraction = measure(front, 2000)
     wait_past_shared_read(front, (CODE_BASE + 7) << 5)
     front.run(200)
-    return front, None, 0
+    return front, window, write_fraction
 
 
 def redirect(log):
@@ -755,7 +775,8 @@ def mixed(log):
     return front, None, 0
 
 
-TESTS = [workload, loop_one, loop_two, redirect, config, reset, walk, inflight, backpressure, mixed, saturation]
+TESTS = [workload, workload_12, loop_one, loop_two, redirect, config, reset, walk, inflight, backpressure, mixed,
+         saturation]
 
 
 # OUTPUT

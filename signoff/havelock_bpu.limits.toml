@@ -65,5 +65,9 @@ figure = "bench_updates_per_cycle"
 min = 0.5
 
 [[goal]]
+figure = "bench_min_updates_per_cycle"
+min = 0.5
+
+[[goal]]
 figure = "die_area_um2"
 max = 68970
