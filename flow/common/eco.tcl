@@ -21,6 +21,7 @@ foreach {name value} {
 } {
   if {![info exists ::$name]} { set ::$name $value }
 }
+if {![info exists ::eco_hold_margin_ps]} { set ::eco_hold_margin_ps $hold_margin_ps }
 read_db $out/6_2_route.odb
 source $platform/setRC.tcl
 source flow/common/layer_rc.tcl
@@ -196,7 +197,7 @@ if {$eco_setup_repair} {
 # no parasitics on the nets it made, took HB1xp67 for a long wire at the
 # top (29.5 fF, 700 ps of slew after routing).
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $hold_buffer_percent -skip_buffer_removal
 
 # HOLD ENDPOINTS LEFT
 # Hold repair leaves an endpoint whose path shares a net with setup-critical
@@ -207,7 +208,7 @@ set hold_sizes [lmap size {1 2 3 4} { format HB%sxp67_ASAP7_75t_R $size }]
 set mended 0
 foreach pin [all_registers -data_pins] {
   set hold [get_property $pin slack_min]
-  if {$hold eq "" || $hold >= $hold_margin_ps} continue
+  if {$hold eq "" || $hold >= $eco_hold_margin_ps} continue
   set name [get_full_name $pin]
   insert_buffer -buffer_cell [lindex $hold_sizes 0] -load_pins $pin -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
   # insert_buffer adds a number to the name, so the cell is found as the
@@ -218,7 +219,7 @@ foreach pin [all_registers -data_pins] {
   }
   if {$cell eq "NULL" || ![string match HB* [[$cell getMaster] getName]]} { error "eco: no hold cell on $name" }
   foreach size [lrange $hold_sizes 1 end] {
-    if {[get_property [get_pins $name] slack_min] >= $hold_margin_ps} break
+    if {[get_property [get_pins $name] slack_min] >= $eco_hold_margin_ps} break
     set previous [[$cell getMaster] getName]
     replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$size] 0]
     if {[get_property [get_pins $name] slack_max] < 0} {

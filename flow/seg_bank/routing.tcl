@@ -28,3 +28,7 @@ set grt_setup_margin_ps 15
 # ended 20 to 25% over the slew limit. The bank's ECO repairs slew and hold
 # only.
 set eco_setup_repair 0
+# Run 101's ECO left 13 SRAM write-data pins at -2.0 ps of hold at FF, where
+# its own estimate read +5.1 ps. Its hold repair therefore aims 7 ps further
+# than the 5 ps of the earlier stages.
+set eco_hold_margin_ps 12
