@@ -122,7 +122,8 @@ A transfer on any port needs the sampling edge not to be a reset edge, that
 is, ``rst_n`` must have been sampled high two edges earlier. The fetch port
 has no back-pressure. The update port is valid/ready: a packet is accepted
 at edge *c* when ``update_valid`` and ``update_ready`` are 1 at that edge
-and *c* is not a reset edge. A prediction driven in a cycle whose ending edge
+and *c* is not a reset edge. ``update_valid`` and the packet may change in
+any cycle, and only the accepting edge counts. A prediction driven in a cycle whose ending edge
 is a reset edge is void. The logic on the other side of each port must
 apply the same rule, with its own copy of ``rst_n`` delayed by two edges and
 not with ``rst_n`` as it stands at the edge.
@@ -211,7 +212,8 @@ rows in macro O) and a macro address (the other bits).
 
 ``h1`` is the history bit of the block one earlier and ``h2`` that of the
 block two earlier. ``gK`` is the segment bit of bank ``K`` for the slot. The
-per-set histories ``psh[0..31]`` are 16-bit registers, cleared by a walk.
+per-set histories ``psh[0..31]`` are 16-bit registers, cleared by a walk,
+and an outcome enters at bit 0.
 
 Fetch and prediction
 --------------------
@@ -271,9 +273,9 @@ is its lowest set bit (0 when it is zero), and ``pred_snapshot`` carries
 ``pred_dir``, ``choice_dir`` and the entry's ``f_index`` and ``a2``. These
 are driven in cycle ``E(m)+2`` with ``pred_valid`` 1, unless edge ``E(m)+1``
 takes a redirect or is a reset edge, in which case ``pred_valid`` is 0 in
-that cycle. In every cycle without a prediction ``pred_valid`` is 0 and
-the other prediction outputs hold their last values, except after a reset
-edge, which clears them to 0.
+that cycle and the other prediction outputs hold their last values. They
+hold them in every cycle without a prediction, with ``pred_valid`` 0, except
+after a reset edge, which clears them to 0.
 
 The prediction leaves two cycles after the fetch address arrives.
 
@@ -359,6 +361,8 @@ Configuration packets
      - flush command
      - (not stored)
 
+The other bits of ``update_addr`` and the packet's other fields are ignored.
+
 A packet takes effect in the first cycle in which it is at the head of the
 queue, so every earlier update has trained, and every partition drives
 ``train_idle`` high, so every earlier write-back has been written. All
@@ -397,7 +401,7 @@ The block taken at *p* is driven in cycle *p+2*, which ends at a reset edge,
 so that prediction is void, and the block taken at *p+1* is not predicted.
 Packets accepted at *p* or *p+1* are emptied from the queue with the rest.
 Cycle *R* is the first cycle after reset, and a fetch or redirect presented
-at edge *q* or *q+1* is not taken.
+at a reset edge is not taken.
 
 .. list-table::
    :header-rows: 1
