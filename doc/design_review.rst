@@ -8,7 +8,7 @@ plan, and the interface specification ("Havelock-BPU interface and register
 behaviour") fixes them.
 
 The bench runs named below are those of "Havelock-BPU verification", and all
-ten pass on the current RTL.
+twelve pass on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -332,14 +332,16 @@ probe and then restored.
      - shift-mode hold at sign-off
    * - W5
      - The plan still gave 0.515 updates a cycle in three places, and 0.509 is only 1.8% above the
-       goal.
-     - medium
-     - The testbench measures 0.509 on the workload (``FIGURE updates_per_cycle``), the model
-       0.384 at depth 4, and the plan's tables say so. With two other random programs of the
-       workload generator the model gives 0.669 and 0.485 (0.691 and 0.473 with the rules of run
-       091), so the goal holds on the workload of the requirements' figure, not on every program.
-       The plan says so.
-     - workload run; model runs listed in record 092
+       goal. Other full-fetch programs fall below it.
+     - serious
+     - None found. The testbench measures 0.509 on the workload but 0.339 on workload_12, 0.216
+       on loop_one and 0.096 on loop_two, and the model gives 0.409 to 0.458 on three other
+       programs of the generator. Each unit takes its interleave from ``a2``, so a loop's
+       predictions hold the interleave that its updates need, and an update takes about 20
+       cycles from send to retirement where depth 8 allows 16 at 0.5. The rule changes tried in
+       the model lowered the rate on other programs or displaced most prediction reads (record
+       102). The goal is listed as a miss.
+     - ``bench_min_updates_per_cycle`` (sign-off goals), failing
    * - W6
      - One-block loop, X predicted every cycle at row P. Row 0 holds P and alternates between held
        and trained dirty, row 1 holds Q trained dirty. Each displacement can fall on a cycle in

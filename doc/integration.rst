@@ -326,7 +326,8 @@ FF         0.77 V, 0 C                 hold, both modes
 =========  ==========================  ===========================================
 
 The fakerams have one typical view, read at every corner, and the SDCs
-derate them by 10% where the cells take 5% OCV. Setup uncertainty is 30 ps
+derate their arcs and their setup and hold checks by 10% where the cells
+take 5% OCV, so the SRAM hold and setup are 55 ps. Setup uncertainty is 30 ps
 and hold 8 ps in both modes. In ``shift`` every top port keeps half the
 period. The partitions keep their ``func`` port delays in ps, except for the
 scan ports, ``rst_n``, ``fetch_valid`` and ``fetch_redirect``, which scale

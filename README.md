@@ -44,6 +44,7 @@ commit was made from it.
 | --- | --- | --- | --- |
 | Predictions a cycle (workload run) | 1.0 | 1.000 (sign-off bench) | 1.000 |
 | Updates a cycle (workload run, depth 8) | 0.5 | 0.509 (sign-off bench) | 0.509 |
+| Updates a cycle (slowest bench run, depth 8) | 0.5 | 0.096 on loop_two; workload_12 0.339, loop_one 0.216 (bench at commit 134e662, record 102); missed | not measured |
 | Setup at SS, routed and extracted (sign-off) | WNS 0 | seg_bank -22.1 ps (output; -10.0 ps setup), fusion -19.2 ps, top +21.4 ps | -30.0, -18.1, +14.6 ps |
 | Hold at every corner (sign-off) | no violation | seg_bank -2.0 ps at FF (13 write-data pins); fusion +3.4 ps, top +5.2 ps | seg_bank -9.1, fusion -4.2 ps at FF |
 | Register means of the six level instances | within 30 ps at SS and FF | spread 23.4 ps at SS and 24.9 ps at FF, pass (check-levels) | 5.5 / 14.3 ps |
