@@ -271,11 +271,11 @@ When the block is not live, ``pred_dir`` and ``choice_dir`` are 0. The taken
 mask is ``pred_dir`` with the slots below ``A[4:2]`` cleared, ``pred_slot``
 is its lowest set bit (0 when it is zero), and ``pred_snapshot`` carries
 ``pred_dir``, ``choice_dir`` and the entry's ``f_index`` and ``a2``. These
-are driven in cycle ``E(m)+2`` with ``pred_valid`` 1, unless edge ``E(m)+1``
-takes a redirect or is a reset edge, in which case ``pred_valid`` is 0 in
-that cycle and the other prediction outputs hold their last values. They
-hold them in every cycle without a prediction, with ``pred_valid`` 0, except
-after a reset edge, which clears them to 0.
+are driven in cycle ``E(m)+2`` with ``pred_valid`` 1. When edge ``E(m)+1``
+takes a redirect, ``pred_valid`` is 0 in that cycle and the other prediction
+outputs hold their last values, as in every cycle without a prediction.
+When it is a reset edge, it clears all four outputs to 0, as every reset
+edge does.
 
 The prediction leaves two cycles after the fetch address arrives.
 
