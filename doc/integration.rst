@@ -254,27 +254,32 @@ Scan
 There are 12 chains, two in each partition and two in the top. Chain *k*
 starts at ``scan_in[k]`` and ends at ``scan_out[k]``. The ports lie on the
 west edge, in the channel between the two western banks. Each level
-stitches its own two chains at placement, by location, and the order of the
-flops along a chain follows that placement. The scan shift simulation of run
-066 passed through all twelve chains on the final netlists (18,253 flops).
+stitches its own two chains at placement, by location, and puts (n+1)/2 of
+its n flops on its first chain. The order of the flops along a chain
+follows that placement. The lengths and polarities below are those of the
+scan shift simulation of run 103 on the final netlists (17,481 flops).
 
 =============  ================  ==========  ===========================
 Chain          Instance          Flops       Polarity, in to out
 =============  ================  ==========  ===========================
-0, 1           ``u_seg_bank0``   1,514 each  true
-2, 3           ``u_seg_bank1``   1,514 each  true
-4, 5           ``u_seg_bank2``   1,514 each  true
-6, 7           ``u_seg_bank3``   1,514 each  true
-8              ``u_fusion``      2,525       inverted
-9              ``u_fusion``      2,524       true
-10, 11         top               546 each    true
+0              ``u_seg_bank0``   1,455       inverted
+1              ``u_seg_bank0``   1,454       true
+2              ``u_seg_bank1``   1,455       inverted
+3              ``u_seg_bank1``   1,454       true
+4              ``u_seg_bank2``   1,455       inverted
+5              ``u_seg_bank2``   1,454       true
+6              ``u_seg_bank3``   1,455       inverted
+7              ``u_seg_bank3``   1,454       true
+8, 9           ``u_fusion``      2,373 each  inverted
+10             top               550         true
+11             top               549         inverted
 =============  ================  ==========  ===========================
 
 SDFH has only ``QN``, so every flop inverts, and a chain with an odd count
 inverts end to end. ``scan_en`` is one net to every scan flop and clock gate
 test enable at both levels. It is held at 0 in ``func`` and at 1 in
 ``shift`` by case analysis. Shift runs at 100 MHz (``shift``, 10 ns), so
-the longest chain takes 2,525 cycles, about 25 us.
+the longest chain takes 2,373 cycles, about 23.7 us.
 
 Power
 -----

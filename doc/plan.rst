@@ -885,14 +885,11 @@ chain step between two clock gates carries their skew into the shift path,
 and in run 091 such steps held 1,652 of fusion's 2,784 hold cells at global
 route (record 094). The top stitches its chains after its first global
 placement. There are 12 chains, two in each partition and two in the top,
-and their top-level ports are on the west edge. With the registered reset
-a bank chain holds 1,515 or 1,514 flops, a fusion chain 2,525 and a top
-chain 550 or 549 (1,514, 2,525 or 2,524, and 546 at RTL freeze). The bank's
-figures are those of the chains stitched in CI's placement (floorplan
-check), and the others are derived from the synthesized flop counts. The
-longest chain is unchanged, so one full shift at 100 MHz still takes about
-25 us, and the top's shift simulation of 2,800 cycles still covers it with
-its 64-bit margin. SDFH has only ``QN``, so every chain inverts at each
+and their top-level ports are on the west edge. The length and polarity
+of each chain, as the scan shift simulation finds them on the final
+netlists, are given in "Havelock-BPU integration notes", section Scan. The
+top's shift simulation of 2,800 cycles covers the longest chain with its
+64-bit margin. SDFH has only ``QN``, so every chain inverts at each
 flop. The macros are not on the chains. The floorplan check traces every
 chain from its port, and the scan shift simulation shifts a pattern through
 each chain of a netlist (record 041 for seg_bank).
