@@ -2,18 +2,18 @@ name,figure,value
 fusion,bench_predictions_per_cycle,1
 fusion,bench_updates_per_cycle,0.509
 fusion,bench_write_fraction,0.261
-fusion,cell_area_um2,5135.48
+fusion,cell_area_um2,5160.58
 fusion,core_area_um2,13741.4
 fusion,die_area_um2,13795.2
 fusion,excepted_endpoints,4
 fusion,exceptions,3
-fusion,hold_slack_ns,0.002527
+fusion,hold_slack_ns,0.005452
 fusion,period_ns,1.0666
-fusion,power_mw,26.7972
-fusion,setup_slack_ns,-0.019187
+fusion,power_mw,26.8846
+fusion,setup_slack_ns,-0.034177
 fusion,synth_cells,32323
 fusion,timed_endpoints,20582
-fusion,wire_length_um,317462
+fusion,wire_length_um,318593
 havelock_bpu,bench_predictions_per_cycle,1
 havelock_bpu,bench_updates_per_cycle,0.509
 havelock_bpu,bench_write_fraction,0.261
@@ -32,15 +32,15 @@ havelock_bpu,wire_length_um,81344.6
 seg_bank,bench_predictions_per_cycle,1
 seg_bank,bench_updates_per_cycle,0.509
 seg_bank,bench_write_fraction,0.261
-seg_bank,cell_area_um2,3006.86
+seg_bank,cell_area_um2,3016.16
 seg_bank,core_area_um2,11053.3
 seg_bank,die_area_um2,11272.1
 seg_bank,excepted_endpoints,4
 seg_bank,exceptions,3
-seg_bank,hold_slack_ns,-0.002034
+seg_bank,hold_slack_ns,0.002329
 seg_bank,period_ns,1.0666
-seg_bank,power_mw,23.0564
-seg_bank,setup_slack_ns,-0.022128
+seg_bank,power_mw,23.0077
+seg_bank,setup_slack_ns,-0.009677
 seg_bank,synth_cells,17221
 seg_bank,timed_endpoints,12938
-seg_bank,wire_length_um,201211
+seg_bank,wire_length_um,201025

@@ -1246,6 +1246,17 @@ written, read from the reports of that time.
      - 56.1%, 56.2%
      - 5,052.2, 8,994.8, 8,877.5
      - SLVT partition trees and the top's re-placed feeds: register means met (23.4 and 24.9 ps), fusion setup -44.5 to -19.2 ps, seg_bank IR fails by 0.0003 points at an SLVT clock buffer; no level signed off
+   * - 103
+     - seg_bank, fusion, havelock_bpu
+     - sign-off (make signoff at 2812ae8)
+     - -9.7, -34.2, +6.8
+     - -0.033, -0.339, 0
+     - +2.3, +5.5, +2.9
+     - 0
+     - 0
+     - 56.3%, 56.4%
+     - 5,052.2, 8,994.8, 8,877.5
+     - SRAM setup and hold derated to 55 ps and seg_bank's ECO hold margin at 12 ps: hold met at every level, seg_bank setup -22.1 to -9.7 ps, fusion -19.2 to -34.2 ps, seg_bank IR 0.785% at a port buffer; no level signed off
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps
