@@ -13,8 +13,7 @@ run 101. CI passed (13 of 13 steps, 766 s, beside this run) in a fresh
 clone of commit 35c6671, which has the same RTL, flow and bench, with an
 empty HOME.
 
-Verdict lines (``build/signoff_results.txt``) at 21:05 UTC, when these
-records were committed:
+Verdict lines (``build/signoff_results.txt``) at 21:05 UTC:
 
 .. code-block:: text
 
@@ -32,16 +31,33 @@ records were committed:
    PASS own ir-havelock_bpu
    PASS own checks-bad
 
-The top's sign-off run had passed lock, design, placement, size,
-structure, crossings, grid, equiv, bench, parasitics, electrical, slack,
-corners, rtl, routing, macros, power, exceptions, clocks, constrained, sdc,
-coverage, gatesim, ir, lvs and mutants, and was in ``drc``, with ``goals``
-and ``levels`` still to come. Its verdict is not recorded here. ``goals``
-will fail on ``bench_min_updates_per_cycle`` (0.096 in the bench of
-record 102, on the same RTL and traces) and ``levels`` on the partitions'
-verdicts, and both are in ``signoff/pending``. The top's mutant run left
-survivor 7 (all modules), the inverted bit 4 of ``a2``'s reset value,
-which the verification notes argue cannot be seen at the ports.
+The top's sign-off run ended unfinished in ``drc`` at 21:17 UTC, when all
+runs on the machine were stopped, having passed every check before it. It was run
+again on the same databases in the same clone, with the command of the
+Makefile's sign-off rule (``signoff run --record
+signoff/havelock_bpu.toml``, at 8 jobs in place of 4), from 21:31 to
+22:17 UTC on 2026-12-24. Its verdict:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2729 s
+           note: the deck ran on 145 of the die's 722 windows; --seed draws others
+           note: 104540 markers lie in 19 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 2 items passed, 0 s
+           fail seg_bank: build/signoff_seg_bank/report.json says OPEN
+           fail fusion: build/signoff_fusion/report.json says OPEN
+   OPEN  goals        3 of 4 items passed, 0 s
+           fail bench_min_updates_per_cycle: 0.096 (at least 0.5)
+   SIGNOFF OPEN havelock_bpu (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check of the top but ``levels`` and ``goals`` passes: setup +6.8 ps
+at SS, hold +2.9 ps at FF, IR drop, LVS (traced to the pins), DRC on the
+145 windows that the deck drew, and mutants with survivor 7 (all
+modules), the inverted bit 4 of ``a2``'s reset value, which the
+verification notes argue cannot be seen at the ports. ``goals`` fails on
+``bench_min_updates_per_cycle`` (0.096 on ``loop_two``, record 102) and
+``levels`` on the partitions' verdicts; both are in ``signoff/pending``.
+``runs/signoff.csv`` holds the figures of this run at every level.
 
 The SRAM checks
 ---------------
@@ -77,6 +93,7 @@ hold WNS at FF (ps), run 103, SRAM 55 ps   +2.3            +5.5            +2.9
 IR drop, worst rail, run 101               VSS 0.60032%    VDD 0.577%      VDD 1.53% (2.4%)
 IR drop, worst rail, run 103               VSS 0.785%      VDD 0.575%      VDD 1.52% (2.4%)
 open items                                 ir, slack       slack           goals, levels
+verdict                                    OPEN            OPEN            OPEN
 =========================================  ==============  ==============  ==============
 
 Figures in brackets are the endpoints that miss. The sign-off lines:
@@ -153,3 +170,5 @@ Weaknesses and what was not run
 * fusion's ECO re-route made its setup worse than its own estimate; no
   trial of the ECO without setup repair was made on fusion.
 * No second full run was made.
+* The top's DRC deck ran on 145 of its 722 windows, which sign-off drew;
+  the rest were not run.

@@ -17,18 +17,18 @@ fusion,wire_length_um,318593
 havelock_bpu,bench_predictions_per_cycle,1
 havelock_bpu,bench_updates_per_cycle,0.509
 havelock_bpu,bench_write_fraction,0.261
-havelock_bpu,cell_area_um2,901.321
+havelock_bpu,cell_area_um2,891.596
 havelock_bpu,core_area_um2,68765.9
 havelock_bpu,die_area_um2,68969.3
 havelock_bpu,excepted_endpoints,24
 havelock_bpu,exceptions,3
-havelock_bpu,hold_slack_ns,0.005164
+havelock_bpu,hold_slack_ns,0.002907
 havelock_bpu,period_ns,1.0666
-havelock_bpu,power_mw,121.094
-havelock_bpu,setup_slack_ns,0.021435
+havelock_bpu,power_mw,121.009
+havelock_bpu,setup_slack_ns,0.006767
 havelock_bpu,synth_cells,3948
 havelock_bpu,timed_endpoints,5624
-havelock_bpu,wire_length_um,81344.6
+havelock_bpu,wire_length_um,81130.6
 seg_bank,bench_predictions_per_cycle,1
 seg_bank,bench_updates_per_cycle,0.509
 seg_bank,bench_write_fraction,0.261

@@ -1256,7 +1256,7 @@ written, read from the reports of that time.
      - 0
      - 56.3%, 56.4%
      - 5,052.2, 8,994.8, 8,877.5
-     - SRAM setup and hold derated to 55 ps and seg_bank's ECO hold margin at 12 ps: hold met at every level, seg_bank setup -22.1 to -9.7 ps, fusion -19.2 to -34.2 ps, seg_bank IR 0.785% at a port buffer; no level signed off
+     - SRAM setup and hold derated to 55 ps and seg_bank's ECO hold margin at 12 ps: hold met at every level, seg_bank setup -22.1 to -9.7 ps, fusion -19.2 to -34.2 ps, seg_bank IR 0.785% at a port buffer; no level signed off, the top OPEN on levels and goals alone
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

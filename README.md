@@ -18,12 +18,11 @@ the sustained update rate misses its goal on three of the four bench runs
 that measure it. The
 figures below come from run 103 (`runs/103-make-signoff-sram-check-derate.rst`):
 `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a fresh
-clone of commit 2812ae8, untouched from 15:29 UTC on 2026-12-24. The partitions' rows are in
-`runs/signoff.csv`. At this commit (21:05 UTC) the top's sign-off run had
-passed every check it had reached and was still in `drc`, with `goals` and
-`levels` to follow, so its verdict and its `runs/signoff.csv` rows (those
-of run 101 still) are not given here. The commits after 2812ae8 change
-documents and records only.
+clone of commit 2812ae8, untouched from 15:29 UTC on 2026-12-24. Every level's rows are in
+`runs/signoff.csv`, with the top's from its sign-off run on the same
+databases from 21:31 to 22:17 UTC (its first one ended unfinished in
+`drc`, record 103). The commits after 2812ae8 change documents and
+records only.
 
 | Target | Required | Run 103 (commit 2812ae8) |
 | --- | --- | --- |
@@ -35,7 +34,7 @@ documents and records only.
 | Register means of the six level instances | within 30 ps at SS and FF | spread 17.2 ps at SS and 11.9 ps at FF (check-levels) |
 | Flat timing, both corners, extracted | closes | **missed**: SS setup -41.0 ps (`fetch_valid` into u_seg_bank0), FF hold -0.5 ps on an SRAM write-data pin of u_seg_bank0 (flat-timing) |
 | Port budgets | 161 groups met | **156 met, 5 short**, worst u_seg_bank0 `fetch_valid` -65.4 ps (check-budgets) |
-| Routing, LVS, DRC, clocks, electrical (sign-off) | pass | routing, LVS, clocks and electrical pass at every level; DRC passes on both partitions; the top's `drc` had not finished at this commit |
+| Routing, LVS, DRC, clocks, electrical (sign-off) | pass | routing, LVS, clocks and electrical pass at every level; DRC passes at every level (the top's deck on the 145 of 722 windows that sign-off drew) |
 | Static IR drop | 3% shared; top 2.4%, partitions 0.6% | **seg_bank VSS 0.785%, missed**; fusion 0.575%, top 1.52% (VDD); own check VDD 1.92%, VSS 1.90% (ir-havelock_bpu) |
 | Utilization (cells over core less macros, routed, before fill) | 56% | 56.26% and 56.43%, inside the check's window of 54 to 57% (check-levels) |
 | SLVT share | at most 35% | seg_bank 12.6%, fusion 12.7%, top 14.6%; 12.7% of the die's 124,350 cells (check-levels) |
@@ -46,11 +45,10 @@ documents and records only.
 | Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants); the top's survivor 7 inverts a bit of `a2`'s reset value, which the verification notes argue cannot be seen at the ports; control survivors seg_bank 103 and 109, fusion 92 and 104, as argued there |
 | Line and branch coverage | 90% | pass at every level (sign-off coverage) |
 | Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 103) |
-| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (ir, slack), fusion OPEN (slack), top not finished at this commit; `goals` (update rate) and `levels` are listed in `signoff/pending` |
+| Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (ir, slack), fusion OPEN (slack), top OPEN (levels, goals; every other check passes); `goals` (update rate) and `levels` are listed in `signoff/pending` |
 
-CI passed (13 of 13 steps, 766 s, beside run 103) in a fresh clone of
-commit 35c6671 with an empty HOME. The commits after it change documents,
-run records and `signoff/pending` only.
+CI passed (13 of 13 steps, in 13 minutes) in a fresh clone of commit
+2979326 with an empty HOME.
 
 ## What is open
 
