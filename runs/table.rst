@@ -1257,6 +1257,17 @@ written, read from the reports of that time.
      - 56.3%, 56.4%
      - 5,052.2, 8,994.8, 8,877.5
      - SRAM setup and hold derated to 55 ps and seg_bank's ECO hold margin at 12 ps: hold met at every level, seg_bank setup -22.1 to -9.7 ps, fusion -19.2 to -34.2 ps, seg_bank IR 0.785% at a port buffer; no level signed off, the top OPEN on levels and goals alone
+   * - 104
+     - seg_bank, fusion
+     - sign-off (partition trials)
+     - -13.5, -33.3
+     - -0.057, -0.507
+     - +2.5, +5.5
+     - 0
+     - 0
+     - not read
+     - 5,052.2, 8,994.8
+     - seg_bank with one more M5 pair at its east edge: IR 0.785% to 0.405%, kept; fusion's ECO without setup repair from run 103's route (-33.3 ps) and the cause of its loss, the ECO's RVT port buffer on a port whose buffer placement had cloned; useful skew after the tree stopped
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

@@ -34,6 +34,14 @@ set route_layers {M1 M6}
 
 # POWER
 set strap_pitch 5.4
+# The M5 pitch leaves its last pair 4.1 um from the core's east edge, where
+# rows run above u_nt_odd to the port buffers. In run 103 the static drop
+# of VSS peaked there at 0.785% (input8977, a port buffer at
+# (128.41, 85.05)), against 0.40% in the same row beside the pair, and a
+# clock buffer in the same corner peaked at 0.600% in run 101. One more
+# pair beside that edge (flow/common/pdn.tcl) shortens the rails there:
+# trial 104 read 0.405% on VSS and 0.43% on VDD, both in the bank's middle.
+set east_edge_strap 1
 
 # PLACEMENT
 # Placement repair may swap critical cells to SLVT, within the 35% share.

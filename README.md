@@ -21,8 +21,9 @@ figures below come from run 103 (`runs/103-make-signoff-sram-check-derate.rst`):
 clone of commit 2812ae8, untouched from 15:29 UTC on 2026-12-24. Every level's rows are in
 `runs/signoff.csv`, with the top's from its sign-off run on the same
 databases from 21:31 to 22:17 UTC (its first one ended unfinished in
-`drc`, record 103). The commits after 2812ae8 change documents and
-records only.
+`drc`, record 103). Of the commits after 2812ae8, one adds an M5 pair
+at seg_bank's east edge (record 104), which no full run has used yet; the
+others change documents and records only.
 
 | Target | Required | Run 103 (commit 2812ae8) |
 | --- | --- | --- |
@@ -66,7 +67,10 @@ Each item stands in `signoff/pending` with its figure from run 103.
   `train_seg_bits`, 6 endpoints) and setup -4.7 ps (`lookup_index` into
   the trained registers, 4). Hold passes with the 55 ps SRAM hold (+2.3 ps).
 - seg_bank IR: VSS 0.785% against 0.6% at the port buffer of
-  `lookup_entry` in the bank's north-east corner; the cause was not read.
+  `lookup_entry` in the bank's north-east corner, whose rows lay 4.1 um
+  from the last M5 pair. The grid now adds a pair at that edge; on a
+  partition trial (record 104) the worst drop was 0.405%, but no full run
+  has used it.
 - fusion slack: setup -34.2 ps (`lookup_set` into the fusion unit's
   pending and lane registers, 22 endpoints) and output -10.1 ps
   (`lookup_taken`, 1). Hold passes (+5.5 ps).
