@@ -84,12 +84,29 @@ of the 25 nets of the path had new wires and the path read -34.3 ps.
 Trial 106 ran the ECO as committed (setup repair on) from the same
 ``6_2_route.odb``, with fusion's ECO port buffer set to the SLVT
 ``BUFx12f`` of its clock tree (``eco_port_buffer``). Its estimate read
--19.6 ps after repair; its route and sign-off had not ended when
-this record was first committed.
+-19.6 ps after repair, and its route -32.1 ps (``eco: after``). On the
+worst path the SLVT port buffer cost 5.1 ps in place of 14.0, but the
+later stages lost 7 ps again, 6.4 ps of it in the wire from ``_51246_``
+(AND3x4) to ``_51247_`` (OA21x2), which, as in run 103, was routed again
+(its M6 stretch gone); 17 of the path's 25 nets had new wires, the same
+nets as in run 103, while without setup repair (trial 104) none had. The
+path's own cells kept their masters, so which edit beside the path took
+its wires was not read. On fusion the ECO thus loses after its route about
+what its setup repair gains. The change was not kept: the 2 ps against
+run 103 lie within what a new route gives. Its sign-off read ``SIGNOFF OPEN fusion (not signed off): 27 passed;
+open: slack``, setup -31.9 ps on 24 endpoints and output -10.2 ps.
 
-Not tried: keeping placement's repair from cloning a port buffer, which
-removes the cause; it changes every level's placement and needs a full
-run.
+Trial 107 removed the cause instead, from synthesis on, to global route:
+fusion's placement repair ran with ``-skip_gate_cloning
+-skip_buffer_removal`` (a new ``place_repair_options`` setting). Every
+input port but ``clk`` then drove one buffer after global route, so the
+ECO would insert none. The stages read (setup WNS and TNS at SS, hold at
+FF; run 103 in brackets): placement -32.5 ps (-21.6), the tree -22.3 ps
+(-31.4), global route after repair -21.5 ps, TNS -0.266 ns, hold +0.3 ps
+(-18.3 ps, -0.121 ns, -0.7 ps). Placement's worst path moved to
+``lookup_select2[24]`` to ``lookup_taken``. With global route 3 ps and
+0.14 ns worse, the trial was not routed and the change was not kept.
+
 
 fusion: useful skew after the tree (trial 105, stopped)
 -------------------------------------------------------

@@ -1267,7 +1267,7 @@ written, read from the reports of that time.
      - 0
      - not read
      - 5,052.2, 8,994.8
-     - seg_bank with one more M5 pair at its east edge: IR 0.785% to 0.405%, kept; fusion's ECO without setup repair from run 103's route (-33.3 ps) and the cause of its loss, the ECO's RVT port buffer on a port whose buffer placement had cloned; useful skew after the tree stopped
+     - seg_bank with one more M5 pair at its east edge: IR 0.785% to 0.405%, kept; fusion's ECO without setup repair from run 103's route (-33.3 ps) and the cause of its loss, the ECO's RVT port buffer on a port whose buffer placement had cloned; the ECO with an SLVT port buffer (-31.9 ps) and placement repair without cloning (global route 3 ps worse) not kept; useful skew after the tree stopped
 
 The placed timing target (WNS no worse than -53 ps at SS) is met by
 seg_bank in run 017 (-19.5 ps), by fusion in run 022 (-50.6 ps, 2.4 ps

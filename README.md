@@ -73,7 +73,12 @@ Each item stands in `signoff/pending` with its figure from run 103.
   has used it.
 - fusion slack: setup -34.2 ps (`lookup_set` into the fusion unit's
   pending and lane registers, 22 endpoints) and output -10.1 ps
-  (`lookup_taken`, 1). Hold passes (+5.5 ps).
+  (`lookup_taken`, 1). Hold passes (+5.5 ps). The routed partition read
+  -19.7 ps before its ECO; trials on run 103's route (record 104) found
+  the ECO's loss in its port buffer on `lookup_set[2]` (placement's gate
+  cloning left that port with two buffers) and in the worst path's wires,
+  routed again after setup repair, and no ECO variant tried did better
+  than -31.9 ps at sign-off.
 - Port budgets: 5 of 161 groups short, `fetch_valid` into three banks
   and fusion (worst -65.4 ps into u_seg_bank0) and `fetch_addr` into
   fusion (-35.6 ps). The `fetch_valid` paths run through
@@ -93,7 +98,9 @@ Known weaknesses:
 - The ECO's repair sees no parasitics on the nets it makes (EST-0027). On
   run 103's seg_bank its estimate of hold on the SRAM write data read
   +12.0 ps and sign-off +2.3 ps, and on fusion its setup estimate read
-  -22.4 ps and the final stage -34.3 ps.
+  -22.4 ps and the final stage -34.3 ps. On fusion, with setup repair, 17
+  of the worst path's 25 nets lost their wires and came back slower, which
+  took its estimated gain away (record 104).
 - The top's port buffer for `fetch_addr[5]`, whose only loads are the two
   roots under dont_touch (record 079), is put in by its own `insert_buffer`
   step in the top's placement, outside the general port buffering.
