@@ -48,8 +48,9 @@ others change documents and records only.
 | Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 103) |
 | Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (ir, slack), fusion OPEN (slack), top OPEN (levels, goals; every other check passes); `goals` (update rate) and `levels` are listed in `signoff/pending` |
 
-CI passed (13 of 13 steps, in 13 minutes) in a fresh clone of commit
-2979326 with an empty HOME.
+CI passed (13 of 13 steps, in 14 minutes) in a fresh clone of commit
+380311e, which has the new seg_bank grid, with an empty HOME. Later
+commits change records and documents only.
 
 ## What is open
 
