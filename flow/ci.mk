@@ -22,6 +22,7 @@ endef
 
 ci_function = $(SIGNOFF) signoff/havelock_bpu.toml --only lock,design,bench --out $(CI_DIR)/function
 ci_mutants = $(SIGNOFF) signoff/havelock_bpu.toml --only mutants --out $(CI_DIR)/mutants
+ci_faults = $(SIGNOFF) signoff/havelock_bpu.toml --only faults --out $(CI_DIR)/faults
 ci_early_seg_bank = $(SIGNOFF) signoff/seg_bank.toml --early $(BUILD)/seg_bank/4_place.odb --out $(CI_DIR)/early_seg_bank
 ci_early_fusion = $(MAKE) --no-print-directory synth-fusion \
   && $(SIGNOFF) signoff/fusion.toml --early $(BUILD)/fusion/1_synth.v --out $(CI_DIR)/early_fusion
@@ -49,6 +50,7 @@ ci:
 
 ci-rtl:
 	$(call ci_step,function,$(ci_function))
+	$(call ci_step,faults,$(ci_faults))
 	$(call ci_step,mutants,$(ci_mutants))
 	$(call ci_step,early_fusion,$(ci_early_fusion))
 	$(call ci_step,early_havelock_bpu,$(ci_early_top))

@@ -520,6 +520,73 @@ def wait_past_shared_read(front, addr):
     front.offering = True
 
 
+# The number of cycles from now to the edge that takes the next key, with the given cycles driven first
+# and full fetch after them, found on a copy of the front end. The key must change at that edge.
+def key_edge(front, plan, limit=200):
+    trial = copy.deepcopy(front)
+    for number in range(limit):
+        before = trial.model.key
+        trial.cycle(**(plan[number] if number < len(plan) else {}))
+        if trial.model.key != before:
+            return number, trial
+    raise AssertionError("no key change within %d cycles" % limit)
+
+
+# Key changes that take effect at a redirect's edge, at the edge after it and at the one after that.
+# The edge after a redirect takes no block, so a2 keeps the redirect's fold and swaps the key in it,
+# and the second read after the redirect, whose entry the second block after it takes, shows that
+# a2 in its snapshot. The key change is chosen to share bits with the a2 that the redirect loads, so
+# that a2 XOR the change differs from a2 OR the change, and every a2 bit is swapped out in this way
+# from 1 to 0 at the edge after a redirect. The redirect cycle is found by running copies of the
+# model ahead, with the key of the packet settled after it.
+def key_around_redirect(front, rng):
+    swapped = 0
+    turn = tries = 0
+    while swapped != 0x1FF or turn < 30:
+        tries += 1
+        assert tries < 300, "the a2 bits are not all swapped out"
+        offset = turn % 3
+        old = front.model.key
+        assert not any(packet[1][2] == 0 for packet in front.backlog)
+        front.push_config(key=old ^ 0x1FF)
+        placeholder = next(packet for packet in front.backlog if packet[1][2] == 0)
+        base = key_edge(front, [])[0]
+        met = []
+        for redirect_cycle in range(2, base + 6):
+            plan = [{}] * redirect_cycle + [dict(redirect=True)]
+            edge, trial = key_edge(front, plan)
+            if edge != redirect_cycle + offset:
+                continue
+            before = trial.stim[len(front.stim) + redirect_cycle]["redirect_addr"]
+            a2 = afold9(before >> 5) ^ old
+            if a2:
+                met.append((not (offset == 1 and a2 & ~swapped & 0x1FF), redirect_cycle, a2))
+
+        # With no redirect that meets the key change, the packet takes a random key and the turn
+        # comes again. At the edge after a redirect the new key flips the a2 bits not yet swapped out
+        # there and one other a2 bit at random, and at the other two edges a random set of bits.
+        if not met:
+            plan = []
+            change = rng.randrange(1, 512)
+        else:
+            redirect_cycle, a2 = min(met)[1:]
+            plan = [{}] * redirect_cycle + [dict(redirect=True)]
+            if offset == 1:
+                change = a2 & ~swapped & 0x1FF | 1 << rng.choice([bit for bit in range(9) if a2 >> bit & 1])
+                swapped |= change
+            else:
+                change = rng.randrange(1, 512)
+            turn += 1
+        addr = placeholder[1][0] ^ ((0x1FF ^ change) << 6)
+        front.backlog[front.backlog.index(placeholder)] = (placeholder[0], (addr,) + placeholder[1][1:])
+        edge = key_edge(front, plan)[0]
+        assert not plan or edge == redirect_cycle + offset
+        for inputs in plan + [{}] * (edge + 3 - len(plan)):
+            front.cycle(**inputs)
+        assert front.model.key == old ^ change
+        front.run(rng.randint(10, 30))
+
+
 # TESTS
 
 def workload(log):
@@ -618,6 +685,10 @@ def redirect(log):
                       rng.getrandbits(128) & ~3 | 0b10, 3)
     h2_after_redirect(front, 0x3A5_1C40_1A80, (0x4B2_0E17_3060 | 2 << 2) | 1 << 5,
                       rng.getrandbits(128) & ~3 | 0b01, 6)
+    front.run(200)
+    front.switch(realistic_program(405, CODE_BASE), CODE_BASE << 5)
+    front.run(400)
+    key_around_redirect(front, random.Random(406))
     front.run(200)
     return front, None, 0
 

@@ -78,3 +78,19 @@ lef = "build/fusion/fusion.lef"
 gds = "build/fusion/fusion.gds"
 report = "build/signoff_fusion/report.json"
 lib = { slow = "build/fusion/fusion_SS.lib", typical = "build/fusion/fusion_TT.lib", fast = "build/fusion/fusion_FF.lib" }
+
+# One-line faults of the key swap in a2 (rtl/fetch_history.sv) that only the
+# redirect run shows, in its key changes that take effect at a redirect's
+# edge or at the edge after it (verification notes, section Key change
+# around a redirect).
+[[fault]]
+patch = "tests/cases/faults/a2_hold_or.patch"
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "tests/cases/faults/a2_hold_old_key.patch"
+fails = "bench:run/test=redirect"
+
+[[fault]]
+patch = "tests/cases/faults/a2_redirect_old_key.patch"
+fails = "bench:run/test=redirect"

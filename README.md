@@ -22,8 +22,11 @@ clone of commit 2812ae8, untouched from 15:29 UTC on 2026-12-24. Every level's r
 `runs/signoff.csv`, with the top's from its sign-off run on the same
 databases from 21:31 to 22:17 UTC (its first one ended unfinished in
 `drc`, record 103). Of the commits after 2812ae8, one adds an M5 pair
-at seg_bank's east edge (record 104), which no full run has used yet; the
-others change documents and records only.
+at seg_bank's east edge (record 104), which no full run has used yet; one
+extends the redirect bench trace with key changes around redirects and
+lists three one-line RTL faults that only those changes show, for the
+sign-off command's faults check (the RTL is unchanged); the others change
+documents and records only.
 
 | Target | Required | Run 103 (commit 2812ae8) |
 | --- | --- | --- |
@@ -44,6 +47,7 @@ others change documents and records only.
 | Scan chains | 12, stitched, shift passes | 12 chains, 17,481 flops, pass (scan shift; the integration notes map each chain) |
 | Scan ports silent in func | proof | passes on the final netlists (scan-proof) |
 | Mutants | 26 of 30, 14 of 20 control | pass at every level (sign-off mutants); the top's survivor 7 inverts a bit of `a2`'s reset value, which the verification notes argue cannot be seen at the ports; control survivors seg_bank 103 and 109, fusion 92 and 104, as argued there |
+| Listed RTL faults (`[[fault]]`, sign-off faults) | each caught | 3 of 3, each by the redirect run's key changes (on the commit that lists them, not in run 103) |
 | Line and branch coverage | 90% | pass at every level (sign-off coverage) |
 | Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 103) |
 | Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (ir, slack), fusion OPEN (slack), top OPEN (levels, goals; every other check passes); `goals` (update rate) and `levels` are listed in `signoff/pending` |
