@@ -52,9 +52,9 @@ documents and records only.
 | Hand-off views | every level | 30 views, 11 read-backs pass (`make handoff` on run 103) |
 | Sign-off (`signoff run`, every mode) | SIGNOFF PASS | seg_bank OPEN (ir, slack), fusion OPEN (slack), top OPEN (levels, goals; every other check passes); `goals` (update rate) and `levels` are listed in `signoff/pending` |
 
-CI passed (13 of 13 steps, in 14 minutes) in a fresh clone of commit
-380311e, which has the new seg_bank grid, with an empty HOME. Later
-commits change records and documents only.
+CI passed (14 of 14 steps, the faults check among them, in 11 minutes)
+in a fresh clone of commit 5b17627, which extends the redirect trace and
+lists the faults, with an empty HOME. Later commits change documents only.
 
 ## What is open
 
